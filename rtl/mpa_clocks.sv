@@ -1,0 +1,110 @@
+// Root clock muxes, clock dividers and reset synchronizers.
+// The divided clocks are clk_arb pulses from two clock gates enabled by a
+// two-bit phase counter, which keeps them on the clk_arb tree. The counter
+// rests at 3 in a clk_arb reset, where both divided clocks pulse on every edge.
+// Both rise again on the first edge after release, the edge at which the phase
+// reads 0.
+module mpa_clocks (
+  input logic clk_arb,
+  input logic hclk,
+  input logic scan_clk,
+  input logic scan_mode,
+  input logic arb_rst_n,
+  input logic port_rst_n,
+  input logic low_rst_n,
+  input logic hresetn,
+  output logic clk_arb_root,
+  output logic clk_port,
+  output logic clk_low,
+  output logic hclk_root,
+  output logic arb_reset,
+  output logic port_reset,
+  output logic low_reset,
+  output logic h_reset,
+  output logic [1:0] phase
+);
+
+  logic [1:0] phase_q;
+  logic port_clock_enable;
+  logic low_clock_enable;
+  logic port_domain_rst_n;
+  logic low_domain_rst_n;
+
+  // root clock muxes
+  mpa_clock_mux u_arb_mux (
+    .clk_func(clk_arb),
+    .clk_test(scan_clk),
+    .select(scan_mode),
+    .clk_out(clk_arb_root)
+  );
+
+  mpa_clock_mux u_hclk_mux (
+    .clk_func(hclk),
+    .clk_test(scan_clk),
+    .select(scan_mode),
+    .clk_out(hclk_root)
+  );
+
+  // divider phase
+  always_ff @(posedge clk_arb_root) begin
+    if (arb_reset) begin
+      phase_q <= 2'd3;
+    end else begin
+      phase_q <= phase_q + 2'd1;
+    end
+  end
+
+  assign phase = phase_q;
+
+  // dividers
+  assign port_clock_enable = phase_q[0] | arb_reset;
+  assign low_clock_enable = (phase_q == 2'd3) | arb_reset;
+
+  mpa_clock_gate u_div_port (
+    .clk_in(clk_arb_root),
+    .enable(port_clock_enable),
+    .test_enable(scan_mode),
+    .clk_out(clk_port)
+  );
+
+  mpa_clock_gate u_div_low (
+    .clk_in(clk_arb_root),
+    .enable(low_clock_enable),
+    .test_enable(scan_mode),
+    .clk_out(clk_low)
+  );
+
+  // reset synchronizers
+  // A clk_arb reset also holds both divided domains in reset.
+  assign port_domain_rst_n = port_rst_n & arb_rst_n;
+  assign low_domain_rst_n = low_rst_n & arb_rst_n;
+
+  mpa_reset_sync u_arb_reset (
+    .clk(clk_arb_root),
+    .reset_n_async(arb_rst_n),
+    .scan_mode(scan_mode),
+    .reset(arb_reset)
+  );
+
+  mpa_reset_sync u_port_reset (
+    .clk(clk_port),
+    .reset_n_async(port_domain_rst_n),
+    .scan_mode(scan_mode),
+    .reset(port_reset)
+  );
+
+  mpa_reset_sync u_low_reset (
+    .clk(clk_low),
+    .reset_n_async(low_domain_rst_n),
+    .scan_mode(scan_mode),
+    .reset(low_reset)
+  );
+
+  mpa_reset_sync u_h_reset (
+    .clk(hclk_root),
+    .reset_n_async(hresetn),
+    .scan_mode(scan_mode),
+    .reset(h_reset)
+  );
+
+endmodule

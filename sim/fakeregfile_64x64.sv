@@ -1,0 +1,31 @@
+// Simulation model of the kit register file macro, with its LEF and Liberty pins
+module fakeregfile_64x64 (
+  input logic rclk,
+  input logic wclk,
+  input logic ren_in,
+  input logic wen_in,
+  input logic [5:0] raddr_in,
+  input logic [5:0] waddr_in,
+  input logic [63:0] wdata_in,
+  input logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [0:63];
+
+  // write port
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read port
+  // A read and a write to one word on the same edge return the old word.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
