@@ -1,0 +1,176 @@
+"""Reference model against the directed cases, plus unit checks of the model itself."""
+
+import glob
+import os
+import sys
+
+import pytest
+
+MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, MODEL_DIR)
+
+from case_file import CaseError, parse_case, run_case, run_case_file  # noqa: E402
+from mpa_model import (INFLIGHT_ENTRIES, Backend, Config, Model, PORT_NAMES,  # noqa: E402
+                       map_address)
+import workloads  # noqa: E402
+
+CASE_DIR = os.path.join(MODEL_DIR, "..", "tests", "cases")
+CASES = sorted(glob.glob(os.path.join(CASE_DIR, "*.case")))
+
+
+def port(name):
+    return PORT_NAMES.index(name)
+
+
+# directed cases
+def test_cases_present():
+    assert CASES, "no case files in tests/cases"
+
+
+@pytest.mark.parametrize("path", CASES, ids=[os.path.basename(p) for p in CASES])
+def test_case(path):
+    problems = run_case_file(path)
+    assert not problems, "\n".join(problems)
+
+
+def test_bad_case_is_reported():
+    problems = run_case_file(os.path.join(MODEL_DIR, "bad_case.case"))
+    assert any(p.startswith("order:") for p in problems)
+
+
+def test_unreadable_case(tmp_path):
+    path = tmp_path / "broken.case"
+    path.write_text("req 1 cpu be rd 00001000\nexpect max_latency 12\n")
+    with pytest.raises(CaseError):
+        parse_case(str(path))
+
+
+def test_unknown_reference(tmp_path):
+    path = tmp_path / "unknown.case"
+    path.write_text("req 1 cpu be rd 00001000 1\nexpect order cpu:1 gpu:1\n")
+    assert run_case_file(str(path))
+
+
+# address map
+def test_address_map_example():
+    channel, bank, row, column, _ = map_address(0x00123480)
+    assert (channel, column, bank, row) == (0, 9, 1, 0x0012)
+
+
+def test_hash_ignores_byte_offset():
+    assert map_address(0x12345640)[4] == map_address(0x1234567F)[4]
+
+
+# latency
+@pytest.mark.parametrize("name,latency", [("cpu", 7), ("dsp", 7), ("saf", 9), ("dma", 9)])
+def test_idle_latency(name, latency):
+    model = Model()
+    request = model.add_request(port(name), False, False, 0x00400000, 1, 21)
+    model.run()
+    assert request.presented - request.accepted == latency
+
+
+# ordering
+def test_write_waits_for_read_done():
+    model = Model(backend=Backend(read_latency=30))
+    read = model.add_request(port("gpu"), False, False, 0x00808000, 1, 1)
+    write = model.add_request(port("cpu"), False, True, 0x00808000, 2, 5)
+    model.run()
+    assert not model.errors
+    assert write.presented > read.done
+
+
+def test_younger_read_may_pass_older_write():
+    model = Model(backend=Backend(read_latency=30))
+    blocker = model.add_request(port("npu"), False, False, 0x00808000, 1, 1)
+    write = model.add_request(port("cpu"), False, True, 0x00808000, 2, 3)
+    read = model.add_request(port("gpu"), False, False, 0x00808000, 3, 5)
+    model.run()
+    assert not model.errors
+    assert read.presented < write.presented
+    assert write.presented > blocker.done
+
+
+def test_stamp_order_wraps():
+    model = Model(Config(stamp_bits=4))
+    older = model.add_request(0, False, False, 0, 1, 0)
+    younger = model.add_request(1, False, True, 0, 1, 0)
+    older.stamp, younger.stamp = 14, 2
+    assert model.stamp_older(older, younger)
+    assert not model.stamp_older(younger, older)
+    younger.stamp = 14
+    assert model.stamp_older(older, younger)
+
+
+def test_stamp_counter_pauses_for_old_entry():
+    config = Config(stamp_bits=6, disabled=((port("isp"), 0, 400),))
+    model = Model(config)
+    model.add_request(port("isp"), False, False, 0x00100000, 1, 1)
+    model.run(cycles=200)
+    waiting = model.windows[2 * port("isp")][0].request
+    assert (model.stamp_counter - waiting.stamp) % 64 == 16
+
+
+# resources
+def test_inflight_limit():
+    model = Model(backend=Backend(read_latency=120))
+    for index in range(48):
+        model.add_request(index % 6, index % 2 == 1, False, 0x01000000 | (index << 7), index, 1 + index // 6)
+    peak = 0
+    model.run(cycles=40)
+    while model.cycle < 400:
+        model.step()
+        peak = max(peak, model.channels[0].ids_taken())
+    assert peak == INFLIGHT_ENTRIES
+    assert all(r.presented is not None for r in model.requests)
+    read_ids = {}
+    for request in model.requests:
+        assert request.read_id is not None
+        read_ids.setdefault(request.read_id, []).append((request.presented, request.done))
+    for spans in read_ids.values():
+        spans.sort()
+        for (_, done), (presented, _) in zip(spans, spans[1:]):
+            assert presented > done
+
+
+def test_weights_share_grants():
+    # Three queues fill while their ports are disabled, then drain on channel 0 alone.
+    weights = [4] * 8
+    weights[port("cpu")] = 8
+    weights[port("gpu")] = 2
+    names = ("cpu", "gpu", "npu")
+    disabled = tuple((port(name), 0, 199) for name in names)
+    model = Model(Config(weights=tuple(weights), disabled=disabled))
+    for name in names:
+        for index in range(64):
+            model.add_request(port(name), False, False, workloads.stream_address(port(name), 2 * index),
+                              index, 1)
+    model.run(cycles=260)
+    granted = [r for r in model.requests if r.presented is not None and r.presented >= 200]
+    share = {name: sum(1 for r in granted if r.port == port(name)) for name in names}
+    assert share["cpu"] >= share["npu"] > share["gpu"]
+
+
+def test_refresh_does_not_hang_bank(tmp_path):
+    case_path = tmp_path / "refresh.case"
+    case_path.write_text("""backend 17 2 2
+req 1 cpu be rd 01000000 1
+req 61 gpu be rd 01000100 1
+req 61 npu be rd 01000180 1
+refresh 62 0
+expect max_latency 40
+""")
+    model = run_case(parse_case(str(case_path)))
+    assert all(r.presented is not None for r in model.requests)
+    assert not any(ch.wait_activate[0] for ch in model.channels)
+
+
+# grant rate
+def test_depth_four_sustains_two_queues():
+    model = workloads.two_queues(4, 0, rounds=2)
+    assert min(model.grant_rate()) > 99.0
+
+
+def test_depth_two_halves_two_queues():
+    model = workloads.two_queues(2, 0, rounds=2)
+    assert max(model.grant_rate()) < 55.0
