@@ -339,7 +339,7 @@ Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at w
    * - requests that meet
      - outcome
    * - same queue, same address, any read/write pair
-     - granted in arrival order
+     - granted in arrival order; a write after an older read of its own queue also waits for that read's read-done, as in the next row
    * - older read R, younger write W to the same address, other queues
      - W is not granted while R is in a window or in flight. In flight means granted and not yet retired by its read-done. So when R is granted first, W waits for R's read-done. R is certain to be in its window once it has reached the head of its queue; R still in the SRAM behind other entries of its own queue does not hold W back, and W may then be granted first
    * - older write W, younger read R to the same address, other queues
@@ -371,12 +371,12 @@ With no other traffic, a request accepted at a fast port is presented on its cha
 Throughput
 ==========
 
-Each channel grants one command per ``clk_arb`` cycle, sustained while two or more queues have work for it. A queue has work for a channel in cycle t when it holds a request for that channel, not yet presented, that was accepted at least 7 cycles before t (9 for a low-rate port), so requests still in the SRAM or being refilled into the window count. The figure assumes ``cmd_ready`` at 1, the back-end within its assumptions, and work that no other rule holds back (a bank that is not busy, a row hit or a bank that is closed and not busy, an enabled port, free read ids). In every cycle in which two or more queues have such work for a channel, a new command for that channel is presented.
+Each channel grants one command per ``clk_arb`` cycle, sustained while two or more queues have work for it. A queue has work for a channel in cycle t when it holds a request for that channel, not yet presented, that was accepted at least 7 cycles before t (9 for a low-rate port), so requests still in the SRAM or being refilled into the window count. The figure assumes ``cmd_ready`` at 1, the back-end within its assumptions, and work that no other rule holds back (a bank that is not busy, a row hit or a bank that is closed and not busy, an enabled port, free read ids). In every cycle in which two or more queues have such work for a channel, a new command for that channel is presented. The figure is taken in steady state, which starts 32 cycles after a workload's first request, and leaves out the 32 cycles after any change of ``PORT_ENABLE``, because the two check ports need a few cycles to fill every window at a start.
 
 Resets
 ======
 
-Each domain has its own low-active reset, synchronized inside the block on its domain's clock. The internal reset asserts within two edges of the pin falling and releases on the fourth edge after the pin rises.
+Each domain has its own low-active reset, synchronized inside the block on its domain's clock. The internal reset is asserted from the second edge of that clock after the pin falls, so registers take their reset values on the third edge, and it is released on the fourth edge after the pin rises. Everything in the table below happens from the internal assertion on. Until then the domain runs on: ready, credits and ``cmd_valid`` keep their values, and a request accepted before the assertion is kept and granted as usual, except one that still sits in an ingress register at the assertion, which is discarded. A master must therefore not count on a request accepted in the last port-clock cycle before a port reset asserts.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,544 @@
+// Multi-port memory-request arbiter, eight ports to two channels
+module mpa
+  import mpa_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 4
+) (
+  // clocks and resets
+  input logic clk_arb,
+  input logic arb_rst_n,
+  input logic port_rst_n,
+  input logic low_rst_n,
+  input logic hclk,
+  input logic hresetn,
+  input logic scan_clk,
+
+  // fast request ports
+  input logic fast_cpu_req_valid,
+  output logic fast_cpu_req_ready,
+  input logic [63:0] fast_cpu_req_data,
+  output logic [1:0] fast_cpu_credit,
+  input logic fast_gpu_req_valid,
+  output logic fast_gpu_req_ready,
+  input logic [63:0] fast_gpu_req_data,
+  output logic [1:0] fast_gpu_credit,
+  input logic fast_npu_req_valid,
+  output logic fast_npu_req_ready,
+  input logic [63:0] fast_npu_req_data,
+  output logic [1:0] fast_npu_credit,
+  input logic fast_isp_req_valid,
+  output logic fast_isp_req_ready,
+  input logic [63:0] fast_isp_req_data,
+  output logic [1:0] fast_isp_credit,
+  input logic fast_vid_req_valid,
+  output logic fast_vid_req_ready,
+  input logic [63:0] fast_vid_req_data,
+  output logic [1:0] fast_vid_credit,
+  input logic fast_dsp_req_valid,
+  output logic fast_dsp_req_ready,
+  input logic [63:0] fast_dsp_req_data,
+  output logic [1:0] fast_dsp_credit,
+
+  // low-rate request ports
+  input logic low_saf_req_valid,
+  output logic low_saf_req_ready,
+  input logic [63:0] low_saf_req_data,
+  output logic [1:0] low_saf_credit,
+  input logic low_dma_req_valid,
+  output logic low_dma_req_ready,
+  input logic [63:0] low_dma_req_data,
+  output logic [1:0] low_dma_credit,
+
+  // register interface
+  input logic ahb_hsel,
+  input logic [11:0] ahb_haddr,
+  input logic [1:0] ahb_htrans,
+  input logic ahb_hwrite,
+  input logic [2:0] ahb_hsize,
+  input logic [31:0] ahb_hwdata,
+  input logic ahb_hready,
+  output logic ahb_hreadyout,
+  output logic ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  // channel 0 back-end
+  output logic ch0_cmd_valid,
+  input logic ch0_cmd_ready,
+  output logic [42:0] ch0_cmd_data,
+  input logic ch0_act_valid,
+  input logic [3:0] ch0_act_bank,
+  input logic [15:0] ch0_act_row,
+  input logic ch0_pre_valid,
+  input logic ch0_pre_all,
+  input logic [3:0] ch0_pre_bank,
+  input logic ch0_rd_done_valid,
+  input logic [4:0] ch0_rd_done_id,
+
+  // channel 1 back-end
+  output logic ch1_cmd_valid,
+  input logic ch1_cmd_ready,
+  output logic [42:0] ch1_cmd_data,
+  input logic ch1_act_valid,
+  input logic [3:0] ch1_act_bank,
+  input logic [15:0] ch1_act_row,
+  input logic ch1_pre_valid,
+  input logic ch1_pre_all,
+  input logic [3:0] ch1_pre_bank,
+  input logic ch1_rd_done_valid,
+  input logic [4:0] ch1_rd_done_id,
+
+  // divider phases
+  output logic div_port_phase,
+  output logic [1:0] div_low_phase,
+
+  // scan
+  input logic scan_mode,
+  input logic scan_en,
+  input logic [15:0] scan_in,
+  output logic [15:0] scan_out
+);
+
+  localparam int FAST_QUEUES = 2 * NUM_FAST_PORTS;
+
+  // clocks and resets
+  logic clk_arb_root;
+  logic clk_port;
+  logic clk_low;
+  logic hclk_root;
+  logic arb_reset;
+  logic port_reset;
+  logic low_reset;
+  logic h_reset;
+  logic [1:0] phase;
+
+  // request ports
+  logic [NUM_PORTS-1:0] req_valid;
+  logic [NUM_PORTS-1:0] req_ready;
+  logic [NUM_PORTS-1:0][63:0] req_data;
+  logic [NUM_PORTS-1:0][1:0] credit;
+  logic [NUM_PORTS-1:0] port_edge;
+  logic [NUM_PORTS-1:0] domain_reset;
+  logic [NUM_PORTS-1:0] held_valid;
+  logic [NUM_PORTS-1:0] held_class;
+  entry_t [NUM_PORTS-1:0] held_entry;
+  logic [NUM_PORTS-1:0] ready_allow;
+  logic [NUM_PORTS-1:0][1:0] credit_send;
+  logic [NUM_PORTS-1:0] port_idle;
+
+  // queues
+  logic [NUM_QUEUES-1:0] queue_ready_allow;
+  logic [NUM_QUEUES-1:0] queue_credit_send;
+  logic [NUM_QUEUES-1:0] queue_idle;
+  logic [NUM_QUEUES-1:0] queue_stale;
+  logic [NUM_QUEUES-1:0] refill_valid;
+  entry_t [NUM_QUEUES-1:0] refill_entry;
+  logic [NUM_QUEUES-1:0] prefetch_valid;
+  entry_t [NUM_QUEUES-1:0] prefetch_entry;
+  logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0] grant_here;
+
+  // windows
+  slot_view_t [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] slots;
+  logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0][STAMP_BITS-1:0] slot_stamps;
+  slot_view_t [NUM_QUEUES-1:0][NUM_CHANNELS-1:0] granted_slots;
+  logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][STAMP_BITS-1:0] granted_stamps;
+  logic [NUM_QUEUES-1:0] free_slot;
+  logic [NUM_QUEUES-1:0] two_free_slots;
+  logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][NUM_BANKS-1:0] hit_banks;
+  logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] read_trackers;
+  logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] freed_trackers;
+  candidate_t [NUM_QUEUES-1:0][NUM_CHANNELS-1:0] window_candidate;
+  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_has_hit;
+  logic [NUM_TRACKERS-1:0] trackers_busy;
+
+  // check unit
+  logic [NUM_QUEUES-1:0] pop;
+  logic [NUM_QUEUES-1:0] on_port;
+  row_tag_t [NUM_QUEUES-1:0] enter_row_tag;
+  logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] enter_trackers;
+  logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] set_slot_trackers;
+  logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0][NUM_TRACKERS-1:0] set_inflight_trackers;
+  logic [NUM_TRACKERS-1:0] trackers_released;
+  logic [STAMP_BITS-1:0] stamp;
+  logic [1:0] stale_quadrant;
+  logic stale_seen;
+
+  // channels
+  bank_event_t [NUM_CHANNELS-1:0] bank_event_in;
+  bank_event_t [NUM_CHANNELS-1:0] bank_event_q;
+  logic [NUM_CHANNELS-1:0] done_valid_in;
+  logic [NUM_CHANNELS-1:0][READ_ID_BITS-1:0] done_id_in;
+  logic [NUM_CHANNELS-1:0] done_valid_q;
+  logic [NUM_CHANNELS-1:0][READ_ID_BITS-1:0] done_id_q;
+  logic [NUM_CHANNELS-1:0] cmd_ready;
+  logic [NUM_CHANNELS-1:0] cmd_valid;
+  logic [NUM_CHANNELS-1:0][CMD_BITS-1:0] cmd_data;
+  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_blocked;
+  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_open;
+  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0][ROW_BITS-1:0] bank_row;
+  logic [NUM_CHANNELS-1:0] id_available;
+  logic [NUM_CHANNELS-1:0][READ_ID_BITS-1:0] free_id;
+  logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_live;
+  logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0][HASH_BITS-1:0] inflight_hash;
+  logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] inflight_trackers;
+  logic [NUM_CHANNELS-1:0] allocate;
+  logic [NUM_CHANNELS-1:0][HASH_BITS-1:0] allocate_hash;
+  grant_t [NUM_CHANNELS-1:0] grant;
+  candidate_t [NUM_CHANNELS-1:0][NUM_QUEUES-1:0] candidates;
+  logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] channel_freed_trackers;
+
+  // registers
+  logic [NUM_PORTS-1:0] port_enable;
+  logic [NUM_PORTS-1:0][7:0] weight;
+  logic [NUM_PORTS-1:0][WAIT_BITS-1:0] aging_limit;
+  logic [5:0] act_busy;
+  logic [5:0] pre_busy;
+  logic [NUM_CHANNELS-1:0] grant_valid;
+  logic [NUM_CHANNELS-1:0][PORT_BITS-1:0] grant_port;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] port_waiting;
+
+  // clocks, dividers and reset synchronizers
+  mpa_clocks u_clocks (
+    .clk_arb(clk_arb),
+    .hclk(hclk),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .arb_rst_n(arb_rst_n),
+    .port_rst_n(port_rst_n),
+    .low_rst_n(low_rst_n),
+    .hresetn(hresetn),
+    .clk_arb_root(clk_arb_root),
+    .clk_port(clk_port),
+    .clk_low(clk_low),
+    .hclk_root(hclk_root),
+    .arb_reset(arb_reset),
+    .port_reset(port_reset),
+    .low_reset(low_reset),
+    .h_reset(h_reset),
+    .phase(phase)
+  );
+
+  assign div_low_phase = phase;
+  assign div_port_phase = phase[0];
+
+  // scan is inserted by the flow
+  assign scan_out = '0;
+
+  // port pins in port order
+  assign req_valid = {low_dma_req_valid, low_saf_req_valid, fast_dsp_req_valid, fast_vid_req_valid, fast_isp_req_valid, fast_npu_req_valid, fast_gpu_req_valid, fast_cpu_req_valid};
+  assign req_data = {low_dma_req_data, low_saf_req_data, fast_dsp_req_data, fast_vid_req_data, fast_isp_req_data, fast_npu_req_data, fast_gpu_req_data, fast_cpu_req_data};
+
+  assign fast_cpu_req_ready = req_ready[0];
+  assign fast_gpu_req_ready = req_ready[1];
+  assign fast_npu_req_ready = req_ready[2];
+  assign fast_isp_req_ready = req_ready[3];
+  assign fast_vid_req_ready = req_ready[4];
+  assign fast_dsp_req_ready = req_ready[5];
+  assign low_saf_req_ready = req_ready[6];
+  assign low_dma_req_ready = req_ready[7];
+
+  assign fast_cpu_credit = credit[0];
+  assign fast_gpu_credit = credit[1];
+  assign fast_npu_credit = credit[2];
+  assign fast_isp_credit = credit[3];
+  assign fast_vid_credit = credit[4];
+  assign fast_dsp_credit = credit[5];
+  assign low_saf_credit = credit[6];
+  assign low_dma_credit = credit[7];
+
+  // channel pins
+  assign bank_event_in[0] = {ch0_act_valid, ch0_act_bank, ch0_act_row, ch0_pre_valid, ch0_pre_all, ch0_pre_bank};
+  assign bank_event_in[1] = {ch1_act_valid, ch1_act_bank, ch1_act_row, ch1_pre_valid, ch1_pre_all, ch1_pre_bank};
+  assign done_valid_in = {ch1_rd_done_valid, ch0_rd_done_valid};
+  assign done_id_in = {ch1_rd_done_id, ch0_rd_done_id};
+  assign cmd_ready = {ch1_cmd_ready, ch0_cmd_ready};
+
+  assign ch0_cmd_valid = cmd_valid[0];
+  assign ch0_cmd_data = cmd_data[0];
+  assign ch1_cmd_valid = cmd_valid[1];
+  assign ch1_cmd_data = cmd_data[1];
+
+  // bank events and read-dones are registered once at the pins
+  always_ff @(posedge clk_arb_root) begin
+    if (arb_reset) begin
+      bank_event_q <= '0;
+      done_valid_q <= '0;
+    end else begin
+      bank_event_q <= bank_event_in;
+      done_valid_q <= done_valid_in;
+    end
+  end
+
+  always_ff @(posedge clk_arb_root) begin
+    done_id_q <= done_id_in;
+  end
+
+  // ports
+  // A fast port's clock rises after the cycles in which the phase is odd,
+  // a low-rate port's after phase 3, and both on every edge in reset.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    if (p < NUM_FAST_PORTS) begin : g_clock
+      assign port_edge[p] = phase[0] | arb_reset;
+      assign domain_reset[p] = port_reset;
+    end else begin : g_clock
+      assign port_edge[p] = (phase == 2'd3) | arb_reset;
+      assign domain_reset[p] = low_reset;
+    end
+
+    mpa_ingress u_ingress (
+      .clk((p < NUM_FAST_PORTS) ? clk_port : clk_low),
+      .reset(domain_reset[p]),
+      .req_valid(req_valid[p]),
+      .req_ready(req_ready[p]),
+      .req_data(req_data[p]),
+      .credit(credit[p]),
+      .held_valid(held_valid[p]),
+      .held_class(held_class[p]),
+      .held_entry(held_entry[p]),
+      .ready_allow(ready_allow[p]),
+      .credit_send(credit_send[p])
+    );
+
+    assign port_idle[p] = queue_idle[2 * p] & queue_idle[2 * p + 1];
+    assign ready_allow[p] = queue_ready_allow[2 * p] & queue_ready_allow[2 * p + 1];
+    assign credit_send[p] = {queue_credit_send[2 * p + 1], queue_credit_send[2 * p]};
+  end
+
+  // queues and windows
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
+    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_grant
+      assign grant_here[q][c] = grant[c].queue_select[q];
+    end
+
+    mpa_queue #(
+      .QUEUE_CLASS(1'(q % 2))
+    ) u_queue (
+      .clk(clk_arb_root),
+      .reset(arb_reset),
+      .port_clk((q < FAST_QUEUES) ? clk_port : clk_low),
+      .port_edge(port_edge[q / 2]),
+      .domain_reset(domain_reset[q / 2]),
+      .port_idle(port_idle[q / 2]),
+      .held_valid(held_valid[q / 2]),
+      .held_class(held_class[q / 2]),
+      .held_entry(held_entry[q / 2]),
+      .ready_allow(queue_ready_allow[q]),
+      .credit_send(queue_credit_send[q]),
+      .stamp(stamp),
+      .stale_quadrant(stale_quadrant),
+      .stale_entry(queue_stale[q]),
+      .pop(pop[q]),
+      .refill_valid(refill_valid[q]),
+      .refill_entry(refill_entry[q]),
+      .prefetch_valid(prefetch_valid[q]),
+      .prefetch_entry(prefetch_entry[q]),
+      .granted(grant_here[q]),
+      .idle(queue_idle[q])
+    );
+  end
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_window
+    mpa_window #(
+      .WINDOW_DEPTH(WINDOW_DEPTH)
+    ) u_window (
+      .clk(clk_arb_root),
+      .reset(arb_reset),
+      .scan_mode(scan_mode),
+      .on_port(on_port[q]),
+      .enter(pop[q]),
+      .refill_entry(refill_entry[q]),
+      .enter_row_tag(enter_row_tag[q]),
+      .enter_trackers(enter_trackers[q]),
+      .grant_here(grant_here[q]),
+      .grant_slot({grant[1].slot_select[WINDOW_DEPTH-1:0], grant[0].slot_select[WINDOW_DEPTH-1:0]}),
+      .bank_event(bank_event_q),
+      .bank_blocked(bank_blocked),
+      .bank_has_hit(bank_has_hit),
+      .ids_exhausted(~id_available),
+      .trackers_busy(trackers_busy),
+      .port_enable(port_enable[q / 2]),
+      .aging_limit(aging_limit[q / 2]),
+      .set_trackers(set_slot_trackers[q]),
+      .slots(slots[q]),
+      .slot_stamps(slot_stamps[q]),
+      .granted_slots(granted_slots[q]),
+      .granted_stamps(granted_stamps[q]),
+      .free_slot(free_slot[q]),
+      .two_free_slots(two_free_slots[q]),
+      .hit_banks(hit_banks[q]),
+      .read_trackers(read_trackers[q]),
+      .freed_trackers(freed_trackers[q]),
+      .candidate(window_candidate[q])
+    );
+  end
+
+  // window and in-flight state seen by every unit
+  always_comb begin
+    bank_has_hit = '0;
+    trackers_busy = inflight_trackers[0] | inflight_trackers[1];
+    channel_freed_trackers = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      bank_has_hit = bank_has_hit | hit_banks[q];
+      trackers_busy = trackers_busy | read_trackers[q];
+      channel_freed_trackers = channel_freed_trackers | freed_trackers[q];
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        candidates[c][q] = window_candidate[q][c];
+      end
+    end
+  end
+
+  // a granted write returns its tracker
+  always_comb begin
+    trackers_released = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      trackers_released = trackers_released | ((grant[c].valid & grant[c].write) ? channel_freed_trackers[c] : '0);
+    end
+  end
+
+  assign stale_seen = |queue_stale;
+
+  // refill check
+  mpa_check #(
+    .WINDOW_DEPTH(WINDOW_DEPTH)
+  ) u_check (
+    .clk(clk_arb_root),
+    .reset(arb_reset),
+    .refill_valid(refill_valid),
+    .refill_entry(refill_entry),
+    .prefetch_valid(prefetch_valid),
+    .prefetch_entry(prefetch_entry),
+    .pop(pop),
+    .free_slot(free_slot),
+    .two_free_slots(two_free_slots),
+    .slots(slots),
+    .on_port(on_port),
+    .enter_row_tag(enter_row_tag),
+    .enter_trackers(enter_trackers),
+    .set_slot_trackers(set_slot_trackers),
+    .inflight_live(inflight_live),
+    .inflight_hash(inflight_hash),
+    .set_inflight_trackers(set_inflight_trackers),
+    .bank_open(bank_open),
+    .bank_row(bank_row),
+    .grant(grant),
+    .trackers_released(trackers_released),
+    .stale_seen(stale_seen),
+    .stamp(stamp),
+    .stale_quadrant(stale_quadrant)
+  );
+
+  // channels
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+    mpa_shadow u_shadow (
+      .clk(clk_arb_root),
+      .reset(arb_reset),
+      .bank_event(bank_event_q[c]),
+      .act_busy(act_busy),
+      .pre_busy(pre_busy),
+      .grant_valid(grant[c].valid),
+      .grant_row_tag(grant[c].row_tag),
+      .grant_bank(grant[c].bank),
+      .grant_row(grant[c].row),
+      .bank_blocked(bank_blocked[c]),
+      .bank_open(bank_open[c]),
+      .bank_row(bank_row[c])
+    );
+
+    mpa_inflight u_inflight (
+      .clk(clk_arb_root),
+      .reset(arb_reset),
+      .allocate(allocate[c]),
+      .allocate_hash(allocate_hash[c]),
+      .id_available(id_available[c]),
+      .free_id(free_id[c]),
+      .merge(grant[c].valid & ~grant[c].write),
+      .merge_id(grant[c].read_id),
+      .merge_trackers(channel_freed_trackers[c]),
+      .done_valid(done_valid_q[c]),
+      .done_id(done_id_q[c]),
+      .set_trackers(set_inflight_trackers[c]),
+      .live(inflight_live[c]),
+      .hash(inflight_hash[c]),
+      .trackers(inflight_trackers[c])
+    );
+
+    mpa_arbiter #(
+      .CHANNEL(1'(c))
+    ) u_arbiter (
+      .clk(clk_arb_root),
+      .reset(arb_reset),
+      .candidates(candidates[c]),
+      .act_valid(bank_event_q[c].act_valid),
+      .act_bank(bank_event_q[c].act_bank),
+      .pre_valid(bank_event_q[c].pre_valid),
+      .pre_all(bank_event_q[c].pre_all),
+      .pre_bank(bank_event_q[c].pre_bank),
+      .port_enable(port_enable),
+      .weight(weight),
+      .id_available(id_available[c]),
+      .free_id(free_id[c]),
+      .allocate(allocate[c]),
+      .allocate_hash(allocate_hash[c]),
+      .cmd_ready(cmd_ready[c]),
+      .cmd_valid(cmd_valid[c]),
+      .cmd_data(cmd_data[c]),
+      .grant(grant[c]),
+      .grant_valid(grant_valid[c]),
+      .grant_port(grant_port[c]),
+      .port_waiting(port_waiting[c])
+    );
+  end
+
+  // registers
+  mpa_regs u_regs (
+    .hclk(hclk_root),
+    .h_reset(h_reset),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hwdata(ahb_hwdata),
+    .hready(ahb_hready),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp),
+    .hrdata(ahb_hrdata),
+    .clk(clk_arb_root),
+    .reset(arb_reset),
+    .port_enable(port_enable),
+    .weight(weight),
+    .aging_limit(aging_limit),
+    .act_busy(act_busy),
+    .pre_busy(pre_busy),
+    .grant_valid(grant_valid),
+    .grant_port(grant_port),
+    .port_waiting(port_waiting)
+  );
+
+  // ordering at grant time
+  // When a write leaves its slot, no read of another queue to its address
+  // that is older by stamp may be left in any window. Order within a queue
+  // is checked in the window.
+  always_ff @(posedge clk_arb_root) begin
+    if (!arb_reset) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        slot_view_t written;
+        logic [STAMP_BITS-1:0] written_stamp;
+        written = '0;
+        written_stamp = '0;
+        for (int q = 0; q < NUM_QUEUES; q++) begin
+          written = written | granted_slots[q][c];
+          written_stamp = written_stamp | granted_stamps[q][c];
+        end
+        if (grant[c].valid && grant[c].write) begin
+          assert (written.valid && written.write);
+          for (int q = 0; q < NUM_QUEUES; q++) begin
+            for (int s = 0; s < WINDOW_DEPTH; s++) begin
+              assert (!((grant[c].queue_index != QUEUE_BITS'(q)) && slots[q][s].valid && !slots[q][s].write && (slots[q][s].hash == written.hash) && (slots[q][s].channel == written.channel) && !stamp_older(written_stamp, slot_stamps[q][s])));
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule

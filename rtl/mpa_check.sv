@@ -1,0 +1,448 @@
+// Refill check unit: two check ports, blocking trackers and the stamp counter.
+// A refill register enters its window only through a check port, which
+// compares the entry with every window slot, every other refill register and
+// the in-flight reads of its channel, as they stand after the previous cycle's
+// grants and read-dones. A write waits outside its window while an older read
+// to its address sits in another refill register. Otherwise it enters, and if
+// reads to its address are in windows or in flight it takes a blocking
+// tracker, whose bit those reads carry until they retire. A read waits
+// outside its window while another queue's window holds a write to its
+// address, until a write to that address is granted.
+//
+// Inside the windows these compares ignore age, which only adds waits that
+// the ordering rules allow. Only refill registers are ordered by stamp,
+// because there a stream of younger reads must not hold a write back forever.
+//
+// Pipeline of an idle fast port, by clk_arb cycle after the accepting edge
+// (a low-rate port writes two cycles later):
+//
+//   cycle 0   the request sits in the ingress register
+//   cycle 2   written into its SRAM at the port-clock edge that starts it,
+//             stamped, and read out at once
+//   cycle 3   prefetch stage (SRAM output); a check port is chosen for it
+//   cycle 4   refill register; the check port compares and tags it
+//   cycle 5   window slot; the window chooses its candidates
+//   cycle 6   candidate register; the arbiter grants it
+//   cycle 7   output register drives cmd_valid; the window frees the slot
+//             and rewrites that channel's candidate, the in-flight entry
+//             takes the slot's tracker bits
+//
+// A queue just popped can be checked again in the next cycle: the port is
+// chosen speculatively from the prefetch stage and dropped if the pop did not
+// happen.
+//
+// Deadlock: an entry in a window waits only for reads that were in a window
+// or in flight when it was admitted, or for older slots of its own window, so
+// every wait inside the windows points at an entry admitted earlier. A read
+// outside its window waits only for an admitted write. A write outside its
+// window waits only for a read in a refill register, which waits for nothing
+// outside the windows, or for a free tracker, which an admitted write returns
+// when it is granted. No chain of waits can close.
+module mpa_check
+  import mpa_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 4
+) (
+  input logic clk,
+  input logic reset,
+
+  // queues
+  input logic [NUM_QUEUES-1:0] refill_valid,
+  input entry_t [NUM_QUEUES-1:0] refill_entry,
+  input logic [NUM_QUEUES-1:0] prefetch_valid,
+  input entry_t [NUM_QUEUES-1:0] prefetch_entry,
+  output logic [NUM_QUEUES-1:0] pop,
+
+  // windows
+  input logic [NUM_QUEUES-1:0] free_slot,
+  input logic [NUM_QUEUES-1:0] two_free_slots,
+  input slot_view_t [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] slots,
+  output logic [NUM_QUEUES-1:0] on_port,
+  output row_tag_t [NUM_QUEUES-1:0] enter_row_tag,
+  output logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] enter_trackers,
+  output logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] set_slot_trackers,
+
+  // in-flight reads
+  input logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_live,
+  input logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0][HASH_BITS-1:0] inflight_hash,
+  output logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0][NUM_TRACKERS-1:0] set_inflight_trackers,
+
+  // bank shadows with this cycle's event applied
+  input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_open,
+  input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0][ROW_BITS-1:0] bank_row,
+
+  // grants of the previous cycle
+  input grant_t [NUM_CHANNELS-1:0] grant,
+  input logic [NUM_TRACKERS-1:0] trackers_released,
+
+  // arrival stamp
+  input logic stale_seen,
+  output logic [STAMP_BITS-1:0] stamp,
+  output logic [1:0] stale_quadrant
+);
+
+  localparam int NUM_CHECK_PORTS = 2;
+  localparam int STAMP_MSB = STAMP_BITS - 1;
+
+  // the fields a check port needs
+  typedef struct packed {
+    logic write;
+    logic channel;
+    logic [BANK_BITS-1:0] bank;
+    logic [ROW_BITS-1:0] row;
+    logic [HASH_BITS-1:0] hash;
+    logic [STAMP_BITS-1:0] stamp;
+  } checked_t;
+
+  // lowest and highest set bit, as prefix ORs so that they map to trees
+  function automatic logic [NUM_QUEUES-1:0] lowest(input logic [NUM_QUEUES-1:0] request);
+    logic [NUM_QUEUES-1:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < NUM_QUEUES; i++) begin
+      below[i] = below[i-1] | request[i-1];
+    end
+    return request & ~below;
+  endfunction
+
+  function automatic logic [NUM_QUEUES-1:0] highest(input logic [NUM_QUEUES-1:0] request);
+    logic [NUM_QUEUES-1:0] above;
+    above[NUM_QUEUES-1] = 1'b0;
+    for (int i = NUM_QUEUES - 2; i >= 0; i--) begin
+      above[i] = above[i+1] | request[i+1];
+    end
+    return request & ~above;
+  endfunction
+
+  function automatic logic [NUM_TRACKERS-1:0] lowest_tracker(input logic [NUM_TRACKERS-1:0] free);
+    logic [NUM_TRACKERS-1:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < NUM_TRACKERS; i++) begin
+      below[i] = below[i-1] | free[i-1];
+    end
+    return free & ~below;
+  endfunction
+
+  function automatic logic [NUM_TRACKERS-1:0] highest_tracker(input logic [NUM_TRACKERS-1:0] free);
+    logic [NUM_TRACKERS-1:0] above;
+    above[NUM_TRACKERS-1] = 1'b0;
+    for (int i = NUM_TRACKERS - 2; i >= 0; i--) begin
+      above[i] = above[i+1] | free[i+1];
+    end
+    return free & ~above;
+  endfunction
+
+  function automatic logic [QUEUE_BITS-1:0] encode(input logic [NUM_QUEUES-1:0] onehot);
+    logic [QUEUE_BITS-1:0] index;
+    index = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      index = index | (onehot[q] ? QUEUE_BITS'(q) : '0);
+    end
+    return index;
+  endfunction
+
+  // check ports, chosen one cycle ahead
+  logic [NUM_CHECK_PORTS-1:0] port_valid_q;
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0] port_queue_q;
+  logic [NUM_CHECK_PORTS-1:0] port_speculative_q;
+  checked_t [NUM_CHECK_PORTS-1:0] port_entry_q;
+  logic [NUM_QUEUES-1:0] popped_q;
+  logic [QUEUE_BITS-1:0] pointer_q;
+
+  // refill waits
+  logic [NUM_QUEUES-1:0][NUM_QUEUES-1:0] refill_mask_q;
+  logic [NUM_QUEUES-1:0] wait_write_q;
+  logic [NUM_QUEUES-1:0] wait_tracker_q;
+
+  // blocking trackers in use
+  logic [NUM_TRACKERS-1:0] tracker_used_q;
+
+  // stamp counter
+  logic [STAMP_BITS-1:0] stamp_q;
+  logic stale_seen_q;
+
+  logic [NUM_TRACKERS-1:0] free_trackers;
+  logic [NUM_QUEUES-1:0] refill_waiting;
+  logic [NUM_QUEUES-1:0] checkable;
+  logic [NUM_CHECK_PORTS-1:0] port_live;
+  logic [NUM_CHECK_PORTS-1:0] port_current;
+  logic [NUM_QUEUES-1:0] may_pop;
+
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_reads;
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_writes;
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0] refill_blockers;
+  logic [NUM_CHECK_PORTS-1:0][NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_matches;
+  logic [NUM_CHECK_PORTS-1:0] refill_blocked;
+  logic [NUM_CHECK_PORTS-1:0] read_blocked;
+  logic [NUM_CHECK_PORTS-1:0] needs_tracker;
+  logic [NUM_CHECK_PORTS-1:0] tracker_granted;
+  logic [NUM_CHECK_PORTS-1:0][NUM_TRACKERS-1:0] port_tracker;
+  logic [NUM_CHECK_PORTS-1:0] admit;
+  logic [NUM_CHECK_PORTS-1:0] takes_tracker;
+  row_tag_t [NUM_CHECK_PORTS-1:0] port_row_tag;
+
+  logic [NUM_QUEUES-1:0] request;
+  logic [NUM_QUEUES-1:0] pick_up;
+  logic [NUM_QUEUES-1:0] pick_down;
+  checked_t [NUM_QUEUES-1:0] next_entry;
+  checked_t [NUM_CHECK_PORTS-1:0] port_entry_next;
+  logic [NUM_QUEUES-1:0] write_released;
+
+  // refills ready for a check
+  // A refill waiting for a tracker tries again as soon as any tracker is free.
+  assign free_trackers = ~tracker_used_q;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      refill_waiting[q] = (|refill_mask_q[q]) | wait_write_q[q] | (wait_tracker_q[q] & ~(|free_trackers));
+    end
+  end
+
+  assign checkable = refill_valid & ~refill_waiting & free_slot;
+
+  // A speculative port holds a valid entry only if its queue popped.
+  always_comb begin
+    on_port = '0;
+    may_pop = '0;
+    for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      port_current[p] = port_valid_q[p] & (~port_speculative_q[p] | (|(port_queue_q[p] & popped_q)));
+      port_live[p] = port_current[p] & (|(port_queue_q[p] & checkable));
+      on_port = on_port | (port_valid_q[p] ? port_queue_q[p] : '0);
+      may_pop = may_pop | (port_current[p] ? port_queue_q[p] : '0);
+    end
+    may_pop = may_pop & refill_valid & ~refill_waiting;
+  end
+
+  // compares of each check port
+  always_comb begin
+    for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      checked_t checked;
+      checked = port_entry_q[p];
+
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        for (int s = 0; s < WINDOW_DEPTH; s++) begin
+          slot_view_t slot;
+          logic same;
+          slot = slots[q][s];
+          same = slot.valid & (slot.hash == checked.hash) & (slot.channel == checked.channel);
+          window_reads[p][q][s] = same & checked.write & ~slot.write;
+          window_writes[p][q][s] = same & ~checked.write & slot.write & ~port_queue_q[p][q];
+        end
+      end
+
+      for (int r = 0; r < NUM_QUEUES; r++) begin
+        logic [STAMP_BITS-1:0] difference;
+        logic tie;
+        difference = refill_entry[r].stamp - checked.stamp;
+        tie = refill_entry[r].stamp == checked.stamp;
+        refill_blockers[p][r] = refill_valid[r] & ~port_queue_q[p][r] & ~refill_entry[r].write & checked.write & (refill_entry[r].hash == checked.hash) & (refill_entry[r].channel == checked.channel) & (tie | difference[STAMP_MSB]);
+      end
+
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
+          inflight_matches[p][c][i] = checked.write & (checked.channel == c[0]) & inflight_live[c][i] & (inflight_hash[c][i] == checked.hash);
+        end
+      end
+
+      port_row_tag[p] = TAG_MISS;
+      if (bank_open[checked.channel][checked.bank]) begin
+        port_row_tag[p] = (bank_row[checked.channel][checked.bank] == checked.row) ? TAG_HIT : TAG_CONFLICT;
+      end
+    end
+  end
+
+  // decisions
+  // Port 0 takes the lowest free tracker and port 1 the highest, so they
+  // differ unless only one is free, and then a write on port 0 has it.
+  always_comb begin
+    for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      refill_blocked[p] = |refill_blockers[p];
+      read_blocked[p] = |window_writes[p];
+      needs_tracker[p] = ~refill_blocked[p] & ((|window_reads[p]) | (|inflight_matches[p]));
+    end
+    port_tracker[0] = lowest_tracker(free_trackers);
+    port_tracker[1] = highest_tracker(free_trackers);
+    tracker_granted[0] = |free_trackers;
+    tracker_granted[1] = (|free_trackers) & ~(port_live[0] & port_entry_q[0].write & (port_tracker[0] == port_tracker[1]));
+    for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      admit[p] = port_live[p] & ~refill_blocked[p] & ~read_blocked[p] & (~needs_tracker[p] | tracker_granted[p]);
+      takes_tracker[p] = admit[p] & needs_tracker[p];
+    end
+  end
+
+  // pops and window entry
+  always_comb begin
+    pop = '0;
+    enter_row_tag = '0;
+    enter_trackers = '0;
+    for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      pop = pop | (admit[p] ? port_queue_q[p] : '0);
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (port_queue_q[p][q]) begin
+          enter_row_tag[q] = port_row_tag[p];
+          enter_trackers[q] = takes_tracker[p] ? port_tracker[p] : '0;
+        end
+      end
+    end
+  end
+
+  // tracker bits in the reads a write must follow
+  // A read granted in this very cycle is still in its slot, and the
+  // in-flight table copies the slot's bits in the next cycle.
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      for (int s = 0; s < WINDOW_DEPTH; s++) begin
+        set_slot_trackers[q][s] = '0;
+        for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+          set_slot_trackers[q][s] = set_slot_trackers[q][s] | ((takes_tracker[p] & window_reads[p][q][s]) ? port_tracker[p] : '0);
+        end
+      end
+    end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
+        set_inflight_trackers[c][i] = '0;
+        for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+          set_inflight_trackers[c][i] = set_inflight_trackers[c][i] | ((takes_tracker[p] & inflight_matches[p][c][i]) ? port_tracker[p] : '0);
+        end
+      end
+    end
+  end
+
+  // a granted write releases the reads waiting on its address
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      write_released[q] = 1'b0;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        write_released[q] = write_released[q] | (grant[c].valid & grant[c].write & (refill_entry[q].channel == c[0]) & (grant[c].hash == refill_entry[q].hash));
+      end
+    end
+  end
+
+  // refill wait state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refill_mask_q <= '0;
+      wait_write_q <= '0;
+      wait_tracker_q <= '0;
+      tracker_used_q <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        refill_mask_q[q] <= refill_mask_q[q] & ~pop;
+        if (write_released[q]) begin
+          wait_write_q[q] <= 1'b0;
+        end
+      end
+      for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+        for (int q = 0; q < NUM_QUEUES; q++) begin
+          if (port_live[p] && port_queue_q[p][q]) begin
+            refill_mask_q[q] <= refill_blocked[p] ? (refill_blockers[p] & ~pop) : '0;
+            wait_write_q[q] <= read_blocked[p];
+            wait_tracker_q[q] <= needs_tracker[p] & ~tracker_granted[p];
+          end
+        end
+      end
+      tracker_used_q <= (tracker_used_q & ~trackers_released) | (takes_tracker[0] ? port_tracker[0] : '0) | (takes_tracker[1] ? port_tracker[1] : '0);
+    end
+  end
+
+  // check-port choice for the next cycle
+  // A queue that may pop now asks again for its prefetched entry, which is
+  // in its refill register next cycle if the pop happens. Without a free
+  // slot it cannot pop, and then it cannot ask either.
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      logic ready;
+      logic from_refill;
+      ready = ~(|refill_mask_q[q]) & ~wait_write_q[q] & (~wait_tracker_q[q] | (|free_trackers));
+      if (may_pop[q]) begin
+        request[q] = ready & prefetch_valid[q] & two_free_slots[q];
+      end else begin
+        request[q] = ready & (refill_valid[q] | prefetch_valid[q]) & free_slot[q];
+      end
+      from_refill = refill_valid[q] & ~may_pop[q];
+      next_entry[q].write = from_refill ? refill_entry[q].write : prefetch_entry[q].write;
+      next_entry[q].channel = from_refill ? refill_entry[q].channel : prefetch_entry[q].channel;
+      next_entry[q].bank = from_refill ? refill_entry[q].bank : prefetch_entry[q].bank;
+      next_entry[q].row = from_refill ? refill_entry[q].row : prefetch_entry[q].row;
+      next_entry[q].hash = from_refill ? refill_entry[q].hash : prefetch_entry[q].hash;
+      next_entry[q].stamp = from_refill ? refill_entry[q].stamp : prefetch_entry[q].stamp;
+    end
+  end
+
+  // Port 0 searches up from the round-robin pointer and port 1 down from
+  // just below it, so they pick different queues whenever two ask.
+  always_comb begin
+    logic [NUM_QUEUES-1:0] at_or_after_pointer;
+    logic [NUM_QUEUES-1:0] upper;
+    logic [NUM_QUEUES-1:0] lower;
+    at_or_after_pointer = '1 << pointer_q;
+    upper = request & at_or_after_pointer;
+    lower = request & ~at_or_after_pointer;
+    pick_up = (|upper) ? lowest(upper) : lowest(lower);
+    pick_down = (|lower) ? highest(lower) : highest(upper);
+    if (pick_down == pick_up) begin
+      pick_down = '0;
+    end
+  end
+
+  always_comb begin
+    port_entry_next = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      port_entry_next[0] = port_entry_next[0] | (pick_up[q] ? next_entry[q] : '0);
+      port_entry_next[1] = port_entry_next[1] | (pick_down[q] ? next_entry[q] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid_q <= '0;
+      port_queue_q <= '0;
+      port_speculative_q <= '0;
+      popped_q <= '0;
+      pointer_q <= '0;
+    end else begin
+      port_valid_q[0] <= |pick_up;
+      port_valid_q[1] <= |pick_down;
+      port_queue_q[0] <= pick_up;
+      port_queue_q[1] <= pick_down;
+      port_speculative_q[0] <= |(pick_up & may_pop);
+      port_speculative_q[1] <= |(pick_down & may_pop);
+      popped_q <= pop;
+      if (|pick_up) begin
+        pointer_q <= encode(pick_up) + QUEUE_BITS'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_entry_q <= port_entry_next;
+  end
+
+  // stamp counter
+  // The counter stops at the last value of its quadrant while any entry
+  // stamped in the quadrant before is still waiting, so live stamps stay
+  // within half the range and compare correctly modulo the range.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stamp_q <= '0;
+      stale_seen_q <= 1'b0;
+    end else begin
+      stale_seen_q <= stale_seen;
+      if (!(stale_seen_q && (&stamp_q[STAMP_MSB-2:0]))) begin
+        stamp_q <= stamp_q + STAMP_BITS'(1);
+      end
+    end
+  end
+
+  assign stamp = stamp_q;
+  assign stale_quadrant = stamp_q[STAMP_MSB -: 2] - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((port_queue_q[0] & port_queue_q[1]) == '0);
+      assert ((pop & ~refill_valid) == '0);
+      assert (!(takes_tracker[0] && takes_tracker[1] && (port_tracker[0] == port_tracker[1])));
+      assert ((tracker_used_q & (takes_tracker[0] ? port_tracker[0] : '0)) == '0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,168 @@
+// SRAM queue of one port and class.
+// Requests are written on the port clock at an address that clk_arb moves
+// only on the clk_arb edges that are also port-clock edges. The read side
+// keeps the head of the queue in a refill register, with the next entry
+// already read out of the SRAM behind it, so the refill can pop every cycle.
+// Occupancy, returned credits and the drain after a port reset are counted on
+// clk_arb.
+module mpa_queue
+  import mpa_pkg::*;
+#(
+  parameter logic QUEUE_CLASS = 1'b0
+) (
+  input logic clk,
+  input logic reset,
+  input logic port_clk,
+  input logic port_edge,
+  input logic domain_reset,
+  input logic port_idle,
+
+  // ingress
+  input logic held_valid,
+  input logic held_class,
+  input entry_t held_entry,
+  output logic ready_allow,
+  output logic credit_send,
+
+  // arrival stamp
+  input logic [STAMP_BITS-1:0] stamp,
+  input logic [1:0] stale_quadrant,
+  output logic stale_entry,
+
+  // read side
+  input logic pop,
+  output logic refill_valid,
+  output entry_t refill_entry,
+  output logic prefetch_valid,
+  output entry_t prefetch_entry,
+
+  // grants of the previous cycle
+  input logic [NUM_CHANNELS-1:0] granted,
+  output logic idle
+);
+
+  localparam int PAD_BITS = 64 - ENTRY_BITS;
+  localparam int COUNT_BITS = QUEUE_ADDR_BITS + 1;
+  localparam int QUADRANT_MSB = STAMP_BITS - 1;
+
+  logic write_enable;
+  logic written;
+  entry_t stamped_entry;
+  logic [63:0] write_data;
+  // The top bit of the SRAM word is padding.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic read_enable;
+  logic refill_load;
+
+  logic [QUEUE_ADDR_BITS-1:0] write_pointer_q;
+  logic [QUEUE_ADDR_BITS-1:0] read_pointer_q;
+  logic [COUNT_BITS-1:0] unread_q;
+  logic [COUNT_BITS-1:0] occupancy_q;
+  logic [COUNT_BITS-1:0] credits_q;
+  logic [COUNT_BITS-1:0] credits_next;
+  logic [1:0] grant_count;
+  logic credit_send_q;
+  logic draining_q;
+  logic prefetch_valid_q;
+  logic refill_valid_q;
+  entry_t refill_entry_q;
+
+  // write side
+  assign write_enable = held_valid & (held_class == QUEUE_CLASS);
+  assign written = port_edge & write_enable;
+
+  always_comb begin
+    stamped_entry = held_entry;
+    stamped_entry.stamp = stamp;
+  end
+
+  assign write_data = {{PAD_BITS{1'b0}}, stamped_entry};
+
+  mpa_sram_64x64 u_sram (
+    .rclk(clk),
+    .read_enable(read_enable),
+    .read_address(read_pointer_q),
+    .read_data(read_data),
+    .wclk(port_clk),
+    .write_enable(write_enable),
+    .write_address(write_pointer_q),
+    .write_data(write_data)
+  );
+
+  // read side
+  // The SRAM output holds between reads, so it serves as the prefetch
+  // stage behind the refill register.
+  assign prefetch_entry = read_data[ENTRY_BITS-1:0];
+  assign refill_load = prefetch_valid_q & (~refill_valid_q | pop);
+  assign read_enable = (unread_q != '0) & (~prefetch_valid_q | refill_load);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      unread_q <= '0;
+      prefetch_valid_q <= 1'b0;
+      refill_valid_q <= 1'b0;
+    end else begin
+      write_pointer_q <= write_pointer_q + QUEUE_ADDR_BITS'(written);
+      read_pointer_q <= read_pointer_q + QUEUE_ADDR_BITS'(read_enable);
+      unread_q <= unread_q + COUNT_BITS'(written) - COUNT_BITS'(read_enable);
+      prefetch_valid_q <= read_enable | (prefetch_valid_q & ~refill_load);
+      refill_valid_q <= refill_load | (refill_valid_q & ~pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_load) begin
+      refill_entry_q <= prefetch_entry;
+    end
+  end
+
+  assign refill_valid = refill_valid_q;
+  assign refill_entry = refill_entry_q;
+  assign prefetch_valid = prefetch_valid_q;
+
+  // occupancy and credits
+  // Credits freed while the port drains after its own reset are dropped,
+  // because the master restores all its credits when ready rises.
+  assign grant_count = {1'b0, granted[0]} + {1'b0, granted[1]};
+
+  always_comb begin
+    credits_next = credits_q + COUNT_BITS'(grant_count) - COUNT_BITS'(port_edge & credit_send_q);
+    if (draining_q) begin
+      credits_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      occupancy_q <= '0;
+      credits_q <= '0;
+      credit_send_q <= 1'b0;
+      draining_q <= 1'b1;
+    end else begin
+      occupancy_q <= occupancy_q + COUNT_BITS'(written) - COUNT_BITS'(grant_count);
+      credits_q <= credits_next;
+      credit_send_q <= credits_next != '0;
+      draining_q <= domain_reset | (draining_q & ~port_idle);
+    end
+  end
+
+  assign credit_send = credit_send_q;
+  assign ready_allow = ~draining_q & ~reset;
+  assign idle = (occupancy_q == '0) & (credits_q == '0);
+
+  // stamp counter pause
+  assign stale_entry = (refill_valid_q & (refill_entry_q.stamp[QUADRANT_MSB -: 2] == stale_quadrant)) | (prefetch_valid_q & (prefetch_entry.stamp[QUADRANT_MSB -: 2] == stale_quadrant));
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(written && (occupancy_q == COUNT_BITS'(QUEUE_ENTRIES))));
+      assert (!(pop && !refill_valid_q));
+      assert (occupancy_q >= COUNT_BITS'(grant_count));
+    end
+  end
+
+endmodule

@@ -1,0 +1,323 @@
+// Lookahead window of one queue.
+// The oldest entries of the queue sit in WINDOW_DEPTH slots that never shift,
+// with an age matrix for the order in which they were filled. Each slot's row
+// tag follows the registered bank events of its channel, and every cycle the
+// best eligible slot per channel is registered as that channel's candidate:
+// aged first, then hits, then the rest, oldest first among equals. The
+// registers run on their own clock gate, which opens while the window holds
+// an entry, its queue is on a check port, or the block is in reset.
+module mpa_window
+  import mpa_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 4
+) (
+  input logic clk,
+  input logic reset,
+  input logic scan_mode,
+
+  // refill
+  input logic on_port,
+  input logic enter,
+  input entry_t refill_entry,
+  input row_tag_t enter_row_tag,
+  input logic [NUM_TRACKERS-1:0] enter_trackers,
+
+  // grants of the previous cycle
+  input logic [NUM_CHANNELS-1:0] grant_here,
+  input logic [NUM_CHANNELS-1:0][WINDOW_DEPTH-1:0] grant_slot,
+
+  // channel state
+  input bank_event_t [NUM_CHANNELS-1:0] bank_event,
+  input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_blocked,
+  input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_has_hit,
+  input logic [NUM_CHANNELS-1:0] ids_exhausted,
+  input logic [NUM_TRACKERS-1:0] trackers_busy,
+  input logic port_enable,
+  input logic [WAIT_BITS-1:0] aging_limit,
+
+  // tracker bits set by the check unit
+  input logic [WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] set_trackers,
+
+  // state seen by the other units
+  output slot_view_t [WINDOW_DEPTH-1:0] slots,
+  output logic [WINDOW_DEPTH-1:0][STAMP_BITS-1:0] slot_stamps,
+  output slot_view_t [NUM_CHANNELS-1:0] granted_slots,
+  output logic [NUM_CHANNELS-1:0][STAMP_BITS-1:0] granted_stamps,
+  output logic free_slot,
+  output logic two_free_slots,
+  output logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] hit_banks,
+  output logic [NUM_TRACKERS-1:0] read_trackers,
+  output logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] freed_trackers,
+
+  output candidate_t [NUM_CHANNELS-1:0] candidate
+);
+
+  localparam int NUM_PAIRS = WINDOW_DEPTH * (WINDOW_DEPTH - 1) / 2;
+  localparam logic [WAIT_BITS-1:0] WAIT_MAX = '1;
+
+  // position of the pair (i, j), i < j, in the age matrix
+  function automatic int pair_index(input int i, input int j);
+    return i * WINDOW_DEPTH - i * (i + 1) / 2 + j - i - 1;
+  endfunction
+
+  logic gated_clk;
+  logic active;
+
+  logic [WINDOW_DEPTH-1:0] valid_q;
+  entry_t [WINDOW_DEPTH-1:0] entry_q;
+  row_tag_t [WINDOW_DEPTH-1:0] row_tag_q;
+  logic [WINDOW_DEPTH-1:0][WAIT_BITS-1:0] wait_q;
+  logic [WINDOW_DEPTH-1:0] aged_q;
+  logic [WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] trackers_q;
+  logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] order_mask_q;
+  logic [NUM_PAIRS-1:0] filled_first_q;
+  candidate_t [NUM_CHANNELS-1:0] candidate_q;
+
+  logic [WINDOW_DEPTH-1:0] freeing;
+  logic [WINDOW_DEPTH-1:0] live;
+  logic [WINDOW_DEPTH-1:0] open_slots;
+  logic [WINDOW_DEPTH-1:0] enter_slot;
+  logic [WINDOW_DEPTH-1:0] same_address;
+  logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] older;
+  row_tag_t [WINDOW_DEPTH-1:0] row_tag_next;
+  logic [WINDOW_DEPTH-1:0][WAIT_BITS-1:0] wait_next;
+  logic [WINDOW_DEPTH-1:0] aged_next;
+  logic [WINDOW_DEPTH-1:0] activated;
+  logic [WINDOW_DEPTH-1:0] precharged;
+  logic [WINDOW_DEPTH-1:0] eligible;
+  logic [WINDOW_DEPTH-1:0][1:0] rank;
+  logic [WINDOW_DEPTH-1:0] best;
+  candidate_t [NUM_CHANNELS-1:0] candidate_next;
+
+  // clock gate
+  assign active = reset | on_port | (|valid_q);
+
+  mpa_clock_gate u_clock_gate (
+    .clk_in(clk),
+    .enable(active),
+    .test_enable(scan_mode),
+    .clk_out(gated_clk)
+  );
+
+  // slots freed by the previous cycle's grants
+  always_comb begin
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      freeing[s] = 1'b0;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        freeing[s] = freeing[s] | (grant_here[c] & grant_slot[c][s]);
+      end
+    end
+  end
+
+  assign live = valid_q & ~freeing;
+  assign open_slots = ~valid_q | freeing;
+  assign enter_slot = open_slots & (~open_slots + WINDOW_DEPTH'(1));
+  assign free_slot = |open_slots;
+  assign two_free_slots = |(open_slots & (open_slots - WINDOW_DEPTH'(1)));
+
+  // age order
+  always_comb begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      for (int j = 0; j < WINDOW_DEPTH; j++) begin
+        if (i < j) begin
+          older[i][j] = filled_first_q[pair_index(i, j)];
+        end else if (i > j) begin
+          older[i][j] = ~filled_first_q[pair_index(j, i)];
+        end else begin
+          older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // older slots of this queue to the entering address
+  always_comb begin
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      same_address[s] = live[s] & (entry_q[s].hash == refill_entry.hash) & (entry_q[s].channel == refill_entry.channel);
+    end
+  end
+
+  // row tags follow the bank events
+  always_comb begin
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      bank_event_t slot_event;
+      slot_event = bank_event[entry_q[s].channel];
+      activated[s] = slot_event.act_valid & (slot_event.act_bank == entry_q[s].bank);
+      precharged[s] = slot_event.pre_valid & (slot_event.pre_all | (slot_event.pre_bank == entry_q[s].bank));
+      row_tag_next[s] = row_tag_q[s];
+      if (activated[s]) begin
+        row_tag_next[s] = (slot_event.act_row == entry_q[s].row) ? TAG_HIT : TAG_CONFLICT;
+      end else if (precharged[s]) begin
+        row_tag_next[s] = TAG_MISS;
+      end
+    end
+  end
+
+  // wait counts
+  always_comb begin
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      wait_next[s] = (wait_q[s] == WAIT_MAX) ? wait_q[s] : wait_q[s] + WAIT_BITS'(1);
+      aged_next[s] = wait_next[s] > aging_limit;
+    end
+  end
+
+  // eligibility
+  always_comb begin
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      logic channel;
+      logic [BANK_BITS-1:0] bank;
+      logic conflict_held;
+      logic access_held;
+      logic order_held;
+      channel = entry_q[s].channel;
+      bank = entry_q[s].bank;
+      conflict_held = (row_tag_q[s] == TAG_CONFLICT) & bank_has_hit[channel][bank] & ~aged_q[s];
+      access_held = entry_q[s].write ? |(trackers_q[s] & trackers_busy) : ids_exhausted[channel];
+      order_held = |(order_mask_q[s] & ~freeing);
+      eligible[s] = live[s] & port_enable & ~bank_blocked[channel][bank] & ~conflict_held & ~access_held & ~order_held;
+      rank[s] = aged_q[s] ? 2'd2 : ((row_tag_q[s] == TAG_HIT) ? 2'd1 : 2'd0);
+    end
+  end
+
+  // best slot per channel
+  always_comb begin
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      best[s] = eligible[s];
+      for (int j = 0; j < WINDOW_DEPTH; j++) begin
+        if (j != s) begin
+          logic beats;
+          beats = (rank[j] > rank[s]) | ((rank[j] == rank[s]) & older[j][s]);
+          best[s] = best[s] & ~(eligible[j] & (entry_q[j].channel == entry_q[s].channel) & beats);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      candidate_next[c] = '0;
+      for (int s = 0; s < WINDOW_DEPTH; s++) begin
+        candidate_t offer;
+        offer.valid = 1'b1;
+        offer.slot = SLOT_BITS'(s);
+        offer.aged = aged_q[s];
+        offer.row_tag = row_tag_q[s];
+        offer.write = entry_q[s].write;
+        offer.bank = entry_q[s].bank;
+        offer.row = entry_q[s].row;
+        offer.column = entry_q[s].column;
+        offer.tag = entry_q[s].tag;
+        if (best[s] && (entry_q[s].channel == c[0])) begin
+          candidate_next[c] = candidate_next[c] | offer;
+        end
+      end
+    end
+  end
+
+  assign candidate = candidate_q;
+
+  // slot state
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      valid_q <= '0;
+      candidate_q <= '0;
+    end else begin
+      valid_q <= (valid_q & ~freeing) | (enter ? enter_slot : '0);
+      candidate_q <= candidate_next;
+    end
+  end
+
+  // slot contents
+  // Contents have no reset: everything read from a slot is qualified by its
+  // valid bit.
+  always_ff @(posedge gated_clk) begin
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      if (enter && enter_slot[s]) begin
+        entry_q[s] <= refill_entry;
+        row_tag_q[s] <= enter_row_tag;
+        wait_q[s] <= '0;
+        aged_q[s] <= 1'b0;
+        trackers_q[s] <= enter_trackers;
+        order_mask_q[s] <= same_address;
+      end else begin
+        row_tag_q[s] <= row_tag_next[s];
+        wait_q[s] <= wait_next[s];
+        aged_q[s] <= aged_next[s];
+        trackers_q[s] <= trackers_q[s] | set_trackers[s];
+        order_mask_q[s] <= order_mask_q[s] & ~freeing;
+      end
+    end
+  end
+
+  // fill order
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      for (int j = i + 1; j < WINDOW_DEPTH; j++) begin
+        if (enter && enter_slot[j]) begin
+          filled_first_q[pair_index(i, j)] <= 1'b1;
+        end else if (enter && enter_slot[i]) begin
+          filled_first_q[pair_index(i, j)] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // views for the check unit and the top
+  always_comb begin
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      slots[s].valid = live[s];
+      slots[s].write = entry_q[s].write;
+      slots[s].channel = entry_q[s].channel;
+      slots[s].hash = entry_q[s].hash;
+      slot_stamps[s] = entry_q[s].stamp;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      granted_slots[c] = '0;
+      granted_stamps[c] = '0;
+      freed_trackers[c] = '0;
+      for (int s = 0; s < WINDOW_DEPTH; s++) begin
+        if (grant_here[c] && grant_slot[c][s]) begin
+          granted_slots[c].valid = valid_q[s];
+          granted_slots[c].write = entry_q[s].write;
+          granted_slots[c].channel = entry_q[s].channel;
+          granted_slots[c].hash = entry_q[s].hash;
+          granted_stamps[c] = entry_q[s].stamp;
+          freed_trackers[c] = trackers_q[s];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    hit_banks = '0;
+    read_trackers = '0;
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      if (valid_q[s] && (row_tag_q[s] == TAG_HIT)) begin
+        hit_banks[entry_q[s].channel][entry_q[s].bank] = 1'b1;
+      end
+      read_trackers = read_trackers | ((valid_q[s] & ~entry_q[s].write) ? trackers_q[s] : '0);
+    end
+  end
+
+  // same-address entries of one queue leave in arrival order
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        for (int s = 0; s < WINDOW_DEPTH; s++) begin
+          if (grant_here[c] && grant_slot[c][s]) begin
+            assert (valid_q[s]);
+            for (int j = 0; j < WINDOW_DEPTH; j++) begin
+              assert (!(live[j] && older[j][s] && (entry_q[j].hash == entry_q[s].hash) && (entry_q[j].channel == entry_q[s].channel)));
+            end
+          end
+        end
+      end
+      assert (!(enter && !free_slot));
+      assert (!(enter && (refill_entry.hash != address_hash(refill_entry.channel, refill_entry.bank, refill_entry.row, refill_entry.column))));
+    end
+  end
+
+endmodule
