@@ -82,7 +82,8 @@
       "+test=inflight",
       "+test=registers",
       "+test=aging"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/mpa_model.py",

@@ -280,7 +280,7 @@ A command transfers on a ``clk_arb`` edge at which ``cmd_valid`` and ``cmd_ready
 Bank events
 -----------
 
-The back-end reports each activate (``act_valid`` with bank and row) and each precharge (``pre_valid`` with a bank, or with ``pre_all`` for all banks). Events are registered once at the input and applied in the next cycle to the bank shadow and to the row tag of every window entry at once. An activate and a precharge may come in one cycle only for different banks. A precharge closes the bank, an activate opens the row. Each event also makes its bank busy: after an activate for ``ACT_BUSY`` cycles, after a precharge for ``PRE_BUSY`` cycles (register ``BANK_TIMING``). No command to a busy bank is granted. Seen at the ports, no command to bank b is first presented within ``ACT_BUSY`` cycles after the cycle in which an activate of bank b was presented (``PRE_BUSY`` after a precharge).
+The back-end reports each activate (``act_valid`` with bank and row) and each precharge (``pre_valid`` with a bank, or with ``pre_all`` for all banks). Events are registered once at the input and applied in the next cycle to the bank shadow and to the row tag of every window entry at once. An activate and a precharge may come in one cycle only for different banks. A precharge closes the bank, an activate opens the row. Each event also makes its bank busy: after an activate for ``ACT_BUSY`` cycles, after a precharge for ``PRE_BUSY`` cycles (register ``BANK_TIMING``). No command to a busy bank is granted. Seen at the ports, when an activate of bank b is presented in cycle e, no command to bank b is first presented in cycles e + 2 to e + ``ACT_BUSY`` + 1 (``PRE_BUSY`` after a precharge). A command already granted when the event arrives can still appear in cycle e + 1. Values of ``ACT_BUSY`` and ``PRE_BUSY`` below 3 act as 3.
 
 Read ids and in-flight reads
 ----------------------------

@@ -1,0 +1,3031 @@
+// Self-checking top-level testbench of mpa
+module mpa_tb;
+  import mpa_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Clocks and resets
+
+  real period_ns = 1.17647;
+  real half_period = 0.588;
+  logic clk_arb = 1'b0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic arb_rst_n = 1'b0;
+  logic port_rst_n = 1'b0;
+  logic low_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // Request ports by number: cpu gpu npu isp vid dsp saf dma
+
+  logic req_valid[PORTS];
+  logic [63:0] req_data[PORTS];
+  wire req_ready[PORTS];
+  wire [1:0] credit[PORTS];
+
+  // AHB-Lite
+
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // Channel back-ends
+
+  wire cmd_valid[CHANNELS];
+  wire [42:0] cmd_data[CHANNELS];
+  logic cmd_ready[CHANNELS];
+  logic act_valid[CHANNELS];
+  logic [3:0] act_bank[CHANNELS];
+  logic [15:0] act_row[CHANNELS];
+  logic pre_valid[CHANNELS];
+  logic pre_all[CHANNELS];
+  logic [3:0] pre_bank[CHANNELS];
+  logic rd_done_valid[CHANNELS];
+  logic [4:0] rd_done_id[CHANNELS];
+
+  wire div_port_phase;
+  wire [1:0] div_low_phase;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  mpa dut (
+    .clk_arb(clk_arb),
+    .arb_rst_n(arb_rst_n),
+    .port_rst_n(port_rst_n),
+    .low_rst_n(low_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .scan_clk(scan_clk),
+    .fast_cpu_req_valid(req_valid[0]),
+    .fast_cpu_req_ready(req_ready[0]),
+    .fast_cpu_req_data(req_data[0]),
+    .fast_cpu_credit(credit[0]),
+    .fast_gpu_req_valid(req_valid[1]),
+    .fast_gpu_req_ready(req_ready[1]),
+    .fast_gpu_req_data(req_data[1]),
+    .fast_gpu_credit(credit[1]),
+    .fast_npu_req_valid(req_valid[2]),
+    .fast_npu_req_ready(req_ready[2]),
+    .fast_npu_req_data(req_data[2]),
+    .fast_npu_credit(credit[2]),
+    .fast_isp_req_valid(req_valid[3]),
+    .fast_isp_req_ready(req_ready[3]),
+    .fast_isp_req_data(req_data[3]),
+    .fast_isp_credit(credit[3]),
+    .fast_vid_req_valid(req_valid[4]),
+    .fast_vid_req_ready(req_ready[4]),
+    .fast_vid_req_data(req_data[4]),
+    .fast_vid_credit(credit[4]),
+    .fast_dsp_req_valid(req_valid[5]),
+    .fast_dsp_req_ready(req_ready[5]),
+    .fast_dsp_req_data(req_data[5]),
+    .fast_dsp_credit(credit[5]),
+    .low_saf_req_valid(req_valid[6]),
+    .low_saf_req_ready(req_ready[6]),
+    .low_saf_req_data(req_data[6]),
+    .low_saf_credit(credit[6]),
+    .low_dma_req_valid(req_valid[7]),
+    .low_dma_req_ready(req_ready[7]),
+    .low_dma_req_data(req_data[7]),
+    .low_dma_credit(credit[7]),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .ch0_cmd_valid(cmd_valid[0]),
+    .ch0_cmd_ready(cmd_ready[0]),
+    .ch0_cmd_data(cmd_data[0]),
+    .ch0_act_valid(act_valid[0]),
+    .ch0_act_bank(act_bank[0]),
+    .ch0_act_row(act_row[0]),
+    .ch0_pre_valid(pre_valid[0]),
+    .ch0_pre_all(pre_all[0]),
+    .ch0_pre_bank(pre_bank[0]),
+    .ch0_rd_done_valid(rd_done_valid[0]),
+    .ch0_rd_done_id(rd_done_id[0]),
+    .ch1_cmd_valid(cmd_valid[1]),
+    .ch1_cmd_ready(cmd_ready[1]),
+    .ch1_cmd_data(cmd_data[1]),
+    .ch1_act_valid(act_valid[1]),
+    .ch1_act_bank(act_bank[1]),
+    .ch1_act_row(act_row[1]),
+    .ch1_pre_valid(pre_valid[1]),
+    .ch1_pre_all(pre_all[1]),
+    .ch1_pre_bank(pre_bank[1]),
+    .ch1_rd_done_valid(rd_done_valid[1]),
+    .ch1_rd_done_id(rd_done_id[1]),
+    .div_port_phase(div_port_phase),
+    .div_low_phase(div_low_phase),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run control
+
+  int cycle = 0;
+  bit checks_on = 1'b0;
+  int errors = 0;
+  int watchdog_limit = 200000;
+  string current_test = "";
+  int unsigned rng_state = 32'h2545_f491;
+
+  function automatic int unsigned rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int rnd_range(int lo, int hi);
+    if (hi <= lo) return lo;
+    return lo + int'(rnd() % unsigned'(hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int pct);
+    return int'(rnd() % 100) < pct;
+  endfunction
+
+  function automatic int max2(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic int min2(int a, int b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL [%s] cycle %0d: %s", current_test, cycle, msg);
+    if (errors == 40) $display("BENCH FAIL [%s] further failures not printed", current_test);
+  endfunction
+
+  function automatic void note(string msg);
+    $display("[%s] cycle %0d: %s", current_test, cycle, msg);
+  endfunction
+
+  // Requests and queues
+
+  request_t reqs[MAX_REQUESTS];
+  int request_count = 0;
+  int queue_list[QUEUES][$];
+  int open_reads[$];
+  int recent_done[$];
+  int inflight[CHANNELS][READ_IDS];
+  int inflight_count[CHANNELS];
+  int grant_count[PORTS];
+  int presented_total[PORTS][2];
+
+  // Masters
+
+  stimulus_t stim[PORTS][2][$];
+  int stim_seq = 0;
+  int credits[PORTS][2];
+  bit ready_seen[PORTS];
+  bit master_driving[PORTS];
+  stimulus_t master_current[PORTS];
+  bit master_pause[PORTS];
+  int tag_next[PORTS];
+  int last_port_edge[PORTS];
+  int last_accept_cycle[PORTS];
+  int last_accept_index[PORTS];
+  int owed[PORTS][2][$];
+  int last_pulse[PORTS][2];
+  int credit_slack = 4;
+  bit drain_pending[PORTS];
+  int ready_low_since[PORTS];
+  bit ready_stuck_reported[PORTS];
+  int first_access_cycle[PORTS];
+
+  // traffic generator profile per port
+  bit gen_on[PORTS];
+  int gen_rate[PORTS];
+  int gen_rt_pct[PORTS];
+  int gen_wr_pct[PORTS];
+  int gen_chan_mode[PORTS];
+  int gen_bank0[PORTS];
+  int gen_banks[PORTS];
+  int gen_row0[PORTS];
+  int gen_rows[PORTS];
+  int gen_count[PORTS];
+  int gen_col0[PORTS];
+  int gen_cols[PORTS];
+
+  // Back-end models
+
+  localparam int SLOTS = 1024;
+  int be_read_latency[CHANNELS];
+  int be_act_delay[CHANNELS];
+  int be_pre_delay[CHANNELS];
+  bit be_open[CHANNELS][BANKS];
+  int be_row[CHANNELS][BANKS];
+  int be_free[CHANNELS][BANKS];
+  bit slot_act[CHANNELS][SLOTS];
+  int slot_act_bank[CHANNELS][SLOTS];
+  int slot_act_row[CHANNELS][SLOTS];
+  bit slot_pre[CHANNELS][SLOTS];
+  bit slot_pre_all[CHANNELS][SLOTS];
+  int slot_pre_bank[CHANNELS][SLOTS];
+  int done_due[CHANNELS][$];
+  int done_id[CHANNELS][$];
+  int bogus_done_at[CHANNELS][$];
+  int bogus_done_id[CHANNELS][$];
+  int stall_pct[CHANNELS];
+  int stall_max[CHANNELS];
+  int stall_left[CHANNELS];
+  bit stall_force[CHANNELS];
+
+  // back-end actions at a given cycle: 0 refresh, 1 precharge bank, 2 activate row
+  int action_at[$];
+  int action_kind[$];
+  int action_chan[$];
+  int action_bank[$];
+  int action_row[$];
+  bit first_cycle_act_armed = 1'b0;
+  int first_cycle_act_chan;
+  int first_cycle_act_bank;
+  int first_cycle_act_row;
+  int first_cycle_done_chan = -1;
+  int first_cycle_done_id;
+
+  // Bank events as presented, and the block's view of them
+
+  int event_act_cycle[CHANNELS][BANKS];
+  int event_act_row[CHANNELS][BANKS];
+  int event_pre_cycle[CHANNELS][BANKS];
+  int act_count[CHANNELS][BANKS];
+  int act_log_row[CHANNELS][BANKS][$];
+  bit hist_act[CHANNELS][4];
+  int hist_act_bank[CHANNELS][4];
+  int hist_act_row[CHANNELS][4];
+  bit hist_pre[CHANNELS][4];
+  bit hist_pre_all[CHANNELS][4];
+  int hist_pre_bank[CHANNELS][4];
+  bit shadow_open[CHANNELS][BANKS];
+  int shadow_row[CHANNELS][BANKS];
+  bit wait_on[CHANNELS][BANKS];
+  int wait_row[CHANNELS][BANKS];
+  int wait_clear[CHANNELS][BANKS];
+
+  // Channel samples
+
+  bit s_cmd_valid[CHANNELS];
+  logic [42:0] s_cmd_data[CHANNELS];
+  bit s_cmd_ready[CHANNELS];
+  bit p_cmd_valid[CHANNELS];
+  logic [42:0] p_cmd_data[CHANNELS];
+  bit p_cmd_ready[CHANNELS];
+  int last_new_cycle[CHANNELS];
+  int last_new_queue[CHANNELS];
+  bit new_this_cycle[CHANNELS];
+
+  // Port and divider samples
+
+  bit s_ready[PORTS];
+  logic [1:0] s_credit[PORTS];
+  bit p_ready[PORTS];
+  logic [1:0] p_credit[PORTS];
+  logic [1:0] s_phase;
+  logic s_port_phase;
+  logic [1:0] p_phase;
+  bit arb_releasing = 1'b0;
+  bit arb_releasing_edge = 1'b0;
+  int arb_release_cycle = 0;
+  int base_cycle = 0;
+  int low_edge_ref = 0;
+  int restart_count = 0;
+  int domain_release[2] = '{0, 0};
+
+  // Configuration as used by the arbiter (clk_arb copies)
+
+  bit [7:0] cfg_enable = 8'hff;
+  int cfg_act_busy = 4;
+  int cfg_pre_busy = 4;
+  int cfg_weight[PORTS];
+  int cfg_aging[PORTS];
+  bit [7:0] cfg_prev_enable = 8'hff;
+  int cfg_prev_act_busy = 4;
+  int cfg_prev_pre_busy = 4;
+  bit cfg_settling = 1'b0;
+
+  // Register model (hclk side)
+
+  logic [31:0] reg_port_enable = RESET_PORT_ENABLE;
+  logic [31:0] reg_bank_timing = RESET_BANK_TIMING;
+  logic [31:0] reg_port_config[PORTS];
+  int snapshot_wait[PORTS];
+
+  // Throughput figure
+
+  bit measuring = 1'b0;
+  int measure_hold_until = 0;
+  int work_cycles[CHANNELS];
+  int served_cycles[CHANNELS];
+  int work_now[CHANNELS];
+
+  // Idle latency figure and case bookkeeping
+
+  int idle_latency_max = 0;
+  int case_index[PORTS][256];
+  bit case_running = 1'b0;
+
+  function automatic int effective_act_busy();
+    return cfg_settling ? min2(cfg_act_busy, cfg_prev_act_busy) : cfg_act_busy;
+  endfunction
+
+  function automatic int effective_pre_busy();
+    return cfg_settling ? min2(cfg_pre_busy, cfg_prev_pre_busy) : cfg_pre_busy;
+  endfunction
+
+  function automatic bit older(int a, int b);
+    if (reqs[a].stamp != reqs[b].stamp) return reqs[a].stamp < reqs[b].stamp;
+    if (reqs[a].write != reqs[b].write) return !reqs[a].write;
+    return reqs[a].accept < reqs[b].accept;
+  endfunction
+
+  function automatic string describe(int index);
+    return $sformatf("%s %s %s tag %0d addr %08h (ch %0d bank %0d row %04h col %0d) accepted %0d",
+                     port_name(reqs[index].port), reqs[index].cls != 0 ? "rt" : "be",
+                     reqs[index].write ? "wr" : "rd", reqs[index].tag, reqs[index].addr,
+                     reqs[index].chan, reqs[index].bank, reqs[index].row, reqs[index].col,
+                     reqs[index].accept);
+  endfunction
+
+  function automatic bit domain_in_reset(int port);
+    if (arb_rst_n !== 1'b1) return 1'b1;
+    if (is_low_port(port)) return low_rst_n !== 1'b1;
+    return port_rst_n !== 1'b1;
+  endfunction
+
+  // Model state at start and after resets
+
+  localparam int NEVER = 32'h3fff_ffff;
+
+  function automatic void clear_bank_view();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        shadow_open[c][b] = 1'b0;
+        shadow_row[c][b] = 0;
+        wait_on[c][b] = 1'b0;
+        wait_row[c][b] = 0;
+        wait_clear[c][b] = NEVER;
+        event_act_cycle[c][b] = -1000;
+        event_act_row[c][b] = -1;
+        event_pre_cycle[c][b] = -1000;
+      end
+      for (int i = 0; i < 4; i++) begin
+        hist_act[c][i] = 1'b0;
+        hist_pre[c][i] = 1'b0;
+        hist_pre_all[c][i] = 1'b0;
+        hist_act_bank[c][i] = 0;
+        hist_act_row[c][i] = 0;
+        hist_pre_bank[c][i] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void backend_clear();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        be_open[c][b] = 1'b0;
+        be_row[c][b] = 0;
+        be_free[c][b] = 0;
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        slot_act[c][i] = 1'b0;
+        slot_pre[c][i] = 1'b0;
+        slot_pre_all[c][i] = 1'b0;
+      end
+      done_due[c].delete();
+      done_id[c].delete();
+      bogus_done_at[c].delete();
+      bogus_done_id[c].delete();
+      stall_left[c] = 0;
+      act_valid[c] = 1'b0;
+      act_bank[c] = '0;
+      act_row[c] = '0;
+      pre_valid[c] = 1'b0;
+      pre_all[c] = 1'b0;
+      pre_bank[c] = '0;
+      rd_done_valid[c] = 1'b0;
+      rd_done_id[c] = '0;
+    end
+    action_at.delete();
+    action_kind.delete();
+    action_chan.delete();
+    action_bank.delete();
+    action_row.delete();
+  endfunction
+
+  function automatic void config_to_reset();
+    cfg_enable = RESET_PORT_ENABLE[7:0];
+    cfg_act_busy = int'(RESET_BANK_TIMING[5:0]);
+    cfg_pre_busy = int'(RESET_BANK_TIMING[13:8]);
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_weight[p] = int'(RESET_PORT_CONFIG[7:0]);
+      cfg_aging[p] = int'(RESET_PORT_CONFIG[25:16]);
+    end
+    cfg_prev_enable = cfg_enable;
+    cfg_prev_act_busy = cfg_act_busy;
+    cfg_prev_pre_busy = cfg_pre_busy;
+    cfg_settling = 1'b0;
+  endfunction
+
+  function automatic void registers_to_reset();
+    reg_port_enable = RESET_PORT_ENABLE;
+    reg_bank_timing = RESET_BANK_TIMING;
+    for (int p = 0; p < PORTS; p++) reg_port_config[p] = RESET_PORT_CONFIG;
+  endfunction
+
+  function automatic void bench_init();
+    for (int p = 0; p < PORTS; p++) begin
+      req_valid[p] = 1'b0;
+      req_data[p] = '0;
+      stim[p][0].delete();
+      stim[p][1].delete();
+      credits[p][0] = 0;
+      credits[p][1] = 0;
+      ready_seen[p] = 1'b0;
+      master_driving[p] = 1'b0;
+      master_pause[p] = 1'b0;
+      tag_next[p] = 0;
+      last_port_edge[p] = -100;
+      last_accept_cycle[p] = -200;
+      last_accept_index[p] = -1;
+      owed[p][0].delete();
+      owed[p][1].delete();
+      last_pulse[p][0] = 0;
+      last_pulse[p][1] = 0;
+      drain_pending[p] = 1'b1;
+      ready_low_since[p] = -1;
+      ready_stuck_reported[p] = 1'b0;
+      first_access_cycle[p] = -1;
+      gen_on[p] = 1'b0;
+      gen_rate[p] = 0;
+      gen_rt_pct[p] = 0;
+      gen_wr_pct[p] = 0;
+      gen_chan_mode[p] = 0;
+      gen_bank0[p] = 0;
+      gen_banks[p] = 1;
+      gen_row0[p] = 0;
+      gen_rows[p] = 1;
+      gen_count[p] = 0;
+      gen_col0[p] = 0;
+      gen_cols[p] = 32;
+      grant_count[p] = 0;
+      presented_total[p][0] = 0;
+      presented_total[p][1] = 0;
+      snapshot_wait[p] = 0;
+      s_ready[p] = 1'b0;
+      p_ready[p] = 1'b0;
+      s_credit[p] = '0;
+      p_credit[p] = '0;
+      for (int t = 0; t < 256; t++) case_index[p][t] = -1;
+    end
+    for (int q = 0; q < QUEUES; q++) queue_list[q].delete();
+    open_reads.delete();
+    recent_done.delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < READ_IDS; i++) inflight[c][i] = -1;
+      inflight_count[c] = 0;
+      be_read_latency[c] = 17;
+      be_act_delay[c] = 2;
+      be_pre_delay[c] = 2;
+      stall_pct[c] = 0;
+      stall_max[c] = 1;
+      stall_force[c] = 1'b0;
+      cmd_ready[c] = 1'b1;
+      s_cmd_valid[c] = 1'b0;
+      p_cmd_valid[c] = 1'b0;
+      s_cmd_ready[c] = 1'b1;
+      p_cmd_ready[c] = 1'b1;
+      s_cmd_data[c] = '0;
+      p_cmd_data[c] = '0;
+      last_new_cycle[c] = -10;
+      last_new_queue[c] = -1;
+      new_this_cycle[c] = 1'b0;
+      work_cycles[c] = 0;
+      served_cycles[c] = 0;
+      work_now[c] = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        act_count[c][b] = 0;
+        act_log_row[c][b].delete();
+      end
+    end
+    clear_bank_view();
+    backend_clear();
+    config_to_reset();
+    registers_to_reset();
+  endfunction
+
+  // Request bookkeeping
+
+  function automatic void remove_open_read(int index);
+    for (int i = 0; i < open_reads.size(); i++) begin
+      if (open_reads[i] == index) begin
+        open_reads.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void lose_request(int index);
+    int q;
+    q = 2 * reqs[index].port + reqs[index].cls;
+    for (int i = 0; i < queue_list[q].size(); i++) begin
+      if (queue_list[q][i] == index) begin
+        queue_list[q].delete(i);
+        break;
+      end
+    end
+    if (!reqs[index].write) remove_open_read(index);
+    reqs[index].state = ST_LOST;
+    reqs[index].credit_dropped = 1'b1;
+  endfunction
+
+  // A clk_arb reset empties the whole block and resets the back-ends with it.
+  function automatic void model_arb_reset();
+    for (int q = 0; q < QUEUES; q++) begin
+      foreach (queue_list[q][i]) begin
+        reqs[queue_list[q][i]].state = ST_LOST;
+        reqs[queue_list[q][i]].credit_dropped = 1'b1;
+      end
+      queue_list[q].delete();
+    end
+    foreach (open_reads[i]) begin
+      if (reqs[open_reads[i]].state == ST_PRESENTED) begin
+        reqs[open_reads[i]].state = ST_DONE;
+        reqs[open_reads[i]].done = cycle;
+      end
+    end
+    open_reads.delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < READ_IDS; i++) inflight[c][i] = -1;
+      inflight_count[c] = 0;
+      last_new_cycle[c] = -10;
+      p_cmd_valid[c] = 1'b0;
+      s_cmd_valid[c] = 1'b0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        foreach (owed[p][k][i]) reqs[owed[p][k][i]].credit_dropped = 1'b1;
+        owed[p][k].delete();
+      end
+      drain_pending[p] = 1'b1;
+      ready_seen[p] = 1'b0;
+      grant_count[p] = 0;
+    end
+    clear_bank_view();
+    backend_clear();
+    config_to_reset();
+  endfunction
+
+  // A port-domain reset drops the ingress registers and the waiting credits of its ports.
+  function automatic void model_domain_reset(int domain);
+    for (int p = 0; p < PORTS; p++) begin
+      if (int'(is_low_port(p)) != domain) continue;
+      if (last_accept_index[p] >= 0 && last_accept_cycle[p] == last_port_edge[p] &&
+          reqs[last_accept_index[p]].state == ST_ACCEPTED) begin
+        lose_request(last_accept_index[p]);
+      end
+      for (int k = 0; k < 2; k++) begin
+        foreach (queue_list[2 * p + k][i]) reqs[queue_list[2 * p + k][i]].credit_dropped = 1'b1;
+        foreach (owed[p][k][i]) reqs[owed[p][k][i]].credit_dropped = 1'b1;
+        owed[p][k].delete();
+      end
+      drain_pending[p] = 1'b1;
+      ready_seen[p] = 1'b0;
+    end
+  endfunction
+
+  // Masters
+
+  function automatic int next_tag(int port);
+    int t;
+    t = tag_next[port];
+    tag_next[port] = (t + 1) % 256;
+    return t;
+  endfunction
+
+  function automatic void push_stim(int port, int cls, bit write, logic [31:0] addr, int tag, int earliest);
+    stimulus_t s;
+    s.seq = stim_seq++;
+    s.cls = cls;
+    s.write = write;
+    s.addr = addr;
+    s.tag = tag;
+    s.earliest = earliest;
+    stim[port][cls].push_back(s);
+  endfunction
+
+  function automatic void generate_request(int port);
+    int cls;
+    int chan;
+    int bank;
+    int row;
+    int col;
+    bit write;
+    if (!gen_on[port]) return;
+    if (!chance(gen_rate[port])) return;
+    cls = chance(gen_rt_pct[port]) ? 1 : 0;
+    if (stim[port][cls].size() >= 2) return;
+    write = chance(gen_wr_pct[port]);
+    case (gen_chan_mode[port])
+      1: chan = gen_count[port] & 1;
+      2: chan = 0;
+      3: chan = 1;
+      default: chan = int'(rnd() & 1);
+    endcase
+    bank = (gen_bank0[port] + gen_count[port] % gen_banks[port]) % BANKS;
+    col = gen_col0[port] + (gen_count[port] / gen_banks[port]) % gen_cols[port];
+    row = gen_row0[port] + (gen_rows[port] > 1 ? rnd_range(0, gen_rows[port] - 1) : 0);
+    push_stim(port, cls, write, make_addr(chan, bank, row, col), next_tag(port), cycle);
+    gen_count[port]++;
+  endfunction
+
+  function automatic void accept_request(int port, stimulus_t s);
+    int index;
+    int q;
+    if (request_count >= MAX_REQUESTS) begin
+      fail("request table full");
+      return;
+    end
+    index = request_count++;
+    q = 2 * port + s.cls;
+    reqs[index].port = port;
+    reqs[index].cls = s.cls;
+    reqs[index].write = s.write;
+    reqs[index].addr = s.addr;
+    reqs[index].tag = s.tag;
+    reqs[index].chan = addr_channel(s.addr);
+    reqs[index].bank = addr_bank(s.addr);
+    reqs[index].row = addr_row(s.addr);
+    reqs[index].col = addr_column(s.addr);
+    reqs[index].accept = cycle;
+    reqs[index].stamp = cycle + port_period(port);
+    reqs[index].queue_was_empty = queue_list[q].size() == 0;
+    reqs[index].state = ST_ACCEPTED;
+    reqs[index].present = -1;
+    reqs[index].read_id = -1;
+    reqs[index].done = -1;
+    reqs[index].credit_dropped = 1'b0;
+    reqs[index].credited = 1'b0;
+    queue_list[q].push_back(index);
+    if (queue_list[q].size() > CREDITS)
+      fail($sformatf("queue %s %s holds %0d requests, above its 64 entries", port_name(port),
+                     s.cls != 0 ? "rt" : "be", queue_list[q].size()));
+    if (!s.write) open_reads.push_back(index);
+    last_accept_cycle[port] = cycle;
+    last_accept_index[port] = index;
+    credits[port][s.cls]--;
+    if (credits[port][s.cls] < 0) fail($sformatf("testbench master %s sent without a credit", port_name(port)));
+    if (case_running) case_index[port][s.tag] = index;
+  endfunction
+
+  function automatic void credit_pulse(int port, int cls);
+    int index;
+    if (drain_pending[port]) begin
+      fail($sformatf("%s returned a %s credit before req_ready rose after its reset", port_name(port),
+                     cls != 0 ? "rt" : "be"));
+      return;
+    end
+    if (owed[port][cls].size() == 0) begin
+      fail($sformatf("%s returned a %s credit with no granted request owing one", port_name(port),
+                     cls != 0 ? "rt" : "be"));
+      return;
+    end
+    index = owed[port][cls].pop_front();
+    reqs[index].credited = 1'b1;
+    last_pulse[port][cls] = cycle;
+    credits[port][cls]++;
+    if (credits[port][cls] > CREDITS) fail($sformatf("%s holds more than 64 credits", port_name(port)));
+    if (credits[port][cls] == CREDITS && queue_list[2 * port + cls].size() > 0)
+      fail($sformatf("%s %s credits back at 64 while %0d requests are not granted", port_name(port),
+                     cls != 0 ? "rt" : "be", queue_list[2 * port + cls].size()));
+  endfunction
+
+  function automatic void credit_deadline(int port, int cls);
+    int pp;
+    int deadline;
+    if (owed[port][cls].size() == 0) return;
+    pp = port_period(port);
+    deadline = max2(reqs[owed[port][cls][0]].present + (8 + credit_slack) * pp,
+                    last_pulse[port][cls] + (1 + credit_slack) * pp);
+    if (cycle > deadline) begin
+      fail($sformatf("%s %s credit not returned (%0d owed, oldest presented at %0d)", port_name(port),
+                     cls != 0 ? "rt" : "be", owed[port][cls].size(), reqs[owed[port][cls][0]].present));
+      last_pulse[port][cls] = cycle;
+    end
+  endfunction
+
+  function automatic void ready_rise(int port);
+    if (drain_pending[port]) begin
+      if (queue_list[2 * port].size() + queue_list[2 * port + 1].size() > 0)
+        fail($sformatf("%s req_ready rose with %0d requests still queued", port_name(port),
+                       queue_list[2 * port].size() + queue_list[2 * port + 1].size()));
+      drain_pending[port] = 1'b0;
+      first_access_cycle[port] = cycle;
+    end
+    credits[port][0] = CREDITS;
+    credits[port][1] = CREDITS;
+  endfunction
+
+  function automatic void pick_next(int port);
+    int best;
+    int pp;
+    best = -1;
+    pp = port_period(port);
+    if (master_pause[port]) return;
+    for (int k = 0; k < 2; k++) begin
+      if (stim[port][k].size() == 0) continue;
+      if (stim[port][k][0].earliest > cycle + pp) continue;
+      if (credits[port][k] <= 0 && s_ready[port]) continue;
+      if (best < 0 || stim[port][k][0].seq < stim[port][best][0].seq) best = k;
+    end
+    if (best < 0) return;
+    master_current[port] = stim[port][best].pop_front();
+    master_driving[port] = 1'b1;
+  endfunction
+
+  function automatic void master_edge(int port);
+    bit ready_now;
+    ready_now = s_ready[port];
+    last_port_edge[port] = cycle;
+    for (int k = 0; k < 2; k++) if (s_credit[port][k] === 1'b1) credit_pulse(port, k);
+    for (int k = 0; k < 2; k++) credit_deadline(port, k);
+    if (ready_now && !ready_seen[port]) ready_rise(port);
+    ready_seen[port] = ready_now;
+    if (master_driving[port] && req_valid[port] === 1'b1 && ready_now) begin
+      accept_request(port, master_current[port]);
+      master_driving[port] = 1'b0;
+    end
+    generate_request(port);
+    if (!master_driving[port]) pick_next(port);
+    if (master_driving[port]) begin
+      req_valid[port] = 1'b1;
+      req_data[port] = make_word(master_current[port].write, master_current[port].cls, master_current[port].tag,
+                                 master_current[port].addr);
+      req_data[port][5:0] = 6'(rnd());
+      req_data[port][63:42] = 22'(rnd());
+    end else begin
+      req_valid[port] = 1'b0;
+    end
+  endfunction
+
+  // Back-end event schedule
+
+  function automatic int find_act_slot(int c, int want, int bank);
+    int i;
+    for (int s = want; s < want + SLOTS - 8; s++) begin
+      i = s % SLOTS;
+      if (slot_act[c][i]) continue;
+      if (slot_pre[c][i] && (slot_pre_all[c][i] || slot_pre_bank[c][i] == bank)) continue;
+      return s;
+    end
+    fail("back-end event schedule full");
+    return want;
+  endfunction
+
+  function automatic int find_pre_slot(int c, int want, int bank, bit all);
+    int i;
+    for (int s = want; s < want + SLOTS - 8; s++) begin
+      i = s % SLOTS;
+      if (slot_pre[c][i]) continue;
+      if (slot_act[c][i] && (all || slot_act_bank[c][i] == bank)) continue;
+      return s;
+    end
+    fail("back-end event schedule full");
+    return want;
+  endfunction
+
+  function automatic void place_act(int c, int s, int bank, int row);
+    slot_act[c][s % SLOTS] = 1'b1;
+    slot_act_bank[c][s % SLOTS] = bank;
+    slot_act_row[c][s % SLOTS] = row;
+  endfunction
+
+  function automatic void place_pre(int c, int s, int bank, bit all);
+    slot_pre[c][s % SLOTS] = 1'b1;
+    slot_pre_all[c][s % SLOTS] = all;
+    slot_pre_bank[c][s % SLOTS] = bank;
+  endfunction
+
+  // The back-end opens the command's row before serving it, reporting the events this takes.
+  function automatic void backend_accept(int c, logic [42:0] d);
+    int bank;
+    int row;
+    int id;
+    int t;
+    int service;
+    int start;
+    int pre_at;
+    int act_at;
+    int due;
+    int k;
+    bank = int'(d[3:0]);
+    row = int'(d[19:4]);
+    id = int'(d[42:38]);
+    t = cycle - 1;
+    if (!(be_open[c][bank] && be_row[c][bank] == row)) begin
+      start = max2(cycle, be_free[c][bank]);
+      if (be_open[c][bank]) begin
+        pre_at = find_pre_slot(c, max2(start, t + be_pre_delay[c]), bank, 1'b0);
+        place_pre(c, pre_at, bank, 1'b0);
+        act_at = find_act_slot(c, pre_at + max2(1, be_act_delay[c]), bank);
+      end else begin
+        act_at = find_act_slot(c, max2(start, t + be_act_delay[c]), bank);
+      end
+      place_act(c, act_at, bank, row);
+      be_open[c][bank] = 1'b1;
+      be_row[c][bank] = row;
+      be_free[c][bank] = act_at + 1;
+      service = act_at;
+    end else begin
+      service = max2(t, be_free[c][bank] - 1);
+    end
+    if (d[25] == 1'b0) begin
+      due = max2(cycle, max2(service, t) + be_read_latency[c]);
+      k = done_due[c].size();
+      while (k > 0 && done_due[c][k - 1] > due) k--;
+      done_due[c].insert(k, due);
+      done_id[c].insert(k, id);
+    end
+  endfunction
+
+  function automatic void backend_action(int kind, int c, int bank, int row);
+    int s;
+    case (kind)
+      0: begin
+        s = find_pre_slot(c, cycle, 0, 1'b1);
+        place_pre(c, s, 0, 1'b1);
+        for (int b = 0; b < BANKS; b++) begin
+          if (be_free[c][b] <= s) be_open[c][b] = 1'b0;
+          be_free[c][b] = max2(be_free[c][b], s + 1);
+        end
+      end
+      1: begin
+        if (be_open[c][bank] && be_free[c][bank] <= cycle) begin
+          s = find_pre_slot(c, cycle, bank, 1'b0);
+          place_pre(c, s, bank, 1'b0);
+          be_open[c][bank] = 1'b0;
+          be_free[c][bank] = s + 1;
+        end
+      end
+      default: begin
+        if (!be_open[c][bank] && be_free[c][bank] <= cycle) begin
+          s = find_act_slot(c, cycle, bank);
+          place_act(c, s, bank, row);
+          be_open[c][bank] = 1'b1;
+          be_row[c][bank] = row;
+          be_free[c][bank] = s + 1;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void schedule_action(int at, int kind, int c, int bank, int row);
+    action_at.push_back(at);
+    action_kind.push_back(kind);
+    action_chan.push_back(c);
+    action_bank.push_back(bank);
+    action_row.push_back(row);
+  endfunction
+
+  function automatic void record_act(int c, int bank, int row);
+    event_act_cycle[c][bank] = cycle;
+    event_act_row[c][bank] = row;
+    act_count[c][bank]++;
+    act_log_row[c][bank].push_back(row);
+    if (wait_on[c][bank] && wait_row[c][bank] == row && wait_clear[c][bank] == NEVER) wait_clear[c][bank] = cycle + 2;
+  endfunction
+
+  function automatic void record_done(int c, int id, bit bogus);
+    int index;
+    index = inflight[c][id];
+    if (index < 0) begin
+      if (!bogus) fail($sformatf("testbench back-end returned free read id %0d on ch%0d", id, c));
+      return;
+    end
+    if (bogus) fail($sformatf("testbench chose read id %0d on ch%0d as free while it is taken", id, c));
+    reqs[index].state = ST_DONE;
+    reqs[index].done = cycle;
+    inflight[c][id] = -1;
+    inflight_count[c]--;
+    remove_open_read(index);
+    while (recent_done.size() > 0 && reqs[recent_done[0]].done < cycle - 2) void'(recent_done.pop_front());
+    recent_done.push_back(index);
+  endfunction
+
+  function automatic void backend_drive(int c);
+    int i;
+    bit quiet;
+    i = cycle % SLOTS;
+    quiet = arb_rst_n !== 1'b1 || arb_releasing_edge;
+    act_valid[c] = 1'b0;
+    pre_valid[c] = 1'b0;
+    pre_all[c] = 1'b0;
+    rd_done_valid[c] = 1'b0;
+    hist_act[c][cycle % 4] = 1'b0;
+    hist_pre[c][cycle % 4] = 1'b0;
+    if (quiet) return;
+
+    if (slot_act[c][i]) begin
+      act_valid[c] = 1'b1;
+      act_bank[c] = 4'(slot_act_bank[c][i]);
+      act_row[c] = 16'(slot_act_row[c][i]);
+      slot_act[c][i] = 1'b0;
+      hist_act[c][cycle % 4] = 1'b1;
+      hist_act_bank[c][cycle % 4] = slot_act_bank[c][i];
+      hist_act_row[c][cycle % 4] = slot_act_row[c][i];
+      record_act(c, slot_act_bank[c][i], slot_act_row[c][i]);
+    end
+
+    if (slot_pre[c][i]) begin
+      pre_valid[c] = 1'b1;
+      pre_all[c] = slot_pre_all[c][i];
+      pre_bank[c] = 4'(slot_pre_bank[c][i]);
+      slot_pre[c][i] = 1'b0;
+      hist_pre[c][cycle % 4] = 1'b1;
+      hist_pre_all[c][cycle % 4] = slot_pre_all[c][i];
+      hist_pre_bank[c][cycle % 4] = slot_pre_bank[c][i];
+      for (int b = 0; b < BANKS; b++)
+        if (slot_pre_all[c][i] || b == slot_pre_bank[c][i]) event_pre_cycle[c][b] = cycle;
+    end
+
+    if (bogus_done_at[c].size() > 0 && bogus_done_at[c][0] <= cycle) begin
+      rd_done_valid[c] = 1'b1;
+      rd_done_id[c] = 5'(bogus_done_id[c][0]);
+      record_done(c, bogus_done_id[c][0], 1'b1);
+      void'(bogus_done_at[c].pop_front());
+      void'(bogus_done_id[c].pop_front());
+    end else if (done_due[c].size() > 0 && done_due[c][0] <= cycle) begin
+      rd_done_valid[c] = 1'b1;
+      rd_done_id[c] = 5'(done_id[c][0]);
+      record_done(c, done_id[c][0], 1'b0);
+      void'(done_due[c].pop_front());
+      void'(done_id[c].pop_front());
+    end
+  endfunction
+
+  function automatic void drive_cmd_ready(int c);
+    bit ready;
+    if (stall_force[c]) begin
+      ready = 1'b0;
+    end else if (stall_left[c] > 0) begin
+      stall_left[c]--;
+      ready = 1'b0;
+    end else if (stall_pct[c] > 0 && chance(stall_pct[c])) begin
+      stall_left[c] = rnd_range(0, stall_max[c] - 1);
+      ready = 1'b0;
+    end else begin
+      ready = 1'b1;
+    end
+    cmd_ready[c] = ready;
+  endfunction
+
+  // Per clk_arb edge: transfers at this edge, then the inputs for the coming cycle
+
+  function automatic void on_edge();
+    bit fast_edge;
+    bit low_edge;
+    cycle++;
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", watchdog_limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    fast_edge = arb_rst_n === 1'b1 && div_port_phase === 1'b0;
+    low_edge = arb_rst_n === 1'b1 && div_low_phase === 2'd0;
+    if (low_edge) low_edge_ref = cycle;
+
+    if (arb_releasing_edge && div_low_phase === 2'd0) begin
+      arb_releasing_edge = 1'b0;
+      base_cycle = cycle - 1;
+      if (first_cycle_act_armed) begin
+        first_cycle_act_armed = 1'b0;
+        place_act(first_cycle_act_chan, cycle, first_cycle_act_bank, first_cycle_act_row);
+        be_open[first_cycle_act_chan][first_cycle_act_bank] = 1'b1;
+        be_row[first_cycle_act_chan][first_cycle_act_bank] = first_cycle_act_row;
+        be_free[first_cycle_act_chan][first_cycle_act_bank] = cycle + 1;
+      end
+      if (first_cycle_done_chan >= 0) begin
+        bogus_done_at[first_cycle_done_chan].push_front(cycle);
+        bogus_done_id[first_cycle_done_chan].push_front(first_cycle_done_id);
+        first_cycle_done_chan = -1;
+      end
+    end
+
+    for (int c = 0; c < CHANNELS; c++)
+      if (arb_rst_n === 1'b1 && s_cmd_valid[c] && cmd_ready[c] === 1'b1) backend_accept(c, s_cmd_data[c]);
+
+    for (int p = 0; p < PORTS; p++)
+      if (is_low_port(p) ? low_edge : fast_edge) master_edge(p);
+
+    for (int i = 0; i < action_at.size();) begin
+      if (action_at[i] <= cycle && arb_rst_n === 1'b1 && !arb_releasing_edge) begin
+        backend_action(action_kind[i], action_chan[i], action_bank[i], action_row[i]);
+        action_at.delete(i);
+        action_kind.delete(i);
+        action_chan.delete(i);
+        action_bank.delete(i);
+        action_row.delete(i);
+      end else begin
+        i++;
+      end
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      backend_drive(c);
+      drive_cmd_ready(c);
+    end
+  endfunction
+
+  // Per clk_arb cycle, mid-cycle: everything the block shows in this cycle
+
+  function automatic void apply_events(int t);
+    int i;
+    if (t < 0) return;
+    i = t % 4;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (hist_pre[c][i]) begin
+        for (int b = 0; b < BANKS; b++)
+          if (hist_pre_all[c][i] || b == hist_pre_bank[c][i]) shadow_open[c][b] = 1'b0;
+      end
+      if (hist_act[c][i]) begin
+        shadow_open[c][hist_act_bank[c][i]] = 1'b1;
+        shadow_row[c][hist_act_bank[c][i]] = hist_act_row[c][i];
+      end
+    end
+  endfunction
+
+  function automatic void divider_checks();
+    bit any_valid;
+    any_valid = s_cmd_valid[0] || s_cmd_valid[1];
+    if (s_port_phase !== s_phase[0])
+      fail($sformatf("div_port_phase %b differs from div_low_phase[0] (phase %b)", s_port_phase, s_phase));
+    if (arb_rst_n !== 1'b1) begin
+      if (s_phase !== 2'd3) fail($sformatf("div_low_phase reads %b in reset, not 3", s_phase));
+      if (any_valid) fail("cmd_valid high during clk_arb reset");
+    end else if (arb_releasing) begin
+      if (any_valid) fail("cmd_valid high before the block left reset");
+      if (s_phase === 2'd0) begin
+        arb_releasing = 1'b0;
+        if (p_phase !== 2'd3) fail("div_low_phase did not read 3 in the cycle before its first 0");
+        restart_count = cycle - arb_release_cycle;
+        if (restart_count != 5)
+          fail($sformatf("div_low_phase first read 0 in cycle %0d after arb_rst_n rose, not after four edges and one cycle",
+                         restart_count));
+      end else if (s_phase !== 2'd3) begin
+        fail($sformatf("div_low_phase reads %b after reset before its first 0", s_phase));
+      end else if (cycle - arb_release_cycle > 16) begin
+        fail("divider did not restart within 16 cycles of arb_rst_n release");
+        arb_releasing = 1'b0;
+      end
+    end else if (s_phase !== 2'(p_phase + 2'd1)) begin
+      fail($sformatf("div_low_phase went from %0d to %0d", p_phase, s_phase));
+    end
+  endfunction
+
+  function automatic void port_checks();
+    bit in_reset;
+    bit clock_edge;
+    int first_edge;
+    int release_at;
+    for (int p = 0; p < PORTS; p++) begin
+      in_reset = domain_in_reset(p);
+      clock_edge = is_low_port(p) ? s_phase === 2'd0 : s_port_phase === 1'b0;
+      if (in_reset && s_ready[p]) fail($sformatf("%s req_ready high while its domain is in reset", port_name(p)));
+      if (p_ready[p] && !s_ready[p] && !in_reset) fail($sformatf("%s req_ready fell without a reset", port_name(p)));
+      if (!p_ready[p] && s_ready[p] && !in_reset) begin
+        // the domain stays in reset for four port-clock edges after its input rises
+        release_at = domain_release[int'(is_low_port(p))];
+        first_edge = next_port_edge(p, release_at + 1);
+        if ((release_at > arb_release_cycle + 5 && cycle < first_edge + 3 * port_period(p)) || cycle < arb_release_cycle + 5)
+          fail($sformatf("%s req_ready rose before its domain left reset", port_name(p)));
+      end
+      if (!clock_edge && !in_reset && !arb_releasing && (s_ready[p] != p_ready[p] || s_credit[p] !== p_credit[p]))
+        fail($sformatf("%s outputs changed off its port-clock edge", port_name(p)));
+      if (!in_reset && (s_credit[p] === 2'bxx || s_credit[p][0] === 1'bx || s_credit[p][1] === 1'bx))
+        fail($sformatf("%s credit unknown", port_name(p)));
+      if (!s_ready[p] && !in_reset && !arb_releasing && drain_pending[p] &&
+          queue_list[2 * p].size() + queue_list[2 * p + 1].size() == 0) begin
+        if (ready_low_since[p] < 0) ready_low_since[p] = cycle;
+        if (cycle - ready_low_since[p] > 48 && !ready_stuck_reported[p]) begin
+          fail($sformatf("%s req_ready still low 48 cycles after reset release and drain", port_name(p)));
+          ready_stuck_reported[p] = 1'b1;
+        end
+      end else begin
+        ready_low_since[p] = -1;
+      end
+    end
+  endfunction
+
+  function automatic bit request_clean(int index, int position, int q);
+    int c;
+    int b;
+    c = reqs[index].chan;
+    b = reqs[index].bank;
+    if (cycle - event_act_cycle[c][b] <= effective_act_busy() + 1) return 1'b0;
+    if (cycle - event_pre_cycle[c][b] <= effective_pre_busy() + 1) return 1'b0;
+    if (wait_on[c][b] && cycle < wait_clear[c][b]) return 1'b0;
+    if (shadow_open[c][b] && shadow_row[c][b] != reqs[index].row) return 1'b0;
+    if (!reqs[index].write && inflight_count[c] >= READ_IDS) return 1'b0;
+    for (int i = 0; i < position; i++)
+      if (same_addr(reqs[queue_list[q][i]].addr, reqs[index].addr)) return 1'b0;
+    if (reqs[index].write) begin
+      foreach (open_reads[i])
+        if (same_addr(reqs[open_reads[i]].addr, reqs[index].addr) && older(open_reads[i], index)) return 1'b0;
+      // the block sees a read-done at the edge that ends its cycle
+      foreach (recent_done[i])
+        if (reqs[recent_done[i]].done >= cycle - 1 && same_addr(reqs[recent_done[i]].addr, reqs[index].addr) &&
+            older(recent_done[i], index)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A queue has work for a channel: a request accepted long enough ago that no rule holds back.
+  function automatic bit queue_has_work(int q, int c);
+    int p;
+    int index;
+    p = q / 2;
+    if (cfg_settling || !cfg_enable[p]) return 1'b0;
+    for (int i = 0; i < queue_list[q].size(); i++) begin
+      index = queue_list[q][i];
+      if (cycle - reqs[index].accept < idle_latency(p)) break;
+      if (reqs[index].chan != c) continue;
+      if (request_clean(index, i, q)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void new_command(int c, logic [42:0] d);
+    int port;
+    int cls;
+    int tag;
+    int q;
+    int id;
+    int position;
+    int index;
+    int bank;
+    int row;
+    int since;
+    port = int'(d[28:26]);
+    cls = int'(d[29]);
+    tag = int'(d[37:30]);
+    id = int'(d[42:38]);
+    q = 2 * port + cls;
+    position = -1;
+    new_this_cycle[c] = 1'b1;
+    foreach (queue_list[q][i]) begin
+      if (reqs[queue_list[q][i]].tag == tag) begin
+        position = i;
+        break;
+      end
+    end
+    if (position < 0) begin
+      fail($sformatf("ch%0d command %h (port %0d class %0d tag %0d) matches no accepted request", c, d, port,
+                     cls, tag));
+      last_new_cycle[c] = cycle;
+      last_new_queue[c] = q;
+      return;
+    end
+    index = queue_list[q][position];
+    bank = reqs[index].bank;
+    row = reqs[index].row;
+
+    // fields
+    if (reqs[index].chan != c) fail($sformatf("presented on ch%0d: %s", c, describe(index)));
+    if (int'(d[3:0]) != bank || int'(d[19:4]) != row || int'(d[24:20]) != reqs[index].col ||
+        d[25] != reqs[index].write)
+      fail($sformatf("command %h does not carry the fields of %s", d, describe(index)));
+
+    // order within a queue
+    for (int i = 0; i < position; i++)
+      if (same_addr(reqs[queue_list[q][i]].addr, reqs[index].addr))
+        fail($sformatf("presented ahead of an older request of its queue to the same address: %s",
+                       describe(index)));
+
+    // writes against older reads, read ids
+    if (reqs[index].write) begin
+      if (id != 0) fail($sformatf("write carries read id %0d: %s", id, describe(index)));
+      foreach (open_reads[i]) begin
+        if (!same_addr(reqs[open_reads[i]].addr, reqs[index].addr) || !older(open_reads[i], index)) continue;
+        if (reqs[open_reads[i]].state == ST_PRESENTED)
+          fail($sformatf("write presented while an older read is in flight: %s; read %s", describe(index),
+                         describe(open_reads[i])));
+        else if (reqs[open_reads[i]].queue_was_empty)
+          fail($sformatf("write presented ahead of an older read in its window: %s; read %s", describe(index),
+                         describe(open_reads[i])));
+      end
+    end else begin
+      if (inflight[c][id] >= 0) begin
+        fail($sformatf("read id %0d on ch%0d given twice: %s", id, c, describe(index)));
+      end else begin
+        inflight[c][id] = index;
+        inflight_count[c]++;
+      end
+      reqs[index].read_id = id;
+    end
+
+    // busy banks
+    // A command presented in the cycle after an event was granted before the block could see that event,
+    // so the busy window is checked from the second cycle on.
+    since = cycle - event_act_cycle[c][bank];
+    if (since >= 2 && since <= effective_act_busy())
+      fail($sformatf("command %0d cycles after an activate of its bank: %s", since, describe(index)));
+    since = cycle - event_pre_cycle[c][bank];
+    if (since >= 2 && since <= effective_pre_busy())
+      fail($sformatf("command %0d cycles after a precharge of its bank: %s", since, describe(index)));
+
+    // a granted miss or conflict holds its bank until the activate
+    if (wait_on[c][bank]) begin
+      if (cycle < wait_clear[c][bank])
+        fail($sformatf("command to a bank still waiting for the activate of row %04h: %s", wait_row[c][bank],
+                       describe(index)));
+      wait_on[c][bank] = 1'b0;
+    end
+    if (!(shadow_open[c][bank] && shadow_row[c][bank] == row)) begin
+      wait_on[c][bank] = 1'b1;
+      wait_row[c][bank] = row;
+      wait_clear[c][bank] = NEVER;
+      if (event_act_cycle[c][bank] >= cycle - 1 && event_act_row[c][bank] == row)
+        wait_clear[c][bank] = event_act_cycle[c][bank] + 2;
+    end
+
+    // port enable
+    if (!cfg_enable[port] && (!cfg_settling || !cfg_prev_enable[port]))
+      fail($sformatf("command from disabled port: %s", describe(index)));
+
+    // one queue, one channel, two cycles in a row
+    if (last_new_cycle[c] == cycle - 1 && last_new_queue[c] == q)
+      fail($sformatf("queue %s %s granted on ch%0d in two consecutive cycles", port_name(port),
+                     cls != 0 ? "rt" : "be", c));
+    last_new_cycle[c] = cycle;
+    last_new_queue[c] = q;
+
+    reqs[index].state = ST_PRESENTED;
+    reqs[index].present = cycle;
+    queue_list[q].delete(position);
+    if (!reqs[index].credit_dropped) owed[port][cls].push_back(index);
+    grant_count[port]++;
+    presented_total[port][cls]++;
+  endfunction
+
+  function automatic void channel_sample(int c);
+    if (!s_cmd_valid[c]) begin
+      if (p_cmd_valid[c] && !p_cmd_ready[c] && arb_rst_n === 1'b1 && checks_on)
+        fail($sformatf("ch%0d cmd_valid dropped while cmd_ready was low", c));
+      return;
+    end
+    if (^s_cmd_data[c] === 1'bx) fail($sformatf("ch%0d cmd_data unknown while cmd_valid", c));
+    if (p_cmd_valid[c] && !p_cmd_ready[c]) begin
+      if (s_cmd_data[c] !== p_cmd_data[c]) fail($sformatf("ch%0d cmd_data changed while cmd_ready was low", c));
+      return;
+    end
+    new_command(c, s_cmd_data[c]);
+  endfunction
+
+  function automatic void on_sample();
+    for (int c = 0; c < CHANNELS; c++) begin
+      s_cmd_valid[c] = cmd_valid[c] === 1'b1;
+      s_cmd_data[c] = cmd_data[c];
+      s_cmd_ready[c] = cmd_ready[c] === 1'b1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      s_ready[p] = req_ready[p] === 1'b1;
+      s_credit[p] = credit[p];
+    end
+    s_phase = div_low_phase;
+    s_port_phase = div_port_phase;
+
+    if (checks_on) begin
+      divider_checks();
+      port_checks();
+    end
+
+    apply_events(cycle - 2);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      work_now[c] = 0;
+      if (measuring && cycle >= measure_hold_until && s_cmd_ready[c] && p_cmd_ready[c])
+        for (int q = 0; q < QUEUES; q++)
+          if (queue_has_work(q, c)) work_now[c]++;
+      new_this_cycle[c] = 1'b0;
+      if (checks_on && arb_rst_n === 1'b1) channel_sample(c);
+      if (work_now[c] >= 2) begin
+        work_cycles[c]++;
+        if (new_this_cycle[c]) served_cycles[c]++;
+      end
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      p_cmd_valid[c] = s_cmd_valid[c];
+      p_cmd_data[c] = s_cmd_data[c];
+      p_cmd_ready[c] = s_cmd_ready[c];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      p_ready[p] = s_ready[p];
+      p_credit[p] = s_credit[p];
+    end
+    p_phase = s_phase;
+  endfunction
+
+  // AHB-Lite master and register model
+
+  bit h_prev_ready = 1'b1;
+  bit h_prev_resp = 1'b0;
+  bit h_armed = 1'b0;
+  int ahb_error_count = 0;
+
+  function automatic void ahb_sample();
+    bit ready;
+    bit resp;
+    if (hresetn !== 1'b1 || !checks_on) begin
+      h_armed = 1'b0;
+      return;
+    end
+    ready = ahb_hreadyout === 1'b1;
+    resp = ahb_hresp === 1'b1;
+    if (ahb_hreadyout === 1'bx || ahb_hresp === 1'bx) fail("AHB hreadyout or hresp unknown");
+    if (h_armed) begin
+      if (!ready && !resp) fail("hreadyout low without an ERROR response");
+      if (!ready && !h_prev_ready) fail("hreadyout low in two cycles in a row");
+      if (ready && resp && !(!h_prev_ready && h_prev_resp)) fail("hresp high without the first ERROR cycle");
+      if (!h_prev_ready && h_prev_resp && !(ready && resp)) fail("ERROR response without its second cycle");
+    end
+    h_prev_ready = ready;
+    h_prev_resp = resp;
+    h_armed = 1'b1;
+  endfunction
+
+  // One process drives the bus; callers queue their transfer and wait for it.
+  bit ahb_queue_write[$];
+  logic [11:0] ahb_queue_addr[$];
+  logic [2:0] ahb_queue_size[$];
+  logic [31:0] ahb_queue_wdata[$];
+  int ahb_posted = 0;
+  int ahb_served = 0;
+  logic [31:0] ahb_result_data;
+  bit ahb_result_error;
+
+  task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                            input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    int ticket;
+    ahb_queue_write.push_back(write);
+    ahb_queue_addr.push_back(addr);
+    ahb_queue_size.push_back(size);
+    ahb_queue_wdata.push_back(wdata);
+    ahb_posted++;
+    ticket = ahb_posted;
+    wait (ahb_served >= ticket);
+    rdata = ahb_result_data;
+    error = ahb_result_error;
+  endtask
+
+  task automatic ahb_bus_cycle(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                               input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    @(posedge hclk);
+    #(0.3);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    do @(negedge hclk); while (ahb_hreadyout !== 1'b1);
+
+    @(posedge hclk);
+    #(0.3);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? wdata : 32'(rnd());
+    error = 1'b0;
+    forever begin
+      @(negedge hclk);
+      if (ahb_hresp === 1'b1) error = 1'b1;
+      if (ahb_hreadyout === 1'b1) break;
+    end
+    rdata = ahb_hrdata;
+    if (error) ahb_error_count++;
+    @(posedge hclk);
+    #(0.3);
+  endtask
+
+  function automatic bit reg_mapped(logic [11:0] addr);
+    if (addr[1:0] != 2'b00) return 1'b0;
+    return addr == REG_CONTROL || addr == REG_PORT_ENABLE || addr == REG_BANK_TIMING ||
+           (addr >= REG_PORT_CONFIG && addr < REG_PORT_CONFIG + 12'h020) ||
+           (addr >= REG_GRANT_COUNT && addr < REG_GRANT_COUNT + 12'h020) ||
+           (addr >= REG_WAIT_COUNT && addr < REG_WAIT_COUNT + 12'h020);
+  endfunction
+
+  function automatic void reg_model_write(logic [11:0] addr, logic [31:0] data);
+    if (addr == REG_PORT_ENABLE) reg_port_enable = data & 32'h0000_00ff;
+    if (addr == REG_BANK_TIMING) reg_bank_timing = data & 32'h0000_3f3f;
+    if (addr >= REG_PORT_CONFIG && addr < REG_PORT_CONFIG + 12'h020)
+      reg_port_config[(addr - REG_PORT_CONFIG) >> 2] = data & 32'h03ff_00ff;
+  endfunction
+
+  function automatic logic [31:0] reg_model_value(logic [11:0] addr);
+    if (addr == REG_PORT_ENABLE) return reg_port_enable;
+    if (addr == REG_BANK_TIMING) return reg_bank_timing;
+    if (addr >= REG_PORT_CONFIG && addr < REG_PORT_CONFIG + 12'h020)
+      return reg_port_config[(addr - REG_PORT_CONFIG) >> 2];
+    return 32'h0;
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, bit expect_error);
+    logic [31:0] unused;
+    bit error;
+    ahb_access(1'b1, addr, 3'd2, data, unused, error);
+    if (error != expect_error)
+      fail($sformatf("AHB write of %h to %03h: %s response, expected %s", data, addr, error ? "ERROR" : "OKAY",
+                     expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, input bit expect_error);
+    bit error;
+    ahb_access(1'b0, addr, 3'd2, 32'h0, data, error);
+    if (error != expect_error)
+      fail($sformatf("AHB read of %03h: %s response, expected %s", addr, error ? "ERROR" : "OKAY",
+                     expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] value);
+    logic [31:0] data;
+    reg_read(addr, data, 1'b0);
+    if (data !== value) fail($sformatf("register %03h reads %h, expected %h", addr, data, value));
+  endtask
+
+  task automatic config_write(logic [11:0] addr, logic [31:0] data);
+    reg_write(addr, data, 1'b0);
+    reg_model_write(addr, data);
+  endtask
+
+  task automatic check_config_registers_body();
+    reg_expect(REG_PORT_ENABLE, reg_port_enable);
+    reg_expect(REG_BANK_TIMING, reg_bank_timing);
+    for (int p = 0; p < PORTS; p++) reg_expect(REG_PORT_CONFIG + 12'(4 * p), reg_port_config[p]);
+  endtask
+
+  // Copy the registers to the clk_arb side and wait for the handshake.
+  task automatic config_update_body();
+    logic [31:0] data;
+    int polls;
+    cfg_prev_enable = cfg_enable;
+    cfg_prev_act_busy = cfg_act_busy;
+    cfg_prev_pre_busy = cfg_pre_busy;
+    cfg_enable = reg_port_enable[7:0];
+    cfg_act_busy = int'(reg_bank_timing[5:0]);
+    cfg_pre_busy = int'(reg_bank_timing[13:8]);
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_weight[p] = int'(reg_port_config[p][7:0]);
+      cfg_aging[p] = int'(reg_port_config[p][25:16]);
+    end
+    cfg_settling = 1'b1;
+    reg_write(REG_CONTROL, 32'h1, 1'b0);
+    polls = 0;
+    do begin
+      reg_read(REG_CONTROL, data, 1'b0);
+      polls++;
+    end while (data[0] && polls < 40);
+    if (data[0]) fail("CONTROL.UPDATE still reads 1 after 40 reads");
+    step(3);
+    cfg_settling = 1'b0;
+    if (cfg_enable != cfg_prev_enable) measure_hold_until = cycle + 32;
+    cfg_prev_enable = cfg_enable;
+    cfg_prev_act_busy = cfg_act_busy;
+    cfg_prev_pre_busy = cfg_pre_busy;
+  endtask
+
+  function automatic int saturate16(int value);
+    return value > 65535 ? 65535 : value;
+  endfunction
+
+  // Capture the counters and compare them with the commands seen.
+  task automatic snapshot_check_body(bit exact);
+    int low[PORTS];
+    int high[PORTS];
+    int others;
+    logic [31:0] data;
+    int polls;
+    for (int p = 0; p < PORTS; p++) low[p] = grant_count[p];
+    reg_write(REG_CONTROL, 32'h2, 1'b0);
+    polls = 0;
+    do begin
+      reg_read(REG_CONTROL, data, 1'b0);
+      polls++;
+    end while (data[1] && polls < 40);
+    if (data[1]) fail("CONTROL.SNAPSHOT still reads 1 after 40 reads");
+    for (int p = 0; p < PORTS; p++) high[p] = grant_count[p];
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(REG_GRANT_COUNT + 12'(4 * p), data, 1'b0);
+      if (data[31:16] != 0) fail($sformatf("GRANT_COUNT[%0d] reserved bits read %h", p, data));
+      if (exact && int'(data[15:0]) != saturate16(high[p]))
+        fail($sformatf("GRANT_COUNT[%s] reads %0d, %0d commands seen", port_name(p), data[15:0], high[p]));
+      if (!exact && (int'(data[15:0]) < saturate16(low[p]) - 2 || int'(data[15:0]) > saturate16(high[p]) + 2))
+        fail($sformatf("GRANT_COUNT[%s] reads %0d, commands seen between %0d and %0d", port_name(p), data[15:0],
+                       low[p], high[p]));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(REG_WAIT_COUNT + 12'(4 * p), data, 1'b0);
+      others = 0;
+      for (int q = 0; q < PORTS; q++) if (q != p) others += high[q];
+      if (data[31:16] != 0) fail($sformatf("WAIT_COUNT[%0d] reserved bits read %h", p, data));
+      if (int'(data[15:0]) > saturate16(others) + 2)
+        fail($sformatf("WAIT_COUNT[%s] reads %0d, above the %0d commands of other ports", port_name(p),
+                       data[15:0], others));
+      if (int'(data[15:0]) < snapshot_wait[p])
+        fail($sformatf("WAIT_COUNT[%s] fell from %0d to %0d", port_name(p), snapshot_wait[p], data[15:0]));
+      snapshot_wait[p] = int'(data[15:0]);
+    end
+  endtask
+
+  // Test utilities
+
+  task automatic step(int n);
+    repeat (n) begin
+      @(posedge clk_arb);
+      #(0.2);
+    end
+  endtask
+
+  function automatic bit block_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (stim[p][0].size() > 0 || stim[p][1].size() > 0 || master_driving[p]) return 1'b0;
+      if (!drain_pending[p] && (owed[p][0].size() > 0 || owed[p][1].size() > 0)) return 1'b0;
+    end
+    for (int q = 0; q < QUEUES; q++) if (queue_list[q].size() > 0) return 1'b0;
+    for (int c = 0; c < CHANNELS; c++) if (inflight_count[c] > 0 || done_due[c].size() > 0) return 1'b0;
+    if (action_at.size() > 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void dump_outstanding();
+    int shown;
+    shown = 0;
+    for (int q = 0; q < QUEUES; q++)
+      foreach (queue_list[q][i]) begin
+        if (shown < 8) $display("    waiting: %s", describe(queue_list[q][i]));
+        shown++;
+      end
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < READ_IDS; i++)
+        if (inflight[c][i] >= 0) begin
+          if (shown < 12)
+            $display("    in flight id %0d: %s presented %0d", i, describe(inflight[c][i]), reqs[inflight[c][i]].present);
+          shown++;
+        end
+    for (int p = 0; p < PORTS; p++)
+      if (stim[p][0].size() + stim[p][1].size() > 0 || master_driving[p])
+        $display("    %s master still holds %0d requests (credits %0d/%0d, ready %0d)", port_name(p),
+                 stim[p][0].size() + stim[p][1].size() + int'(master_driving[p]), credits[p][0], credits[p][1],
+                 s_ready[p]);
+  endfunction
+
+  task automatic wait_idle_body(int timeout, string what);
+    int start;
+    start = cycle;
+    while (!block_idle()) begin
+      step(1);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: block not idle after %0d cycles", what, timeout));
+        dump_outstanding();
+        return;
+      end
+    end
+  endtask
+
+  task automatic generators_off();
+    for (int p = 0; p < PORTS; p++) gen_on[p] = 1'b0;
+  endtask
+
+  function automatic void stream(int port, int rate, int rt_pct, int wr_pct, int chan_mode, int bank0, int banks,
+                                 int row, int rows);
+    gen_on[port] = 1'b1;
+    gen_rate[port] = rate;
+    gen_rt_pct[port] = rt_pct;
+    gen_wr_pct[port] = wr_pct;
+    gen_chan_mode[port] = chan_mode;
+    gen_bank0[port] = bank0;
+    gen_banks[port] = banks;
+    gen_row0[port] = row;
+    gen_rows[port] = rows;
+    gen_col0[port] = 0;
+    gen_cols[port] = 32;
+  endfunction
+
+  // Random traffic on every port, two rows per bank so that conflicts occur.
+  function automatic void traffic_mixed(int rate);
+    for (int p = 0; p < PORTS; p++)
+      stream(p, is_low_port(p) ? (rate + 1) / 2 : rate, 30, 30, 0, 2 * p, 2, 'h0100 + 16 * p, 2);
+  endfunction
+
+  // first port-clock edge at or after a cycle
+  function automatic int next_port_edge(int port, int from);
+    int offset;
+    offset = (low_edge_ref - from) % port_period(port);
+    if (offset < 0) offset += port_period(port);
+    return from + offset;
+  endfunction
+
+  function automatic int find_request(int port, int tag, int from);
+    for (int i = request_count - 1; i >= from; i--)
+      if (reqs[i].port == port && reqs[i].tag == tag) return i;
+    return -1;
+  endfunction
+
+  function automatic bit all_ready();
+    for (int p = 0; p < PORTS; p++) if (drain_pending[p]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int find_first_accept(int port, int from_cycle);
+    int found;
+    found = -1;
+    for (int i = request_count - 1; i >= 0 && i >= request_count - 400; i--)
+      if (reqs[i].port == port && reqs[i].accept >= from_cycle) found = reqs[i].accept;
+    return found;
+  endfunction
+
+  // Drive a master's next request now, while its port is still in reset.
+  function automatic void master_present_now(int port);
+    if (!master_driving[port]) pick_next(port);
+    if (!master_driving[port]) return;
+    req_valid[port] = 1'b1;
+    req_data[port] = make_word(master_current[port].write, master_current[port].cls, master_current[port].tag,
+                               master_current[port].addr);
+  endfunction
+
+  // Push one request and return its tag.
+  function automatic int send(int port, int cls, bit write, logic [31:0] addr, int earliest);
+    int tag;
+    tag = next_tag(port);
+    push_stim(port, cls, write, addr, tag, earliest);
+    return tag;
+  endfunction
+
+  task automatic wait_presented_body(int port, int tag, int from, int timeout, output int index);
+    int start;
+    start = cycle;
+    index = -1;
+    while (cycle - start <= timeout) begin
+      index = find_request(port, tag, from);
+      if (index >= 0 && reqs[index].present >= 0) return;
+      step(1);
+    end
+    fail($sformatf("%s tag %0d not presented within %0d cycles", port_name(port), tag, timeout));
+  endtask
+
+  // Resets
+
+  task automatic assert_arb_reset();
+    arb_rst_n = 1'b0;
+    note("arb_rst_n asserted");
+    model_arb_reset();
+    for (int p = 0; p < PORTS; p++) snapshot_wait[p] = 0;
+  endtask
+
+  task automatic release_arb_reset();
+    #(0.13);
+    arb_rst_n = 1'b1;
+    arb_release_cycle = cycle;
+    arb_releasing = 1'b1;
+    arb_releasing_edge = 1'b1;
+  endtask
+
+  task automatic wait_base();
+    int start;
+    start = cycle;
+    while (arb_releasing_edge && cycle - start < 40) step(1);
+    if (arb_releasing_edge) begin
+      fail("block did not leave clk_arb reset");
+      arb_releasing_edge = 1'b0;
+    end
+  endtask
+
+  task automatic assert_domain_reset(int domain);
+    if (domain == 0) port_rst_n = 1'b0;
+    else low_rst_n = 1'b0;
+    note(domain == 0 ? "port_rst_n asserted" : "low_rst_n asserted");
+    model_domain_reset(domain);
+  endtask
+
+  task automatic release_domain_reset(int domain);
+    #(0.11);
+    if (domain == 0) port_rst_n = 1'b1;
+    else low_rst_n = 1'b1;
+    domain_release[domain] = cycle;
+  endtask
+
+  task automatic hclk_reset_pulse();
+    @(posedge hclk);
+    #(0.7);
+    hresetn = 1'b0;
+    registers_to_reset();
+    repeat (3) @(posedge hclk);
+    #(1.3);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic power_on_body();
+    arb_rst_n = 1'b0;
+    port_rst_n = 1'b0;
+    low_rst_n = 1'b0;
+    hresetn = 1'b0;
+    step(12);
+    checks_on = 1'b1;
+    step(2);
+    @(posedge hclk);
+    #(1.1);
+    hresetn = 1'b1;
+    step(1);
+    release_domain_reset(0);
+    release_domain_reset(1);
+    step(1);
+    release_arb_reset();
+    wait_base();
+    step(24);
+    for (int p = 0; p < PORTS; p++)
+      if (drain_pending[p]) fail($sformatf("%s req_ready did not rise after power-on reset", port_name(p)));
+  endtask
+
+  task automatic finish_run();
+    generators_off();
+    for (int p = 0; p < PORTS; p++) master_pause[p] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      stall_pct[c] = 0;
+      stall_force[c] = 1'b0;
+    end
+    wait_idle(6000, "end of run");
+    step(20);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 2; k++)
+        if (!drain_pending[p] && credits[p][k] != CREDITS)
+          fail($sformatf("%s ends with %0d %s credits, not 64", port_name(p), credits[p][k], k != 0 ? "rt" : "be"));
+    note($sformatf("%0d requests, %0d cycles", request_count, cycle));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d failures)", errors);
+    end
+    $finish;
+  endtask
+
+  // Idle latency of each port and class
+
+  task automatic measure_isolated(int port, int cls, bit write, logic [31:0] addr);
+    int latency;
+    int tag;
+    int index;
+    int from;
+    from = request_count;
+    tag = send(port, cls, write, addr, cycle);
+    wait_presented(port, tag, from, 200, index);
+    if (index < 0) return;
+    latency = reqs[index].present - reqs[index].accept;
+    if (latency > idle_latency_max) idle_latency_max = latency;
+    if (latency > 12) fail($sformatf("latency %0d above the 12-cycle bound: %s", latency, describe(index)));
+    if (latency != idle_latency(port))
+      fail($sformatf("idle latency %0d, expected %0d: %s", latency, idle_latency(port), describe(index)));
+    step(8 * port_period(port) + 1);
+    if (!reqs[index].credited && !reqs[index].credit_dropped)
+      fail($sformatf("credit not back within 8 port-clock cycles of the grant: %s", describe(index)));
+  endtask
+
+  task automatic test_idle_latency();
+    int chan;
+    int bank;
+    int row;
+    power_on();
+    credit_slack = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int cls = 0; cls < 2; cls++) begin
+        for (int k = 0; k < 3; k++) begin
+          chan = (p + cls) & 1;
+          bank = (2 * p + cls + 5) % BANKS;
+          row = k == 2 ? 'h0301 : 'h0300;
+          wait_idle(400, "idle latency");
+          step(rnd_range(12, 17));
+          measure_isolated(p, cls, (p + cls + k) % 2 == 1, make_addr(chan, bank, row, k));
+        end
+      end
+    end
+    $display("FIGURE idle_latency_cycles %0d", idle_latency_max);
+  endtask
+
+  // Workload: sustained traffic from every port, with the cases that limit the grant rate
+
+  function automatic void workload_streams(int wr_pct);
+    for (int p = 0; p < 6; p++) stream(p, 60, 40, wr_pct, 1, 2 * p, 2, 'h0200 + p, 1);
+    stream(6, 40, 20, wr_pct, 0, 12, 2, 'h0206, 1);
+    stream(7, 40, 20, wr_pct, 0, 14, 2, 'h0207, 1);
+  endfunction
+
+  task automatic print_rates(string phase, int work_before[CHANNELS], int served_before[CHANNELS]);
+    int w;
+    int s;
+    for (int c = 0; c < CHANNELS; c++) begin
+      w = work_cycles[c] - work_before[c];
+      s = served_cycles[c] - served_before[c];
+      note($sformatf("%s: ch%0d new command in %0d of %0d cycles with two or more queues at work", phase, c, s, w));
+    end
+  endtask
+
+  task automatic test_workload();
+    int work_before[CHANNELS];
+    int served_before[CHANNELS];
+    int blocker;
+    int index;
+    real rate[CHANNELS];
+    real figure;
+    int injected;
+    power_on();
+
+    // warm-up: rows open on every port's banks
+    workload_streams(30);
+    step(300);
+
+    // streaming queues with a write held behind an older read from another queue
+    gen_on[4] = 1'b0;
+    work_before = work_cycles;
+    served_before = served_cycles;
+    measuring = 1'b1;
+    injected = 0;
+    for (int n = 0; n < 2500; n++) begin
+      step(1);
+      if (n % 500 == 250) snapshot_check(1'b0);
+      if (stim[4][0].size() + stim[4][1].size() == 0 && !master_driving[4] && queue_list[8].size() == 0 &&
+          queue_list[9].size() == 0) begin
+        blocker = -1;
+        for (int i = open_reads.size() - 1; i >= 0 && i >= open_reads.size() - 40; i--) begin
+          index = open_reads[i];
+          if (reqs[index].state == ST_PRESENTED && cycle - reqs[index].present < 4 && reqs[index].port != 4) begin
+            blocker = index;
+            break;
+          end
+        end
+        if (blocker >= 0) begin
+          void'(send(4, 0, 1'b1, reqs[blocker].addr, cycle));
+          injected++;
+        end
+      end
+    end
+    measuring = 1'b0;
+    print_rates("blocked write among streams", work_before, served_before);
+    note($sformatf("%0d writes held behind reads of other queues", injected));
+
+    // reads only, read-done 17 cycles after the read
+    workload_streams(0);
+    step(100);
+    work_before = work_cycles;
+    served_before = served_cycles;
+    measuring = 1'b1;
+    step(1500);
+    measuring = 1'b0;
+    print_rates("reads only", work_before, served_before);
+
+    // two queues backlogged, requests alternating between the channels
+    work_before = work_cycles;
+    served_before = served_cycles;
+    for (int round = 0; round < 3; round++) begin
+      generators_off();
+      wait_idle(2000, "workload drain");
+      config_write(REG_PORT_ENABLE, 32'hfc);
+      config_update();
+      stream(0, 100, 0, round == 1 ? 30 : 0, 1, 0, 2, 'h0200, 1);
+      stream(1, 100, 100, round == 2 ? 30 : 0, 1, 2, 2, 'h0201, 1);
+      for (int n = 0; n < 400 && (credits[0][0] > 0 || credits[1][1] > 0); n++) step(1);
+      measuring = 1'b1;
+      config_write(REG_PORT_ENABLE, 32'hff);
+      config_update();
+      step(200);
+      measuring = 1'b0;
+    end
+    print_rates("two queues alternating channels", work_before, served_before);
+
+    // figure over all measured phases, the lower channel
+    figure = 100.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      rate[c] = work_cycles[c] > 0 ? 100.0 * served_cycles[c] / work_cycles[c] : 0.0;
+      note($sformatf("ch%0d grant rate %0.2f%% over %0d cycles", c, rate[c], work_cycles[c]));
+      if (work_cycles[c] == 0) fail($sformatf("ch%0d never had two queues at work", c));
+      if (rate[c] < figure) figure = rate[c];
+    end
+    $display("FIGURE grant_rate_pct %0.2f", figure);
+
+    generators_off();
+    wait_idle(3000, "workload end");
+    step(20);
+    snapshot_check(1'b1);
+  endtask
+
+  // Resets in mid-traffic
+
+  task automatic test_reset_arb();
+    int latency;
+    int index;
+    int tag_cpu;
+    int tag_saf;
+    int tag_dma;
+    int from;
+    power_on();
+    config_write(REG_PORT_ENABLE, 32'h7f);
+    config_write(REG_BANK_TIMING, 32'h0605);
+    config_update();
+    traffic_mixed(50);
+    stall_pct[0] = 5;
+    stall_max[0] = 4;
+    step(400);
+
+    for (int round = 0; round < 2; round++) begin
+      // mid-traffic, the second time with channel 0 stalled
+      if (round == 1) begin
+        stall_force[0] = 1'b1;
+        step(6);
+      end
+      generators_off();
+      assert_arb_reset();
+      step(5);
+      for (int p = 0; p < PORTS; p++) begin
+        stim[p][0].delete();
+        stim[p][1].delete();
+        master_driving[p] = 1'b0;
+        req_valid[p] = 1'b0;
+      end
+      stall_force[0] = 1'b0;
+      stall_pct[0] = 0;
+      from = request_count;
+      tag_cpu = send(0, 1, 1'b0, make_addr(0, 5, 'h0777, 4), cycle);
+      tag_saf = send(6, 0, 1'b0, make_addr(1, 9, 'h0123, 2), cycle);
+      tag_dma = send(7, 0, 1'b1, make_addr(0, 10, 'h0456, 1), cycle);
+      first_cycle_act_armed = 1'b1;
+      first_cycle_act_chan = 0;
+      first_cycle_act_bank = 5;
+      first_cycle_act_row = 'h0777;
+      first_cycle_done_chan = 1;
+      first_cycle_done_id = 7;
+      master_present_now(0);
+      master_present_now(6);
+      master_present_now(7);
+      step(6);
+      release_arb_reset();
+      wait_base();
+
+      // first accesses after release, on an idle block
+      wait_presented(0, tag_cpu, from, 100, index);
+      if (index >= 0) begin
+        latency = reqs[index].present - reqs[index].accept;
+        if (reqs[index].accept != first_access_cycle[0])
+          fail($sformatf("cpu request not taken at the first edge with req_ready high (%0d, %0d)",
+                         reqs[index].accept, first_access_cycle[0]));
+        if (latency != 7) fail($sformatf("first cpu request after reset took %0d cycles, expected 7", latency));
+        if (latency > idle_latency_max) idle_latency_max = latency;
+      end
+      wait_presented(6, tag_saf, from, 100, index);
+      if (index >= 0) begin
+        latency = reqs[index].present - reqs[index].accept;
+        if (reqs[index].accept != first_access_cycle[6]) fail("saf request not taken at the first edge with req_ready high");
+        if (latency != 9) fail($sformatf("first saf request after reset took %0d cycles, expected 9", latency));
+        if (latency > idle_latency_max) idle_latency_max = latency;
+      end
+      // the dma port is enabled again because the clk_arb copies are back at their reset values
+      wait_presented(7, tag_dma, from, 100, index);
+      if (index >= 0) begin
+        latency = reqs[index].present - reqs[index].accept;
+        if (latency > 12) fail($sformatf("first dma request after reset took %0d cycles", latency));
+        if (latency > idle_latency_max) idle_latency_max = latency;
+      end
+      wait_idle(400, "after clk_arb reset");
+
+      // hclk registers keep their values, the copies are at reset until the next update
+      check_config_registers();
+      traffic_mixed(50);
+      step(300);
+      if (round == 0) begin
+        config_update();
+        step(200);
+        config_write(REG_PORT_ENABLE, 32'hff);
+        config_update();
+        stall_pct[0] = 5;
+        step(200);
+      end
+    end
+    $display("FIGURE idle_latency_cycles %0d", idle_latency_max);
+  endtask
+
+  // port_rst_n (domain 0) or low_rst_n (domain 1) alone
+  task automatic test_domain_reset(int domain);
+    int victim;
+    int victim_queue;
+    int hold;
+    logic [31:0] mask;
+    victim = domain == 0 ? 0 : 6;
+    victim_queue = 2 * victim;
+    power_on();
+    traffic_mixed(50);
+    step(200);
+
+    // fill the victim's best-effort queue behind a disabled port
+    mask = 32'hff & ~(32'h1 << victim);
+    config_write(REG_PORT_ENABLE, mask);
+    config_update();
+    stream(victim, 100, 0, 30, 0, 2 * victim, 2, 'h0100 + 16 * victim, 2);
+    for (int n = 0; n < 800 && queue_list[victim_queue].size() < 60; n++) step(1);
+    if (queue_list[victim_queue].size() < 60) fail("victim queue did not fill");
+    note($sformatf("%s best-effort queue holds %0d entries at the reset", port_name(victim),
+                   queue_list[victim_queue].size()));
+
+    for (int round = 0; round < 2; round++) begin
+      hold = round == 0 ? 10 : 23;
+      assert_domain_reset(domain);
+      step(hold);
+      release_domain_reset(domain);
+      step(30);
+      if (round == 0) begin
+        // other ports have drained by now, the victim holds its entries until it is enabled
+        for (int p = 0; p < PORTS; p++)
+          if (int'(is_low_port(p)) == domain && p != victim && drain_pending[p])
+            note($sformatf("%s still draining 30 cycles after release", port_name(p)));
+        if (!drain_pending[victim]) fail($sformatf("%s req_ready rose with its queue still full", port_name(victim)));
+        config_write(REG_PORT_ENABLE, 32'hff);
+        config_update();
+        for (int n = 0; n < 600 && drain_pending[victim]; n++) step(1);
+        if (drain_pending[victim]) fail($sformatf("%s req_ready did not rise after its queues drained", port_name(victim)));
+        else begin
+          step(2 * port_period(victim));
+          if (last_accept_index[victim] < 0 || reqs[last_accept_index[victim]].accept < first_access_cycle[victim])
+            fail($sformatf("%s took no request at the first edge with req_ready high", port_name(victim)));
+          else if (find_first_accept(victim, first_access_cycle[victim]) != first_access_cycle[victim])
+            fail($sformatf("%s first request after reset not taken at cycle %0d", port_name(victim),
+                           first_access_cycle[victim]));
+          else note($sformatf("%s first access after reset taken at cycle %0d", port_name(victim),
+                              first_access_cycle[victim]));
+        end
+        step(300);
+        stall_pct[0] = 10;
+        stall_pct[1] = 10;
+        stall_max[0] = 8;
+        stall_max[1] = 3;
+        step(100);
+      end else begin
+        step(300);
+      end
+    end
+    stall_pct[0] = 0;
+    stall_pct[1] = 0;
+  endtask
+
+  task automatic test_reset_ahb();
+    logic [31:0] data;
+    bit error;
+    power_on();
+    traffic_mixed(40);
+    config_write(REG_PORT_ENABLE, 32'hbf);
+    config_write(REG_BANK_TIMING, 32'h0606);
+    config_write(REG_PORT_CONFIG + 12'h004, 32'h0040_0002);
+    config_update();
+    check_config_registers();
+    step(300);
+
+    // reset with a read in the first hclk cycle after it
+    hclk_reset_pulse();
+    ahb_access(1'b0, REG_PORT_ENABLE, 3'd2, 32'h0, data, error);
+    if (error || data !== RESET_PORT_ENABLE)
+      fail($sformatf("first read after hresetn: %s, %h", error ? "ERROR" : "OKAY", data));
+    reg_expect(REG_CONTROL, 32'h0);
+    check_config_registers();
+
+    // the clk_arb copies keep saf disabled and the wider bank timing
+    step(400);
+    config_update();
+    step(300);
+
+    // reset with a write in the first hclk cycle after it
+    hclk_reset_pulse();
+    ahb_access(1'b1, REG_PORT_ENABLE, 3'd2, 32'hfd, data, error);
+    if (error) fail("first write after hresetn got an ERROR response");
+    reg_read(REG_PORT_ENABLE, data, 1'b0);
+    if (data !== 32'hfd) fail($sformatf("first write after hresetn not taken, PORT_ENABLE reads %h", data));
+    reg_model_write(REG_PORT_ENABLE, data);
+    config_update();
+    step(300);
+    config_write(REG_PORT_ENABLE, 32'hff);
+    config_update();
+
+    // counters run from the clk_arb reset, not from hresetn
+    generators_off();
+    wait_idle(3000, "drain before snapshot");
+    step(10);
+    snapshot_check(1'b1);
+  endtask
+
+  // Directed ordering cases
+
+  string case_names[$] = '{"same_queue_chain", "read_then_write_other_queue", "same_cycle_refill",
+                           "own_window_write_read", "refill_register_race", "two_channel_pairs",
+                           "order_free_pairs", "one_queue_both_channels", "bank_event_at_refill",
+                           "equal_stamp_two_ports", "inflight_limit", "isolated_requests",
+                           "murphi_grant_in_check_cycle", "murphi_same_cycle_pop"};
+
+  function automatic bit parse_ref(string text, output int port, output int tag);
+    int colon;
+    colon = -1;
+    for (int i = 0; i < text.len(); i++) if (text[i] == ":") colon = i;
+    port = -1;
+    tag = -1;
+    if (colon <= 0) return 1'b0;
+    port = port_number(text.substr(0, colon - 1));
+    tag = text.substr(colon + 1, text.len() - 1).atoi();
+    return port >= 0 && tag >= 0 && tag < 256;
+  endfunction
+
+  task automatic run_case(string name);
+    int fd;
+    string line;
+    string word;
+    string text_a;
+    string text_b;
+    string kind;
+    string port_text;
+    string class_text;
+    string op_text;
+    int number;
+    int value_a;
+    int value_b;
+    int value_c;
+    logic [31:0] addr;
+    int line_number;
+    int req_cycle[$];
+    int req_port[$];
+    int req_cls[$];
+    bit req_write[$];
+    logic [31:0] req_addr[$];
+    int req_tag[$];
+    int refresh_cycle[$];
+    int refresh_chan[$];
+    int expect_kind[$];
+    int expect_pa[$];
+    int expect_ta[$];
+    int expect_pb[$];
+    int expect_tb[$];
+    int backend[3];
+    int failures_before;
+    int ia;
+    int ib;
+    int latency;
+    int worst;
+    int last_edge[PORTS];
+    int expected_edge;
+
+    failures_before = errors;
+    backend = '{17, 2, 2};
+    fd = $fopen({"tests/cases/", name, ".case"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open tests/cases/%s.case", name));
+      return;
+    end
+    line_number = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0) break;
+      line_number++;
+      word = "";
+      if ($sscanf(line, "%s", word) < 1) continue;
+      if (word.len() == 0 || word[0] == "#") continue;
+      if (word == "backend") begin
+        if ($sscanf(line, "%s %d %d %d", word, value_a, value_b, value_c) != 4)
+          fail($sformatf("%s line %0d: bad backend line", name, line_number));
+        backend = '{value_a, value_b, value_c};
+      end else if (word == "req") begin
+        number = $sscanf(line, "%s %d %s %s %s %h %d", word, value_a, port_text, class_text, op_text, addr, value_b);
+        if (number != 7 || port_number(port_text) < 0 || (class_text != "rt" && class_text != "be") ||
+            (op_text != "rd" && op_text != "wr"))
+          fail($sformatf("%s line %0d: bad req line", name, line_number));
+        req_cycle.push_back(value_a);
+        req_port.push_back(port_number(port_text));
+        req_cls.push_back(class_text == "rt" ? 1 : 0);
+        req_write.push_back(op_text == "wr");
+        req_addr.push_back(addr);
+        req_tag.push_back(value_b);
+      end else if (word == "refresh") begin
+        if ($sscanf(line, "%s %d %d", word, value_a, value_b) != 3)
+          fail($sformatf("%s line %0d: bad refresh line", name, line_number));
+        refresh_cycle.push_back(value_a);
+        refresh_chan.push_back(value_b);
+      end else if (word == "expect") begin
+        kind = "";
+        text_a = "";
+        text_b = "";
+        number = $sscanf(line, "%s %s %s %s", word, kind, text_a, text_b);
+        if (kind == "max_latency" && text_a.len() > 0) begin
+          expect_kind.push_back(2);
+          expect_pa.push_back(text_a.atoi());
+          expect_ta.push_back(0);
+          expect_pb.push_back(0);
+          expect_tb.push_back(0);
+        end else if ((kind == "order" || kind == "after_done") && text_b.len() > 0 && parse_ref(text_a, value_a, value_b) &&
+                     parse_ref(text_b, ia, ib)) begin
+          expect_kind.push_back(kind == "order" ? 0 : 1);
+          expect_pa.push_back(value_a);
+          expect_ta.push_back(value_b);
+          expect_pb.push_back(ia);
+          expect_tb.push_back(ib);
+        end else begin
+          fail($sformatf("%s line %0d: bad expect line", name, line_number));
+        end
+      end else begin
+        fail($sformatf("%s line %0d: unknown keyword %s", name, line_number, word));
+      end
+    end
+    $fclose(fd);
+
+    // case back-end
+    for (int c = 0; c < CHANNELS; c++) begin
+      be_read_latency[c] = backend[0];
+      be_act_delay[c] = backend[1];
+      be_pre_delay[c] = backend[2];
+    end
+    // idle block with every bank closed; cycle 0 reads 3 on div_low_phase, as the first cycle after reset does
+    wait_idle(2000, {"before case ", name});
+    schedule_action(cycle + 1, 0, 0, 0, 0);
+    schedule_action(cycle + 1, 0, 1, 0, 0);
+    step(cfg_pre_busy + 8);
+    base_cycle = next_port_edge(6, cycle + 6) - 1;
+    for (int p = 0; p < PORTS; p++) for (int t = 0; t < 256; t++) case_index[p][t] = -1;
+    case_running = 1'b1;
+    foreach (req_cycle[i])
+      push_stim(req_port[i], req_cls[i], req_write[i], req_addr[i], req_tag[i], base_cycle + req_cycle[i]);
+    foreach (refresh_cycle[i]) schedule_action(base_cycle + refresh_cycle[i], 0, refresh_chan[i], 0, 0);
+    wait_idle(4000, {"case ", name});
+    case_running = 1'b0;
+
+    // every request taken at the first port edge at or after its cycle, behind its port's earlier ones
+    for (int p = 0; p < PORTS; p++) last_edge[p] = -100;
+    foreach (req_cycle[i]) begin
+      ia = case_index[req_port[i]][req_tag[i]];
+      if (ia < 0) continue;
+      expected_edge = max2(next_port_edge(req_port[i], base_cycle + req_cycle[i]),
+                           last_edge[req_port[i]] + port_period(req_port[i]));
+      if (reqs[ia].accept != expected_edge)
+        fail($sformatf("case %s: %s:%0d accepted at cycle %0d, expected %0d", name, port_name(req_port[i]),
+                       req_tag[i], reqs[ia].accept - base_cycle, expected_edge - base_cycle));
+      last_edge[req_port[i]] = reqs[ia].accept;
+    end
+
+    // expectations
+    worst = 0;
+    foreach (req_cycle[i]) begin
+      ia = case_index[req_port[i]][req_tag[i]];
+      if (ia < 0 || reqs[ia].present < 0) begin
+        fail($sformatf("case %s: %s:%0d never presented", name, port_name(req_port[i]), req_tag[i]));
+        continue;
+      end
+      latency = reqs[ia].present - reqs[ia].accept;
+      if (latency > worst) worst = latency;
+      if (reqs[ia].accept < base_cycle + req_cycle[i])
+        fail($sformatf("case %s: %s:%0d accepted before its cycle", name, port_name(req_port[i]), req_tag[i]));
+    end
+    foreach (expect_kind[i]) begin
+      if (expect_kind[i] == 2) begin
+        if (worst > expect_pa[i]) fail($sformatf("case %s: a request took %0d cycles, above %0d", name, worst,
+                                                  expect_pa[i]));
+        continue;
+      end
+      ia = case_index[expect_pa[i]][expect_ta[i]];
+      ib = case_index[expect_pb[i]][expect_tb[i]];
+      if (ia < 0 || ib < 0 || reqs[ia].present < 0 || reqs[ib].present < 0) begin
+        fail($sformatf("case %s: expectation %0d names a request that was not presented", name, i));
+        continue;
+      end
+      if (expect_kind[i] == 0 && !(reqs[ia].present < reqs[ib].present))
+        fail($sformatf("case %s: %s:%0d presented at %0d, not before %s:%0d at %0d", name,
+                       port_name(expect_pa[i]), expect_ta[i], reqs[ia].present - base_cycle,
+                       port_name(expect_pb[i]), expect_tb[i], reqs[ib].present - base_cycle));
+      if (expect_kind[i] == 1 && !(reqs[ia].done >= 0 && reqs[ib].present > reqs[ia].done))
+        fail($sformatf("case %s: %s:%0d presented at %0d, not after the read-done of %s:%0d at %0d", name,
+                       port_name(expect_pb[i]), expect_tb[i], reqs[ib].present - base_cycle,
+                       port_name(expect_pa[i]), expect_ta[i], reqs[ia].done - base_cycle));
+    end
+    note($sformatf("case %s: %0d requests, %0d expectations, worst latency %0d, %s", name, req_cycle.size(),
+                   expect_kind.size(), worst, errors == failures_before ? "pass" : "FAIL"));
+    for (int c = 0; c < CHANNELS; c++) begin
+      be_read_latency[c] = 17;
+      be_act_delay[c] = 2;
+      be_pre_delay[c] = 2;
+    end
+  endtask
+
+  task automatic test_ordering();
+    power_on();
+    foreach (case_names[i]) run_case(case_names[i]);
+  endtask
+
+  // Hazards around refills, grants and bank events
+
+  task automatic test_hazards();
+    int port;
+    int chan;
+    int bank;
+    int row;
+    int at;
+    int index;
+    int tag;
+    int from;
+    int start_acts;
+    int reader;
+    int writer;
+    int latency;
+    logic [31:0] addr;
+    power_on();
+
+    // a precharge, a refresh or a reopening activate 0 to 9 cycles after the accepting edge
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int k = 0; k < 10; k++) begin
+        port = k % 3 == 2 ? 7 : (k % 2 == 1 ? 1 : 3);
+        chan = k & 1;
+        bank = (5 * variant + k) % BANKS;
+        row = 'h0500 + 16 * variant + k;
+        void'(send(port, k & 1, 1'b0, make_addr(chan, bank, row, 0), cycle));
+        wait_idle(300, "bank event sweep");
+        step(12);
+        if (variant == 2) begin
+          schedule_action(cycle + 1, 0, chan, 0, 0);
+          step(12);
+        end
+        at = next_port_edge(port, cycle + 6);
+        from = request_count;
+        tag = send(port, (k + 1) & 1, k % 4 == 3, make_addr(chan, bank, row, 1), at);
+        schedule_action(at + k, variant == 0 ? 1 : (variant == 1 ? 0 : 2), chan, bank, row);
+        wait_idle(400, "bank event sweep");
+        index = find_request(port, tag, from);
+        if (index >= 0 && reqs[index].accept != at)
+          note($sformatf("sweep request accepted at %0d, planned %0d", reqs[index].accept, at));
+        step(12);
+      end
+    end
+    note("bank event sweep done");
+
+    // a low-rate read and a fast write to one address, refilled within a few cycles of each other
+    for (int d = -4; d <= 10; d += 2) begin
+      for (int v = 0; v < 2; v++) begin
+        reader = v == 0 ? 7 : 6;
+        writer = v == 0 ? 0 : 2;
+        addr = make_addr(v, 6 + v, 'h0600 + d + 8, 3 + v);
+        wait_idle(300, "same-cycle refill");
+        step(12);
+        at = next_port_edge(reader, cycle + 8);
+        void'(send(reader, v, 1'b0, addr, at));
+        void'(send(writer, 1, 1'b1, addr, at + d));
+      end
+    end
+
+    // the read's grant or read-done in the cycle of the write's check
+    for (int d = 0; d <= 30; d += 2) begin
+      addr = make_addr(d % 4 == 0 ? 0 : 1, 9, 'h0680 + d, d / 2);
+      wait_idle(300, "grant and retire race");
+      step(12);
+      at = next_port_edge(1, cycle + 6);
+      void'(send(1, 0, 1'b0, addr, at));
+      void'(send(2, d % 3 == 0 ? 1 : 0, 1'b1, addr, at + d));
+      if (d % 6 == 4) void'(send(5, 0, 1'b1, addr, at + d + 2));
+    end
+    wait_idle(300, "grant and retire race");
+    note("refill race sweeps done");
+
+    // a conflict granted while other windows hold hits to the old row
+    void'(send(4, 0, 1'b0, make_addr(0, 3, 'h00a1, 0), cycle));
+    wait_idle(300, "row change setup");
+    step(12);
+    start_acts = act_count[0][3];
+    for (int p = 1; p <= 3; p++) stream(p, 100, 0, 0, 2, 3, 1, 'h00a1, 1);
+    step(60);
+    from = request_count;
+    tag = send(0, 0, 1'b0, make_addr(0, 3, 'h00a2, 7), cycle);
+    wait_presented(0, tag, from, 600, index);
+    if (index >= 0) begin
+      latency = reqs[index].present - reqs[index].accept;
+      note($sformatf("conflict granted after %0d cycles behind hits to the open row", latency));
+      if (latency < cfg_aging[0]) fail($sformatf("conflict granted after %0d cycles, before its aging limit %0d",
+                                                 latency, cfg_aging[0]));
+      if (latency > cfg_aging[0] + 40) fail($sformatf("conflict waited %0d cycles, aging limit %0d", latency,
+                                                      cfg_aging[0]));
+    end
+    step(100);
+    generators_off();
+    wait_idle(1000, "row change drain");
+    note($sformatf("bank 3 of ch0: %0d activates after the conflict arrived", act_count[0][3] - start_acts));
+    if (act_count[0][3] - start_acts != 2) fail($sformatf("bank 3 opened %0d rows, expected 2 (new row, old row)",
+                                                          act_count[0][3] - start_acts));
+    else if (act_log_row[0][3][start_acts] != 'h00a2 || act_log_row[0][3][start_acts + 1] != 'h00a1)
+      fail("bank 3 row changes out of order");
+
+    // random traffic with refreshes
+    traffic_mixed(45);
+    for (int n = 0; n < 6; n++) begin
+      step(rnd_range(60, 140));
+      schedule_action(cycle + 1, 0, n & 1, 0, 0);
+      schedule_action(cycle + rnd_range(2, 9), 1, (n + 1) & 1, rnd_range(0, 15), 0);
+    end
+  endtask
+
+  // Credits
+
+  task automatic test_credits();
+    int queued_before;
+    power_on();
+    credit_slack = 1;
+
+    // full best-effort queues behind disabled ports
+    config_write(REG_PORT_ENABLE, 32'h7e);
+    config_update();
+    stream(0, 100, 0, 25, 1, 0, 2, 'h0180, 1);
+    stream(7, 100, 0, 25, 0, 14, 2, 'h0187, 1);
+    for (int n = 0; n < 700 && (credits[0][0] > 0 || credits[7][0] > 0); n++) step(1);
+    if (credits[0][0] != 0 || credits[7][0] != 0) fail("best-effort credits did not reach 0");
+    step(60);
+    if (queue_list[0].size() != CREDITS) fail($sformatf("cpu be queue holds %0d, expected 64", queue_list[0].size()));
+    if (queue_list[14].size() != CREDITS) fail($sformatf("dma be queue holds %0d, expected 64", queue_list[14].size()));
+    if (!s_ready[0] || !s_ready[7]) fail("req_ready low with full queues");
+
+    // the other class goes on with no best-effort credit left
+    gen_rt_pct[0] = 100;
+    gen_rt_pct[7] = 100;
+    queued_before = queue_list[1].size() + queue_list[15].size();
+    step(80);
+    generators_off();
+    if (queue_list[1].size() + queue_list[15].size() < queued_before + 10)
+      fail("real-time requests not taken while best-effort credits are at 0");
+    note($sformatf("cpu queues %0d/%0d, dma queues %0d/%0d before enable", queue_list[0].size(),
+                   queue_list[1].size(), queue_list[14].size(), queue_list[15].size()));
+
+    // drain: one credit per class per port-clock cycle
+    config_write(REG_PORT_ENABLE, 32'hff);
+    config_update();
+    wait_idle(2000, "credit drain");
+
+    // credits while every port streams with stalls
+    traffic_mixed(70);
+    stall_pct[0] = 8;
+    stall_pct[1] = 8;
+    stall_max[0] = 5;
+    stall_max[1] = 12;
+    step(1200);
+    stall_pct[0] = 0;
+    stall_pct[1] = 0;
+
+    // a low-rate real-time queue at 0 credits while its best-effort class flows
+    generators_off();
+    wait_idle(2000, "credit drain");
+    config_write(REG_PORT_ENABLE, 32'hbf);
+    config_update();
+    stream(6, 100, 100, 0, 0, 12, 2, 'h0186, 1);
+    for (int n = 0; n < 900 && credits[6][1] > 0; n++) step(1);
+    if (credits[6][1] != 0) fail("saf rt credits did not reach 0");
+    gen_rt_pct[6] = 0;
+    step(200);
+    config_write(REG_PORT_ENABLE, 32'hff);
+    config_update();
+    generators_off();
+  endtask
+
+  // Stalls and the read-id limit
+
+  task automatic test_inflight();
+    int saturated;
+    int writes_saturated;
+    int free_id;
+    int from;
+    int presented;
+    int tags[3];
+    int index;
+    power_on();
+
+    // stalls of various lengths
+    traffic_mixed(60);
+    stall_pct[0] = 15;
+    stall_max[0] = 6;
+    stall_pct[1] = 5;
+    stall_max[1] = 25;
+    step(900);
+    stall_pct[0] = 0;
+    stall_pct[1] = 0;
+    for (int n = 0; n < 4; n++) begin
+      stall_force[n & 1] = 1'b1;
+      step(10 + 13 * n);
+      stall_force[n & 1] = 1'b0;
+      step(30);
+    end
+    generators_off();
+    wait_idle(2000, "stall drain");
+
+    // slow read-dones: 32 reads in flight on ch0, writes go on
+    be_read_latency[0] = 150;
+    for (int p = 1; p <= 4; p++) stream(p, 50, 20, 0, 2, p, 1, 'h0700 + p, 1);
+    stream(5, 30, 0, 100, 2, 8, 1, 'h0708, 1);
+    stall_pct[0] = 10;
+    stall_max[0] = 4;
+    saturated = 0;
+    writes_saturated = 0;
+    for (int n = 0; n < 700; n++) begin
+      step(1);
+      if (inflight_count[0] == READ_IDS) begin
+        saturated++;
+        if (new_this_cycle[0] && last_new_queue[0] / 2 == 5) writes_saturated++;
+      end
+    end
+    note($sformatf("ch0 at 32 reads in flight for %0d cycles, %0d writes presented then", saturated,
+                   writes_saturated));
+    if (saturated < 100) fail("ch0 never held 32 reads in flight for long");
+    if (writes_saturated < 10) fail("writes did not go on while 32 reads were in flight");
+    generators_off();
+    stall_pct[0] = 0;
+    wait_idle(3000, "slow read-done drain");
+
+    // read-done for a free id is ignored
+    be_read_latency[1] = 300;
+    for (int n = 0; n < 31; n++) void'(send(n % 6, n & 1, 1'b0, make_addr(1, n % 8, 'h0710, n / 8), cycle));
+    for (int n = 0; n < 200 && inflight_count[1] < 31; n++) step(1);
+    if (inflight_count[1] != 31) fail("31 reads not in flight on ch1");
+    free_id = -1;
+    for (int i = 0; i < READ_IDS; i++) if (inflight[1][i] < 0) free_id = i;
+    for (int n = 0; n < 3; n++) begin
+      bogus_done_at[1].push_back(cycle + 2 + 5 * n);
+      bogus_done_id[1].push_back(free_id);
+    end
+    step(20);
+    from = request_count;
+    for (int n = 0; n < 3; n++) tags[n] = send(n + 1, 0, 1'b0, make_addr(1, 9 + n, 'h0711, n), cycle);
+    step(60);
+    presented = 0;
+    for (int n = 0; n < 3; n++) begin
+      index = find_request(n + 1, tags[n], from);
+      if (index >= 0 && reqs[index].present >= 0) presented++;
+    end
+    if (presented != 1)
+      fail($sformatf("%0d of 3 reads presented with 31 ids taken after read-dones for free id %0d", presented,
+                     free_id));
+    wait_idle(1500, "read id drain");
+    be_read_latency[1] = 17;
+  endtask
+
+  // Registers during traffic
+
+  task automatic aging_probe_body(int port, int third, int chan, int bank, string what, output int latency);
+    int tag;
+    int from;
+    int index;
+    latency = -1;
+    stream(1, 100, 100, 0, chan == 0 ? 2 : 3, 1, 1, 'h0721, 1);
+    stream(2, 100, 100, 0, chan == 0 ? 2 : 3, 2, 1, 'h0722, 1);
+    stream(third, 100, 100, 0, chan == 0 ? 2 : 3, 3, 1, 'h0723, 1);
+    step(80);
+    from = request_count;
+    tag = send(port, 0, 1'b0, make_addr(chan, bank, 'h0729, rnd_range(0, 31)), cycle);
+    wait_presented_body(port, tag, from, 1400, index);
+    gen_on[1] = 1'b0;
+    gen_on[2] = 1'b0;
+    gen_on[third] = 1'b0;
+    if (index < 0) return;
+    latency = reqs[index].present - reqs[index].accept;
+    note($sformatf("%s: best-effort %s request waited %0d cycles behind real-time streams, aging limit %0d", what,
+                   port_name(port), latency, cfg_aging[port]));
+    if (latency < cfg_aging[port])
+      fail($sformatf("%s: best-effort request granted after %0d cycles, before its aging limit %0d", what, latency,
+                     cfg_aging[port]));
+    if (latency > cfg_aging[port] + 40)
+      fail($sformatf("%s: best-effort request waited %0d cycles, aging limit %0d", what, latency, cfg_aging[port]));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    int latency;
+    int wait_before;
+    int update_errors;
+    power_on();
+
+    // reset values
+    reg_expect(REG_CONTROL, 32'h0);
+    check_config_registers();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(REG_GRANT_COUNT + 12'(4 * p), 32'h0);
+      reg_expect(REG_WAIT_COUNT + 12'(4 * p), 32'h0);
+    end
+
+    traffic_mixed(35);
+    step(100);
+
+    // ERROR responses: unmapped, not a word, nothing changes
+    reg_read(12'h00c, data, 1'b1);
+    reg_read(12'h030, data, 1'b1);
+    reg_read(12'h080, data, 1'b1);
+    reg_read(12'hffc, data, 1'b1);
+    reg_write(12'h00c, 32'hffff_ffff, 1'b1);
+    reg_write(12'h03c, 32'hffff_ffff, 1'b1);
+    ahb_access(1'b1, REG_PORT_ENABLE, 3'd0, 32'h0, data, error);
+    if (!error) fail("byte write to PORT_ENABLE not answered with ERROR");
+    ahb_access(1'b1, REG_BANK_TIMING, 3'd1, 32'h0, data, error);
+    if (!error) fail("halfword write to BANK_TIMING not answered with ERROR");
+    ahb_access(1'b0, REG_PORT_CONFIG, 3'd1, 32'h0, data, error);
+    if (!error) fail("halfword read of PORT_CONFIG not answered with ERROR");
+    reg_write(REG_GRANT_COUNT, 32'h1234, 1'b0);
+    reg_write(REG_WAIT_COUNT + 12'h01c, 32'h1234, 1'b0);
+    check_config_registers();
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_expect(REG_GRANT_COUNT, 32'h0);
+
+    // reserved bits read 0
+    config_write(REG_PORT_ENABLE, 32'hffff_ff7f);
+    config_write(REG_BANK_TIMING, 32'hffff_ffff);
+    config_write(REG_PORT_CONFIG + 12'h01c, 32'hffff_ffff);
+    check_config_registers();
+    config_write(REG_PORT_ENABLE, 32'hff);
+    config_write(REG_BANK_TIMING, RESET_BANK_TIMING);
+    config_write(REG_PORT_CONFIG + 12'h01c, RESET_PORT_CONFIG);
+
+    // a config write while UPDATE reads 1 is refused
+    update_errors = 0;
+    for (int round = 0; round < 4; round++) begin
+      config_write(REG_PORT_ENABLE, round % 2 ? 32'hff : 32'hfb);
+      cfg_prev_enable = cfg_enable;
+      cfg_enable = reg_port_enable[7:0];
+      cfg_settling = 1'b1;
+      reg_write(REG_CONTROL, 32'h1, 1'b0);
+      repeat (round) @(posedge hclk);
+      ahb_access(1'b1, REG_PORT_ENABLE, 3'd2, 32'h0, data, error);
+      reg_read(REG_CONTROL, data, 1'b0);
+      if (data[0] && !error) fail("config write taken while UPDATE still read 1");
+      if (error) update_errors++;
+      else reg_model_write(REG_PORT_ENABLE, 32'h0);
+      while (data[0]) reg_read(REG_CONTROL, data, 1'b0);
+      step(3);
+      cfg_settling = 1'b0;
+      cfg_prev_enable = cfg_enable;
+      reg_expect(REG_PORT_ENABLE, reg_port_enable);
+      step(150);
+      config_write(REG_PORT_ENABLE, 32'hff);
+      config_update();
+    end
+    note($sformatf("%0d of 4 config writes during UPDATE answered with ERROR", update_errors));
+    if (update_errors == 0) fail("no config write met a pending UPDATE");
+
+    // bank timing: wider busy windows must hold at the ports
+    config_write(REG_BANK_TIMING, 32'h0c14);
+    config_update();
+    traffic_mixed(50);
+    step(800);
+    config_write(REG_BANK_TIMING, 32'h0203);
+    config_update();
+    step(400);
+    config_write(REG_BANK_TIMING, RESET_BANK_TIMING);
+    config_update();
+
+    // aging limits and WAIT_COUNT
+    generators_off();
+    wait_idle(2000, "before aging probes");
+    config_write(REG_PORT_CONFIG + 12'h014, 32'h0028_0004);
+    config_update();
+    snapshot_check(1'b1);
+    wait_before = snapshot_wait[5];
+    aging_probe(5, 3, 0, 9, "AGING_LIMIT 40", latency);
+    wait_idle(2000, "aging probe drain");
+    snapshot_check(1'b1);
+    if (snapshot_wait[5] - wait_before < latency - 20)
+      fail($sformatf("WAIT_COUNT[dsp] rose by %0d while it waited %0d cycles", snapshot_wait[5] - wait_before,
+                     latency));
+    aging_probe(4, 3, 0, 10, "default AGING_LIMIT", latency);
+    wait_idle(2000, "aging probe drain");
+
+    // weights read back, snapshot during traffic
+    config_write(REG_PORT_CONFIG + 12'h008, 32'h0100_0007);
+    config_update();
+    check_config_registers();
+    traffic_mixed(50);
+    step(300);
+    snapshot_check(1'b0);
+    step(200);
+    generators_off();
+    wait_idle(2000, "registers end");
+    step(10);
+    snapshot_check(1'b1);
+  endtask
+
+  // Starvation bounds and shares
+
+  task automatic test_aging();
+    int tag;
+    int from;
+    int index;
+    int polls_before;
+    int read_index;
+    int latency;
+    int start;
+    int counts[PORTS];
+    int total;
+    real share;
+    real expected;
+    int weights[4];
+    int weight_sum;
+    logic [31:0] x;
+    power_on();
+
+    // an older write behind a stream of hits in one window
+    config_write(REG_PORT_CONFIG, 32'h0064_0004);
+    config_update();
+    void'(send(0, 0, 1'b0, make_addr(0, 4, 'h0740, 0), cycle));
+    wait_idle(300, "aging setup");
+    step(12);
+    config_write(REG_PORT_ENABLE, 32'hfe);
+    config_update();
+    for (int n = 0; n < 20; n++) void'(send(0, 0, 1'b0, make_addr(0, 4, 'h0740, n + 1), cycle));
+    from = request_count;
+    tag = send(0, 0, 1'b1, make_addr(0, 9, 'h0741, 0), cycle);
+    stream(0, 100, 0, 0, 2, 4, 1, 'h0740, 1);
+    gen_col0[0] = 0;
+    gen_cols[0] = 20;
+    step(60);
+    config_write(REG_PORT_ENABLE, 32'hff);
+    config_update();
+    polls_before = presented_total[0][0];
+    start = cycle;
+    while (presented_total[0][0] < polls_before + 20 && cycle - start < 200) step(1);
+    start = cycle;
+    wait_presented(0, tag, from, 600, index);
+    if (index >= 0) begin
+      latency = reqs[index].present - start;
+      note($sformatf("write behind polling hits offered %0d cycles after it could enter its window", latency));
+      if (latency > cfg_aging[0] + 40)
+        fail($sformatf("write starved for %0d cycles behind hits, aging limit %0d", latency, cfg_aging[0]));
+    end
+    generators_off();
+    wait_idle(1000, "starvation drain");
+
+    // a disabled port holds a read for longer than the stamp range
+    config_write(REG_PORT_ENABLE, 32'hf7);
+    config_update();
+    x = make_addr(1, 6, 'h0777, 3);
+    from = request_count;
+    tag = send(3, 0, 1'b0, x, cycle);
+    step(20);
+    read_index = find_request(3, tag, from);
+    if (read_index < 0) fail("isp read not accepted");
+    start = cycle;
+    stream(7, 10, 20, 20, 3, 13, 2, 'h0757, 2);
+    while (cycle - start < 1500) step(10);
+    aging_probe(5, 4, 0, 12, "1500 cycles into the disabled port", latency);
+    while (cycle - start < 4200) step(10);
+    void'(send(1, 1, 1'b1, x, cycle));
+    aging_probe(5, 4, 0, 13, "beyond the stamp range", latency);
+    while (cycle - start < 4700) step(10);
+    aging_probe(0, 4, 0, 14, "beyond the stamp range, second port", latency);
+    config_write(REG_PORT_ENABLE, 32'hff);
+    config_update();
+    generators_off();
+    wait_idle(2000, "disabled port drain");
+    if (read_index >= 0) note($sformatf("isp read presented %0d cycles after acceptance", reqs[read_index].present -
+                                        reqs[read_index].accept));
+
+    // deficit-weighted round robin among four backlogged best-effort ports
+    weights = '{1, 2, 2, 1};
+    for (int p = 0; p < 4; p++) config_write(REG_PORT_CONFIG + 12'(4 * p), {6'h0, 10'h3ff, 8'h0, 8'(weights[p])});
+    config_update();
+    for (int p = 0; p < 4; p++) stream(p, 100, 0, 0, 2, 4 + p, 1, 'h0760 + p, 1);
+    step(300);
+    for (int p = 0; p < PORTS; p++) counts[p] = presented_total[p][0];
+    step(1200);
+    total = 0;
+    for (int p = 0; p < 4; p++) begin
+      counts[p] = presented_total[p][0] - counts[p];
+      total += counts[p];
+    end
+    weight_sum = 0;
+    for (int p = 0; p < 4; p++) weight_sum += cfg_weight[p];
+    for (int p = 0; p < 4; p++) begin
+      share = total > 0 ? real'(counts[p]) / total : 0.0;
+      expected = real'(cfg_weight[p]) / weight_sum;
+      note($sformatf("%s weight %0d: %0.3f of %0d grants (expected %0.3f)", port_name(p), weights[p], share, total,
+                     expected));
+      if (share < 0.8 * expected || share > 1.2 * expected)
+        fail($sformatf("%s share %0.3f, weight share %0.3f", port_name(p), share, expected));
+    end
+    generators_off();
+    wait_idle(3000, "shares drain");
+    for (int p = 0; p < 4; p++) config_write(REG_PORT_CONFIG + 12'(4 * p), RESET_PORT_CONFIG);
+    config_update();
+  endtask
+
+
+  // Long test tasks run in a process of their own. Verilator expands a task at every call, and the test
+  // sequences call these tasks a few hundred times.
+  localparam int SERVICE_WAIT_IDLE = 0;
+  localparam int SERVICE_CONFIG_UPDATE = 1;
+  localparam int SERVICE_SNAPSHOT = 2;
+  localparam int SERVICE_CHECK_CONFIG = 3;
+  localparam int SERVICE_WAIT_PRESENTED = 4;
+  localparam int SERVICE_POWER_ON = 5;
+  localparam int SERVICE_AGING_PROBE = 6;
+  int service_op;
+  int service_args[5];
+  string service_text;
+  int service_result;
+  int service_posted = 0;
+  int service_served = 0;
+
+  task automatic call_service(int op, int a0, int a1, int a2, int a3, int a4, string text, output int result);
+    service_op = op;
+    service_args = '{a0, a1, a2, a3, a4};
+    service_text = text;
+    service_posted++;
+    wait (service_served == service_posted);
+    result = service_result;
+  endtask
+
+  task automatic wait_idle(int timeout, string what);
+    int unused;
+    call_service(SERVICE_WAIT_IDLE, timeout, 0, 0, 0, 0, what, unused);
+  endtask
+
+  task automatic config_update();
+    int unused;
+    call_service(SERVICE_CONFIG_UPDATE, 0, 0, 0, 0, 0, "", unused);
+  endtask
+
+  task automatic snapshot_check(bit exact);
+    int unused;
+    call_service(SERVICE_SNAPSHOT, int'(exact), 0, 0, 0, 0, "", unused);
+  endtask
+
+  task automatic check_config_registers();
+    int unused;
+    call_service(SERVICE_CHECK_CONFIG, 0, 0, 0, 0, 0, "", unused);
+  endtask
+
+  task automatic wait_presented(int port, int tag, int from, int timeout, output int index);
+    call_service(SERVICE_WAIT_PRESENTED, port, tag, from, timeout, 0, "", index);
+  endtask
+
+  task automatic power_on();
+    int unused;
+    call_service(SERVICE_POWER_ON, 0, 0, 0, 0, 0, "", unused);
+  endtask
+
+  task automatic aging_probe(int port, int third, int chan, int bank, string what, output int latency);
+    call_service(SERVICE_AGING_PROBE, port, third, chan, bank, 0, what, latency);
+  endtask
+
+  initial begin
+    int result;
+    forever begin
+      wait (service_posted > service_served);
+      result = 0;
+      case (service_op)
+        SERVICE_WAIT_IDLE: wait_idle_body(service_args[0], service_text);
+        SERVICE_CONFIG_UPDATE: config_update_body();
+        SERVICE_SNAPSHOT: snapshot_check_body(service_args[0] != 0);
+        SERVICE_CHECK_CONFIG: check_config_registers_body();
+        SERVICE_WAIT_PRESENTED: wait_presented_body(service_args[0], service_args[1], service_args[2], service_args[3],
+                                                    result);
+        SERVICE_POWER_ON: power_on_body();
+        default: aging_probe_body(service_args[0], service_args[1], service_args[2], service_args[3], service_text,
+                                  result);
+      endcase
+      service_result = result;
+      service_served++;
+    end
+  end
+
+  task automatic run_test(string name);
+    current_test = name;
+    bench_init();
+    case (name)
+      "workload": begin
+        watchdog_limit = 40000;
+        test_workload();
+      end
+      "idle_latency": begin
+        watchdog_limit = 20000;
+        test_idle_latency();
+      end
+      "reset_arb": begin
+        watchdog_limit = 20000;
+        test_reset_arb();
+      end
+      "reset_port": begin
+        watchdog_limit = 20000;
+        test_domain_reset(0);
+      end
+      "reset_low": begin
+        watchdog_limit = 20000;
+        test_domain_reset(1);
+      end
+      "reset_ahb": begin
+        watchdog_limit = 20000;
+        test_reset_ahb();
+      end
+      "ordering": begin
+        watchdog_limit = 30000;
+        test_ordering();
+      end
+      "hazards": begin
+        watchdog_limit = 30000;
+        test_hazards();
+      end
+      "credits": begin
+        watchdog_limit = 20000;
+        test_credits();
+      end
+      "inflight": begin
+        watchdog_limit = 20000;
+        test_inflight();
+      end
+      "registers": begin
+        watchdog_limit = 30000;
+        test_registers();
+      end
+      "aging": begin
+        watchdog_limit = 30000;
+        test_aging();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    finish_run();
+  endtask
+
+
+  // clk_arb from +period_ns, hclk at 5.0 ns with an odd offset
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_period = period_ns / 2.0;
+    forever #(half_period) clk_arb = ~clk_arb;
+  end
+
+  initial begin
+    #(1.37);
+    forever #(2.5) hclk = ~hclk;
+  end
+
+  // clk_arb side of every model and check
+  initial begin
+    forever begin
+      @(posedge clk_arb);
+      #(0.05);
+      on_edge();
+      @(negedge clk_arb);
+      on_sample();
+    end
+  end
+
+  always @(negedge hclk) ahb_sample();
+
+  initial begin
+    bit write;
+    logic [11:0] addr;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit error;
+    forever begin
+      wait (ahb_posted > ahb_served);
+      write = ahb_queue_write.pop_front();
+      addr = ahb_queue_addr.pop_front();
+      size = ahb_queue_size.pop_front();
+      wdata = ahb_queue_wdata.pop_front();
+      ahb_bus_cycle(write, addr, size, wdata, rdata, error);
+      ahb_result_data = rdata;
+      ahb_result_error = error;
+      ahb_served++;
+    end
+  end
+
+  initial begin
+    string test_name;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", rng_state)) rng_state = rng_state | 1;
+    run_test(test_name);
+  end
+
+endmodule
