@@ -376,7 +376,7 @@ Each channel grants one command per ``clk_arb`` cycle, sustained while two or mo
 Resets
 ======
 
-Each domain has its own low-active reset, synchronized inside the block on its domain's clock. The internal reset is asserted from the second edge of that clock after the pin falls, so registers take their reset values on the third edge, and it is released on the fourth edge after the pin rises. Everything in the table below happens from the internal assertion on. Until then the domain runs on: ready, credits and ``cmd_valid`` keep their values, and a request accepted before the assertion is kept and granted as usual, except one that still sits in an ingress register at the assertion, which is discarded. A master must therefore not count on a request accepted in the last port-clock cycle before a port reset asserts.
+Each domain has its own low-active reset, synchronized inside the block on its domain's clock. The internal reset is asserted from the second edge of that clock after the pin falls, so registers take their reset values on the third edge, and it is released on the fourth edge after the pin rises. Everything in the table below happens from the internal assertion on. Until then the domain runs on: ready, credits and ``cmd_valid`` keep their values. For a port-domain reset this means that every transfer up to and including the one on the second port-clock edge after the pin falls is written to its queue and granted as usual, and a transfer on the third edge, at which the port's registers take their reset values, is discarded. A master therefore must not count on a transfer on that third edge.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +386,7 @@ Each domain has its own low-active reset, synchronized inside the block on its d
    * - ``arb_rst_n``
      - empties every queue, window, in-flight table and bank shadow (all banks closed, none busy), clears the deficit counters, counters and the ``clk_arb`` copies of the registers (to their reset values), holds both divided domains in reset and lowers ``req_ready`` on all eight ports; ``cmd_valid`` is 0; the divider phase reads 3 and starts at 0 on the first edge after release
    * - ``port_rst_n``
-     - discards any request held in the six fast ingress registers, drops their waiting credits and lowers their ``req_ready``; the queues keep their entries, which are granted as usual, and the credits those grants free are dropped; ready rises once both queues of the port have drained
+     - discards the transfer taken on the edge at which the reset takes effect, drops the six fast ports' waiting credits and lowers their ``req_ready``; the queues keep their entries, which are granted as usual, and the credits those grants free are dropped; ready rises once both queues of the port have drained
    * - ``low_rst_n``
      - the same for the two low-rate ports
    * - ``hresetn``

@@ -144,10 +144,12 @@ module mpa
   logic [NUM_QUEUES-1:0] free_slot;
   logic [NUM_QUEUES-1:0] two_free_slots;
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][NUM_BANKS-1:0] hit_banks;
+  logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0] window_pick;
   logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] read_trackers;
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] freed_trackers;
   candidate_t [NUM_QUEUES-1:0][NUM_CHANNELS-1:0] window_candidate;
-  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_has_hit;
+  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_has_hit_next;
+  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_has_hit_q;
   logic [NUM_TRACKERS-1:0] trackers_busy;
 
   // check unit
@@ -157,6 +159,7 @@ module mpa
   logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] enter_trackers;
   logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] set_slot_trackers;
   logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0][NUM_TRACKERS-1:0] set_inflight_trackers;
+  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] enter_hit_banks;
   logic [NUM_TRACKERS-1:0] trackers_released;
   logic [STAMP_BITS-1:0] stamp;
   logic [1:0] stale_quadrant;
@@ -165,6 +168,7 @@ module mpa
   // channels
   bank_event_t [NUM_CHANNELS-1:0] bank_event_in;
   bank_event_t [NUM_CHANNELS-1:0] bank_event_q;
+  bank_event_t [NUM_CHANNELS-1:0] window_event_q;
   logic [NUM_CHANNELS-1:0] done_valid_in;
   logic [NUM_CHANNELS-1:0][READ_ID_BITS-1:0] done_id_in;
   logic [NUM_CHANNELS-1:0] done_valid_q;
@@ -172,16 +176,17 @@ module mpa
   logic [NUM_CHANNELS-1:0] cmd_ready;
   logic [NUM_CHANNELS-1:0] cmd_valid;
   logic [NUM_CHANNELS-1:0][CMD_BITS-1:0] cmd_data;
-  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_blocked;
+  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_busy;
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_open;
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0][ROW_BITS-1:0] bank_row;
   logic [NUM_CHANNELS-1:0] id_available;
   logic [NUM_CHANNELS-1:0][READ_ID_BITS-1:0] free_id;
+  logic [NUM_CHANNELS-1:0] take_id;
+  logic [NUM_CHANNELS-1:0] ids_exhausted;
   logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_live;
   logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0][HASH_BITS-1:0] inflight_hash;
   logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] inflight_trackers;
-  logic [NUM_CHANNELS-1:0] allocate;
-  logic [NUM_CHANNELS-1:0][HASH_BITS-1:0] allocate_hash;
+  logic [NUM_CHANNELS-1:0][NUM_QUEUES-1:0] pick;
   grant_t [NUM_CHANNELS-1:0] grant;
   candidate_t [NUM_CHANNELS-1:0][NUM_QUEUES-1:0] candidates;
   logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] channel_freed_trackers;
@@ -272,6 +277,15 @@ module mpa
     done_id_q <= done_id_in;
   end
 
+  // The row tags in the windows take each event one cycle later.
+  always_ff @(posedge clk_arb_root) begin
+    if (arb_reset) begin
+      window_event_q <= '0;
+    end else begin
+      window_event_q <= bank_event_q;
+    end
+  end
+
   // ports
   // A fast port's clock rises after the cycles in which the phase is odd,
   // a low-rate port's after phase 3, and both on every edge in reset.
@@ -307,6 +321,7 @@ module mpa
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
     for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_grant
       assign grant_here[q][c] = grant[c].queue_select[q];
+      assign window_pick[q][c] = pick[c][q];
     end
 
     mpa_queue #(
@@ -348,12 +363,13 @@ module mpa
       .refill_entry(refill_entry[q]),
       .enter_row_tag(enter_row_tag[q]),
       .enter_trackers(enter_trackers[q]),
+      .pick(window_pick[q]),
       .grant_here(grant_here[q]),
-      .grant_slot({grant[1].slot_select[WINDOW_DEPTH-1:0], grant[0].slot_select[WINDOW_DEPTH-1:0]}),
-      .bank_event(bank_event_q),
-      .bank_blocked(bank_blocked),
-      .bank_has_hit(bank_has_hit),
-      .ids_exhausted(~id_available),
+      .grant(grant),
+      .bank_event(window_event_q),
+      .bank_busy(bank_busy),
+      .bank_has_hit(bank_has_hit_q),
+      .ids_exhausted(ids_exhausted),
       .trackers_busy(trackers_busy),
       .port_enable(port_enable[q / 2]),
       .aging_limit(aging_limit[q / 2]),
@@ -373,16 +389,25 @@ module mpa
 
   // window and in-flight state seen by every unit
   always_comb begin
-    bank_has_hit = '0;
+    bank_has_hit_next = enter_hit_banks;
     trackers_busy = inflight_trackers[0] | inflight_trackers[1];
     channel_freed_trackers = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      bank_has_hit = bank_has_hit | hit_banks[q];
+      bank_has_hit_next = bank_has_hit_next | hit_banks[q];
       trackers_busy = trackers_busy | read_trackers[q];
       channel_freed_trackers = channel_freed_trackers | freed_trackers[q];
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         candidates[c][q] = window_candidate[q][c];
       end
+    end
+  end
+
+  // banks with a hit in some window, registered for the conflict rule
+  always_ff @(posedge clk_arb_root) begin
+    if (arb_reset) begin
+      bank_has_hit_q <= '0;
+    end else begin
+      bank_has_hit_q <= bank_has_hit_next;
     end
   end
 
@@ -419,6 +444,7 @@ module mpa
     .set_inflight_trackers(set_inflight_trackers),
     .bank_open(bank_open),
     .bank_row(bank_row),
+    .enter_hit_banks(enter_hit_banks),
     .grant(grant),
     .trackers_released(trackers_released),
     .stale_seen(stale_seen),
@@ -435,10 +461,9 @@ module mpa
       .act_busy(act_busy),
       .pre_busy(pre_busy),
       .grant_valid(grant[c].valid),
-      .grant_row_tag(grant[c].row_tag),
       .grant_bank(grant[c].bank),
       .grant_row(grant[c].row),
-      .bank_blocked(bank_blocked[c]),
+      .bank_busy(bank_busy[c]),
       .bank_open(bank_open[c]),
       .bank_row(bank_row[c])
     );
@@ -446,13 +471,14 @@ module mpa
     mpa_inflight u_inflight (
       .clk(clk_arb_root),
       .reset(arb_reset),
-      .allocate(allocate[c]),
-      .allocate_hash(allocate_hash[c]),
+      .take_id(take_id[c]),
       .id_available(id_available[c]),
       .free_id(free_id[c]),
-      .merge(grant[c].valid & ~grant[c].write),
-      .merge_id(grant[c].read_id),
-      .merge_trackers(channel_freed_trackers[c]),
+      .ids_exhausted(ids_exhausted[c]),
+      .allocate(grant[c].valid & ~grant[c].write),
+      .allocate_id(grant[c].read_id),
+      .allocate_hash(grant[c].hash),
+      .allocate_trackers(channel_freed_trackers[c]),
       .done_valid(done_valid_q[c]),
       .done_id(done_id_q[c]),
       .set_trackers(set_inflight_trackers[c]),
@@ -472,15 +498,15 @@ module mpa
       .pre_valid(bank_event_q[c].pre_valid),
       .pre_all(bank_event_q[c].pre_all),
       .pre_bank(bank_event_q[c].pre_bank),
-      .port_enable(port_enable),
+      .bank_busy(bank_busy[c]),
       .weight(weight),
       .id_available(id_available[c]),
       .free_id(free_id[c]),
-      .allocate(allocate[c]),
-      .allocate_hash(allocate_hash[c]),
+      .take_id(take_id[c]),
       .cmd_ready(cmd_ready[c]),
       .cmd_valid(cmd_valid[c]),
       .cmd_data(cmd_data[c]),
+      .pick(pick[c]),
       .grant(grant[c]),
       .grant_valid(grant_valid[c]),
       .grant_port(grant_port[c]),

@@ -15,26 +15,29 @@ module mpa_arbiter
 
   input candidate_t [NUM_QUEUES-1:0] candidates,
 
-  // registered bank events
+  // registered bank events, and the banks that events and grants of
+  // earlier cycles keep busy
   input logic act_valid,
   input logic [BANK_BITS-1:0] act_bank,
   input logic pre_valid,
   input logic pre_all,
   input logic [BANK_BITS-1:0] pre_bank,
+  input logic [NUM_BANKS-1:0] bank_busy,
 
-  input logic [NUM_PORTS-1:0] port_enable,
   input logic [NUM_PORTS-1:0][7:0] weight,
 
-  // read ids
+  // read ids, registered in the in-flight table
   input logic id_available,
   input logic [READ_ID_BITS-1:0] free_id,
-  output logic allocate,
-  output logic [HASH_BITS-1:0] allocate_hash,
+  output logic take_id,
 
   // channel port
   input logic cmd_ready,
   output logic cmd_valid,
   output logic [CMD_BITS-1:0] cmd_data,
+
+  // queues granted in this cycle
+  output logic [NUM_QUEUES-1:0] pick,
 
   // grant of the previous cycle
   output grant_t grant,
@@ -45,14 +48,24 @@ module mpa_arbiter
   output logic [NUM_PORTS-1:0] port_waiting
 );
 
+  localparam int SLOTS = 2 ** SLOT_BITS;
+
   logic [NUM_PORTS-1:0][7:0] deficit_q;
   logic [PORT_BITS-1:0] last_port_q;
   logic cmd_valid_q;
   command_t command_q;
-  grant_t grant_q;
+  logic grant_valid_q;
+  logic [NUM_QUEUES-1:0] grant_select_q;
+  logic [SLOTS-1:0] grant_slots_q;
+  row_tag_t grant_row_tag_q;
+  logic [QUEUE_BITS-1:0] grant_index_q;
+  logic grant_write_q;
+  logic [BANK_BITS-1:0] grant_bank_q;
+  logic [ROW_BITS-1:0] grant_row_q;
+  logic [COLUMN_BITS-1:0] grant_column_q;
+  logic [READ_ID_BITS-1:0] grant_read_id_q;
   logic [NUM_PORTS-1:0] port_waiting_q;
 
-  logic [NUM_QUEUES-1:0] stale;
   logic [NUM_QUEUES-1:0] bank_changed;
   logic [NUM_QUEUES-1:0] eligible;
   logic [NUM_QUEUES-1:0] high;
@@ -60,11 +73,14 @@ module mpa_arbiter
   logic [NUM_PORTS-1:0] low_ports;
   logic [NUM_PORTS-1:0] offered;
   logic [NUM_PORTS-1:0] credited;
+  logic [NUM_PORTS-1:0] real_time_first;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
-  logic [NUM_PORTS-1:0] pick_high_credited;
-  logic [NUM_PORTS-1:0] pick_high;
-  logic [NUM_PORTS-1:0] pick_low_credited;
-  logic [NUM_PORTS-1:0] pick_low;
+  logic [NUM_PORTS-1:0] high_credited_ports;
+  logic [NUM_PORTS-1:0] low_credited_ports;
+  logic [NUM_PORTS-1:0] first_high_credited;
+  logic [NUM_PORTS-1:0] first_high;
+  logic [NUM_PORTS-1:0] first_low_credited;
+  logic [NUM_PORTS-1:0] first_low;
   logic high_level;
   logic high_credited;
   logic low_credited;
@@ -72,38 +88,57 @@ module mpa_arbiter
   logic granting;
   logic [NUM_PORTS-1:0] picked_port;
   logic [NUM_QUEUES-1:0] picked_queue;
+  candidate_t [NUM_PORTS-1:0] port_candidate;
+  logic [NUM_PORTS-1:0][SLOTS-1:0] port_slots;
   candidate_t picked;
-  logic [QUEUE_BITS-1:0] picked_index;
-  logic [HASH_BITS-1:0] picked_hash;
+  logic [SLOTS-1:0] picked_slots;
+  logic [PORT_BITS-1:0] picked_index;
+  logic picked_class;
   logic load;
   logic fire;
   command_t command_next;
-  grant_t grant_next;
   logic [NUM_PORTS-1:0][7:0] deficit_next;
 
-  // round-robin pick: the first requesting port after the last one granted
+  // first requesting port after the last one granted
   function automatic logic [NUM_PORTS-1:0] round_robin(input logic [NUM_PORTS-1:0] request, input logic [NUM_PORTS-1:0][NUM_PORTS-1:0] order);
-    logic [NUM_PORTS-1:0] pick;
+    logic [NUM_PORTS-1:0] choice;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      pick[p] = request[p];
+      choice[p] = request[p];
       for (int j = 0; j < NUM_PORTS; j++) begin
         if (j != p) begin
-          pick[p] = pick[p] & ~(request[j] & order[j][p]);
+          choice[p] = choice[p] & ~(request[j] & order[j][p]);
         end
       end
     end
-    return pick;
+    return choice;
+  endfunction
+
+  function automatic logic [PORT_BITS-1:0] encode(input logic [NUM_PORTS-1:0] onehot);
+    logic [PORT_BITS-1:0] index;
+    index = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      index = index | (onehot[p] ? PORT_BITS'(p) : '0);
+    end
+    return index;
   endfunction
 
   // candidates that the previous cycle made stale
-  // The queue granted last cycle is still rewriting its candidate, an event
-  // or a granted miss on the candidate's bank arrived after the candidate
-  // was chosen, or the read in the output register took the last free id.
+  // The queue granted last cycle is still rewriting its candidate, the
+  // candidate's bank has turned busy since it was chosen, an event or a
+  // granted miss of this cycle hits that bank, or the read in the output
+  // register took the last free id. The windows choose without the events
+  // of their own cycle, which reach the candidates here through the busy
+  // flags one cycle later.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      stale[q] = grant_q.queue_select[q];
-      bank_changed[q] = (act_valid & (act_bank == candidates[q].bank)) | (pre_valid & (pre_all | (pre_bank == candidates[q].bank))) | (grant_q.valid & (grant_q.row_tag != TAG_HIT) & (grant_q.bank == candidates[q].bank));
-      eligible[q] = candidates[q].valid & ~stale[q] & ~bank_changed[q] & (candidates[q].write | id_available) & port_enable[q / 2];
+      logic activated;
+      logic precharged;
+      logic granted_miss;
+      activated = act_valid & (act_bank == candidates[q].bank);
+      precharged = pre_valid & (pre_all | (pre_bank == candidates[q].bank));
+      granted_miss = grant_valid_q & (grant_row_tag_q != TAG_HIT) & (grant_bank_q == candidates[q].bank);
+      bank_changed[q] = bank_busy[candidates[q].bank] | activated | precharged | granted_miss;
+      eligible[q] = candidates[q].valid & ~grant_select_q[q] & ~bank_changed[q] & (candidates[q].write | id_available);
       high[q] = (q % 2 == CLASS_REAL_TIME) | candidates[q].aged;
     end
   end
@@ -118,9 +153,12 @@ module mpa_arbiter
     end
   end
 
+  assign high_credited_ports = high_ports & credited;
+  assign low_credited_ports = low_ports & credited;
   assign high_level = |high_ports;
-  assign high_credited = |(high_ports & credited);
-  assign low_credited = |(low_ports & credited);
+  assign high_credited = |high_credited_ports;
+  assign low_credited = |low_credited_ports;
+  assign granting = high_level | (|low_ports);
 
   // round-robin order after the last port granted
   always_comb begin
@@ -136,56 +174,60 @@ module mpa_arbiter
   end
 
   // The four picks run in parallel, and the level and the deficits only
-  // choose among them at the end.
-  assign pick_high_credited = round_robin(high_ports & credited, ahead);
-  assign pick_high = round_robin(high_ports, ahead);
-  assign pick_low_credited = round_robin(low_ports & credited, ahead);
-  assign pick_low = round_robin(low_ports, ahead);
+  // choose among them at the end, in one AND-OR.
+  assign first_high_credited = round_robin(high_credited_ports, ahead);
+  assign first_high = round_robin(high_ports, ahead);
+  assign first_low_credited = round_robin(low_credited_ports, ahead);
+  assign first_low = round_robin(low_ports, ahead);
 
-  always_comb begin
-    if (high_level) begin
-      picked_port = high_credited ? pick_high_credited : pick_high;
-      reload = ~high_credited;
-    end else begin
-      picked_port = low_credited ? pick_low_credited : pick_low;
-      reload = ~low_credited;
-    end
-  end
+  assign picked_port = first_high_credited | (high_credited ? '0 : first_high) | (high_level ? '0 : first_low_credited) | ((high_level | low_credited) ? '0 : first_low);
+  assign reload = high_level ? ~high_credited : ~low_credited;
 
-  assign granting = high_level | (|low_ports);
-
-  // queue within the picked port
+  // queue within each port
+  // Each port's candidate is chosen while the round robin runs, so the
+  // picked port only drives an eight-way select.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      picked_queue[2 * p + 1] = picked_port[p] & high_level & eligible[2 * p + 1];
-      picked_queue[2 * p] = picked_port[p] & ~(high_level & eligible[2 * p + 1]);
+      real_time_first[p] = high_level & eligible[2 * p + 1];
+      if (real_time_first[p]) begin
+        port_candidate[p] = candidates[2 * p + 1];
+        port_slots[p] = SLOTS'(1) << candidates[2 * p + 1].slot;
+      end else begin
+        port_candidate[p] = candidates[2 * p];
+        port_slots[p] = SLOTS'(1) << candidates[2 * p].slot;
+      end
+      picked_queue[2 * p + 1] = picked_port[p] & real_time_first[p];
+      picked_queue[2 * p] = picked_port[p] & ~real_time_first[p];
     end
   end
 
   always_comb begin
     picked = '0;
-    picked_index = '0;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      picked = picked | (picked_queue[q] ? candidates[q] : '0);
-      picked_index = picked_index | (picked_queue[q] ? QUEUE_BITS'(q) : '0);
+    picked_slots = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      picked = picked | (picked_port[p] ? port_candidate[p] : '0);
+      picked_slots = picked_slots | (picked_port[p] ? port_slots[p] : '0);
     end
   end
 
-  assign picked_hash = address_hash(CHANNEL, picked.bank, picked.row, picked.column);
+  assign picked_index = encode(picked_port);
+  assign picked_class = |(picked_port & real_time_first);
 
   always_comb begin
     command_next.bank = picked.bank;
     command_next.row = picked.row;
     command_next.column = picked.column;
     command_next.write = picked.write;
-    command_next.port = picked_index[QUEUE_BITS-1:1];
-    command_next.queue_class = picked_index[0];
+    command_next.port = picked_index;
+    command_next.queue_class = picked_class;
     command_next.tag = picked.tag;
     command_next.read_id = picked.write ? '0 : free_id;
   end
 
   // output register
-  // cmd_ready arrives late, so it reaches only this load enable.
+  // cmd_ready arrives late, so it reaches only the load enable. Without a
+  // grant the register takes the empty pick while cmd_valid falls. The
+  // register drives the port only, so that it can sit next to the pins.
   assign load = ~cmd_valid_q | cmd_ready;
   assign fire = granting & load;
 
@@ -198,7 +240,7 @@ module mpa_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (fire) begin
+    if (load) begin
       command_q <= command_next;
     end
   end
@@ -206,8 +248,8 @@ module mpa_arbiter
   assign cmd_valid = cmd_valid_q;
   assign cmd_data = command_q;
 
-  assign allocate = fire & ~picked.write;
-  assign allocate_hash = picked_hash;
+  assign pick = fire ? picked_queue : '0;
+  assign take_id = fire & ~picked.write;
 
   // deficits and round-robin position
   always_comb begin
@@ -228,31 +270,43 @@ module mpa_arbiter
       last_port_q <= PORT_BITS'(NUM_PORTS - 1);
     end else if (fire) begin
       deficit_q <= deficit_next;
-      last_port_q <= picked_index[QUEUE_BITS-1:1];
+      last_port_q <= picked_index;
     end
   end
 
   // grant of the previous cycle
-  always_comb begin
-    grant_next.valid = fire;
-    grant_next.queue_index = picked_index;
-    grant_next.queue_select = fire ? picked_queue : '0;
-    grant_next.slot_select = fire ? (2**SLOT_BITS)'(1) << picked.slot : '0;
-    grant_next.write = picked.write;
-    grant_next.row_tag = picked.row_tag;
-    grant_next.bank = picked.bank;
-    grant_next.row = picked.row;
-    grant_next.hash = picked_hash;
-    grant_next.read_id = command_next.read_id;
+  // A register of its own serves the units inside, and the address hash is
+  // formed from it in the cycle that uses it.
+  always_ff @(posedge clk) begin
+    grant_row_tag_q <= picked.row_tag;
+    grant_index_q <= {picked_index, picked_class};
+    grant_write_q <= picked.write;
+    grant_bank_q <= picked.bank;
+    grant_row_q <= picked.row;
+    grant_column_q <= picked.column;
+    grant_read_id_q <= command_next.read_id;
+    if (reset) begin
+      grant_valid_q <= 1'b0;
+      grant_select_q <= '0;
+      grant_slots_q <= '0;
+    end else begin
+      grant_valid_q <= fire;
+      grant_select_q <= pick;
+      grant_slots_q <= fire ? picked_slots : '0;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    grant_q <= grant_next;
-    if (reset) begin
-      grant_q.valid <= 1'b0;
-      grant_q.queue_select <= '0;
-      grant_q.slot_select <= '0;
-    end
+  always_comb begin
+    grant.valid = grant_valid_q;
+    grant.queue_index = grant_index_q;
+    grant.queue_select = grant_select_q;
+    grant.slot_select = grant_slots_q;
+    grant.write = grant_write_q;
+    grant.row_tag = grant_row_tag_q;
+    grant.bank = grant_bank_q;
+    grant.row = grant_row_q;
+    grant.hash = address_hash(CHANNEL, grant_bank_q, grant_row_q, grant_column_q);
+    grant.read_id = grant_read_id_q;
   end
 
   always_ff @(posedge clk) begin
@@ -263,16 +317,15 @@ module mpa_arbiter
     end
   end
 
-  assign grant = grant_q;
-  assign grant_valid = grant_q.valid;
-  assign grant_port = grant_q.queue_index[QUEUE_BITS-1:1];
+  assign grant_valid = grant_valid_q;
+  assign grant_port = grant_index_q[QUEUE_BITS-1:1];
   assign port_waiting = port_waiting_q;
 
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(fire && !picked.valid));
       assert (!(fire && !picked.write && !id_available));
-      assert ((picked_queue & (picked_queue - NUM_QUEUES'(1))) == '0);
+      assert ((picked_port & (picked_port - NUM_PORTS'(1))) == '0);
     end
   end
 

@@ -70,6 +70,7 @@ module mpa_check
   // bank shadows with this cycle's event applied
   input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_open,
   input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0][ROW_BITS-1:0] bank_row,
+  output logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] enter_hit_banks,
 
   // grants of the previous cycle
   input grant_t [NUM_CHANNELS-1:0] grant,
@@ -177,10 +178,12 @@ module mpa_check
   logic [NUM_CHECK_PORTS-1:0] tracker_granted;
   logic [NUM_CHECK_PORTS-1:0][NUM_TRACKERS-1:0] port_tracker;
   logic [NUM_CHECK_PORTS-1:0] admit;
+  logic [NUM_CHECK_PORTS-1:0] gets_tracker;
   logic [NUM_CHECK_PORTS-1:0] takes_tracker;
   row_tag_t [NUM_CHECK_PORTS-1:0] port_row_tag;
 
   logic [NUM_QUEUES-1:0] request;
+  logic several;
   logic [NUM_QUEUES-1:0] pick_up;
   logic [NUM_QUEUES-1:0] pick_down;
   checked_t [NUM_QUEUES-1:0] next_entry;
@@ -197,7 +200,9 @@ module mpa_check
     end
   end
 
-  assign checkable = refill_valid & ~refill_waiting & free_slot;
+  // A queue is chosen for a port only with a slot free in the cycle of its
+  // check, so the check does not wait for the slots freed in that cycle.
+  assign checkable = refill_valid & ~refill_waiting;
 
   // A speculative port holds a valid entry only if its queue popped.
   always_comb begin
@@ -265,11 +270,14 @@ module mpa_check
     tracker_granted[1] = (|free_trackers) & ~(port_live[0] & port_entry_q[0].write & (port_tracker[0] == port_tracker[1]));
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       admit[p] = port_live[p] & ~refill_blocked[p] & ~read_blocked[p] & (~needs_tracker[p] | tracker_granted[p]);
+      gets_tracker[p] = needs_tracker[p] & tracker_granted[p];
       takes_tracker[p] = admit[p] & needs_tracker[p];
     end
   end
 
   // pops and window entry
+  // The window takes the row tag and tracker whether or not the entry is
+  // admitted, and only its valid bit follows the pop.
   always_comb begin
     pop = '0;
     enter_row_tag = '0;
@@ -279,15 +287,16 @@ module mpa_check
       for (int q = 0; q < NUM_QUEUES; q++) begin
         if (port_queue_q[p][q]) begin
           enter_row_tag[q] = port_row_tag[p];
-          enter_trackers[q] = takes_tracker[p] ? port_tracker[p] : '0;
+          enter_trackers[q] = gets_tracker[p] ? port_tracker[p] : '0;
         end
       end
     end
   end
 
   // tracker bits in the reads a write must follow
-  // A read granted in this very cycle is still in its slot, and the
-  // in-flight table copies the slot's bits in the next cycle.
+  // A read granted in the previous cycle is still seen in its slot, and the
+  // in-flight table takes the slot's bits, these included, at the end of
+  // this cycle.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       for (int s = 0; s < WINDOW_DEPTH; s++) begin
@@ -303,6 +312,17 @@ module mpa_check
         for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
           set_inflight_trackers[c][i] = set_inflight_trackers[c][i] | ((takes_tracker[p] & inflight_matches[p][c][i]) ? port_tracker[p] : '0);
         end
+      end
+    end
+  end
+
+  // hits that enter the windows at the end of this cycle, counted for the
+  // conflict rule whether or not the check admits them
+  always_comb begin
+    enter_hit_banks = '0;
+    for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      if (port_live[p] && (port_row_tag[p] == TAG_HIT)) begin
+        enter_hit_banks[port_entry_q[p].channel][port_entry_q[p].bank] = 1'b1;
       end
     end
   end
@@ -377,11 +397,9 @@ module mpa_check
     at_or_after_pointer = '1 << pointer_q;
     upper = request & at_or_after_pointer;
     lower = request & ~at_or_after_pointer;
+    several = (request & ~lowest(request)) != '0;
     pick_up = (|upper) ? lowest(upper) : lowest(lower);
-    pick_down = (|lower) ? highest(lower) : highest(upper);
-    if (pick_down == pick_up) begin
-      pick_down = '0;
-    end
+    pick_down = several ? ((|lower) ? highest(lower) : highest(upper)) : '0;
   end
 
   always_comb begin
@@ -442,6 +460,10 @@ module mpa_check
       assert ((pop & ~refill_valid) == '0);
       assert (!(takes_tracker[0] && takes_tracker[1] && (port_tracker[0] == port_tracker[1])));
       assert ((tracker_used_q & (takes_tracker[0] ? port_tracker[0] : '0)) == '0);
+      assert ((pick_up & pick_down) == '0);
+      for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+        assert (!(port_valid_q[p] && ((port_queue_q[p] & free_slot) == '0)));
+      end
     end
   end
 

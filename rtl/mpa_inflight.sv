@@ -1,24 +1,26 @@
 // In-flight reads of one channel.
 // A read takes the lowest free id when it is granted and keeps it, with its
 // address hash and the blocking-tracker bits it carries, until the back-end
-// returns the id on read-done. The tracker bits of the granted slot are merged
-// one cycle after the grant, while the slot is being freed.
+// returns the id on read-done. The entry is written one cycle after the
+// grant, from the grant register, together with the tracker bits of the slot
+// the read leaves in that cycle.
 module mpa_inflight
   import mpa_pkg::*;
 (
   input logic clk,
   input logic reset,
 
-  // grant of a read in this cycle
-  input logic allocate,
-  input logic [HASH_BITS-1:0] allocate_hash,
+  // id for a read granted in this cycle
+  input logic take_id,
   output logic id_available,
   output logic [READ_ID_BITS-1:0] free_id,
+  output logic ids_exhausted,
 
-  // tracker bits of the slot granted in the previous cycle
-  input logic merge,
-  input logic [READ_ID_BITS-1:0] merge_id,
-  input logic [NUM_TRACKERS-1:0] merge_trackers,
+  // read in the grant register
+  input logic allocate,
+  input logic [READ_ID_BITS-1:0] allocate_id,
+  input logic [HASH_BITS-1:0] allocate_hash,
+  input logic [NUM_TRACKERS-1:0] allocate_trackers,
 
   // registered read-done
   input logic done_valid,
@@ -35,40 +37,75 @@ module mpa_inflight
   logic [INFLIGHT_ENTRIES-1:0] valid_q;
   logic [INFLIGHT_ENTRIES-1:0][HASH_BITS-1:0] hash_q;
   logic [INFLIGHT_ENTRIES-1:0][NUM_TRACKERS-1:0] trackers_q;
+  logic [READ_ID_BITS-1:0] free_id_q;
+  logic id_available_q;
+  logic ids_exhausted_q;
 
-  logic [INFLIGHT_ENTRIES-1:0] free_entries;
-  logic [INFLIGHT_ENTRIES-1:0] allocated;
   logic [INFLIGHT_ENTRIES-1:0] retired;
+  logic pending_retired;
+  logic [INFLIGHT_ENTRIES-1:0] allocated;
+  logic [INFLIGHT_ENTRIES-1:0] taken;
+  logic [INFLIGHT_ENTRIES-1:0] taken_after_grant;
 
-  // lowest free id
-  assign free_entries = ~valid_q;
-  assign allocated = allocate ? (free_entries & (~free_entries + INFLIGHT_ENTRIES'(1))) : '0;
-  assign id_available = |free_entries;
-
-  always_comb begin
-    free_id = '0;
+  function automatic logic [READ_ID_BITS-1:0] lowest_free(input logic [INFLIGHT_ENTRIES-1:0] used);
+    logic [READ_ID_BITS-1:0] id;
+    id = '0;
     for (int i = INFLIGHT_ENTRIES - 1; i >= 0; i--) begin
-      if (free_entries[i]) begin
-        free_id = READ_ID_BITS'(i);
+      if (!used[i]) begin
+        id = READ_ID_BITS'(i);
       end
     end
-  end
+    return id;
+  endfunction
 
-  // read-done of a free id is ignored
+  // read-dones
+  // A read-done of a free id is ignored. One for the read in the grant
+  // register retires it before it is written.
   always_comb begin
     for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
       retired[i] = done_valid & (done_id == READ_ID_BITS'(i)) & valid_q[i];
+      allocated[i] = allocate & ~pending_retired & (allocate_id == READ_ID_BITS'(i));
     end
   end
 
+  assign pending_retired = done_valid & (done_id == allocate_id);
   assign live = valid_q & ~retired;
   assign hash = hash_q;
 
+  // next free id
+  // The ids in use next cycle are known except for the read granted in this
+  // cycle, so both outcomes are prepared and the grant only selects one.
+  // The arbiter and the windows each get their own copy of the all-taken
+  // flag.
+  assign taken = live | allocated;
+  assign taken_after_grant = taken | (INFLIGHT_ENTRIES'(1) << free_id_q);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_id_q <= '0;
+      id_available_q <= 1'b1;
+      ids_exhausted_q <= 1'b0;
+    end else if (take_id) begin
+      free_id_q <= lowest_free(taken_after_grant);
+      id_available_q <= ~(&taken_after_grant);
+      ids_exhausted_q <= &taken_after_grant;
+    end else begin
+      free_id_q <= lowest_free(taken);
+      id_available_q <= ~(&taken);
+      ids_exhausted_q <= &taken;
+    end
+  end
+
+  assign free_id = free_id_q;
+  assign id_available = id_available_q;
+  assign ids_exhausted = ids_exhausted_q;
+
+  // table
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q <= '0;
     end else begin
-      valid_q <= (valid_q & ~retired) | allocated;
+      valid_q <= taken;
     end
   end
 
@@ -76,9 +113,7 @@ module mpa_inflight
     for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
       if (allocated[i]) begin
         hash_q[i] <= allocate_hash;
-        trackers_q[i] <= '0;
-      end else if (merge && (merge_id == READ_ID_BITS'(i))) begin
-        trackers_q[i] <= trackers_q[i] | merge_trackers | set_trackers[i];
+        trackers_q[i] <= allocate_trackers | set_trackers[i];
       end else begin
         trackers_q[i] <= trackers_q[i] | set_trackers[i];
       end
@@ -94,7 +129,9 @@ module mpa_inflight
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(merge && !valid_q[merge_id]));
+      assert (!(allocate && valid_q[allocate_id]));
+      assert (!(take_id && !id_available_q));
+      assert (!(take_id && taken[free_id_q]));
     end
   end
 

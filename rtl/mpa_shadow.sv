@@ -17,11 +17,10 @@ module mpa_shadow
 
   // grant of the previous cycle
   input logic grant_valid,
-  input row_tag_t grant_row_tag,
   input logic [BANK_BITS-1:0] grant_bank,
   input logic [ROW_BITS-1:0] grant_row,
 
-  output logic [NUM_BANKS-1:0] bank_blocked,
+  output logic [NUM_BANKS-1:0] bank_busy,
   output logic [NUM_BANKS-1:0] bank_open,
   output logic [NUM_BANKS-1:0][ROW_BITS-1:0] bank_row
 );
@@ -30,13 +29,17 @@ module mpa_shadow
   logic [NUM_BANKS-1:0][ROW_BITS-1:0] row_q;
   logic [NUM_BANKS-1:0][5:0] timer_q;
   logic [NUM_BANKS-1:0] waiting_q;
+  logic [NUM_BANKS-1:0] busy_q;
 
   logic [NUM_BANKS-1:0] activated;
   logic [NUM_BANKS-1:0] precharged;
   logic [NUM_BANKS-1:0] granted;
   logic [NUM_BANKS-1:0] grant_needs_activate;
   logic [NUM_BANKS-1:0] wait_done;
+  logic [NUM_BANKS-1:0] waiting_next;
   logic [NUM_BANKS-1:0][5:0] timer_next;
+  logic [5:0] act_time;
+  logic [5:0] pre_time;
 
   // events and grants per bank
   always_comb begin
@@ -63,38 +66,55 @@ module mpa_shadow
     for (int b = 0; b < NUM_BANKS; b++) begin
       grant_needs_activate[b] = granted[b] & ~(bank_open[b] & (bank_row[b] == grant_row));
       wait_done[b] = activated[b] & (bank_event.act_row == row_q[b]);
-    end
-  end
-
-  // busy timers
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (activated[b]) begin
-        timer_next[b] = act_busy;
-      end else if (precharged[b]) begin
-        timer_next[b] = pre_busy;
-      end else if (timer_q[b] != '0) begin
-        timer_next[b] = timer_q[b] - 6'd1;
+      if (grant_needs_activate[b]) begin
+        waiting_next[b] = 1'b1;
+      end else if (wait_done[b]) begin
+        waiting_next[b] = 1'b0;
       end else begin
-        timer_next[b] = '0;
+        waiting_next[b] = waiting_q[b];
       end
     end
   end
 
+  // busy timers
+  // Busy values below 3 load as 3. An event never shortens the window that
+  // an earlier event of the same bank still holds.
+  assign act_time = (act_busy < 6'd3) ? 6'd3 : act_busy;
+  assign pre_time = (pre_busy < 6'd3) ? 6'd3 : pre_busy;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic [5:0] remaining;
+      logic [5:0] load;
+      remaining = (timer_q[b] != '0) ? timer_q[b] - 6'd1 : '0;
+      load = activated[b] ? act_time : pre_time;
+      if ((activated[b] || precharged[b]) && (load > remaining)) begin
+        timer_next[b] = load;
+      end else begin
+        timer_next[b] = remaining;
+      end
+    end
+  end
+
+  // banks that take no grant
+  // The timer holds a bank only while it reads 3 or more, because the
+  // candidate register and the output register add two cycles. A command
+  // then reaches the port at the earliest ACT_BUSY + 2 or PRE_BUSY + 2
+  // cycles after the event is presented. The flag is registered from the
+  // next state, so the windows read it straight from a register, and they
+  // block the banks of this cycle's event and grant themselves.
   always_ff @(posedge clk) begin
     if (reset) begin
       open_q <= '0;
       timer_q <= '0;
       waiting_q <= '0;
+      busy_q <= '0;
     end else begin
+      open_q <= bank_open;
+      timer_q <= timer_next;
+      waiting_q <= waiting_next;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        open_q[b] <= bank_open[b];
-        timer_q[b] <= timer_next[b];
-        if (grant_needs_activate[b]) begin
-          waiting_q[b] <= 1'b1;
-        end else if (wait_done[b]) begin
-          waiting_q[b] <= 1'b0;
-        end
+        busy_q[b] <= (timer_next[b] > 6'd2) | waiting_next[b];
       end
     end
   end
@@ -105,17 +125,6 @@ module mpa_shadow
     end
   end
 
-  // banks that take no grant
-  // The timer holds a bank only while it reads 4 or more, because the event
-  // register, the candidate register and the output register add three
-  // cycles. A command then reaches the port at the earliest in the first
-  // cycle after the ACT_BUSY or PRE_BUSY cycles that follow the event.
-  // The decoded event and the previous grant block in their own cycle,
-  // before the timer and the flag are written.
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_blocked[b] = (timer_q[b][5:2] != '0) | waiting_q[b] | activated[b] | precharged[b] | (granted[b] & (grant_row_tag != TAG_HIT));
-    end
-  end
+  assign bank_busy = busy_q;
 
 endmodule

@@ -1,11 +1,11 @@
 // Lookahead window of one queue.
 // The oldest entries of the queue sit in WINDOW_DEPTH slots that never shift,
 // with an age matrix for the order in which they were filled. Each slot's row
-// tag follows the registered bank events of its channel, and every cycle the
-// best eligible slot per channel is registered as that channel's candidate:
-// aged first, then hits, then the rest, oldest first among equals. The
-// registers run on their own clock gate, which opens while the window holds
-// an entry, its queue is on a check port, or the block is in reset.
+// tag follows the bank events of its channel, and every cycle the best
+// eligible slot per channel is registered as that channel's candidate: aged
+// first, then hits, then the rest, oldest first among equals. The registers
+// run on their own clock gate, which opens while the window holds an entry,
+// its queue is on a check port, or the block is in reset.
 module mpa_window
   import mpa_pkg::*;
 #(
@@ -22,13 +22,16 @@ module mpa_window
   input row_tag_t enter_row_tag,
   input logic [NUM_TRACKERS-1:0] enter_trackers,
 
+  // this queue granted in this cycle, per channel
+  input logic [NUM_CHANNELS-1:0] pick,
+
   // grants of the previous cycle
   input logic [NUM_CHANNELS-1:0] grant_here,
-  input logic [NUM_CHANNELS-1:0][WINDOW_DEPTH-1:0] grant_slot,
+  input grant_t [NUM_CHANNELS-1:0] grant,
 
-  // channel state
+  // channel state, with the bank events of the previous cycle
   input bank_event_t [NUM_CHANNELS-1:0] bank_event,
-  input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_blocked,
+  input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_busy,
   input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_has_hit,
   input logic [NUM_CHANNELS-1:0] ids_exhausted,
   input logic [NUM_TRACKERS-1:0] trackers_busy,
@@ -72,6 +75,7 @@ module mpa_window
   logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] order_mask_q;
   logic [NUM_PAIRS-1:0] filled_first_q;
   candidate_t [NUM_CHANNELS-1:0] candidate_q;
+  logic [NUM_CHANNELS-1:0][WINDOW_DEPTH-1:0] granted_q;
 
   logic [WINDOW_DEPTH-1:0] freeing;
   logic [WINDOW_DEPTH-1:0] live;
@@ -84,6 +88,7 @@ module mpa_window
   logic [WINDOW_DEPTH-1:0] aged_next;
   logic [WINDOW_DEPTH-1:0] activated;
   logic [WINDOW_DEPTH-1:0] precharged;
+  logic [WINDOW_DEPTH-1:0] granted_miss;
   logic [WINDOW_DEPTH-1:0] eligible;
   logic [WINDOW_DEPTH-1:0][1:0] rank;
   logic [WINDOW_DEPTH-1:0] best;
@@ -99,12 +104,28 @@ module mpa_window
     .clk_out(gated_clk)
   );
 
+  // own copy of the grant
+  // Each window registers which of its slots the arbiters granted, from its
+  // own candidate registers, so that freeing a slot needs no wire from the
+  // arbiters in the cycle after the grant.
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      granted_q <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        for (int s = 0; s < WINDOW_DEPTH; s++) begin
+          granted_q[c][s] <= pick[c] & (candidate_q[c].slot == SLOT_BITS'(s));
+        end
+      end
+    end
+  end
+
   // slots freed by the previous cycle's grants
   always_comb begin
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
       freeing[s] = 1'b0;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        freeing[s] = freeing[s] | (grant_here[c] & grant_slot[c][s]);
+        freeing[s] = freeing[s] | granted_q[c][s];
       end
     end
   end
@@ -138,6 +159,10 @@ module mpa_window
   end
 
   // row tags follow the bank events
+  // An event reaches the tags one cycle late, and an entry that entered with
+  // the event already applied takes it again. The bank stays busy for at
+  // least three cycles after any event, so no slot is chosen on a tag that
+  // is out of date.
   always_comb begin
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
       bank_event_t slot_event;
@@ -162,19 +187,27 @@ module mpa_window
   end
 
   // eligibility
+  // A bank is blocked by its registered busy state and by the previous
+  // cycle's granted miss or conflict. An event of this cycle is left to the
+  // arbiter, which drops the candidate of that bank.
   always_comb begin
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      grant_t slot_grant;
       logic channel;
       logic [BANK_BITS-1:0] bank;
+      logic blocked;
       logic conflict_held;
       logic access_held;
       logic order_held;
       channel = entry_q[s].channel;
       bank = entry_q[s].bank;
+      slot_grant = grant[channel];
+      granted_miss[s] = slot_grant.valid & (slot_grant.row_tag != TAG_HIT) & (slot_grant.bank == bank);
+      blocked = bank_busy[channel][bank] | granted_miss[s];
       conflict_held = (row_tag_q[s] == TAG_CONFLICT) & bank_has_hit[channel][bank] & ~aged_q[s];
       access_held = entry_q[s].write ? |(trackers_q[s] & trackers_busy) : ids_exhausted[channel];
       order_held = |(order_mask_q[s] & ~freeing);
-      eligible[s] = live[s] & port_enable & ~bank_blocked[channel][bank] & ~conflict_held & ~access_held & ~order_held;
+      eligible[s] = live[s] & port_enable & ~blocked & ~conflict_held & ~access_held & ~order_held;
       rank[s] = aged_q[s] ? 2'd2 : ((row_tag_q[s] == TAG_HIT) ? 2'd1 : 2'd0);
     end
   end
@@ -222,17 +255,19 @@ module mpa_window
       valid_q <= '0;
       candidate_q <= '0;
     end else begin
-      valid_q <= (valid_q & ~freeing) | (enter ? enter_slot : '0);
+      valid_q <= live | (enter ? enter_slot : '0);
       candidate_q <= candidate_next;
     end
   end
 
   // slot contents
-  // Contents have no reset: everything read from a slot is qualified by its
-  // valid bit.
+  // The refill register is written into the first open slot whenever the
+  // queue is on a check port, admitted or not, so that only the valid bit
+  // waits for the check. Contents have no reset: everything read from a slot
+  // is qualified by its valid bit.
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
-      if (enter && enter_slot[s]) begin
+      if (on_port && enter_slot[s]) begin
         entry_q[s] <= refill_entry;
         row_tag_q[s] <= enter_row_tag;
         wait_q[s] <= '0;
@@ -253,9 +288,9 @@ module mpa_window
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       for (int j = i + 1; j < WINDOW_DEPTH; j++) begin
-        if (enter && enter_slot[j]) begin
+        if (on_port && enter_slot[j]) begin
           filled_first_q[pair_index(i, j)] <= 1'b1;
-        end else if (enter && enter_slot[i]) begin
+        end else if (on_port && enter_slot[i]) begin
           filled_first_q[pair_index(i, j)] <= 1'b0;
         end
       end
@@ -263,9 +298,11 @@ module mpa_window
   end
 
   // views for the check unit and the top
+  // A read whose slot is being freed is not in the in-flight table before
+  // the end of this cycle, so the checks still see it here.
   always_comb begin
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
-      slots[s].valid = live[s];
+      slots[s].valid = valid_q[s] & ~(freeing[s] & entry_q[s].write);
       slots[s].write = entry_q[s].write;
       slots[s].channel = entry_q[s].channel;
       slots[s].hash = entry_q[s].hash;
@@ -279,23 +316,27 @@ module mpa_window
       granted_stamps[c] = '0;
       freed_trackers[c] = '0;
       for (int s = 0; s < WINDOW_DEPTH; s++) begin
-        if (grant_here[c] && grant_slot[c][s]) begin
+        if (granted_q[c][s]) begin
           granted_slots[c].valid = valid_q[s];
           granted_slots[c].write = entry_q[s].write;
           granted_slots[c].channel = entry_q[s].channel;
           granted_slots[c].hash = entry_q[s].hash;
           granted_stamps[c] = entry_q[s].stamp;
-          freed_trackers[c] = trackers_q[s];
+          freed_trackers[c] = trackers_q[s] | set_trackers[s];
         end
       end
     end
   end
 
+  // hits and read trackers
+  // The hits are those of the next cycle, which the top registers for the
+  // conflict rule. Entries entering at the end of this cycle are added there
+  // by the check unit.
   always_comb begin
     hit_banks = '0;
     read_trackers = '0;
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
-      if (valid_q[s] && (row_tag_q[s] == TAG_HIT)) begin
+      if (live[s] && (row_tag_next[s] == TAG_HIT)) begin
         hit_banks[entry_q[s].channel][entry_q[s].bank] = 1'b1;
       end
       read_trackers = read_trackers | ((valid_q[s] & ~entry_q[s].write) ? trackers_q[s] : '0);
@@ -306,8 +347,9 @@ module mpa_window
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
+        assert (granted_q[c] == (grant_here[c] ? grant[c].slot_select[WINDOW_DEPTH-1:0] : '0));
         for (int s = 0; s < WINDOW_DEPTH; s++) begin
-          if (grant_here[c] && grant_slot[c][s]) begin
+          if (granted_q[c][s]) begin
             assert (valid_q[s]);
             for (int j = 0; j < WINDOW_DEPTH; j++) begin
               assert (!(live[j] && older[j][s] && (entry_q[j].hash == entry_q[s].hash) && (entry_q[j].channel == entry_q[s].channel)));
@@ -315,6 +357,7 @@ module mpa_window
           end
         end
       end
+      assert (!(enter && !on_port));
       assert (!(enter && !free_slot));
       assert (!(enter && (refill_entry.hash != address_hash(refill_entry.channel, refill_entry.bank, refill_entry.row, refill_entry.column))));
     end

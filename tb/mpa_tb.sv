@@ -205,8 +205,6 @@ module mpa_tb;
   stimulus_t master_current[PORTS];
   bit master_pause[PORTS];
   int tag_next[PORTS];
-  int last_port_edge[PORTS];
-  int last_accept_cycle[PORTS];
   int last_accept_index[PORTS];
   int owed[PORTS][2][$];
   int last_pulse[PORTS][2];
@@ -313,7 +311,17 @@ module mpa_tb;
   int base_cycle = 0;
   int low_edge_ref = 0;
   int restart_count = 0;
-  int domain_release[2] = '{0, 0};
+
+  // Internal resets as the ports see them. A pin that falls in cycle k is asserted inside from the second
+  // edge of its domain's clock, and outputs take their reset values on the third. A pin that rises is
+  // released on the fourth edge, so that cycle is the first one out of reset.
+  bit arb_held = 1'b1;
+  int arb_fall_cycle = -1;
+  int arb_rise_cycle = -1;
+  bit domain_held[2] = '{1'b1, 1'b1};
+  int domain_fall_edges[2] = '{-1, -1};
+  int domain_rise_edges[2] = '{-1, -1};
+  int domain_discard_from[2] = '{0, 0};
 
   // Configuration as used by the arbiter (clk_arb copies)
 
@@ -348,12 +356,17 @@ module mpa_tb;
   int case_index[PORTS][256];
   bit case_running = 1'b0;
 
+  // busy values below 3 act as 3
+  function automatic int busy_floor(int value);
+    return value < 3 ? 3 : value;
+  endfunction
+
   function automatic int effective_act_busy();
-    return cfg_settling ? min2(cfg_act_busy, cfg_prev_act_busy) : cfg_act_busy;
+    return busy_floor(cfg_settling ? min2(cfg_act_busy, cfg_prev_act_busy) : cfg_act_busy);
   endfunction
 
   function automatic int effective_pre_busy();
-    return cfg_settling ? min2(cfg_pre_busy, cfg_prev_pre_busy) : cfg_pre_busy;
+    return busy_floor(cfg_settling ? min2(cfg_pre_busy, cfg_prev_pre_busy) : cfg_pre_busy);
   endfunction
 
   function automatic bit older(int a, int b);
@@ -371,9 +384,7 @@ module mpa_tb;
   endfunction
 
   function automatic bit domain_in_reset(int port);
-    if (arb_rst_n !== 1'b1) return 1'b1;
-    if (is_low_port(port)) return low_rst_n !== 1'b1;
-    return port_rst_n !== 1'b1;
+    return arb_held || domain_held[int'(is_low_port(port))];
   endfunction
 
   // Model state at start and after resets
@@ -468,8 +479,6 @@ module mpa_tb;
       master_driving[p] = 1'b0;
       master_pause[p] = 1'b0;
       tag_next[p] = 0;
-      last_port_edge[p] = -100;
-      last_accept_cycle[p] = -200;
       last_accept_index[p] = -1;
       owed[p][0].delete();
       owed[p][1].delete();
@@ -599,13 +608,23 @@ module mpa_tb;
     config_to_reset();
   endfunction
 
-  // A port-domain reset drops the ingress registers and the waiting credits of its ports.
+  // A port-domain reset drops the waiting credits of its ports and the transfer taken on the edge at which
+  // the reset takes effect, while ready still read 1. Everything taken before goes to its queue.
   function automatic void model_domain_reset(int domain);
+    int doomed[$];
+    int index;
     for (int p = 0; p < PORTS; p++) begin
       if (int'(is_low_port(p)) != domain) continue;
-      if (last_accept_index[p] >= 0 && last_accept_cycle[p] == last_port_edge[p] &&
-          reqs[last_accept_index[p]].state == ST_ACCEPTED) begin
-        lose_request(last_accept_index[p]);
+      doomed.delete();
+      for (int k = 0; k < 2; k++)
+        foreach (queue_list[2 * p + k][i]) begin
+          index = queue_list[2 * p + k][i];
+          if (reqs[index].state == ST_ACCEPTED && reqs[index].accept >= domain_discard_from[domain])
+            doomed.push_back(index);
+        end
+      foreach (doomed[i]) begin
+        note($sformatf("transfer discarded by the reset: %s", describe(doomed[i])));
+        lose_request(doomed[i]);
       end
       for (int k = 0; k < 2; k++) begin
         foreach (queue_list[2 * p + k][i]) reqs[queue_list[2 * p + k][i]].credit_dropped = 1'b1;
@@ -694,7 +713,6 @@ module mpa_tb;
       fail($sformatf("queue %s %s holds %0d requests, above its 64 entries", port_name(port),
                      s.cls != 0 ? "rt" : "be", queue_list[q].size()));
     if (!s.write) open_reads.push_back(index);
-    last_accept_cycle[port] = cycle;
     last_accept_index[port] = index;
     credits[port][s.cls]--;
     if (credits[port][s.cls] < 0) fail($sformatf("testbench master %s sent without a credit", port_name(port)));
@@ -769,7 +787,6 @@ module mpa_tb;
   function automatic void master_edge(int port);
     bit ready_now;
     ready_now = s_ready[port];
-    last_port_edge[port] = cycle;
     for (int k = 0; k < 2; k++) if (s_credit[port][k] === 1'b1) credit_pulse(port, k);
     for (int k = 0; k < 2; k++) credit_deadline(port, k);
     if (ready_now && !ready_seen[port]) ready_rise(port);
@@ -1007,14 +1024,44 @@ module mpa_tb;
   function automatic void on_edge();
     bit fast_edge;
     bit low_edge;
+    bit domain_edge[2];
     cycle++;
     if (cycle > watchdog_limit) begin
       fail($sformatf("watchdog: run exceeded %0d cycles", watchdog_limit));
       $display("BENCH FAIL");
       $finish;
     end
-    fast_edge = arb_rst_n === 1'b1 && div_port_phase === 1'b0;
-    low_edge = arb_rst_n === 1'b1 && div_low_phase === 2'd0;
+
+    // internal resets
+    if (arb_fall_cycle >= 0 && cycle == arb_fall_cycle + 3) begin
+      arb_fall_cycle = -1;
+      arb_held = 1'b1;
+      model_arb_reset();
+    end
+    if (arb_held && arb_rise_cycle >= 0 && cycle == arb_rise_cycle + 4) begin
+      arb_rise_cycle = -1;
+      arb_held = 1'b0;
+    end
+    // both divided clocks pulse on every clk_arb edge while the block is in reset
+    domain_edge[0] = arb_held || arb_releasing_edge || div_port_phase === 1'b0;
+    domain_edge[1] = arb_held || arb_releasing_edge || div_low_phase === 2'd0;
+    for (int d = 0; d < 2; d++) begin
+      if (!domain_edge[d]) continue;
+      if (domain_fall_edges[d] >= 0) begin
+        domain_fall_edges[d]++;
+        if (domain_fall_edges[d] == 3) domain_discard_from[d] = cycle;
+      end
+      if (domain_rise_edges[d] >= 0) begin
+        domain_rise_edges[d]++;
+        if (domain_rise_edges[d] == 4) begin
+          domain_rise_edges[d] = -1;
+          domain_held[d] = 1'b0;
+        end
+      end
+    end
+
+    fast_edge = !arb_held && div_port_phase === 1'b0;
+    low_edge = !arb_held && div_low_phase === 2'd0;
     if (low_edge) low_edge_ref = cycle;
 
     if (arb_releasing_edge && div_low_phase === 2'd0) begin
@@ -1039,6 +1086,15 @@ module mpa_tb;
 
     for (int p = 0; p < PORTS; p++)
       if (is_low_port(p) ? low_edge : fast_edge) master_edge(p);
+
+    // a port domain's outputs take their reset values on the third edge after its pin fell
+    for (int d = 0; d < 2; d++) begin
+      if (domain_fall_edges[d] != 3) continue;
+      domain_fall_edges[d] = -1;
+      domain_held[d] = 1'b1;
+      note($sformatf("port domain %0d in reset from cycle %0d", d, cycle));
+      model_domain_reset(d);
+    end
 
     for (int i = 0; i < action_at.size();) begin
       if (action_at[i] <= cycle && arb_rst_n === 1'b1 && !arb_releasing_edge) begin
@@ -1082,7 +1138,7 @@ module mpa_tb;
     any_valid = s_cmd_valid[0] || s_cmd_valid[1];
     if (s_port_phase !== s_phase[0])
       fail($sformatf("div_port_phase %b differs from div_low_phase[0] (phase %b)", s_port_phase, s_phase));
-    if (arb_rst_n !== 1'b1) begin
+    if (arb_held) begin
       if (s_phase !== 2'd3) fail($sformatf("div_low_phase reads %b in reset, not 3", s_phase));
       if (any_valid) fail("cmd_valid high during clk_arb reset");
     end else if (arb_releasing) begin
@@ -1108,20 +1164,13 @@ module mpa_tb;
   function automatic void port_checks();
     bit in_reset;
     bit clock_edge;
-    int first_edge;
-    int release_at;
     for (int p = 0; p < PORTS; p++) begin
       in_reset = domain_in_reset(p);
       clock_edge = is_low_port(p) ? s_phase === 2'd0 : s_port_phase === 1'b0;
       if (in_reset && s_ready[p]) fail($sformatf("%s req_ready high while its domain is in reset", port_name(p)));
+      if (domain_held[int'(is_low_port(p))] && s_credit[p] !== 2'b00)
+        fail($sformatf("%s credit %b while its domain is in reset", port_name(p), s_credit[p]));
       if (p_ready[p] && !s_ready[p] && !in_reset) fail($sformatf("%s req_ready fell without a reset", port_name(p)));
-      if (!p_ready[p] && s_ready[p] && !in_reset) begin
-        // the domain stays in reset for four port-clock edges after its input rises
-        release_at = domain_release[int'(is_low_port(p))];
-        first_edge = next_port_edge(p, release_at + 1);
-        if ((release_at > arb_release_cycle + 5 && cycle < first_edge + 3 * port_period(p)) || cycle < arb_release_cycle + 5)
-          fail($sformatf("%s req_ready rose before its domain left reset", port_name(p)));
-      end
       if (!clock_edge && !in_reset && !arb_releasing && (s_ready[p] != p_ready[p] || s_credit[p] !== p_credit[p]))
         fail($sformatf("%s outputs changed off its port-clock edge", port_name(p)));
       if (!in_reset && (s_credit[p] === 2'bxx || s_credit[p][0] === 1'bx || s_credit[p][1] === 1'bx))
@@ -1202,8 +1251,23 @@ module mpa_tb;
       end
     end
     if (position < 0) begin
-      fail($sformatf("ch%0d command %h (port %0d class %0d tag %0d) matches no accepted request", c, d, port,
-                     cls, tag));
+      index = -1;
+      for (int i = request_count - 1; i >= 0 && i >= request_count - 2000; i--)
+        if (reqs[i].port == port && reqs[i].cls == cls && reqs[i].tag == tag) begin
+          index = i;
+          break;
+        end
+      if (index >= 0 && reqs[index].state == ST_LOST) begin
+        fail($sformatf("ch%0d presented a request that its reset discarded: %s", c, describe(index)));
+        reqs[index].present = cycle;
+        // follow its read id, so that its read-done is not reported as well
+        if (!reqs[index].write && inflight[c][id] < 0) begin
+          inflight[c][id] = index;
+          inflight_count[c]++;
+        end
+      end else
+        fail($sformatf("ch%0d command %h (port %0d class %0d tag %0d) matches no accepted request", c, d, port,
+                       cls, tag));
       last_new_cycle[c] = cycle;
       last_new_queue[c] = q;
       return;
@@ -1248,12 +1312,12 @@ module mpa_tb;
 
     // busy banks
     // A command presented in the cycle after an event was granted before the block could see that event,
-    // so the busy window is checked from the second cycle on.
+    // so the busy window runs from the second cycle to one past the busy value.
     since = cycle - event_act_cycle[c][bank];
-    if (since >= 2 && since <= effective_act_busy())
+    if (since >= 2 && since <= effective_act_busy() + 1)
       fail($sformatf("command %0d cycles after an activate of its bank: %s", since, describe(index)));
     since = cycle - event_pre_cycle[c][bank];
-    if (since >= 2 && since <= effective_pre_busy())
+    if (since >= 2 && since <= effective_pre_busy() + 1)
       fail($sformatf("command %0d cycles after a precharge of its bank: %s", since, describe(index)));
 
     // a granted miss or conflict holds its bank until the activate
@@ -1292,7 +1356,7 @@ module mpa_tb;
 
   function automatic void channel_sample(int c);
     if (!s_cmd_valid[c]) begin
-      if (p_cmd_valid[c] && !p_cmd_ready[c] && arb_rst_n === 1'b1 && checks_on)
+      if (p_cmd_valid[c] && !p_cmd_ready[c] && !arb_held && checks_on)
         fail($sformatf("ch%0d cmd_valid dropped while cmd_ready was low", c));
       return;
     end
@@ -1330,7 +1394,7 @@ module mpa_tb;
         for (int q = 0; q < QUEUES; q++)
           if (queue_has_work(q, c)) work_now[c]++;
       new_this_cycle[c] = 1'b0;
-      if (checks_on && arb_rst_n === 1'b1) channel_sample(c);
+      if (checks_on && !arb_held) channel_sample(c);
       if (work_now[c] >= 2) begin
         work_cycles[c]++;
         if (new_this_cycle[c]) served_cycles[c]++;
@@ -1351,6 +1415,9 @@ module mpa_tb;
 
   // AHB-Lite master and register model
 
+  int hclk_edges = 0;
+  int hresetn_rise_edge = 0;
+  bit ahb_first_pending = 1'b0;
   bit h_prev_ready = 1'b1;
   bit h_prev_resp = 1'b0;
   bit h_armed = 1'b0;
@@ -1414,6 +1481,12 @@ module mpa_tb;
 
     @(posedge hclk);
     #(0.3);
+    if (ahb_first_pending) begin
+      ahb_first_pending = 1'b0;
+      if (hclk_edges != hresetn_rise_edge + 5)
+        fail($sformatf("testbench took its first AHB address phase %0d hclk edges after hresetn rose, not 5",
+                       hclk_edges - hresetn_rise_edge));
+    end
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwdata = write ? wdata : 32'(rnd());
@@ -1487,9 +1560,7 @@ module mpa_tb;
   endtask
 
   // Copy the registers to the clk_arb side and wait for the handshake.
-  task automatic config_update_body();
-    logic [31:0] data;
-    int polls;
+  function automatic void config_update_start();
     cfg_prev_enable = cfg_enable;
     cfg_prev_act_busy = cfg_act_busy;
     cfg_prev_pre_busy = cfg_pre_busy;
@@ -1501,7 +1572,11 @@ module mpa_tb;
       cfg_aging[p] = int'(reg_port_config[p][25:16]);
     end
     cfg_settling = 1'b1;
-    reg_write(REG_CONTROL, 32'h1, 1'b0);
+  endfunction
+
+  task automatic config_update_finish();
+    logic [31:0] data;
+    int polls;
     polls = 0;
     do begin
       reg_read(REG_CONTROL, data, 1'b0);
@@ -1514,6 +1589,12 @@ module mpa_tb;
     cfg_prev_enable = cfg_enable;
     cfg_prev_act_busy = cfg_act_busy;
     cfg_prev_pre_busy = cfg_pre_busy;
+  endtask
+
+  task automatic config_update_body();
+    config_update_start();
+    reg_write(REG_CONTROL, 32'h1, 1'b0);
+    config_update_finish();
   endtask
 
   function automatic int saturate16(int value);
@@ -1699,8 +1780,8 @@ module mpa_tb;
 
   task automatic assert_arb_reset();
     arb_rst_n = 1'b0;
+    arb_fall_cycle = cycle;
     note("arb_rst_n asserted");
-    model_arb_reset();
     for (int p = 0; p < PORTS; p++) snapshot_wait[p] = 0;
   endtask
 
@@ -1708,6 +1789,7 @@ module mpa_tb;
     #(0.13);
     arb_rst_n = 1'b1;
     arb_release_cycle = cycle;
+    arb_rise_cycle = cycle;
     arb_releasing = 1'b1;
     arb_releasing_edge = 1'b1;
   endtask
@@ -1725,25 +1807,32 @@ module mpa_tb;
   task automatic assert_domain_reset(int domain);
     if (domain == 0) port_rst_n = 1'b0;
     else low_rst_n = 1'b0;
+    domain_fall_edges[domain] = 0;
     note(domain == 0 ? "port_rst_n asserted" : "low_rst_n asserted");
-    model_domain_reset(domain);
   endtask
 
   task automatic release_domain_reset(int domain);
     #(0.11);
     if (domain == 0) port_rst_n = 1'b1;
     else low_rst_n = 1'b1;
-    domain_release[domain] = cycle;
+    domain_rise_edges[domain] = 0;
   endtask
 
-  task automatic hclk_reset_pulse();
-    @(posedge hclk);
-    #(0.7);
+  // The first transfer after the pulse has its address phase on the fifth hclk edge after the rise.
+  task automatic hclk_reset_pulse(bit at_once);
+    if (!at_once) begin
+      @(posedge hclk);
+      #(0.7);
+    end
     hresetn = 1'b0;
     registers_to_reset();
     repeat (3) @(posedge hclk);
     #(1.3);
     hresetn = 1'b1;
+    hresetn_rise_edge = hclk_edges;
+    repeat (3) @(posedge hclk);
+    #(1.0);
+    ahb_first_pending = 1'b1;
   endtask
 
   task automatic power_on_body();
@@ -2036,23 +2125,38 @@ module mpa_tb;
   task automatic test_domain_reset(int domain);
     int victim;
     int victim_queue;
+    int second;
+    int second_queue;
     int hold;
     logic [31:0] mask;
+    int probe;
+    int period;
+    int at;
+    int from;
+    int index;
+    int tags[5];
+    string outcome;
+    string where;
     victim = domain == 0 ? 0 : 6;
     victim_queue = 2 * victim;
+    second = domain == 0 ? 1 : 7;
+    second_queue = 2 * second + 1;
     power_on();
     traffic_mixed(50);
     step(200);
 
-    // fill the victim's best-effort queue behind a disabled port
-    mask = 32'hff & ~(32'h1 << victim);
+    // every port of the domain disabled; the victim's best-effort queue and a real-time queue of hits fill up
+    mask = 32'hff;
+    for (int p = 0; p < PORTS; p++) if (int'(is_low_port(p)) == domain) mask &= ~(32'h1 << p);
     config_write(REG_PORT_ENABLE, mask);
     config_update();
     stream(victim, 100, 0, 30, 0, 2 * victim, 2, 'h0100 + 16 * victim, 2);
-    for (int n = 0; n < 800 && queue_list[victim_queue].size() < 60; n++) step(1);
-    if (queue_list[victim_queue].size() < 60) fail("victim queue did not fill");
-    note($sformatf("%s best-effort queue holds %0d entries at the reset", port_name(victim),
-                   queue_list[victim_queue].size()));
+    stream(second, 100, 100, 0, 1, 2 * second, 1, 'h0100 + 16 * second, 1);
+    for (int n = 0; n < 800 && (queue_list[victim_queue].size() < 60 || queue_list[second_queue].size() < 60); n++)
+      step(1);
+    if (queue_list[victim_queue].size() < 60 || queue_list[second_queue].size() < 60) fail("victim queues did not fill");
+    note($sformatf("%s best-effort queue holds %0d entries and %s real-time queue %0d at the reset", port_name(victim),
+                   queue_list[victim_queue].size(), port_name(second), queue_list[second_queue].size()));
 
     for (int round = 0; round < 2; round++) begin
       hold = round == 0 ? 10 : 23;
@@ -2061,15 +2165,16 @@ module mpa_tb;
       release_domain_reset(domain);
       step(30);
       if (round == 0) begin
-        // other ports have drained by now, the victim holds its entries until it is enabled
+        // the disabled ports hold their entries, so ready stays low until they are enabled
         for (int p = 0; p < PORTS; p++)
-          if (int'(is_low_port(p)) == domain && p != victim && drain_pending[p])
-            note($sformatf("%s still draining 30 cycles after release", port_name(p)));
-        if (!drain_pending[victim]) fail($sformatf("%s req_ready rose with its queue still full", port_name(victim)));
+          if (int'(is_low_port(p)) == domain && !drain_pending[p] &&
+              queue_list[2 * p].size() + queue_list[2 * p + 1].size() > 0)
+            fail($sformatf("%s req_ready rose while its disabled port held requests", port_name(p)));
         config_write(REG_PORT_ENABLE, 32'hff);
         config_update();
-        for (int n = 0; n < 600 && drain_pending[victim]; n++) step(1);
-        if (drain_pending[victim]) fail($sformatf("%s req_ready did not rise after its queues drained", port_name(victim)));
+        for (int n = 0; n < 800 && !all_ready(); n++) step(1);
+        for (int p = 0; p < PORTS; p++)
+          if (drain_pending[p]) fail($sformatf("%s req_ready did not rise after its queues drained", port_name(p)));
         else begin
           step(2 * port_period(victim));
           if (last_accept_index[victim] < 0 || reqs[last_accept_index[victim]].accept < first_access_cycle[victim])
@@ -2092,11 +2197,65 @@ module mpa_tb;
     end
     stall_pct[0] = 0;
     stall_pct[1] = 0;
+
+    // a burst of grants leaves credits waiting when the reset comes
+    generators_off();
+    wait_idle(3000, "before the credit burst");
+    probe = domain == 0 ? 1 : 7;
+    config_write(REG_PORT_ENABLE, 32'hff & ~(32'h1 << probe));
+    config_update();
+    stream(probe, 100, 100, 0, 1, 2 * probe, 1, 'h0130 + probe, 1);
+    for (int n = 0; n < 400 && queue_list[2 * probe + 1].size() < 40; n++) step(1);
+    generators_off();
+    config_write(REG_PORT_ENABLE, 32'hff);
+    config_update();
+    for (int n = 0; n < 400 && queue_list[2 * probe + 1].size() > 0; n++) step(1);
+    note($sformatf("%s credits owed at the reset: %0d", port_name(probe), owed[probe][1].size()));
+    assert_domain_reset(domain);
+    step(6 * port_period(probe));
+    release_domain_reset(domain);
+    wait_idle(1000, "after the credit burst");
+
+    // one request on each port-clock edge around the assertion
+    generators_off();
+    wait_idle(3000, "before the ingress probe");
+    step(12);
+    probe = domain == 0 ? 3 : 7;
+    period = port_period(probe);
+    at = next_port_edge(probe, cycle + 10);
+    from = request_count;
+    for (int n = 0; n < 5; n++)
+      tags[n] = send(probe, n & 1, 1'b0, make_addr(n & 1, 3 + n, 'h07a0 + n, n), at + n * period);
+    step(at + period - cycle);
+    assert_domain_reset(domain);
+    step(6 * period);
+    release_domain_reset(domain);
+    wait_idle(600, "ingress probe");
+    for (int n = 0; n < 5; n++) begin
+      index = find_request(probe, tags[n], from);
+      if (index < 0) begin
+        fail($sformatf("ingress probe: %s tag %0d was not taken", port_name(probe), tags[n]));
+        continue;
+      end
+      outcome = reqs[index].present >= 0 ? "granted" : "discarded";
+      if (n < 4) where = $sformatf("%0d port-clock cycle%s before the reset took effect", 4 - n, n == 3 ? "" : "s");
+      else where = "on the edge at which the reset took effect";
+      note($sformatf("ingress probe: request taken %s %s", where, outcome));
+      if (reqs[index].accept != at + n * period)
+        fail($sformatf("ingress probe: %s taken at %0d, planned %0d", port_name(probe), reqs[index].accept,
+                       at + n * period));
+      else if (n < 4 && reqs[index].present < 0)
+        fail($sformatf("request taken before the reset took effect was lost: %s", describe(index)));
+    end
   endtask
 
   task automatic test_reset_ahb();
     logic [31:0] data;
     bit error;
+    int held_port;
+    int presented_before;
+    int held_ports[4] = '{4, 7, 2, 6};
+    logic [31:0] held_timing[4] = '{32'h0c10, 32'h0e10, 32'h0a0a, 32'h0312};
     power_on();
     traffic_mixed(40);
     config_write(REG_PORT_ENABLE, 32'hbf);
@@ -2107,7 +2266,7 @@ module mpa_tb;
     step(300);
 
     // reset with a read in the first hclk cycle after it
-    hclk_reset_pulse();
+    hclk_reset_pulse(1'b0);
     ahb_access(1'b0, REG_PORT_ENABLE, 3'd2, 32'h0, data, error);
     if (error || data !== RESET_PORT_ENABLE)
       fail($sformatf("first read after hresetn: %s, %h", error ? "ERROR" : "OKAY", data));
@@ -2120,7 +2279,7 @@ module mpa_tb;
     step(300);
 
     // reset with a write in the first hclk cycle after it
-    hclk_reset_pulse();
+    hclk_reset_pulse(1'b0);
     ahb_access(1'b1, REG_PORT_ENABLE, 3'd2, 32'hfd, data, error);
     if (error) fail("first write after hresetn got an ERROR response");
     reg_read(REG_PORT_ENABLE, data, 1'b0);
@@ -2130,6 +2289,32 @@ module mpa_tb;
     step(300);
     config_write(REG_PORT_ENABLE, 32'hff);
     config_update();
+
+    // an UPDATE under way when hresetn falls completes with the values written before it
+    for (int round = 0; round < 4; round++) begin
+      held_port = held_ports[round];
+      config_write(REG_PORT_ENABLE, 32'hff & ~(32'h1 << held_port));
+      config_write(REG_BANK_TIMING, held_timing[round]);
+      config_update_start();
+      reg_write(REG_CONTROL, 32'h1, 1'b0);
+      if (round > 0) begin
+        repeat (round) @(posedge hclk);
+        #(0.7);
+      end
+      note($sformatf("hresetn falls %0d hclk edges after an UPDATE of PORT_ENABLE %h, BANK_TIMING %h", round,
+                     reg_port_enable, reg_bank_timing));
+      hclk_reset_pulse(1'b1);
+      config_update_finish();
+      check_config_registers();
+      presented_before = presented_total[held_port][0] + presented_total[held_port][1];
+      step(400);
+      if (queue_list[2 * held_port].size() + queue_list[2 * held_port + 1].size() == 0)
+        fail($sformatf("%s has no request waiting while the copy keeps it disabled", port_name(held_port)));
+      if (presented_total[held_port][0] + presented_total[held_port][1] != presented_before)
+        fail($sformatf("%s granted after an UPDATE that disabled it met hresetn", port_name(held_port)));
+      config_update();
+      step(200);
+    end
 
     // counters run from the clk_arb reset, not from hresetn
     generators_off();
@@ -2334,9 +2519,50 @@ module mpa_tb;
     end
   endtask
 
+  // Eight reads wait, at the heads of their queues behind disabled ports or in flight with slow read-dones,
+  // while other ports send eight writes to their addresses at once. Held reads are let go in two steps, so
+  // that some writes are checked while their reads still wait. No write may pass its read.
+  task automatic held_reads_probe(int first_reader, int chan, bit in_flight);
+    logic [31:0] addrs[8];
+    logic [31:0] mask;
+    wait_idle(1000, "before held reads");
+    mask = 32'hff;
+    if (in_flight) begin
+      be_read_latency[0] = 120;
+      be_read_latency[1] = 120;
+    end else begin
+      for (int i = 0; i < 4; i++) mask &= ~(32'h1 << ((first_reader + i) % PORTS));
+      config_write(REG_PORT_ENABLE, mask);
+      config_update();
+    end
+    for (int n = 0; n < 8; n++)
+      addrs[n] = make_addr(chan < 0 ? n % 2 : chan, n + 4 * (n / 4), rnd_range(0, 'hffff), rnd_range(0, 31));
+    for (int n = 0; n < 8; n++) void'(send((first_reader + n / 2) % PORTS, n % 2, 1'b0, addrs[n], cycle));
+    step(40);
+    for (int n = 0; n < 8; n++) void'(send((first_reader + 4 + n / 2) % PORTS, n % 2, 1'b1, addrs[n ^ 1], cycle));
+    step(60);
+    if (!in_flight) begin
+      for (int i = 0; i < 2; i++) mask |= 32'h1 << ((first_reader + i) % PORTS);
+      config_write(REG_PORT_ENABLE, mask);
+      config_update();
+      step(150);
+      config_write(REG_PORT_ENABLE, 32'hff);
+      config_update();
+    end
+    wait_idle(2000, "held reads");
+    be_read_latency[0] = 17;
+    be_read_latency[1] = 17;
+  endtask
+
   task automatic test_ordering();
     power_on();
     foreach (case_names[i]) run_case(case_names[i]);
+    held_reads_probe(0, 0, 1'b0);
+    held_reads_probe(4, 1, 1'b0);
+    held_reads_probe(2, -1, 1'b0);
+    held_reads_probe(6, -1, 1'b1);
+    held_reads_probe(1, 0, 1'b1);
+    held_reads_probe(5, 1, 1'b1);
   endtask
 
   // Hazards around refills, grants and bank events
@@ -2350,10 +2576,9 @@ module mpa_tb;
     int index;
     int tag;
     int from;
-    int start_acts;
     int reader;
     int writer;
-    int latency;
+    int start;
     logic [31:0] addr;
     power_on();
 
@@ -2398,6 +2623,25 @@ module mpa_tb;
       end
     end
 
+    // the same for every port as the reader, with a write from another port and class, a second time half
+    // the stamp range later
+    start = cycle;
+    for (int pass = 0; pass < 2; pass++) begin
+      while (cycle < start + 6144 * pass) step(16);
+      for (int v = 0; v < PORTS; v++) begin
+        reader = v;
+        writer = (v + 3 + pass) % PORTS;
+        for (int d = -4; d <= 10; d += 2) begin
+          addr = make_addr(d & 2 ? 1 : 0, 10 + v % 4, 'h0620 + 16 * v + d + 4, v + 8 * pass);
+          wait_idle(300, "same-cycle refill");
+          step(12);
+          at = next_port_edge(reader, cycle + 8);
+          void'(send(reader, v % 2, 1'b0, addr, at));
+          void'(send(writer, (v + 1) % 2, 1'b1, addr, at + d));
+        end
+      end
+    end
+
     // the read's grant or read-done in the cycle of the write's check
     for (int d = 0; d <= 30; d += 2) begin
       addr = make_addr(d % 4 == 0 ? 0 : 1, 9, 'h0680 + d, d / 2);
@@ -2412,31 +2656,36 @@ module mpa_tb;
     note("refill race sweeps done");
 
     // a conflict granted while other windows hold hits to the old row
-    void'(send(4, 0, 1'b0, make_addr(0, 3, 'h00a1, 0), cycle));
-    wait_idle(300, "row change setup");
-    step(12);
-    start_acts = act_count[0][3];
-    for (int p = 1; p <= 3; p++) stream(p, 100, 0, 0, 2, 3, 1, 'h00a1, 1);
-    step(60);
-    from = request_count;
-    tag = send(0, 0, 1'b0, make_addr(0, 3, 'h00a2, 7), cycle);
-    wait_presented(0, tag, from, 600, index);
-    if (index >= 0) begin
-      latency = reqs[index].present - reqs[index].accept;
-      note($sformatf("conflict granted after %0d cycles behind hits to the open row", latency));
-      if (latency < cfg_aging[0]) fail($sformatf("conflict granted after %0d cycles, before its aging limit %0d",
-                                                 latency, cfg_aging[0]));
-      if (latency > cfg_aging[0] + 40) fail($sformatf("conflict waited %0d cycles, aging limit %0d", latency,
-                                                      cfg_aging[0]));
+    conflict_probe(0, 0, 0, 3, 'h00a1);
+    conflict_probe(1, 1, 1, 5, 'h00b1);
+    conflict_probe(6, 1, 0, 7, 'h00c1);
+    conflict_probe(7, 1, 1, 9, 'h00d1);
+
+    // every port on a few shared addresses, so that reads and writes of different queues meet
+    wait_idle(1000, "before shared addresses");
+    be_read_latency[0] = 30;
+    be_read_latency[1] = 30;
+    for (int p = 0; p < PORTS; p++) begin
+      stream(p, is_low_port(p) ? 70 : 35, 30, 50, 0, 4, 2, 'h0310, 2);
+      gen_cols[p] = 2;
     end
-    step(100);
+    for (int n = 0; n < 10; n++) begin
+      step(rnd_range(200, 300));
+      schedule_action(cycle + 1, 0, n & 1, 0, 0);
+    end
+    // half the ports held for a while, so that their reads wait in windows while the others write
+    for (int n = 0; n < 16; n++) begin
+      config_write(REG_PORT_ENABLE, 32'(8'h0f << (n % 5)) | 32'(8'h0f >> (8 - n % 5)));
+      config_update();
+      step(rnd_range(60, 120));
+      config_write(REG_PORT_ENABLE, 32'hff);
+      config_update();
+      step(rnd_range(40, 80));
+    end
     generators_off();
-    wait_idle(1000, "row change drain");
-    note($sformatf("bank 3 of ch0: %0d activates after the conflict arrived", act_count[0][3] - start_acts));
-    if (act_count[0][3] - start_acts != 2) fail($sformatf("bank 3 opened %0d rows, expected 2 (new row, old row)",
-                                                          act_count[0][3] - start_acts));
-    else if (act_log_row[0][3][start_acts] != 'h00a2 || act_log_row[0][3][start_acts + 1] != 'h00a1)
-      fail("bank 3 row changes out of order");
+    wait_idle(3000, "shared address drain");
+    be_read_latency[0] = 17;
+    be_read_latency[1] = 17;
 
     // random traffic with refreshes
     traffic_mixed(45);
@@ -2444,6 +2693,108 @@ module mpa_tb;
       step(rnd_range(60, 140));
       schedule_action(cycle + 1, 0, n & 1, 0, 0);
       schedule_action(cycle + rnd_range(2, 9), 1, (n + 1) & 1, rnd_range(0, 15), 0);
+    end
+  endtask
+
+  // Four conflicts of one queue wait behind hits that other windows keep offering to their bank, until one
+  // of them has aged.
+  task automatic conflict_probe(int port, int cls, int chan, int bank, int row);
+    int streamers[$];
+    int start_acts;
+    int from;
+    int tags[4];
+    int index;
+    int first;
+    int latency;
+    for (int p = 0; p < 6 && streamers.size() < 3; p++) if (p != port) streamers.push_back(p);
+    void'(send(streamers[0], 0, 1'b0, make_addr(chan, bank, row, 0), cycle));
+    wait_idle(300, "row change setup");
+    step(12);
+    start_acts = act_count[chan][bank];
+    foreach (streamers[i]) stream(streamers[i], 100, 0, 0, chan == 0 ? 2 : 3, bank, 1, row, 1);
+    step(60);
+    from = request_count;
+    for (int n = 0; n < 4; n++) tags[n] = send(port, cls, 1'b0, make_addr(chan, bank, row + 1, 7 + n), cycle);
+    first = -1;
+    for (int n = 0; n < 4; n++) begin
+      wait_presented(port, tags[n], from, 600, index);
+      if (index < 0) continue;
+      if (first < 0 || reqs[index].present < reqs[first].present) first = index;
+      latency = reqs[index].present - reqs[index].accept;
+      if (latency > cfg_aging[port] + 48)
+        fail($sformatf("conflict waited %0d cycles, aging limit %0d: %s", latency, cfg_aging[port], describe(index)));
+    end
+    if (first >= 0) begin
+      latency = reqs[first].present - reqs[first].accept;
+      note($sformatf("%s %s conflict granted after %0d cycles behind hits to the open row", port_name(port),
+                     cls != 0 ? "rt" : "be", latency));
+      if (latency < cfg_aging[port] + idle_latency(port))
+        fail($sformatf("conflict granted after %0d cycles, before its aging limit %0d: %s", latency,
+                       cfg_aging[port], describe(first)));
+    end
+    step(100);
+    generators_off();
+    wait_idle(1000, "row change drain");
+    if (act_count[chan][bank] - start_acts != 2)
+      fail($sformatf("bank %0d of ch%0d opened %0d rows, expected 2 (new row, old row)", bank, chan,
+                     act_count[chan][bank] - start_acts));
+    else if (act_log_row[chan][bank][start_acts] != row + 1 || act_log_row[chan][bank][start_acts + 1] != row)
+      fail($sformatf("bank %0d of ch%0d row changes out of order", bank, chan));
+  endtask
+
+  // Requests of one queue wait together in its window behind a disabled port: misses first, then a hit.
+  // The hit must go ahead of every older miss, unless the oldest miss has aged. A precharge of a third bank
+  // meanwhile must not change the hit's tag.
+  task automatic queue_choice_probe(int port, int cls, int chan, int misses, bit aged);
+    int helper;
+    int bank_hit;
+    int bank_other;
+    int row;
+    int from;
+    int tag_miss[$];
+    int tag_hit;
+    int hit;
+    int miss;
+    helper = port == 0 ? 1 : 0;
+    bank_hit = (2 * port + cls) % BANKS;
+    bank_other = (bank_hit + 9) % BANKS;
+    row = 'h07c0 + 2 * port + cls;
+
+    // every bank closed, then the hit row and a third bank opened
+    wait_idle(600, "queue choice setup");
+    schedule_action(cycle + 1, 0, chan, 0, 0);
+    step(cfg_pre_busy + 8);
+    void'(send(helper, 0, 1'b0, make_addr(chan, bank_hit, row, 0), cycle));
+    void'(send(helper, 0, 1'b0, make_addr(chan, bank_other, row, 0), cycle));
+    wait_idle(300, "queue choice setup");
+    step(12);
+
+    config_write(REG_PORT_ENABLE, 32'hff & ~(32'h1 << port));
+    config_update();
+    from = request_count;
+    for (int m = 0; m < misses; m++) begin
+      tag_miss.push_back(send(port, cls, 1'b0, make_addr(chan, (bank_hit + 5 + m) % BANKS, row, 1 + m), cycle));
+      if (aged && m == 0) step(cfg_aging[port] + 40);
+    end
+    tag_hit = send(port, cls, 1'b0, make_addr(chan, bank_hit, row, 8), cycle);
+    step(8 * port_period(port));
+    if (!aged) schedule_action(cycle + 1, 1, chan, bank_other, 0);
+    step(8);
+    config_write(REG_PORT_ENABLE, 32'hff);
+    config_update();
+    wait_idle(600, "queue choice");
+
+    hit = find_request(port, tag_hit, from);
+    foreach (tag_miss[m]) begin
+      miss = find_request(port, tag_miss[m], from);
+      if (hit < 0 || miss < 0 || reqs[hit].present < 0 || reqs[miss].present < 0)
+        fail($sformatf("queue choice: %s requests not presented", port_name(port)));
+      else if (aged && m == 0 && reqs[miss].present > reqs[hit].present)
+        fail($sformatf("queue choice: hit %s presented at %0d before the aged %s at %0d", describe(hit),
+                       reqs[hit].present, describe(miss), reqs[miss].present));
+      else if (!aged && reqs[miss].present < reqs[hit].present)
+        fail($sformatf("queue choice: %s presented at %0d before the hit %s at %0d", describe(miss),
+                       reqs[miss].present, describe(hit), reqs[hit].present));
     end
   endtask
 
@@ -2608,7 +2959,8 @@ module mpa_tb;
     latency = reqs[index].present - reqs[index].accept;
     note($sformatf("%s: best-effort %s request waited %0d cycles behind real-time streams, aging limit %0d", what,
                    port_name(port), latency, cfg_aging[port]));
-    if (latency < cfg_aging[port])
+    // It ages only after its limit in the window, which it enters no sooner than on an idle block.
+    if (latency < cfg_aging[port] + idle_latency(port))
       fail($sformatf("%s: best-effort request granted after %0d cycles, before its aging limit %0d", what, latency,
                      cfg_aging[port]));
     if (latency > cfg_aging[port] + 40)
@@ -2656,11 +3008,16 @@ module mpa_tb;
     // reserved bits read 0
     config_write(REG_PORT_ENABLE, 32'hffff_ff7f);
     config_write(REG_BANK_TIMING, 32'hffff_ffff);
-    config_write(REG_PORT_CONFIG + 12'h01c, 32'hffff_ffff);
+    for (int p = 0; p < PORTS; p++) config_write(REG_PORT_CONFIG + 12'(4 * p), 32'hffff_ffff);
+    check_config_registers();
+    config_write(REG_PORT_ENABLE, 32'h5a);
+    config_write(REG_BANK_TIMING, 32'h1525);
+    for (int p = 0; p < PORTS; p++)
+      config_write(REG_PORT_CONFIG + 12'(4 * p), p % 2 == 0 ? 32'h0155_0055 : 32'h02aa_00aa);
     check_config_registers();
     config_write(REG_PORT_ENABLE, 32'hff);
     config_write(REG_BANK_TIMING, RESET_BANK_TIMING);
-    config_write(REG_PORT_CONFIG + 12'h01c, RESET_PORT_CONFIG);
+    for (int p = 0; p < PORTS; p++) config_write(REG_PORT_CONFIG + 12'(4 * p), RESET_PORT_CONFIG);
 
     // a config write while UPDATE reads 1 is refused
     update_errors = 0;
@@ -2696,6 +3053,13 @@ module mpa_tb;
     config_write(REG_BANK_TIMING, 32'h0203);
     config_update();
     step(400);
+    config_write(REG_BANK_TIMING, 32'h0100);
+    config_update();
+    step(300);
+    // a precharge window longer than the activate that follows it
+    config_write(REG_BANK_TIMING, 32'h1003);
+    config_update();
+    step(400);
     config_write(REG_BANK_TIMING, RESET_BANK_TIMING);
     config_update();
 
@@ -2714,6 +3078,16 @@ module mpa_tb;
                      latency));
     aging_probe(4, 3, 0, 10, "default AGING_LIMIT", latency);
     wait_idle(2000, "aging probe drain");
+    config_write(REG_PORT_CONFIG + 12'h00c, 32'h0048_0004);
+    config_update();
+    snapshot_check(1'b1);
+    wait_before = snapshot_wait[3];
+    aging_probe(3, 4, 1, 11, "AGING_LIMIT 72 on ch1", latency);
+    wait_idle(2000, "aging probe drain");
+    snapshot_check(1'b1);
+    if (snapshot_wait[3] - wait_before < latency - 20)
+      fail($sformatf("WAIT_COUNT[isp] rose by %0d while it waited %0d cycles", snapshot_wait[3] - wait_before,
+                     latency));
 
     // weights read back, snapshot during traffic
     config_write(REG_PORT_CONFIG + 12'h008, 32'h0100_0007);
@@ -2729,6 +3103,42 @@ module mpa_tb;
     snapshot_check(1'b1);
   endtask
 
+  // Four backlogged queues of one class on one channel take grants in proportion to their weights.
+  task automatic weight_shares(int first, int cls, int chan, int weights[4]);
+    int counts[4];
+    int total;
+    int weight_sum;
+    real share;
+    real expected;
+    for (int i = 0; i < 4; i++)
+      config_write(REG_PORT_CONFIG + 12'(4 * (first + i)), {6'h0, 10'h3ff, 8'h0, 8'(weights[i])});
+    config_update();
+    for (int i = 0; i < 4; i++)
+      stream(first + i, 100, 100 * cls, 0, chan == 0 ? 2 : 3, 4 + first + i, 1, 'h0760 + first + i, 1);
+    step(300);
+    for (int i = 0; i < 4; i++) counts[i] = presented_total[first + i][cls];
+    step(1200);
+    total = 0;
+    weight_sum = 0;
+    for (int i = 0; i < 4; i++) begin
+      counts[i] = presented_total[first + i][cls] - counts[i];
+      total += counts[i];
+      weight_sum += max2(cfg_weight[first + i], 1);
+    end
+    for (int i = 0; i < 4; i++) begin
+      share = total > 0 ? real'(counts[i]) / total : 0.0;
+      expected = real'(max2(cfg_weight[first + i], 1)) / weight_sum;
+      note($sformatf("%s %s weight %0d: %0.3f of %0d grants (expected %0.3f)", port_name(first + i),
+                     cls != 0 ? "rt" : "be", weights[i], share, total, expected));
+      if (share < 0.8 * expected || share > 1.2 * expected)
+        fail($sformatf("%s share %0.3f, weight share %0.3f", port_name(first + i), share, expected));
+    end
+    generators_off();
+    wait_idle(3000, "shares drain");
+    for (int i = 0; i < 4; i++) config_write(REG_PORT_CONFIG + 12'(4 * (first + i)), RESET_PORT_CONFIG);
+    config_update();
+  endtask
+
   // Starvation bounds and shares
 
   task automatic test_aging();
@@ -2739,12 +3149,6 @@ module mpa_tb;
     int read_index;
     int latency;
     int start;
-    int counts[PORTS];
-    int total;
-    real share;
-    real expected;
-    int weights[4];
-    int weight_sum;
     logic [31:0] x;
     power_on();
 
@@ -2804,33 +3208,18 @@ module mpa_tb;
     if (read_index >= 0) note($sformatf("isp read presented %0d cycles after acceptance", reqs[read_index].present -
                                         reqs[read_index].accept));
 
-    // deficit-weighted round robin among four backlogged best-effort ports
-    weights = '{1, 2, 2, 1};
-    for (int p = 0; p < 4; p++) config_write(REG_PORT_CONFIG + 12'(4 * p), {6'h0, 10'h3ff, 8'h0, 8'(weights[p])});
+    // a hit ahead of older misses in one window, and an aged miss ahead of a hit
+    for (int p = 0; p < PORTS; p++) config_write(REG_PORT_CONFIG + 12'(4 * p), 32'h0190_0004);
     config_update();
-    for (int p = 0; p < 4; p++) stream(p, 100, 0, 0, 2, 4 + p, 1, 'h0760 + p, 1);
-    step(300);
-    for (int p = 0; p < PORTS; p++) counts[p] = presented_total[p][0];
-    step(1200);
-    total = 0;
-    for (int p = 0; p < 4; p++) begin
-      counts[p] = presented_total[p][0] - counts[p];
-      total += counts[p];
-    end
-    weight_sum = 0;
-    for (int p = 0; p < 4; p++) weight_sum += cfg_weight[p];
-    for (int p = 0; p < 4; p++) begin
-      share = total > 0 ? real'(counts[p]) / total : 0.0;
-      expected = real'(cfg_weight[p]) / weight_sum;
-      note($sformatf("%s weight %0d: %0.3f of %0d grants (expected %0.3f)", port_name(p), weights[p], share, total,
-                     expected));
-      if (share < 0.8 * expected || share > 1.2 * expected)
-        fail($sformatf("%s share %0.3f, weight share %0.3f", port_name(p), share, expected));
-    end
-    generators_off();
-    wait_idle(3000, "shares drain");
-    for (int p = 0; p < 4; p++) config_write(REG_PORT_CONFIG + 12'(4 * p), RESET_PORT_CONFIG);
+    for (int misses = 1; misses <= 3; misses++)
+      for (int q = 0; q < QUEUES; q++) queue_choice_probe(q / 2, q % 2, (q + misses) % 2, misses, 1'b0);
+    for (int q = 1; q < QUEUES; q += 5) queue_choice_probe(q / 2, q % 2, q % 2, 1, 1'b1);
+    for (int p = 0; p < PORTS; p++) config_write(REG_PORT_CONFIG + 12'(4 * p), RESET_PORT_CONFIG);
     config_update();
+
+    // deficit-weighted round robin among four backlogged queues of one class
+    weight_shares(0, 0, 0, '{1, 2, 2, 1});
+    weight_shares(2, 1, 0, '{130, 65, 130, 65});
   endtask
 
 
@@ -2946,7 +3335,7 @@ module mpa_tb;
         test_ordering();
       end
       "hazards": begin
-        watchdog_limit = 30000;
+        watchdog_limit = 40000;
         test_hazards();
       end
       "credits": begin
@@ -2998,6 +3387,7 @@ module mpa_tb;
     end
   end
 
+  always @(posedge hclk) hclk_edges++;
   always @(negedge hclk) ahb_sample();
 
   initial begin

@@ -1,0 +1,103 @@
+# Daegura-MPA build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/mpa/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/mpa/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/mpa/$(FLOW_VARIANT)
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# The database that the checks read, and whether its cells are legalized yet
+CHECK_STAGE ?= 3_place
+CHECK_LEGALIZED ?= 1
+CHECK_DB := $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+
+# A script in the flow's environment, judged by the lines of its log: $(call flow_script,script,log,settings)
+define flow_script
+	$(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null 2>&1 || true
+	@grep -E "^(PASS|FAIL|CI PASS|CI FAIL|Placed timing|INFO placed)" $(FLOW_LOGS)/$(2).log || true
+endef
+
+.PHONY: synth floorplan place place-report ci-flow ci-checks check-placed check-placed-cases flow-clean FORCE
+
+# Flow stages, each restarting from the last database that is still current
+synth:
+	$(ORFS) synth
+	@grep -E "cells$$|Chip area" $(FLOW_REPORTS)/synth_stat.txt
+	@awk '$$3 ~ /_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1 } \
+		END { printf "SLVT: %d of %d cells (%.1f%%)\n", slvt, cells, 100 * slvt / cells }' $(FLOW_REPORTS)/synth_stat.txt
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+$(FLOW_RESULTS)/%.odb: FORCE
+	$(ORFS) $@
+
+# Placed timing per clock, and the worst paths with their start and end points
+place-report: place
+	$(call flow_script,$(CURDIR)/flow/tcl/report_place.tcl,report_place)
+	@grep -q "^Placed timing reports" $(FLOW_LOGS)/report_place.log
+
+# Unconstrained endpoints, SDC names that match nothing, macros and supplies
+ci-checks: $(CHECK_DB)
+	$(call flow_script,$(CURDIR)/flow/tcl/ci_checks.tcl,ci_checks,CHECK_DB=$(CHECK_DB) CHECK_LEGALIZED=$(CHECK_LEGALIZED))
+	@! grep -E "WARNING STA-[0-9]+.*'.*' not found" $(FLOW_LOGS)/ci_checks.log
+	@grep -q "^CI PASS$$" $(FLOW_LOGS)/ci_checks.log
+
+# Floorplan and scan targets
+check-placed: $(CHECK_DB)
+	$(call flow_script,$(CURDIR)/scripts/check_placed.tcl,check_placed,CHECK_DESIGN=$(CHECK_DB))
+	@grep -q "^CHECK PLACED PASS$$" $(FLOW_LOGS)/check_placed.log
+
+# The same check on each bad input under tests/cases must fail, on the item that its first line names
+check-placed-cases:
+	@for case in $(CURDIR)/tests/cases/check_placed/*.def; do \
+		name=$$(basename $$case .def); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$name \
+			CHECK_DESIGN=$$case > /dev/null 2>&1; \
+		log=$(FLOW_LOGS)/check_placed_$$name.log; \
+		if grep -q "^CHECK PLACED PASS" $$log || ! grep -q "^FAIL $$expect:" $$log; then \
+			echo "$$name: the check did not fail on $$expect"; exit 1; \
+		fi; \
+		grep "^FAIL $$expect:" $$log; \
+	done
+
+# CI: the flow through global placement, then the checks
+# CI runs the same scripts in a variant of its own, with the placer's timing and routability passes off,
+# and stops before legalization, which together save about fifteen minutes. Placed timing comes from the
+# main variant, by make place-report.
+ci-flow:
+	$(MAKE) --no-print-directory FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+		CHECK_STAGE=3_3_place_gp CHECK_LEGALIZED=0 ci-checks check-placed check-placed-cases
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_WORK)/objects/asap7/mpa/$(FLOW_VARIANT)
+
+# The README's test command: the reference model's cases, the function checks, the flow through global
+# placement with its checks, and the constraints and taps of the placed database in both modes
+.PHONY: ci model
+ci:
+	python3 -m pytest -q -p no:cacheprovider model
+	signoff run signoff/mpa.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory ci-flow
+	signoff run signoff/mpa.toml --early $(FLOW_WORK)/results/asap7/mpa/ci/3_3_place_gp.odb --out build/signoff/ci_early
+
+# Protocol models, outside CI
+model:
+	$(MAKE) --no-print-directory -C model murphi

@@ -1,0 +1,100 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by reading concrete cases through it step by step. Each fault below was shown with its failing case and fixed in the plan; later faults are added in the same form. The last column names the test or run that covers the case. Severity is serious where traffic is lost, misordered or blocked, minor where only a figure suffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A DMA read and a younger CPU write to one address take the two check ports in the same cycle. Neither sees the other, both enter unblocked, and the real-time write is granted first. A grant or a retire in the cycle of a check races the same way.
+     - serious
+     - The two check ports compare with each other every cycle, with that cycle's grants and retires applied.
+     - pipeline Murphi model; case ``same_cycle_refill``; run ``hazards``
+   * - 2
+     - A GPU read to X waits in its window. The CPU queues write W1 and then read R2 to X. W1 is blocked, R2 is not, and the CPU reads X without its own write.
+     - serious
+     - A refilled entry waits for every older slot of its own window with the same address hash, through a mask.
+     - ordering Murphi model; case ``own_queue_order``
+   * - 3
+     - Four queues stream hits on both channels, so refills need both check ports every cycle. One blocked write that asks for a recheck after every read that leaves cuts the grant rate to 0.75 or 0.5 per channel.
+     - serious
+     - No admitted entry is ever rechecked. A write counts its blockers in one of four trackers and is released by their grants and retires. Check ports serve refills only.
+     - pipeline Murphi model; blocked-write phase of run ``workload``
+   * - 4
+     - A CPU window holds an older write to a closed bank and three poll reads that hit. Each granted poll is replaced by another hit, and the write is never offered.
+     - serious
+     - A slot that has waited longer than its port's aging limit goes ahead of hits in its window.
+     - run ``aging``
+   * - 5
+     - A conflict to row R2 of bank 3 is granted. Until the back-end's events return, entries to row R1 keep their hit tag and are granted, so the back-end opens R2 and then R1 again.
+     - serious
+     - A granted miss or conflict makes its bank wait for the activate of its row.
+     - run ``hazards``, row changes per bank
+   * - 6
+     - The CPU best-effort queue holds 60 entries when ``port_rst_n`` pulses. Ready rises, the master restores 64 credits and sends 64 more, and the old 60 return credits too.
+     - serious
+     - After a port-domain reset ready stays low until both queues of the port have drained, and the credits they free are dropped.
+     - runs ``reset_port`` and ``reset_low``
+   * - 7
+     - Channel 0 has 31 reads in flight. A read is granted in one cycle and another queue's read, chosen from the old count, in the next, so 33 reads share 32 ids.
+     - serious
+     - The in-flight limit counts the read in the output register.
+     - run ``inflight``
+   * - 8
+     - A read waits while its port is disabled. A write to the same address arrives a full stamp range later, its stamp looks older, and it is granted first.
+     - serious
+     - The stamp counter pauses while any window slot or refill register is older than a quarter of the range. Equal stamps order a read first.
+     - run ``aging`` (a port disabled for longer than the stamp range); pipeline Murphi model with wrapping stamps
+   * - 9
+     - Eight reads are at the back-end when ``arb_rst_n`` pulses. After release a new read takes id 0, and the stale read-done for the old id 0 retires it.
+     - serious
+     - A clk_arb reset resets the back-ends too. The interface document states it as a back-end assumption.
+     - run ``reset_arb``
+   * - 10
+     - With 8 in-flight ids and a read-done 17 cycles after the command, a read stream gets 0.47 grants per channel per cycle.
+     - serious
+     - 32 read ids per channel; the read-done latency they cover is stated in the interface document.
+     - reads-only phase of run ``workload``
+   * - 11
+     - The refill loop is five cycles, so a queue granted every other cycle needs three slots for its channel, and depths 2 and 3 miss the grant rate. One depth step is about 7,900 placed cells, not 5,000.
+     - serious
+     - The depth is chosen within 4 to 6 from the first synthesis count and the model's grant-rate table.
+     - reference model depth table; first synthesis count
+   * - 12
+     - The core was sized from the placed cell area, which includes repair and hold buffers, so the starting utilization would be 47%, not 52%.
+     - minor
+     - The core is sized from the synthesized area with scan flops, plus the macros.
+     - floorplan script; placed-design check in CI
+   * - 13
+     - Bank 3 has row 5 open and read H to row 5 is granted as a hit. The back-end precharges for refresh and reactivates row 5 in the cycle in which the arbiter grants read M to row 5 from its older miss tag. M marks the bank as waiting for an activate that never comes, and the bank hangs.
+     - serious
+     - A granted miss or conflict marks its bank only if the shadow, with that cycle's event applied, does not already show the granted row open.
+     - run ``hazards``, refresh case
+   * - 14
+     - Read R (stamp 10) waits in its refill register for a younger write W1 in another window. Write W2 (stamp 30) to the same address is refilled from a third queue, sees R nowhere and is admitted. W1 is granted, R enters its window, and W2 can then be granted ahead of the older R.
+     - serious
+     - A check also compares with every refill register. A write that finds an older read to its address in a refill register, or on the other check port, is not admitted until that read has entered its window.
+     - pipeline Murphi model; case ``refill_register_race``
+   * - 15
+     - A GPU request sits in a window while the GPU port is disabled, the stamp counter pauses, and a CPU best-effort read arriving later takes the paused stamp. Its age stays zero, so it never ages and starves behind real-time traffic.
+     - serious
+     - The stamp orders requests only. Aging uses a saturating wait count per slot that never pauses.
+     - run ``aging``
+   * - 16
+     - Only the CPU and GPU best-effort queues are backlogged, each alternating between channels. Depth 4 gives at most 8/5 grants per cycle in all, and a grant-rate figure that counts only cycles with two eligible candidates hides the loss.
+     - serious
+     - The grant-rate figure counts a queue as having work while it holds a request for the channel, in the SRAM or being refilled. The depth is set from the model's table for this workload.
+     - two-queue phase of run ``workload``; reference model depth table
+   * - 17
+     - ``port_rst_n`` falls just before a clk_port edge. The synchronizer's asynchronous stage changes the D input of the ingress valid register inside its setup window, while the clk_arb side that reads it keeps running.
+     - serious
+     - Two plain flops follow each synchronizer's asynchronous stages, and every synchronous reset is driven from the second, as a timed path.
+     - reset synchronizer structure, timed in both modes; runs ``reset_port`` and ``reset_low``

@@ -1,0 +1,278 @@
+================
+Daegura-MPA plan
+================
+
+Daegura-MPA is the memory-request arbiter of the application processor. It takes requests from eight SoC masters, queues them by port and traffic class in sixteen two-clock SRAM queues, and grants one request per ``clk_arb`` cycle to each of two LPDDR5X channel back-ends. It is built flat as one level, ``mpa``, on ASAP7 at 850 MHz. Everything seen at the ports and registers is specified in the interface document (doc/interface.rst); this plan explains how the block works inside, how it is clocked and laid out, and where its sizes and margins come from.
+
+Open-page promotion and bank interleaving follow "Design and Optimization on Multi-core Shared DDR Controller Based on Network Processor" (sections 2.3.1 and 2.3.2). Traffic classes and aging follow "Configurable memory controller architecture and service continuity for external memory access in NoC-based integrated multiprocessor systems" (sections 1.3 and 6.2.3).
+
+Data flow
+=========
+
+A request is accepted into the ingress register of its port, mapped to channel, bank, row and column, and written into the SRAM queue of its port and class on the next port-clock edge. On the ``clk_arb`` side the head of each queue is read into a refill register, checked against the ordering rules, and moved into the queue's lookahead window. Each window slot carries a row tag (hit, conflict or miss) that follows the back-ends' bank events. Every cycle each window offers its best slot per channel in a candidate register, and each channel arbiter grants one candidate into its output register, which drives the channel port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - clock
+     - job
+   * - ``mpa_ingress``
+     - 8
+     - clk_port or clk_low
+     - ingress register, ready and credit outputs, address map
+   * - ``mpa_queue``
+     - 16
+     - both
+     - SRAM wrapper, pointers, occupancy, credit counter, refill register
+   * - ``mpa_window``
+     - 16
+     - clk_arb, gated per queue
+     - slots, row tags, wait counts, candidate register per channel
+   * - ``mpa_check``
+     - 1
+     - clk_arb
+     - two check ports for refills, blocking trackers, shadow lookup
+   * - ``mpa_shadow``
+     - 2
+     - clk_arb
+     - open row, busy timer and activate wait of 16 banks
+   * - ``mpa_inflight``
+     - 2
+     - clk_arb
+     - 32 read ids per channel until their read-done
+   * - ``mpa_arbiter``
+     - 2
+     - clk_arb
+     - class level, aging, deficit-weighted round robin, output register
+   * - ``mpa_regs``
+     - 1
+     - hclk and clk_arb
+     - AHB-Lite registers, configuration copy and counter snapshot
+   * - ``mpa_clocks``
+     - 1
+     - clk_arb, hclk, scan_clk
+     - scan clock muxes, clock-gate dividers, reset synchronizers
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers ``mpa_sram_64x64``, ``mpa_clock_gate``, ``mpa_clock_mux``, ``mpa_sync`` and ``mpa_reset_sync``.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - reaches
+   * - clk_arb
+     - 1.17647 ns
+     - port ``clk_arb`` through the scan clock mux ``u_clocks.u_arb_mux``
+     - queue read side, windows, check unit, arbiters, channel ports
+   * - clk_port
+     - 2.35294 ns
+     - clock gate ``u_clocks.u_div_port`` on clk_arb, open every second cycle
+     - six fast ingress units, write clock of 12 SRAMs
+   * - clk_low
+     - 4.70588 ns
+     - clock gate ``u_clocks.u_div_low`` on clk_arb, open every fourth cycle
+     - two low-rate ingress units, write clock of 4 SRAMs
+   * - hclk
+     - 5.0 ns
+     - port ``hclk`` through the scan clock mux ``u_clocks.u_hclk_mux``
+     - registers, asynchronous to the others
+   * - scan_clk
+     - 10.0 ns
+     - port ``scan_clk``
+     - every scanned register in mode shift
+
+Both dividers are clock gates near the root of the clk_arb tree, opened by a two-bit phase counter. The divided clocks are therefore clk_arb pulses with 25% and 12.5% duty cycles, declared in the constraints with ``create_generated_clock -edges`` on the gate outputs, and their insertion delay differs from clk_arb's only by the gate. The phase counter is reset to 3 with clk_arb and counts from 0 on the first edge after release, so both divided clocks rise on that edge. While clk_arb is in reset both gates stay open, so the divided domains see edges and their synchronous resets act. ``div_port_phase`` and ``div_low_phase`` give the phase at the boundary, which is how the SoC aligns its own 425 MHz and 212.5 MHz fabrics.
+
+Every path between clk_arb and a divided clock is timed. The launch edges of clk_arb that are not divided-clock edges make these single clk_arb-period paths. A register that feeds a divided domain and changes only at divider phase 0 could take a two-cycle multicycle path naming that phase, with a testbench assertion; none is used today.
+
+hclk crosses to clk_arb only in the register block: a request toggle through a two-flop synchronizer, with the configuration held stable while the request is pending and copied as qualified data, and the same handshake back for the counter snapshot. Each crossing has a bounded ``set_max_delay`` in the constraints.
+
+Modes
+-----
+
+There are two modes, func and shift. In shift, ``scan_mode`` selects scan_clk at both root muxes, holds both dividers and every clock gate open, and bypasses the reset synchronizers. Every register except the reset synchronizers' two asynchronous stages is scanned, in 16 chains stitched by location after placement, each chain on one clock tree or with a lockup latch where it changes. Design registers use synchronous reset, because ASAP7 has no scan flop with an asynchronous one.
+
+Resets
+------
+
+Each domain has its own reset: ``arb_rst_n``, ``port_rst_n``, ``low_rst_n`` and ``hresetn``. Each synchronizer asserts at once through two asynchronous-reset stages, and is followed by two plain flops on the same clock. Every synchronous reset in the design is driven from the second plain flop, as a timed path. We added the plain flops because an asynchronous clear that falls just before an edge would otherwise change the D input of, for example, an ingress valid register inside its setup window while the clk_arb side is still running. A clk_arb reset also holds both divided domains in reset, because their synchronizers take the AND of their own reset and ``arb_rst_n``. What each reset does at the ports is specified in the interface document, section Resets.
+
+Queues and ingress
+==================
+
+All queue pointers and occupancy live in the clk_arb domain. The SRAM write address is a clk_arb register that changes only on clk_arb edges that are also port-clock edges, and the write itself happens on the port clock, with the data from the ingress register and the arrival stamp from the clk_arb stamp counter. A port domain therefore holds only its ingress register, its ready register and its credit register, which keeps every reset case simple.
+
+The read side keeps the head of the queue ready: the SRAM is read as soon as an entry is written, its output serves as a prefetch stage, and the refill register behind it holds the entry under check. Occupancy counts SRAM, refill register and window together and drops at each grant, so SRAM plus window never hold more than the 64 entries that the credits allow. Returned credits wait in a clk_arb counter per queue and leave at one per class and port-clock cycle, which is twice the rate at which a port can send.
+
+After a port-domain reset the queue side drains. It sees the port's reset as a timed clk_port to clk_arb path, drops the credits of every grant of that port, and lets ready rise again only when both queues of the port are empty and both credit counters are clear. The master then restores 64 credits per class, which matches 64 free entries exactly.
+
+Windows and the grant loop
+==========================
+
+Window slots do not shift. A granted slot becomes free and is refilled from the queue's refill register. Age order among slots comes from the arrival stamp, a 12-bit clk_arb cycle count stored with the entry and compared modulo 4,096. The stamp orders requests only. Aging uses a wait count per slot, which counts clk_arb cycles from window entry, saturates at 1,023 and never pauses. The stamp counter pauses while any refill register or prefetch stage holds an entry stamped a quarter of the range or more ago, so no two live stamps are ever more than half the range apart, however long a port stays disabled.
+
+Each channel's bank events are registered once at the ports and applied in the next cycle to that channel's shadow and to every slot's row tag. A refill looks the shadow up with that cycle's event applied, so no event is lost between the lookup and the slot entry.
+
+Each window keeps one candidate register per channel, holding its best eligible slot with every field the arbiter needs. An aged slot goes first, then hits, then misses and conflicts, oldest first among equals, so that a stream of hits cannot starve an older miss of the same window. The eligibility rules are those of the interface document, section Row tags and eligibility.
+
+The grant loop takes two cycles. In cycle A each arbiter reads the 16 candidate registers of its channel and loads its output register. In cycle B the granted window frees the slot and rewrites its candidate for that channel, while the arbiter masks that queue on that channel. One queue can therefore take every other grant of a channel, and two eligible queues sustain one grant per channel per cycle.
+
+Refill loop and window depth
+----------------------------
+
+A freed slot is refilled without waiting: the check port for the queue's next entry is chosen one cycle ahead from the prefetch stage, so the entry is checked in cycle B, enters the freed slot at the end of B and is in a candidate register one cycle later. From the grant decision to the refilled slot's candidate is three cycles, so a slot can serve a grant every fourth cycle.
+
+A queue granted every other cycle on one channel therefore needs two slots, and a queue granted in every cycle, alternately on the two channels, needs four. The reference model (``python3 model/mpa_model.py --depth-table``) gives the grant rate per channel for the workloads that matter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - depth 2
+     - depth 3
+     - depth 4
+     - depth 5
+     - depth 6
+   * - six queues streaming hits on both channels
+     - 100
+     - 100
+     - 100
+     - 100
+     - 100
+   * - two backlogged queues, channels alternating
+     - 50.4
+     - 75.4
+     - 99.7
+     - 100
+     - 100
+   * - reads only, read-done after 17 cycles
+     - 100
+     - 100
+     - 100
+     - 100
+     - 100
+   * - one blocked write among streaming queues
+     - 100
+     - 100
+     - 100
+     - 100
+     - 100
+
+At depth 4 the two-queue workload loses about one cycle per burst, when both channels pick the same queue in one cycle; in steady state it holds 100%. Depths 2 and 3 miss the target, as the plan's review predicted.
+
+Ordering and the check unit
+===========================
+
+The ordering rules are those of the interface document, section Ordering: within a queue, requests to one address are granted in arrival order, and a write never overtakes an older read to its address that is in a window or in flight. Everything else is free. Comparing every write slot with every read slot at grant time would take thousands of 12-bit comparators, so the check is made once, when an entry enters its window, and what it finds is carried in the slots.
+
+The check unit has two check ports that serve refills only. A check compares the entering entry's 12-bit address hash, in one cycle, with every window slot, every in-flight read of its channel, the other port's entry and every other refill register. The hash makes the compare conservative: a false match only adds a wait, and since the same hash is used everywhere the bookkeeping stays exact.
+
+* A write that finds an older read to its address in another refill register, or on the other port, is not admitted. It waits in its refill register until that refill register has popped (a pop in the very cycle of the check counts). Without this rule a write checked while the read still waits outside its window would be admitted with nothing to wait for, and could later overtake that read.
+* Otherwise a write that finds reads to its address in windows or in flight takes one of four blocking trackers and sets the tracker's bit in each of those reads. A read that is granted carries its bits into its in-flight entry, and its read-done clears them. The write is eligible once no slot and no in-flight entry carries its bit, and frees the tracker when it is granted. With no tracker free, the write waits in its refill register and tries again when one frees.
+* A read that finds a write to its address in another queue's window waits in its refill register until a write to that address is granted. No new write to that address can be admitted meanwhile, because of the first rule, so the wait ends.
+* Any entry that finds an older slot of its own window to the same address sets a bit of its own-queue mask and waits for that slot's grant.
+
+Window compares ignore the stamp. A write therefore also waits for younger reads in windows, and a read also for older writes, which the rules allow. Only refill-register compares use the stamp, so that a stream of younger reads cannot hold a write back.
+
+No admitted entry is ever checked again. A waiting refill holds no check port, and every wait points at an entry that was admitted earlier, at a read in a refill register, or at a tracker that an admitted write returns when it is granted, so no chain of waits can close. The protocol was model-checked in Murphi before the RTL was written (``make -C model murphi``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - result
+   * - ordering messages (``model/ordering.m``)
+     - 2 queues, one address, 5 requests, depth 2, 1 tracker, 2 read ids
+     - 5,251,664
+     - no error
+   * - check pipeline (``model/pipeline.m``)
+     - 3 queues, one address, depth 2, SRAM of 2, 2 trackers, 2 read ids, stamp range 8
+     - 577,193
+     - no error, everything drains
+
+The message model leaves out cycle timing, stamp wrap, the hash, channels, bank state and the arbiter's choice (any eligible entry may be granted at any time). The pipeline model leaves out other addresses, bank state, class levels, aging, credits, the SRAM read stage and read-done latency (any read in flight may retire in any cycle). The pipeline model found that a write blocked by a refill register that pops in the same cycle would wait forever if only a later pop released it; the mask bit is now cleared by a pop in the cycle of the check, and the case is a directed test (``tests/cases/murphi_same_cycle_pop.case``). Removing the tracker-bit bypass, the stamp pause or the refill-register rule each gave an order violation within 10 cycles, so the models do see these faults.
+
+Arbiter
+=======
+
+Each channel arbiter reads the 16 candidate registers of its channel. Real-time candidates, and best-effort candidates whose slot has waited longer than the port's aging limit, form the high level, and the high level wins. Among the ports with a candidate at the winning level, a deficit-weighted round robin picks one: each port has a deficit per channel, the pick goes round-robin from the last port granted among those with a nonzero deficit, and when none has one every deficit is reloaded with the port's weight. Within the port the real-time queue goes first. Open-page promotion works inside each window, so a port's weight is honoured whatever its row locality.
+
+The output register is the channel port. It holds while ``cmd_ready`` is low, and the arbiter loads it only when it is empty or leaving, so ``cmd_ready`` reaches only a load enable. A read takes a free read id at its grant, and the in-flight limit counts the read in the output register.
+
+Pipeline and latency
+====================
+
+Cycle numbers are clk_arb cycles after the edge that accepts a request, with no other traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - fast port
+     - low-rate port
+   * - accepted into the ingress register
+     - 0
+     - 0
+   * - written into the SRAM with its stamp, and read at once
+     - 2
+     - 4
+   * - SRAM output (prefetch stage), check port chosen
+     - 3
+     - 5
+   * - refill register, checked and tagged from the shadow
+     - 4
+     - 6
+   * - window slot, candidates chosen
+     - 5
+     - 7
+   * - candidate register, arbiter grants
+     - 6
+     - 8
+   * - output register drives ``cmd_valid``
+     - 7
+     - 9
+
+The requirement is 12 cycles. The testbench measures 7 and 9 exactly, in run ``idle_latency``.
+
+Floorplan
+=========
+
+The core is sized at 52% starting utilization with an aspect of 4:3, from the synthesized cell area with every flop counted as its scan twin, plus the macro area (``flow/tcl/floorplan.tcl`` computes it from the netlist at each run). At the first full synthesis with ``WINDOW_DEPTH`` = 4 that is 13,462 um2 of cells and 3,745 um2 of macros (16 x 234.1 um2), so the core is 210.06 by 157.41 um (33,066 um2), with a margin of eight rows for the pins around it. The plan's estimate of 155 by 116 um assumed 5,600 um2 of cells; the difference is the cell count, discussed under Size.
+
+Pins follow the data flow. The six fast ports sit on the north edge in the order cpu, gpu, npu, isp, vid, dsp, with ``port_rst_n`` in the middle. The low-rate ports, the register interface and scan are on the west edge, and the channels on the south edge, channel 0 west of centre and channel 1 east of it, with ``clk_arb``, ``arb_rst_n`` and the divider phases between them.
+
+The 16 macros form two rows of four face-to-face pairs across the core. A pair is one port's real-time and best-effort queue, placed MY and R0 so that both pin edges (M4, on the macro's left edge in R0) face a shared channel. The outer macros sit flush with the core edge and neighbouring pairs abut back to back, so no short row beside a macro loses its taps. The channel between the two macros of a pair is then (210.06 - 8 x 8.36) / 4 = 35.8 um wide, above the 14 um minimum, and holds the queue control and the ingress unit of that port. The upper row holds cpu, gpu, npu and isp from west to east, under their north pins, and the lower row the low-rate pairs saf and dma at its west end, beside their west pins, then vid and dsp. The band south of the lower row gets half of the height left by the macros, because it holds that row's windows and the arbiters, shadows, check unit and in-flight tables above the channel pins. Soft blockages keep global placement off a 2.16 um strip beside each pin edge, which the legalizer later uses for the hold buffers on the macro inputs.
+
+Signal routing uses M1 to M7. A routing obstruction on every third M7 track over the whole outline models the tracks that the SoC reserves for its CPU-to-GPU buses. The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps, and M8 and M9 straps at 21.6 um, which are the block's power pins. The macros' M4 supply stripes are reached from the M5 straps. The IR-drop limit is 2% per rail with 1.5 mW counted per macro; it is judged on the routed block, which is not built yet.
+
+Size
+====
+
+The plan estimated 37,500 logic cells and about 50,000 placed cells at depth 4. The first synthesis gave far more, because every check port compares its entry with all 64 window slots, 16 refill registers and 32 in-flight reads per channel, and every slot compares each bank event and grant, and those compares are wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW_DEPTH``
+     - cells, Yosys generic mapping to ASAP7 RVT
+     - flip-flops
+   * - 4
+     - 78,663
+     - 11,696
+   * - 5
+     - 88,942
+     - 12,978
+   * - 6
+     - 99,763
+     - 14,276
+
+The flow's synthesis (ABC area script, LVT, RVT and SLVT) gives 107,483 cells at depth 4, about 8,000 of them buffers, and 108,558 instances at placement. Depth 4 is the setting nearest the planned 51,000 placed cells, and it is the only one that stays within the specification's size limit of 1.5 times 68,000 logic cells at synthesis: each step of depth adds about 10,000 cells. So ``WINDOW_DEPTH`` is 4, and the planned size is corrected to about 110,000 placed cells, with 13,500 um2 of cells. The function was not cut to reach the estimate.

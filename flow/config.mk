@@ -1,0 +1,69 @@
+# Daegura-MPA, flat on ASAP7
+
+export DESIGN_NAME = mpa
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_TCL := $(PROJECT_DIR)/flow/tcl
+
+# The source list comes from design.json, relative to that file.
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+DESIGN_FILES := $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; print(" ".join(os.path.join(os.path.dirname(os.path.abspath(path)), name) for name in json.load(open(path))["files"]))' $(DESIGN_JSON))
+
+export VERILOG_FILES = $(DESIGN_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Stage reports
+# The stock metrics cost about a minute a stage. Placed timing comes from flow/tcl/report_place.tcl.
+export SKIP_REPORT_METRICS = 1
+
+# Queue macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# At 95,000 cells ABC's speed script took 25 minutes and its area script 5, with a similar cell count
+# and less SLVT.
+export ABC_AREA = 1
+
+# Timing corners for every stage after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_TCL)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_TCL)/scan_replace.tcl
+export IO_CONSTRAINTS = $(FLOW_TCL)/pins.tcl
+export CORE_UTILIZATION_TARGET = 0.52
+export CORE_ASPECT_TARGET = 1.3333
+
+# Macros and their keep-outs
+export MACRO_PLACEMENT_TCL = $(FLOW_TCL)/macros.tcl
+export PAIR_CHANNEL_MIN = 14
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+# Five BUFx2 on each of a macro's 78 address, data and enable inputs take 28 um2, under half of the
+# keep-out strip along its 28 um pin edge.
+export MACRO_PIN_KEEPOUT = 2.16
+
+# Power grid and the M7 reservation
+export PDN_TCL = $(FLOW_TCL)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_TCL)/reserve_m7.tcl
+export M7_RESERVED_EVERY = 3
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_TCL)/supplies.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

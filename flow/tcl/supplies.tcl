@@ -1,0 +1,3 @@
+# Supplies of the cells that placement and repair add
+
+global_connect

@@ -1,0 +1,28 @@
+include = "signoff/mpa.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/mpa/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/mpa/base/6_final.odb"
+gds = "build/flow/results/asap7/mpa/base/6_final.gds"
+
+# modes: the functional one first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# queue macros
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# scan, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
