@@ -22,7 +22,7 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
      - A GPU read to X waits in its window. The CPU queues write W1 and then read R2 to X. W1 is blocked, R2 is not, and the CPU reads X without its own write.
      - serious
      - A refilled entry waits for every older slot of its own window with the same address hash, through a mask.
-     - ordering Murphi model; case ``own_queue_order``
+     - ordering Murphi model; case ``own_window_write_read``
    * - 3
      - Four queues stream hits on both channels, so refills need both check ports every cycle. One blocked write that asks for a recheck after every read that leaves cuts the grant rate to 0.75 or 0.5 per channel.
      - serious
@@ -98,3 +98,13 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
      - serious
      - Two plain flops follow each synchronizer's asynchronous stages, and every synchronous reset is driven from the second, as a timed path.
      - reset synchronizer structure, timed in both modes; runs ``reset_port`` and ``reset_low``
+   * - 18
+     - A write and a read to one address are written in the same cycle with equal stamps, so the read counts as older. Both take the check ports in one cycle, the read is admitted and its refill register pops, and the write, blocked by that refill register, waits for a further pop that never comes.
+     - serious
+     - A pop in the cycle of the check clears the new mask bit at once.
+     - pipeline Murphi model, where it was found; case ``murphi_same_cycle_pop``
+   * - 19
+     - Four queues stream hits with a write held behind another queue's read. Both check ports are busy in most cycles, refills queue behind them past the seven cycles that the throughput definition allows, and the lower channel's grant rate is 97.98%, not 100%.
+     - minor
+     - None yet. The next step is to find which lost admissions (dropped speculative port choices, waiting refills) cost the cycles; the figure is an open item.
+     - run ``workload``, figure ``grant_rate_pct``

@@ -276,3 +276,12 @@ The plan estimated 37,500 logic cells and about 50,000 placed cells at depth 4. 
      - 14,276
 
 The flow's synthesis (ABC area script, LVT, RVT and SLVT) gives 107,483 cells at depth 4, about 8,000 of them buffers, and 108,558 instances at placement. Depth 4 is the setting nearest the planned 51,000 placed cells, and it is the only one that stays within the specification's size limit of 1.5 times 68,000 logic cells at synthesis: each step of depth adds about 10,000 cells. So ``WINDOW_DEPTH`` is 4, and the planned size is corrected to about 110,000 placed cells, with 13,500 um2 of cells. The function was not cut to reach the estimate.
+
+Verification and sign-off
+=========================
+
+The interface document and the Python reference model came before the RTL. The model (``model/mpa_model.py``) is a cycle-level model of the clk_arb side. It gives the depth table above and checks every directed case in ``tests/cases`` against its ``expect`` lines; a deliberately contradictory case must be reported as failing. The testbench was written from the interface document alone and reads the same case files, so the directed cases are checked on both.
+
+The testbench (``tb/``) has twelve runs: ``workload`` (the grant-rate figure and the activity for power), ``idle_latency``, one run for each reset alone in mid-traffic with an access in the first cycle after it, ``ordering``, ``hazards``, ``credits``, ``inflight``, ``registers`` and ``aging``. A scoreboard in every run checks each command against the requests, read ids, the ordering rules, bank busy windows, credits, ready and the divider phase. The design review table names the run that covers each case.
+
+``signoff`` judges the level ``mpa`` in modes func and shift, at SS with maximum RC and at FF with minimum RC, against the specification's limits in ``signoff/mpa.limits.toml``. Its open items are in ``signoff/pending``. The project's own scripts cover what it does not measure: the placed-design check of the floorplan and scan targets (``scripts/check_placed.tcl``) today, and skew per domain and per crossing, insertion delay, the SLVT share, the M7 reservation against routed wires, divider phase after every reset, the scan shift through every chain and the four-state reset check once the block is routed.

@@ -60,48 +60,58 @@ unplaced M1 pin), so that check runs on the legalized design only. From a clean 
 Placed timing
 =============
 
-Note that the RTL changed between the two runs (window, check unit and top level), so the timing
-difference is not the ABC script's alone.
+The RTL changed between the three runs (window, check unit, in-flight table and arbiter), so the
+timing differences are not the ABC script's alone.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - ABC script
-     - synthesis (min)
      - cells at synthesis
      - SLVT
+     - placed utilization
      - clk_arb WNS (ns)
      - clk_arb TNS (ns)
      - failing endpoints
    * - first
      - speed
-     - 25.5
      - 95,014
      - 18.8%
+     - 55.0%
      - -0.304
      - -753.7
      - 8,282
    * - second
      - area
-     - 6.5
      - 103,477
      - 19.9%
+     - 54.8%
      - -0.143
      - -136.6
      - 3,193
+   * - third
+     - area
+     - 107,483
+     - 19.4%
+     - 53.9%
+     - -0.123
+     - -14.1
+     - 679
 
-clk_port, clk_low and hclk met setup in both runs. Placed utilization was 55.0% and 54.8%. In the second run the worst paths were::
+clk_port, clk_low and hclk met setup in every run. In the third run the worst paths were::
 
-    g_channel[0].u_inflight.valid_q[0] -> g_channel[0].u_inflight.hash[373]   -142.9 ps, 30 levels
-    u_regs.port_enable[0] -> g_channel[1].u_inflight.hash[103]               -117.8 ps
-    g_channel[0].u_inflight.valid -> g_channel[0].u_arbiter.grant             -116.8 ps
-    g_channel[1].u_arbiter.grant -> g_window[11].u_window.slots               -88.9 ps
-    bank_event -> g_window[9].u_window.candidate                              -88.8 ps
+    g_channel[0].u_inflight.id_available -> g_channel[0].u_inflight.free_id[1]     -117.7 ps
+    g_channel[0].u_inflight.id_available -> g_channel[0].u_inflight.id_available   -123.0 ps
+    g_channel[1].u_arbiter.grant_valid -> g_channel[1].u_arbiter.cmd_data[8]        -115.3 ps
+    g_channel[1].u_shadow.bank_busy[11] -> g_channel[1].u_arbiter.cmd_data[0]       -113.5 ps
+    g_channel[1].u_arbiter.grant_valid -> g_channel[1].u_arbiter.grant_row_q[4]    -106.5 ps
 
-The in-flight table picks a free read id from its 32 valid bits and writes the hash store with it in
-the same cycle as the grant, so that chain holds about 30 cells and several repeaters. It is an RTL
-matter. The target for this stage is a clk_arb WNS no worse than -0.059 ns, so it is not met yet.
+In the second run the in-flight table still picked a free read id from its 32 valid bits and wrote
+the hash store with it in the grant cycle, about 30 cells deep. The third run's RTL registers the
+free id, and its TNS fell from -136.6 to -14.1 ns. The worst paths are now the free-id register's own
+update and the grant register's feedback through the bank state. These are RTL matters. The
+target for this stage is a clk_arb WNS no worse than -0.059 ns, so it is not met yet.
 
 Unchecked
 =========

@@ -1,0 +1,75 @@
+====
+Runs
+====
+
+Each row is a run of the flow on the full-size RTL, through the stage named, on 8 threads unless stated. Timing is the slow corner with ideal clocks and placement parasitics, read by ``make place-report``. Hold, overflow and DRC are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - clk_arb WNS (ns)
+     - clk_arb TNS (ns)
+     - failing endpoints
+     - hold
+     - overflow
+     - DRC
+     - cells at synthesis
+     - core (um)
+   * - first placement (record: first_placement.rst)
+     - first core RTL
+     - detailed placement
+     - -0.304
+     - -753.7
+     - 8,282
+     - not read
+     - not routed
+     - not routed
+     - 95,014
+     - 210.06 x 157.41
+   * - second placement (first_placement.rst)
+     - with ABC's area script
+     - detailed placement
+     - -0.143
+     - -136.6
+     - 3,193
+     - not read
+     - not routed
+     - not routed
+     - 103,477
+     - 210.06 x 157.41
+   * - grant-path rework, first pass (4 threads)
+     - in-flight write after the grant
+     - detailed placement
+     - -0.129
+     - -12.6
+     - 277
+     - not read
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+   * - main variant, later edit of the rework
+     - before commit d58116c
+     - detailed placement
+     - -0.123
+     - -14.1
+     - 679
+     - not read
+     - not routed
+     - not routed
+     - 107,483
+     - 210.06 x 157.41
+   * - CI variant of commit d58116c
+     - as committed
+     - global placement (no timing-driven pass)
+     - not read
+     - not read
+     - 
+     - not read
+     - not routed
+     - not routed
+     - 106,511
+     - 209.14 x 156.87

@@ -4,20 +4,22 @@ Daegura-MPA is the multi-port memory-request arbiter of the application processo
 
 ![placed block](runs/place.png)
 
+Floorplan of the placed block: queue macros in blue, the keep-outs on their pin edges in orange, the core in grey. Drawn by `scripts/layout_picture.py` from the CI variant's global placement of commit d58116c.
+
 ## Status
 
 The block is at its trial netlist: full-size RTL, a passing testbench, constraints for both modes and the flow through placement. It is not signed off. Routing, the clock tree, GDS and the full `signoff` run come next, and every open item stands in `signoff/pending` with its reason.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| idle latency, request to command | 12 cycles at most | 7 fast, 9 low-rate | `signoff --only bench`, run `idle_latency`, commit of this README |
-| grant rate per channel | 100% | 97.98% (open) | `signoff --only bench`, run `workload` |
-| bench runs | all pass | 12 of 12 | `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 80% of 30 (open) | `signoff --only mutants` |
+| idle latency, request to command | 12 cycles at most | 7 fast, 9 low-rate | `signoff --only bench`, run `idle_latency`, CI run of commit d58116c |
+| grant rate per channel | 100% | 97.98% (open) | `signoff --only bench`, run `workload`, CI run of commit d58116c |
+| bench runs | all pass | 12 of 12 | `signoff --only bench`, CI run of commit d58116c |
+| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (open), 17 of 20 in control | `signoff --only mutants`, CI run of commit d58116c |
 | placed clk_arb WNS at SS, ideal clocks | -0.059 ns or better at this stage | -0.129 ns (open) | flow variant `rtlfix`, `make place-report`; runs/first_placement.rst has the runs before |
-| starting utilization | 52% | 52.0% | `flow/tcl/floorplan.tcl`, core 210.06 x 157.41 um |
-| cells at synthesis | 1.5 x 68,000 logic cells at most | 107,483 with buffers | flow synthesis, `WINDOW_DEPTH` = 4 |
-| SLVT share | 28% at most | about 20% at synthesis | `make synth` |
+| starting utilization | 52% | 52.0%, core 209.14 x 156.87 um | `scripts/check_placed.tcl`, CI run of commit d58116c |
+| cells at synthesis | 1.5 x 68,000 logic cells at most | 106,511 with buffers | `make synth`, CI run of commit d58116c, `WINDOW_DEPTH` = 4 |
+| SLVT share | 28% at most | 17.9% at synthesis | `make synth`, CI run of commit d58116c |
 | setup and hold in both modes, skew, insertion delay, IR drop, DRC, LVS | as the limits | not run yet | needs the routed block |
 
 Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates.
