@@ -73,3 +73,21 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - not routed
      - 106,511
      - 209.14 x 156.87
+   * - main variant of commit d58116c (clean clone)
+     - as committed
+     - detailed placement
+     - -0.215
+     - -188.0
+     - 2,158
+     - not read
+     - not routed
+     - not routed
+     - 106,511
+     - 209.14 x 156.87
+
+The committed RTL is worse than the edit before it. Its worst paths now run from a check port's entry register to the tracker bits of the in-flight tables (-215 ps), a path that the rework of the grant path created when it moved the in-flight write a cycle later and left the check's tracker update in the same cycle::
+
+    -214.8 ps  u_check.port_entry_q[22] -> g_channel[0].u_inflight.trackers_q[114]
+    -214.0 ps  u_check.port_entry_q[22] -> g_channel[0].u_inflight.trackers_q[14]
+
+The next step is to register the tracker update of the in-flight tables, as was done for their hash and valid bits, and to take the remaining -0.12 ns paths (the free-id loop, grant_valid and bank_busy into the output register) out of the single cycle.

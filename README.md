@@ -16,7 +16,7 @@ The block is at its trial netlist: full-size RTL, a passing testbench, constrain
 | grant rate per channel | 100% | 97.98% (open) | `signoff --only bench`, run `workload`, CI run of commit d58116c |
 | bench runs | all pass | 12 of 12 | `signoff --only bench`, CI run of commit d58116c |
 | mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (open), 17 of 20 in control | `signoff --only mutants`, CI run of commit d58116c |
-| placed clk_arb WNS at SS, ideal clocks | -0.059 ns or better at this stage | -0.129 ns (open) | flow variant `rtlfix`, `make place-report`; runs/first_placement.rst has the runs before |
+| placed clk_arb WNS at SS, ideal clocks | -0.059 ns or better at this stage | -0.215 ns, 2,158 failing endpoints (open) | `make place-report` on a clean clone of commit d58116c; an earlier edit of the RTL reached -0.123 ns (runs/runs.rst) |
 | starting utilization | 52% | 52.0%, core 209.14 x 156.87 um | `scripts/check_placed.tcl`, CI run of commit d58116c |
 | cells at synthesis | 1.5 x 68,000 logic cells at most | 106,511 with buffers | `make synth`, CI run of commit d58116c, `WINDOW_DEPTH` = 4 |
 | SLVT share | 28% at most | 17.9% at synthesis | `make synth`, CI run of commit d58116c |
