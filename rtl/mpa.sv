@@ -141,8 +141,8 @@ module mpa
   logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0][STAMP_BITS-1:0] slot_stamps;
   slot_view_t [NUM_QUEUES-1:0][NUM_CHANNELS-1:0] granted_slots;
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][STAMP_BITS-1:0] granted_stamps;
-  logic [NUM_QUEUES-1:0] free_slot;
-  logic [NUM_QUEUES-1:0] two_free_slots;
+  logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] open_slots;
+  logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] parked_slot;
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][NUM_BANKS-1:0] hit_banks;
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0] window_pick;
   logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] read_trackers;
@@ -154,6 +154,7 @@ module mpa
 
   // check unit
   logic [NUM_QUEUES-1:0] pop;
+  logic [NUM_QUEUES-1:0] entered;
   logic [NUM_QUEUES-1:0] on_port;
   row_tag_t [NUM_QUEUES-1:0] enter_row_tag;
   logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] enter_trackers;
@@ -179,9 +180,9 @@ module mpa
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_busy;
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_open;
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0][ROW_BITS-1:0] bank_row;
-  logic [NUM_CHANNELS-1:0] id_available;
   logic [NUM_CHANNELS-1:0][READ_ID_BITS-1:0] free_id;
   logic [NUM_CHANNELS-1:0] take_id;
+  logic [NUM_CHANNELS-1:0] ids_run_out;
   logic [NUM_CHANNELS-1:0] ids_exhausted;
   logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_live;
   logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0][HASH_BITS-1:0] inflight_hash;
@@ -359,7 +360,7 @@ module mpa
       .reset(arb_reset),
       .scan_mode(scan_mode),
       .on_port(on_port[q]),
-      .enter(pop[q]),
+      .entered(entered[q]),
       .refill_entry(refill_entry[q]),
       .enter_row_tag(enter_row_tag[q]),
       .enter_trackers(enter_trackers[q]),
@@ -378,8 +379,8 @@ module mpa
       .slot_stamps(slot_stamps[q]),
       .granted_slots(granted_slots[q]),
       .granted_stamps(granted_stamps[q]),
-      .free_slot(free_slot[q]),
-      .two_free_slots(two_free_slots[q]),
+      .open_slots(open_slots[q]),
+      .parked_slot(parked_slot[q]),
       .hit_banks(hit_banks[q]),
       .read_trackers(read_trackers[q]),
       .freed_trackers(freed_trackers[q]),
@@ -432,8 +433,9 @@ module mpa
     .prefetch_valid(prefetch_valid),
     .prefetch_entry(prefetch_entry),
     .pop(pop),
-    .free_slot(free_slot),
-    .two_free_slots(two_free_slots),
+    .open_slots(open_slots),
+    .parked_slot(parked_slot),
+    .entered(entered),
     .slots(slots),
     .on_port(on_port),
     .enter_row_tag(enter_row_tag),
@@ -472,8 +474,8 @@ module mpa
       .clk(clk_arb_root),
       .reset(arb_reset),
       .take_id(take_id[c]),
-      .id_available(id_available[c]),
       .free_id(free_id[c]),
+      .ids_run_out(ids_run_out[c]),
       .ids_exhausted(ids_exhausted[c]),
       .allocate(grant[c].valid & ~grant[c].write),
       .allocate_id(grant[c].read_id),
@@ -500,8 +502,8 @@ module mpa
       .pre_bank(bank_event_q[c].pre_bank),
       .bank_busy(bank_busy[c]),
       .weight(weight),
-      .id_available(id_available[c]),
       .free_id(free_id[c]),
+      .ids_run_out(ids_run_out[c]),
       .take_id(take_id[c]),
       .cmd_ready(cmd_ready[c]),
       .cmd_valid(cmd_valid[c]),

@@ -26,9 +26,9 @@ module mpa_arbiter
 
   input logic [NUM_PORTS-1:0][7:0] weight,
 
-  // read ids, registered in the in-flight table
-  input logic id_available,
+  // read ids: the next free id, and whether a read granted now takes the last
   input logic [READ_ID_BITS-1:0] free_id,
+  input logic ids_run_out,
   output logic take_id,
 
   // channel port
@@ -65,6 +65,7 @@ module mpa_arbiter
   logic [COLUMN_BITS-1:0] grant_column_q;
   logic [READ_ID_BITS-1:0] grant_read_id_q;
   logic [NUM_PORTS-1:0] port_waiting_q;
+  logic reads_held_q;
 
   logic [NUM_QUEUES-1:0] bank_changed;
   logic [NUM_QUEUES-1:0] eligible;
@@ -128,7 +129,8 @@ module mpa_arbiter
   // granted miss of this cycle hits that bank, or the read in the output
   // register took the last free id. The windows choose without the events
   // of their own cycle, which reach the candidates here through the busy
-  // flags one cycle later.
+  // flags one cycle later. They drop reads themselves while every id is
+  // taken, so only the id taken last cycle is left to this unit.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       logic activated;
@@ -138,7 +140,7 @@ module mpa_arbiter
       precharged = pre_valid & (pre_all | (pre_bank == candidates[q].bank));
       granted_miss = grant_valid_q & (grant_row_tag_q != TAG_HIT) & (grant_bank_q == candidates[q].bank);
       bank_changed[q] = bank_busy[candidates[q].bank] | activated | precharged | granted_miss;
-      eligible[q] = candidates[q].valid & ~grant_select_q[q] & ~bank_changed[q] & (candidates[q].write | id_available);
+      eligible[q] = candidates[q].valid & ~grant_select_q[q] & ~bank_changed[q] & (candidates[q].write | ~reads_held_q);
       high[q] = (q % 2 == CLASS_REAL_TIME) | candidates[q].aged;
     end
   end
@@ -312,8 +314,10 @@ module mpa_arbiter
   always_ff @(posedge clk) begin
     if (reset) begin
       port_waiting_q <= '0;
+      reads_held_q <= 1'b0;
     end else begin
       port_waiting_q <= fire ? (offered & ~picked_port) : '0;
+      reads_held_q <= take_id & ids_run_out;
     end
   end
 
@@ -324,7 +328,7 @@ module mpa_arbiter
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(fire && !picked.valid));
-      assert (!(fire && !picked.write && !id_available));
+      assert (!(fire && !picked.write && reads_held_q));
       assert ((picked_port & (picked_port - NUM_PORTS'(1))) == '0);
     end
   end

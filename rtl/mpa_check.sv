@@ -54,8 +54,9 @@ module mpa_check
   output logic [NUM_QUEUES-1:0] pop,
 
   // windows
-  input logic [NUM_QUEUES-1:0] free_slot,
-  input logic [NUM_QUEUES-1:0] two_free_slots,
+  input logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] open_slots,
+  input logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] parked_slot,
+  output logic [NUM_QUEUES-1:0] entered,
   input slot_view_t [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] slots,
   output logic [NUM_QUEUES-1:0] on_port,
   output row_tag_t [NUM_QUEUES-1:0] enter_row_tag,
@@ -146,6 +147,7 @@ module mpa_check
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0] port_queue_q;
   logic [NUM_CHECK_PORTS-1:0] port_speculative_q;
   checked_t [NUM_CHECK_PORTS-1:0] port_entry_q;
+  checked_t [NUM_CHECK_PORTS-1:0] port_entry_inverted_q;
   logic [NUM_QUEUES-1:0] popped_q;
   logic [QUEUE_BITS-1:0] pointer_q;
 
@@ -162,6 +164,9 @@ module mpa_check
   logic stale_seen_q;
 
   logic [NUM_TRACKERS-1:0] free_trackers;
+  logic [NUM_QUEUES-1:0] free_slot;
+  logic [NUM_QUEUES-1:0] two_free_slots;
+  logic [NUM_QUEUES-1:0][NUM_QUEUES-1:0] refill_mask;
   logic [NUM_QUEUES-1:0] refill_waiting;
   logic [NUM_QUEUES-1:0] checkable;
   logic [NUM_CHECK_PORTS-1:0] port_live;
@@ -194,11 +199,26 @@ module mpa_check
   // A refill waiting for a tracker tries again as soon as any tracker is free.
   assign free_trackers = ~tracker_used_q;
 
+  // A mask bit clears once its queue has popped, which is seen here from the
+  // registered pop.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      refill_waiting[q] = (|refill_mask_q[q]) | wait_write_q[q] | (wait_tracker_q[q] & ~(|free_trackers));
+      refill_mask[q] = refill_mask_q[q] & ~popped_q;
+      refill_waiting[q] = (|refill_mask[q]) | wait_write_q[q] | (wait_tracker_q[q] & ~(|free_trackers));
     end
   end
+
+  // open slots, with the entry each window parked in the previous cycle
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      logic [WINDOW_DEPTH-1:0] open;
+      open = open_slots[q] & ~(popped_q[q] ? parked_slot[q] : '0);
+      free_slot[q] = |open;
+      two_free_slots[q] = |(open & (open - WINDOW_DEPTH'(1)));
+    end
+  end
+
+  assign entered = popped_q;
 
   // A queue is chosen for a port only with a slot free in the cycle of its
   // check, so the check does not wait for the slots freed in that cycle.
@@ -218,10 +238,14 @@ module mpa_check
   end
 
   // compares of each check port
+  // The window compares read the first copy of the port entry, and the rest
+  // the second.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       checked_t checked;
+      checked_t copy;
       checked = port_entry_q[p];
+      copy = ~port_entry_inverted_q[p];
 
       for (int q = 0; q < NUM_QUEUES; q++) begin
         for (int s = 0; s < WINDOW_DEPTH; s++) begin
@@ -237,20 +261,36 @@ module mpa_check
       for (int r = 0; r < NUM_QUEUES; r++) begin
         logic [STAMP_BITS-1:0] difference;
         logic tie;
-        difference = refill_entry[r].stamp - checked.stamp;
-        tie = refill_entry[r].stamp == checked.stamp;
-        refill_blockers[p][r] = refill_valid[r] & ~port_queue_q[p][r] & ~refill_entry[r].write & checked.write & (refill_entry[r].hash == checked.hash) & (refill_entry[r].channel == checked.channel) & (tie | difference[STAMP_MSB]);
+        difference = refill_entry[r].stamp - copy.stamp;
+        tie = refill_entry[r].stamp == copy.stamp;
+        refill_blockers[p][r] = refill_valid[r] & ~port_queue_q[p][r] & ~refill_entry[r].write & copy.write & (refill_entry[r].hash == copy.hash) & (refill_entry[r].channel == copy.channel) & (tie | difference[STAMP_MSB]);
       end
 
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
-          inflight_matches[p][c][i] = checked.write & (checked.channel == c[0]) & inflight_live[c][i] & (inflight_hash[c][i] == checked.hash);
+          inflight_matches[p][c][i] = copy.write & (copy.channel == c[0]) & inflight_live[c][i] & (inflight_hash[c][i] == copy.hash);
         end
       end
+    end
+  end
 
+  // row tag of each entry under check
+  // The row is compared with the open row of every bank first, and the bank
+  // only selects a result, so that the bank bits do not fan out to every row
+  // bit of the shadow.
+  always_comb begin
+    for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      checked_t copy;
+      logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] row_open;
+      copy = ~port_entry_inverted_q[p];
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          row_open[c][b] = bank_open[c][b] & (bank_row[c][b] == copy.row);
+        end
+      end
       port_row_tag[p] = TAG_MISS;
-      if (bank_open[checked.channel][checked.bank]) begin
-        port_row_tag[p] = (bank_row[checked.channel][checked.bank] == checked.row) ? TAG_HIT : TAG_CONFLICT;
+      if (bank_open[copy.channel][copy.bank]) begin
+        port_row_tag[p] = row_open[copy.channel][copy.bank] ? TAG_HIT : TAG_CONFLICT;
       end
     end
   end
@@ -321,8 +361,10 @@ module mpa_check
   always_comb begin
     enter_hit_banks = '0;
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      checked_t copy;
+      copy = ~port_entry_inverted_q[p];
       if (port_live[p] && (port_row_tag[p] == TAG_HIT)) begin
-        enter_hit_banks[port_entry_q[p].channel][port_entry_q[p].bank] = 1'b1;
+        enter_hit_banks[copy.channel][copy.bank] = 1'b1;
       end
     end
   end
@@ -346,7 +388,7 @@ module mpa_check
       tracker_used_q <= '0;
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        refill_mask_q[q] <= refill_mask_q[q] & ~pop;
+        refill_mask_q[q] <= refill_mask[q];
         if (write_released[q]) begin
           wait_write_q[q] <= 1'b0;
         end
@@ -354,7 +396,7 @@ module mpa_check
       for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
         for (int q = 0; q < NUM_QUEUES; q++) begin
           if (port_live[p] && port_queue_q[p][q]) begin
-            refill_mask_q[q] <= refill_blocked[p] ? (refill_blockers[p] & ~pop) : '0;
+            refill_mask_q[q] <= refill_blocked[p] ? refill_blockers[p] : '0;
             wait_write_q[q] <= read_blocked[p];
             wait_tracker_q[q] <= needs_tracker[p] & ~tracker_granted[p];
           end
@@ -431,8 +473,12 @@ module mpa_check
     end
   end
 
+  // Each port entry is held twice, the second copy inverted so that
+  // synthesis keeps the two registers apart and each can sit next to its
+  // own compares.
   always_ff @(posedge clk) begin
     port_entry_q <= port_entry_next;
+    port_entry_inverted_q <= ~port_entry_next;
   end
 
   // stamp counter

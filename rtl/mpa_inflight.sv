@@ -12,8 +12,8 @@ module mpa_inflight
 
   // id for a read granted in this cycle
   input logic take_id,
-  output logic id_available,
   output logic [READ_ID_BITS-1:0] free_id,
+  output logic ids_run_out,
   output logic ids_exhausted,
 
   // read in the grant register
@@ -38,7 +38,6 @@ module mpa_inflight
   logic [INFLIGHT_ENTRIES-1:0][HASH_BITS-1:0] hash_q;
   logic [INFLIGHT_ENTRIES-1:0][NUM_TRACKERS-1:0] trackers_q;
   logic [READ_ID_BITS-1:0] free_id_q;
-  logic id_available_q;
   logic ids_exhausted_q;
 
   logic [INFLIGHT_ENTRIES-1:0] retired;
@@ -75,29 +74,24 @@ module mpa_inflight
   // next free id
   // The ids in use next cycle are known except for the read granted in this
   // cycle, so both outcomes are prepared and the grant only selects one.
-  // The arbiter and the windows each get their own copy of the all-taken
-  // flag.
   assign taken = live | allocated;
   assign taken_after_grant = taken | (INFLIGHT_ENTRIES'(1) << free_id_q);
+  assign ids_run_out = &taken_after_grant;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       free_id_q <= '0;
-      id_available_q <= 1'b1;
       ids_exhausted_q <= 1'b0;
     end else if (take_id) begin
       free_id_q <= lowest_free(taken_after_grant);
-      id_available_q <= ~(&taken_after_grant);
       ids_exhausted_q <= &taken_after_grant;
     end else begin
       free_id_q <= lowest_free(taken);
-      id_available_q <= ~(&taken);
       ids_exhausted_q <= &taken;
     end
   end
 
   assign free_id = free_id_q;
-  assign id_available = id_available_q;
   assign ids_exhausted = ids_exhausted_q;
 
   // table
@@ -130,7 +124,7 @@ module mpa_inflight
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(allocate && valid_q[allocate_id]));
-      assert (!(take_id && !id_available_q));
+      assert (!(take_id && ids_exhausted_q));
       assert (!(take_id && taken[free_id_q]));
     end
   end

@@ -5,7 +5,8 @@
 // eligible slot per channel is registered as that channel's candidate: aged
 // first, then hits, then the rest, oldest first among equals. The registers
 // run on their own clock gate, which opens while the window holds an entry,
-// its queue is on a check port, or the block is in reset.
+// its queue is on a check port or has just passed one, or the block is in
+// reset.
 module mpa_window
   import mpa_pkg::*;
 #(
@@ -15,9 +16,9 @@ module mpa_window
   input logic reset,
   input logic scan_mode,
 
-  // refill
+  // refill, and the check's verdict on the entry written in the previous cycle
   input logic on_port,
-  input logic enter,
+  input logic entered,
   input entry_t refill_entry,
   input row_tag_t enter_row_tag,
   input logic [NUM_TRACKERS-1:0] enter_trackers,
@@ -46,8 +47,8 @@ module mpa_window
   output logic [WINDOW_DEPTH-1:0][STAMP_BITS-1:0] slot_stamps,
   output slot_view_t [NUM_CHANNELS-1:0] granted_slots,
   output logic [NUM_CHANNELS-1:0][STAMP_BITS-1:0] granted_stamps,
-  output logic free_slot,
-  output logic two_free_slots,
+  output logic [WINDOW_DEPTH-1:0] open_slots,
+  output logic [WINDOW_DEPTH-1:0] parked_slot,
   output logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] hit_banks,
   output logic [NUM_TRACKERS-1:0] read_trackers,
   output logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] freed_trackers,
@@ -76,10 +77,12 @@ module mpa_window
   logic [NUM_PAIRS-1:0] filled_first_q;
   candidate_t [NUM_CHANNELS-1:0] candidate_q;
   logic [NUM_CHANNELS-1:0][WINDOW_DEPTH-1:0] granted_q;
+  logic [WINDOW_DEPTH-1:0] parked_q;
 
   logic [WINDOW_DEPTH-1:0] freeing;
+  logic [WINDOW_DEPTH-1:0] valid;
   logic [WINDOW_DEPTH-1:0] live;
-  logic [WINDOW_DEPTH-1:0] open_slots;
+  logic [WINDOW_DEPTH-1:0] open;
   logic [WINDOW_DEPTH-1:0] enter_slot;
   logic [WINDOW_DEPTH-1:0] same_address;
   logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] older;
@@ -95,7 +98,7 @@ module mpa_window
   candidate_t [NUM_CHANNELS-1:0] candidate_next;
 
   // clock gate
-  assign active = reset | on_port | (|valid_q);
+  assign active = reset | on_port | entered | (|valid_q);
 
   mpa_clock_gate u_clock_gate (
     .clk_in(clk),
@@ -130,11 +133,20 @@ module mpa_window
     end
   end
 
-  assign live = valid_q & ~freeing;
+  // slots in use
+  // The refill register is written into the first open slot whenever the
+  // queue is on a check port, and the slot is parked there. The check's
+  // verdict arrives registered in the next cycle and makes the parked slot
+  // valid, so no slot register waits for the check in its own cycle.
+  assign valid = valid_q | (entered ? parked_q : '0);
+  assign live = valid & ~freeing;
+  assign open = ~valid | freeing;
+  assign enter_slot = open & (~open + WINDOW_DEPTH'(1));
+
+  // The check unit counts the open slots itself, with its own copy of the
+  // verdict.
   assign open_slots = ~valid_q | freeing;
-  assign enter_slot = open_slots & (~open_slots + WINDOW_DEPTH'(1));
-  assign free_slot = |open_slots;
-  assign two_free_slots = |(open_slots & (open_slots - WINDOW_DEPTH'(1)));
+  assign parked_slot = parked_q;
 
   // age order
   always_comb begin
@@ -253,18 +265,18 @@ module mpa_window
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       valid_q <= '0;
+      parked_q <= '0;
       candidate_q <= '0;
     end else begin
-      valid_q <= live | (enter ? enter_slot : '0);
+      valid_q <= live;
+      parked_q <= on_port ? enter_slot : '0;
       candidate_q <= candidate_next;
     end
   end
 
   // slot contents
-  // The refill register is written into the first open slot whenever the
-  // queue is on a check port, admitted or not, so that only the valid bit
-  // waits for the check. Contents have no reset: everything read from a slot
-  // is qualified by its valid bit.
+  // Contents have no reset: everything read from a slot is qualified by its
+  // valid bit.
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
       if (on_port && enter_slot[s]) begin
@@ -302,7 +314,7 @@ module mpa_window
   // the end of this cycle, so the checks still see it here.
   always_comb begin
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
-      slots[s].valid = valid_q[s] & ~(freeing[s] & entry_q[s].write);
+      slots[s].valid = valid[s] & ~(freeing[s] & entry_q[s].write);
       slots[s].write = entry_q[s].write;
       slots[s].channel = entry_q[s].channel;
       slots[s].hash = entry_q[s].hash;
@@ -317,7 +329,7 @@ module mpa_window
       freed_trackers[c] = '0;
       for (int s = 0; s < WINDOW_DEPTH; s++) begin
         if (granted_q[c][s]) begin
-          granted_slots[c].valid = valid_q[s];
+          granted_slots[c].valid = valid[s];
           granted_slots[c].write = entry_q[s].write;
           granted_slots[c].channel = entry_q[s].channel;
           granted_slots[c].hash = entry_q[s].hash;
@@ -339,7 +351,7 @@ module mpa_window
       if (live[s] && (row_tag_next[s] == TAG_HIT)) begin
         hit_banks[entry_q[s].channel][entry_q[s].bank] = 1'b1;
       end
-      read_trackers = read_trackers | ((valid_q[s] & ~entry_q[s].write) ? trackers_q[s] : '0);
+      read_trackers = read_trackers | ((valid[s] & ~entry_q[s].write) ? trackers_q[s] : '0);
     end
   end
 
@@ -350,16 +362,21 @@ module mpa_window
         assert (granted_q[c] == (grant_here[c] ? grant[c].slot_select[WINDOW_DEPTH-1:0] : '0));
         for (int s = 0; s < WINDOW_DEPTH; s++) begin
           if (granted_q[c][s]) begin
-            assert (valid_q[s]);
+            assert (valid[s]);
             for (int j = 0; j < WINDOW_DEPTH; j++) begin
               assert (!(live[j] && older[j][s] && (entry_q[j].hash == entry_q[s].hash) && (entry_q[j].channel == entry_q[s].channel)));
             end
           end
         end
       end
-      assert (!(enter && !on_port));
-      assert (!(enter && !free_slot));
-      assert (!(enter && (refill_entry.hash != address_hash(refill_entry.channel, refill_entry.bank, refill_entry.row, refill_entry.column))));
+      assert (!(entered && (parked_q == '0)));
+      assert ((valid_q & parked_q) == '0);
+      assert (!(on_port && (open == '0)));
+      for (int s = 0; s < WINDOW_DEPTH; s++) begin
+        if (entered && parked_q[s]) begin
+          assert (entry_q[s].hash == address_hash(entry_q[s].channel, entry_q[s].bank, entry_q[s].row, entry_q[s].column));
+        end
+      end
     end
   end
 

@@ -84,10 +84,24 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - not routed
      - 106,511
      - 209.14 x 156.87
+   * - check-port fan-out split (4 threads)
+     - the commit that follows 866e2e0
+     - detailed placement
+     - -0.065
+     - -14.7
+     - 628
+     - not read
+     - not routed
+     - not routed
+     - 111,260
+     - 212.65 x 159.57
 
-The committed RTL is worse than the edit before it. Its worst paths now run from a check port's entry register to the tracker bits of the in-flight tables (-215 ps), a path that the rework of the grant path created when it moved the in-flight write a cycle later and left the check's tracker update in the same cycle::
+Commit d58116c was worse than the edit before it. Its worst paths now run from a check port's entry register to the tracker bits of the in-flight tables (-215 ps), a path that the rework of the grant path created when it moved the in-flight write a cycle later and left the check's tracker update in the same cycle::
 
     -214.8 ps  u_check.port_entry_q[22] -> g_channel[0].u_inflight.trackers_q[114]
     -214.0 ps  u_check.port_entry_q[22] -> g_channel[0].u_inflight.trackers_q[14]
 
-The next step is to register the tracker update of the in-flight tables, as was done for their hash and valid bits, and to take the remaining -0.12 ns paths (the free-id loop, grant_valid and bank_busy into the output register) out of the single cycle.
+The following commit splits the check ports' fan-out over a second copy of each port's entry register, derives the free slots from a registered view of each window, and compares the entry's row with every bank's open row before the bank selects a result. It reached -0.065 ns, 6 ps short of this stage's target. Its worst paths still end on the in-flight tracker bits, now from the registered record of which queue entered::
+
+    -64.8 ps  u_check.entered[15] -> g_channel[0].u_inflight.trackers_q[76]
+    -63.4 ps  u_check.entered[15] -> g_channel[0].u_inflight.trackers_q[0]
