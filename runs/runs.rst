@@ -85,7 +85,7 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - 106,511
      - 209.14 x 156.87
    * - check-port fan-out split (4 threads)
-     - the commit that follows 866e2e0
+     - commit f9d99c4
      - detailed placement
      - -0.065
      - -14.7

@@ -12,14 +12,14 @@ The block is at its trial netlist: full-size RTL, a passing testbench, constrain
 
 | target | specification | measured | source |
 |---|---|---|---|
-| idle latency, request to command | 12 cycles at most | 7 fast, 9 low-rate | `signoff --only bench`, run `idle_latency`, CI test of the current RTL |
-| grant rate per channel | 100% | 97.98% (open) | `signoff --only bench`, run `workload`, CI test of the current RTL |
-| bench runs | all pass | 12 of 12 | `signoff --only bench`, CI test of the current RTL |
-| mutants caught | 85% of 30, 70% of 20 in control | 24 of 30 (open); the control draw passes | `signoff --only mutants`, CI test of the current RTL |
-| placed clk_arb WNS at SS, ideal clocks | -0.059 ns or better at this stage | -0.065 ns, 628 failing endpoints (open) | `make place-report` in flow variant `rtlfix` (4 threads) on the RTL of the commit that follows 866e2e0; runs/runs.rst has every run |
-| starting utilization | 52% | 52.0%, core 212.65 x 159.57 um | `scripts/check_placed.tcl`, CI test of the current RTL |
-| cells at synthesis | 1.5 x 68,000 logic cells at most | 111,260 with buffers, close to the bar (open risk) | `make synth`, CI test of the current RTL, `WINDOW_DEPTH` = 4 |
-| SLVT share | 28% at most | 18.5% at synthesis | `make synth`, CI test of the current RTL |
+| idle latency, request to command | 12 cycles at most | 7 fast, 9 low-rate | `signoff --only bench`, run `idle_latency`, make ci on a clean clone of commit f9d99c4 |
+| grant rate per channel | 100% | 97.98% (open) | `signoff --only bench`, run `workload`, make ci on a clean clone of commit f9d99c4 |
+| bench runs | all pass | 12 of 12 | `signoff --only bench`, make ci on a clean clone of commit f9d99c4 |
+| mutants caught | 85% of 30, 70% of 20 in control | 24 of 30 (open); the control draw passes | `signoff --only mutants`, make ci on a clean clone of commit f9d99c4 |
+| placed clk_arb WNS at SS, ideal clocks | -0.059 ns or better at this stage | -0.065 ns, 628 failing endpoints (open) | `make place-report` in flow variant `rtlfix` (4 threads) on the RTL of commit f9d99c4; runs/runs.rst has every run |
+| starting utilization | 52% | 52.0%, core 212.65 x 159.57 um | `scripts/check_placed.tcl`, make ci on a clean clone of commit f9d99c4 |
+| cells at synthesis | 1.5 x 68,000 logic cells at most | 111,260 with buffers, close to the bar (open risk) | `make synth`, make ci on a clean clone of commit f9d99c4, `WINDOW_DEPTH` = 4 |
+| SLVT share | 28% at most | 18.5% at synthesis | `make synth`, make ci on a clean clone of commit f9d99c4 |
 | setup and hold in both modes, skew, insertion delay, IR drop, DRC, LVS | as the limits | not run yet | needs the routed block |
 
 Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates.
