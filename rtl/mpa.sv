@@ -147,6 +147,9 @@ module mpa
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0] window_pick;
   logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] read_trackers;
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] freed_trackers;
+  logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] late_trackers;
+  logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] channel_late_trackers;
+  logic [NUM_TRACKERS-1:0] fresh_trackers;
   candidate_t [NUM_QUEUES-1:0][NUM_CHANNELS-1:0] window_candidate;
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_has_hit_next;
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_has_hit_q;
@@ -178,9 +181,12 @@ module mpa
   logic [NUM_CHANNELS-1:0] cmd_valid;
   logic [NUM_CHANNELS-1:0][CMD_BITS-1:0] cmd_data;
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_busy;
+  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_idle;
+  logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_blocked;
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_open;
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0][ROW_BITS-1:0] bank_row;
   logic [NUM_CHANNELS-1:0][READ_ID_BITS-1:0] free_id;
+  logic [NUM_CHANNELS-1:0] granted;
   logic [NUM_CHANNELS-1:0] take_id;
   logic [NUM_CHANNELS-1:0] ids_run_out;
   logic [NUM_CHANNELS-1:0] ids_exhausted;
@@ -368,7 +374,7 @@ module mpa
       .grant_here(grant_here[q]),
       .grant(grant),
       .bank_event(window_event_q),
-      .bank_busy(bank_busy),
+      .bank_blocked(bank_blocked),
       .bank_has_hit(bank_has_hit_q),
       .ids_exhausted(ids_exhausted),
       .trackers_busy(trackers_busy),
@@ -384,6 +390,7 @@ module mpa
       .hit_banks(hit_banks[q]),
       .read_trackers(read_trackers[q]),
       .freed_trackers(freed_trackers[q]),
+      .late_trackers(late_trackers[q]),
       .candidate(window_candidate[q])
     );
   end
@@ -391,14 +398,26 @@ module mpa
   // window and in-flight state seen by every unit
   always_comb begin
     bank_has_hit_next = enter_hit_banks;
-    trackers_busy = inflight_trackers[0] | inflight_trackers[1];
+    trackers_busy = inflight_trackers[0] | inflight_trackers[1] | fresh_trackers;
     channel_freed_trackers = '0;
+    channel_late_trackers = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       bank_has_hit_next = bank_has_hit_next | hit_banks[q];
       trackers_busy = trackers_busy | read_trackers[q];
       channel_freed_trackers = channel_freed_trackers | freed_trackers[q];
+      channel_late_trackers = channel_late_trackers | late_trackers[q];
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         candidates[c][q] = window_candidate[q][c];
+      end
+    end
+  end
+
+  // banks the windows leave alone: busy, or granted a miss or conflict in
+  // the previous cycle
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bank_blocked[c][b] = bank_busy[c][b] | (grant[c].valid & (grant[c].row_tag != TAG_HIT) & (grant[c].bank == BANK_BITS'(b)));
       end
     end
   end
@@ -444,6 +463,7 @@ module mpa
     .inflight_live(inflight_live),
     .inflight_hash(inflight_hash),
     .set_inflight_trackers(set_inflight_trackers),
+    .fresh_trackers(fresh_trackers),
     .bank_open(bank_open),
     .bank_row(bank_row),
     .enter_hit_banks(enter_hit_banks),
@@ -466,6 +486,7 @@ module mpa
       .grant_bank(grant[c].bank),
       .grant_row(grant[c].row),
       .bank_busy(bank_busy[c]),
+      .bank_idle(bank_idle[c]),
       .bank_open(bank_open[c]),
       .bank_row(bank_row[c])
     );
@@ -473,6 +494,7 @@ module mpa
     mpa_inflight u_inflight (
       .clk(clk_arb_root),
       .reset(arb_reset),
+      .granted(granted[c]),
       .take_id(take_id[c]),
       .free_id(free_id[c]),
       .ids_run_out(ids_run_out[c]),
@@ -481,6 +503,7 @@ module mpa
       .allocate_id(grant[c].read_id),
       .allocate_hash(grant[c].hash),
       .allocate_trackers(channel_freed_trackers[c]),
+      .late_trackers(channel_late_trackers[c]),
       .done_valid(done_valid_q[c]),
       .done_id(done_id_q[c]),
       .set_trackers(set_inflight_trackers[c]),
@@ -500,10 +523,11 @@ module mpa
       .pre_valid(bank_event_q[c].pre_valid),
       .pre_all(bank_event_q[c].pre_all),
       .pre_bank(bank_event_q[c].pre_bank),
-      .bank_busy(bank_busy[c]),
+      .bank_idle(bank_idle[c]),
       .weight(weight),
       .free_id(free_id[c]),
       .ids_run_out(ids_run_out[c]),
+      .granted(granted[c]),
       .take_id(take_id[c]),
       .cmd_ready(cmd_ready[c]),
       .cmd_valid(cmd_valid[c]),

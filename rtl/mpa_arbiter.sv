@@ -15,20 +15,21 @@ module mpa_arbiter
 
   input candidate_t [NUM_QUEUES-1:0] candidates,
 
-  // registered bank events, and the banks that events and grants of
-  // earlier cycles keep busy
+  // registered bank events, and the banks that no earlier event or grant
+  // keeps busy
   input logic act_valid,
   input logic [BANK_BITS-1:0] act_bank,
   input logic pre_valid,
   input logic pre_all,
   input logic [BANK_BITS-1:0] pre_bank,
-  input logic [NUM_BANKS-1:0] bank_busy,
+  input logic [NUM_BANKS-1:0] bank_idle,
 
   input logic [NUM_PORTS-1:0][7:0] weight,
 
   // read ids: the next free id, and whether a read granted now takes the last
   input logic [READ_ID_BITS-1:0] free_id,
   input logic ids_run_out,
+  output logic granted,
   output logic take_id,
 
   // channel port
@@ -66,6 +67,8 @@ module mpa_arbiter
   logic [READ_ID_BITS-1:0] grant_read_id_q;
   logic [NUM_PORTS-1:0] port_waiting_q;
   logic reads_held_q;
+  logic missed_q;
+  logic [BANK_BITS-1:0] missed_bank_q;
 
   logic [NUM_QUEUES-1:0] bank_changed;
   logic [NUM_QUEUES-1:0] eligible;
@@ -138,8 +141,8 @@ module mpa_arbiter
       logic granted_miss;
       activated = act_valid & (act_bank == candidates[q].bank);
       precharged = pre_valid & (pre_all | (pre_bank == candidates[q].bank));
-      granted_miss = grant_valid_q & (grant_row_tag_q != TAG_HIT) & (grant_bank_q == candidates[q].bank);
-      bank_changed[q] = bank_busy[candidates[q].bank] | activated | precharged | granted_miss;
+      granted_miss = missed_q & (missed_bank_q == candidates[q].bank);
+      bank_changed[q] = ~bank_idle[candidates[q].bank] | activated | precharged | granted_miss;
       eligible[q] = candidates[q].valid & ~grant_select_q[q] & ~bank_changed[q] & (candidates[q].write | ~reads_held_q);
       high[q] = (q % 2 == CLASS_REAL_TIME) | candidates[q].aged;
     end
@@ -251,6 +254,7 @@ module mpa_arbiter
   assign cmd_data = command_q;
 
   assign pick = fire ? picked_queue : '0;
+  assign granted = fire;
   assign take_id = fire & ~picked.write;
 
   // deficits and round-robin position
@@ -311,13 +315,20 @@ module mpa_arbiter
     grant.read_id = grant_read_id_q;
   end
 
+  // The granted miss is kept a second time for the stale test above, with
+  // the bank cleared for a hit, so that synthesis keeps it apart from the
+  // grant register that the other units load.
   always_ff @(posedge clk) begin
     if (reset) begin
       port_waiting_q <= '0;
       reads_held_q <= 1'b0;
+      missed_q <= 1'b0;
+      missed_bank_q <= '0;
     end else begin
       port_waiting_q <= fire ? (offered & ~picked_port) : '0;
       reads_held_q <= take_id & ids_run_out;
+      missed_q <= fire & (picked.row_tag != TAG_HIT);
+      missed_bank_q <= (picked.row_tag != TAG_HIT) ? picked.bank : '0;
     end
   end
 

@@ -20,12 +20,16 @@
 //   cycle 2   written into its SRAM at the port-clock edge that starts it,
 //             stamped, and read out at once
 //   cycle 3   prefetch stage (SRAM output); a check port is chosen for it
-//   cycle 4   refill register; the check port compares and tags it
-//   cycle 5   window slot; the window chooses its candidates
+//   cycle 4   refill register; the check port compares and tags it, and
+//             the window parks it in its first open slot
+//   cycle 5   window slot, made valid by the registered verdict; the window
+//             chooses its candidates, and the reads that a write must follow
+//             take its tracker bit
 //   cycle 6   candidate register; the arbiter grants it
 //   cycle 7   output register drives cmd_valid; the window frees the slot
-//             and rewrites that channel's candidate, the in-flight entry
-//             takes the slot's tracker bits
+//             and rewrites that channel's candidate
+//   cycle 8   the in-flight table holds the read, with the slot's tracker
+//             bits
 //
 // A queue just popped can be checked again in the next cycle: the port is
 // chosen speculatively from the prefetch stage and dropped if the pop did not
@@ -67,6 +71,7 @@ module mpa_check
   input logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_live,
   input logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0][HASH_BITS-1:0] inflight_hash,
   output logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0][NUM_TRACKERS-1:0] set_inflight_trackers,
+  output logic [NUM_TRACKERS-1:0] fresh_trackers,
 
   // bank shadows with this cycle's event applied
   input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_open,
@@ -146,6 +151,7 @@ module mpa_check
   logic [NUM_CHECK_PORTS-1:0] port_valid_q;
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0] port_queue_q;
   logic [NUM_CHECK_PORTS-1:0] port_speculative_q;
+  logic [NUM_CHECK_PORTS-1:0] port_popped_q;
   checked_t [NUM_CHECK_PORTS-1:0] port_entry_q;
   checked_t [NUM_CHECK_PORTS-1:0] port_entry_inverted_q;
   logic [NUM_QUEUES-1:0] popped_q;
@@ -156,8 +162,12 @@ module mpa_check
   logic [NUM_QUEUES-1:0] wait_write_q;
   logic [NUM_QUEUES-1:0] wait_tracker_q;
 
-  // blocking trackers in use
+  // blocking trackers in use, and the matches of the previous cycle's checks
   logic [NUM_TRACKERS-1:0] tracker_used_q;
+  logic [NUM_CHECK_PORTS-1:0] takes_q;
+  logic [NUM_CHECK_PORTS-1:0][NUM_TRACKERS-1:0] tracker_q;
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_reads_q;
+  logic [NUM_CHECK_PORTS-1:0][NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_matches_q;
 
   // stamp counter
   logic [STAMP_BITS-1:0] stamp_q;
@@ -220,21 +230,22 @@ module mpa_check
 
   assign entered = popped_q;
 
-  // A queue is chosen for a port only with a slot free in the cycle of its
-  // check, so the check does not wait for the slots freed in that cycle.
+  // ports in use
+  // A speculative port holds a valid entry only if its queue popped. A queue
+  // is chosen with a free slot, its refill valid and no wait pending, and
+  // only a check of its own can set a wait, so the one thing left to test
+  // here is a tracker wait whose free tracker has gone since.
   assign checkable = refill_valid & ~refill_waiting;
 
-  // A speculative port holds a valid entry only if its queue popped.
   always_comb begin
     on_port = '0;
     may_pop = '0;
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-      port_current[p] = port_valid_q[p] & (~port_speculative_q[p] | (|(port_queue_q[p] & popped_q)));
-      port_live[p] = port_current[p] & (|(port_queue_q[p] & checkable));
+      port_current[p] = port_valid_q[p] & (~port_speculative_q[p] | port_popped_q[p]);
+      port_live[p] = port_current[p] & ~((|(port_queue_q[p] & wait_tracker_q)) & ~(|free_trackers));
       on_port = on_port | (port_valid_q[p] ? port_queue_q[p] : '0);
-      may_pop = may_pop | (port_current[p] ? port_queue_q[p] : '0);
+      may_pop = may_pop | (port_live[p] ? port_queue_q[p] : '0);
     end
-    may_pop = may_pop & refill_valid & ~refill_waiting;
   end
 
   // compares of each check port
@@ -334,15 +345,34 @@ module mpa_check
   end
 
   // tracker bits in the reads a write must follow
-  // A read granted in the previous cycle is still seen in its slot, and the
-  // in-flight table takes the slot's bits, these included, at the end of
-  // this cycle.
+  // The bits are set one cycle after the check, from registered matches, so
+  // that no slot or in-flight entry waits for the admission. In that cycle
+  // the trackers just taken count as busy. A read that left its slot in the
+  // cycle of the check is reached through the in-flight entry it moved to.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      takes_q <= '0;
+    end else begin
+      takes_q <= takes_tracker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tracker_q <= port_tracker;
+    window_reads_q <= window_reads;
+    inflight_matches_q <= inflight_matches;
+  end
+
   always_comb begin
+    fresh_trackers = '0;
+    for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      fresh_trackers = fresh_trackers | (takes_q[p] ? tracker_q[p] : '0);
+    end
     for (int q = 0; q < NUM_QUEUES; q++) begin
       for (int s = 0; s < WINDOW_DEPTH; s++) begin
         set_slot_trackers[q][s] = '0;
         for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-          set_slot_trackers[q][s] = set_slot_trackers[q][s] | ((takes_tracker[p] & window_reads[p][q][s]) ? port_tracker[p] : '0);
+          set_slot_trackers[q][s] = set_slot_trackers[q][s] | ((takes_q[p] & window_reads_q[p][q][s]) ? tracker_q[p] : '0);
         end
       end
     end
@@ -350,7 +380,7 @@ module mpa_check
       for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
         set_inflight_trackers[c][i] = '0;
         for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-          set_inflight_trackers[c][i] = set_inflight_trackers[c][i] | ((takes_tracker[p] & inflight_matches[p][c][i]) ? port_tracker[p] : '0);
+          set_inflight_trackers[c][i] = set_inflight_trackers[c][i] | ((takes_q[p] & inflight_matches_q[p][c][i]) ? tracker_q[p] : '0);
         end
       end
     end
@@ -414,7 +444,7 @@ module mpa_check
     for (int q = 0; q < NUM_QUEUES; q++) begin
       logic ready;
       logic from_refill;
-      ready = ~(|refill_mask_q[q]) & ~wait_write_q[q] & (~wait_tracker_q[q] | (|free_trackers));
+      ready = ~refill_waiting[q];
       if (may_pop[q]) begin
         request[q] = ready & prefetch_valid[q] & two_free_slots[q];
       end else begin
@@ -457,6 +487,7 @@ module mpa_check
       port_valid_q <= '0;
       port_queue_q <= '0;
       port_speculative_q <= '0;
+      port_popped_q <= '0;
       popped_q <= '0;
       pointer_q <= '0;
     end else begin
@@ -466,6 +497,8 @@ module mpa_check
       port_queue_q[1] <= pick_down;
       port_speculative_q[0] <= |(pick_up & may_pop);
       port_speculative_q[1] <= |(pick_down & may_pop);
+      port_popped_q[0] <= |(pick_up & pop);
+      port_popped_q[1] <= |(pick_down & pop);
       popped_q <= pop;
       if (|pick_up) begin
         pointer_q <= encode(pick_up) + QUEUE_BITS'(1);
@@ -509,6 +542,7 @@ module mpa_check
       assert ((pick_up & pick_down) == '0);
       for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
         assert (!(port_valid_q[p] && ((port_queue_q[p] & free_slot) == '0)));
+        assert (!(port_current[p] && (port_live[p] != (|(port_queue_q[p] & checkable)))));
       end
     end
   end

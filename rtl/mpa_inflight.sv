@@ -1,5 +1,5 @@
 // In-flight reads of one channel.
-// A read takes the lowest free id when it is granted and keeps it, with its
+// A read takes a free id when it is granted and keeps it, with its
 // address hash and the blocking-tracker bits it carries, until the back-end
 // returns the id on read-done. The entry is written one cycle after the
 // grant, from the grant register, together with the tracker bits of the slot
@@ -10,7 +10,8 @@ module mpa_inflight
   input logic clk,
   input logic reset,
 
-  // id for a read granted in this cycle
+  // grant in this cycle, and whether it is a read
+  input logic granted,
   input logic take_id,
   output logic [READ_ID_BITS-1:0] free_id,
   output logic ids_run_out,
@@ -21,6 +22,9 @@ module mpa_inflight
   input logic [READ_ID_BITS-1:0] allocate_id,
   input logic [HASH_BITS-1:0] allocate_hash,
   input logic [NUM_TRACKERS-1:0] allocate_trackers,
+
+  // tracker bits for the read written in the previous cycle
+  input logic [NUM_TRACKERS-1:0] late_trackers,
 
   // registered read-done
   input logic done_valid,
@@ -38,6 +42,7 @@ module mpa_inflight
   logic [INFLIGHT_ENTRIES-1:0][HASH_BITS-1:0] hash_q;
   logic [INFLIGHT_ENTRIES-1:0][NUM_TRACKERS-1:0] trackers_q;
   logic [READ_ID_BITS-1:0] free_id_q;
+  logic [INFLIGHT_ENTRIES-1:0] allocated_q;
   logic ids_exhausted_q;
 
   logic [INFLIGHT_ENTRIES-1:0] retired;
@@ -73,7 +78,10 @@ module mpa_inflight
 
   // next free id
   // The ids in use next cycle are known except for the read granted in this
-  // cycle, so both outcomes are prepared and the grant only selects one.
+  // cycle, so both outcomes are prepared and the grant only selects one. The
+  // free id moves on with any grant, which is known earlier than its kind:
+  // after a write it skips an id that stays free, unless that id is the
+  // last.
   assign taken = live | allocated;
   assign taken_after_grant = taken | (INFLIGHT_ENTRIES'(1) << free_id_q);
   assign ids_run_out = &taken_after_grant;
@@ -81,13 +89,18 @@ module mpa_inflight
   always_ff @(posedge clk) begin
     if (reset) begin
       free_id_q <= '0;
-      ids_exhausted_q <= 1'b0;
-    end else if (take_id) begin
+    end else if (granted && !ids_run_out) begin
       free_id_q <= lowest_free(taken_after_grant);
-      ids_exhausted_q <= &taken_after_grant;
     end else begin
       free_id_q <= lowest_free(taken);
-      ids_exhausted_q <= &taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ids_exhausted_q <= 1'b0;
+    end else begin
+      ids_exhausted_q <= take_id ? ids_run_out : &taken;
     end
   end
 
@@ -98,8 +111,10 @@ module mpa_inflight
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q <= '0;
+      allocated_q <= '0;
     end else begin
       valid_q <= taken;
+      allocated_q <= allocated;
     end
   end
 
@@ -107,9 +122,9 @@ module mpa_inflight
     for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
       if (allocated[i]) begin
         hash_q[i] <= allocate_hash;
-        trackers_q[i] <= allocate_trackers | set_trackers[i];
+        trackers_q[i] <= allocate_trackers;
       end else begin
-        trackers_q[i] <= trackers_q[i] | set_trackers[i];
+        trackers_q[i] <= trackers_q[i] | set_trackers[i] | (allocated_q[i] ? late_trackers : '0);
       end
     end
   end

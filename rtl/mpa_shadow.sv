@@ -21,6 +21,7 @@ module mpa_shadow
   input logic [ROW_BITS-1:0] grant_row,
 
   output logic [NUM_BANKS-1:0] bank_busy,
+  output logic [NUM_BANKS-1:0] bank_idle,
   output logic [NUM_BANKS-1:0] bank_open,
   output logic [NUM_BANKS-1:0][ROW_BITS-1:0] bank_row
 );
@@ -30,6 +31,7 @@ module mpa_shadow
   logic [NUM_BANKS-1:0][5:0] timer_q;
   logic [NUM_BANKS-1:0] waiting_q;
   logic [NUM_BANKS-1:0] busy_q;
+  logic [NUM_BANKS-1:0] idle_q;
 
   logic [NUM_BANKS-1:0] activated;
   logic [NUM_BANKS-1:0] precharged;
@@ -101,20 +103,22 @@ module mpa_shadow
   // candidate register and the output register add two cycles. A command
   // then reaches the port at the earliest ACT_BUSY + 2 or PRE_BUSY + 2
   // cycles after the event is presented. The flag is registered from the
-  // next state, so the windows read it straight from a register, and they
-  // block the banks of this cycle's event and grant themselves.
+  // next state, once for the windows and once, inverted, for the arbiter, so
+  // that synthesis keeps the two copies apart.
   always_ff @(posedge clk) begin
     if (reset) begin
       open_q <= '0;
       timer_q <= '0;
       waiting_q <= '0;
       busy_q <= '0;
+      idle_q <= '1;
     end else begin
       open_q <= bank_open;
       timer_q <= timer_next;
       waiting_q <= waiting_next;
       for (int b = 0; b < NUM_BANKS; b++) begin
         busy_q[b] <= (timer_next[b] > 6'd2) | waiting_next[b];
+        idle_q[b] <= (timer_next[b] < 6'd3) & ~waiting_next[b];
       end
     end
   end
@@ -126,5 +130,6 @@ module mpa_shadow
   end
 
   assign bank_busy = busy_q;
+  assign bank_idle = idle_q;
 
 endmodule

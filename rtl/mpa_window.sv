@@ -26,13 +26,14 @@ module mpa_window
   // this queue granted in this cycle, per channel
   input logic [NUM_CHANNELS-1:0] pick,
 
-  // grants of the previous cycle
+  // grants of the previous cycle, which the assertions compare with the
+  // window's own copy
   input logic [NUM_CHANNELS-1:0] grant_here,
   input grant_t [NUM_CHANNELS-1:0] grant,
 
   // channel state, with the bank events of the previous cycle
   input bank_event_t [NUM_CHANNELS-1:0] bank_event,
-  input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_busy,
+  input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_blocked,
   input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] bank_has_hit,
   input logic [NUM_CHANNELS-1:0] ids_exhausted,
   input logic [NUM_TRACKERS-1:0] trackers_busy,
@@ -52,6 +53,7 @@ module mpa_window
   output logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] hit_banks,
   output logic [NUM_TRACKERS-1:0] read_trackers,
   output logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] freed_trackers,
+  output logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] late_trackers,
 
   output candidate_t [NUM_CHANNELS-1:0] candidate
 );
@@ -77,6 +79,8 @@ module mpa_window
   logic [NUM_PAIRS-1:0] filled_first_q;
   candidate_t [NUM_CHANNELS-1:0] candidate_q;
   logic [NUM_CHANNELS-1:0][WINDOW_DEPTH-1:0] granted_q;
+  logic [NUM_CHANNELS-1:0][WINDOW_DEPTH-1:0] freed_q;
+  logic [WINDOW_DEPTH-1:0] freed;
   logic [WINDOW_DEPTH-1:0] parked_q;
 
   logic [WINDOW_DEPTH-1:0] freeing;
@@ -91,7 +95,6 @@ module mpa_window
   logic [WINDOW_DEPTH-1:0] aged_next;
   logic [WINDOW_DEPTH-1:0] activated;
   logic [WINDOW_DEPTH-1:0] precharged;
-  logic [WINDOW_DEPTH-1:0] granted_miss;
   logic [WINDOW_DEPTH-1:0] eligible;
   logic [WINDOW_DEPTH-1:0][1:0] rank;
   logic [WINDOW_DEPTH-1:0] best;
@@ -114,7 +117,9 @@ module mpa_window
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       granted_q <= '0;
+      freed_q <= '0;
     end else begin
+      freed_q <= granted_q;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         for (int s = 0; s < WINDOW_DEPTH; s++) begin
           granted_q[c][s] <= pick[c] & (candidate_q[c].slot == SLOT_BITS'(s));
@@ -140,6 +145,7 @@ module mpa_window
   // valid, so no slot register waits for the check in its own cycle.
   assign valid = valid_q | (entered ? parked_q : '0);
   assign live = valid & ~freeing;
+  assign freed = freed_q[0] | freed_q[1];
   assign open = ~valid | freeing;
   assign enter_slot = open & (~open + WINDOW_DEPTH'(1));
 
@@ -199,27 +205,21 @@ module mpa_window
   end
 
   // eligibility
-  // A bank is blocked by its registered busy state and by the previous
-  // cycle's granted miss or conflict. An event of this cycle is left to the
-  // arbiter, which drops the candidate of that bank.
+  // An event of this cycle is left to the arbiter, which drops the
+  // candidate of that bank.
   always_comb begin
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
-      grant_t slot_grant;
       logic channel;
       logic [BANK_BITS-1:0] bank;
-      logic blocked;
       logic conflict_held;
       logic access_held;
       logic order_held;
       channel = entry_q[s].channel;
       bank = entry_q[s].bank;
-      slot_grant = grant[channel];
-      granted_miss[s] = slot_grant.valid & (slot_grant.row_tag != TAG_HIT) & (slot_grant.bank == bank);
-      blocked = bank_busy[channel][bank] | granted_miss[s];
       conflict_held = (row_tag_q[s] == TAG_CONFLICT) & bank_has_hit[channel][bank] & ~aged_q[s];
       access_held = entry_q[s].write ? |(trackers_q[s] & trackers_busy) : ids_exhausted[channel];
       order_held = |(order_mask_q[s] & ~freeing);
-      eligible[s] = live[s] & port_enable & ~blocked & ~conflict_held & ~access_held & ~order_held;
+      eligible[s] = live[s] & port_enable & ~bank_blocked[channel][bank] & ~conflict_held & ~access_held & ~order_held;
       rank[s] = aged_q[s] ? 2'd2 : ((row_tag_q[s] == TAG_HIT) ? 2'd1 : 2'd0);
     end
   end
@@ -290,7 +290,7 @@ module mpa_window
         row_tag_q[s] <= row_tag_next[s];
         wait_q[s] <= wait_next[s];
         aged_q[s] <= aged_next[s];
-        trackers_q[s] <= trackers_q[s] | set_trackers[s];
+        trackers_q[s] <= trackers_q[s] | (freed[s] ? '0 : set_trackers[s]);
         order_mask_q[s] <= order_mask_q[s] & ~freeing;
       end
     end
@@ -319,6 +319,17 @@ module mpa_window
       slots[s].channel = entry_q[s].channel;
       slots[s].hash = entry_q[s].hash;
       slot_stamps[s] = entry_q[s].stamp;
+    end
+  end
+
+  // Bits for a read that left its slot in the previous cycle go to its
+  // in-flight entry.
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      late_trackers[c] = '0;
+      for (int s = 0; s < WINDOW_DEPTH; s++) begin
+        late_trackers[c] = late_trackers[c] | (freed_q[c][s] ? set_trackers[s] : '0);
+      end
     end
   end
 
