@@ -12,6 +12,7 @@ module mpa_tb;
   logic clk_arb = 1'b0;
   logic hclk = 1'b0;
   logic scan_clk = 1'b0;
+  bit functional_clocks = 1'b1;
   logic arb_rst_n = 1'b0;
   logic port_rst_n = 1'b0;
   logic low_rst_n = 1'b0;
@@ -38,6 +39,10 @@ module mpa_tb;
   wire [31:0] ahb_hrdata;
 
   assign ahb_hready = ahb_hreadyout;
+
+  // the registers run on scan_clk in scan mode
+  wire bus_clock;
+  assign bus_clock = scan_mode ? scan_clk : hclk;
 
   // Channel back-ends
 
@@ -952,6 +957,26 @@ module mpa_tb;
     recent_done.push_back(index);
   endfunction
 
+  // The back-end returns a read's read-done in the next free cycle instead of at its due time.
+  function automatic void retire_soon(int index);
+    int c;
+    int k;
+    if (index < 0 || reqs[index].state != ST_PRESENTED || reqs[index].write) return;
+    c = reqs[index].chan;
+    k = 0;
+    while (k < done_id[c].size() && done_id[c][k] != reqs[index].read_id) k++;
+    if (k == done_id[c].size()) begin
+      fail($sformatf("testbench back-end holds no read-done for %s", describe(index)));
+      return;
+    end
+    done_due[c].delete(k);
+    done_id[c].delete(k);
+    k = 0;
+    while (k < done_due[c].size() && done_due[c][k] <= cycle + 1) k++;
+    done_due[c].insert(k, cycle + 1);
+    done_id[c].insert(k, reqs[index].read_id);
+  endfunction
+
   function automatic void backend_drive(int c);
     int i;
     bit quiet;
@@ -1470,16 +1495,16 @@ module mpa_tb;
 
   task automatic ahb_bus_cycle(input bit write, input logic [11:0] addr, input logic [2:0] size,
                                input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
-    @(posedge hclk);
+    @(posedge bus_clock);
     #(0.3);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = addr;
     ahb_hwrite = write;
     ahb_hsize = size;
-    do @(negedge hclk); while (ahb_hreadyout !== 1'b1);
+    do @(negedge bus_clock); while (ahb_hreadyout !== 1'b1);
 
-    @(posedge hclk);
+    @(posedge bus_clock);
     #(0.3);
     if (ahb_first_pending) begin
       ahb_first_pending = 1'b0;
@@ -1492,13 +1517,13 @@ module mpa_tb;
     ahb_hwdata = write ? wdata : 32'(rnd());
     error = 1'b0;
     forever begin
-      @(negedge hclk);
+      @(negedge bus_clock);
       if (ahb_hresp === 1'b1) error = 1'b1;
       if (ahb_hreadyout === 1'b1) break;
     end
     rdata = ahb_hrdata;
     if (error) ahb_error_count++;
-    @(posedge hclk);
+    @(posedge bus_clock);
     #(0.3);
   endtask
 
@@ -2075,6 +2100,8 @@ module mpa_tb;
       master_present_now(0);
       master_present_now(6);
       master_present_now(7);
+      // a snapshot taken in reset reads zeros
+      if (round == 0) snapshot_check(1'b1);
       step(6);
       release_arb_reset();
       wait_base();
@@ -2175,7 +2202,7 @@ module mpa_tb;
         for (int n = 0; n < 800 && !all_ready(); n++) step(1);
         for (int p = 0; p < PORTS; p++)
           if (drain_pending[p]) fail($sformatf("%s req_ready did not rise after its queues drained", port_name(p)));
-        else begin
+        if (!drain_pending[victim]) begin
           step(2 * port_period(victim));
           if (last_accept_index[victim] < 0 || reqs[last_accept_index[victim]].accept < first_access_cycle[victim])
             fail($sformatf("%s took no request at the first edge with req_ready high", port_name(victim)));
@@ -2554,6 +2581,131 @@ module mpa_tb;
     be_read_latency[1] = 17;
   endtask
 
+  // Four writes take the four blocking trackers, each behind a read in flight whose read-done the back-end
+  // holds. The last two of them are checked in one cycle, and the reads queued behind them must not wait for a
+  // tracker. Then every queue gets a write that finds a read in flight and waits for a tracker. Those reads
+  // retire, then the read of one blocker, and once that blocker is granted every waiting write must go on.
+  // The round picks the blocker, so each tracker is the first to free in four of the sixteen rounds.
+  task automatic tracker_probe(int round);
+    logic [31:0] addrs[20];
+    int reads[20];
+    int tags[20];
+    int blockers[4];
+    int blocker_queue[4];
+    int behind[2];
+    int waiting[QUEUES];
+    int first;
+    int from;
+    int index;
+    int freed;
+    int at;
+    int worst;
+    first = round % 4;
+    blocker_queue = '{(round + 3) % QUEUES, (round + 11) % QUEUES, round, (round + 7) % QUEUES};
+    wait_idle(1000, "before tracker probe");
+
+    // reads in flight, one per blocker and one per queue
+    be_read_latency[0] = 5000;
+    from = request_count;
+    for (int n = 0; n < 20; n++) begin
+      addrs[n] = make_addr(0, n % BANKS, 'h0900 + round, 8 * (n / BANKS) + n % 8);
+      tags[n] = send(((n + round + 5) % QUEUES) / 2, (n + round + 5) % 2, 1'b0, addrs[n], cycle);
+    end
+    for (int n = 0; n < 20; n++) wait_presented(((n + round + 5) % QUEUES) / 2, tags[n], from, 300, reads[n]);
+    be_read_latency[0] = 17;
+
+    // blockers, the last two in one cycle; a low-rate port writes its queue two cycles after a fast one
+    from = request_count;
+    for (int n = 0; n < 2; n++) begin
+      blockers[n] = send(blocker_queue[n] / 2, blocker_queue[n] % 2, 1'b1, addrs[n], cycle);
+      step(10);
+    end
+    at = next_port_edge(6, cycle + 8);
+    for (int n = 2; n < 4; n++) begin
+      blockers[n] = send(blocker_queue[n] / 2, blocker_queue[n] % 2, 1'b1, addrs[n],
+                         at + (is_low_port(blocker_queue[n] / 2) ? 0 : 2));
+      behind[n - 2] = send(blocker_queue[n] / 2, blocker_queue[n] % 2, 1'b0, make_addr(1, 9 + n, 'h0950 + round, n),
+                           at);
+    end
+    for (int n = 0; n < 2; n++) begin
+      wait_presented(blocker_queue[n + 2] / 2, behind[n], from, 80, index);
+      if (index >= 0 && reqs[index].present - reqs[index].accept > idle_latency(reqs[index].port) + 4)
+        fail($sformatf("tracker probe: read behind a write took %0d cycles: %s", reqs[index].present -
+                       reqs[index].accept, describe(index)));
+    end
+
+    // a write in every queue, waiting for a tracker
+    step(10);
+    for (int q = 0; q < QUEUES; q++) waiting[q] = send(q / 2, q % 2, 1'b1, addrs[4 + q], cycle);
+    step(60);
+    for (int q = 0; q < QUEUES; q++) retire_soon(reads[4 + q]);
+    step(40);
+
+    retire_soon(reads[first]);
+    wait_presented(blocker_queue[first] / 2, blockers[first], from, 100, freed);
+    worst = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      wait_presented(q / 2, waiting[q], from, 80, index);
+      if (freed < 0 || index < 0) continue;
+      worst = max2(worst, reqs[index].present - reqs[freed].present);
+      if (reqs[index].present - reqs[freed].present > 40)
+        fail($sformatf("tracker probe: write presented %0d cycles after a tracker freed: %s",
+                       reqs[index].present - reqs[freed].present, describe(index)));
+    end
+    note($sformatf("tracker probe %0d: waiting writes presented within %0d cycles of the write that freed a tracker",
+                   round, worst));
+    foreach (reads[n]) retire_soon(reads[n]);
+    wait_idle(1000, "tracker probe");
+  endtask
+
+  // A write checked while an older read to its address waits in another queue's refill register takes no
+  // tracker, although thirty-one reads to that address are in flight. A second write then takes a tracker for
+  // a read of its own, and once that read retires it must go on, whatever the thirty-one reads do.
+  task automatic refill_blocked_probe(int chan);
+    logic [31:0] shared;
+    logic [31:0] other;
+    int tags[31];
+    int reads[31];
+    int own_tag;
+    int own_read;
+    int second;
+    int from;
+    int index;
+    wait_idle(1000, "before refill-blocked probe");
+    shared = make_addr(chan, 6, 'h0980 + chan, 5);
+    other = make_addr(chan, 7, 'h0980 + chan, 6);
+
+    // saf disabled, its window full and a read to the shared address in its refill register
+    config_write(REG_PORT_ENABLE, 32'hbf);
+    config_update();
+    for (int n = 0; n < 4; n++) void'(send(6, 0, 1'b0, make_addr(1 - chan, 8 + n, 'h0990, n), cycle));
+    void'(send(6, 0, 1'b0, shared, cycle));
+
+    // every read id of the channel in flight
+    be_read_latency[chan] = 5000;
+    from = request_count;
+    own_tag = send(5, 1, 1'b0, other, cycle);
+    for (int n = 0; n < 31; n++) tags[n] = send((n % 10) / 2, n % 2, 1'b0, shared, cycle);
+    wait_presented(5, own_tag, from, 300, own_read);
+    for (int n = 0; n < 31; n++) wait_presented((n % 10) / 2, tags[n], from, 300, reads[n]);
+    be_read_latency[chan] = 17;
+
+    void'(send(7, 1, 1'b1, shared, cycle));
+    step(30);
+    second = send(5, 0, 1'b1, other, cycle);
+    step(30);
+    retire_soon(own_read);
+    wait_presented(5, second, from, 60, index);
+    if (index >= 0 && own_read >= 0 && reqs[index].present - reqs[own_read].done > 12)
+      fail($sformatf("refill-blocked probe: write presented %0d cycles after its read retired: %s",
+                     reqs[index].present - reqs[own_read].done, describe(index)));
+
+    config_write(REG_PORT_ENABLE, 32'hff);
+    config_update();
+    foreach (reads[n]) retire_soon(reads[n]);
+    wait_idle(2000, "refill-blocked probe");
+  endtask
+
   task automatic test_ordering();
     power_on();
     foreach (case_names[i]) run_case(case_names[i]);
@@ -2563,6 +2715,9 @@ module mpa_tb;
     held_reads_probe(6, -1, 1'b1);
     held_reads_probe(1, 0, 1'b1);
     held_reads_probe(5, 1, 1'b1);
+    for (int round = 0; round < QUEUES; round++) tracker_probe(round);
+    refill_blocked_probe(0);
+    refill_blocked_probe(1);
   endtask
 
   // Hazards around refills, grants and bank events
@@ -2608,6 +2763,26 @@ module mpa_tb;
       end
     end
     note("bank event sweep done");
+
+    // A precharge of the request's bank presented two or three cycles before its grant, for every queue on both
+    // channels. Bank 15 has every index bit set and bank 0 none, and the other banks stay idle, so a grant that
+    // looks at the wrong bank shows.
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int k = 0; k < 8; k++) begin
+        port = q / 2;
+        chan = k & 1;
+        bank = k & 2 ? 15 : 0;
+        row = 'h0540 + 8 * q + k;
+        void'(send(port, q % 2, 1'b0, make_addr(chan, bank, row, 0), cycle));
+        wait_idle(300, "precharge before the grant");
+        step(12);
+        at = next_port_edge(port, cycle + 6);
+        void'(send(port, q % 2, k % 3 == 0, make_addr(chan, bank, row, 1), at));
+        schedule_action(at + idle_latency(port) - (k & 4 ? 2 : 3), 1, chan, bank, 0);
+        wait_idle(400, "precharge before the grant");
+      end
+    end
+    note("precharge before the grant done");
 
     // a low-rate read and a fast write to one address, refilled within a few cycles of each other
     for (int d = -4; d <= 10; d += 2) begin
@@ -2744,9 +2919,12 @@ module mpa_tb;
 
   // Requests of one queue wait together in its window behind a disabled port: misses first, then a hit.
   // The hit must go ahead of every older miss, unless the oldest miss has aged. A precharge of a third bank
-  // meanwhile must not change the hit's tag.
+  // meanwhile must not change the hit's tag. With two or three misses a request of another port arrives
+  // together with the hit, so that the two are checked in the same cycle, and with two misses every row bit
+  // is inverted.
   task automatic queue_choice_probe(int port, int cls, int chan, int misses, bit aged);
     int helper;
+    int partner;
     int bank_hit;
     int bank_other;
     int row;
@@ -2755,10 +2933,13 @@ module mpa_tb;
     int tag_hit;
     int hit;
     int miss;
+    int at;
     helper = port == 0 ? 1 : 0;
+    partner = is_low_port(port) ? 13 - port : (port + 3) % 6;
     bank_hit = (2 * port + cls) % BANKS;
     bank_other = (bank_hit + 9) % BANKS;
     row = 'h07c0 + 2 * port + cls;
+    if (misses == 2) row = row ^ 'hffff;
 
     // every bank closed, then the hit row and a third bank opened
     wait_idle(600, "queue choice setup");
@@ -2776,8 +2957,10 @@ module mpa_tb;
       tag_miss.push_back(send(port, cls, 1'b0, make_addr(chan, (bank_hit + 5 + m) % BANKS, row, 1 + m), cycle));
       if (aged && m == 0) step(cfg_aging[port] + 40);
     end
-    tag_hit = send(port, cls, 1'b0, make_addr(chan, bank_hit, row, 8), cycle);
-    step(8 * port_period(port));
+    at = next_port_edge(port, cycle + (misses + 3) * port_period(port));
+    tag_hit = send(port, cls, 1'b0, make_addr(chan, bank_hit, row, 8), at);
+    if (misses > 1 && !aged) void'(send(partner, 1 - cls, 1'b0, make_addr(1 - chan, bank_other, row, 9), at));
+    step(at + 4 * port_period(port) - cycle);
     if (!aged) schedule_action(cycle + 1, 1, chan, bank_other, 0);
     step(8);
     config_write(REG_PORT_ENABLE, 32'hff);
@@ -2967,12 +3150,81 @@ module mpa_tb;
       fail($sformatf("%s: best-effort request waited %0d cycles, aging limit %0d", what, latency, cfg_aging[port]));
   endtask
 
+  // In scan mode scan_clk clocks every register and the resets act without their synchronizers. We stop
+  // clk_arb and hclk meanwhile, so that nothing here can work on the functional clocks.
+  task automatic scan_mode_probe();
+    logic [31:0] data;
+    int polls;
+    functional_clocks = 1'b0;
+    scan_mode = 1'b1;
+    arb_rst_n = 1'b0;
+    port_rst_n = 1'b0;
+    low_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (3) @(posedge scan_clk);
+    #(1.0);
+    if (div_low_phase !== 2'd3) fail($sformatf("scan mode: div_low_phase reads %b in reset, not 3", div_low_phase));
+    for (int p = 0; p < PORTS; p++)
+      if (req_ready[p] !== 1'b0) fail($sformatf("scan mode: %s req_ready not low in reset", port_name(p)));
+
+    // released between two edges, so the first edge after it counts
+    #(2.0);
+    arb_rst_n = 1'b1;
+    port_rst_n = 1'b1;
+    low_rst_n = 1'b1;
+    hresetn = 1'b1;
+    for (int n = 0; n < 6; n++) begin
+      @(posedge scan_clk);
+      #(1.0);
+      if (div_low_phase !== 2'(n) || div_port_phase !== n[0])
+        fail($sformatf("scan mode: phase %b/%b at scan_clk edge %0d after release, expected %0d", div_low_phase,
+                       div_port_phase, n + 1, n % 4));
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (req_ready[p] !== 1'b1) fail($sformatf("scan mode: %s req_ready low 6 edges after release", port_name(p)));
+
+    // registers, an update and a snapshot, all on scan_clk
+    reg_expect(REG_PORT_ENABLE, RESET_PORT_ENABLE);
+    reg_write(REG_PORT_ENABLE, 32'h5a, 1'b0);
+    reg_expect(REG_PORT_ENABLE, 32'h5a);
+    reg_read(12'h00c, data, 1'b1);
+    reg_write(REG_CONTROL, 32'h3, 1'b0);
+    polls = 0;
+    do begin
+      reg_read(REG_CONTROL, data, 1'b0);
+      polls++;
+    end while (data[1:0] != 2'b00 && polls < 20);
+    if (data[1:0] != 2'b00) fail("scan mode: UPDATE and SNAPSHOT still read 1 after 20 reads");
+    reg_expect(REG_GRANT_COUNT, 32'h0);
+
+    // hresetn low across one edge resets the registers on that edge
+    @(posedge scan_clk);
+    #(2.0);
+    hresetn = 1'b0;
+    @(posedge scan_clk);
+    #(2.0);
+    hresetn = 1'b1;
+    reg_expect(REG_PORT_ENABLE, RESET_PORT_ENABLE);
+
+    // back to the functional clocks with every domain in reset
+    arb_rst_n = 1'b0;
+    port_rst_n = 1'b0;
+    low_rst_n = 1'b0;
+    hresetn = 1'b0;
+    @(posedge scan_clk);
+    #(1.0);
+    scan_mode = 1'b0;
+    functional_clocks = 1'b1;
+    note("scan mode probe done");
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     bit error;
     int latency;
     int wait_before;
     int update_errors;
+    scan_mode_probe();
     power_on();
 
     // reset values
@@ -3335,7 +3587,7 @@ module mpa_tb;
         test_ordering();
       end
       "hazards": begin
-        watchdog_limit = 40000;
+        watchdog_limit = 50000;
         test_hazards();
       end
       "credits": begin
@@ -3364,16 +3616,32 @@ module mpa_tb;
   endtask
 
 
-  // clk_arb from +period_ns, hclk at 5.0 ns with an odd offset
+  // clk_arb from +period_ns, hclk at 5.0 ns with an odd offset, scan_clk at 10.0 ns in scan mode only
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     half_period = period_ns / 2.0;
-    forever #(half_period) clk_arb = ~clk_arb;
+    forever #(half_period) clk_arb = functional_clocks ? ~clk_arb : 1'b0;
   end
 
   initial begin
     #(1.37);
-    forever #(2.5) hclk = ~hclk;
+    forever #(2.5) hclk = functional_clocks ? ~hclk : 1'b0;
+  end
+
+  initial begin
+    forever #(5.0) scan_clk = scan_mode ? ~scan_clk : 1'b0;
+  end
+
+  // clk_arb stops in scan mode, and with it the cycle watchdog
+  int scan_edges = 0;
+
+  always @(posedge scan_clk) begin
+    scan_edges++;
+    if (scan_edges > 2000) begin
+      fail("watchdog: scan mode exceeded 2000 scan_clk edges");
+      $display("BENCH FAIL");
+      $finish;
+    end
   end
 
   // clk_arb side of every model and check
