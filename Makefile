@@ -30,7 +30,7 @@ define flow_script
 	@grep -E "^(PASS|FAIL|CI PASS|CI FAIL|Placed timing|INFO placed)" $(FLOW_LOGS)/$(2).log || true
 endef
 
-.PHONY: synth floorplan place place-report ci-flow ci-checks check-placed check-placed-cases flow-clean FORCE
+.PHONY: synth floorplan place cts grt route finish place-report ci-flow ci-checks check-placed check-placed-cases flow-clean FORCE
 
 # Flow stages, each restarting from the last database that is still current
 synth:
@@ -44,6 +44,19 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+# Filler, the final database and netlist, parasitics and the GDS
+finish:
+	$(ORFS) finish
 
 $(FLOW_RESULTS)/%.odb: FORCE
 	$(ORFS) $@
@@ -94,10 +107,29 @@ flow-clean:
 .PHONY: ci model
 ci:
 	python3 -m pytest -q -p no:cacheprovider model
-	signoff run signoff/mpa.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/mpa.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory netsim-cases
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/mpa.toml --early $(FLOW_WORK)/results/asap7/mpa/ci/3_3_place_gp.odb --out build/signoff/ci_early
 
 # Protocol models, outside CI
 model:
 	$(MAKE) --no-print-directory -C model murphi
+
+# Netlist simulations of a placed or routed database, or of a netlist
+NETSIM_DESIGN ?= $(CHECK_DB)
+NETSIM_WORK := $(CURDIR)/build/netsim
+
+.PHONY: scan-shift reset-x divider-phase netsim-cases
+scan-shift:
+	python3 scripts/netsim/scan_shift.py $(NETSIM_DESIGN) --work $(NETSIM_WORK)/scan_shift
+
+reset-x:
+	python3 scripts/netsim/reset_x.py $(NETSIM_DESIGN) --work $(NETSIM_WORK)/reset_x
+
+divider-phase:
+	python3 scripts/netsim/divider_phase.py $(NETSIM_DESIGN) --work $(NETSIM_WORK)/divider_phase
+
+# Each bad input under tests/cases/netsim must fail on the item that its first line names
+netsim-cases:
+	python3 scripts/netsim/run_cases.py --work $(NETSIM_WORK)/cases
