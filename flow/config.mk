@@ -67,3 +67,28 @@ export POST_RESIZE_TCL = $(FLOW_TCL)/supplies.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# LVT BUFx12 buffers, with the tree estimated on M5. POST_CTS_TCL takes out the builder's delay buffers,
+# then repairs timing after the SDC is read again with the tree built.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_TCL)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_TCL)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MPA_SDC = $(SDC_FILE)
+export MIN_CLK_ROUTING_LAYER = M4
+# Hold is repaired to 15 ps, which leaves room for the step from estimated to extracted parasitics.
+export HOLD_SLACK_MARGIN = 15
+# With all 2,200 failing endpoints in the TNS pass, setup repair after the tree took about five seconds an
+# endpoint. The worst tenth is repaired here, and again at global route.
+export TNS_END_PERCENT = 10
+export CTS_SNAPSHOTS = 1
+
+# Global routing
+# The flow's repair at global route is left out on this pass: with hold repair uncapped it would spend
+# the time that the tree step spent on the same macro inputs.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Finish
+# The platform gives M8 and M9 no resistance, which stops the flow's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_TCL)/layer_rc.tcl

@@ -95,6 +95,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - not routed
      - 111,260
      - 212.65 x 159.57
+   * - delayed tracker set and arbiter's own granted-miss register
+     - commit 0c3211b
+     - detailed placement
+     - -0.059 (-59.4 ps)
+     - -6.1
+     - 383
+     - not read
+     - not routed
+     - not routed
+     - 111,374
+     - 213.19 x 159.84
 
 Commit d58116c was worse than the edit before it. Its worst paths now run from a check port's entry register to the tracker bits of the in-flight tables (-215 ps), a path that the rework of the grant path created when it moved the in-flight write a cycle later and left the check's tracker update in the same cycle::
 

@@ -1,0 +1,70 @@
+# Delay buffers out, macro clock pins back on the register tree, then timing repair
+
+# The builder's latency balancing put a chain of 19 delay buffers ahead of each divider gate, which made
+# both divided clocks 450 ps later than clk_arb at the registers, and it cannot be switched off in this
+# version. Its buffers are taken out and their loads moved to the buffer's input net.
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "Delay buffers removed: $removed"
+
+# Macro clock pins
+# Each pin takes the leaf net, among those of its registers, whose driver is nearest to it.
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm sinks
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set distance 1e12
+  foreach register $sinks {
+    set leaf [[$register findITerm CLK] getNet]
+    if {[info exists seen([$leaf getId])]} continue
+    set seen([$leaf getId]) 1
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x y
+    set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$span < $distance} {
+      set distance $span
+      set best $leaf
+    }
+  }
+  array unset seen
+  $iterm connect $best
+}
+puts "Macro clock pins on leaf nets: [llength $::macro_clock_pins]"
+
+# Port budgets count from the mean arrival at the registers, so the SDC is read again with the tree built.
+set ::clock_tree_built 1
+read_sdc $::env(MPA_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+
+# Hold repair is capped at 2% of the instances. Uncapped, it spent 1,700 buffers on the write-address
+# inputs of the low-rate queue macros without moving their worst slack, which needs a multicycle path
+# from clk_arb rather than buffers. Reaching the cap is an error (RSZ-0060) that keeps the buffers.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
+  puts "Hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -setup
+report_worst_slack -max
+report_worst_slack -min
+report_tns
