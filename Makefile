@@ -133,3 +133,87 @@ divider-phase:
 # Each bad input under tests/cases/netsim must fail on the item that its first line names
 netsim-cases:
 	python3 scripts/netsim/run_cases.py --work $(NETSIM_WORK)/cases
+
+# Clock tree and layout targets that sign-off does not measure, on the database DB
+.PHONY: clock-report layout-report clock-report-cases layout-report-cases
+
+# $(call project_report,script,log,settings): print the script's items and pass on its last line
+define project_report
+	@rm -f $(FLOW_LOGS)/$(2).log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null 2>&1 || true
+	@grep -E "^(PASS|FAIL|INFO|[A-Z]+ REPORT)" $(FLOW_LOGS)/$(2).log || true
+	@grep -qE "^[A-Z]+ REPORT PASS$$" $(FLOW_LOGS)/$(2).log
+endef
+
+# $(call report_cases,script,database): each generator in tests/cases/SCRIPT writes a bad copy of the
+# database, and the report must fail on that copy on the item that the generator's first line names,
+# an item that passes on the database itself
+define report_cases
+	@mkdir -p $(FLOW_WORK)/cases
+	@rm -f $(FLOW_LOGS)/$(1)_source.log
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)_source CLOCK_DB=$(abspath $(2)) \
+		LAYOUT_DB=$(abspath $(2)) CLOCK_REPORT_DIR=$(FLOW_LOGS)/$(1)_source > /dev/null 2>&1 || true
+	@for case in $(CURDIR)/tests/cases/$(1)/*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		bad=$(FLOW_WORK)/cases/$(1)_$$name.odb; \
+		log=$(FLOW_LOGS)/$(1)_$$name.log; \
+		if ! grep -q "^PASS $$expect:" $(FLOW_LOGS)/$(1)_source.log; then \
+			echo "$$name: $$expect does not pass on $(2), so the case shows nothing"; exit 1; \
+		fi; \
+		rm -f $$bad $$log; \
+		$(ORFS) run RUN_SCRIPT=$$case RUN_LOG_NAME_STEM=case_$(1)_$$name \
+			CASE_SOURCE=$(abspath $(2)) CASE_OUTPUT=$$bad > /dev/null 2>&1; \
+		if [ ! -f $$bad ]; then echo "$$name: no bad database, see $(FLOW_LOGS)/case_$(1)_$$name.log"; exit 1; fi; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$$name CLOCK_DB=$$bad \
+			LAYOUT_DB=$$bad CLOCK_REPORT_DIR=$(FLOW_LOGS)/$(1)_$$name > /dev/null 2>&1; \
+		if grep -qE "^[A-Z]+ REPORT PASS" $$log || ! grep -q "^FAIL $$expect:" $$log; then \
+			echo "$$name: the report did not fail on $$expect"; exit 1; \
+		fi; \
+		grep "^FAIL $$expect:" $$log; \
+	done
+endef
+
+# Skew in each domain and across the divided clocks, and insertion delay, at three corners after the tree
+clock-report clock-report-cases: DB ?= $(FLOW_RESULTS)/4_cts.odb
+clock-report:
+	$(call project_report,clock_report,clock_report,CLOCK_DB=$(abspath $(DB)))
+
+clock-report-cases:
+	$(call report_cases,clock_report,$(DB))
+
+# SLVT share, utilization, and the M7 reservation against the routed wires
+layout-report layout-report-cases: DB ?= $(FLOW_RESULTS)/6_final.odb
+layout-report:
+	$(call project_report,layout_report,layout_report,LAYOUT_DB=$(abspath $(DB)))
+
+layout-report-cases:
+	$(call report_cases,layout_report,$(DB))
+
+# Sign-off: the block from this checkout to GDS, the sign-off command in full, and the project's own
+# scripts on the final database. Each part runs even when an earlier one fails, and the target fails if
+# any did.
+FINAL_DB := $(FLOW_RESULTS)/6_final.odb
+.PHONY: signoff own-checks
+signoff: finish
+	-signoff run signoff/mpa.toml --out build/signoff/mpa; echo $$? > build/signoff/mpa.status
+	-$(MAKE) --no-print-directory -k own-checks; echo $$? > build/signoff/own.status
+	@test "$$(cat build/signoff/mpa.status)" = 0 && test "$$(cat build/signoff/own.status)" = 0
+
+own-checks: own-clock-report own-layout-report own-scan-shift own-reset-x own-divider-phase
+
+.PHONY: own-clock-report own-layout-report own-scan-shift own-reset-x own-divider-phase
+own-clock-report:
+	$(MAKE) --no-print-directory clock-report DB=$(FINAL_DB)
+
+own-layout-report:
+	$(MAKE) --no-print-directory layout-report DB=$(FINAL_DB)
+
+own-scan-shift:
+	$(MAKE) --no-print-directory scan-shift NETSIM_DESIGN=$(FINAL_DB)
+
+own-reset-x:
+	$(MAKE) --no-print-directory reset-x NETSIM_DESIGN=$(FINAL_DB)
+
+own-divider-phase:
+	$(MAKE) --no-print-directory divider-phase NETSIM_DESIGN=$(FINAL_DB)

@@ -108,3 +108,18 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
      - minor
      - None yet. The next step is to find which lost admissions (dropped speculative port choices, waiting refills) cost the cycles; the figure is an open item.
      - run ``workload``, figure ``grant_rate_pct``
+   * - 20
+     - The tree builder balances each gated subtree with delay buffers. It estimated the divided subtrees far too early and put 19 buffers ahead of each divider gate, so clk_port and clk_low registers were clocked about 450 ps after the clk_arb registers that feed them, and every crossing path lost that much.
+     - serious
+     - The flow removes the builder's delay buffers after the tree is built. The divided clocks then arrive within the spread of the clk_arb registers.
+     - clock tree stage of the first routed pass; ``scripts/clock_report.tcl``, skew per crossing
+   * - 21
+     - The write address of each queue macro is launched by clk_arb and taken by the macro on the divided clock, whose pin is clocked later than the launching register. At the fast corner the macro's 50 ps hold time is then missed by up to 144 ps, and hold repair cannot add that much delay inside one clk_arb period at the slow corner.
+     - serious
+     - Open. The address moves only on clk_arb edges that are also port-clock edges, so the path can be given a multicycle that names that divider phase, once an assertion in the queue checks it.
+     - hold at the fast corner, full ``signoff`` run
+   * - 22
+     - In the four-state netlist simulation the divider phase counter leaves reset as X: synthesis folds its reset into an AO21 that simulation cannot resolve, so ``div_low_phase``, ``clk_low`` and both low-rate ``req_ready`` outputs stay X. Silicon resets correctly.
+     - minor
+     - Open. The counter's reset term needs a form that four-state simulation resolves.
+     - ``make reset-x`` and ``make divider-phase``

@@ -104,6 +104,19 @@ Resets
 
 Each domain has its own reset: ``arb_rst_n``, ``port_rst_n``, ``low_rst_n`` and ``hresetn``. Each synchronizer asserts at once through two asynchronous-reset stages, and is followed by two plain flops on the same clock. Every synchronous reset in the design is driven from the second plain flop, as a timed path. We added the plain flops because an asynchronous clear that falls just before an edge would otherwise change the D input of, for example, an ingress valid register inside its setup window while the clk_arb side is still running. A clk_arb reset also holds both divided domains in reset, because their synchronizers take the AND of their own reset and ``arb_rst_n``. What each reset does at the ports is specified in the interface document, section Resets.
 
+Clock tree
+----------
+
+The tree is built by the flow's tree builder from LVT BUFx12 buffers, with its wires estimated on M5 and routed on M4 and above. The scan clock muxes stand at the roots of clk_arb and hclk, the two divider gates hang near the root of clk_arb, and each window's clock gate drives a gated subtree of its own. Three steps around the builder shape it:
+
+* The 32 clock pins of the queue macros are taken off their nets before the tree is built and each is joined afterwards to the leaf net, among those of its own registers, whose driver lies nearest to it. Left on their nets, the builder would have given the macros a separate tree, clocked apart from the flops that feed them.
+* The builder balances the latency of gated subtrees by inserting delay buffers, and its estimate of the divided subtrees is far off. On the first tree it put a chain of 19 delay buffers ahead of each divider gate, so that clk_port reached its registers 755 to 889 ps after the clock pin, against 300 to 460 ps for clk_arb. The flow removes all 43 of these buffers after the tree is built, which brings clk_port to 360 to 449 ps and clk_low to 321 to 379 ps (slow corner, estimated wires).
+* Timing repair runs after the constraints are read again with the tree built, so that the port budgets count from the mean arrival at the registers.
+
+The tree does not meet its targets yet. At the slow corner clk_arb reaches its registers between about 300 and 460 ps, against 350 ps of insertion delay and 80 ps of skew in the domain, because the register tree has eight levels over the whole core while the window subtrees have four. Insertion delay and skew per domain and per crossing are reported by ``scripts/clock_report.tcl`` at every corner; the figures of each run are in runs/.
+
+The write side of each queue macro crosses from clk_arb to the divided clocks: the write address is launched by clk_arb registers and taken by the macro on clk_port or clk_low. The write address moves only on clk_arb edges that are also port-clock edges, so this path could take a multicycle of one divided-clock period that names that divider phase, but it needs an assertion in the queue first, which is not written yet. Until then the path is timed in one clk_arb period, and hold at the macro's write inputs is repaired only in part.
+
 Queues and ingress
 ==================
 
