@@ -1,5 +1,7 @@
 include = "signoff/mpa.limits.toml"
 design = "design.json"
+# about 125,000 placed cells: every tool gets four times its default time
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/mpa/base/1_2_yosys.v"

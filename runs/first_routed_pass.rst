@@ -1,0 +1,124 @@
+=========================
+First pass through routing
+=========================
+
+This run took the RTL of commit 0c3211b from synthesis to GDS in the main flow variant, on 8 threads
+through the clock tree and 12 for global and detailed routing. It was the first run with the clock
+tree, routing and the full ``signoff`` run, so it mainly shows what the next pass has to fix.
+
+Placement
+=========
+
+Placed timing at the slow corner with ideal clocks (``make place-report``)::
+
+    clock        WNS (ns)     TNS (ns)    failing
+    clk_arb        -0.059       -6.080        383
+
+The worst path is -59.4 ps, 0.6 ps outside 5% of the period (58.8 ps). It runs from one bit of a
+check port's entry register through the pop decision to the read pointer of queue 2. The register's
+scan flop (SDFHx1, QN only) drives an inverter with a fanout of 13 at a slew of 234 ps; placement
+does not resize flops, and the repair after the tree did.
+
+Clock tree
+==========
+
+The first tree was far off. The builder balances gated subtrees with delay buffers and put a chain
+of 19 ahead of each divider gate, so the divided clocks reached their registers 300 ps after clk_arb's.
+From the tree's own database, slow corner, estimated wires::
+
+    clk_port  network latency 751.84 (min) .. 889.52 (max)
+    clk_arb   network latency 316.78 (min) .. 455.56 (max)
+              delaybuf_1_clk_arb .. delaybuf_18_clk_arb   23.5 ps each, ahead of u_div_port.u_cell
+
+``-delay_buffer_derate 0`` did not stop them in this version of the builder (43 delay buffers again),
+so ``flow/tcl/cts_post.tcl`` removes them. Read on the tree before repair at the slow corner, with
+the delay buffers out, setup TNS fell from -50.3 to -38.7 ns and clk_port came to 360 to 449 ps.
+
+Setup repair on the worst tenth of the failing endpoints took 5.6 minutes and ended at +0.9 ps in
+the flow's two-corner estimate. Hold repair found 5,030 failing endpoints (TNS -75.6 ns). Uncapped it
+had spent 1,700 buffers without moving the worst slack, -262 ps at the write address of queue 15's
+macro, so it is capped at 2% of the instances and stopped after 2,449 buffers at -20.9 ns (RSZ-0060).
+In a session of its own at the fast corner, that worst path reads -144 ps: the macro's ``wclk`` is on a
+clk_low leaf 145 ps of wire away, while the write address comes from a clk_arb register. The
+multicycle path that the write address allows (it moves only on port-clock edges) is not in the
+constraints yet.
+
+``make clock-report`` on the tree database (slow, typical and fast corners, estimated wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slow
+     - typical
+     - fast
+     - limit
+   * - clk_arb skew
+     - 101.4
+     - 80.4
+     - 67.9
+     - 80
+   * - clk_arb insertion (max)
+     - 428.5
+     - 315.1
+     - 251.3
+     - 350
+   * - clk_port skew
+     - 55.4
+     - 48.6
+     - 45.0
+     - 80
+   * - clk_port insertion (max)
+     - 444.4
+     - 326.1
+     - 259.8
+     - 420
+   * - clk_low skew
+     - 151.2
+     - 143.1
+     - 139.2
+     - 80
+   * - clk_low insertion (max)
+     - 497.7
+     - 385.4
+     - 323.3
+     - 420
+   * - clk_arb to clk_port
+     - 72.5
+     - 57.0
+     - 48.7
+     - 80
+   * - clk_port to clk_arb
+     - 34.8
+     - 22.6
+     - 15.6
+     - 80
+   * - clk_arb to clk_low
+     - 120.3
+     - 113.0
+     - 109.6
+     - 80
+   * - clk_low to clk_arb
+     - 34.9
+     - 34.4
+     - 33.8
+     - 80
+
+All figures are in ps. The clk_low items and the clk_arb to clk_low crossing fail on one sink, the
+``wclk`` pin of queue 15's macro. clk_arb fails on the depth of its register tree (eight levels)
+against the four levels of the window subtrees.
+
+Global route
+============
+
+Global routing cleared its overflow (21 spots at the fifth iteration, on the horizontal layers beside
+macro pairs at x = 61.6 and 115.7 um) and ended with none, 1,293,564 um of wire and 5.5% use of M7.
+The flow's incremental repair was off in this run. Timing with global-route parasitics, read in a
+session of one corner each::
+
+    slow   setup  WNS -243.3 ps   TNS -91,976 ps   u_check.port_entry_q[62] -> g_queue[14].u_queue.unread_q[6]
+    fast   hold   WNS -107.0 ps   TNS  -6,067 ps   g_queue[15].u_queue.write_pointer_q[4] -> g_queue[15] macro waddr_in[4]
+
+Setup is far worse than the tree's estimate: the check unit's entry registers in the south band drive
+the pop logic of every queue across the core, and the routed wires are longer than the placement
+estimate. Detailed routing was started anyway, to reach a first GDS and a full sign-off run.
