@@ -1,6 +1,6 @@
-=========================
+==========================
 First pass through routing
-=========================
+==========================
 
 This run took the RTL of commit 0c3211b from synthesis to GDS in the main flow variant, on 8 threads
 through the clock tree and 12 for global and detailed routing. It was the first run with the clock
@@ -122,3 +122,33 @@ session of one corner each::
 Setup is far worse than the tree's estimate: the check unit's entry registers in the south band drive
 the pop logic of every queue across the core, and the routed wires are longer than the placement
 estimate. Detailed routing was started anyway, to reach a first GDS and a full sign-off run.
+
+Detailed route
+==============
+
+The first iteration of detailed routing took 44.7 minutes on 12 threads, peaked at 37 GB, and left
+45,164 markers, most of them on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0      0   2534      0    740      0    369      0     15
+    Metal Spacing      669      0   1182      0   2656      0    705      0     75
+    Recheck             25      0   5476      0   3637      0   1218      0    270
+    Short                0      1   4960    190   1267     30    768     20    125
+    eolKeepOut           0      0  12768      0   2484      0   1688      0    114
+    Total wire length = 1086289 um (M2 213489, M3 339874, M4 265159, M5 136214, M6 119242, M7 12309)
+
+The second iteration had reached 20% after 15 minutes, with a CI run beside it. At that rate the route
+would not have converged in the time left, so it was stopped, and no final database, GDS or full
+``signoff`` run exists from this pass. Global routing had used 55.7% of M2's tracks and 5.5% of M7's.
+
+What the next pass changes
+==========================
+
+* Global routing reserves more of M2 and M3 (adjustments 0.5 and 0.35 in ``flow/tcl/grt_pre.tcl``)
+  to move wires up, and runs the flow's incremental repair with hold repair capped.
+* The write address of each queue macro gets its multicycle path from clk_arb, naming the divider
+  phase, with an assertion in the queue; the macro clock pins get a leaf of their own beside them.
+* The register tree of clk_arb needs fewer levels, and the window subtrees need to meet it, to reach
+  80 ps of skew and 350 ps of insertion.
+* The divider phase counter gets a reset form that four-state simulation resolves.
+* The grid's M7 straps move off the reserved tracks.

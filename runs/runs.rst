@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is a run of the flow on the full-size RTL, through the stage named, on 8 threads unless stated. Timing is the slow corner with ideal clocks and placement parasitics, read by ``make place-report``. Hold, overflow and DRC are not measured before routing.
+Each row is a run of the flow on the full-size RTL, through the stage named, on 8 threads unless stated. Through placement, timing is setup at the slow corner with ideal clocks and placement parasitics, read by ``make place-report``. After the clock tree it is read with the tree propagated, as each row says, and hold is the fast corner's. Overflow and DRC are measured from global routing on.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,39 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - not read
      - not routed
      - not routed
+     - 111,374
+     - 213.19 x 159.84
+   * - first routed pass, clock tree (runs/first_routed_pass.rst)
+     - commit 0c3211b
+     - clock tree with repair
+     - +0.001 (flow's two-corner estimate)
+     - 0.0
+     - 0
+     - -262 ps, TNS -20.9 ns (flow's two-corner view)
+     - not routed
+     - not routed
+     - 111,374
+     - 213.19 x 159.84
+   * - first routed pass, global route (runs/first_routed_pass.rst)
+     - commit 0c3211b
+     - global route, no repair
+     - -0.243 (one-corner session)
+     - -92.0
+     - not counted
+     - -107.0 ps, TNS -6.1 ns at FF
+     - 0
+     - not routed
+     - 111,374
+     - 213.19 x 159.84
+   * - first routed pass, detailed route (12 threads)
+     - commit 0c3211b
+     - first iteration of detailed routing, then stopped
+     - not read
+     - not read
+     - 
+     - not read
+     - 0
+     - 45,164 markers
      - 111,374
      - 213.19 x 159.84
 

@@ -8,7 +8,7 @@ Floorplan of the placed block: queue macros in blue, the keep-outs on their pin 
 
 ## Status
 
-The block has been through its first pass from RTL to routing on the RTL of commit 0c3211b: clock tree, global routing with no overflow, and detailed routing. It is not signed off. Setup is missed after global routing, the clock tree misses its skew and insertion targets, and hold at the write inputs of the queue macros needs a multicycle path that is not in the constraints yet. RTL freeze is not declared: the four-state reset check and the write-address crossing call for RTL changes first. Every open item stands in `signoff/pending` with its figure and reason, and runs/first_routed_pass.rst records the pass.
+The block has been through its first pass toward routing on the RTL of commit 0c3211b: clock tree, global routing with no overflow, and the first iteration of detailed routing, which left 45,164 markers, mostly on M2, and was stopped. There is no GDS and no full `signoff` run yet, and the block is not signed off. Setup is missed after global routing, the clock tree misses its skew and insertion targets, and hold at the write inputs of the queue macros needs a multicycle path that is not in the constraints yet. RTL freeze is not declared: the four-state reset check and the write-address crossing call for RTL changes first. Every open item stands in `signoff/pending` with its figure and reason, and runs/first_routed_pass.rst records the pass.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The block has been through its first pass from RTL to routing on the RTL of comm
 | setup at SS, hold at FF, after global routing | no failing path | setup -243 ps, hold -107 ps (open) | one-corner sessions on the global-route database, runs/first_routed_pass.rst |
 | scan shift through every chain | every chain | 16 of 16 chains, 12,452 registers | `make scan-shift` on the placed database of commit 0c3211b |
 | four-state reset, divider phase after reset | no X, phase 0 | 19 of 22 outputs; divider 0 of 6 (open) | `make reset-x`, `make divider-phase` on the placed database of commit 0c3211b |
-| routed timing, IR drop, DRC, LVS, the full `signoff` run | as the limits | not run yet | needs the finished routed database |
+| routed timing, IR drop, DRC, LVS, the full `signoff` run | as the limits | not run yet | detailed routing did not finish; runs/first_routed_pass.rst |
 
 Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates.
 
