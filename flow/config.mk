@@ -85,9 +85,9 @@ export TNS_END_PERCENT = 10
 export CTS_SNAPSHOTS = 1
 
 # Global routing
-# The flow's repair at global route is left out on this pass: with hold repair uncapped it would spend
-# the time that the tree step spent on the same macro inputs.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Less of M2 and M3 for the global router, and the flow's repair with hold repair capped, both set in
+# PRE_GLOBAL_ROUTE_TCL.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/grt_pre.tcl
 
 # Finish
 # The platform gives M8 and M9 no resistance, which stops the flow's drop analysis.

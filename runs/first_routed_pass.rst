@@ -141,11 +141,33 @@ The second iteration had reached 20% after 15 minutes, with a CI run beside it. 
 would not have converged in the time left, so it was stopped, and no final database, GDS or full
 ``signoff`` run exists from this pass. Global routing had used 55.7% of M2's tracks and 5.5% of M7's.
 
+Global route with more room on M2
+=================================
+
+A second global route started from the same tree database, in a flow variant of its own on 6
+threads, with the M2 and M3 adjustments of ``flow/tcl/grt_pre.tcl`` and the flow's incremental
+repair on (hold repair capped). It ended with no overflow, and M2 carried a quarter less::
+
+    layer   demand, first route   demand, second route
+    M2               451,275              333,138
+    M3               563,472              516,435
+    M4               376,810              453,835
+    M5               234,585              342,543
+    M6               207,589              245,948
+    M7                21,542               38,457
+    total          1,855,273            1,930,356
+
+Setup repair on the worst tenth of the 2,792 failing endpoints then moved the flow's two-corner view
+from WNS -206.2 ps and TNS -175.0 ns to -78.2 ps and -21.6 ns after 610 iterations (worst endpoint
+``bank_has_hit_q[24]``). The repair was still running when this record was written, so its end,
+hold repair, and a detailed route of this global route are not measured. ``flow/config.mk`` now
+uses these settings for the next pass.
+
 What the next pass changes
 ==========================
 
-* Global routing reserves more of M2 and M3 (adjustments 0.5 and 0.35 in ``flow/tcl/grt_pre.tcl``)
-  to move wires up, and runs the flow's incremental repair with hold repair capped.
+* Global routing keeps the settings of the second global route above, and detailed routing starts
+  from it once its repair has ended.
 * The write address of each queue macro gets its multicycle path from clk_arb, naming the divider
   phase, with an assertion in the queue; the macro clock pins get a leaf of their own beside them.
 * The register tree of clk_arb needs fewer levels, and the window subtrees need to meet it, to reach

@@ -139,6 +139,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - 45,164 markers
      - 111,374
      - 213.19 x 159.84
+   * - first routed pass, second global route (variant grt2, 6 threads)
+     - commit 0c3211b
+     - global route with M2 and M3 adjustments and repair, repair still running
+     - -0.078 (flow's two-corner view, after 610 repair iterations)
+     - -21.6
+     - 2,792 before repair
+     - not read
+     - 0
+     - not routed
+     - 111,374
+     - 213.19 x 159.84
 
 Commit d58116c was worse than the edit before it. Its worst paths now run from a check port's entry register to the tracker bits of the in-flight tables (-215 ps), a path that the rework of the grant path created when it moved the in-flight write a cycle later and left the check's tracker update in the same cycle::
 

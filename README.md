@@ -24,8 +24,8 @@ The block has been through its first pass toward routing on the RTL of commit 0c
 | skew in each domain | 80 ps at most | clk_arb 101.4, clk_port 55.4, clk_low 151.2, hclk 11.8 ps at SS (open) | `make clock-report` on the tree database, estimated wires |
 | skew per crossing | 80 ps at most | clk_arb to clk_port 72.5, to clk_low 120.3 ps at SS (open) | `make clock-report` on the tree database, estimated wires |
 | insertion delay | clk_arb 350 ps, divided clocks 420 ps | clk_arb 428.5, clk_port 444.4, clk_low 497.7 ps at SS (open) | `make clock-report` on the tree database, estimated wires |
-| setup at SS, hold at FF, after global routing | no failing path | setup -243 ps, hold -107 ps (open) | one-corner sessions on the global-route database, runs/first_routed_pass.rst |
-| scan shift through every chain | every chain | 16 of 16 chains, 12,452 registers | `make scan-shift` on the placed database of commit 0c3211b |
+| setup at SS, hold at FF, after global routing | no failing path | setup -243 ps, hold -107 ps without repair; -78 ps setup in the flow's view with repair still running (open) | one-corner sessions on the global-route database; flow variant grt2; runs/first_routed_pass.rst |
+| scan shift through every chain | every chain | 16 of 16 chains, 12,452 registers | `make scan-shift` on the tree database of commit 0c3211b (no routed netlist yet) |
 | four-state reset, divider phase after reset | no X, phase 0 | 19 of 22 outputs; divider 0 of 6 (open) | `make reset-x`, `make divider-phase` on the placed database of commit 0c3211b |
 | routed timing, IR drop, DRC, LVS, the full `signoff` run | as the limits | not run yet | detailed routing did not finish; runs/first_routed_pass.rst |
 
