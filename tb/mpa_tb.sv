@@ -2923,7 +2923,7 @@ module mpa_tb;
   // together with the hit, so that the two are checked in the same cycle, and with two misses every row bit
   // is inverted.
   task automatic queue_choice_probe(int port, int cls, int chan, int misses, bit aged);
-    int helper;
+    int companion;
     int partner;
     int bank_hit;
     int bank_other;
@@ -2934,7 +2934,7 @@ module mpa_tb;
     int hit;
     int miss;
     int at;
-    helper = port == 0 ? 1 : 0;
+    companion = port == 0 ? 1 : 0;
     partner = is_low_port(port) ? 13 - port : (port + 3) % 6;
     bank_hit = (2 * port + cls) % BANKS;
     bank_other = (bank_hit + 9) % BANKS;
@@ -2945,8 +2945,8 @@ module mpa_tb;
     wait_idle(600, "queue choice setup");
     schedule_action(cycle + 1, 0, chan, 0, 0);
     step(cfg_pre_busy + 8);
-    void'(send(helper, 0, 1'b0, make_addr(chan, bank_hit, row, 0), cycle));
-    void'(send(helper, 0, 1'b0, make_addr(chan, bank_other, row, 0), cycle));
+    void'(send(companion, 0, 1'b0, make_addr(chan, bank_hit, row, 0), cycle));
+    void'(send(companion, 0, 1'b0, make_addr(chan, bank_other, row, 0), cycle));
     wait_idle(300, "queue choice setup");
     step(12);
 
