@@ -74,6 +74,17 @@ set_input_delay {*}$outside -min 0 $channel_inputs
 set_output_delay {*}$outside -max 470 $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
 
+# Queue SRAM write pins
+# The write address (mpa_queue) and the write stamp (mpa_check) are clk_arb registers that the SRAMs
+# sample on port-clock edges. Both move only on the clk_arb edges that enter divider phase 1 or 3, one
+# clk_arb period after a port-clock edge, and assertions in mpa_queue and mpa check that neither moves
+# on a port-clock edge. Setup keeps the one clk_arb period from that edge to the next port-clock edge.
+# Hold is checked against the clk_arb edge after the capture edge, since no launch falls on the capture
+# edge itself. These two registers are the only clk_arb launches into the SRAMs' write pins. The exception
+# names the pins rather than the registers, because the scan swap in the flow replaces every register.
+set sram_write_pins [get_pins {g_queue*.u_queue.u_sram.u_macro/waddr_in[*] g_queue*.u_queue.u_sram.u_macro/wdata_in[*]}]
+set_multicycle_path 1 -hold -start -from [get_clocks clk_arb] -to $sram_write_pins
+
 # Resets
 # Each reset is asserted asynchronously and released through its own synchronizer. Bound its wire to one
 # period of the clock that it resets, and leave hold to the synchronizer. The input delays only give the

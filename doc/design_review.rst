@@ -116,10 +116,20 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
    * - 21
      - The write address of each queue macro is launched by clk_arb and taken by the macro on the divided clock, whose pin is clocked later than the launching register. At the fast corner the macro's 50 ps hold time is then missed by up to 144 ps, and hold repair cannot add that much delay inside one clk_arb period at the slow corner.
      - serious
-     - Open. The address moves only on clk_arb edges that are also port-clock edges, so the path can be given a multicycle that names that divider phase, once an assertion in the queue checks it.
-     - hold at the fast corner, full ``signoff`` run
+     - The address now moves one clk_arb edge after the write, on the edge that enters divider phase 1 or 3, and never on a port-clock edge. The write stamp gets a copy that loads on the same edges. The constraints give both a hold multicycle of one clk_arb period that names this phase, and assertions in ``mpa_queue`` and the top check that neither moves on a port-clock edge. The same-edge stamp path had the same fault.
+     - all bench runs (assertions); hold at the fast corner, full ``signoff`` run
    * - 22
      - In the four-state netlist simulation the divider phase counter leaves reset as X: synthesis folds its reset into an AO21 that simulation cannot resolve, so ``div_low_phase``, ``clk_low`` and both low-rate ``req_ready`` outputs stay X. Silicon resets correctly.
      - minor
-     - Open. The counter's reset term needs a form that four-state simulation resolves.
+     - The counter now runs in Gray code, so that each bit's next value is one gate of the reset and one register bit, which four-state simulation resolves.
      - ``make reset-x`` and ``make divider-phase``
+   * - 23
+     - The power grid's M7 straps, 0.544 um wide at a 21.6 um pitch, cover 20 of the M7 tracks that are reserved for the SoC's buses.
+     - serious
+     - The M7 straps are now minimum-width pairs on the two free tracks between reserved ones, every 5.376 um.
+     - ``scripts/layout_report.tcl``, supply straps on reserved tracks; ``ir`` in the full ``signoff`` run
+   * - 24
+     - The worst placed clk_arb path (-59.4 ps) runs from a check-port register through the pop into each queue's read pointer and unread count, where the read enable entered the carry chains of both adders.
+     - minor
+     - Both sums are formed in parallel and the read enable only selects between them.
+     - ``make place-report``

@@ -88,9 +88,9 @@ Clocks, modes and resets
      - port ``scan_clk``
      - every scanned register in mode shift
 
-Both dividers are clock gates near the root of the clk_arb tree, opened by a two-bit phase counter. The divided clocks are therefore clk_arb pulses with 25% and 12.5% duty cycles, declared in the constraints with ``create_generated_clock -edges`` on the gate outputs, and their insertion delay differs from clk_arb's only by the gate. The phase counter is reset to 3 with clk_arb and counts from 0 on the first edge after release, so both divided clocks rise on that edge. While clk_arb is in reset both gates stay open, so the divided domains see edges and their synchronous resets act. ``div_port_phase`` and ``div_low_phase`` give the phase at the boundary, which is how the SoC aligns its own 425 MHz and 212.5 MHz fabrics.
+Both dividers are clock gates near the root of the clk_arb tree, opened by a two-bit phase counter. The divided clocks are therefore clk_arb pulses with 25% and 12.5% duty cycles, declared in the constraints with ``create_generated_clock -edges`` on the gate outputs, and their insertion delay differs from clk_arb's only by the gate. The phase counter is reset to 3 with clk_arb and counts from 0 on the first edge after release, so both divided clocks rise on that edge. It counts in Gray code (00, 01, 11, 10), so that each bit's next value is one gate of the reset and one register bit. A four-state simulation that starts from X then leaves reset with a known phase. While clk_arb is in reset both gates stay open, so the divided domains see edges and their synchronous resets act. ``div_port_phase`` and ``div_low_phase`` give the phase at the boundary, which is how the SoC aligns its own 425 MHz and 212.5 MHz fabrics.
 
-Every path between clk_arb and a divided clock is timed. The launch edges of clk_arb that are not divided-clock edges make these single clk_arb-period paths. A register that feeds a divided domain and changes only at divider phase 0 could take a two-cycle multicycle path naming that phase, with a testbench assertion; none is used today.
+Every path between clk_arb and a divided clock is timed. The launch edges of clk_arb that are not divided-clock edges make these single clk_arb-period paths. One exception relaxes hold on such paths, described under Clock tree below.
 
 hclk crosses to clk_arb only in the register block: a request toggle through a two-flop synchronizer, with the configuration held stable while the request is pending and copied as qualified data, and the same handshake back for the counter snapshot. Each crossing has a bounded ``set_max_delay`` in the constraints.
 
@@ -115,7 +115,7 @@ The tree is built by the flow's tree builder from LVT BUFx12 buffers, with its w
 
 The tree does not meet its targets yet. At the slow corner clk_arb reaches its registers between about 300 and 460 ps, against 350 ps of insertion delay and 80 ps of skew in the domain, because the register tree has eight levels over the whole core while the window subtrees have four. Insertion delay and skew per domain and per crossing are reported by ``scripts/clock_report.tcl`` at every corner; the figures of each run are in runs/.
 
-The write side of each queue macro crosses from clk_arb to the divided clocks: the write address is launched by clk_arb registers and taken by the macro on clk_port or clk_low. The write address moves only on clk_arb edges that are also port-clock edges, so this path could take a multicycle of one divided-clock period that names that divider phase, but it needs an assertion in the queue first, which is not written yet. Until then the path is timed in one clk_arb period, and hold at the macro's write inputs is repaired only in part.
+The write side of each queue macro crosses from clk_arb to the divided clocks. The write address (in ``mpa_queue``) and the write stamp (in ``mpa_check``) are clk_arb registers, and the macro takes them on clk_port or clk_low edges. Both move only on the clk_arb edges that enter divider phase 1 or 3, one clk_arb period after a port-clock edge. The address steps on the edge after the write, and the stamp copy loads in each cycle of an even phase with the value that the counter takes on that edge. Setup is therefore the usual single clk_arb period, from that edge to the next port-clock edge. Hold, however, needs no margin against the port-clock edge itself, since no launch falls on it. The constraints give these registers ``set_multicycle_path 1 -hold -start`` towards clk_port and clk_low, so hold is checked against the clk_arb edge after the capture edge. An assertion in ``mpa_queue`` checks that the address never steps in a cycle that ends on a port-clock edge, and one in the top checks the same for the stamp load. Before this change, the address stepped on the port-clock edge itself and the macro's 50 ps hold was missed by up to 144 ps at the fast corner.
 
 Queues and ingress
 ==================
@@ -265,7 +265,7 @@ Pins follow the data flow. The six fast ports sit on the north edge in the order
 
 The 16 macros form two rows of four face-to-face pairs across the core. A pair is one port's real-time and best-effort queue, placed MY and R0 so that both pin edges (M4, on the macro's left edge in R0) face a shared channel. The outer macros sit flush with the core edge and neighbouring pairs abut back to back, so no short row beside a macro loses its taps. The channel between the two macros of a pair is then (210.06 - 8 x 8.36) / 4 = 35.8 um wide, above the 14 um minimum, and holds the queue control and the ingress unit of that port. The upper row holds cpu, gpu, npu and isp from west to east, under their north pins, and the lower row the low-rate pairs saf and dma at its west end, beside their west pins, then vid and dsp. The band south of the lower row gets half of the height left by the macros, because it holds that row's windows and the arbiters, shadows, check unit and in-flight tables above the channel pins. Soft blockages keep global placement off a 2.16 um strip beside each pin edge, which the legalizer later uses for the hold buffers on the macro inputs.
 
-Signal routing uses M1 to M7. A routing obstruction on every third M7 track over the whole outline models the tracks that the SoC reserves for its CPU-to-GPU buses. The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps, and M8 and M9 straps at 21.6 um, which are the block's power pins. The macros' M4 supply stripes are reached from the M5 straps. The IR-drop limit is 2% per rail with 1.5 mW counted per macro; it is judged on the routed block, which is not built yet.
+Signal routing uses M1 to M7. A routing obstruction on every third M7 track over the whole outline models the tracks that the SoC reserves for its CPU-to-GPU buses. The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps, and M8 and M9 straps at 21.6 um, which are the block's power pins. Only two minimum-width M7 wires fit between two reserved tracks, so each M7 VDD and VSS pair is such a pair of wires, and the pairs repeat every 28 reserved-track periods (5.376 um), which keeps every one of them off the reserved tracks. The macros' M4 supply stripes are reached from the M5 straps. The IR-drop limit is 2% per rail with 1.5 mW counted per macro; it is judged on the routed block, which is not built yet.
 
 Size
 ====

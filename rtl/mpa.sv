@@ -166,6 +166,7 @@ module mpa
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] enter_hit_banks;
   logic [NUM_TRACKERS-1:0] trackers_released;
   logic [STAMP_BITS-1:0] stamp;
+  logic stamp_load;
   logic [1:0] stale_quadrant;
   logic stale_seen;
 
@@ -292,6 +293,10 @@ module mpa
       window_event_q <= bank_event_q;
     end
   end
+
+  // write stamp of the queues
+  // It loads in the cycles of an even phase, which end on no port-clock edge.
+  assign stamp_load = ~phase[0];
 
   // ports
   // A fast port's clock rises after the cycles in which the phase is odd,
@@ -470,6 +475,7 @@ module mpa
     .grant(grant),
     .trackers_released(trackers_released),
     .stale_seen(stale_seen),
+    .stamp_load(stamp_load),
     .stamp(stamp),
     .stale_quadrant(stale_quadrant)
   );
@@ -565,6 +571,13 @@ module mpa
     .grant_port(grant_port),
     .port_waiting(port_waiting)
   );
+
+  // The write stamp never moves on a port-clock edge.
+  always_ff @(posedge clk_arb_root) begin
+    if (!arb_reset) begin
+      assert (!(stamp_load && (port_edge != '0)));
+    end
+  end
 
   // ordering at grant time
   // When a write leaves its slot, no read of another queue to its address

@@ -84,6 +84,7 @@ module mpa_check
 
   // arrival stamp
   input logic stale_seen,
+  input logic stamp_load,
   output logic [STAMP_BITS-1:0] stamp,
   output logic [1:0] stale_quadrant
 );
@@ -171,6 +172,8 @@ module mpa_check
 
   // stamp counter
   logic [STAMP_BITS-1:0] stamp_q;
+  logic [STAMP_BITS-1:0] stamp_next;
+  logic [STAMP_BITS-1:0] write_stamp_q;
   logic stale_seen_q;
 
   logic [NUM_TRACKERS-1:0] free_trackers;
@@ -518,19 +521,38 @@ module mpa_check
   // The counter stops at the last value of its quadrant while any entry
   // stamped in the quadrant before is still waiting, so live stamps stay
   // within half the range and compare correctly modulo the range.
+  always_comb begin
+    stamp_next = stamp_q;
+    if (!(stale_seen_q && (&stamp_q[STAMP_MSB-2:0]))) begin
+      stamp_next = stamp_q + STAMP_BITS'(1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stamp_q <= '0;
       stale_seen_q <= 1'b0;
     end else begin
       stale_seen_q <= stale_seen;
-      if (!(stale_seen_q && (&stamp_q[STAMP_MSB-2:0]))) begin
-        stamp_q <= stamp_q + STAMP_BITS'(1);
-      end
+      stamp_q <= stamp_next;
     end
   end
 
-  assign stamp = stamp_q;
+  // write stamp
+  // The queue SRAMs sample the stamp on port-clock edges. This copy loads
+  // only in cycles of an even divider phase, on the clk_arb edge that enters
+  // phase 1 or 3, so it holds across every port-clock edge with the value
+  // the counter has in the cycle before that edge. The hold multicycle of the
+  // write pins in the constraints rests on this.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_stamp_q <= '0;
+    end else if (stamp_load) begin
+      write_stamp_q <= stamp_next;
+    end
+  end
+
+  assign stamp = write_stamp_q;
   assign stale_quadrant = stamp_q[STAMP_MSB -: 2] - 2'd1;
 
   always_ff @(posedge clk) begin

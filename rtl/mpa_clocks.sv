@@ -24,6 +24,8 @@ module mpa_clocks (
   output logic [1:0] phase
 );
 
+  (* fsm_encoding = "none" *)
+  logic [1:0] phase_gray_q;
   logic [1:0] phase_q;
   logic port_clock_enable;
   logic low_clock_enable;
@@ -46,14 +48,19 @@ module mpa_clocks (
   );
 
   // divider phase
+  // The counter runs in Gray code (0, 1, 3, 2), so that each bit's next value
+  // is a gate of the reset and one register bit. A binary count let synthesis
+  // merge the reset into a complex gate that stays unknown in a four-state
+  // simulation started from X, although the silicon resets.
   always_ff @(posedge clk_arb_root) begin
     if (arb_reset) begin
-      phase_q <= 2'd3;
+      phase_gray_q <= 2'b10;
     end else begin
-      phase_q <= phase_q + 2'd1;
+      phase_gray_q <= {phase_gray_q[0], ~phase_gray_q[1]};
     end
   end
 
+  assign phase_q = {phase_gray_q[1], phase_gray_q[1] ^ phase_gray_q[0]};
   assign phase = phase_q;
 
   // dividers

@@ -1,6 +1,6 @@
 // SRAM queue of one port and class.
 // Requests are written on the port clock at an address that clk_arb moves
-// only on the clk_arb edges that are also port-clock edges. The read side
+// one clk_arb edge after each port-clock edge with a write. The read side
 // keeps the head of the queue in a refill register, with the next entry
 // already read out of the SRAM behind it, so the refill can pop every cycle.
 // Occupancy, returned credits and the drain after a port reset are counted on
@@ -57,8 +57,12 @@ module mpa_queue
   logic refill_load;
 
   logic [QUEUE_ADDR_BITS-1:0] write_pointer_q;
+  logic written_q;
   logic [QUEUE_ADDR_BITS-1:0] read_pointer_q;
+  logic [QUEUE_ADDR_BITS-1:0] read_pointer_step;
   logic [COUNT_BITS-1:0] unread_q;
+  logic [COUNT_BITS-1:0] unread_kept;
+  logic [COUNT_BITS-1:0] unread_taken;
   logic [COUNT_BITS-1:0] occupancy_q;
   logic [COUNT_BITS-1:0] credits_q;
   logic [COUNT_BITS-1:0] credits_next;
@@ -70,6 +74,10 @@ module mpa_queue
   entry_t refill_entry_q;
 
   // write side
+  // The SRAM samples its write address on port-clock edges, and the address
+  // is a clk_arb register. It moves on the clk_arb edge after the write, which
+  // enters an odd divider phase (1 or 3), and so never on a port-clock edge. The hold multicycle of the write pins in the constraints rests on
+  // this, and the assertion at the end of the module checks it.
   assign write_enable = held_valid & (held_class == QUEUE_CLASS);
   assign written = port_edge & write_enable;
 
@@ -98,17 +106,25 @@ module mpa_queue
   assign refill_load = prefetch_valid_q & (~refill_valid_q | pop);
   assign read_enable = (unread_q != '0) & (~prefetch_valid_q | refill_load);
 
+  // The read enable comes late from the pop, so it selects between sums
+  // formed in parallel rather than entering the adders.
+  assign unread_kept = unread_q + COUNT_BITS'(written);
+  assign unread_taken = unread_kept - COUNT_BITS'(1);
+  assign read_pointer_step = read_pointer_q + QUEUE_ADDR_BITS'(1);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer_q <= '0;
+      written_q <= 1'b0;
       read_pointer_q <= '0;
       unread_q <= '0;
       prefetch_valid_q <= 1'b0;
       refill_valid_q <= 1'b0;
     end else begin
-      write_pointer_q <= write_pointer_q + QUEUE_ADDR_BITS'(written);
-      read_pointer_q <= read_pointer_q + QUEUE_ADDR_BITS'(read_enable);
-      unread_q <= unread_q + COUNT_BITS'(written) - COUNT_BITS'(read_enable);
+      write_pointer_q <= write_pointer_q + QUEUE_ADDR_BITS'(written_q);
+      written_q <= written;
+      read_pointer_q <= read_enable ? read_pointer_step : read_pointer_q;
+      unread_q <= read_enable ? unread_taken : unread_kept;
       prefetch_valid_q <= read_enable | (prefetch_valid_q & ~refill_load);
       refill_valid_q <= refill_load | (refill_valid_q & ~pop);
     end
@@ -162,6 +178,7 @@ module mpa_queue
       assert (!(written && (occupancy_q == COUNT_BITS'(QUEUE_ENTRIES))));
       assert (!(pop && !refill_valid_q));
       assert (occupancy_q >= COUNT_BITS'(grant_count));
+      assert (!(port_edge && written_q));
     end
   end
 
