@@ -2658,6 +2658,68 @@ module mpa_tb;
     wait_idle(1000, "tracker probe");
   endtask
 
+  // Four writes hold the four trackers again, and every real-time queue has a write waiting for one. This time
+  // a burst of reads into the best-effort queues keeps both check ports busy while the blocker is granted, and
+  // the waiting writes must still go on. The round picks the blocker and moves the burst by three cycles.
+  task automatic tracker_load_probe(int round);
+    logic [31:0] addrs[12];
+    int reads[12];
+    int tags[12];
+    int blockers[4];
+    int waiting[PORTS];
+    int first;
+    int from;
+    int index;
+    int freed;
+    int worst;
+    first = round % 4;
+    wait_idle(1000, "before loaded tracker probe");
+
+    // reads in flight, one per blocker and one per waiting write
+    be_read_latency[0] = 5000;
+    from = request_count;
+    for (int n = 0; n < 12; n++) begin
+      addrs[n] = make_addr(0, n, 'h0a00 + round, n);
+      tags[n] = send(n % PORTS, 0, 1'b0, addrs[n], cycle);
+    end
+    for (int n = 0; n < 12; n++) wait_presented(n % PORTS, tags[n], from, 300, reads[n]);
+    be_read_latency[0] = 17;
+
+    // blockers in the best-effort queues, one at a time
+    from = request_count;
+    for (int n = 0; n < 4; n++) begin
+      blockers[n] = send((n + round) % PORTS, 0, 1'b1, addrs[n], cycle);
+      step(10);
+    end
+
+    // a write in every real-time queue, waiting for a tracker, whose read then retires
+    for (int p = 0; p < PORTS; p++) waiting[p] = send(p, 1, 1'b1, addrs[4 + p], cycle);
+    step(60);
+    for (int p = 0; p < PORTS; p++) retire_soon(reads[4 + p]);
+    step(40);
+
+    // reads on ch1 fill the best-effort windows around the grant of the blocker
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 4; k++)
+        void'(send(p, 0, 1'b0, make_addr(1, (2 * p + k) % BANKS, 'h0a40 + 4 * round + k, 4 * p + k), cycle));
+    step(3 + 3 * (round / 4));
+    retire_soon(reads[first]);
+    wait_presented((first + round) % PORTS, blockers[first], from, 100, freed);
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      wait_presented(p, waiting[p], from, 80, index);
+      if (freed < 0 || index < 0) continue;
+      worst = max2(worst, reqs[index].present - reqs[freed].present);
+      if (reqs[index].present - reqs[freed].present > 40)
+        fail($sformatf("loaded tracker probe: write presented %0d cycles after a tracker freed: %s",
+                       reqs[index].present - reqs[freed].present, describe(index)));
+    end
+    note($sformatf("loaded tracker probe %0d: waiting writes presented within %0d cycles of the freeing write", round,
+                   worst));
+    foreach (reads[n]) retire_soon(reads[n]);
+    wait_idle(1000, "loaded tracker probe");
+  endtask
+
   // A write checked while an older read to its address waits in another queue's refill register takes no
   // tracker, although thirty-one reads to that address are in flight. A second write then takes a tracker for
   // a read of its own, and once that read retires it must go on, whatever the thirty-one reads do.
@@ -2716,6 +2778,7 @@ module mpa_tb;
     held_reads_probe(1, 0, 1'b1);
     held_reads_probe(5, 1, 1'b1);
     for (int round = 0; round < QUEUES; round++) tracker_probe(round);
+    for (int round = 0; round < 16; round++) tracker_load_probe(round);
     refill_blocked_probe(0);
     refill_blocked_probe(1);
   endtask
@@ -2830,11 +2893,8 @@ module mpa_tb;
     wait_idle(300, "grant and retire race");
     note("refill race sweeps done");
 
-    // a conflict granted while other windows hold hits to the old row
-    conflict_probe(0, 0, 0, 3, 'h00a1);
-    conflict_probe(1, 1, 1, 5, 'h00b1);
-    conflict_probe(6, 1, 0, 7, 'h00c1);
-    conflict_probe(7, 1, 1, 9, 'h00d1);
+    // a conflict granted while other windows hold hits to the old row, in every queue
+    for (int q = 0; q < QUEUES; q++) conflict_probe(q / 2, q % 2, (q / 2 + q) % 2, 3 + q % 7, 'h00a1 + 16 * q);
 
     // every port on a few shared addresses, so that reads and writes of different queues meet
     wait_idle(1000, "before shared addresses");
@@ -2872,7 +2932,8 @@ module mpa_tb;
   endtask
 
   // Four conflicts of one queue wait behind hits that other windows keep offering to their bank, until one
-  // of them has aged.
+  // of them has aged. Meanwhile another bank of the channel is opened and closed, and that precharge must
+  // leave the conflicts' tags alone.
   task automatic conflict_probe(int port, int cls, int chan, int bank, int row);
     int streamers[$];
     int start_acts;
@@ -2890,6 +2951,8 @@ module mpa_tb;
     step(60);
     from = request_count;
     for (int n = 0; n < 4; n++) tags[n] = send(port, cls, 1'b0, make_addr(chan, bank, row + 1, 7 + n), cycle);
+    schedule_action(cycle + 40, 2, chan, (bank + 8) % BANKS, row + 2);
+    schedule_action(cycle + 60, 1, chan, (bank + 8) % BANKS, 0);
     first = -1;
     for (int n = 0; n < 4; n++) begin
       wait_presented(port, tags[n], from, 600, index);
@@ -2918,10 +2981,10 @@ module mpa_tb;
   endtask
 
   // Requests of one queue wait together in its window behind a disabled port: misses first, then a hit.
-  // The hit must go ahead of every older miss, unless the oldest miss has aged. A precharge of a third bank
+  // The hit must go ahead of every older miss, unless the misses have aged. A precharge of a third bank
   // meanwhile must not change the hit's tag. With two or three misses a request of another port arrives
   // together with the hit, so that the two are checked in the same cycle, and with two misses every row bit
-  // is inverted.
+  // is inverted. Four aged misses fill every slot, and the hit enters only when the first of them leaves.
   task automatic queue_choice_probe(int port, int cls, int chan, int misses, bit aged);
     int companion;
     int partner;
@@ -2955,7 +3018,7 @@ module mpa_tb;
     from = request_count;
     for (int m = 0; m < misses; m++) begin
       tag_miss.push_back(send(port, cls, 1'b0, make_addr(chan, (bank_hit + 5 + m) % BANKS, row, 1 + m), cycle));
-      if (aged && m == 0) step(cfg_aging[port] + 40);
+      if (aged && m == misses - 1) step(cfg_aging[port] + 40);
     end
     at = next_port_edge(port, cycle + (misses + 3) * port_period(port));
     tag_hit = send(port, cls, 1'b0, make_addr(chan, bank_hit, row, 8), at);
@@ -2972,7 +3035,7 @@ module mpa_tb;
       miss = find_request(port, tag_miss[m], from);
       if (hit < 0 || miss < 0 || reqs[hit].present < 0 || reqs[miss].present < 0)
         fail($sformatf("queue choice: %s requests not presented", port_name(port)));
-      else if (aged && m == 0 && reqs[miss].present > reqs[hit].present)
+      else if (aged && reqs[miss].present > reqs[hit].present)
         fail($sformatf("queue choice: hit %s presented at %0d before the aged %s at %0d", describe(hit),
                        reqs[hit].present, describe(miss), reqs[miss].present));
       else if (!aged && reqs[miss].present < reqs[hit].present)
@@ -3469,6 +3532,9 @@ module mpa_tb;
     for (int p = 0; p < PORTS; p++) config_write(REG_PORT_CONFIG + 12'(4 * p), RESET_PORT_CONFIG);
     config_update();
 
+    // a full window of aged misses ahead of a younger hit, in every queue
+    for (int q = 0; q < QUEUES; q++) queue_choice_probe(q / 2, q % 2, (q + 1) % 2, 4, 1'b1);
+
     // deficit-weighted round robin among four backlogged queues of one class
     weight_shares(0, 0, 0, '{1, 2, 2, 1});
     weight_shares(2, 1, 0, '{130, 65, 130, 65});
@@ -3603,7 +3669,7 @@ module mpa_tb;
         test_registers();
       end
       "aging": begin
-        watchdog_limit = 30000;
+        watchdog_limit = 40000;
         test_aging();
       end
       default: begin
