@@ -217,3 +217,16 @@ own-reset-x:
 
 own-divider-phase:
 	$(MAKE) --no-print-directory divider-phase NETSIM_DESIGN=$(FINAL_DB)
+
+# Hand-off views of the final block: GDS, LEF, Liberty at both corners, netlist, SPEF and the SDC of
+# each mode. Each Liberty view is written in a session of its own, because with both corners loaded the
+# fast view takes the slow corner's clock-to-output.
+HANDOFF := $(CURDIR)/build/handoff
+.PHONY: handoff
+handoff: finish
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(FLOW_RESULTS)/mpa.lef $(FLOW_RESULTS)/mpa_slow.lib $(FLOW_RESULTS)/mpa_fast.lib $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/

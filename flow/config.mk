@@ -43,6 +43,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_TCL)/scan_replace.tcl
 export IO_CONSTRAINTS = $(FLOW_TCL)/pins.tcl
 export CORE_UTILIZATION_TARGET = 0.52
 export CORE_ASPECT_TARGET = 1.3333
+# Core outline, fixed at RTL freeze from the utilization and aspect above
+export MPA_CORE_SIZE = 211.464 158.490
 
 # Macros and their keep-outs
 export MACRO_PLACEMENT_TCL = $(FLOW_TCL)/macros.tcl
@@ -69,9 +71,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree
-# LVT BUFx12 buffers, with the tree estimated on M5. POST_CTS_TCL takes out the builder's delay buffers,
-# then repairs timing after the SDC is read again with the tree built.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT BUFx12 buffers, with the tree estimated on M5. Clusters of up to 30 sinks within 60 um took the
+# register tree from six H-tree levels to four, and clk_arb skew at the slow corner from 101 to 69 ps.
+# POST_CTS_TCL takes out the builder's delay buffers, then repairs timing after the SDC is read again
+# with the tree built.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL = $(FLOW_TCL)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_TCL)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -8,6 +8,12 @@ synth = "build/flow/results/asap7/mpa/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/mpa/base/6_final.odb"
 gds = "build/flow/results/asap7/mpa/base/6_final.gds"
 
+# outline fixed at RTL freeze: core 211.464 x 158.490 um at 52% starting utilization and 4:3, with a
+# 2.16 um margin for the pins
+[[goal]]
+figure = "die_area_um2"
+max = 35132
+
 # modes: the functional one first
 [[mode]]
 name = "func"

@@ -22,6 +22,8 @@ puts "Delay buffers removed: $removed"
 
 # Macro clock pins
 # Each pin takes the leaf net, among those of its registers, whose driver is nearest to it.
+set micron [$block getDbUnitsPerMicron]
+set own_buffers 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm sinks
   set box [$iterm getBBox]
@@ -44,14 +46,38 @@ foreach entry $::macro_clock_pins {
   }
   array unset seen
   $iterm connect $best
+
+  # A pin far from every leaf driver of its registers gets a buffer of its own beside it, fed from the
+  # net ahead of the nearest leaf driver. On the first tree queue 15's write clock hung on a clk_low
+  # leaf 70 um away, with 154 ps of wire delay and a 347 ps slew at the pin (slow corner).
+  if {$distance > 30 * $micron} {
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set feed [[$leaf_driver findITerm A] getNet]
+    set name [$leaf_driver getName]_[[$iterm getInst] getId]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$name]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    incr own_buffers
+  }
 }
-puts "Macro clock pins on leaf nets: [llength $::macro_clock_pins]"
+global_connect
+puts "Macro clock pins on leaf nets: [llength $::macro_clock_pins], of them with a buffer of their own: $own_buffers"
 
 # Port budgets count from the mean arrival at the registers, so the SDC is read again with the tree built.
 set ::clock_tree_built 1
 read_sdc $::env(MPA_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Scan flops may be resized from here on. The flow's list of unused cells bars SDF* so that synthesis
+# maps no register to a scan cell, and that also held every scan flop at the smallest drive.
+unset_dont_use [get_lib_cells */SDFH*]
 
 repair_timing_helper -setup
 

@@ -32,6 +32,12 @@ set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT_TARGET))}]
 set core_height [expr {$core_area / $core_width}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+puts [format "Floorplan: core at the starting utilization would be %.3f x %.3f um" $core_width $core_height]
+
+# The outline has been fixed since RTL freeze.
+if {[info exists ::env(MPA_CORE_SIZE)]} {
+  lassign $::env(MPA_CORE_SIZE) core_width core_height
+}
 
 # Die with room for the pins around the core
 # The stock floorplan step reads both areas from the environment once this hook returns.

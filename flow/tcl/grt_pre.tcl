@@ -6,11 +6,12 @@
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 
-# The write-address inputs of the queue macros miss hold by more than buffers can mend without breaking
-# setup, so hold repair gets the same cap as after the tree, and reaching it (RSZ-0060) keeps the buffers.
+# Hold repair gets the same cap as after the tree, and reaching it (RSZ-0060) keeps the buffers. Scan flops
+# may be resized, as after the tree.
 if {[info commands orfs_repair_timing_helper] eq ""} {
   rename repair_timing_helper orfs_repair_timing_helper
   proc repair_timing_helper {args} {
+    unset_dont_use [get_lib_cells */SDFH*]
     if {[catch {orfs_repair_timing_helper {*}$args -max_buffer_percent 2} message]} {
       puts "Timing repair stopped: $message"
     }

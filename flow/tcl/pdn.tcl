@@ -12,7 +12,27 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+
+# M7 straps
+# One M7 track in three is reserved, and between two reserved tracks only two minimum-width wires fit. Each
+# VDD and VSS pair takes those two tracks, and the pair pitch is a whole number of reserved-track periods,
+# so that every pair lands on free tracks.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_grid [[ord::get_db_block] findTrackGrid $m7]
+set m7_first [lindex [$m7_grid getGridX] 0]
+set m7_pitch [expr {[lindex [$m7_grid getGridX] 1] - $m7_first}]
+set m7_period [expr {$m7_pitch * $::env(M7_RESERVED_EVERY)}]
+set core_left [[[ord::get_db_block] getCoreArea] xMin]
+set m7_width [$m7 getWidth]
+set m7_center [expr {$m7_first + $m7_pitch}]
+while {$m7_center - $m7_width / 2 < $core_left} {
+  incr m7_center $m7_period
+}
+# The offset is to the strap's centre line. 28 periods make 5.376 um, near the M5 and M6 strap pitch.
+set m7_offset [ord::dbu_to_microns [expr {$m7_center - $core_left}]]
+set m7_strap_pitch [ord::dbu_to_microns [expr {$m7_period * 28}]]
+add_pdn_stripe -grid core -layer M7 -width [ord::dbu_to_microns $m7_width] \
+  -spacing [ord::dbu_to_microns [expr {$m7_pitch - $m7_width}]] -pitch $m7_strap_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 
