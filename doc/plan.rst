@@ -107,13 +107,14 @@ Each domain has its own reset: ``arb_rst_n``, ``port_rst_n``, ``low_rst_n`` and 
 Clock tree
 ----------
 
-The tree is built by the flow's tree builder from LVT BUFx12 buffers, with its wires estimated on M5 and routed on M4 and above. The scan clock muxes stand at the roots of clk_arb and hclk, the two divider gates hang near the root of clk_arb, and each window's clock gate drives a gated subtree of its own. Three steps around the builder shape it:
+The tree is built by the flow's tree builder from SLVT BUFx12 buffers in clusters of up to 30 sinks within 60 um, with its wires estimated on M5 and routed on M4 and above. The scan clock muxes stand at the roots of clk_arb and hclk, the two divider gates hang near the root of clk_arb, and each window's clock gate drives a gated subtree of its own. Four steps around the builder shape it:
 
-* The 32 clock pins of the queue macros are taken off their nets before the tree is built and each is joined afterwards to the leaf net, among those of its own registers, whose driver lies nearest to it. Left on their nets, the builder would have given the macros a separate tree, clocked apart from the flops that feed them.
-* The builder balances the latency of gated subtrees by inserting delay buffers, and its estimate of the divided subtrees is far off. On the first tree it put a chain of 19 delay buffers ahead of each divider gate, so that clk_port reached its registers 755 to 889 ps after the clock pin, against 300 to 460 ps for clk_arb. The flow removes all 43 of these buffers after the tree is built, which brings clk_port to 360 to 449 ps and clk_low to 321 to 379 ps (slow corner, estimated wires).
+* Ahead of the tree, the root muxes and the 18 clock gates are swapped for LVT cells of the same function, the gates for ICGx4. The RTL instantiates the smallest RVT cells, and on the first tree the divider gate alone took 82 ps at the slow corner.
+* The 32 clock pins of the queue macros are taken off their nets before the tree is built and each is joined afterwards to the leaf net, among those of its own registers, whose driver lies nearest to it. Left on their nets, the builder would have given the macros a separate tree, clocked apart from the flops that feed them. A pin more than 30 um from that driver gets a buffer of its own beside it, fed from the net ahead of the leaf driver. Queue 15's write clock, for example, would otherwise hang on a clk_low leaf 70 um away, with a 347 ps slew at the pin.
+* The builder balances the latency of gated subtrees by inserting delay buffers, and its estimate of the divided subtrees is far off. On the first tree it put a chain of 19 delay buffers ahead of each divider gate, so that clk_port reached its registers 755 to 889 ps after the clock pin, against 300 to 460 ps for clk_arb. The flow removes these buffers after the tree is built.
 * Timing repair runs after the constraints are read again with the tree built, so that the port budgets count from the mean arrival at the registers.
 
-The tree does not meet its targets yet. At the slow corner clk_arb reaches its registers between about 300 and 460 ps, against 350 ps of insertion delay and 80 ps of skew in the domain, because the register tree has eight levels over the whole core while the window subtrees have four. Insertion delay and skew per domain and per crossing are reported by ``scripts/clock_report.tcl`` at every corner; the figures of each run are in runs/.
+At the slow corner, with estimated wires, the tree of the frozen RTL meets every target but two: clk_arb skew is 89.3 ps and clk_arb insertion 386.6 ps, against 80 and 350 ps. The spread lies between the ungated register tree and the window subtrees behind their clock gates, which the builder does not balance against each other. Insertion delay and skew per domain and per crossing are reported by ``scripts/clock_report.tcl`` at every corner; the figures of each run are in runs/.
 
 The write side of each queue macro crosses from clk_arb to the divided clocks. The write address (in ``mpa_queue``) and the write stamp (in ``mpa_check``) are clk_arb registers, and the macro takes them on clk_port or clk_low edges. Both move only on the clk_arb edges that enter divider phase 1 or 3, one clk_arb period after a port-clock edge. The address steps on the edge after the write, and the stamp copy loads in each cycle of an even phase with the value that the counter takes on that edge. Setup is therefore the usual single clk_arb period, from that edge to the next port-clock edge. Hold, however, needs no margin against the port-clock edge itself, since no launch falls on it. The constraints give these registers ``set_multicycle_path 1 -hold -start`` towards clk_port and clk_low, so hold is checked against the clk_arb edge after the capture edge. An assertion in ``mpa_queue`` checks that the address never steps in a cycle that ends on a port-clock edge, and one in the top checks the same for the stamp load. Before this change, the address stepped on the port-clock edge itself and the macro's 50 ps hold was missed by up to 144 ps at the fast corner.
 
@@ -259,7 +260,7 @@ The requirement is 12 cycles. The testbench measures 7 and 9 exactly, in run ``i
 Floorplan
 =========
 
-The core is sized at 52% starting utilization with an aspect of 4:3, from the synthesized cell area with every flop counted as its scan twin, plus the macro area (``flow/tcl/floorplan.tcl`` computes it from the netlist at each run). At the first full synthesis with ``WINDOW_DEPTH`` = 4 that is 13,462 um2 of cells and 3,745 um2 of macros (16 x 234.1 um2), so the core is 210.06 by 157.41 um (33,066 um2), with a margin of eight rows for the pins around it. The plan's estimate of 155 by 116 um assumed 5,600 um2 of cells; the difference is the cell count, discussed under Size.
+The core is sized at 52% starting utilization with an aspect of 4:3, from the synthesized cell area with every flop counted as its scan twin, plus the macro area (``flow/tcl/floorplan.tcl`` computes it from the netlist at each run). At the first full synthesis with ``WINDOW_DEPTH`` = 4 that is 13,462 um2 of cells and 3,745 um2 of macros (16 x 234.1 um2), so the core is 210.06 by 157.41 um (33,066 um2), with a margin of eight rows for the pins around it. The plan's estimate of 155 by 116 um assumed 5,600 um2 of cells; the difference is the cell count, discussed under Size. At RTL freeze (commit 4e8f625) the cells took 13,697 um2 with scan, and the outline was fixed from them: a core of 211.464 by 158.490 um (33,514.9 um2) in a die of 215.784 by 162.810 um (35,131.8 um2). ``flow/config.mk`` holds it, and the floorplan step still prints the core that the utilization target would give.
 
 Pins follow the data flow. The six fast ports sit on the north edge in the order cpu, gpu, npu, isp, vid, dsp, with ``port_rst_n`` in the middle. The low-rate ports, the register interface and scan are on the west edge, and the channels on the south edge, channel 0 west of centre and channel 1 east of it, with ``clk_arb``, ``arb_rst_n`` and the divider phases between them.
 

@@ -163,6 +163,27 @@ from WNS -206.2 ps and TNS -175.0 ns to -78.2 ps and -21.6 ns after 610 iteratio
 hold repair, and a detailed route of this global route are not measured. ``flow/config.mk`` now
 uses these settings for the next pass.
 
+Detailed route from the second global route
+===========================================
+
+The same settings (M2 at 0.5 and M3 at 0.35) were then routed globally again from the tree database,
+in flow variant pass1 with the incremental repair off, to reach a detailed route quickly. Global
+routing cleared its overflow after ten extra iterations, with M2 at 62.0% and M7 at 9.7% of their
+tracks. The first iteration of detailed routing took 53.6 minutes on 8 threads, peaked at 36.1 GB and
+left 34,426 markers, a quarter fewer than from the first global route::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    EOL                  0      0   1450      0    367      0    296      0     19      0      1
+    Metal Spacing      621      0    705      0   1910      0    801      0    102      0     26
+    Recheck             17      0   5133      0   3433      0   1517      0    418      0    107
+    Short                0      2   2411     97    602     27    769     25    197     25    259
+    eolKeepOut           0      0   9513      0   1261      0   1469      0    123      0      3
+    Total wire length = 1121717 um, 1,428,386 vias
+
+The second iteration was at 25,730 markers and half way after 36 minutes, slower than the first. The
+frozen RTL was ready by then and needed the machine's memory for its own pass, so this route was
+stopped as well, and again no final database of this RTL exists.
+
 What the next pass changes
 ==========================
 

@@ -150,6 +150,50 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - not routed
      - 111,374
      - 213.19 x 159.84
+   * - first routed pass, detailed route from the second global route (variant pass1, 8 threads)
+     - commit 0c3211b
+     - second iteration of detailed routing, then stopped
+     - not read
+     - not read
+     - 
+     - not read
+     - 0
+     - 34,426 markers after the first iteration, 25,730 half way through the second
+     - 111,374
+     - 213.19 x 159.84
+   * - frozen RTL, placement (runs/frozen_rtl_pass.rst)
+     - commit 4e8f625
+     - detailed placement
+     - -0.079
+     - -14.7
+     - 552
+     - not read
+     - not routed
+     - not routed
+     - 108,928
+     - 211.46 x 158.49
+   * - frozen RTL, clock tree (runs/frozen_rtl_pass.rst)
+     - commit 4e8f625, flow of d4f45d8
+     - clock tree with repair
+     - +0.001 (flow's two-corner estimate)
+     - 0.0
+     - 0
+     - -73.2 ps, TNS -1.07 ns (flow's two-corner view), hold buffers capped at 2,362
+     - not routed
+     - not routed
+     - 108,928
+     - 211.46 x 158.49
+   * - frozen RTL, global route with repair (stopped)
+     - commit 4e8f625, flow of d4f45d8
+     - global route, setup repair stopped after 1,233 iterations
+     - -0.041 (flow's two-corner view)
+     - -4.5 (the repair log's endpoint TNS)
+     - 2,949 before repair
+     - not read
+     - 0
+     - not routed
+     - 108,928
+     - 211.46 x 158.49
 
 Commit d58116c was worse than the edit before it. Its worst paths now run from a check port's entry register to the tracker bits of the in-flight tables (-215 ps), a path that the rework of the grant path created when it moved the in-flight write a cycle later and left the check's tracker update in the same cycle::
 
