@@ -133,3 +133,18 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
      - minor
      - Both sums are formed in parallel and the read enable only selects between them.
      - ``make place-report``
+   * - 25
+     - ``scan_mode`` drives the select of both root clock muxes and the test enable of all 18 clock gates. It is under case analysis in both modes, and the flow's port buffering skips such inputs, so the routed net reaches its pins at a 1.42 ns slew at the slow corner.
+     - serious
+     - Open. The flow must insert a buffer tree on this net itself.
+     - ``electrical`` in the ``signoff`` run of the routed block
+   * - 26
+     - In mode shift the queue SRAMs' write pins are launched and captured on the same scan_clk edge, and hold is missed by up to 126 ps at the fast corner. The SRAM contents are not used during shift.
+     - minor
+     - Open. A hold exception at those pins in ``shift.sdc``, with that reason.
+     - ``slack`` in mode shift, ``signoff`` run of the routed block
+   * - 27
+     - Each queue SRAM draws 1.5 mW through M4 stripes that only the M5 straps reach. The routed block drops 2.81% on VDD and 3.33% on VSS at queue 10's SRAM, against 2%.
+     - serious
+     - Open. More metal in the grid above the M7 pairs and in the macro grid.
+     - ``ir`` in the ``signoff`` run of the routed block

@@ -243,3 +243,57 @@ Own scripts on the final database
 The routed clock was not examined further in this session. The next pass should find where the
 window subtrees gain their delay (the latest sink is in window 10, at 477.0 ps) before it changes the
 tree.
+
+Sign-off
+========
+
+``signoff run signoff/mpa.toml`` ran on the routed block as six groups with ``--only``, side by side,
+each with its own folder: timing, layout, decks, logic, gatesim, and lock with bench, placement and
+goals. design, coverage and mutants are those of CI on the same commit. Results as far as they had
+come when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, equiv, rtl, gatesim
+     - pass (108,910 cells at synthesis; equivalence with scan_en held at 0)
+   * - structure, crossings
+     - pass, after the unread and constant interface bits and the crossings were listed in
+       ``signoff/mpa.toml``; the first run found 233 unread inputs, 6 constant outputs and 437
+       unlisted crossings
+   * - placement, macros, grid, antenna, corners, parasitics, power
+     - pass (the kit has no antenna rules)
+   * - goals
+     - die area 35,132 um2 within its bound; grant rate 97.98% (open)
+   * - slack
+     - open. Setup -359.1 ps at SS in func, 3,192 endpoints, TNS -383 ns. Hold -65.3 ps at FF in func
+       into SI pins. In shift, hold -125.7 ps at FF at the SRAM write pins and removal -100.6 ps on
+       ``port_rst_n``
+   * - electrical
+     - open. 746 pins over the slew limit at SS, led by the ``scan_mode`` net at 1.42 ns
+   * - ir
+     - open. VDD drops 2.81% and VSS 3.33% at the typical corner, both worst at queue 10's SRAM
+   * - lvs
+     - open. 173 shorts, from the route's short markers
+   * - drc
+     - open. Breaks in 9 rules where the route left markers
+   * - routing, clocks, sdc, constrained, exceptions
+     - not finished when this record was written
+
+Setup is far from met because this pass had no repair after the tree's. The worst path is again the
+pop decision, from a check-port entry register into queue 10's refill register. The ``scan_mode`` input
+drives the select of both root muxes and the test enable of all 18 clock gates, and the flow's port
+buffering skips inputs under case analysis, so that net needs a buffer inserted by the flow. In shift,
+the SRAM write pins see the same scan_clk edge at launch and capture, and SRAM contents are not used
+during shift, so those pins need a hold exception in ``shift.sdc`` with that reason.
+
+What the next pass changes
+==========================
+
+* A detailed route without the iteration cap, from a global route whose setup repair has run to its
+  end (about an hour), with hold repair in a session of one corner.
+* A buffer tree on ``scan_mode``, and the shift-mode hold exception at the SRAM write pins.
+* The clock tree with routed parasitics: find where the window subtrees gain 90 ps.
+* More metal in the grid above the M7 pairs for IR drop.

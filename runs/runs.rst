@@ -194,6 +194,28 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - not routed
      - 108,928
      - 211.46 x 158.49
+   * - frozen RTL, global route without repair (runs/frozen_rtl_pass.rst)
+     - commit 4e8f625, flow of d4f45d8
+     - global route
+     - -0.320 (one-corner session)
+     - -276.0
+     - not counted
+     - -55.2 ps, TNS -9.9 ns at FF (scan_en free)
+     - 0
+     - not routed
+     - 108,928
+     - 211.46 x 158.49
+   * - frozen RTL, routed (runs/frozen_rtl_pass.rst, 14 threads)
+     - commit 4e8f625, flow of d4f45d8
+     - detailed route capped at three iterations, fill, GDS
+     - see the run record
+     - see the run record
+     - 
+     - see the run record
+     - 0
+     - 4,533 markers; LVS 173 shorts
+     - 108,928
+     - 211.46 x 158.49
 
 Commit d58116c was worse than the edit before it. Its worst paths now run from a check port's entry register to the tracker bits of the in-flight tables (-215 ps), a path that the rework of the grant path created when it moved the in-flight write a cycle later and left the check's tracker update in the same cycle::
 

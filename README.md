@@ -10,7 +10,7 @@ The routed block of the frozen RTL: queue macros in two rows, channel pins on th
 
 RTL freeze is declared at commit 4e8f625. The outline that 52% starting utilization and an aspect of 4:3 give for that RTL is fixed in `flow/config.mk`: a core of 211.464 x 158.490 um (33,514.9 um2) at (2.16, 2.16), in a die of 215.784 x 162.810 um (35,131.8 um2). The die area is bounded by a goal on `die_area_um2` in `signoff/mpa.toml`. Later RTL changes need a reason from a report, a review or a failing test.
 
-The block is not signed off. The frozen RTL has been through placement, the clock tree and global routing (runs/frozen_rtl_pass.rst), and detailed routing of this pass was capped at three iterations, which left 4,533 markers. Its GDS and final netlist were judged by `signoff` in six groups of checks run side by side, and by the project's own scripts. The first pass, on the RTL of commit 0c3211b, was routed globally twice and its detailed routes were stopped (runs/first_routed_pass.rst). Every open item stands in `signoff/pending` with its figure and reason.
+The block is not signed off. The frozen RTL has been through placement, the clock tree and global routing (runs/frozen_rtl_pass.rst), and detailed routing of this pass was capped at three iterations, which left 4,533 markers. Its GDS and final netlist were judged by `signoff` in six groups of checks run side by side, and by the project's own scripts. Setup was not repaired after the clock tree in this pass, so the routed block misses setup by 359 ps. The first pass, on the RTL of commit 0c3211b, was routed globally twice and its detailed routes were stopped (runs/first_routed_pass.rst). Every open item stands in `signoff/pending` with its figure and reason.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -30,7 +30,7 @@ The block is not signed off. The frozen RTL has been through placement, the cloc
 | four-state reset | no control output unknown | 22 of 22 outputs | `make reset-x` on the placed database of commit 4e8f625 |
 | scan shift through every chain | every chain | 16 of 16 chains, 12,480 registers | `make scan-shift` on the tree database of commit d4f45d8 |
 | M7 reservation | one track in three | no signal wire or via and no supply strap on the 1,124 reserved tracks, nothing above M7 | `make layout-report` on the routed block of commit d4f45d8 |
-| routed timing, IR drop, DRC, LVS, the full `signoff` run | as the limits | RESULT_SIGNOFF | runs/frozen_rtl_pass.rst |
+| routed block, `signoff` checks | as the limits | size, structure, equiv, rtl, gatesim, crossings, placement, macros, grid, antenna, corners, parasitics and power pass; setup -359.1 ps at SS, hold -65.3 ps at FF (func) and -125.7 ps (shift), IR drop 2.81% on VDD and 3.33% on VSS, 746 slew misses, LVS 173 shorts, DRC breaks in 9 rules, 4,533 route markers (all open) | `signoff run --only` in six groups on the routed block of commit d4f45d8, runs/frozen_rtl_pass.rst |
 
 Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw leaves one survivor, queue 15's idle term in `mpa_queue`, whose credits part can only differ in the first cycle of a drain, while the low-rate domain is still in reset; no check at the ports can see it.
 
