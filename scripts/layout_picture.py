@@ -1,5 +1,5 @@
 # Picture of a placed or routed DEF for the README and runs/
-# klayout -zz -r scripts/layout_picture.py -rd def=PLACED.def -rd out=runs/place.png
+# klayout -zz -r scripts/layout_picture.py -rd def_path=PLACED.def -rd out=runs/place.png
 import glob
 import os
 

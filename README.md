@@ -22,13 +22,13 @@ The block is not signed off. The frozen RTL has been through placement, the cloc
 | placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | -0.079 ns, 552 failing endpoints (open) | `make place-report`, RTL of commit 4e8f625; runs/frozen_rtl_pass.rst |
 | starting utilization | 52% | 52.0%, core 211.46 x 158.49 um | floorplan step, RTL of commit 4e8f625 |
 | cells at synthesis | 1.5 x 68,000 logic cells at most | 108,928 with buffers | `make synth`, RTL of commit 4e8f625, `WINDOW_DEPTH` = 4 |
-| SLVT share | 28% at most | 10.9% of cells after the clock tree | `make layout-report` on the tree database of commit d4f45d8 |
-| skew in each domain | 80 ps at most | clk_arb 89.3 (open), clk_port 55.7, clk_low 29.7, hclk 4.3 ps at SS | `make clock-report` on the tree database of commit d4f45d8, estimated wires |
-| skew per crossing | 80 ps at most | clk_arb to clk_port 67.7, to clk_low 61.0 ps at SS; the reverse directions 61.9 and 65.2 ps | as above |
-| insertion delay | clk_arb 350 ps, divided clocks 420 ps | clk_arb 386.6 (open), clk_port 379.9, clk_low 280.3 ps at SS | as above |
-| divider phase after every reset | phase 0 | 6 of 6 items | `make divider-phase` on the placed database of commit 4e8f625 |
-| four-state reset | no control output unknown | 22 of 22 outputs | `make reset-x` on the placed database of commit 4e8f625 |
-| scan shift through every chain | every chain | 16 of 16 chains, 12,480 registers | `make scan-shift` on the tree database of commit d4f45d8 |
+| SLVT share | 28% at most | 10.9% of cells | `make layout-report` on the routed block of commit d4f45d8 |
+| skew in each domain | 80 ps at most | routed: clk_arb 175.7 (open), clk_port 99.7 (open), clk_low 33.0, hclk 7.3 ps at SS; tree with estimated wires: clk_arb 89.3, clk_port 55.7, clk_low 29.7 ps | `make clock-report` on the routed block of commit d4f45d8 (extracted parasitics) and on its tree database |
+| skew per crossing | 80 ps at most | routed: clk_arb to clk_port 133.3, to clk_low 108.8, clk_port to clk_arb 103.0 (all open), clk_low to clk_arb 47.2 ps at SS; tree: 67.7, 61.0, 61.9, 65.2 ps | as above |
+| insertion delay | clk_arb 350 ps, divided clocks 420 ps | routed: clk_arb 477.0 (open), clk_port 448.6 (open), clk_low 302.9 ps at SS; tree: 386.6, 379.9, 280.3 ps | as above |
+| divider phase after every reset | phase 0 | 6 of 6 items | `make divider-phase` on the routed block of commit d4f45d8 |
+| four-state reset | no control output unknown | 22 of 22 outputs | `make reset-x` on the routed block of commit d4f45d8 |
+| scan shift through every chain | every chain | 16 of 16 chains, 12,480 registers | `make scan-shift` on the routed block of commit d4f45d8 |
 | M7 reservation | one track in three | no signal wire or via and no supply strap on the 1,124 reserved tracks, nothing above M7 | `make layout-report` on the routed block of commit d4f45d8 |
 | routed block, `signoff` checks | as the limits | size, structure, equiv, rtl, gatesim, crossings, placement, macros, grid, antenna, corners, parasitics and power pass; setup -359.1 ps at SS, hold -65.3 ps at FF (func) and -125.7 ps (shift), IR drop 2.81% on VDD and 3.33% on VSS, 746 slew misses, LVS 173 shorts, DRC breaks in 9 rules, 4,533 route markers (all open) | `signoff run --only` in six groups on the routed block of commit d4f45d8, runs/frozen_rtl_pass.rst |
 
