@@ -82,10 +82,14 @@ foreach clock {clk_arb clk_port clk_low} {
 }
 
 # Clock trunk rule
-# Nets that feed tree buffers and clock gates take double width and spacing on M4 to M7, so that their
-# routed delay stays near the estimate. On the earlier routed block the window subtrees came out 50 to
-# 90 ps later than the tree's estimate. Leaf nets keep the default rule, for pin access.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Nets that feed tree buffers and clock gates take double spacing on M4 to M7, so that their routed delay
+# stays near the estimate (on the earlier routed block the window subtrees came out 50 to 90 ps later than
+# the tree's estimate). They keep the layers' minimum width: the technology allows only the widths of its
+# width tables (0.024, 0.12, ... um on M4 and M5; 0.032, 0.16, ... um on M6 and M7), so a doubled width is
+# off the table, and the first detailed-route iteration with it left about 3,200 'Rect Only' markers and
+# 2,000 more spacing markers on M4 and M5 (wide-metal spacing). Leaf nets keep the default rule, for pin
+# access.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -105,7 +109,7 @@ foreach net [$block getNets] {
   $net setNonDefaultRule $trunk_rule
   incr trunk_nets
 }
-puts "Clock trunk nets with double width and spacing: $trunk_nets"
+puts "Clock trunk nets with double spacing: $trunk_nets"
 
 # Scan flops may be resized from here on. The flow's list of unused cells bars SDF* so that synthesis
 # maps no register to a scan cell, and that also held every scan flop at the smallest drive.

@@ -7,25 +7,14 @@
 #
 # Settings: ECO_SOURCE (database), ECO_SETUP_ITERATIONS (passed to the setup repair as -max_iterations),
 # ECO_HOLD_BUFFER_PERCENT (cap on the hold buffers), ECO_STOP_AFTER_REPAIR (1: report and stop before
-# routing, for a trial).
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-set source_db $::env(ECO_SOURCE)
-set source_spef "[file rootname $source_db].spef"
-foreach path [list $source_db $source_spef] {
-  if {![file exists $path]} {
-    error "ECO input missing: $path"
-  }
+# routing, for a trial), MPA_ECO_FUNC_GUARD_PS (setup slack below which an endpoint is kept from the hold
+# repair of mode shift, 60 ps unless set).
+set source_spef "[file rootname $::env(ECO_SOURCE)].spef"
+if {![file exists $source_spef]} {
+  error "ECO input missing: $source_spef"
 }
-log_cmd read_db $source_db
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-source [file join [file dirname [info script]] layer_rc.tcl]
-source [file join [file dirname [info script]] eco_nets.tcl]
+set eco_db $::env(ECO_SOURCE)
+source [file join [file dirname [info script]] eco_open.tcl]
 
 # Constraints with the tree built. scan_en stays free, as in the flow, so that shift paths into scan
 # inputs get hold repair too.
@@ -77,4 +66,10 @@ if {[info exists ::env(ECO_STOP_AFTER_REPAIR)] && $::env(ECO_STOP_AFTER_REPAIR)}
 eco_legalize
 global_route -end_incremental
 eco_report "after legalization"
+
+# Endpoints with little setup slack in this mode, which the hold repair of mode shift leaves alone
+# (MPA_ECO_FUNC_GUARD_PS, 60 ps unless set: about 5% of the period of clk_arb)
+estimate_parasitics -global_routing
+set guard_ps [expr {[info exists ::env(MPA_ECO_FUNC_GUARD_PS)] ? $::env(MPA_ECO_FUNC_GUARD_PS) : 60}]
+eco_write_func_guard $::env(RESULTS_DIR)/eco_func_guard.txt $guard_ps
 orfs_write_db $::env(RESULTS_DIR)/5_1_eco.odb

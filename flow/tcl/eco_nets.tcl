@@ -83,3 +83,88 @@ proc eco_legalize {} {
   }
   puts "ECO nets rerouted: $touched"
 }
+
+# Guard of mode func's setup slack for the repairs of another mode
+# eco_write_func_guard, in a session with mode func's constraints loaded, lists the timing endpoints
+# (register and macro data pins, output ports) with less setup slack than guard_ps (ps), with that slack.
+# eco_apply_func_guard, in the session of another mode, drops hold on them from that session's
+# constraints, so that its hold repair puts no delay in front of them: the repairs of mode shift once put
+# delay cells behind ch0_cmd_ready and cost mode func 818 ps. The guard is per endpoint, not per net, so
+# that a register's scan input still gets its buffer where only the register's other loads are tight. What
+# stays unrepaired in the other mode is then seen at sign-off, not hidden. An endpoint without a timed
+# setup check is left out of the list.
+proc eco_guard_endpoints {} {
+  set endpoints [concat [all_registers -data_pins] [get_pins -quiet g_queue*.u_queue.u_sram.u_macro/*_in*] \
+    [all_outputs]]
+  return [lsort -unique $endpoints]
+}
+
+proc eco_write_func_guard {path guard_ps} {
+  set handle [open $path w]
+  puts $handle "# endpoints with less than $guard_ps ps of setup slack in mode func: pin slack_ps"
+  set count 0
+  set endpoints 0
+  foreach pin [eco_guard_endpoints] {
+    incr endpoints
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6} continue
+    # get_property gives slack in the SDC's time unit (ps)
+    if {$slack < $guard_ps} {
+      puts $handle [format "%s %.1f" [get_full_name $pin] $slack]
+      incr count
+    }
+  }
+  close $handle
+  puts "ECO func guard: $count of $endpoints endpoints with less than $guard_ps ps of setup slack, listed in $path"
+  if {$endpoints == 0} {
+    error "ECO func guard: no endpoints found"
+  }
+  return $count
+}
+
+# The lines of a guard list as pairs of pin and slack; the name may hold spaces or escapes, the slack is
+# the last word
+proc eco_read_func_guard {path} {
+  if {![file exists $path]} {
+    error "ECO func guard list missing: $path"
+  }
+  set handle [open $path r]
+  set entries {}
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} continue
+    set split [string last " " $line]
+    lappend entries [list [string range $line 0 [expr {$split - 1}]] [string range $line [expr {$split + 1}] end]]
+  }
+  close $handle
+  return $entries
+}
+
+proc eco_find_endpoint {name} {
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL"} {
+    return $pin
+  }
+  return [get_ports -quiet $name]
+}
+
+proc eco_apply_func_guard {path} {
+  set pins {}
+  set missing 0
+  foreach entry [eco_read_func_guard $path] {
+    set pin [eco_find_endpoint [lindex $entry 0]]
+    if {$pin eq "" || $pin eq "NULL"} {
+      puts "ECO func guard: endpoint [lindex $entry 0] not found"
+      incr missing
+      continue
+    }
+    lappend pins $pin
+  }
+  if {$missing > 0} {
+    error "ECO func guard: $missing listed endpoints are not in the design"
+  }
+  if {[llength $pins] > 0} {
+    set_false_path -hold -to $pins
+  }
+  puts "ECO func guard applied: hold dropped on [llength $pins] endpoints in this session"
+  return [llength $pins]
+}

@@ -4,13 +4,8 @@
 # against scan_clk with no minimum delay, and routes the changed nets again globally. Writes
 # 5_1_eco_shift.odb. Parasitics come from the global routes, since the extracted ones no longer match
 # the nets that the ECO changed.
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(RESULTS_DIR)/5_1_eco.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] layer_rc.tcl]
-source [file join [file dirname [info script]] eco_nets.tcl]
+set eco_db $::env(RESULTS_DIR)/5_1_eco.odb
+source [file join [file dirname [info script]] eco_open.tcl]
 
 read_sdc $::env(MPA_SHIFT_SDC)
 set_propagated_clock [all_clocks]
@@ -22,6 +17,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 eco_report "shift, before"
 
+# Endpoints with little setup slack in mode func (eco_func_guard.txt, from the session of mode func) get
+# no hold repair here, so that it spends no func slack; make eco-route reads mode func again after it.
+eco_apply_func_guard $::env(RESULTS_DIR)/eco_func_guard.txt
 unset_dont_use [get_lib_cells */SDFH*]
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
   puts "ECO hold repair stopped: $message"
