@@ -304,7 +304,7 @@ layout-report-cases:
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
 .PHONY: signoff own-checks
 signoff: finish
-	-signoff run signoff/mpa.toml --out build/signoff/mpa; echo $$? > build/signoff/mpa.status
+	-signoff run signoff/mpa.toml -D variant=$(FLOW_VARIANT) --out build/signoff/mpa; echo $$? > build/signoff/mpa.status
 	-$(MAKE) --no-print-directory -k own-checks; echo $$? > build/signoff/own.status
 	@test "$$(cat build/signoff/mpa.status)" = 0 && test "$$(cat build/signoff/own.status)" = 0
 

@@ -241,3 +241,29 @@ next route has to show. The line-end keep-outs on M2 (about 14,100) did not chan
 not come from the strap via stacks; cell padding at placement, which could relieve them, was not tried.
 The capped route of the frozen RTL's earlier flow had brought them to 1,188 after three iterations. Per-
 iteration times here are long because each route ran beside a global route and, for ``bal``, the CI.
+
+The trunk rule's width
+======================
+
+The route of ``bal2`` (flow e899fb6), started alone on 12 threads, read 59,070 markers after iteration 0
+(71.6 min, 37.1 GB peak), with 4,051 "Rect Only" markers on M4 and M5 (2,654 and 1,383) and M4 spacing
+up from 935 (``icgr``) to 2,731. The technology's width tables (``LEF58_WIDTHTABLE``) allow 0.024, 0.12,
+0.216 um and so on on M4 and M5, and 0.032, 0.16 um and so on on M6 and M7: a doubled width (0.048 and
+0.064 um) is on no table, and wires wider than the minimum also take the wide-metal spacing of 0.072 um.
+The markers come from the rule, not from the route, so the route of ``bal2`` was stopped in iteration 1
+(``make route-record FLOW_VARIANT=bal2 ROUTE_LOG=.../5_2_route_stopped_iter1.log``) and the rule was
+changed to double spacing at the minimum width (commit 1bdacaa). Variant ``bal3`` starts from the
+placement of ``bal2`` with that rule; its tree, repeaters and leaf balance are the same as ``bal2``'s to
+the sink (1,130 trunk nets).
+
+At global route, one corner a session, ``bal3`` reads setup -5.3 ps at SS on 1 endpoint and no hold miss
+at FF. ``make clock-report`` on it passes 32 of 33 items: clk_arb insertion is 364.1 ps at SS against
+350 (343.7 in ``bal2``), while its skew is 53.0 ps and every crossing is within 69.0 ps. The minimum-
+width trunk costs about 20 ps of insertion at SS. The slow path to the latest register
+(``u_regs.grant_count_q[88]``) runs 41.6 ps from the port through 16.3 fF of wire to the root mux, 46.2
+ps in the mux, and then nine BUFx12 stages of 24 to 33 ps. The first of those, ``clkbuf_regs_0_clk_arb``,
+drives only the next buffer (1.8 fF). The clk_port sinks (346.8 to 387.9 ps) sit behind the same port and
+mux, so taking delay out of clk_arb's own trunk alone would widen the clk_arb to clk_port crossing (69.0
+ps). Delay taken from the common part (port wire and root mux) lowers both. Widths that the tables allow
+(0.12 um on M5, 0.16 um on M6 and M7) on the few top trunk nets are the other way. Neither is in this
+pass; the routed figures decide whether it is needed.
