@@ -190,3 +190,13 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
      - serious
      - Partly fixed. Each leaf net whose sinks are on average more than 40 ps earlier than the latest sinks of their clock (the 99th percentile) is delayed, one step a round, in up to four rounds (``flow/tcl/clock_balance.tcl``). The first form put BUFx2 delay ahead of every such leaf driver. At global route it took clk_arb skew at SS from 93.2 to 83.7 ps and both clk_arb and clk_port crossings under 80 ps, but insertion rose from 343.0 to 366.7 ps: some leaf nets also fed repeaters, whose sinks were delayed with them. The second form moves the sinks of such a net onto a tree buffer of their own and makes no step that would take a leaf past the percentile; with estimated wires it took the clk_arb sinks from 271 to 372 ps to 328 to 372 ps (runs/closure_pass.rst).
      - ``make clock-report``; ``slack``
+   * - 36
+     - The clock trunk rule (row 31's follow-up) doubled width and spacing on M4 to M7. The technology's width tables allow only 0.024, 0.12, 0.216 um and so on on M4 and M5 and 0.032, 0.16 um and so on on M6 and M7, and wires above the minimum width take the wide-metal spacing. The first detailed-route iteration of variant bal2 left 4,051 "Rect Only" markers on M4 and M5 and M4 spacing markers up from 935 to 2,731.
+     - serious
+     - Partly fixed. The rule keeps the minimum width and doubles the spacing (``flow/tcl/cts_post.tcl``). The first iteration of variant bal3 left 50,159 markers, none of them "Rect Only", against 59,070. The minimum-width trunk costs about 20 ps of clk_arb insertion at global route at SS (364.1 ps against 350, and 343.7 with the doubled width); the common part of the clock path (port wire and root mux, 87.9 ps) is where both clk_arb and the divided clocks can gain, and that is open (runs/closure_pass.rst).
+     - ``routing``; ``make clock-report``; ``clocks``
+   * - 37
+     - The port buffers that the flow adds before global placement were placed where wire length is least, so on the global route of variant bal3 34 output buffers (BUFx2) sat more than 20 um from their pins, up to 143 um (``scan_out[3]``), each driving the whole wire to the pin. The block's timing model lumps that wire into the output arc: three of 18 sampled Liberty arcs were 11 to 22 ps off a full timing run.
+     - minor
+     - Open. With ``MPA_PORT_BUFFERS_AT_PINS`` = 1 each port buffer moves to its pin after global placement and is legalized there (``flow/tcl/port_buffers.tcl``), and the repair after placement buffers the longer net behind it. Variant pb, with it and a clock input buffer (``MPA_CLOCK_INPUT_BUFFER``), moved 581 buffers, 167 of them from more than 20 um away, with placed timing as before (-45.8 ps before the repair, against -45.3); its clock tree came out about 110 ps later than bal3's for a cause not yet known, so both stay off until a pass is judged at global route.
+     - ``make handoff-check``

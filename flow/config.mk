@@ -63,7 +63,12 @@ export M7_RESERVED_EVERY = 3
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
 export SCAN_CHAINS = 16
-export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/supplies.tcl
+# Port buffers go to their pins after global placement when MPA_PORT_BUFFERS_AT_PINS is 1 (port_buffers.tcl,
+# which then connects supplies). Off until a pass with it has been judged at global route.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/port_buffers.tcl
+export MPA_PORT_BUFFERS_AT_PINS ?= 0
+# A tree buffer at the clk_arb pin ahead of the root mux when 1 (cts_pre.tcl). Off: see the note there.
+export MPA_CLOCK_INPUT_BUFFER ?= 0
 export POST_RESIZE_TCL = $(FLOW_TCL)/supplies.tcl
 # Timing repair after detailed placement, with ideal clocks, on the worst tenth of the failing endpoints
 # (TNS_END_PERCENT below). make place runs the flow's optional step for it and takes its database as

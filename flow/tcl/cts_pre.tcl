@@ -28,6 +28,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock input buffer
+# The root mux sits at the centre of its sinks, 83 um from the clk_arb pin on the south edge. On the global
+# route of variant bal3 the port net (16.3 fF) took 41.6 ps behind the port's driving cell and reached the
+# mux with a 73 ps slew, and the mux took 46.2 ps: 87.9 ps that clk_arb and both divided clocks share, with
+# clk_arb's insertion at 364.1 ps against 350. With MPA_CLOCK_INPUT_BUFFER = 1 a tree buffer at the pin
+# drives that wire, so that the port sees one input and the mux a sharp edge; it joins no tree and is
+# legalized with the tree's cells. It is off by default: on its first tree (variant pb, with the port
+# buffers at their pins too) the clk_arb sinks came out at 430.7 to 489.5 ps after the balance, against
+# 321.2 to 373.4 ps without both, and the cause is not yet known.
+if {[info exists ::env(MPA_CLOCK_INPUT_BUFFER)] && $::env(MPA_CLOCK_INPUT_BUFFER) == 1} {
+  set port [$block findBTerm clk_arb]
+  set port_net [$port getNet]
+  set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clkbuf_port_clk_arb]
+  set input_net [odb::dbNet_create $block clk_arb_port]
+  $input_net setSigType CLOCK
+  $port connect $input_net
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $port_net
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], $x))}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$site getHeight], [$pin_box yMin]))}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
+  puts "Clock input buffer clkbuf_port_clk_arb at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+}
+
 # The tree builder would put the 32 macro clock pins on a macro tree of their own and clock them well
 # apart from the flops beside them. Each pin leaves its net here, with the registers of that net, and
 # joins the nearest leaf of their tree once the tree stands.
