@@ -114,7 +114,7 @@ The tree is built by the flow's tree builder from SLVT BUFx12 buffers in leaf cl
 * The builder balances the latency of gated subtrees by inserting delay buffers, and its estimate of the divided subtrees is far off. On the first tree it put a chain of 19 delay buffers ahead of each divider gate, so that clk_port reached its registers 755 to 889 ps after the clock pin, against 300 to 460 ps for clk_arb. The flow removes these buffers after the tree is built.
 * Each window's clock gate is copied four times by location before the tree is built, because the registers of one window lie across most of the core's width. After the tree, a repeater goes halfway to each load that lies over 40 um from its tree-buffer driver, since the builder's tree for the clock gates fed leaf buffers up to 95 um away.
 * The builder balances each gate's subtree against its own estimate of the nets above it, and the repeaters and macro buffers move some subtrees. So each leaf net whose sinks are on average more than 40 ps earlier than the latest sinks of their clock (the 99th percentile) is delayed, one step a round, in up to four rounds: by a BUFx2 ahead of its driver, or, where the net also feeds other tree buffers, by moving its sinks onto a tree buffer of their own. A step that would take a leaf past the percentile is not made, so the insertion delay does not grow.
-* Nets that feed tree buffers and clock gates are routed at double width and spacing on M4 to M7, and leaf nets keep the default rule for pin access.
+* Nets that feed tree buffers and clock gates are routed at double spacing on M4 to M7 at the layers' minimum width, the only width that the technology's width tables allow below 0.12 um on M4 and M5 and 0.16 um on M6 and M7 (design review row 36), and leaf nets keep the default rule for pin access.
 * Timing repair runs after the constraints are read again with the tree built, so that the port budgets count from the mean arrival at the registers.
 
 Insertion delay and skew per domain and per crossing are reported by ``scripts/clock_report.tcl`` at every corner; the figures of each run are in runs/.

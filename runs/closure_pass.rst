@@ -32,7 +32,7 @@ Changes
   sign-off drop of a routed block decides.
 * **Queue macro clock pins.** Each of the 32 pins (25 fF) now gets a buffer of its own (row 34).
 * **Clock trunk rule.** Nets that feed tree buffers and clock gates (257 in ``base``) are routed at double
-  width and spacing on M4 to M7.
+  width and spacing on M4 to M7 (later double spacing only: see "The trunk rule's width" below).
 
 Stages
 ======
@@ -267,3 +267,75 @@ mux, so taking delay out of clk_arb's own trunk alone would widen the clk_arb to
 ps). Delay taken from the common part (port wire and root mux) lowers both. Widths that the tables allow
 (0.12 um on M5, 0.16 um on M6 and M7) on the few top trunk nets are the other way. Neither is in this
 pass; the routed figures decide whether it is needed.
+
+Detailed route of bal3
+======================
+
+``make route FLOW_VARIANT=bal3 NUM_CORES=12`` (flow of commit 1bdacaa), started on the global route after
+both hold sessions. It ran alone for iteration 0; during iteration 1 a global route and placement of
+variant pb (3 threads) and the CI ran beside it. ``make route-record`` read its log when this record was
+written::
+
+      pin access                   0:06:32 elapsed, peak 2.0 GB
+      track assignment             0:00:36 elapsed, peak 4.1 GB
+      routing data preparation     0:00:02 elapsed, peak 4.1 GB
+      iteration   markers    elapsed   memory GB   peak GB
+              0     50159    1:07:58        34.4      37.1
+              1      8323    1:54:57        36.5      41.6
+      elapsed in the stages and iterations listed: 3:10:05; peak 41.6 GB
+      marker types by layer after iteration 0:
+        type                 M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7   total
+        CutSpcTbl             0      0      0      0      0    768      0    615      0    129      0     10      0    1522
+        EOL                   0      0   2796      0    820      0    481      0     63      0      7      0      7    4174
+        Metal Spacing       584      0   1357      0   1744      0   1106      0    358      0     48      0      7    5204
+        Recheck              26      0   5397      0   3645      0   1356      0    351      0     95      0      8   10878
+        Short                 0      2   5794    196   1221     31    965    121    346     33    271      6      3    8989
+        eolKeepOut            0      0  14244      0   2762      0   2080      0    264      0     21      0     21   19392
+      marker types by layer after iteration 1:
+        type                 M1     M2     V2     M3     V3     M4     V4     M5     V5     M6   total
+        Corner Spacing        0      0      0      0      0      1      0      0      0      0       1
+        CutSpcTbl             0      0      0      0    206      0     92      0     16      0     314
+        EOL                   0    610      0    210      0    162      0     10      0      1     993
+        Metal Spacing       319    165      0    787      0    169      0     28      0      0    1468
+        Recheck              13    293      0    224      0     33      0      1      0      0     564
+        Short                 0    534     13    241      3    136      3      7      0      2     939
+        eolKeepOut            0   2553      0    686      0    751      0     51      0      3    4044
+    Route still running or stopped: last complete iteration 1
+
+Iteration 1 took the markers from 50,159 to 8,323, against 9,209 and 5,416 in the earlier flow's first
+two iterations (design review row 29). 4,044 of them are line-end keep-outs, 2,553 on M2, and M3 spacing
+is 787. No "Rect Only" marker appears in either iteration. Iterations 0 to 2 of the router's schedule
+rip up and route every net; at about 68 minutes for iteration 0 alone and 115 minutes for iteration 1 with
+other runs beside it, the route was in iteration 2 when the session had to end, and the stop ends it. It
+has no database, so the route has to be run again from the global route, which is kept. Its per-iteration
+figures are the first of this flow that go past iteration 1 without a cap. Peak memory was 41.6 GB of 47.
+
+The route of the block takes about 1 h 10 min for each of its first three iterations on 12 threads, so
+a whole route with pin access is over three and a half hours before the marker-driven iterations. It has
+to start at the beginning of a session and run with nothing large beside it. ``make route-record`` keeps
+the per-iteration record (and fails on a log that it cannot read, ``make route-record-cases``).
+
+Variant pb
+==========
+
+Variant pb starts from bal3's floorplan and I/O placement and runs ``make place``, ``cts`` and ``grt`` on
+3 threads with two changes, which are the flow of commit 396da65 with ``MPA_PORT_BUFFERS_AT_PINS=1
+MPA_CLOCK_INPUT_BUFFER=1`` (both off by default there):
+
+* **Port buffers at their pins.** On the global route of bal3, 34 output buffers (BUFx2) sat more than
+  20 um from their ports, up to 143 um (``scan_out[3]``, ``ch1_cmd_data[42]``, ``div_low_phase[1]``),
+  each driving the whole wire to its pin: the hand-off check's three arcs outside its tolerance are of
+  this kind. ``flow/tcl/port_buffers.tcl`` moved 581 buffers to their pins after global placement, 167
+  of them from more than 20 um away; detailed placement legalized them, and the repair after placement
+  inserted 19 buffers on 13 nets (8 on 4 in bal3). Before the placement repair the worst setup path
+  read -45.8 ps, against -45.3 ps in bal3, on the same arbiter register.
+* **Clock input buffer.** A BUFx12 at the clk_arb pin ahead of the root mux, meant to take part of the
+  87.9 ps of the port wire and the mux out of every clk_arb and divided-clock path.
+
+Its tree came out far later than bal3's: after the leaf balance, with placement parasitics, the clk_arb
+sinks lay between 430.7 and 489.5 ps (321.2 to 373.4 in bal3), the builder put 64 delay buffers ahead
+of the divider gates (45 in bal3), and the tree of the 66 clock gates has one level more. Which of the
+two changes did this was not found. The global route of pb was stopped by the kernel for lack of memory
+while the detailed route of bal3 and the CI ran (the route survived, as the side sessions are the first
+to go), so pb has no global-route figures; its tree database is kept. Both settings stay off until a
+pass with each alone is judged at global route.

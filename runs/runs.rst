@@ -372,12 +372,34 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - 211.46 x 158.49
    * - closure pass, second form of the leaf balance (variant bal2, from the placement of base)
      - commit 58e92e5, flow of e899fb6
-     - global route with both hold sessions
+     - global route with both hold sessions; detailed route stopped in its second iteration
      - -0.007 (one-corner session)
      - -0.011
      - 5
      - met
      - 0
+     - 59,070 markers after iteration 0, 4,051 of them "Rect Only" from the doubled trunk width (12 threads, 71.6 min alone, peak 37.1 GB)
+     - 110,161
+     - 211.46 x 158.49
+   * - closure pass, trunk rule at the minimum width (variant bal3, from the placement of bal2)
+     - commit 58e92e5, flow of 1bdacaa
+     - global route with both hold sessions; detailed route in its third iteration when the session ended
+     - -0.005 (one-corner session)
+     - -0.005
+     - 1
+     - met
+     - 0
+     - 50,159 markers after iteration 0 (68.0 min alone), 8,323 after iteration 1 (115.0 min beside other runs); 12 threads, peak 41.6 GB
+     - 110,161
+     - 211.46 x 158.49
+   * - closure pass, port buffers at their pins and a clock input buffer (variant pb, from the I/O placement of bal3)
+     - commit 58e92e5, flow of 396da65 with both settings on
+     - clock tree; global route stopped for lack of memory
+     - not read (placed: -0.046 before the repair, as bal3)
+     - not read
+     - not read
+     - not read
+     - not routed
      - not routed
      - 110,161
      - 211.46 x 158.49

@@ -11,9 +11,9 @@ The routed block of the frozen RTL: queue macros in two rows, channel pins on th
 The block is not signed off. No pass of the current RTL has been routed in detail to the end of the router's schedule, and the only whole `signoff run` (commit c3eb3a0, on the routed block of the frozen RTL's earlier flow) ended SIGNOFF FAIL. What stands now, each with its run:
 
 - Closed: the function checks on the RTL of commit 58e92e5 (bench 17 of 17 items, coverage, mutants 29 of 30 and 20 of 20 in control), the lock, and the size (`signoff --only size`: 110,140 synthesized cells against 120,000).
-- Closure pass (runs/closure_pass.rst), RTL of commit 58e92e5, all at global route with setup read at SS and hold at FF in sessions of one corner: variant `bal2` (the flow as committed, e899fb6) reads setup -6.7 ps on 5 endpoints (open), no hold miss, no overflow, and all 33 clock items within their limits at every corner (clk_arb skew 44.9 ps and insertion 343.7 ps at SS). It has not been routed in detail. Variant `bal` (flow cc301c9, the first form of the leaf balance) reads -2.2 ps on 5 endpoints with clk_arb skew 83.7 ps and insertion 366.7 ps; its detailed route, uncapped on 8 threads, left 56,611 markers after its first iteration (2 h 8 min beside other runs, peak 35.7 GB) and did not finish in this session.
+- Closure pass (runs/closure_pass.rst), RTL of commit 58e92e5, variant `bal3` (flow of commit 1bdacaa, the flow as committed with its settings at their defaults): at global route, one corner a session, setup -5.3 ps at SS on 1 endpoint (open), no hold miss at FF, no overflow, and 32 of 33 clock items within their limits; clk_arb insertion is 364.1 ps at SS against 350 (open), skew 53.0 ps. Its detailed route, uncapped on 12 threads, left 50,159 markers after iteration 0 and 8,323 after iteration 1 and was in iteration 2 when the session ended; it has no routed database. The variant before it (`bal2`) used a trunk width that the technology's width tables do not allow (design review row 36).
 - Open: every row of `signoff/pending`. The grant rate (97.98%) is a missed target of the specification that closure leaves as it is (design review row 19).
-- Hand-off: `make handoff` and its checks ran on the global route of variant `icgr` only; three Liberty arcs of 18 sampled lie outside the check's tolerance (runs/closure_pass.rst). Integration notes are in doc/integration.rst. No release has been made.
+- Hand-off: `make handoff` and its checks ran on the global route of variant `icgr` only; three Liberty arcs of 18 sampled lie outside the check's tolerance, outputs whose buffer sits far from its pin (design review row 37). Integration notes are in doc/integration.rst. No release has been made.
 
 The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, where a global-route timing report showed one check-port register feeding the window compares of all sixteen queues (design review row 33). The outline fixed at RTL freeze stands in `flow/config.mk`: a core of 211.464 x 158.490 um at (2.16, 2.16) in a die of 215.784 x 162.810 um. Earlier passes and their figures are in runs/.
 
@@ -26,10 +26,10 @@ The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, 
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit 58e92e5 |
 | cells at synthesis | 1.5 x 80,000 at most | 110,140 | `signoff --only size`, commit 58e92e5 (110,161 in the synthesis report) |
 | placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | met, no failing endpoint after the repair | `make place`, variant `base`, commit a80be8e |
-| setup at SS and hold at FF, propagated clocks | no negative slack | global route: setup -6.7 ps (5 endpoints, open), hold met | `make stage-timing`, variant `bal2`, commit e899fb6 |
-| skew in each domain | 80 ps at most | global route at SS: clk_arb 44.9, clk_port 38.3, clk_low 41.7, hclk 27.3 ps; within the limit at TT and FF too | `make clock-report`, variant `bal2`, commit e899fb6 |
-| skew per crossing | 80 ps at most | global route at SS: clk_arb to clk_port 64.5, clk_port to clk_arb 60.7, clk_arb to clk_low 32.7, clk_low to clk_arb 12.3 ps | as above |
-| insertion delay | clk_arb 350 ps, divided clocks 420 ps | global route at SS: clk_arb 343.7, clk_port 369.6, clk_low 357.3 ps; the routed figures decide | as above |
+| setup at SS and hold at FF, propagated clocks | no negative slack | global route: setup -5.3 ps (1 endpoint, open), hold met | `make stage-timing`, variant `bal3`, commit 1bdacaa |
+| skew in each domain | 80 ps at most | global route at SS: clk_arb 53.0, clk_port 41.1, clk_low 43.1, hclk 32.7 ps; within the limit at TT and FF too | `make clock-report`, variant `bal3`, commit 1bdacaa |
+| skew per crossing | 80 ps at most | global route at SS: clk_arb to clk_port 69.0, clk_port to clk_arb 60.8, clk_arb to clk_low 49.0, clk_low to clk_arb 15.0 ps | as above |
+| insertion delay | clk_arb 350 ps, divided clocks 420 ps | global route at SS: clk_arb 364.1 (open), clk_port 387.9, clk_low 376.3 ps; at TT and FF within the limits; the routed figures decide | as above |
 | static IR drop per rail | 2% at most | routed block of the earlier flow: 2.81% VDD, 3.33% VSS (open); current grid rebuilt on that block with M5 straps at 5.4 um: 1.27%, 1.54% (estimates) | `signoff run --record` at commit c3eb3a0; runs/power_grid.rst |
 | routed block, whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, earlier flow (runs/signoff.csv, runs/signoff_and_eco.rst); no routed block of the current RTL yet | `signoff run --record` at commit c3eb3a0 |
 | SLVT share, M7 reservation, divider phase, four-state reset, scan shift | see `signoff/mpa.limits.toml` | passed on the routed block of the earlier flow, not yet run on the closure pass | runs/frozen_rtl_pass.rst |
