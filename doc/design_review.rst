@@ -198,5 +198,5 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
    * - 37
      - The port buffers that the flow adds before global placement were placed where wire length is least, so on the global route of variant bal3 34 output buffers (BUFx2) sat more than 20 um from their pins, up to 143 um (``scan_out[3]``), each driving the whole wire to the pin. The block's timing model lumps that wire into the output arc: three of 18 sampled Liberty arcs were 11 to 22 ps off a full timing run.
      - minor
-     - Open. With ``MPA_PORT_BUFFERS_AT_PINS`` = 1 each port buffer moves to its pin after global placement and is legalized there (``flow/tcl/port_buffers.tcl``), and the repair after placement buffers the longer net behind it. Variant pb, with it and a clock input buffer (``MPA_CLOCK_INPUT_BUFFER``), moved 581 buffers, 167 of them from more than 20 um away, with placed timing as before (-45.8 ps before the repair, against -45.3); its clock tree came out about 110 ps later than bal3's for a cause not yet known, so both stay off until a pass is judged at global route.
+     - Open. With ``MPA_PORT_BUFFERS_AT_PINS`` = 1 each port buffer moves to its pin after global placement and is legalized there (``flow/tcl/port_buffers.tcl``), and the repair after placement buffers the longer net behind it. Variant pb, with it and a clock input buffer (``MPA_CLOCK_INPUT_BUFFER``), moved 581 buffers, 167 of them from more than 20 um away, with placed timing as before (-45.8 ps before the repair, against -45.3); its clock tree came out about 110 ps later than bal3's, because with the input buffer the tree builder left the root mux where global placement had put it, at the west edge, 150 um from the tree's root. The mux now goes to the mean of its sinks when the input buffer is on, which still left the tree about 50 ps later than bal3's (variant pb2); both settings stay off, and the insertion of clk_arb stays open (row 36).
      - ``make handoff-check``

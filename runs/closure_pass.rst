@@ -334,8 +334,16 @@ MPA_CLOCK_INPUT_BUFFER=1`` (both off by default there):
 
 Its tree came out far later than bal3's: after the leaf balance, with placement parasitics, the clk_arb
 sinks lay between 430.7 and 489.5 ps (321.2 to 373.4 in bal3), the builder put 64 delay buffers ahead
-of the divider gates (45 in bal3), and the tree of the 66 clock gates has one level more. Which of the
-two changes did this was not found. The global route of pb was stopped by the kernel for lack of memory
+of the divider gates (45 in bal3), and the tree of the 66 clock gates has one level more. The cause is
+the root mux: global placement leaves it at the west edge beside the scan ports (2.6, 37.3 um) in both
+variants, since its output net is too large for the placer to weigh. In bal3 the tree builder moved it to
+the root of the tree (106.7, 83.4 um); with the buffer at the pin ahead of it, it stayed at the edge, and
+the 150 um from there to the tree's root became part of every clk_arb path. ``cts_pre.tcl`` now puts the
+mux at the centre of its sinks when the input buffer is on. The global route of pb was stopped by the kernel for lack of memory
 while the detailed route of bal3 and the CI ran (the route survived, as the side sessions are the first
 to go), so pb has no global-route figures; its tree database is kept. Both settings stay off until a
-pass with each alone is judged at global route.
+pass with them is judged at global route. A second tree from pb's placement with the mux so placed
+(variant pb2, the flow as now committed with both settings on) put the mux at (71.1, 80.5 um), the mean of
+its 5,648 sinks before the tree, and its clk_arb sinks came out at 365.3 to 424.3 ps after the balance,
+still about 50 ps later than bal3's: the input buffer as built does not pay, and the tree builder's own
+root (the core's centre in bal3) serves better than the sinks' mean.

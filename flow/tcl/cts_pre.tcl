@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 # drives that wire, so that the port sees one input and the mux a sharp edge; it joins no tree and is
 # legalized with the tree's cells. It is off by default: on its first tree (variant pb, with the port
 # buffers at their pins too) the clk_arb sinks came out at 430.7 to 489.5 ps after the balance, against
-# 321.2 to 373.4 ps without both, and the cause is not yet known.
+# 321.2 to 373.4 ps without both, because the root mux stayed at the west edge (see below).
 if {[info exists ::env(MPA_CLOCK_INPUT_BUFFER)] && $::env(MPA_CLOCK_INPUT_BUFFER) == 1} {
   set port [$block findBTerm clk_arb]
   set port_net [$port getNet]
@@ -58,6 +58,27 @@ if {[info exists ::env(MPA_CLOCK_INPUT_BUFFER)] && $::env(MPA_CLOCK_INPUT_BUFFER
   $buffer setPlacementStatus PLACED
   global_connect
   puts "Clock input buffer clkbuf_port_clk_arb at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+  # Global placement leaves the root mux at the west edge beside the scan ports, since its output net is
+  # too large for the placer to weigh. Without the input buffer the tree builder moved it to the tree's
+  # root; with the buffer it stayed there, and the wire from it to the root made the first tree of pb about
+  # 110 ps later. The mux therefore goes to the mean of its sinks here; on pb's placement that gave sinks
+  # at 365.3 to 424.3 ps after the balance, still about 50 ps later than without the buffer (pb2).
+  set mux [$block findInst u_clocks.u_arb_mux.u_cell]
+  set root_net [[$mux findITerm Y] getNet]
+  set mux_sum_x 0
+  set mux_sum_y 0
+  set mux_sinks 0
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getInst] eq $mux} continue
+    lassign [[$iterm getInst] getLocation] sx sy
+    incr mux_sum_x $sx
+    incr mux_sum_y $sy
+    incr mux_sinks
+  }
+  set mx [expr {[$core xMin] + (($mux_sum_x / $mux_sinks - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
+  set my [expr {[$core yMin] + (($mux_sum_y / $mux_sinks - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
+  $mux setLocation $mx $my
+  puts "Root mux at the centre of its $mux_sinks sinks: ([expr {$mx / 1000.0}], [expr {$my / 1000.0}]) um"
 }
 
 # The tree builder would put the 32 macro clock pins on a macro tree of their own and clock them well
