@@ -306,7 +306,8 @@ Iteration 1 took the markers from 50,159 to 8,323, against 9,209 and 5,416 in th
 two iterations (design review row 29). 4,044 of them are line-end keep-outs, 2,553 on M2, and M3 spacing
 is 787. No "Rect Only" marker appears in either iteration. Iterations 0 to 2 of the router's schedule
 rip up and route every net; at about 68 minutes for iteration 0 alone and 115 minutes for iteration 1 with
-other runs beside it, the route was in iteration 2 when the session had to end, and the stop ends it. It
+other runs beside it, the route was in iteration 2 when the session had to end (80% of it done after 54
+minutes, with 6,468 markers counted so far), and the stop ends it. It
 has no database, so the route has to be run again from the global route, which is kept. Its per-iteration
 figures are the first of this flow that go past iteration 1 without a cap. Peak memory was 41.6 GB of 47.
 
