@@ -89,9 +89,18 @@ route-resume:
 # route's log (ROUTE_LOG: another log of the variant, such as the ECO's resumed route). Exit 2 while the
 # route runs or after it stopped early; route-record-cases holds the reader to good and bad logs.
 ROUTE_LOG ?= $(firstword $(wildcard $(FLOW_LOGS)/5_2_route.log) $(FLOW_LOGS)/5_2_route.tmp.log)
-.PHONY: route-record route-record-cases
+.PHONY: route-record route-record-cases eco-route-cases
 route-record:
 	python3 scripts/route_record.py $(ROUTE_LOG) --all-tables
+
+# The ECO route's reader of DRT-1231 stops (scripts/eco_route_retry.py) on good and bad logs
+eco-route-cases:
+	@for case in tests/cases/eco_route/*.log; do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		python3 scripts/eco_route_retry.py --parse $$case > /dev/null; got=$$?; \
+		if [ "$$got" != "$$expect" ]; then echo "FAIL eco-route case $$case: exit $$got, expected $$expect"; exit 1; fi; \
+		echo "eco-route case $$(basename $$case): exit $$got as expected"; \
+	done
 
 route-record-cases:
 	@for case in tests/cases/route_record/*.log; do \
@@ -124,8 +133,8 @@ eco-route:
 	@grep "^ECO" $(FLOW_WORK)/logs/asap7/mpa/eco/eco_shift_hold.log
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_func_check.tcl RUN_LOG_NAME_STEM=eco_func_check
 	@grep "^ECO" $(FLOW_WORK)/logs/asap7/mpa/eco/eco_func_check.log
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume \
-		ROUTE_SOURCE=5_1_eco_shift.odb \
+	python3 scripts/eco_route_retry.py --results $(ECO_WORK) --logs $(FLOW_WORK)/logs/asap7/mpa/eco -- \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/route_resume.tcl ROUTE_SOURCE=5_1_eco_shift.odb \
 		$(if $(ECO_ROUTE_END_ITERATION),ROUTE_RESUME_END_ITERATION=$(ECO_ROUTE_END_ITERATION))
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
@@ -217,6 +226,7 @@ ci:
 	signoff run signoff/mpa.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory netsim-cases
 	$(MAKE) --no-print-directory route-record-cases
+	$(MAKE) --no-print-directory eco-route-cases
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/mpa.toml --early $(FLOW_WORK)/results/asap7/mpa/ci/3_3_place_gp.odb --out build/signoff/ci_early
 

@@ -3,7 +3,8 @@
 # The source is the capped route (5_2_route_capped.odb) or the ECO's database (ROUTE_SOURCE). The router
 # keeps the wires it finds, routes what has none and repairs markers, with the flow's arguments and a cap
 # only if ROUTE_RESUME_END_ITERATION is set. It writes 5_2_route.odb, from which the flow's fill and
-# finish steps go on.
+# finish steps go on. ROUTE_DESTROY_PINS names a list of pins (INST/PIN, one a line) whose nets lose their
+# wires first: scripts/eco_route_retry.py fills it with the pins of an earlier attempt's DRT-1231 stop.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [expr {[info exists ::env(ROUTE_SOURCE)] ? $::env(ROUTE_SOURCE) : "5_2_route_capped.odb"}] 5_1_grt.sdc
 
@@ -11,6 +12,35 @@ if {![grt::have_routes]} {
   error "the source database carries no global route"
 }
 set_propagated_clock [all_clocks]
+
+if {[info exists ::env(ROUTE_DESTROY_PINS)]} {
+  if {![file exists $::env(ROUTE_DESTROY_PINS)]} {
+    error "pin list missing: $::env(ROUTE_DESTROY_PINS)"
+  }
+  set handle [open $::env(ROUTE_DESTROY_PINS) r]
+  set destroyed 0
+  set block [ord::get_db_block]
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} continue
+    set iterm [$block findITerm $line]
+    if {$iterm eq "NULL"} {
+      error "pin of the list not in the design: $line"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "pin of the list has no net: $line"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    puts "Route resume: net [$net getName] of pin $line loses its wires"
+  }
+  close $handle
+  puts "Route resume: $destroyed nets lost their wires"
+}
 
 set arguments {}
 if {[info exists ::env(ROUTE_RESUME_END_ITERATION)]} {
