@@ -122,17 +122,25 @@ ORFS_ECO := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
 eco:
 	mkdir -p $(ECO_WORK)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_WORK)/5_1_grt.sdc
+	rm -f $(ECO_WORK)/5_1_eco.odb $(ECO_WORK)/eco_func_guard.txt
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb
 	@grep "^ECO" $(FLOW_WORK)/logs/asap7/mpa/eco/eco.log
+	@test -f $(ECO_WORK)/5_1_eco.odb -a -f $(ECO_WORK)/eco_func_guard.txt || \
+		{ echo "FAIL eco: no 5_1_eco.odb or func guard list, see eco.log"; exit 1; }
 	$(MAKE) --no-print-directory eco-route
 
 # The ECO's second part: hold repair in mode shift, then the detailed route
+# (the flow's run target pipes into tee, so each step's database or last line decides, not its exit status)
 eco-route:
+	rm -f $(ECO_WORK)/5_1_eco_shift.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold \
 		MPA_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
 	@grep "^ECO" $(FLOW_WORK)/logs/asap7/mpa/eco/eco_shift_hold.log
+	@test -f $(ECO_WORK)/5_1_eco_shift.odb || { echo "FAIL eco: no 5_1_eco_shift.odb, see eco_shift_hold.log"; exit 1; }
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_func_check.tcl RUN_LOG_NAME_STEM=eco_func_check
 	@grep "^ECO" $(FLOW_WORK)/logs/asap7/mpa/eco/eco_func_check.log
+	@grep -q "^ECO func guard: .* endpoints listed" $(FLOW_WORK)/logs/asap7/mpa/eco/eco_func_check.log || \
+		{ echo "FAIL eco: the func check did not end, see eco_func_check.log"; exit 1; }
 	python3 scripts/eco_route_retry.py --results $(ECO_WORK) --logs $(FLOW_WORK)/logs/asap7/mpa/eco -- \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/route_resume.tcl ROUTE_SOURCE=5_1_eco_shift.odb \
 		$(if $(ECO_ROUTE_END_ITERATION),ROUTE_RESUME_END_ITERATION=$(ECO_ROUTE_END_ITERATION))
