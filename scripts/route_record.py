@@ -15,7 +15,8 @@ a finished one.
 import re
 import sys
 
-ITER = re.compile(r"\[INFO DRT-0195\] Start (\d+)(?:st|nd|rd|th) optimization iteration")
+# The schedule names its iterations by kind: optimization, guides tiles, stubborn tiles
+ITER = re.compile(r"\[INFO DRT-0195\] Start (\d+)(?:st|nd|rd|th) ([a-z ]+?) iteration")
 COUNT = re.compile(r"\[INFO DRT-0199\]\s+Number of violations = (\d+)")
 TIME = re.compile(r"\[INFO DRT-0267\] cpu time = ([\d:]+), elapsed time = ([\d:]+), memory = ([\d.]+) \(MB\), peak = ([\d.]+) \(MB\)")
 STAGE = re.compile(r"\[INFO DRT-01(?:65|81|87|94)\] Start (.*)\.")
@@ -46,7 +47,7 @@ def parse(lines):
         line = lines[i]
         m = ITER.search(line)
         if m:
-            current = {"iteration": int(m.group(1)), "markers": None, "elapsed": None, "memory": None,
+            current = {"iteration": int(m.group(1)), "kind": m.group(2), "markers": None, "elapsed": None, "memory": None,
                        "peak": None, "table": None}
             iterations.append(current)
             pending_stage = None
@@ -59,6 +60,9 @@ def parse(lines):
         if m:
             if current is None:
                 raise ValueError("line %d: marker count outside an iteration" % (i + 1))
+            if current["markers"] is not None:
+                raise ValueError("line %d: a second marker count in iteration %d (an iteration header "
+                                 "that does not parse?)" % (i + 1, current["iteration"]))
             current["markers"] = int(m.group(1))
             # The table follows: a header row of layers, then one row per marker type, until the time line
             if i + 1 < len(lines) and lines[i + 1].startswith("Viol/Layer"):
@@ -122,11 +126,11 @@ def main(argv):
     print("Detailed route record of %s" % path)
     for name, entry in stages:
         print("  %-28s %s elapsed, peak %.1f GB" % (name, hms(entry["elapsed"]), entry["peak"] / 1000))
-    print("  %9s %9s %10s %11s %9s" % ("iteration", "markers", "elapsed", "memory GB", "peak GB"))
+    print("  %9s %-16s %9s %10s %11s %9s" % ("iteration", "kind", "markers", "elapsed", "memory GB", "peak GB"))
     total = sum(e["elapsed"] for _, e in stages)
     for it in complete:
         total += it["elapsed"]
-        print("  %9d %9d %10s %11.1f %9.1f" % (it["iteration"], it["markers"], hms(it["elapsed"]),
+        print("  %9d %-16s %9d %10s %11.1f %9.1f" % (it["iteration"], it["kind"], it["markers"], hms(it["elapsed"]),
                                                 it["memory"] / 1000, it["peak"] / 1000))
     print("  elapsed in the stages and iterations listed: %s; peak %.1f GB" %
           (hms(total), max([it["peak"] for it in complete] + [e["peak"] for _, e in stages]) / 1000))
