@@ -8,12 +8,12 @@ The routed block of the frozen RTL: queue macros in two rows, channel pins on th
 
 ## Status
 
-The block is not signed off. No pass of the current RTL has been routed in detail to the end of the router's schedule, and the only whole `signoff run` (commit c3eb3a0, on the routed block of the frozen RTL's earlier flow) ended SIGNOFF FAIL. What stands now, each with its run:
+The block is not signed off. The closure pass (RTL of commit 58e92e5, variant `bal3`, flow of commit 1bdacaa) is now routed in detail to the end of the router's schedule: 0 markers after iteration 7, 4 h 46 min on 14 threads, peak 41.9 GB (`make route`, `make route-record`; runs/closure_pass.rst). `signoff run signoff/mpa.toml -D variant=bal3 --only GROUP` on its final database, each group in a folder of its own, at commit b02029a:
 
-- Closed: the function checks on the RTL of commit 58e92e5 (bench 17 of 17 items, coverage, mutants 29 of 30 and 20 of 20 in control), the lock, and the size (`signoff --only size`: 110,140 synthesized cells against 120,000).
-- Closure pass (runs/closure_pass.rst), RTL of commit 58e92e5, variant `bal3` (flow of commit 1bdacaa, the flow as committed with its settings at their defaults): at global route, one corner a session, setup -5.3 ps at SS on 1 endpoint (open), no hold miss at FF, no overflow, and 32 of 33 clock items within their limits; clk_arb insertion is 364.1 ps at SS against 350 (open), skew 53.0 ps. Its detailed route, uncapped on 12 threads, left 50,159 markers after iteration 0 and 8,323 after iteration 1 and was in iteration 2 when the session ended; it has no routed database. The variant before it (`bal2`) used a trunk width that the technology's width tables do not allow (design review row 36).
-- Open: every row of `signoff/pending`. The grant rate (97.98%) is a missed target of the specification that closure leaves as it is (design review row 19).
-- Hand-off: `make handoff` and its checks ran on the global route of variant `icgr` only; three Liberty arcs of 18 sampled lie outside the check's tolerance, outputs whose buffer sits far from its pin (design review row 37). Integration notes are in doc/integration.rst. No release has been made.
+- Pass: routing, drc (0 judged markers), lvs (metal traced to pins), ir (1.79% worst drop), clocks (clock pin slew 57.7 ps at TT against 60), placement, macros, grid, power (105.4 mW), size, equiv, rtl, structure, gatesim, and the timing checks corners, parasitics, sdc, constrained, exceptions. Their pending rows are removed.
+- Open (`signoff/pending`): setup -74.4 ps at SS in mode func on 787 endpoints; hold in mode shift from the scan_in ports (-71.4 ps at SS); 197 slew misses on the window clock gates' test enables (scan_mode); crossings at the last scan chain's end (scan_out[15] on hclk registers); the grant rate (97.98%, design review row 19); the hand-off row. The ECO on this routed database (`make eco`) is the next step; no whole `signoff run --record` has been made on it yet.
+- Own scripts on the final database (`make own-checks FLOW_VARIANT=bal3`): clock report pass (clk_arb skew 43.9 ps and insertion 332.2 ps at SS on extracted parasitics), layout report, scan shift (18 of 18), reset-x (22 of 22) and divider phase (6 of 6) pass.
+- Closed earlier: the function checks on the RTL of commit 58e92e5 (bench 17 of 17 items, coverage, mutants 29 of 30 and 20 of 20 in control), the lock, and the size (110,140 synthesized cells against 120,000). No release has been made.
 
 The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, where a global-route timing report showed one check-port register feeding the window compares of all sixteen queues (design review row 33). The outline fixed at RTL freeze stands in `flow/config.mk`: a core of 211.464 x 158.490 um at (2.16, 2.16) in a die of 215.784 x 162.810 um. Earlier passes and their figures are in runs/.
 
