@@ -54,9 +54,10 @@ place:
 cts:
 	$(ORFS) cts
 
-# Global route with setup repair, then hold repair in two sessions (flow/tcl/hold_repair.tcl): paths
+# Global route with setup repair, then hold repair in three sessions (flow/tcl/hold_repair.tcl): paths
 # within clk_arb and hclk with both corners loaded, then paths that start or end at a divided clock with
-# the fast corner alone. The second session's database becomes 5_1_grt.odb. The steps run again only when
+# the fast corner alone, then mode shift with both corners loaded and mode func's tight endpoints left out.
+# The third session's database becomes 5_1_grt.odb. The steps run again only when
 # the flow's global route is newer than their last result.
 HOLD_STEP = rm -f $(FLOW_LOGS)/5_1_grt_hold_$(1).log; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/hold_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_$(1) \
@@ -69,7 +70,8 @@ grt:
 	@if [ ! -f $(FLOW_RESULTS)/5_1_grt_hold.odb ] || \
 		[ $(FLOW_RESULTS)/5_1_grt.odb -nt $(FLOW_RESULTS)/5_1_grt_hold.odb ]; then \
 		$(call HOLD_STEP,same,5_1_grt.odb,5_1_grt_hold_same.odb,); \
-		$(call HOLD_STEP,divided,5_1_grt_hold_same.odb,5_1_grt_hold.odb,CORNERS=fast); \
+		$(call HOLD_STEP,divided,5_1_grt_hold_same.odb,5_1_grt_hold_divided.odb,CORNERS=fast); \
+		$(call HOLD_STEP,shift,5_1_grt_hold_divided.odb,5_1_grt_hold.odb,MPA_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc); \
 		cp -p $(FLOW_RESULTS)/5_1_grt_hold.odb $(FLOW_RESULTS)/5_1_grt.odb; \
 	fi
 
@@ -155,17 +157,22 @@ place-report: place
 	@grep -q "^Placed timing reports" $(FLOW_LOGS)/report_place.log
 
 # Timing of a stage's database at one corner, with only that corner loaded: setup at slow, hold at fast
-# (REPORT_STAGE = 4_cts, 5_1_grt, 5_route, ...; TIMING_CORNER = slow or fast)
+# (REPORT_STAGE = 4_cts, 5_1_grt, 5_route, ...; TIMING_CORNER = slow or fast; STAGE_MODE = func, or shift
+# for mode shift's constraints, where STAGE_CHECK = hold reads hold at the slow corner too)
 REPORT_STAGE ?= 5_1_grt
 TIMING_CORNER ?= slow
+STAGE_MODE ?= func
+STAGE_CHECK ?= setup
+STAGE_LOG = stage_timing_$(REPORT_STAGE)_$(TIMING_CORNER)$(if $(filter shift,$(STAGE_MODE)),_shift_$(STAGE_CHECK))
 .PHONY: stage-timing
 stage-timing:
-	@rm -f $(FLOW_LOGS)/stage_timing_$(REPORT_STAGE)_$(TIMING_CORNER).log
+	@rm -f $(FLOW_LOGS)/$(STAGE_LOG).log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/report_stage.tcl \
-		RUN_LOG_NAME_STEM=stage_timing_$(REPORT_STAGE)_$(TIMING_CORNER) \
-		REPORT_STAGE=$(REPORT_STAGE) CORNERS=$(TIMING_CORNER) > /dev/null 2>&1 || true
-	@grep "^Stage timing" $(FLOW_LOGS)/stage_timing_$(REPORT_STAGE)_$(TIMING_CORNER).log
-	@grep -q "^Stage timing reports" $(FLOW_LOGS)/stage_timing_$(REPORT_STAGE)_$(TIMING_CORNER).log
+		RUN_LOG_NAME_STEM=$(STAGE_LOG) \
+		REPORT_STAGE=$(REPORT_STAGE) CORNERS=$(TIMING_CORNER) STAGE_MODE=$(STAGE_MODE) \
+		STAGE_CHECK=$(STAGE_CHECK) MPA_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc > /dev/null 2>&1 || true
+	@grep "^Stage timing" $(FLOW_LOGS)/$(STAGE_LOG).log
+	@grep -q "^Stage timing reports" $(FLOW_LOGS)/$(STAGE_LOG).log
 
 # Hold buffers of a global-routed database by the pins they feed and the clocks of the worst hold path
 # through each, at the fast corner alone; and OpenROAD's own static drop of a placed database, fed over

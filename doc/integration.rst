@@ -4,7 +4,7 @@ Daegura-MPA integration
 
 Daegura-MPA (module ``mpa``) is a flat ASAP7 block of 215.784 by 162.810 um. It takes memory requests from eight SoC masters and issues them at 850 MHz as commands to two LPDDR5X channel back-ends. The SoC places two instances, each with its two back-ends abutting its south edge, and routes its CPU-to-GPU buses over them on M7 tracks that the block leaves free. These notes give what the chip team needs to place, connect, clock, reset, power and test an instance. The protocol at the ports is specified in the interface document, and the notes repeat only what integration needs.
 
-The block is not signed off. Its RTL was frozen at commit 4e8f625 and changed once since, for timing, at commit 58e92e5 (register copies in the check unit). The figures below come from the routed block of the frozen RTL (commit d4f45d8), from the first whole sign-off run on it (runs/signoff_and_eco.rst), and from the current flow's build up to global routing (runs/current_flow_pass.rst), as each place says. Pin positions, chain order, timing and drop figures will all move with closure. The views of release 1.0 (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the two SDC files) come from the database that closure signs off, and no view has yet been written from a signed-off database.
+The block is not signed off. Its RTL was frozen at commit 4e8f625 and changed once since, for timing, at commit 58e92e5 (register copies in the check unit). The figures below come from the routed block of the frozen RTL (commit d4f45d8), from the first whole sign-off run on it (runs/signoff_and_eco.rst), from the current flow's build up to global routing (runs/current_flow_pass.rst), and from the routed closure pass bal3 (runs/closure_pass.rst), as each place says. Pin positions, chain order, timing and drop figures will all move with closure. The views of release 1.0 (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the two SDC files) come from the database that closure signs off, and no view has yet been written from a signed-off database.
 
 Ports and budgets
 =================
@@ -279,7 +279,7 @@ The power pins of the block are the M8 and M9 straps of its grid (``flow/tcl/pdn
 
 The top connects to the M9 pins. The sign-off drop analysis feeds each net at its pins on their highest layer, which assumes all M9 pins held at the supply, and the drop in the top grid up to the pins adds to its figures. The M8 pairs stand three times as dense as the M9 ones so that current from M8 runs only a short way along the thin M7 pairs before it reaches M6 (the plan, section Floorplan).
 
-The specification limits static drop to 2% per rail. The routed block dropped 2.81% on VDD and 3.33% on VSS, both worst at queue 10's macro (runs/signoff_and_eco.rst). The grid now in the flow, with M8 pairs at 7.2 um instead of 21.6 um and M5 straps at 1.8 um over each queue macro, reads 1.27% on VDD and 1.54% on VSS when rebuilt on that routed block, and 1.08% and 1.13% at the worst standard cell (runs/power_grid.rst). The analysis counts up to 5.07 mW for a queue macro (queue 10: 3.57 mW from its view and the 1.5 mW that the specification adds), and 78.8 mW for the 16 macros out of 100.6 mW for the whole block in the workload of the testbench. These are estimates. The macro power rests on the typical-only view of the queue SRAM, the rebuilt grid was read with signal wires routed around the old one, and no pass has been routed and signed off on the new grid.
+The specification limits static drop to 2% per rail. The routed closure pass bal3, on the grid now in the flow, dropped 1.79% (12.5 mV) at worst in the sign-off analysis, at 105.4 mW for the block of which 78.8 mW in the queue macros (runs/closure_pass.rst); these are estimates, since the macro power rests on the typical-only SRAM view. The earlier routed block, on the old grid, dropped 2.81% on VDD and 3.33% on VSS, both worst at queue 10's macro (runs/signoff_and_eco.rst). A grid with M8 pairs at 7.2 um instead of 21.6 um, M5 straps at 1.8 um over each queue macro and at 5.4 um in the core read 1.27% on VDD and 1.54% on VSS when rebuilt on that routed block, and 1.08% and 1.13% at the worst standard cell (runs/power_grid.rst); the flow now keeps the core's M5 straps at the platform's 10.8 um. The analysis counts up to 5.07 mW for a queue macro (queue 10: 3.57 mW from its view and the 1.5 mW that the specification adds), and 78.8 mW for the 16 macros out of 100.6 mW for the whole block in the workload of the testbench. These are estimates. The macro power rests on the typical-only view of the queue SRAM, and the rebuilt grid was read with signal wires routed around the old one.
 
 Scan
 ====
@@ -369,20 +369,16 @@ Every open item of the sign-off configuration stands in ``signoff/pending`` with
      - 97.98% on the lower channel against the specification's 100%
      - a channel leaves about two command slots in a hundred unused while work waits (see Grant rate below)
    * - slack
-     - setup -359.1 ps at SS on the routed block (3,192 endpoints, from a check-port register into the refill registers, with 135 ps of clock skew), and hold -65.3 ps at FF into SI pins. The current flow reads -39.7 ps at SS on 33 endpoints at global route, with hold met at FF (runs/current_flow_pass.rst)
-     - the misses are inside the block. Until they close, the block is not shown to run at 850 MHz at the slow corner, and its Liberty views are not final
-   * - clocks
-     - clock pin slew up to 298.7 ps at TT against 60 ps. Routed clk_arb insertion 477.0 ps at SS against the specification's 350 ps, skew 175.7 ps against 80 ps (360.2 and 100.2 ps for the current flow at global route)
-     - the insertion delay is what the top balances its clock against, through the Liberty views. It will move with closure
+     - routed closure pass (variant bal3, sign-off groups at commit b02029a): setup -74.4 ps at SS in mode func on 787 of 26,372 endpoints, met at TT and FF; hold in mode func met at every corner; hold in mode shift -71.4 ps at SS from the scan_in ports into the first scan inputs, and -27.4 ps at FF at ahb_hresp (runs/closure_pass.rst)
+     - the misses are inside the block and at its scan ports. Until they close, the block is not shown to run at 850 MHz at the slow corner, and its Liberty views are not final. The mode shift misses matter to the tester, which drives scan_in and samples the outputs against scan_clk
    * - electrical
-     - 746 pins over the slew limit at SS, led by the ``scan_mode`` net (1.42 ns)
-     - ``scan_mode`` fans out to both root muxes and all clock gates. The flow now buffers it after placement, and the top drives it as any other input
-   * - ir
-     - 2.81% VDD and 3.33% VSS on the routed block, and 1.27% and 1.54% for the grid of the current flow rebuilt on it (estimates)
-     - the drop in the top grid up to the M9 pins adds to that of the block (see Power)
-   * - routing, drc, lvs
-     - 4,533 route markers after the capped detailed route, breaks in 9 DRC rules, 173 LVS shorts
-     - no GDS of the block is clean yet
+     - 197 pins over the slew limit at SS on bal3, led by the test enables of the window clock gates' copies on the ``scan_mode`` net (0.629 ns against 0.32)
+     - ``scan_mode`` fans out to both root muxes and all clock gates. The flow buffers it after placement and again after the tree, and the top drives it as any other input
+   * - crossings
+     - on bal3 the last scan chain ends on an hclk register, and its scan output matched no listed scheme
+     - none in mode func: the scan outputs are unused there. The crossing list now takes any register that ends a chain
+
+Closed on the routed closure pass bal3 (sign-off groups at commit b02029a): routing, DRC (0 judged markers), LVS, static drop (1.79% worst, 12.5 mV), clock pin slew (57.7 ps at TT). The project's clock report on its extracted parasitics at SS: clk_arb skew 43.9 ps and insertion 332.2 ps, clk_port 37.9 and 361.7 ps, clk_low 46.0 and 349.2 ps, hclk skew 30.8 ps; these are the insertion delays that the top balances its clock against, and they rest on the typical-only SRAM view (estimates). bal3's routed database was lost before its ECO and views; the next pass repeats it with the fixes above.
 
 The timing ECO on the routed block (runs/signoff_and_eco.rst) is kept as a record only. Its hold repair in mode shift put delay cells on the path from ``ch0_cmd_ready`` (-818 ps in mode func), which shows how tight that input is, and it is not a candidate for the release.
 
@@ -393,7 +389,7 @@ The specification asks each channel to present a new command in every cycle in w
 
 The loss comes from the check unit. Every refill written on one port-clock edge asks for one of the two check ports in the same cycle, up to eight at once, and the ports take them in round-robin order of queue number, without regard to channel or class. An entry that a channel needs can then be checked a cycle late while the channel has nothing else to grant. No request is lost or reordered and credits are not affected. The cost is channel bandwidth, and a cycle or more of latency for the delayed entries, which may be real-time ones.
 
-We replayed the workload of the testbench in the reference model for these notes (``make -C model check-ports``, six seeds). The table gives the grant rate of the lower channel in %.
+The workload of the testbench was replayed in the reference model for these notes (``make -C model check-ports``, six seeds). The table gives the grant rate of the lower channel in %.
 
 .. list-table::
    :header-rows: 1

@@ -102,7 +102,7 @@ There are two modes, func and shift. In shift, ``scan_mode`` selects scan_clk at
 Resets
 ------
 
-Each domain has its own reset: ``arb_rst_n``, ``port_rst_n``, ``low_rst_n`` and ``hresetn``. Each synchronizer asserts at once through two asynchronous-reset stages, and is followed by two plain flops on the same clock. Every synchronous reset in the design is driven from the second plain flop, as a timed path. We added the plain flops because an asynchronous clear that falls just before an edge would otherwise change the D input of, for example, an ingress valid register inside its setup window while the clk_arb side is still running. A clk_arb reset also holds both divided domains in reset, because their synchronizers take the AND of their own reset and ``arb_rst_n``. What each reset does at the ports is specified in the interface document, section Resets.
+Each domain has its own reset: ``arb_rst_n``, ``port_rst_n``, ``low_rst_n`` and ``hresetn``. Each synchronizer asserts at once through two asynchronous-reset stages, and is followed by two plain flops on the same clock. Every synchronous reset in the design is driven from the second plain flop, as a timed path. The plain flops are there because an asynchronous clear that falls just before an edge would otherwise change the D input of, for example, an ingress valid register inside its setup window while the clk_arb side is still running. A clk_arb reset also holds both divided domains in reset, because their synchronizers take the AND of their own reset and ``arb_rst_n``. What each reset does at the ports is specified in the interface document, section Resets.
 
 Clock tree
 ----------

@@ -124,6 +124,12 @@ export CTS_SNAPSHOTS = 1
 # Global routing
 # The flow's repair covers setup only, set in PRE_GLOBAL_ROUTE_TCL; make grt repairs hold afterwards.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/grt_pre.tcl
+# Setup margin (ps) of the repair at global route and of the same-domain hold session after it: the step
+# from global-route to extracted parasitics measured on the routed closure pass bal3 (grt_pre.tcl).
+export MPA_GRT_SETUP_MARGIN ?= 70
+# Endpoints with less setup slack than this (ps) in mode func get no hold repair in the mode shift session
+# after global route (hold_repair.tcl, phase shift).
+export MPA_SHIFT_FUNC_GUARD ?= 70
 
 # Finish
 # The platform gives M8 and M9 no resistance, which stops the flow's drop analysis.

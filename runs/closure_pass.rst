@@ -316,6 +316,70 @@ a whole route with pin access is over three and a half hours before the marker-d
 to start at the beginning of a session and run with nothing large beside it. ``make route-record`` keeps
 the per-iteration record (and fails on a log that it cannot read, ``make route-record-cases``).
 
+The route of bal3 to its end
+============================
+
+``make route FLOW_VARIANT=bal3 NUM_CORES=14`` (flow of commit 1bdacaa) ran again from the same global
+route, alone on the machine. Its first two iterations gave the same marker counts as the 12-thread run
+above. ``make route-record`` on its log::
+
+      pin access                   0:05:56
+      iteration   kind              markers    elapsed
+              0   optimization       50159    0:59:01
+              1   optimization        8323    1:31:25
+              2   optimization        6514    1:16:49
+              3   optimization         199    0:50:29
+              4   optimization           4    0:06:34
+              5   guides tiles           3
+              6   guides tiles           3
+              7   stubborn tiles         0    0:01:20
+      total 4:46:06 (the make step 4:54:31); peak 41.9 GB
+
+The antenna check after it found no violation. The routed block has 1,067,283 um of wire and 1,445,032
+vias at 57% utilization. ``make finish`` took about 9 minutes. The M2 line-end markers that led
+iterations 0 and 1 were all cleared by iteration 4, so cell padding at placement was not needed for a
+clean route; whether it would shorten the route was not tried.
+
+Sign-off groups on bal3's final database
+========================================
+
+``signoff run signoff/mpa.toml -D variant=bal3 --only GROUP --out build/signoff/bal3_GROUP`` for the
+groups timing, layout, drc, lvs, logic and gatesim, each in a folder of its own, at commit b02029a (the
+timing group took about 51 minutes, the others 4 to 31). No whole run was made.
+
+* Pass: routing, drc (0 judged markers; the deck's own count of stock markers is 31,106), lvs, ir
+  (worst drop 1.79%, 12.5 mV), clocks (clock pin slew 57.7 ps at TT against 60), placement, macros, grid,
+  power (105.4 mW, of it 78.8 mW in the queue macros), size, equiv, rtl, structure, gatesim, corners,
+  parasitics, sdc, constrained, exceptions. Figures: clock_skew_ns 0.2477, port_skew_ns 0.177, die
+  35,131.79 um2, 121,853 placed cells.
+* slack: setup in mode func at SS -74.4 ps on 787 of 26,372 endpoints (worst
+  ``g_channel[1].u_arbiter.reads_held_q`` to ``g_window[8].u_window.granted_q[5]``), met at TT and FF; hold
+  in mode func met at every corner (FF +4.5 ps). Mode shift: hold from the scan_in ports to the first scan
+  inputs, -71.4 ps at SS (291 endpoints), -59.7 ps at TT (371), -52.1 ps at FF (398), and output hold at
+  ahb_hresp, -15.5 ps at TT and -27.4 ps at FF. At global route the same block read -5.3 ps of setup on
+  one endpoint, so the step to extracted parasitics is about 70 ps at the worst endpoint.
+* electrical: 197 slew misses at SS (75 at TT, 122 at FF), the worst 0.629 ns against 0.32 ns at the test
+  enables of the window clock gates' copies (``g_window[6].u_window.u_clock_gate.u_cell_1/SE`` and its
+  like), on the scan_mode net.
+* crossings: ``scan_out[15]`` takes ``u_regs.aging_limit_q`` (hclk) with no listed scheme: the last chain
+  is the hclk tree's and ends where its placement puts the last register, and the crossing entry for the
+  chain's end named the register of an earlier placement.
+* The exceptions check passed with a note that whether a false or multicycle path is true is for the
+  project to show: the SRAM write multicycle of mode func rests on the assertions in mpa_queue and
+  mpa_check named beside it in the constraints (divider phases 1 and 3), and the hold false path of mode
+  shift on the scan shift check's items, as the comments there say.
+
+Own scripts on the final database (``make -k own-checks FLOW_VARIANT=bal3``): all pass. The clock report
+on extracted parasitics at SS: clk_arb skew 43.9 ps, insertion 332.2 ps (mean 305.0); clk_port 37.9 and
+361.7 ps; clk_low 46.0 and 349.2 ps; hclk skew 30.8 ps; at TT clk_arb 40.8 and 256.5 ps. The routed tree
+came out earlier and tighter than its global-route estimate (53.0 ps skew, 364.1 ps insertion), so the
+trunk rule and the leaf balance did what they were for. Layout report pass, scan shift 18 of 18, reset-x
+22 of 22, divider phase 6 of 6.
+
+The routed database and its picture did not survive: the machine that held the build folder was
+replaced before the ECO ran, so runs/route.png still shows the earlier routed block. The next pass
+(below) starts again from synthesis.
+
 Variant pb
 ==========
 

@@ -16,7 +16,7 @@ synthesis took 25.5 minutes, almost all of it in ABC::
     1_2_yosys.log  Elapsed time: 25:32.18
     1_2_yosys.log  Elapsed time: 6:30.55    (second run)
 
-We ran ABC's area script by hand on the same gate netlist (108,875 nodes). It took 5.5 minutes for
+ABC's area script was run alone on the same gate netlist (108,875 nodes). It took 5.5 minutes for
 91,247 mapped cells, against about 83,000 from the speed script, with an estimated worst delay of
 859 ps and 14% SLVT. The flow now sets ``ABC_AREA = 1``. The area script still maps for delay and
 recovers area after, so it costs about 10% more cells, and the SLVT share stays well under the 28%

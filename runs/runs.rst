@@ -383,13 +383,13 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - 211.46 x 158.49
    * - closure pass, trunk rule at the minimum width (variant bal3, from the placement of bal2)
      - commit 58e92e5, flow of 1bdacaa
-     - global route with both hold sessions; detailed route in its third iteration when the session ended
-     - -0.005 (one-corner session)
-     - -0.005
-     - 1
-     - met
+     - routed in detail to the end of the router's schedule, finish and GDS (``make route NUM_CORES=14``, ``make finish``)
+     - -0.005 at global route (one-corner session); -0.0744 on the routed block at SS, 787 endpoints (``signoff --only timing``, extracted)
+     - -0.005 at global route
+     - 1 at global route, 787 routed
+     - met in mode func at every corner (FF +4.5 ps); mode shift -71.4 ps at SS from the scan_in ports
      - 0
-     - 50,159 markers after iteration 0 (68.0 min alone), 8,323 after iteration 1 (115.0 min beside other runs); 12 threads, peak 41.6 GB
+     - 0 markers after iteration 7 (50,159 / 8,323 / 6,514 / 199 / 4 / 3 / 3 / 0), 4 h 46 min on 14 threads, peak 41.9 GB; sign-off drc 0 judged markers, lvs pass
      - 110,161
      - 211.46 x 158.49
    * - closure pass, port buffers at their pins and a clock input buffer (variant pb, from the I/O placement of bal3)

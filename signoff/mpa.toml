@@ -62,6 +62,17 @@ names = ["ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]",
 reason = "reserved in every register, and reads of reserved bits return 0"
 
 # clock-domain crossings
+# The scan outputs come first, since the first entry that matches takes a crossing, and the register that
+# ends a chain is the flow's choice (scan_stitch.tcl stitches by location): the hclk tree's chain ends on
+# one of that tree's registers (u_regs.grant_readback_q[45] on the frozen RTL's routed block,
+# u_regs.aging_limit_q on the closure pass bal3), which an entry below may name for its own crossing.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "whichever register ends a scan chain is seen at that chain's scan_out, which is used in mode shift only and false-pathed in mode func"
+
 [[crossing]]
 scheme = "reset"
 from = ["arb_rst_n", "port_rst_n", "low_rst_n", "hresetn"]
@@ -83,9 +94,3 @@ scheme = "qualified"
 from = ["u_regs.grant_snapshot_q", "u_regs.wait_snapshot_q"]
 reason = "counter snapshot held stable on clk_arb until the synchronized acknowledge, then copied on hclk"
 
-[[crossing]]
-scheme = "other"
-from = ["u_regs.grant_readback_q[45]"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "last register of a scan chain seen at scan_out, which is used in mode shift only and false-pathed in mode func"

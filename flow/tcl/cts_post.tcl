@@ -81,6 +81,20 @@ foreach clock {clk_arb clk_port clk_low} {
   mpa_clock_balance $clock $::env(MPA_CLOCK_BALANCE_SPREAD) 16 BUFx2_ASAP7_75t_SL 4
 }
 
+# scan_mode buffering after the tree
+# The buffer tree that place_repair.tcl builds on scan_mode is built before cts_pre.tcl copies each
+# window's clock gate four times; the copies' test enables then hang on its nets wherever the copies were
+# placed. On the routed closure pass bal3, sign-off read 0.629 ns of slew at those pins against 0.32 ns, and
+# 197 slew misses in all at the slow corner. scan_mode is a constant in both modes, so no repair with the
+# constraints loaded sees it: its case analysis is lifted while repair_design runs, and set again after.
+unset_case_analysis [get_ports scan_mode]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_mode]
+puts "Slew and capacitance after the tree, scan_mode free:"
+unset_case_analysis [get_ports scan_mode]
+report_check_types -max_slew -max_capacitance -violators -digits 1
+set_case_analysis 0 [get_ports scan_mode]
+
 # Clock trunk rule
 # Nets that feed tree buffers and clock gates take double spacing on M4 to M7, so that their routed delay
 # stays near the estimate (on the earlier routed block the window subtrees came out 50 to 90 ps later than

@@ -16,16 +16,17 @@ if {![file exists $source_spef]} {
 set eco_db $::env(ECO_SOURCE)
 source [file join [file dirname [info script]] eco_open.tcl]
 
+# One set of extraction rules serves both corners. The parasitics are read ahead of the constraints,
+# whose port budgets count from the mean clock arrival measured when they are read.
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $source_spef
+}
+
 # Constraints with the tree built. scan_en stays free, as in the flow, so that shift paths into scan
 # inputs get hold repair too.
 set ::clock_tree_built 1
 read_sdc $::env(MPA_SDC)
 set_propagated_clock [all_clocks]
-
-# One set of extraction rules serves both corners.
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $source_spef
-}
 
 eco_report before
 

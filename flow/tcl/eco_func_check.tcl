@@ -7,10 +7,10 @@
 set eco_db $::env(RESULTS_DIR)/5_1_eco_shift.odb
 source [file join [file dirname [info script]] eco_open.tcl]
 
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(MPA_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 eco_report "func, after the shift session"
 
 set listed 0

@@ -7,6 +7,10 @@
 set eco_db $::env(RESULTS_DIR)/5_1_eco.odb
 source [file join [file dirname [info script]] eco_open.tcl]
 
+# The port budgets count from the mean clock arrival, which shift.sdc measures on the built tree (with
+# the global routes' parasitics); without this flag they would count from the ideal clock edge.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
 read_sdc $::env(MPA_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 if {![grt::have_routes]} {

@@ -16,12 +16,24 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "report_stage.tcl needs exactly one corner in CORNERS, got '$corner'"
 }
+# STAGE_MODE shift reads mode shift's constraints (MPA_SHIFT_SDC) in place of the stage's SDC, which is
+# mode func's; that needs the tree, and the parasitics are estimated before the constraints are read,
+# since their port budgets count from the mean clock arrival measured then.
+set mode [expr {[info exists ::env(STAGE_MODE)] ? $::env(STAGE_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "report_stage.tcl: unknown STAGE_MODE '$mode'"
+}
 read_db $::env(RESULTS_DIR)/$stage.odb
-read_sdc $::env(RESULTS_DIR)/$stage.sdc
+if {$mode eq "func"} {
+  read_sdc $::env(RESULTS_DIR)/$stage.sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set stage_number [scan $stage %d]
-if {$stage_number >= 4} {
+if {$mode eq "shift" && $stage_number < 4} {
+  error "report_stage.tcl: mode shift needs the tree (stage 4 on)"
+}
+if {$stage_number >= 4 && $mode eq "func"} {
   set_propagated_clock [all_clocks]
 }
 if {$stage_number >= 5 && [grt::have_routes]} {
@@ -39,19 +51,29 @@ if {$stage_number >= 5 && [grt::have_routes]} {
   set parasitics placement
 }
 
-# Setup at the slow corner, hold at the fast one
-if {$corner eq "slow"} {
-  set delay max
-  set check setup
-} else {
-  set delay min
-  set check hold
+if {$mode eq "shift"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(MPA_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
 }
 
-set clocks {clk_arb clk_port clk_low hclk}
-set report_name $::env(REPORTS_DIR)/stage_timing_${stage}_$corner.rpt
+# Mode func: setup at the slow corner, hold at the fast one. Mode shift: the check that STAGE_CHECK names
+# (setup or hold) at the corner given, since its hold misses from the ports are worst at the slow corner.
+if {$mode eq "shift"} {
+  set check $::env(STAGE_CHECK)
+  if {$check ni {setup hold}} {
+    error "report_stage.tcl: unknown STAGE_CHECK '$check'"
+  }
+} else {
+  set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+}
+set delay [expr {$check eq "setup" ? "max" : "min"}]
+
+set clocks [expr {$mode eq "func" ? {clk_arb clk_port clk_low hclk} : {scan_clk}}]
+set tag [expr {$mode eq "func" ? "${stage}_$corner" : "${stage}_shift_${corner}_$check"}]
+set report_name $::env(REPORTS_DIR)/stage_timing_$tag.rpt
 set report [open $report_name w]
-puts $report "Stage $stage, $check at the $corner corner alone, parasitics from $parasitics\n"
+puts $report "Stage $stage, mode $mode, $check at the $corner corner alone, parasitics from $parasitics\n"
 puts $report [format "%-10s %10s %12s %10s" group "WNS (ps)" "TNS (ns)" failing]
 foreach clock $clocks {
   set worst 0.0
@@ -66,7 +88,7 @@ foreach clock $clocks {
   }
   set line [format "%-10s %10.1f %12.3f %10d" $clock $worst [expr {$total / 1000}] $count]
   puts $report $line
-  puts "Stage timing: $stage $corner $check $line"
+  puts "Stage timing: $stage $mode $corner $check $line"
 }
 
 foreach clock $clocks {
@@ -80,7 +102,7 @@ foreach clock $clocks {
 close $report
 
 report_checks -path_delay $delay -group_path_count 3 -fields {fanout cap slew} -digits 1 \
-  > $::env(REPORTS_DIR)/stage_paths_${stage}_$corner.rpt
-report_clock_skew -[expr {$corner eq "slow" ? "setup" : "hold"}] \
-  > $::env(REPORTS_DIR)/stage_skew_${stage}_$corner.rpt
+  > $::env(REPORTS_DIR)/stage_paths_$tag.rpt
+report_clock_skew -[expr {$check eq "setup" ? "setup" : "hold"}] \
+  > $::env(REPORTS_DIR)/stage_skew_$tag.rpt
 puts "Stage timing reports: $report_name"

@@ -11,7 +11,8 @@ The routed block of the frozen RTL: queue macros in two rows, channel pins on th
 The block is not signed off. The closure pass (RTL of commit 58e92e5, variant `bal3`, flow of commit 1bdacaa) is now routed in detail to the end of the router's schedule: 0 markers after iteration 7, 4 h 46 min on 14 threads, peak 41.9 GB (`make route`, `make route-record`; runs/closure_pass.rst). `signoff run signoff/mpa.toml -D variant=bal3 --only GROUP` on its final database, each group in a folder of its own, at commit b02029a:
 
 - Pass: routing, drc (0 judged markers), lvs (metal traced to pins), ir (1.79% worst drop), clocks (clock pin slew 57.7 ps at TT against 60), placement, macros, grid, power (105.4 mW), size, equiv, rtl, structure, gatesim, and the timing checks corners, parasitics, sdc, constrained, exceptions. Their pending rows are removed.
-- Open (`signoff/pending`): setup -74.4 ps at SS in mode func on 787 endpoints; hold in mode shift from the scan_in ports (-71.4 ps at SS); 197 slew misses on the window clock gates' test enables (scan_mode); crossings at the last scan chain's end (scan_out[15] on hclk registers); the grant rate (97.98%, design review row 19); the hand-off row. The ECO on this routed database (`make eco`) is the next step; no whole `signoff run --record` has been made on it yet.
+- Open (`signoff/pending`): setup -74.4 ps at SS in mode func on 787 endpoints; hold in mode shift from the scan_in ports (-71.4 ps at SS); 197 slew misses on the window clock gates' test enables (scan_mode); crossings at the last scan chain's end (scan_out[15] on hclk registers); the grant rate (97.98%, design review row 19); the hand-off row. No whole `signoff run --record` was made on it, and its routed database was lost with the machine that held the build folder before the ECO ran.
+- In the flow since bal3, for the next pass (variant `c4`), each at the cause that bal3's reports showed: setup repaired at global route to a 70 ps margin, the step to extracted parasitics measured on bal3, and kept in the same-domain hold session; a third hold session after global route in mode shift, with mode func's endpoints under 70 ps of setup slack left out; scan_mode buffered again after the tree, whose clock gate copies hang on it; the crossing entry for the scan outputs takes whichever register ends a chain. None of these is yet seen on a routed block.
 - Own scripts on the final database (`make own-checks FLOW_VARIANT=bal3`): clock report pass (clk_arb skew 43.9 ps and insertion 332.2 ps at SS on extracted parasitics), layout report, scan shift (18 of 18), reset-x (22 of 22) and divider phase (6 of 6) pass.
 - Closed earlier: the function checks on the RTL of commit 58e92e5 (bench 17 of 17 items, coverage, mutants 29 of 30 and 20 of 20 in control), the lock, and the size (110,140 synthesized cells against 120,000). No release has been made.
 
@@ -58,7 +59,7 @@ make ci
 
 `.ci/run` installs what the checks use and calls it. It runs the reference model's case tests, `signoff run signoff/mpa.toml --only lock,design,bench,coverage,mutants`, the bad inputs of the netlist simulations, the route-record reader and the ECO route's reader of pin-access stops on good and bad router logs, the flow through global placement in its own variant with the checks that fail on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply, the placed-design check of the floorplan and scan targets (and its bad input, which must fail), and `signoff run --early` on the placed database in both modes. It took 22 minutes on this machine for commit 396da65 from a clean clone with an empty home, with a detailed route running beside it, most of it synthesis and placement.
 
-Other targets: `make place`, `make cts`, `make grt`, `make route` and `make finish` (the main flow variant by stage, each restarting from the last current database; `make place` includes the timing repair after placement, `make grt` the hold repair in two sessions after global routing, and `make route` runs detailed routing to the end of the router's schedule at the thread count given by `NUM_CORES`), `make route-record` (markers, time and memory of each detailed-route iteration and the marker types by layer, from the router's log; exit 2 while the route runs), `make route-resume` (detailed routing resumed from a routed database), `make eco` (the timing ECO on the routed block, in variant `eco`: repair in mode func, hold repair in mode shift with the endpoints that have less than 60 ps of func setup slack left out, then mode func read again, then the detailed route, run again up to three times where the router stops on a pin without an access point (DRT-1231), with the wires of that pin's net removed), `make place-report` (placed timing per clock), `make stage-timing` (a stage's database, `REPORT_STAGE`, read at one corner alone, `TIMING_CORNER` slow for setup or fast for hold), `make signoff` (the block to GDS, then `signoff run signoff/mpa.toml` in full and the project's own scripts on the final database), `make clock-report`, `make layout-report`, `make scan-shift`, `make reset-x` and `make divider-phase` (the own scripts, each on a database given by `DB=` or `NETSIM_DESIGN=`, with `-cases` targets for their bad inputs), `make handoff` (GDS, a LEF abstract with the reserved M7 tracks open, Liberty per mode and corner in sessions of their own, netlist, DEF, SPEF per corner and both SDCs in build/handoff, from `HANDOFF_STAGE`, then `make handoff-check`; `make handoff-cases` runs its bad views), `make hold-buffer-report` (the endpoints that the hold buffers serve, by pin kind and clocks), `make drop-estimate` (OpenROAD's own drop of a placed block, to compare grids), `make model` (the Murphi models), `make -C model depth-table` (grant rate against window depth), `make -C model check-ports` (grant rate of the bench's workload against the number of check ports and their choice).
+Other targets: `make place`, `make cts`, `make grt`, `make route` and `make finish` (the main flow variant by stage, each restarting from the last current database; `make place` includes the timing repair after placement, `make grt` the setup repair to a margin at global routing and the hold repair in three sessions after it (same-domain paths, divided-clock paths, mode shift), and `make route` runs detailed routing to the end of the router's schedule at the thread count given by `NUM_CORES`), `make route-record` (markers, time and memory of each detailed-route iteration and the marker types by layer, from the router's log; exit 2 while the route runs), `make route-resume` (detailed routing resumed from a routed database), `make eco` (the timing ECO on the routed block, in variant `eco`: repair in mode func, hold repair in mode shift with the endpoints that have less than 60 ps of func setup slack left out, then mode func read again, then the detailed route, run again up to three times where the router stops on a pin without an access point (DRT-1231), with the wires of that pin's net removed), `make place-report` (placed timing per clock), `make stage-timing` (a stage's database, `REPORT_STAGE`, read at one corner alone, `TIMING_CORNER` slow for setup or fast for hold; `STAGE_MODE=shift` reads mode shift's constraints, with `STAGE_CHECK` setup or hold), `make signoff` (the block to GDS, then `signoff run signoff/mpa.toml` in full and the project's own scripts on the final database), `make clock-report`, `make layout-report`, `make scan-shift`, `make reset-x` and `make divider-phase` (the own scripts, each on a database given by `DB=` or `NETSIM_DESIGN=`, with `-cases` targets for their bad inputs), `make handoff` (GDS, a LEF abstract with the reserved M7 tracks open, Liberty per mode and corner in sessions of their own, netlist, DEF, SPEF per corner and both SDCs in build/handoff, from `HANDOFF_STAGE`, then `make handoff-check`; `make handoff-cases` runs its bad views), `make hold-buffer-report` (the endpoints that the hold buffers serve, by pin kind and clocks), `make drop-estimate` (OpenROAD's own drop of a placed block, to compare grids), `make model` (the Murphi models), `make -C model depth-table` (grant rate against window depth), `make -C model check-ports` (grant rate of the bench's workload against the number of check ports and their choice).
 
 The own scripts cover what `signoff` does not measure: skew per domain and per crossing and insertion delay at three corners (`scripts/clock_report.tcl`), the SLVT share, utilization and the M7 reservation against the routed wires (`scripts/layout_report.tcl`), and the scan shift through every chain, the four-state reset check and the divider phase after each reset in netlist simulation (`scripts/netsim/`).
 
