@@ -380,6 +380,61 @@ The routed database and its picture did not survive: the machine that held the b
 replaced before the ECO ran, so runs/route.png still shows the earlier routed block. The next pass
 (below) starts again from synthesis.
 
+Pass c4: the fixes for bal3's sign-off, judged at global route
+================================================================
+
+Variant ``c4`` runs the RTL of commit 58e92e5 from synthesis through ``make grt`` on 8 threads with the
+flow of commit 0550fd1, which answers each class that bal3's sign-off groups showed at its cause:
+
+* **Setup margin at global route.** The repair at global route works to 70 ps of setup slack, the step
+  from global-route to extracted parasitics measured on bal3 (-5.3 ps at global route, -74.4 ps routed),
+  and the same-domain hold session keeps that margin (``MPA_GRT_SETUP_MARGIN``).
+* **Mode shift hold after global route.** A third hold session reads mode shift's constraints with both
+  corners loaded and repairs hold there, with the endpoints that the same-domain session found under 70 ps
+  of setup slack in mode func left out (``MPA_SHIFT_FUNC_GUARD``).
+* **scan_mode after the tree.** The tree stage copies each window's clock gate after scan_mode was
+  buffered at placement, and the copies' test enables took 0.629 ns of slew on bal3. ``cts_post.tcl`` lifts
+  scan_mode's case analysis and runs ``repair_design`` again after the tree.
+* **Crossing entry of the scan outputs.** The hclk tree's chain ends on whichever of its registers the
+  placement puts last, so the entry that named one register went stale. The entry now takes any register
+  that ends a chain (``from = ["*"]``, ``to = ["scan_out"]``, mode func) and stands first among the
+  crossings. ``signoff run --only crossings`` on c4's placed database, through a copy of the configuration
+  that names 3_place.odb: the configuration of commit 3a3439e fails (``scan_out[15] takes
+  u_regs.aging_limit_q`` under the qualified entry, and the old entry matches nothing), the new one passes
+  9 of 9 items, with ``scan_out[15]`` from ``u_regs.aging_limit_q[13]`` (hclk) taken by ``other/*``.
+
+Stages (8 threads)::
+
+    make synth           110,161 cells, as bal3 (same RTL and settings)
+    make place           22.8 min; 12,564 registers in 16 chains, 2 lockup latches
+    make cts             13.9 min; repair_design after the tree with scan_mode free: 7 slew misses,
+                         12 buffers on 7 nets; setup after the tree's repair -0.3 ps (placement parasitics)
+    make grt             78.4 min for the flow's stage: global route 7.4 min, no overflow, 1,271,651 um;
+                         setup repair to the 70 ps margin 58.3 min, from -141.6 ps (3,190 endpoints under
+                         the margin) to +54.5 ps (137 under it), 2,685 cells resized (349 up, 2,336 to
+                         another threshold voltage), 80 buffers, 6 clones; the repair stopped short of
+                         the margin (RSZ-0062)
+    hold, same domain    3,970 buffers, hold -31.8 -> +13.3 ps, setup +52.4 ps before and after;
+                         143 endpoints under 70 ps of setup slack listed for the shift session
+    hold, divided        1,326 buffers, hold -25.9 -> +12.2 ps
+    hold, mode shift     107 endpoints, 93 buffers, hold -80.9 -> +15.0 ps (worst before:
+                         u_regs.wait_count_q[37] SI, bal3's worst routed shift endpoint)
+
+``make stage-timing`` on 5_1_grt, one corner a session: setup in mode func at SS +52.4 ps at worst
+(``bank_event_q[24]`` to ``g_window[10].u_window.row_tag_q[4]``), no failing endpoint in any clock; hold in
+mode func at FF +12.2 ps; hold in mode shift +36.9 ps at SS and +13.2 ps at FF; no slew or capacitance
+miss at either corner with scan_mode's case analysis lifted. ``make clock-report`` on it passes 32 of 33
+items: clk_arb skew 52.4 ps at SS, its insertion 363.0 ps against 350 (bal3 read 364.1 ps at global route
+and 332.2 ps routed, so the routed block decides), clk_port 388.1 ps, every crossing within 71.9 ps.
+``make layout-report`` on it: SLVT 13.6% of the standard cells, utilization 57.2%; the two M7 items fail
+there, since a global-routed database has no routed wires to judge.
+
+The repair at global route is now the longest step before routing (58 minutes against about 10 in bal3),
+and the flow from synthesis to the global-routed database after its three hold sessions took about 2 h 30 min on 8 threads (the grt step with its hold sessions 1 h 44 min). A detailed route of this block takes
+about 4 h 46 min on 14 threads (bal3), and its first three iterations rip up and route every net, so a
+route stopped early and resumed saves little: c4 was not routed in this session, and the route has to
+start at the beginning of a session with the global route at hand.
+
 Variant pb
 ==========
 

@@ -392,6 +392,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - 0 markers after iteration 7 (50,159 / 8,323 / 6,514 / 199 / 4 / 3 / 3 / 0), 4 h 46 min on 14 threads, peak 41.9 GB; sign-off drc 0 judged markers, lvs pass
      - 110,161
      - 211.46 x 158.49
+   * - pass c4: setup margin of 70 ps at global route, hold in mode shift after it, scan_mode buffered after the tree (variant c4)
+     - commit 58e92e5, flow of 0550fd1
+     - global route with its three hold sessions; not routed
+     - +0.052 at global route (one-corner session; no failing endpoint)
+     - 0
+     - 0
+     - met in mode func at FF (+12.2 ps) and in mode shift at SS and FF (+36.9, +13.2 ps)
+     - 0
+     - not routed
+     - 110,161
+     - 211.46 x 158.49
    * - closure pass, port buffers at their pins and a clock input buffer (variant pb, from the I/O placement of bal3)
      - commit 58e92e5, flow of 396da65 with both settings on
      - clock tree; global route stopped for lack of memory

@@ -101,6 +101,14 @@ foreach clock $clocks {
 }
 close $report
 
+# Slew and capacitance misses at this corner, with scan_mode's case analysis lifted as in the repairs,
+# since scan_mode is a constant in both modes and would otherwise not be checked
+unset_case_analysis [get_ports scan_mode]
+puts [format "Stage timing: %s %s %s slew misses %d, capacitance misses %d (scan_mode free)" $stage $mode $corner \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/stage_electrical_$tag.rpt
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
+
 report_checks -path_delay $delay -group_path_count 3 -fields {fanout cap slew} -digits 1 \
   > $::env(REPORTS_DIR)/stage_paths_$tag.rpt
 report_clock_skew -[expr {$check eq "setup" ? "setup" : "hold"}] \

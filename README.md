@@ -12,8 +12,8 @@ The block is not signed off. The closure pass (RTL of commit 58e92e5, variant `b
 
 - Pass: routing, drc (0 judged markers), lvs (metal traced to pins), ir (1.79% worst drop), clocks (clock pin slew 57.7 ps at TT against 60), placement, macros, grid, power (105.4 mW), size, equiv, rtl, structure, gatesim, and the timing checks corners, parasitics, sdc, constrained, exceptions. Their pending rows are removed.
 - Open (`signoff/pending`): setup -74.4 ps at SS in mode func on 787 endpoints; hold in mode shift from the scan_in ports (-71.4 ps at SS); 197 slew misses on the window clock gates' test enables (scan_mode); crossings at the last scan chain's end (scan_out[15] on hclk registers); the grant rate (97.98%, design review row 19); the hand-off row. No whole `signoff run --record` was made on it, and its routed database was lost with the machine that held the build folder before the ECO ran.
-- In the flow since bal3, for the next pass (variant `c4`), each at the cause that bal3's reports showed: setup repaired at global route to a 70 ps margin, the step to extracted parasitics measured on bal3, and kept in the same-domain hold session; a third hold session after global route in mode shift, with mode func's endpoints under 70 ps of setup slack left out; scan_mode buffered again after the tree, whose clock gate copies hang on it; the crossing entry for the scan outputs takes whichever register ends a chain. None of these is yet seen on a routed block.
 - Own scripts on the final database (`make own-checks FLOW_VARIANT=bal3`): clock report pass (clk_arb skew 43.9 ps and insertion 332.2 ps at SS on extracted parasitics), layout report, scan shift (18 of 18), reset-x (22 of 22) and divider phase (6 of 6) pass.
+- In the flow since bal3, each at the cause that bal3's reports showed: setup repaired at global route to a 70 ps margin, the step to extracted parasitics measured on bal3, and kept in the same-domain hold session; a third hold session after global route in mode shift, with mode func's endpoints under 70 ps of setup slack left out; scan_mode buffered again after the tree, whose clock gate copies hang on it; the crossing entry for the scan outputs takes whichever register ends a chain (it passes the crossings check on the placed block, where the old entry fails). The pass with them (variant `c4`, flow of commit 0550fd1) reads at global route, one corner a session: setup +52.4 ps at SS with no failing endpoint, hold met in mode func at FF and in mode shift at SS and FF, no slew or capacitance miss with scan_mode free, and 32 of 33 clock items (clk_arb insertion 363.0 ps against 350, as bal3 before its routed 332.2 ps). It is not routed: a route takes about 4 h 46 min and must start a session (runs/closure_pass.rst).
 - Closed earlier: the function checks on the RTL of commit 58e92e5 (bench 17 of 17 items, coverage, mutants 29 of 30 and 20 of 20 in control), the lock, and the size (110,140 synthesized cells against 120,000). No release has been made.
 
 The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, where a global-route timing report showed one check-port register feeding the window compares of all sixteen queues (design review row 33). The outline fixed at RTL freeze stands in `flow/config.mk`: a core of 211.464 x 158.490 um at (2.16, 2.16) in a die of 215.784 x 162.810 um. Earlier passes and their figures are in runs/.
@@ -27,13 +27,13 @@ The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, 
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit 58e92e5 |
 | cells at synthesis | 1.5 x 80,000 at most | 110,140 | `signoff --only size`, commit 58e92e5 (110,161 in the synthesis report) |
 | placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | met, no failing endpoint after the repair | `make place`, variant `base`, commit a80be8e |
-| setup at SS and hold at FF, propagated clocks | no negative slack | global route: setup -5.3 ps (1 endpoint, open), hold met | `make stage-timing`, variant `bal3`, commit 1bdacaa |
-| skew in each domain | 80 ps at most | global route at SS: clk_arb 53.0, clk_port 41.1, clk_low 43.1, hclk 32.7 ps; within the limit at TT and FF too | `make clock-report`, variant `bal3`, commit 1bdacaa |
-| skew per crossing | 80 ps at most | global route at SS: clk_arb to clk_port 69.0, clk_port to clk_arb 60.8, clk_arb to clk_low 49.0, clk_low to clk_arb 15.0 ps | as above |
-| insertion delay | clk_arb 350 ps, divided clocks 420 ps | global route at SS: clk_arb 364.1 (open), clk_port 387.9, clk_low 376.3 ps; at TT and FF within the limits; the routed figures decide | as above |
-| static IR drop per rail | 2% at most | routed block of the earlier flow: 2.81% VDD, 3.33% VSS (open); current grid rebuilt on that block with M5 straps at 5.4 um: 1.27%, 1.54% (estimates) | `signoff run --record` at commit c3eb3a0; runs/power_grid.rst |
-| routed block, whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, earlier flow (runs/signoff.csv, runs/signoff_and_eco.rst); no routed block of the current RTL yet | `signoff run --record` at commit c3eb3a0 |
-| SLVT share, M7 reservation, divider phase, four-state reset, scan shift | see `signoff/mpa.limits.toml` | passed on the routed block of the earlier flow, not yet run on the closure pass | runs/frozen_rtl_pass.rst |
+| setup at SS and hold at FF, propagated clocks | no negative slack | routed bal3: setup -74.4 ps at SS on 787 endpoints (open), hold in mode func met, mode shift -71.4 ps (open); global route of c4: setup +52.4 ps, hold met in both modes | `signoff --only timing`, variant `bal3`, commit b02029a; `make stage-timing`, variant `c4`, commit 0550fd1 |
+| skew in each domain | 80 ps at most | routed bal3, extracted, at SS: clk_arb 43.9, clk_port 37.9, clk_low 46.0, hclk 30.8 ps; global route of c4: clk_arb 52.4 ps | `make clock-report` on bal3's final database (commit b02029a) and on c4's global route (commit 0550fd1) |
+| skew per crossing | 80 ps at most | global route of c4 at SS: clk_arb to clk_port 71.9, clk_port to clk_arb 63.1, clk_arb to clk_low 48.3, clk_low to clk_arb 14.2 ps; routed bal3 within the limit | as above |
+| insertion delay | clk_arb 350 ps, divided clocks 420 ps | routed bal3 at SS: clk_arb 332.2, clk_port 361.7, clk_low 349.2 ps; global route of c4: clk_arb 363.0 ps (over at that stage, as bal3's 364.1 before routing) | as above |
+| static IR drop per rail | 2% at most | routed bal3: 1.79% worst (12.5 mV), estimate on the typical-only SRAM view | `signoff --only ir` on bal3, commit b02029a |
+| routed block, whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, earlier flow (runs/signoff.csv, runs/signoff_and_eco.rst); the routed bal3 of the current RTL was run by groups only: slack, electrical and crossings failed, all else passed (open) | `signoff run --record` at commit c3eb3a0; `signoff --only GROUP` on bal3 at commit b02029a |
+| SLVT share, M7 reservation, divider phase, four-state reset, scan shift | see `signoff/mpa.limits.toml` | passed on the routed bal3 (scan shift 18 of 18, reset-x 22 of 22, divider phase 6 of 6, layout report); SLVT 13.6% on c4's global route | `make own-checks FLOW_VARIANT=bal3`, commit b02029a; `make layout-report` on c4 |
 
 Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw leaves one survivor, queue 15's idle term in `mpa_queue`, whose credits part can only differ in the first cycle of a drain, while the low-rate domain is still in reset; no check at the ports can see it.
 
