@@ -435,6 +435,26 @@ about 4 h 46 min on 14 threads (bal3), and its first three iterations rip up and
 route stopped early and resumed saves little: c4 was not routed in this session, and the route has to
 start at the beginning of a session with the global route at hand.
 
+Variant c4pb: port buffers at their pins, on c4's flow
+======================================================
+
+Variant ``c4pb`` starts from c4's floorplan and runs ``make place``, ``cts`` and ``grt`` on 6 threads with
+``MPA_PORT_BUFFERS_AT_PINS=1`` on the command line (the setting stays off in the flow), to judge the move
+of port buffers to their pins alone, without the clock input buffer of variant pb. 581 buffers moved, 167
+of them from more than 20 um away. At global route its setup repair ran 30 minutes and stopped at +34.4 ps
+in its own view; after the same-domain hold session (3,831 buffers) ``make stage-timing`` reads setup at SS
++15.1 ps at worst, from the port ``ch0_cmd_ready`` to ``g_window[2].u_window.granted_q[2]``: with its buffer
+at the pin, the long net to the logic now lies behind the buffer inside the block's paths. Mode shift needed
+122 hold buffers (-91.6 ps before), and 28 slew misses remain at SS with scan_mode free, the worst at the
+root mux's select (392.0 ps) and the test enables of windows 14 and 15's clock gate copies (up to 381.0 ps):
+the scan_mode net, too, now starts at its pin. ``make handoff HANDOFF_STAGE=5_1_grt`` on it: the Liberty
+models agree with the full timing run on 17 of 18 items (c4: 14 of 18); the div_ arcs that missed by 12.1
+and 15.4 ps on c4 now agree, and one arc stays just outside the tolerance of 10 ps, ``scan_out[0]``
+clock-to-output fall in mode shift at FF, by 10.0 ps. c4 reads +52.4 ps and no slew miss, so c4 is the pass
+to route, and the hand-off arcs behind far output buffers stay open; moving only the output buffers to their
+pins, which is what the arcs need, would leave the inputs' nets, ch0_cmd_ready's and scan_mode's, as in c4.
+That was not run.
+
 Variant pb
 ==========
 

@@ -403,6 +403,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - not routed
      - 110,161
      - 211.46 x 158.49
+   * - pass c4 with port buffers at their pins (variant c4pb, from c4's floorplan, 6 threads)
+     - commit 58e92e5, flow of 0550fd1 with ``MPA_PORT_BUFFERS_AT_PINS=1``
+     - global route with its three hold sessions; not routed
+     - +0.015 at global route (one-corner session; worst from ch0_cmd_ready)
+     - 0
+     - 0
+     - met in mode func and mode shift (sessions' own figures: +11.4 ps and +15.0 ps)
+     - 0
+     - not routed; 28 slew misses at SS with scan_mode free
+     - 110,161
+     - 211.46 x 158.49
    * - closure pass, port buffers at their pins and a clock input buffer (variant pb, from the I/O placement of bal3)
      - commit 58e92e5, flow of 396da65 with both settings on
      - clock tree; global route stopped for lack of memory
