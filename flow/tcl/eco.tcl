@@ -5,7 +5,8 @@
 # The nets that the repair changed lose their wires and are routed again globally. Writes 5_1_eco.odb of
 # its own flow variant, which route_resume.tcl then routes in detail (make eco).
 #
-# Settings: ECO_SOURCE (database), ECO_SETUP_ITERATIONS (passed to the setup repair as -max_iterations),
+# Settings: ECO_SOURCE (database), ECO_OUTPUT_BUFFERS_AT_PINS and ECO_OUTPUT_BUFFER_MIN_UM (output port
+# buffers moved to their pins, below), ECO_SETUP_ITERATIONS (passed to the setup repair as -max_iterations),
 # ECO_HOLD_BUFFER_PERCENT (cap on the hold buffers), ECO_STOP_AFTER_REPAIR (1: report and stop before
 # routing, for a trial), MPA_ECO_FUNC_GUARD_PS (setup slack below which an endpoint is kept from the hold
 # repair of mode shift, 60 ps unless set).
@@ -37,6 +38,23 @@ if {![grt::have_routes]} {
 eco_snapshot
 remove_fillers
 global_route -start_incremental
+
+# Output port buffers far from their pins (ECO_OUTPUT_BUFFERS_AT_PINS = 1): buffer_ports put a buffer ahead
+# of each output before global placement, and the placer left some of them up to 143 um from their pins
+# (c4's global route), each BUFx2 then driving the whole wire to its pin. The block's timing model lumps
+# that wire into the output arc, where an integrator expects the buffer at the pin (make handoff-check).
+# Each output buffer more than ECO_OUTPUT_BUFFER_MIN_UM (10 um unless set) from the row site nearest its
+# pin moves there, and the repairs below see its nets. Their parasitics stay those read from the routed
+# block until the nets are routed again, as for the repairs' own new nets, so the ECO's sign-off run is
+# what judges the moved paths. Input buffers stay: moved to their pins at placement (variant c4pb), they
+# cost setup at ch0_cmd_ready and slew on scan_mode.
+set ::eco_free {}
+if {[info exists ::env(ECO_OUTPUT_BUFFERS_AT_PINS)] && $::env(ECO_OUTPUT_BUFFERS_AT_PINS) == 1} {
+  source [file join [file dirname [info script]] port_buffer_sites.tcl]
+  set min_um [expr {[info exists ::env(ECO_OUTPUT_BUFFER_MIN_UM)] ? $::env(ECO_OUTPUT_BUFFER_MIN_UM) : 10}]
+  set ::eco_free [port_buffer_moves OUTPUT [expr {round($min_um * [[ord::get_db_block] getDbUnitsPerMicron])}]]
+  puts "ECO output buffers moved: [llength $::eco_free]"
+}
 
 # scan_mode drives the root muxes' selects, the clock gates' test enables and the reset bypasses. It is
 # a constant in both modes, so the flow's repairs saw no slew on it (1.42 ns at sign-off). Its case

@@ -34,7 +34,8 @@ proc eco_snapshot {} {
 }
 
 # Legalization and wires
-# Only new and resized cells move: the others are locked while the placer legalizes. Nets whose pins
+# Only new and resized cells, and those named in ::eco_free (moved on purpose, such as port buffers), move:
+# the others are locked while the placer legalizes. Nets whose pins
 # changed, nets of instances that were resized or moved, and new nets then lose their wires.
 proc eco_legalize {} {
   set block [ord::get_db_block]
@@ -42,6 +43,7 @@ proc eco_legalize {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists ::eco_inst($name)] || [lindex $::eco_inst($name) 0] ne [[$inst getMaster] getName]} continue
+    if {[info exists ::eco_free] && $name in $::eco_free} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
