@@ -116,17 +116,24 @@ route-record-cases:
 finish:
 	$(ORFS) finish
 
-# Timing and electrical ECO on the routed block, in a flow variant of its own: repair in mode func and
-# hold repair in mode shift, global route of the changed nets, detailed route from the routed wires
-# to its end (or ECO_ROUTE_END_ITERATION, iterations from 0), then the flow's fill, final report and GDS
-ECO_WORK := $(FLOW_WORK)/results/asap7/mpa/eco
-ORFS_ECO := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
+# Timing and electrical ECO on the routed block, in a flow variant of its own (ECO_VARIANT, eco unless
+# set): repair in mode func and hold repair in mode shift, global route of the changed nets, detailed
+# route from the routed wires to its end (or ECO_ROUTE_END_ITERATION, iterations from 0), then the flow's
+# fill, final report and GDS. ECO_FROM is the routed database it starts from, the main variant's final
+# one unless set; a second round starts from the first round's (ECO_FROM=build/flow/results/asap7/mpa/eco/6_final.odb
+# ECO_VARIANT=eco2), since the repair sees no parasitics on the nets it makes until they are routed and
+# extracted. ECO_OUTPUT_BUFFERS_AT_PINS=1 also moves far output port buffers to their pins (eco.tcl).
+ECO_VARIANT ?= eco
+ECO_FROM ?= $(FLOW_RESULTS)/6_final.odb
+ECO_WORK := $(FLOW_WORK)/results/asap7/mpa/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/mpa/$(ECO_VARIANT)
+ORFS_ECO := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 eco:
 	mkdir -p $(ECO_WORK)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_WORK)/5_1_grt.sdc
 	rm -f $(ECO_WORK)/5_1_eco.odb $(ECO_WORK)/eco_func_guard.txt
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb
-	@grep "^ECO" $(FLOW_WORK)/logs/asap7/mpa/eco/eco.log
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(abspath $(ECO_FROM))
+	@grep "^ECO" $(ECO_LOGS)/eco.log
 	@test -f $(ECO_WORK)/5_1_eco.odb -a -f $(ECO_WORK)/eco_func_guard.txt || \
 		{ echo "FAIL eco: no 5_1_eco.odb or func guard list, see eco.log"; exit 1; }
 	$(MAKE) --no-print-directory eco-route
@@ -137,13 +144,13 @@ eco-route:
 	rm -f $(ECO_WORK)/5_1_eco_shift.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold \
 		MPA_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
-	@grep "^ECO" $(FLOW_WORK)/logs/asap7/mpa/eco/eco_shift_hold.log
+	@grep "^ECO" $(ECO_LOGS)/eco_shift_hold.log
 	@test -f $(ECO_WORK)/5_1_eco_shift.odb || { echo "FAIL eco: no 5_1_eco_shift.odb, see eco_shift_hold.log"; exit 1; }
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_func_check.tcl RUN_LOG_NAME_STEM=eco_func_check
-	@grep "^ECO" $(FLOW_WORK)/logs/asap7/mpa/eco/eco_func_check.log
-	@grep -q "^ECO func guard: .* endpoints listed" $(FLOW_WORK)/logs/asap7/mpa/eco/eco_func_check.log || \
+	@grep "^ECO" $(ECO_LOGS)/eco_func_check.log
+	@grep -q "^ECO func guard: .* endpoints listed" $(ECO_LOGS)/eco_func_check.log || \
 		{ echo "FAIL eco: the func check did not end, see eco_func_check.log"; exit 1; }
-	python3 scripts/eco_route_retry.py --results $(ECO_WORK) --logs $(FLOW_WORK)/logs/asap7/mpa/eco -- \
+	python3 scripts/eco_route_retry.py --results $(ECO_WORK) --logs $(ECO_LOGS) -- \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/route_resume.tcl ROUTE_SOURCE=5_1_eco_shift.odb \
 		$(if $(ECO_ROUTE_END_ITERATION),ROUTE_RESUME_END_ITERATION=$(ECO_ROUTE_END_ITERATION))
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
