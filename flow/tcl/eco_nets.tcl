@@ -170,3 +170,50 @@ proc eco_apply_func_guard {path} {
   puts "ECO func guard applied: hold dropped on [llength $pins] endpoints in this session"
   return [llength $pins]
 }
+
+# Clock gates in mode shift
+# Mode shift holds scan_mode at 1, and OpenSTA passes no rising edge through a clock gate whose test enable
+# is held at 1: on c4's global route 6,516 of the 12,564 scan registers, those behind the two dividers' and
+# the 64 window clock gates, had no clock arrival in mode shift, so that hold into them went unseen by the
+# flow's repair and reports (7,117 scan inputs, and the data ports into the divided-clock registers), while
+# sign-off times them. Read with the gates free, that global route missed hold in mode shift by 60.6 ps at
+# SS and 44.6 ps at FF (fast_vid_req_data[40] into g_port[4].u_ingress, clocked through the port divider)
+# and by 30.3 ps at a window's scan input, where the flow's own reading had shown +36.9 and +13.2 ps. shift_clock_gates_free, called after shift.sdc is read, moves scan_mode's case analysis from
+# its port to the pins that its buffers and inverters reach, all but the clock gates' test enables, which
+# stay free as in mode func; the root muxes, dividers and reset bypasses still see scan_mode at 1.
+proc shift_clock_gates_free {} {
+  # the net on a port carries the port's name
+  set port_net [get_nets -quiet scan_mode]
+  if {[llength $port_net] != 1} {
+    error "shift_clock_gates_free: no net scan_mode on the port"
+  }
+  set stack [list [list $port_net 1]]
+  set leaves {}
+  set gates 0
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] net value
+    set stack [lrange $stack 0 end-1]
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set ref [get_property $cell ref_name]
+      if {[regexp {^(BUF|HB|INV)} $ref]} {
+        set next [expr {[string match INV* $ref] ? 1 - $value : $value}]
+        foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+          lappend stack [list [get_nets -of_objects $out] $next]
+        }
+      } elseif {[string match ICG* $ref] && [get_property $pin lib_pin_name] eq "SE"} {
+        incr gates
+      } else {
+        lappend leaves [list $pin $value]
+      }
+    }
+  }
+  if {$gates == 0 || [llength $leaves] == 0} {
+    error "shift_clock_gates_free: scan_mode reaches $gates clock gate test enables and [llength $leaves] other pins"
+  }
+  unset_case_analysis [get_ports scan_mode]
+  foreach leaf $leaves {
+    set_case_analysis [lindex $leaf 1] [lindex $leaf 0]
+  }
+  puts "Mode shift: scan_mode's case analysis on [llength $leaves] pins, $gates clock gate test enables left free"
+}

@@ -12,6 +12,8 @@ source [file join [file dirname [info script]] eco_open.tcl]
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(MPA_SHIFT_SDC)
+# the registers behind the clock gates and dividers keep their clock (eco_nets.tcl)
+shift_clock_gates_free
 set_propagated_clock [all_clocks]
 if {![grt::have_routes]} {
   error "the ECO database carries no global route"

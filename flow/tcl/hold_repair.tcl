@@ -47,6 +47,8 @@ if {$phase eq "shift"} {
   estimate_parasitics -global_routing
   set ::clock_tree_built 1
   read_sdc $::env(MPA_SHIFT_SDC)
+  # the registers behind the clock gates and dividers keep their clock (eco_nets.tcl)
+  shift_clock_gates_free
 } else {
   read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 }

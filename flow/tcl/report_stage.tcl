@@ -54,6 +54,9 @@ if {$stage_number >= 5 && [grt::have_routes]} {
 if {$mode eq "shift"} {
   set ::clock_tree_built 1
   read_sdc $::env(MPA_SHIFT_SDC)
+  # the registers behind the clock gates and dividers keep their clock (eco_nets.tcl)
+  source [file join [file dirname [info script]] eco_nets.tcl]
+  shift_clock_gates_free
   set_propagated_clock [all_clocks]
 }
 
