@@ -1,8 +1,14 @@
-# Opening of an ECO session: the flow's settings and libraries, the database $eco_db, the platform's and
+# Opening of an ECO session: the flow's settings and libraries (those of mode shift where eco_gates_open is set), the database $eco_db, the platform's and
 # the project's layer RC, and the ECO procedures (eco_nets.tcl). Sourced at the top of each ECO script.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# a session of mode shift sets eco_gates_open, and reads the clock gates' clock arcs without their
+# condition, as sign-off does (liberty_gates_open.tcl)
+if {[info exists eco_gates_open] && $eco_gates_open} {
+  source [file join [file dirname [info script]] liberty_gates_open.tcl]
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 if {![file exists $eco_db]} {
   error "ECO input missing: $eco_db"
 }

@@ -5,6 +5,7 @@
 # 5_1_eco_shift.odb. Parasitics come from the global routes, since the extracted ones no longer match
 # the nets that the ECO changed.
 set eco_db $::env(RESULTS_DIR)/5_1_eco.odb
+set eco_gates_open 1
 source [file join [file dirname [info script]] eco_open.tcl]
 
 # The port budgets count from the mean clock arrival, which shift.sdc measures on the built tree (with
@@ -12,8 +13,6 @@ source [file join [file dirname [info script]] eco_open.tcl]
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(MPA_SHIFT_SDC)
-# the registers behind the clock gates and dividers keep their clock (eco_nets.tcl)
-shift_clock_gates_free
 set_propagated_clock [all_clocks]
 if {![grt::have_routes]} {
   error "the ECO database carries no global route"

@@ -27,8 +27,13 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set phase $::env(MPA_HOLD_PHASE)
+# mode shift reads the clock gates' clock arcs without their condition, as sign-off does
+if {$phase eq "shift"} {
+  source [file join [file dirname [info script]] liberty_gates_open.tcl]
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 if {$phase eq "same" && $::env(CORNERS) ne "slow fast"} {
   error "hold_repair.tcl: phase same needs CORNERS='slow fast', got '$::env(CORNERS)'"
 } elseif {$phase eq "divided" && $::env(CORNERS) ne "fast"} {
@@ -47,8 +52,6 @@ if {$phase eq "shift"} {
   estimate_parasitics -global_routing
   set ::clock_tree_built 1
   read_sdc $::env(MPA_SHIFT_SDC)
-  # the registers behind the clock gates and dividers keep their clock (eco_nets.tcl)
-  shift_clock_gates_free
 } else {
   read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 }

@@ -9,7 +9,6 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(REPORT_STAGE)
 set corner $::env(CORNERS)
@@ -18,10 +17,16 @@ if {[llength $corner] != 1} {
 }
 # STAGE_MODE shift reads mode shift's constraints (MPA_SHIFT_SDC) in place of the stage's SDC, which is
 # mode func's; that needs the tree, and the parasitics are estimated before the constraints are read,
-# since their port budgets count from the mean clock arrival measured then.
+# since their port budgets count from the mean clock arrival measured then. Mode shift reads the clock
+# gates' clock arcs without their condition, as sign-off does (liberty_gates_open.tcl).
 set mode [expr {[info exists ::env(STAGE_MODE)] ? $::env(STAGE_MODE) : "func"}]
 if {$mode ni {func shift}} {
   error "report_stage.tcl: unknown STAGE_MODE '$mode'"
+}
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] liberty_gates_open.tcl]
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 if {$mode eq "func"} {
@@ -54,9 +59,6 @@ if {$stage_number >= 5 && [grt::have_routes]} {
 if {$mode eq "shift"} {
   set ::clock_tree_built 1
   read_sdc $::env(MPA_SHIFT_SDC)
-  # the registers behind the clock gates and dividers keep their clock (eco_nets.tcl)
-  source [file join [file dirname [info script]] eco_nets.tcl]
-  shift_clock_gates_free
   set_propagated_clock [all_clocks]
 }
 
