@@ -5,7 +5,7 @@
 # in mode shift. On c4's global route 6,516 of the 12,564 scan registers, those behind the two dividers'
 # and the 64 window clock gates, then had no clock in mode shift: hold into them went unseen by the flow's
 # repair and reports, and the port budgets, which count from the mean clock arrival at the registers,
-# # were measured on the other half. Sign-off times that arc without its condition. Read with the condition
+# were measured on the other half. Sign-off times that arc without its condition. Read with the condition
 # taken out, the same global route misses hold in mode shift by 54.5 ps at SS and 41.4 ps at FF (the data
 # ports of the fast request ports into the ingress registers, clocked through the port divider) and by
 # 24.2 ps at a window's scan input, where the flow's own reading had shown +36.9 and +13.2 ps.
