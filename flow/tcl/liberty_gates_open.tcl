@@ -13,7 +13,8 @@
 # This reads the libraries of each corner in CORNERS as the flow's read_liberty.tcl does, with each library
 # that holds ICG cells replaced by a run-time copy in RESULTS_DIR/liberty_gates_open/ from which that
 # condition, and nothing else, is taken out. The sessions of mode shift source it in place of the flow's
-# read_liberty.tcl (hold_repair.tcl, eco_shift_hold.tcl, report_stage.tcl).
+# read_liberty.tcl (hold_repair.tcl, eco_shift_hold.tcl, report_stage.tcl, and the hand-off's views and
+# reference timing of mode shift).
 
 proc gates_open_copy {path folder} {
   if {[file extension $path] eq ".gz"} {
@@ -63,6 +64,11 @@ proc gates_open_copy {path folder} {
   return $copy
 }
 
+# A script that reads its libraries itself (the hand-off's reference timing in OpenSTA) sets
+# gates_open_proc_only and calls gates_open_copy on each.
+if {[info exists gates_open_proc_only] && $gates_open_proc_only} {
+  return
+}
 set gates_open_folder [file join $::env(RESULTS_DIR) liberty_gates_open]
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {

@@ -4,7 +4,14 @@
 
 set corner $::env(REFERENCE_CORNER)
 set mode $::env(REFERENCE_MODE)
+# Mode shift reads the clock gates' clock arcs without their condition, as sign-off does
+# (flow/tcl/liberty_gates_open.tcl), so that the registers behind the gates keep their clock.
+set gates_open_proc_only 1
+source [file join [file dirname [info script]] .. .. flow tcl liberty_gates_open.tcl]
 foreach library $::env([string toupper $corner]_LIB_FILES) {
+  if {$mode eq "shift"} {
+    set library [gates_open_copy $library [file join $::env(RESULTS_DIR) liberty_gates_open]]
+  }
   read_liberty $library
 }
 read_verilog $::env(REFERENCE_NETLIST)

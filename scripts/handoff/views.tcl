@@ -5,13 +5,19 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "views.tcl needs exactly one corner in CORNERS, got '$corner'"
 }
 set mode $::env(HANDOFF_MODE)
+# Mode shift reads the clock gates' clock arcs without their condition, as sign-off does, so that the
+# registers behind the gates keep their clock in the model
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] .. .. flow tcl liberty_gates_open.tcl]
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 set output $::env(HANDOFF_DIR)
 set source_db $::env(HANDOFF_DB)
 set manifest [open $output/views.txt a]
