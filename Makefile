@@ -91,7 +91,7 @@ route-resume:
 # route's log (ROUTE_LOG: another log of the variant, such as the ECO's resumed route). Exit 2 while the
 # route runs or after it stopped early; route-record-cases holds the reader to good and bad logs.
 ROUTE_LOG ?= $(firstword $(wildcard $(FLOW_LOGS)/5_2_route.log) $(FLOW_LOGS)/5_2_route.tmp.log)
-.PHONY: route-record route-record-cases eco-route-cases
+.PHONY: route-record route-record-cases eco-route-cases liberty-gates-cases
 route-record:
 	python3 scripts/route_record.py $(ROUTE_LOG) --all-tables
 
@@ -102,6 +102,15 @@ eco-route-cases:
 		python3 scripts/eco_route_retry.py --parse $$case > /dev/null; got=$$?; \
 		if [ "$$got" != "$$expect" ]; then echo "FAIL eco-route case $$case: exit $$got, expected $$expect"; exit 1; fi; \
 		echo "eco-route case $$(basename $$case): exit $$got as expected"; \
+	done
+
+# The run-time Liberty copies of mode shift (flow/tcl/liberty_gates_open.tcl) on good and bad case files
+liberty-gates-cases:
+	@for case in tests/cases/liberty_gates/*.lib; do \
+		expect=$$(sed -n 's|^/\* expect: \([0-9]\).*|\1|p' $$case); \
+		tclsh tests/cases/liberty_gates/run.tcl $$case $(CURDIR)/build/liberty_gates_cases > /dev/null; got=$$?; \
+		if [ -z "$$expect" ] || [ "$$got" != "$$expect" ]; then echo "FAIL liberty-gates case $$case: exit $$got, expected $$expect"; exit 1; fi; \
+		echo "liberty-gates case $$(basename $$case): exit $$got as expected"; \
 	done
 
 route-record-cases:
@@ -249,6 +258,7 @@ ci:
 	$(MAKE) --no-print-directory netsim-cases
 	$(MAKE) --no-print-directory route-record-cases
 	$(MAKE) --no-print-directory eco-route-cases
+	$(MAKE) --no-print-directory liberty-gates-cases
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/mpa.toml --early $(FLOW_WORK)/results/asap7/mpa/ci/3_3_place_gp.odb --out build/signoff/ci_early
 

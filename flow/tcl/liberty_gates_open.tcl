@@ -39,7 +39,8 @@ proc gates_open_copy {path folder} {
       if {[string match ICG* $cell]} {
         incr gates
       }
-    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+    } elseif {[regexp {^\s*(timing|internal_power|pin|bus|leakage_power)\s*\(} $line]} {
+      # a new group: the condition of a clock arc is that of a timing group's own
       set fall 0
     } elseif {[regexp {^\s*timing_type\s*:\s*combinational_fall\s*;} $line]} {
       set fall 1
