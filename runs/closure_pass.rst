@@ -455,6 +455,36 @@ to route, and the hand-off arcs behind far output buffers stay open; moving only
 pins, which is what the arcs need, would leave the inputs' nets, ch0_cmd_ready's and scan_mode's, as in c4.
 That was not run.
 
+Mode shift: registers behind the clock gates
+============================================
+
+ASAP7's ICG cells give their clock arc (CLK to GCLK, combinational_fall) the condition
+``(ENA) + (!ENA * SE)``, and OpenSTA passes no edge through it where SE is held at 1, as scan_mode holds
+it in mode shift. Sign-off reads run-time copies of the sequential libraries without that condition, so it
+times those registers; the flow read the kit's libraries. A one-corner session on c4's global route with
+mode shift's constraints (global-route parasitics, the flow's reading) found 6,516 of the 12,564 scan
+registers without a clock arrival, those behind the two dividers' gates and the 64 window clock gate
+copies, and 7,117 scan inputs without a hold check. The hold session of mode shift after global route,
+the ECO's session of mode shift and ``make stage-timing STAGE_MODE=shift`` therefore left those paths
+unrepaired and unreported, and the port budgets of mode shift, which count from the mean clock arrival at
+the registers, were measured on the other half.
+
+The same session with the condition taken out of the clock arcs (``flow/tcl/liberty_gates_open.tcl``)
+times all 12,564 scan inputs and reads, on the same database::
+
+    corner   hold in mode shift, worst            where
+    SS       -54.5 ps (flow's reading +36.9)      fast_vid_req_data[40] to g_port[4].u_ingress.held_entry[30]
+    FF       -41.4 ps (flow's reading +13.2)      fast port data to g_port[0].u_ingress.held_entry[31]
+    SS / FF  -24.2 / -19.6 ps at a scan input     g_window[15].u_window.candidate[79] SI (2 scan inputs)
+
+The ingress registers are clocked through the port divider, which scan_mode holds open in mode shift, so
+their clock arrives well after the mean clock arrival from which the input budgets count. The
+three sessions of mode shift (hold repair after global route, the ECO's shift session, stage timing) and
+the hand-off's shift models and their reference timing now read such copies of the libraries, made at run
+time in the variant's results folder; ``make liberty-gates-cases`` holds the copy to a good and a bad case
+file (a clock arc with another condition stops it). c4 was routed from the global route made before this
+change, so its hold in mode shift is the ECO's to repair.
+
 Variant pb
 ==========
 
