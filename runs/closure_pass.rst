@@ -455,6 +455,54 @@ to route, and the hand-off arcs behind far output buffers stay open; moving only
 pins, which is what the arcs need, would leave the inputs' nets, ch0_cmd_ready's and scan_mode's, as in c4.
 That was not run.
 
+Pass c4 routed
+==============
+
+``make route FLOW_VARIANT=c4 NUM_CORES=14`` ran from c4's global route (after its three hold sessions),
+alone on the machine but for short side sessions, then ``make finish``. ``make route-record``::
+
+      pin access                   0:05:38
+      iteration   kind              markers    elapsed
+              0   optimization       50754    0:56:36
+              1   optimization        8577    1:33:32
+              2   optimization        6576    1:01:11
+              3   optimization         173    0:35:27
+              4   optimization          20    0:04:56
+         5 - 20   guides / stubborn  3 to 1    about 1 min each
+             21   stubborn tiles         0    0:01:18
+      total 4:35:16 in the listed stages (the make step 4:37:51); peak 42.3 GB
+
+After iteration 3 the 173 markers were 66 line-end keep-outs (45 on M2), 36 metal spacing and 33 shorts;
+the last two markers took sixteen repair iterations of about a minute each. ``make finish`` took 10
+minutes. runs/route.png is the flow's picture of this routed block, scaled down.
+
+Sign-off groups on c4's final database, ``signoff run signoff/mpa.toml -D variant=c4 --only GROUP --out
+build/signoff/c4_GROUP``, each group in a folder of its own, at commit a066b0e for checks and constraints
+(logic and gatesim again after the change below):
+
+* Pass: placement, grid, macros, power (105.5 mW), ir (1.82% VDD, 1.75% VSS, at most 2%; estimates on the
+  typical-only macro view), routing (0 violations, 0 opens, 0 shorts), drc (3 of 3; 32,054 markers in 15
+  rules that stock blocks break too, not judged; the deck ran on 75 of 374 windows), lvs (7 of 7), size,
+  structure, equiv, rtl, gatesim (24 of 24), corners, parasitics. Antenna not applicable.
+* crossings: 9 of 10 items pass; the crossing of the scan outputs is taken by ``other/*`` (1 crossing), and
+  the tenth item fails only because nothing fails under the pending row ``mpa:crossings`` any more, so the
+  row is removed.
+* The first logic and gatesim runs stopped with an error: the configuration named the synthesized netlist
+  of variant base, which the replaced machine no longer held. ``[files] synth`` now follows
+  ``synth_variant`` (the layout's variant unless given, so that the ECO's run names c4's synthesis).
+* Timing: see the table below.
+
+Own scripts on the final database (``make -k own-checks FLOW_VARIANT=c4``): all pass. Clock report on
+extracted parasitics: clk_arb skew 44.9 ps and insertion 331.1 ps at SS (41.1 / 255.9 at TT, 39.3 / 215.7
+at FF), clk_port 38.2 / 360.5 ps, clk_low 43.6 / 345.8 ps, hclk skew 29.7 ps, crossings 10.9 to 67.2 ps at
+SS. Layout report: SLVT 13.6% of the standard cells, nothing on the 1,124 reserved M7 tracks or above M7.
+Scan shift 18 of 18 (16 chains, 12,564 registers), reset-x 22 of 22, divider phase 6 of 6.
+
+``make handoff FLOW_VARIANT=c4`` (flow of commit a066b0e): files with the GDS, ports and M7 checks pass;
+the Liberty models agree with full timing on 16 of 18 items. Outside the tolerance (10 ps or 2%):
+``div_low_phase[1]`` clock-to-output at FF in mode func, model 315.1 ps against 329.1 ps, whose output
+buffer sits 139 um from its pin, and ``scan_out[0]`` at FF in mode shift, 366.1 against 377.4 ps.
+
 Mode shift: registers behind the clock gates
 ============================================
 

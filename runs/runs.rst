@@ -394,13 +394,13 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - 211.46 x 158.49
    * - pass c4: setup margin of 70 ps at global route, hold in mode shift after it, scan_mode buffered after the tree (variant c4)
      - commit 58e92e5, flow of 0550fd1
-     - global route with its three hold sessions; not routed
-     - +0.052 at global route (one-corner session; no failing endpoint)
+     - routed in detail to the end of the router's schedule, finish and GDS (``make route NUM_CORES=14``, ``make finish``); sign-off groups at commit a066b0e
+     - +0.052 at global route (one-corner session); -0.0091 on the routed block at SS (``signoff --only timing``, extracted), met at TT and FF
+     - 0 at global route; routed: see runs/closure_pass.rst
+     - 0 at global route; routed: see runs/closure_pass.rst
+     - met in mode func at every corner (FF +4.2 ps); mode shift -58.4 ps at SS from the fast ports' data into the ingress registers
      - 0
-     - 0
-     - met in mode func at FF (+12.2 ps) and in mode shift at SS and FF (+36.9, +13.2 ps)
-     - 0
-     - not routed
+     - 0 markers after iteration 21 (50,754 / 8,577 / 6,576 / 173 / 20 / then 3 to 1), 4 h 38 min on 14 threads, peak 42.3 GB; sign-off routing, drc, lvs pass
      - 110,161
      - 211.46 x 158.49
    * - pass c4 with port buffers at their pins (variant c4pb, from c4's floorplan, 6 threads)

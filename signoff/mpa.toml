@@ -3,12 +3,14 @@ design = "design.json"
 # about 125,000 placed cells: every tool gets four times its default time
 patience = 4
 
-# flow variant of the layout: base, or eco for the ECO on the routed base
+# flow variant of the layout (base, c4, or eco for the ECO on a routed variant), and the variant whose
+# synthesis it started from (the ECO has none of its own): -D variant=eco -D synth_variant=c4
 [vars]
 variant = "base"
+synth_variant = "$variant"
 
 [files]
-synth = "build/flow/results/asap7/mpa/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/mpa/$synth_variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/mpa/$variant/6_final.odb"
 gds = "build/flow/results/asap7/mpa/$variant/6_final.gds"
 

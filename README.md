@@ -4,17 +4,15 @@ Daegura-MPA is the multi-port memory-request arbiter of the application processo
 
 ![routed block](runs/route.png)
 
-The routed block of the frozen RTL: queue macros in two rows, channel pins on the south edge, fast ports on the north edge, low-rate ports, registers and scan on the west edge. The flow's own picture from `make finish`, scaled down.
+The routed closure pass c4: queue macros in two rows, channel pins on the south edge, fast ports on the north edge, low-rate ports, registers and scan on the west edge. The flow's own picture from `make finish`, scaled down.
 
 ## Status
 
-The block is not signed off. The closure pass (RTL of commit 58e92e5, variant `bal3`, flow of commit 1bdacaa) is now routed in detail to the end of the router's schedule: 0 markers after iteration 7, 4 h 46 min on 14 threads, peak 41.9 GB (`make route`, `make route-record`; runs/closure_pass.rst). `signoff run signoff/mpa.toml -D variant=bal3 --only GROUP` on its final database, each group in a folder of its own, at commit b02029a:
+The block is not signed off, and no release has been made. Figures below are from the routed closure pass c4 (RTL of commit 58e92e5, flow of commit 0550fd1, `make route NUM_CORES=14`, 0 router markers after 4 h 38 min, peak 42.3 GB) and `signoff run signoff/mpa.toml -D variant=c4 --only GROUP` on its final database at commit a066b0e for checks and constraints (runs/closure_pass.rst). No whole `signoff run --record` has been made on it.
 
-- Pass: routing, drc (0 judged markers), lvs (metal traced to pins), ir (1.79% worst drop), clocks (clock pin slew 57.7 ps at TT against 60), placement, macros, grid, power (105.4 mW), size, equiv, rtl, structure, gatesim, and the timing checks corners, parasitics, sdc, constrained, exceptions. Their pending rows are removed.
-- Open (`signoff/pending`): setup -74.4 ps at SS in mode func on 787 endpoints; hold in mode shift from the scan_in ports (-71.4 ps at SS); 197 slew misses on the window clock gates' test enables (scan_mode); crossings at the last scan chain's end (scan_out[15] on hclk registers); the grant rate (97.98%, design review row 19); the hand-off row. No whole `signoff run --record` was made on it, and its routed database was lost with the machine that held the build folder before the ECO ran.
-- Own scripts on the final database (`make own-checks FLOW_VARIANT=bal3`): clock report pass (clk_arb skew 43.9 ps and insertion 332.2 ps at SS on extracted parasitics), layout report, scan shift (18 of 18), reset-x (22 of 22) and divider phase (6 of 6) pass.
-- In the flow since bal3, each at the cause that bal3's reports showed: setup repaired at global route to a 70 ps margin, the step to extracted parasitics measured on bal3, and kept in the same-domain hold session; a third hold session after global route in mode shift, with mode func's endpoints under 70 ps of setup slack left out; scan_mode buffered again after the tree, whose clock gate copies hang on it; the crossing entry for the scan outputs takes whichever register ends a chain (it passes the crossings check on the placed block, where the old entry fails). The pass with them (variant `c4`, flow of commit 0550fd1) reads at global route, one corner a session: setup +52.4 ps at SS with no failing endpoint, hold met in mode func at FF and in mode shift at SS and FF, no slew or capacitance miss with scan_mode free, and 32 of 33 clock items (clk_arb insertion 363.0 ps against 350, as bal3 before its routed 332.2 ps). It is not routed: a route takes about 4 h 46 min and must start a session (runs/closure_pass.rst).
-- Closed earlier: the function checks on the RTL of commit 58e92e5 (bench 17 of 17 items, coverage, mutants 29 of 30 and 20 of 20 in control), the lock, and the size (110,140 synthesized cells against 120,000). No release has been made.
+- Closed on c4: routing (0 violations, opens, shorts), drc, lvs, ir (1.82% worst, estimate on the typical-only macro view), power (105.5 mW), placement, grid, macros, size, structure, equiv, rtl, gatesim, crossings, corners, parasitics; the own scripts (`make own-checks FLOW_VARIANT=c4`): clock report (clk_arb skew 44.9 ps, insertion 331.1 ps at SS), layout report (SLVT 13.6%, M7 reservation), scan shift 18 of 18, reset-x 22 of 22, divider phase 6 of 6. Closed at commit 58e92e5: bench, coverage, mutants, the lock.
+- Open (`signoff/pending`): setup in mode func -9.1 ps at SS; hold in mode shift -58.4 ps at SS from the fast ports' data into the ingress registers, which the flow's shift sessions could not time (OpenSTA passes no edge through a clock gate whose test enable is held at 1; the flow now reads those arcs as sign-off does); slew misses on the scan_mode net (0.383 ns against 0.32 at the root mux select); the hand-off views (16 of 18 Liberty items); the grant rate (97.98%, design review row 19). The ECO on c4's routed database (`make eco`) is the next step.
+- Timing-group figures not listed here were not complete when this was written; the pending rows give what the group's reports showed.
 
 The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, where a global-route timing report showed one check-port register feeding the window compares of all sixteen queues (design review row 33). The outline fixed at RTL freeze stands in `flow/config.mk`: a core of 211.464 x 158.490 um at (2.16, 2.16) in a die of 215.784 x 162.810 um. Earlier passes and their figures are in runs/.
 
@@ -27,13 +25,13 @@ The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, 
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit 58e92e5 |
 | cells at synthesis | 1.5 x 80,000 at most | 110,140 | `signoff --only size`, commit 58e92e5 (110,161 in the synthesis report) |
 | placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | met, no failing endpoint after the repair | `make place`, variant `base`, commit a80be8e |
-| setup at SS and hold at FF, propagated clocks | no negative slack | routed bal3: setup -74.4 ps at SS on 787 endpoints (open), hold in mode func met, mode shift -71.4 ps (open); global route of c4: setup +52.4 ps, hold met in both modes | `signoff --only timing`, variant `bal3`, commit b02029a; `make stage-timing`, variant `c4`, commit 0550fd1 |
-| skew in each domain | 80 ps at most | routed bal3, extracted, at SS: clk_arb 43.9, clk_port 37.9, clk_low 46.0, hclk 30.8 ps; global route of c4: clk_arb 52.4 ps | `make clock-report` on bal3's final database (commit b02029a) and on c4's global route (commit 0550fd1) |
-| skew per crossing | 80 ps at most | global route of c4 at SS: clk_arb to clk_port 71.9, clk_port to clk_arb 63.1, clk_arb to clk_low 48.3, clk_low to clk_arb 14.2 ps; routed bal3 within the limit | as above |
-| insertion delay | clk_arb 350 ps, divided clocks 420 ps | routed bal3 at SS: clk_arb 332.2, clk_port 361.7, clk_low 349.2 ps; global route of c4: clk_arb 363.0 ps (over at that stage, as bal3's 364.1 before routing) | as above |
-| static IR drop per rail | 2% at most | routed bal3: 1.79% worst (12.5 mV), estimate on the typical-only SRAM view | `signoff --only ir` on bal3, commit b02029a |
-| routed block, whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, earlier flow (runs/signoff.csv, runs/signoff_and_eco.rst); the routed bal3 of the current RTL was run by groups only: slack, electrical and crossings failed, all else passed (open) | `signoff run --record` at commit c3eb3a0; `signoff --only GROUP` on bal3 at commit b02029a |
-| SLVT share, M7 reservation, divider phase, four-state reset, scan shift | see `signoff/mpa.limits.toml` | passed on the routed bal3 (scan shift 18 of 18, reset-x 22 of 22, divider phase 6 of 6, layout report); SLVT 13.6% on c4's global route | `make own-checks FLOW_VARIANT=bal3`, commit b02029a; `make layout-report` on c4 |
+| setup at SS and hold at FF, propagated clocks | no negative slack | routed c4: setup -9.1 ps at SS in mode func (open), met at TT and FF; hold in mode func met at every corner (FF +4.2 ps); mode shift -58.4 ps at SS, -47.0 ps at TT and FF (open) | worst slacks of the reports of `signoff --only timing`, variant `c4`, commit a066b0e |
+| skew in each domain | 80 ps at most | routed c4, extracted, at SS: clk_arb 44.9, clk_port 38.2, clk_low 43.6, hclk 29.7 ps | `make clock-report` on c4's final database, commit a066b0e |
+| skew per crossing | 80 ps at most | routed c4 at SS: clk_arb to clk_port 67.2, clk_port to clk_arb 55.6, clk_arb to clk_low 39.9, clk_low to clk_arb 10.9 ps | as above |
+| insertion delay | clk_arb 350 ps, divided clocks 420 ps | routed c4 at SS: clk_arb 331.1, clk_port 360.5, clk_low 345.8 ps | as above |
+| static IR drop per rail | 2% at most | routed c4: 1.82% VDD, 1.75% VSS (12.8 mV), estimate on the typical-only SRAM view | `signoff --only layout` on c4, commit a066b0e |
+| routed block, whole `signoff run` | SIGNOFF PASS | not made on c4; by groups: slack and electrical fail, all else that ran passes (open); the last whole run (earlier flow, commit c3eb3a0) ended SIGNOFF FAIL | `signoff --only GROUP` on c4, commit a066b0e; runs/signoff.csv |
+| SLVT share, M7 reservation, divider phase, four-state reset, scan shift | see `signoff/mpa.limits.toml` | passed on the routed c4: SLVT 13.6%, no signal wire on the reserved M7 tracks, divider phase 6 of 6, reset-x 22 of 22, scan shift 18 of 18 | `make own-checks FLOW_VARIANT=c4`, commit a066b0e |
 
 Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw leaves one survivor, queue 15's idle term in `mpa_queue`, whose credits part can only differ in the first cycle of a drain, while the low-rate domain is still in reset; no check at the ports can see it.
 
