@@ -490,7 +490,14 @@ build/signoff/c4_GROUP``, each group in a folder of its own, at commit a066b0e f
 * The first logic and gatesim runs stopped with an error: the configuration named the synthesized netlist
   of variant base, which the replaced machine no longer held. ``[files] synth`` now follows
   ``synth_variant`` (the layout's variant unless given, so that the ECO's run names c4's synthesis).
-* Timing: see the table below.
+* Timing (worst slacks of the group's reports; the group's own verdict had not been written when this
+  session had to end, so its item counts are not recorded here): setup in mode func -9.1 ps at SS
+  (+195.5 at TT, +278.0 at FF; at global route +52.4, a step of 61.5 ps), hold in mode func met at every
+  corner (+26.6 SS, +15.2 TT, +4.2 FF); mode shift hold -58.4 ps at SS, -47.0 at TT and FF, from
+  ``fast_dsp_req_data`` into ``g_port[5].u_ingress.held_entry`` (see "Mode shift: registers behind the clock
+  gates" below: the flow could not time these paths); slew misses at SS on the scan_mode net, worst at the
+  clk_arb root mux's select (0.383 ns against 0.32) and the window clock gates' test enables (0.381 ns), no
+  capacitance miss.
 
 Own scripts on the final database (``make -k own-checks FLOW_VARIANT=c4``): all pass. Clock report on
 extracted parasitics: clk_arb skew 44.9 ps and insertion 331.1 ps at SS (41.1 / 255.9 at TT, 39.3 / 215.7
