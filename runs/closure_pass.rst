@@ -490,8 +490,9 @@ build/signoff/c4_GROUP``, each group in a folder of its own, at commit a066b0e f
 * The first logic and gatesim runs stopped with an error: the configuration named the synthesized netlist
   of variant base, which the replaced machine no longer held. ``[files] synth`` now follows
   ``synth_variant`` (the layout's variant unless given, so that the ECO's run names c4's synthesis).
-* Timing (worst slacks of the group's reports; the group's own verdict had not been written when this
-  session had to end, so its item counts are not recorded here): setup in mode func -9.1 ps at SS
+* Timing (worst slacks of the group's reports; the group was stopped at 57 minutes, before its verdict, for the
+  session's end, so its item counts and the clocks, electrical, sdc, constrained and exceptions verdicts
+  are not recorded here; parasitics and corners had passed): setup in mode func -9.1 ps at SS
   (+195.5 at TT, +278.0 at FF; at global route +52.4, a step of 61.5 ps), hold in mode func met at every
   corner (+26.6 SS, +15.2 TT, +4.2 FF); mode shift hold -58.4 ps at SS, -47.0 at TT and FF, from
   ``fast_dsp_req_data`` into ``g_port[5].u_ingress.held_entry`` (see "Mode shift: registers behind the clock
