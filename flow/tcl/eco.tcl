@@ -6,8 +6,8 @@
 # its own flow variant, which route_resume.tcl then routes in detail (make eco).
 #
 # Settings: ECO_SOURCE (database), ECO_OUTPUT_BUFFERS_AT_PINS and ECO_OUTPUT_BUFFER_MIN_UM (output port
-# buffers moved to their pins, below), ECO_SETUP_ITERATIONS (passed to the setup repair as -max_iterations),
-# ECO_HOLD_BUFFER_PERCENT (cap on the hold buffers), ECO_STOP_AFTER_REPAIR (1: report and stop before
+# buffers moved to their pins, below), ECO_SLEW_MARGIN (percent, for repair_design), ECO_SETUP_ITERATIONS
+# (passed to the setup repair as -max_iterations), ECO_HOLD_BUFFER_PERCENT (cap on the hold buffers), ECO_STOP_AFTER_REPAIR (1: report and stop before
 # routing, for a trial), MPA_ECO_FUNC_GUARD_PS (setup slack below which an endpoint is kept from the hold
 # repair of mode shift, 60 ps unless set).
 set source_spef "[file rootname $::env(ECO_SOURCE)].spef"
@@ -59,8 +59,12 @@ if {[info exists ::env(ECO_OUTPUT_BUFFERS_AT_PINS)] && $::env(ECO_OUTPUT_BUFFERS
 # scan_mode drives the root muxes' selects, the clock gates' test enables and the reset bypasses. It is
 # a constant in both modes, so the flow's repairs saw no slew on it (1.42 ns at sign-off). Its case
 # analysis is lifted while repair_design buffers it, and the constraints are read again afterwards.
+# The repair after the tree left scan_mode within its limit at global route, and c4's routed wires took
+# it to 0.383 ns against 0.32 at the root mux select: the new buffers' nets are judged on estimates until
+# they are routed, so the repair keeps a slew margin (ECO_SLEW_MARGIN percent, 10 unless set).
 unset_case_analysis [get_ports scan_mode]
-log_cmd repair_design -verbose
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+log_cmd repair_design -slew_margin $slew_margin -verbose
 read_sdc $::env(MPA_SDC)
 set_propagated_clock [all_clocks]
 eco_report "after repair_design"

@@ -6,18 +6,19 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  error "views.tcl needs exactly one corner in CORNERS, got '$corner'"
+if {[llength $::env(CORNERS)] != 1} {
+  error "views.tcl needs exactly one corner in CORNERS, got '$::env(CORNERS)'"
 }
 set mode $::env(HANDOFF_MODE)
 # Mode shift reads the clock gates' clock arcs without their condition, as sign-off does, so that the
-# registers behind the gates keep their clock in the model
+# registers behind the gates keep their clock in the model. Both readers loop over a variable named
+# corner and unset it, so the corner is set after them.
 if {$mode eq "shift"} {
   source [file join [file dirname [info script]] .. .. flow tcl liberty_gates_open.tcl]
 } else {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
 }
+set corner $::env(CORNERS)
 set output $::env(HANDOFF_DIR)
 set source_db $::env(HANDOFF_DB)
 set manifest [open $output/views.txt a]
