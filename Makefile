@@ -131,9 +131,10 @@ finish:
 # fill, final report and GDS. ECO_FROM is the routed database it starts from, the main variant's final
 # one unless set; a second round starts from the first round's (ECO_FROM=build/flow/results/asap7/mpa/eco/6_final.odb
 # ECO_VARIANT=eco2), since the repair sees no parasitics on the nets it makes until they are routed and
-# extracted. ECO_OUTPUT_BUFFERS_AT_PINS=1 also moves far output port buffers to their pins (eco.tcl).
+# extracted. ECO_OUTPUT_BUFFERS_AT_PINS (1 unless set to 0) moves far output port buffers to their pins (eco.tcl).
 ECO_VARIANT ?= eco
 ECO_FROM ?= $(FLOW_RESULTS)/6_final.odb
+ECO_OUTPUT_BUFFERS_AT_PINS ?= 1
 ECO_WORK := $(FLOW_WORK)/results/asap7/mpa/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/mpa/$(ECO_VARIANT)
 ORFS_ECO := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
@@ -141,7 +142,8 @@ eco:
 	mkdir -p $(ECO_WORK)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_WORK)/5_1_grt.sdc
 	rm -f $(ECO_WORK)/5_1_eco.odb $(ECO_WORK)/eco_func_guard.txt
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(abspath $(ECO_FROM))
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(abspath $(ECO_FROM)) \
+		ECO_OUTPUT_BUFFERS_AT_PINS=$(ECO_OUTPUT_BUFFERS_AT_PINS)
 	@grep "^ECO" $(ECO_LOGS)/eco.log
 	@test -f $(ECO_WORK)/5_1_eco.odb -a -f $(ECO_WORK)/eco_func_guard.txt || \
 		{ echo "FAIL eco: no 5_1_eco.odb or func guard list, see eco.log"; exit 1; }
@@ -340,14 +342,19 @@ layout-report:
 layout-report-cases:
 	$(call report_cases,layout_report,$(DB))
 
-# Sign-off: the block from this checkout to GDS, the sign-off command in full, and the project's own
-# scripts on the final database. Each part runs even when an earlier one fails, and the target fails if
-# any did.
+# Sign-off: the block from this checkout to GDS, the timing ECO on the routed block (variant
+# ECO_VARIANT), the sign-off command in full on the ECO's database with the main variant's synthesized
+# netlist, and the project's own scripts on that database. Each part after the ECO runs even when an
+# earlier one fails, and the target fails if any did. SIGNOFF_RECORD=1 writes the run's figures to
+# runs/signoff.csv.
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
 .PHONY: signoff own-checks
 signoff: finish
-	-signoff run signoff/mpa.toml -D variant=$(FLOW_VARIANT) --out build/signoff/mpa; echo $$? > build/signoff/mpa.status
-	-$(MAKE) --no-print-directory -k own-checks; echo $$? > build/signoff/own.status
+	$(MAKE) --no-print-directory eco
+	@mkdir -p build/signoff
+	-signoff run signoff/mpa.toml -D variant=$(ECO_VARIANT) -D synth_variant=$(FLOW_VARIANT) \
+		$(if $(filter 1,$(SIGNOFF_RECORD)),--record) --out build/signoff/mpa; echo $$? > build/signoff/mpa.status
+	-$(MAKE) --no-print-directory -k own-checks FLOW_VARIANT=$(ECO_VARIANT); echo $$? > build/signoff/own.status
 	@test "$$(cat build/signoff/mpa.status)" = 0 && test "$$(cat build/signoff/own.status)" = 0
 
 own-checks: own-clock-report own-layout-report own-scan-shift own-reset-x own-divider-phase
