@@ -4,7 +4,7 @@ Daegura-MPA integration
 
 Daegura-MPA (module ``mpa``) is a flat ASAP7 block of 215.784 by 162.810 um. It takes memory requests from eight SoC masters and issues them at 850 MHz as commands to two LPDDR5X channel back-ends. The SoC places two instances, each with its two back-ends abutting its south edge, and routes its CPU-to-GPU buses over them on M7 tracks that the block leaves free. These notes give what the chip team needs to place, connect, clock, reset, power and test an instance. The protocol at the ports is specified in the interface document, and the notes repeat only what integration needs.
 
-The block is not signed off. Its RTL was frozen at commit 4e8f625 and changed once since, for timing, at commit 58e92e5 (register copies in the check unit). The figures below come from the routed block of the frozen RTL (commit d4f45d8), from the first whole sign-off run on it (runs/signoff_and_eco.rst), from the current flow's build up to global routing (runs/current_flow_pass.rst), and from the routed closure pass bal3 (runs/closure_pass.rst), as each place says. Pin positions, chain order, timing and drop figures will all move with closure. The views of release 1.0 (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the two SDC files) come from the database that closure signs off, and no view has yet been written from a signed-off database.
+The block is not signed off. Its RTL was frozen at commit 4e8f625 and changed once since, for timing, at commit 58e92e5 (register copies in the check unit). The figures below come from the routed block of the frozen RTL (commit d4f45d8), from the first whole sign-off run on it (runs/signoff_and_eco.rst), from the current flow's build up to global routing (runs/current_flow_pass.rst), and from the routed closure passes bal3 and c4 (runs/closure_pass.rst), as each place says. Pin positions, chain order, timing and drop figures will all move with closure. The views of release 1.0 (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the two SDC files) come from the database that closure signs off, and no view has yet been written from a signed-off database.
 
 Ports and budgets
 =================
@@ -279,7 +279,7 @@ The power pins of the block are the M8 and M9 straps of its grid (``flow/tcl/pdn
 
 The top connects to the M9 pins. The sign-off drop analysis feeds each net at its pins on their highest layer, which assumes all M9 pins held at the supply, and the drop in the top grid up to the pins adds to its figures. The M8 pairs stand three times as dense as the M9 ones so that current from M8 runs only a short way along the thin M7 pairs before it reaches M6 (the plan, section Floorplan).
 
-The specification limits static drop to 2% per rail. The routed closure pass bal3, on the grid now in the flow, dropped 1.79% (12.5 mV) at worst in the sign-off analysis, at 105.4 mW for the block of which 78.8 mW in the queue macros (runs/closure_pass.rst); these are estimates, since the macro power rests on the typical-only SRAM view. The earlier routed block, on the old grid, dropped 2.81% on VDD and 3.33% on VSS, both worst at queue 10's macro (runs/signoff_and_eco.rst). A grid with M8 pairs at 7.2 um instead of 21.6 um, M5 straps at 1.8 um over each queue macro and at 5.4 um in the core read 1.27% on VDD and 1.54% on VSS when rebuilt on that routed block, and 1.08% and 1.13% at the worst standard cell (runs/power_grid.rst); the flow now keeps the core's M5 straps at the platform's 10.8 um. The analysis counts up to 5.07 mW for a queue macro (queue 10: 3.57 mW from its view and the 1.5 mW that the specification adds), and 78.8 mW for the 16 macros out of 100.6 mW for the whole block in the workload of the testbench. These are estimates. The macro power rests on the typical-only view of the queue SRAM, and the rebuilt grid was read with signal wires routed around the old one.
+The specification limits static drop to 2% per rail. The routed closure pass c4, on the grid now in the flow, dropped 1.82% on VDD and 1.75% on VSS at worst in the sign-off analysis, at 105.5 mW for the block; bal3, on the same grid, dropped 1.79% (12.5 mV) at 105.4 mW, of which 78.8 mW in the queue macros (runs/closure_pass.rst); these are estimates, since the macro power rests on the typical-only SRAM view. The earlier routed block, on the old grid, dropped 2.81% on VDD and 3.33% on VSS, both worst at queue 10's macro (runs/signoff_and_eco.rst). A grid with M8 pairs at 7.2 um instead of 21.6 um, M5 straps at 1.8 um over each queue macro and at 5.4 um in the core read 1.27% on VDD and 1.54% on VSS when rebuilt on that routed block, and 1.08% and 1.13% at the worst standard cell (runs/power_grid.rst); the flow now keeps the core's M5 straps at the platform's 10.8 um. The analysis counts up to 5.07 mW for a queue macro (queue 10: 3.57 mW from its view and the 1.5 mW that the specification adds), and 78.8 mW for the 16 macros out of 100.6 mW for the whole block in the workload of the testbench. These are estimates. The macro power rests on the typical-only view of the queue SRAM, and the rebuilt grid was read with signal wires routed around the old one.
 
 Scan
 ====
@@ -369,18 +369,18 @@ Every open item of the sign-off configuration stands in ``signoff/pending`` with
      - 97.98% on the lower channel against the specification's 100%
      - a channel leaves about two command slots in a hundred unused while work waits (see Grant rate below)
    * - slack
-     - routed closure pass (variant bal3, sign-off groups at commit b02029a): setup -74.4 ps at SS in mode func on 787 of 26,372 endpoints, met at TT and FF; hold in mode func met at every corner; hold in mode shift -71.4 ps at SS from the scan_in ports into the first scan inputs, and -27.4 ps at FF at ahb_hresp (runs/closure_pass.rst)
-     - the misses are inside the block and at its scan ports. Until they close, the block is not shown to run at 850 MHz at the slow corner, and its Liberty views are not final. The mode shift misses matter to the tester, which drives scan_in and samples the outputs against scan_clk
+     - routed closure pass c4 (RTL 58e92e5, flow of commit 0550fd1, sign-off timing group at commit a066b0e): setup -9.1 ps at SS in mode func, met at TT and FF; hold in mode func met at every corner (FF +4.2 ps); hold in mode shift -58.4 ps at SS and -47.0 ps at TT and FF, from the fast ports' data into the ingress registers, which are clocked through the port divider (runs/closure_pass.rst)
+     - the misses are inside the block and at its fast ports in mode shift. Until they close, the block is not shown to run at 850 MHz at the slow corner, and its Liberty views are not final. The mode shift misses matter to the tester, which drives the fast ports' data against scan_clk while the chains shift; an ECO on the routed block is under way (runs/closure_pass.rst)
    * - electrical
-     - 197 pins over the slew limit at SS on bal3, led by the test enables of the window clock gates' copies on the ``scan_mode`` net (0.629 ns against 0.32)
+     - slew misses at SS on the ``scan_mode`` net of c4, worst at the clk_arb root mux's select (0.383 ns against 0.32)
      - ``scan_mode`` fans out to both root muxes and all clock gates. The flow buffers it after placement and again after the tree, and the top drives it as any other input
-   * - crossings
-     - on bal3 the last scan chain ends on an hclk register, and its scan output matched no listed scheme
-     - none in mode func: the scan outputs are unused there. The crossing list now takes any register that ends a chain
+   * - hand-off views
+     - on c4, 16 of 18 sampled Liberty items agree with full timing within 10 ps or 2%; ``div_low_phase[1]`` (FF, mode func) and ``scan_out[0]`` (FF, mode shift) read 14.0 and 11.3 ps later in full timing than in the model
+     - both ports end on a long wire from their last buffer (``scan_out[0]``: 21.4 ps of wire delay from a repair buffer to the pin), and the model's arc is short by about that wire's delay; the cause inside the model writer has not been traced; at FF it is a maximum delay that no check of the top uses, but the chip team should add the difference to those arcs until the views of the signed-off block are written
 
-Closed on the routed closure pass bal3 (sign-off groups at commit b02029a): routing, DRC (0 judged markers), LVS, static drop (1.79% worst, 12.5 mV), clock pin slew (57.7 ps at TT). The project's clock report on its extracted parasitics at SS: clk_arb skew 43.9 ps and insertion 332.2 ps, clk_port 37.9 and 361.7 ps, clk_low 46.0 and 349.2 ps, hclk skew 30.8 ps; these are the insertion delays that the top balances its clock against, and they rest on the typical-only SRAM view (estimates). bal3's routed database was lost before its ECO and views; the next pass repeats it with the fixes above.
+Closed on the routed closure pass c4 (sign-off groups at commit a066b0e): routing, DRC, LVS, static drop (1.82% on VDD and 1.75% on VSS at worst, estimates on the typical-only SRAM view), power (105.5 mW), crossings, equivalence and the gate-level simulations. The project's clock report on its extracted parasitics at SS: clk_arb skew 44.9 ps and insertion 331.1 ps, clk_port 38.2 and 360.5 ps, clk_low 43.6 and 345.8 ps, hclk skew 29.7 ps; these are the insertion delays that the top balances its clock against, and they rest on the typical-only SRAM view (estimates).
 
-The timing ECO on the routed block (runs/signoff_and_eco.rst) is kept as a record only. Its hold repair in mode shift put delay cells on the path from ``ch0_cmd_ready`` (-818 ps in mode func), which shows how tight that input is, and it is not a candidate for the release.
+The first timing ECO, on the routed block of the frozen RTL (runs/signoff_and_eco.rst), is kept as a record only. Its hold repair in mode shift put delay cells on the path from ``ch0_cmd_ready`` (-818 ps in mode func), which shows how tight that input is, and it is not a candidate for the release.
 
 Grant rate
 ----------
