@@ -511,6 +511,49 @@ the Liberty models agree with full timing on 16 of 18 items. Outside the toleran
 ``div_low_phase[1]`` clock-to-output at FF in mode func, model 315.1 ps against 329.1 ps, whose output
 buffer sits 139 um from its pin, and ``scan_out[0]`` at FF in mode shift, 366.1 against 377.4 ps.
 
+``make handoff FLOW_VARIANT=c4`` again at commit 3dc63bc, whose shift views and reference read the clock
+gates' arcs without their condition (24.6 min): the same 16 of 18, with the same two arcs outside. An
+OpenSTA session at FF in mode shift on the hand-off netlist and SPEF shows the path to ``scan_out[0]``:
+``g_channel[1].u_shadow.row_q[76]`` (QN at 272.6 ps), a BUFx2 ``place27119`` with 24.5 ps of wire after
+it, then a BUFx16f ``wire17241`` that repair_design put on the long net, and 21.4 ps of wire from it to the
+pin (377.4 ps). So the port's last driver is far from the pin after all, and the earlier reading (buffer
+near the pin) was of the BUFx2. ``flow/tcl/port_buffer_sites.tcl`` moves only the buffers that buffer_ports
+made (``output<N>``), so the ECO leaves ``wire17241`` where it is. Why the model's arc comes out short by
+about the last wire's delay has not been traced in the model writer.
+
+ECO on c4
+=========
+
+``make eco FLOW_VARIANT=c4 NUM_CORES=14 ECO_OUTPUT_BUFFERS_AT_PINS=1``, flow of commit 3dc63bc (the
+ECO's repair_design with a slew margin of 10%), from c4's final database and its extracted SPEF. The
+session of mode func (both corners loaded, scan_en free, so that the scan inputs get hold repair too)::
+
+    before                   setup -9.1 ps, hold -86.4 ps, 131 slew misses, 0 capacitance misses
+    output buffers moved     31 (27 from more than 20 um away) to the row site nearest their pins
+    repair_design            71 slew violations: 68 buffers on 69 nets, 8 cells resized (64 s)
+                             -> setup +0.7 ps, 0 slew misses
+    setup repair             no setup violation left
+    hold repair              26 endpoints (the ingress credit and req_ready registers, SI included),
+                             80 buffers -> hold +5.5 ps
+    nets routed again        379 (global route, incremental)
+    func guard               445 of 40,155 endpoints with less than 60 ps of setup slack
+
+Session of mode shift (library copies with the clock gates' clock arcs unconditional, global-route
+parasitics): hold -69.2 ps before, 217 buffers on the ingress ``held_entry`` registers of ports 1 and 4 to
+7, +5.0 ps after, the 445 guarded endpoints left alone, 656 nets routed again. It reads 59 slew and 2
+capacitance misses on global-route parasitics, which this session does not repair. Mode func read again
+on global-route parasitics: setup -33.9 ps (TNS -0.115 ns), hold +1.8 ps, and none of the 445 guarded
+endpoints lost more than 5 ps. The func session's figures after its repairs are optimistic: the repair
+reads the extracted SPEF for the nets it leaves and, as its log says (EST-0027), no parasitics on the nets
+it creates, so the sign-off run on the ECO's extracted block is what judges them.
+
+The resumed detailed route runs the router's whole schedule over the block, with the wires kept:
+iteration 0 took 55 min (3,416 markers) and iteration 1 53 min (200 markers) on 14 threads, peak 43.7 GB,
+against 57 and 94 min in c4's own route. At the start of iteration 2 the router stopped on
+``g_port[6].u_ingress.held_entry[44]/D`` without an access point (DRT-1231), one of the shift session's
+repaired endpoints; ``scripts/eco_route_retry.py`` removed the wires of its net (net1524) and started the
+route again, from iteration 0.
+
 Mode shift: registers behind the clock gates
 ============================================
 
