@@ -552,7 +552,47 @@ iteration 0 took 55 min (3,416 markers) and iteration 1 53 min (200 markers) on 
 against 57 and 94 min in c4's own route. At the start of iteration 2 the router stopped on
 ``g_port[6].u_ingress.held_entry[44]/D`` without an access point (DRT-1231), one of the shift session's
 repaired endpoints; ``scripts/eco_route_retry.py`` removed the wires of its net (net1524) and started the
-route again, from iteration 0.
+route again, from iteration 0. The second attempt (``make route-record``)::
+
+      pin access                   0:08:18
+      iteration   kind              markers    elapsed
+              0   optimization        3420    1:03:05
+              1   optimization         200    0:47:18
+              2   optimization          96    0:03:51
+              3   guides tiles           2    0:28:40
+            4-5   guides tiles           1    0:00:34 each
+              6   stubborn tiles         0    0:01:38
+      total 2:34:57 in the listed stages; peak 45.1 GB of the machine's 47
+
+With both attempts the ECO took 5 h 11 min from start to GDS (repairs 21 min, routes 4 h 39 min,
+finish 8 min).
+
+Sign-off groups on the ECO's final database (``signoff run signoff/mpa.toml -D variant=eco -D
+synth_variant=c4 --only GROUP --out build/signoff/eco_GROUP``, commit 8879a8f for checks and
+constraints, side by side): logic (size, structure, equiv, crossings 9 of 9, rtl) and lvs pass; placement
+and grid pass. The drc, routing, macros, power, ir and gatesim items and the timing group's verdicts had
+not ended when the session closed and are not recorded. The timing group's reports (worst slacks):
+
+    mode func   setup SS -63.6 ps (5 endpoints), TT +195.8, FF +279.3; hold SS +23.6, TT +13.3, FF +6.9
+    mode shift  hold SS +23.6, TT +13.3, FF -1.4 ps (2 endpoints, fast_dsp_req_data into
+                g_port[5].u_ingress.held_entry, left by the repair's 5 ps margin on global-route parasitics)
+    slew        75 pins over the limit at SS (worst 0.686 ns against 0.32), 12 at TT, none at FF
+    capacitance misses at every corner, worst wire33505/Y 29.2 fF against 23.0
+
+So the ECO closed hold in mode shift from -58.4 ps to within 1.4 ps and cleared scan_mode's slew, and
+made setup and slew worse at SS. The worst setup path, ``u_check.port_queue_q[8]`` to
+``u_check.port_entry_inverted_q[28]``, passes ``wire33451``, an HB1xp67 that the ECO's repair_design
+inserted, driving 24.3 fF at 0.456 ns slew and 216 ps. The cause is in the ECO's sessions: they read the
+database themselves and never set the flow's dont-use list, so the repair chose the kit's weakest
+cells (39 HB1xp67 for slew, 408 HB4xp67 for hold), and it judged them with no parasitics on their new
+nets (EST-0027). ``flow/tcl/eco_open.tcl`` now sets the list; the flow's hold sessions after global route
+(``flow/tcl/hold_repair.tcl``) read the database the same way and left 43 HB4xp67 in c4, which the next
+pass changes too. A second ECO round from this block (``ECO_FROM=.../eco/6_final.odb ECO_VARIANT=eco2``)
+is next.
+
+Own scripts on the ECO's database: clock report passes (clk_arb 44.9 ps skew and 331.0 ps insertion at
+SS, clk_port 38.2 / 360.5, clk_low 43.6 / 345.8, crossings up to 67.1 ps), layout report passes (SLVT 13.5%, nothing on
+the reserved M7 tracks), scan shift 18 of 18, reset-x 22 of 22, divider phase 6 of 6 (``make -k own-checks FLOW_VARIANT=eco``, 17.6 min).
 
 Mode shift: registers behind the clock gates
 ============================================

@@ -403,6 +403,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - 0 markers after iteration 21 (50,754 / 8,577 / 6,576 / 173 / 20 / then 3 to 1), 4 h 38 min on 14 threads, peak 42.3 GB; sign-off routing, drc, lvs pass
      - 110,161
      - 211.46 x 158.49
+   * - ECO on c4 (variant eco, from c4's final database, 14 threads)
+     - commit 58e92e5, flow of 3dc63bc with ``ECO_OUTPUT_BUFFERS_AT_PINS=1``
+     - repairs in both modes, detailed route resumed twice (DRT-1231 once), finish and GDS; sign-off groups at commit 8879a8f
+     - -0.0636 at SS in mode func (``signoff --only timing``, extracted), met at TT and FF
+     - see runs/closure_pass.rst
+     - 5 at SS
+     - mode func met at every corner (FF +6.9 ps); mode shift -1.4 ps at FF on 2 endpoints, met at SS and TT
+     - 0
+     - 0 markers after iteration 6 of the second attempt (3,420 / 200 / 96 / 2 / 1 / 1 / 0), 2 h 35 min on 14 threads, peak 45.1 GB; sign-off lvs passes, drc not recorded
+     - 110,161
+     - 211.46 x 158.49
    * - pass c4 with port buffers at their pins (variant c4pb, from c4's floorplan, 6 threads)
      - commit 58e92e5, flow of 0550fd1 with ``MPA_PORT_BUFFERS_AT_PINS=1``
      - global route with its three hold sessions; not routed

@@ -13,6 +13,10 @@ if {![file exists $eco_db]} {
   error "ECO input missing: $eco_db"
 }
 log_cmd read_db $eco_db
+# The flow's own steps set the dont-use list themselves; an ECO session that reads the database directly
+# must too. Without it the first ECO on c4 buffered slew with HB1xp67 (39 cells) and fixed hold with
+# HB4xp67 (408 cells), and one HB1xp67 drove 24 fF at 0.456 ns on c4's worst routed setup path.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] layer_rc.tcl]
 source [file join [file dirname [info script]] eco_nets.tcl]

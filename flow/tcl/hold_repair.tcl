@@ -44,6 +44,9 @@ if {$phase eq "same" && $::env(CORNERS) ne "slow fast"} {
   error "hold_repair.tcl: unknown MPA_HOLD_PHASE '$phase'"
 }
 read_db $::env(RESULTS_DIR)/$::env(MPA_HOLD_SOURCE)
+# This session reads the database itself, so it sets the flow's dont-use list as the flow's own steps do
+# (without it c4's hold sessions put in 43 HB4xp67)
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] eco_nets.tcl]
 if {$phase eq "shift"} {

@@ -8,11 +8,11 @@ The routed closure pass c4: queue macros in two rows, channel pins on the south 
 
 ## Status
 
-The block is not signed off, and no release has been made. Figures below are from the routed closure pass c4 (RTL of commit 58e92e5, flow of commit 0550fd1, `make route NUM_CORES=14`, 0 router markers after 4 h 38 min, peak 42.3 GB) and `signoff run signoff/mpa.toml -D variant=c4 --only GROUP` on its final database at commit a066b0e for checks and constraints (runs/closure_pass.rst). No whole `signoff run --record` has been made on it.
+The block is not signed off, and no release has been made. Figures below are from the routed closure pass c4 (RTL of commit 58e92e5, flow of commit 0550fd1, `make route NUM_CORES=14`, 0 router markers after 4 h 38 min, peak 42.3 GB) and its timing ECO (variant eco, flow of commit 3dc63bc, 14 threads, 5 h 11 min), judged by `signoff run signoff/mpa.toml -D variant=VARIANT --only GROUP` at commit a066b0e (c4) and 8879a8f (eco) for checks and constraints (runs/closure_pass.rst). No whole `signoff run --record` has been made on either.
 
-- Closed on c4: routing (0 violations, opens, shorts), drc, lvs, ir (1.82% worst, estimate on the typical-only macro view), power (105.5 mW), placement, grid, macros, size, structure, equiv, rtl, gatesim, crossings, corners, parasitics; the own scripts (`make own-checks FLOW_VARIANT=c4`): clock report (clk_arb skew 44.9 ps, insertion 331.1 ps at SS), layout report (SLVT 13.6%, M7 reservation), scan shift 18 of 18, reset-x 22 of 22, divider phase 6 of 6. Closed at commit 58e92e5: bench, coverage, mutants, the lock.
-- Open (`signoff/pending`): setup in mode func -9.1 ps at SS; hold in mode shift -58.4 ps at SS from the fast ports' data into the ingress registers, which the flow's shift sessions could not time (OpenSTA passes no edge through a clock gate whose test enable is held at 1; the flow now reads those arcs as sign-off does); slew misses on the scan_mode net (0.383 ns against 0.32 at the root mux select); the hand-off views (16 of 18 Liberty items); the grant rate (97.98%, design review row 19). The ECO on c4's routed database (`make eco`) is the next step.
-- Timing-group figures not listed here were not complete when this was written; the pending rows give what the group's reports showed.
+- Closed on c4: routing (0 violations, opens, shorts), drc, lvs, ir (1.82% worst, estimate on the typical-only macro view), power (105.5 mW), placement, grid, macros, size, structure, equiv, rtl, gatesim, crossings, corners, parasitics; on the ECO's block again: lvs, placement, grid, size, structure, equiv, crossings, rtl. Own scripts on the ECO's block: clock report (clk_arb skew 44.9 ps, insertion 331.0 ps at SS), layout report (SLVT 13.5%, nothing on the 1,124 reserved M7 tracks), scan shift 18 of 18, reset-x 22 of 22, divider phase 6 of 6. Closed at commit 58e92e5: bench, coverage, mutants, the lock.
+- Open (`signoff/pending`): after the ECO, setup in mode func -63.6 ps at SS (c4: -9.1) and 75 slew misses at SS with capacitance misses, on weak buffers (HB1xp67) that the ECO inserted because its sessions did not set the flow's dont-use list (fixed in the flow since, for a second ECO round); hold in mode shift -1.4 ps at FF (c4: -58.4 ps at SS); the hand-off views (c4: 16 of 18 Liberty items); the grant rate (97.98%, design review row 19).
+- Release 1.0 is not made: it needs the block signed off first, and its clean run (flow to GDS about 7 h, ECO about 5 h, sign-off run) is longer than one session, so it would run across sessions on one build folder.
 
 The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, where a global-route timing report showed one check-port register feeding the window compares of all sixteen queues (design review row 33). The outline fixed at RTL freeze stands in `flow/config.mk`: a core of 211.464 x 158.490 um at (2.16, 2.16) in a die of 215.784 x 162.810 um. Earlier passes and their figures are in runs/.
 
@@ -25,12 +25,12 @@ The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, 
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit 58e92e5 |
 | cells at synthesis | 1.5 x 80,000 at most | 110,140 | `signoff --only size`, commit 58e92e5 (110,161 in the synthesis report) |
 | placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | met, no failing endpoint after the repair | `make place`, variant `base`, commit a80be8e |
-| setup at SS and hold at FF, propagated clocks | no negative slack | routed c4: setup -9.1 ps at SS in mode func (open), met at TT and FF; hold in mode func met at every corner (FF +4.2 ps); mode shift -58.4 ps at SS, -47.0 ps at TT and FF (open) | worst slacks of the reports of `signoff --only timing`, variant `c4`, commit a066b0e |
+| setup at SS and hold at FF, propagated clocks | no negative slack | ECO on c4: setup -63.6 ps at SS in mode func (open), met at TT and FF; hold in mode func met at every corner (FF +6.9 ps); mode shift -1.4 ps at FF (open), met at SS and TT. c4 before the ECO: setup -9.1 ps, mode shift hold -58.4 ps at SS | worst slacks of the reports of `signoff --only timing`, variant `eco` at commit 8879a8f and `c4` at commit a066b0e |
 | skew in each domain | 80 ps at most | routed c4, extracted, at SS: clk_arb 44.9, clk_port 38.2, clk_low 43.6, hclk 29.7 ps | `make clock-report` on c4's final database, commit a066b0e |
 | skew per crossing | 80 ps at most | routed c4 at SS: clk_arb to clk_port 67.2, clk_port to clk_arb 55.6, clk_arb to clk_low 39.9, clk_low to clk_arb 10.9 ps | as above |
 | insertion delay | clk_arb 350 ps, divided clocks 420 ps | routed c4 at SS: clk_arb 331.1, clk_port 360.5, clk_low 345.8 ps | as above |
 | static IR drop per rail | 2% at most | routed c4: 1.82% VDD, 1.75% VSS (12.8 mV), estimate on the typical-only SRAM view | `signoff --only layout` on c4, commit a066b0e |
-| routed block, whole `signoff run` | SIGNOFF PASS | not made on c4; by groups: slack and electrical fail, all else that ran passes (open); the last whole run (earlier flow, commit c3eb3a0) ended SIGNOFF FAIL | `signoff --only GROUP` on c4, commit a066b0e; runs/signoff.csv |
+| routed block, whole `signoff run` | SIGNOFF PASS | not made on c4 or its ECO; by groups: slack and electrical fail on both, all else that ran passes (open); the last whole run (earlier flow, commit c3eb3a0) ended SIGNOFF FAIL | `signoff --only GROUP` on c4 (commit a066b0e) and eco (commit 8879a8f); runs/signoff.csv |
 | SLVT share, M7 reservation, divider phase, four-state reset, scan shift | see `signoff/mpa.limits.toml` | passed on the routed c4: SLVT 13.6%, no signal wire on the reserved M7 tracks, divider phase 6 of 6, reset-x 22 of 22, scan shift 18 of 18 | `make own-checks FLOW_VARIANT=c4`, commit a066b0e |
 
 Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw leaves one survivor, queue 15's idle term in `mpa_queue`, whose credits part can only differ in the first cycle of a drain, while the low-rate domain is still in reset; no check at the ports can see it.
