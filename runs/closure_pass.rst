@@ -569,9 +569,9 @@ finish 8 min).
 
 Sign-off groups on the ECO's final database (``signoff run signoff/mpa.toml -D variant=eco -D
 synth_variant=c4 --only GROUP --out build/signoff/eco_GROUP``, commit 8879a8f for checks and
-constraints, side by side): logic (size, structure, equiv, crossings 9 of 9, rtl) and lvs pass; placement
-and grid pass. The drc, routing, macros, power, ir and gatesim items and the timing group's verdicts had
-not ended when the session closed and are not recorded. The timing group's reports (worst slacks):
+constraints, side by side): logic (size, structure, equiv, crossings 9 of 9, rtl) and lvs pass; placement,
+grid, macros, power, corners and parasitics pass. The drc, routing, ir and gatesim items and the timing
+group's other verdicts had not ended when the session closed; those runs were stopped and are not recorded. The timing group's reports (worst slacks):
 
     mode func   setup SS -63.6 ps (5 endpoints), TT +195.8, FF +279.3; hold SS +23.6, TT +13.3, FF +6.9
     mode shift  hold SS +23.6, TT +13.3, FF -1.4 ps (2 endpoints, fast_dsp_req_data into
@@ -593,6 +593,10 @@ is next.
 Own scripts on the ECO's database: clock report passes (clk_arb 44.9 ps skew and 331.0 ps insertion at
 SS, clk_port 38.2 / 360.5, clk_low 43.6 / 345.8, crossings up to 67.1 ps), layout report passes (SLVT 13.5%, nothing on
 the reserved M7 tracks), scan shift 18 of 18, reset-x 22 of 22, divider phase 6 of 6 (``make -k own-checks FLOW_VARIANT=eco``, 17.6 min).
+
+``make handoff FLOW_VARIANT=eco``: files, ports and M7 pass; 17 of 18 Liberty items agree. Moved to its pin
+by the ECO, ``div_low_phase[1]`` now differs by 0.7 ps (14.0 ps on c4). ``scan_out[0]`` at FF in mode shift
+stays outside (model 364.0, netlist 375.2 ps), behind the repair buffer that the move does not take.
 
 Mode shift: registers behind the clock gates
 ============================================

@@ -10,8 +10,8 @@ The routed closure pass c4: queue macros in two rows, channel pins on the south 
 
 The block is not signed off, and no release has been made. Figures below are from the routed closure pass c4 (RTL of commit 58e92e5, flow of commit 0550fd1, `make route NUM_CORES=14`, 0 router markers after 4 h 38 min, peak 42.3 GB) and its timing ECO (variant eco, flow of commit 3dc63bc, 14 threads, 5 h 11 min), judged by `signoff run signoff/mpa.toml -D variant=VARIANT --only GROUP` at commit a066b0e (c4) and 8879a8f (eco) for checks and constraints (runs/closure_pass.rst). No whole `signoff run --record` has been made on either.
 
-- Closed on c4: routing (0 violations, opens, shorts), drc, lvs, ir (1.82% worst, estimate on the typical-only macro view), power (105.5 mW), placement, grid, macros, size, structure, equiv, rtl, gatesim, crossings, corners, parasitics; on the ECO's block again: lvs, placement, grid, size, structure, equiv, crossings, rtl. Own scripts on the ECO's block: clock report (clk_arb skew 44.9 ps, insertion 331.0 ps at SS), layout report (SLVT 13.5%, nothing on the 1,124 reserved M7 tracks), scan shift 18 of 18, reset-x 22 of 22, divider phase 6 of 6. Closed at commit 58e92e5: bench, coverage, mutants, the lock.
-- Open (`signoff/pending`): after the ECO, setup in mode func -63.6 ps at SS (c4: -9.1) and 75 slew misses at SS with capacitance misses, on weak buffers (HB1xp67) that the ECO inserted because its sessions did not set the flow's dont-use list (fixed in the flow since, for a second ECO round); hold in mode shift -1.4 ps at FF (c4: -58.4 ps at SS); the hand-off views (c4: 16 of 18 Liberty items); the grant rate (97.98%, design review row 19).
+- Closed on c4: routing (0 violations, opens, shorts), drc, lvs, ir (1.82% worst, estimate on the typical-only macro view), power (105.5 mW), placement, grid, macros, size, structure, equiv, rtl, gatesim, crossings, corners, parasitics; on the ECO's block again: lvs, placement, grid, macros, power, size, structure, equiv, crossings, rtl, corners, parasitics; the hand-off's files, ports and M7 checks. Own scripts on the ECO's block: clock report (clk_arb skew 44.9 ps, insertion 331.0 ps at SS), layout report (SLVT 13.5%, nothing on the 1,124 reserved M7 tracks), scan shift 18 of 18, reset-x 22 of 22, divider phase 6 of 6. Closed at commit 58e92e5: bench, coverage, mutants, the lock.
+- Open (`signoff/pending`): after the ECO, setup in mode func -63.6 ps at SS (c4: -9.1) and 75 slew misses at SS with capacitance misses, on weak buffers (HB1xp67) that the ECO inserted because its sessions did not set the flow's dont-use list (fixed in the flow since, for a second ECO round); hold in mode shift -1.4 ps at FF (c4: -58.4 ps at SS); the hand-off views (ECO's block: 17 of 18 Liberty items, scan_out[0] 11.3 ps outside); the grant rate (97.98%, design review row 19).
 - Release 1.0 is not made: it needs the block signed off first, and its clean run (flow to GDS about 7 h, ECO about 5 h, sign-off run) is longer than one session, so it would run across sessions on one build folder.
 
 The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, where a global-route timing report showed one check-port register feeding the window compares of all sixteen queues (design review row 33). The outline fixed at RTL freeze stands in `flow/config.mk`: a core of 211.464 x 158.490 um at (2.16, 2.16) in a die of 215.784 x 162.810 um. Earlier passes and their figures are in runs/.
