@@ -1,6 +1,7 @@
 # Moves the buffers that buffer_ports put on the block's ports to the row site nearest their pins
 #
-# A port buffer is the only cell on its port's net and is named input<N> or output<N>. Each one whose port
+# A port buffer is the only cell on its port's net and is named input<N> or output<N>; on an output, a
+# buffer of another name that is the only cell on the port's net counts too. Each one whose port
 # has the signal direction named in `directions` (INPUT, OUTPUT) and that lies more than `min_dbu` from the
 # row site nearest its pin moves there, inside the core, PLACED; detailed placement legalizes it later.
 # Clock, power and ground ports are left alone. Returns the names of the moved instances and prints the
@@ -21,7 +22,11 @@ proc port_buffer_moves {directions min_dbu} {
     set iterms [$net getITerms]
     if {[llength $iterms] != 1} continue
     set inst [[lindex $iterms 0] getInst]
-    if {![string match {input[0-9]*} [$inst getName]] && ![string match {output[0-9]*} [$inst getName]]} continue
+    # buffer_ports' own buffers, and on an output any other buffer that alone drives the port's net
+    # (repair_design's, as on scan_out[0] of the first ECO on c4, 21.4 ps of wire to its pin)
+    set own [expr {[string match {input[0-9]*} [$inst getName]] || [string match {output[0-9]*} [$inst getName]]}]
+    set repair [expr {[$bterm getIoType] eq "OUTPUT" && [string match {BUF*} [[$inst getMaster] getName]]}]
+    if {!$own && !$repair} continue
     set pins [$bterm getBPins]
     if {[llength $pins] == 0} continue
     set box [lindex [[lindex $pins 0] getBoxes] 0]
