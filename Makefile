@@ -342,19 +342,39 @@ layout-report:
 layout-report-cases:
 	$(call report_cases,layout_report,$(DB))
 
-# Sign-off: the block from this checkout to GDS, the timing ECO on the routed block (variant
-# ECO_VARIANT), the sign-off command in full on the ECO's database with the main variant's synthesized
-# netlist, and the project's own scripts on that database. Each part after the ECO runs even when an
-# earlier one fails, and the target fails if any did. SIGNOFF_RECORD=1 writes the run's figures to
-# runs/signoff.csv.
+# Sign-off: the block from this checkout to GDS, two rounds of the timing ECO on the routed block
+# (variant eco from the main variant's final database, then variant eco2 from eco's, since each round's
+# repair sees no parasitics on the nets it makes until they are routed and extracted), the sign-off
+# command in full on eco2's database with the main variant's synthesized netlist, and the project's own
+# scripts on that database. Each part after the ECO runs even when an earlier one fails, and the target
+# fails if any did. SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
+#
+# A round is kept, not run again, when its final database exists and its stamp (build folder only) matches
+# the content of its source database, of flow/tcl, constraints and the route retry script, and its settings
+# and thread count, so that a run stopped by the end of a session goes on from the last finished round.
+# The Makefile's own recipe is not in the stamp: after a change to the eco targets, remove the rounds' stamps.
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
-.PHONY: signoff own-checks
+ECO_SLEW_MARGIN ?= 10
+ECO_STAMP_INPUTS = $(ECO_FROM) $(sort $(wildcard $(CURDIR)/flow/tcl/*.tcl) $(wildcard $(CURDIR)/constraints/*.sdc)) $(CURDIR)/scripts/eco_route_retry.py
+.PHONY: signoff own-checks eco-round
+eco-round:
+	@mkdir -p $(ECO_WORK)
+	@stamp="$$(cat $(ECO_STAMP_INPUTS) | sha256sum | cut -c1-64) buffers=$(ECO_OUTPUT_BUFFERS_AT_PINS) margin=$(ECO_SLEW_MARGIN) cores=$(NUM_CORES)"; \
+	if [ -f $(ECO_WORK)/6_final.odb ] && [ "$$(cat $(ECO_WORK)/eco.stamp 2> /dev/null)" = "$$stamp" ]; then \
+		echo "ECO round $(ECO_VARIANT): current for its inputs, kept"; \
+	else \
+		rm -f $(ECO_WORK)/eco.stamp $(ECO_WORK)/6_final.odb && \
+		$(MAKE) --no-print-directory eco ECO_VARIANT=$(ECO_VARIANT) ECO_FROM=$(ECO_FROM) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) && \
+		test -f $(ECO_WORK)/6_final.odb && echo "$$stamp" > $(ECO_WORK)/eco.stamp; \
+	fi
+
 signoff: finish
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-round ECO_VARIANT=eco ECO_FROM=$(FINAL_DB)
+	$(MAKE) --no-print-directory eco-round ECO_VARIANT=eco2 ECO_FROM=$(FLOW_WORK)/results/asap7/mpa/eco/6_final.odb
 	@mkdir -p build/signoff
-	-signoff run signoff/mpa.toml -D variant=$(ECO_VARIANT) -D synth_variant=$(FLOW_VARIANT) \
+	-signoff run signoff/mpa.toml -D variant=eco2 -D synth_variant=$(FLOW_VARIANT) \
 		$(if $(filter 1,$(SIGNOFF_RECORD)),--record) --out build/signoff/mpa; echo $$? > build/signoff/mpa.status
-	-$(MAKE) --no-print-directory -k own-checks FLOW_VARIANT=$(ECO_VARIANT); echo $$? > build/signoff/own.status
+	-$(MAKE) --no-print-directory -k own-checks FLOW_VARIANT=eco2; echo $$? > build/signoff/own.status
 	@test "$$(cat build/signoff/mpa.status)" = 0 && test "$$(cat build/signoff/own.status)" = 0
 
 own-checks: own-clock-report own-layout-report own-scan-shift own-reset-x own-divider-phase
