@@ -4,7 +4,7 @@ Daegura-MPA integration
 
 Daegura-MPA (module ``mpa``) is a flat ASAP7 block of 215.784 by 162.810 um. It takes memory requests from eight SoC masters and issues them at 850 MHz as commands to two LPDDR5X channel back-ends. The SoC places two instances, each with its two back-ends abutting its south edge, and routes its CPU-to-GPU buses over them on M7 tracks that the block leaves free. These notes give what the chip team needs to place, connect, clock, reset, power and test an instance. The protocol at the ports is specified in the interface document, and the notes repeat only what integration needs.
 
-The block is not signed off. Its RTL was frozen at commit 4e8f625 and changed once since, for timing, at commit 58e92e5 (register copies in the check unit). The figures below come from the routed block of the frozen RTL (commit d4f45d8), from the first whole sign-off run on it (runs/signoff_and_eco.rst), from the current flow's build up to global routing (runs/current_flow_pass.rst), and from the routed closure passes bal3 and c4 (runs/closure_pass.rst), as each place says. Pin positions, chain order, timing and drop figures will all move with closure. The views of release 1.0 (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the two SDC files) come from the database that closure signs off, and no view has yet been written from a signed-off database.
+The block is not signed off. Its RTL was frozen at commit 4e8f625 and changed once since, for timing, at commit 58e92e5 (register copies in the check unit). The figures below come from the routed block of the frozen RTL (commit d4f45d8), from the first whole sign-off run on it (runs/signoff_and_eco.rst), from the current flow's build up to global routing (runs/current_flow_pass.rst), and from the routed closure passes bal3 and c4 and the two timing ECO rounds on c4, eco and eco2 (runs/closure_pass.rst), as each place says. Pin positions, chain order, timing and drop figures will all move with closure. The views of release 1.0 (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the two SDC files) come from the database that closure signs off, and no view has yet been written from a signed-off database.
 
 Ports and budgets
 =================
@@ -369,16 +369,16 @@ Every open item of the sign-off configuration stands in ``signoff/pending`` with
      - 97.98% on the lower channel against the specification's 100%
      - a channel leaves about two command slots in a hundred unused while work waits (see Grant rate below)
    * - slack
-     - routed closure pass c4 (RTL 58e92e5, flow of commit 0550fd1, sign-off timing group at commit a066b0e): setup -9.1 ps at SS in mode func, met at TT and FF; hold in mode func met at every corner (FF +4.2 ps); hold in mode shift -58.4 ps at SS and -47.0 ps at TT and FF, from the fast ports' data into the ingress registers, which are clocked through the port divider (runs/closure_pass.rst)
-     - the misses are inside the block and at its fast ports in mode shift. Until they close, the block is not shown to run at 850 MHz at the slow corner, and its Liberty views are not final. The mode shift misses matter to the tester, which drives the fast ports' data against scan_clk while the chains shift; an ECO on the routed block is under way (runs/closure_pass.rst)
+     - routed closure pass c4 after two timing ECO rounds (variant eco2, whole sign-off run at commit 091cfd3, stopped before its verdict): setup met at every corner (SS +4.9 ps), hold in mode func met at every corner (FF +7.1 ps); hold in mode shift -0.96 ps at FF on 2 endpoints, from ``fast_dsp_req_data`` into the ingress registers of port 5, which are clocked through the port divider (runs/closure_pass.rst)
+     - the block meets 850 MHz at the slow corner in mode func. The miss in mode shift matters to the tester, which drives the fast ports' data against scan_clk while the chains shift; it is 1 ps at the fast corner, and a third ECO round is planned for it
    * - electrical
-     - slew misses at SS on the ``scan_mode`` net of c4, worst at the clk_arb root mux's select (0.383 ns against 0.32)
-     - ``scan_mode`` fans out to both root muxes and all clock gates. The flow buffers it after placement and again after the tree, and the top drives it as any other input
+     - on eco2, 2 pins over the slew limit at SS (0.3232 and 0.3210 ns against 0.32), loads of one placement buffer inside the block; no capacitance miss
+     - inside the block, no effect at the ports; the third ECO round sizes that buffer up
    * - hand-off views
-     - on c4, 16 of 18 sampled Liberty items agree with full timing within 10 ps or 2%; ``div_low_phase[1]`` (FF, mode func) and ``scan_out[0]`` (FF, mode shift) read 14.0 and 11.3 ps later in full timing than in the model
-     - both ports end on a long wire from their last buffer (``scan_out[0]``: 21.4 ps of wire delay from a repair buffer to the pin), and the model's arc is short by about that wire's delay; the cause inside the model writer has not been traced; at FF it is a maximum delay that no check of the top uses, but the chip team should add the difference to those arcs until the views of the signed-off block are written
+     - on eco2 all 18 sampled Liberty items agree with full timing, within 1.1 ps (the ECO moved the last buffers of ``div_low_phase[1]`` and ``scan_out[0]`` to their pins)
+     - the views of eco2 may be used for early integration; the views of the release come from the database that is signed off, and the model's clock-to-output of ``scan_out[0]`` is its latest arrival, up to 11.4 ps later than the earliest, which a hold check at the chip does not see
 
-Closed on the routed closure pass c4 (sign-off groups at commit a066b0e): routing, DRC, LVS, static drop (1.82% on VDD and 1.75% on VSS at worst, estimates on the typical-only SRAM view), power (105.5 mW), crossings, equivalence and the gate-level simulations. The project's clock report on its extracted parasitics at SS: clk_arb skew 44.9 ps and insertion 331.1 ps, clk_port 38.2 and 360.5 ps, clk_low 43.6 and 345.8 ps, hclk skew 29.7 ps; these are the insertion delays that the top balances its clock against, and they rest on the typical-only SRAM view (estimates).
+Closed on eco2 by the groups of the whole run that ended (commit 091cfd3): DRC, LVS, static drop (1.82% on VDD and 1.74% on VSS at worst, estimates on the typical-only SRAM view), power, crossings, equivalence and the gate-level simulations; routing was not judged on eco2 by sign-off (the router ended at 0 markers; it passed on c4). The project's clock report on eco2's extracted parasitics at SS: clk_arb skew 44.9 ps and insertion 330.7 ps, clk_port 38.2 and 360.3 ps, clk_low 43.6 and 345.6 ps, hclk skew 29.7 ps; these are the insertion delays that the top balances its clock against, and they rest on the typical-only SRAM view (estimates).
 
 The first timing ECO, on the routed block of the frozen RTL (runs/signoff_and_eco.rst), is kept as a record only. Its hold repair in mode shift put delay cells on the path from ``ch0_cmd_ready`` (-818 ps in mode func), which shows how tight that input is, and it is not a candidate for the release.
 

@@ -414,6 +414,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - 0 markers after iteration 6 of the second attempt (3,420 / 200 / 96 / 2 / 1 / 1 / 0), 2 h 35 min on 14 threads, peak 45.1 GB; sign-off lvs passes, drc not recorded
      - 110,161
      - 211.46 x 158.49
+   * - second ECO round on c4 (variant eco2, from eco's final database, 14 threads)
+     - commit 58e92e5, flow of 19e9d0d (the flow's dont-use list in the ECO sessions)
+     - repairs in both modes, detailed route resumed once, finish and GDS; whole ``signoff run --record`` at commit 091cfd3, stopped before its verdict
+     - +0.0049 at SS in mode func (extracted), +0.1955 TT, +0.2793 FF
+     - 0
+     - 0
+     - mode func met at every corner (FF +7.1 ps); mode shift -0.96 ps at FF on 2 endpoints, met at SS and TT
+     - 0
+     - 0 markers after iteration 3 (1,501 / 79 / 45 / 0), 2 h 38 min on 14 threads, peak 46.4 GB; sign-off routing, drc and lvs: see runs/closure_pass.rst
+     - 110,161
+     - 211.46 x 158.49
    * - pass c4 with port buffers at their pins (variant c4pb, from c4's floorplan, 6 threads)
      - commit 58e92e5, flow of 0550fd1 with ``MPA_PORT_BUFFERS_AT_PINS=1``
      - global route with its three hold sessions; not routed
