@@ -154,7 +154,7 @@ eco:
 eco-route:
 	rm -f $(ECO_WORK)/5_1_eco_shift.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco_shift_hold \
-		MPA_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
+		MPA_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc ECO_SOURCE=$(abspath $(ECO_FROM))
 	@grep "^ECO" $(ECO_LOGS)/eco_shift_hold.log
 	@test -f $(ECO_WORK)/5_1_eco_shift.odb || { echo "FAIL eco: no 5_1_eco_shift.odb, see eco_shift_hold.log"; exit 1; }
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_func_check.tcl RUN_LOG_NAME_STEM=eco_func_check

@@ -69,6 +69,10 @@ read_sdc $::env(MPA_SDC)
 set_propagated_clock [all_clocks]
 eco_report "after repair_design"
 
+# What repair_design left over the slew limit on the extracted parasitics: its drivers one size stronger
+eco_upsize_slew_drivers
+eco_report "after the slew drivers"
+
 # Scan flops may be resized, as after the tree.
 unset_dont_use [get_lib_cells */SDFH*]
 set setup_iterations [expr {[info exists ::env(ECO_SETUP_ITERATIONS)] ? $::env(ECO_SETUP_ITERATIONS) : 600}]

@@ -170,3 +170,91 @@ proc eco_apply_func_guard {path} {
   puts "ECO func guard applied: hold dropped on [llength $pins] endpoints in this session"
   return [llength $pins]
 }
+
+# Drivers of the slew misses that repair_design leaves
+# repair_design buffers a net by its own estimate of the wire, and the second round on c4 left 5 pins over
+# the limit on the extracted parasitics (sign-off: place23683/A and place23685/A, on the net of place23686, a
+# BUFx4 with 7 loads). Each buffer or inverter that drives a pin over its slew limit, as the loaded
+# parasitics read it, is replaced by the next stronger size of its family and threshold voltage that the
+# dont-use list allows. Other drivers are reported and left. Returns the number of cells replaced.
+set ::eco_upsize_steps {
+  BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+  INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
+}
+proc eco_next_size {master} {
+  if {![regexp {^((BUF|INV)x[0-9]+f?)(_ASAP7_.*)$} $master -> size family suffix]} {
+    return ""
+  }
+  set steps [lsearch -all -inline -glob $::eco_upsize_steps "${family}x*"]
+  set at [lsearch -exact $steps $size]
+  if {$at < 0} {
+    return ""
+  }
+  foreach next [lrange $steps [expr {$at + 1}] end] {
+    set cell [get_lib_cells -quiet */${next}${suffix}]
+    if {[llength $cell] == 0} continue
+    set name [get_name [lindex $cell 0]]
+    set allowed 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set allowed 0
+      }
+    }
+    if {$allowed} {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc eco_slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_upsize_slew_drivers {} {
+  set replaced 0
+  # a driver one size stronger may still miss; three passes at most
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set now [eco_upsize_slew_pass]
+    incr replaced $now
+    if {$now == 0} break
+  }
+  puts "ECO slew drivers replaced: $replaced"
+  return $replaced
+}
+
+proc eco_upsize_slew_pass {} {
+  set drivers {}
+  foreach name [eco_slew_violators] {
+    set pin [eco_find_endpoint $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "ECO slew drivers: pin $name of the slew report not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      lappend drivers [get_cells -of_objects $driver]
+    }
+  }
+  set replaced 0
+  foreach inst [lsort -unique $drivers] {
+    set name [get_full_name $inst]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set next [eco_next_size $master]
+    if {$next eq ""} {
+      puts "ECO slew drivers: $name ($master) left, no stronger size of its family"
+      continue
+    }
+    replace_cell $inst $next
+    puts "ECO slew drivers: $name $master -> $next"
+    incr replaced
+  }
+  return $replaced
+}
