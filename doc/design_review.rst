@@ -108,7 +108,7 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
      - serious
      - Open. A cycle trace of the run found 169 lost cycles, 153 of them in the blocked-write phase. Every refill written on one port-clock edge asks for a check port in the same cycle, up to eight at once, and the ports serve them without regard to channel, so an entry that a channel needs can be checked late. None of the loss came from dropped port choices or from waiting refills. The reference model, run on the bench's workload in a trial, loses as much (96.6 to 97.0% in that phase), and three check ports would give 99.4 to 99.5%. A trial RTL that splits the two ports by channel when both channels ask reached 99.28%, but its port choice missed placed timing by 36 ps, so it was not taken. The trial RTL is not kept in the repository.
 
-       The reference model replays the bench's workload with other check-port arrangements (``make -C model check-ports``, six seeds). Two ports that serve one refill per channel first give 98.3 to 98.9% in the blocked-write phase, three ports 99.4 to 99.9%, four ports with two per channel 99.8 to 100%, and a check for every waiting refill in the cycle it asks 99.87 to 100%. Even unlimited check bandwidth does not give 100%, because the throughput definition counts a blocked write as work from the cycle in which its last blocking read retires, and the release through the tracker reaches the grant register only in a later cycle (traced in the model for the one cycle lost with unlimited ports in seed 2). The definition is left as it is, so the figure stays strict. More check ports did not fit the block either: the synthesized netlist had 100,360 logic cells against the size limit of 102,000 then, and the plan's estimate of 8,000 cells for two ports, which the first synthesis exceeded, puts a third port at several thousand more (not synthesized). The specification's size limit was later raised to 120,000 cells for the RTL changes of closure only, and closure adds no check port. The target is therefore missed by this architecture, a miss of the specification that stays an open item with its best figure.
+       The reference model replays the bench's workload with other check-port arrangements (``make -C model check-ports``, six seeds). Two ports that serve one refill per channel first give 98.3 to 98.9% in the blocked-write phase, three ports 99.4 to 99.9%, four ports with two per channel 99.8 to 100%, and a check for every waiting refill in the cycle it asks 99.87 to 100%. Even unlimited check bandwidth does not give 100%, because the throughput definition counts a blocked write as work from the cycle in which its last blocking read retires, and the release through the tracker reaches the grant register only in a later cycle (traced in the model for the one cycle lost with unlimited ports in seed 2). The definition is left as it is, so the figure stays strict. More check ports did not fit the block either: the synthesized netlist had 100,360 logic cells against the size limit of 102,000 then, and the plan's estimate of 8,000 cells for two ports, which the first synthesis exceeded, puts a third port at several thousand more (not synthesized). The specification's size limit was later raised to 120,000 cells for the RTL changes of closure only, and closure adds no check port. The target is therefore missed by this architecture, a miss of the specification that stays an open item with its best figure. Beside the check ports, the windows lose grants at the head of the line where a queue's oldest requests are all for one channel (the integration notes, section Grant rate).
      - run ``workload``, figure ``grant_rate_pct``
    * - 20
      - The tree builder balances each gated subtree with delay buffers. It estimated the divided subtrees far too early and put 19 buffers ahead of each divider gate, so clk_port and clk_low registers were clocked about 450 ps after the clk_arb registers that feed them, and every crossing path lost that much.

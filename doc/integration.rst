@@ -146,7 +146,7 @@ A two-bit phase counter on clk_arb selects the edges of the divided clocks, and 
 The SoC uses the phases in two places:
 
 * The masters of the fast ports run on their own 425 MHz clock, and those of the low-rate ports on 212.5 MHz, each aligned to the divided clock of the block with ``div_port_phase`` or ``div_low_phase``. For example, a master clocked by clk_arb changes its fast-port inputs only just after a clk_arb edge after which ``div_port_phase`` reads 0, and samples the fast-port outputs at the same edges, which is what the testbench does.
-* A channel back-end runs on clk_arb and needs no divided clock. It uses ``div_low_phase`` to see the block leave reset. The block takes no bank event or read-done while it is in reset, and takes one in the first cycle after the phase first reads 0. A back-end holds ``act_valid``, ``pre_valid`` and ``rd_done_valid`` low until then.
+* A channel back-end runs on clk_arb and needs no divided clock. It uses ``div_low_phase`` to see the block leave reset. The block takes no bank event or read-done while it is in reset, and takes one from the first cycle in which the phase reads 0. A back-end holds ``act_valid``, ``pre_valid`` and ``rd_done_valid`` low until then.
 
 The phase starts on the first edge after an instance leaves reset, and ``arb_rst_n`` is released through a synchronizer. The two instances need not share a phase, and the masters of each instance align to the phase outputs of that instance.
 
@@ -385,7 +385,7 @@ The first timing ECO, on the routed block of the frozen RTL (runs/signoff_and_ec
 Grant rate
 ----------
 
-The specification asks each channel to present a new command in every cycle in which two or more queues have work for it (the interface document, section Throughput). In the run ``workload`` of the testbench (commit 1416660) the lower channel did so in 97.98% of those cycles. A cycle trace of the run found 169 lost cycles, 153 of them in the phase where the other ports stream hits with 30% writes while the vid port sends writes that wait behind reads of other queues (the design review, row 19).
+The specification asks each channel to present a new command in every cycle in which two or more queues have work for it (the interface document, section Throughput). In the run ``workload`` of the testbench (commit 1416660) the lower channel did so in 97.98% of those cycles. The figure is taken over the run's three measured phases together. In the first, seven ports stream hits on 60% (fast) or 40% (low-rate) of their port-clock edges with 30% writes, while the vid port sends writes that wait behind reads of other queues. In the second all eight ports stream reads only, and in the third two backlogged queues send requests that alternate between the channels. In the first two phases each port alternates channels from one request to the next and draws each request's class at random. A cycle trace of the run found 169 lost cycles, 153 of them in the first phase (the design review, row 19).
 
 The loss comes from the check unit. Every refill written on one port-clock edge asks for one of the two check ports in the same cycle, up to eight at once, and the ports take them in round-robin order of queue number, without regard to channel or class. An entry that a channel needs can then be checked a cycle late while the channel has nothing else to grant. No request is lost or reordered and credits are not affected. The cost is channel bandwidth, and a cycle or more of latency for the delayed entries, which may be real-time ones.
 
@@ -413,4 +413,20 @@ The workload of the testbench was replayed in the reference model for these note
      - 99.87 to 100
      - 99.87 to 100
 
-Closure adds no check port: the specification's size limit was raised for the RTL changes that closure needs, not for more function. This architecture therefore misses the target, and the item stays open. For bandwidth planning, the SoC should count on about 97% of one command per clk_arb cycle per channel in mixed traffic with writes held behind reads, and on 99% or more in read streams.
+The windows cause a second loss, at the head of the line. A queue's window holds its oldest four requests for both channels, so the queue's requests for one channel wait in the SRAM while those ahead of them are all for the other channel (the interface document, section Throughput). The table gives channel 0's grant rate with six fast ports streaming best-effort read hits at full rate, read-done 17 cycles after each read and ``cmd_ready`` at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel of each request in a queue
+     - channel 0 granted
+   * - alternating
+     - 99.9 to 100%
+   * - random
+     - 96.4 to 98.4%
+   * - four for channel 1, then one for channel 0
+     - 25.1%
+
+In the last case channel 0 gets one grant in four cycles, the limit of this architecture.
+
+Closure adds no check port: the specification's size limit was raised for the RTL changes that closure needs, not for more function. This architecture therefore misses the target, and the item stays open. For bandwidth planning, the SoC should count on about 97% of one command per clk_arb cycle per channel in mixed traffic with writes held behind reads, and on 99% or more in read streams where each queue alternates channels, as a linear stream of 64-byte atoms does.

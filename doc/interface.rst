@@ -27,8 +27,8 @@ Clocks and phases
      - ``clk_arb`` gated on every fourth edge
      - the two low-rate ports
    * - ``hclk``
-     - 5.0 ns
-     - port ``hclk``, asynchronous to the others
+     - 5.0 ns or longer (200 MHz or less)
+     - port ``hclk``, asynchronous to the others, may stop between transfers
      - AHB-Lite registers
    * - ``scan_clk``
      - 10.0 ns
@@ -234,7 +234,7 @@ Each port has two queues, one per class, of 64 entries each. Queue number q = 2 
 Credits and ready
 -----------------
 
-A master holds 64 credits per class. It spends one of a class on each transfer of that class and may transfer only while it holds one. The block returns a credit when the request is granted on its channel, as a one-cycle pulse on ``credit[class]`` in the port's clock. At most one credit per class leaves per port-clock cycle. Credits freed faster than that wait in a counter and leave on the following cycles. A credit usually leaves within 8 port-clock cycles of the grant, and no credit is returned twice or lost.
+A master holds 64 credits per class. It spends one of a class on each transfer of that class and may transfer only while it holds one. The block returns a credit when the request is granted on its channel, as a one-cycle pulse on ``credit[class]`` in the port's clock. At most one credit per class leaves per port-clock cycle. Credits freed faster than that wait in a counter and leave on the following cycles. A credit with no credit of its class waiting ahead of it leaves by the third port-clock edge after its command first shows on ``cmd_valid``. No credit is returned twice or lost.
 
 ``req_ready`` is 1 in normal operation. It is 0 while the port's domain or the ``clk_arb`` domain is in reset, and after that until both queues of the port are empty (window entries included) and no credit of the port is waiting to leave. The master restores its 64 credits of each class when ``req_ready`` rises. A transfer while the master holds no credit of its class is a protocol error and its outcome is not defined.
 
@@ -285,7 +285,7 @@ The back-end reports each activate (``act_valid`` with bank and row) and each pr
 Read ids and in-flight reads
 ----------------------------
 
-Each channel has 32 read ids. A read takes a free id when it is granted and keeps it until the back-end returns it on ``rd_done_valid`` / ``rd_done_id``. With all 32 ids taken (a read waiting in the output register counts), no read is granted on that channel, while writes go on. A read-done for an id that is not taken is ignored.
+Each channel has 32 read ids. A read takes a free id when it is granted and keeps it until the back-end returns it on ``rd_done_valid`` / ``rd_done_id``. With all 32 ids taken (a read waiting in the output register counts), no read is granted on that channel, while writes go on. A read-done for an id that is not taken is ignored. An id counts as taken from the grant, the cycle before its read shows on ``cmd_valid``, so a read-done for it in that cycle retires that read.
 
 Back-end assumptions
 --------------------
@@ -327,6 +327,8 @@ Per channel and cycle the arbiter grants one candidate:
 3. Within the picked port, the real-time queue goes first when both are at the winning level.
 
 A queue granted in one cycle is not granted on the same channel in the next cycle (its candidate is being refreshed). So one queue can take every other grant of a channel, and two or more eligible queues give one grant per channel per cycle.
+
+No bound is given for the wait of a request under contention.
 
 Ordering
 ========
@@ -371,7 +373,7 @@ With no other traffic, a request accepted at a fast port is presented on its cha
 Throughput
 ==========
 
-Each channel grants one command per ``clk_arb`` cycle, sustained while two or more queues have work for it. A queue has work for a channel in cycle t when it holds a request for that channel, not yet presented, that was accepted at least 7 cycles before t (9 for a low-rate port), so requests still in the SRAM or being refilled into the window count. The figure assumes ``cmd_ready`` at 1, the back-end within its assumptions, and work that no other rule holds back (a bank that is not busy, a row hit or a bank that is closed and not busy, an enabled port, free read ids). In every cycle in which two or more queues have such work for a channel, a new command for that channel is presented. The figure is taken in steady state, which starts 32 cycles after a workload's first request, and leaves out the 32 cycles after any change of ``PORT_ENABLE``, because the two check ports need a few cycles to fill every window at a start.
+Each channel grants one command per ``clk_arb`` cycle, sustained while two or more queues have work for it. A queue has work for a channel in cycle t when it holds a request for that channel, not yet presented, that was accepted at least 7 cycles before t (9 for a low-rate port), so requests still in the SRAM or being refilled into the window count. The figure assumes ``cmd_ready`` at 1, the back-end within its assumptions, and work that no other rule holds back (a bank that is not busy, a row hit or a bank that is closed and not busy, an enabled port, free read ids). In every cycle in which two or more queues have such work for a channel, a new command for that channel is presented. The figure is taken in steady state, which starts 32 cycles after a workload's first request, and leaves out the 32 cycles after any change of ``PORT_ENABLE``, because the two check ports need a few cycles to fill every window at a start. The block misses this figure (the integration notes, section Grant rate). A queue's window holds its oldest ``WINDOW_DEPTH`` (4) requests for both channels, so while they are all for one channel the queue offers nothing to the other, and while one channel stalls, the other stops once every window holds only its requests.
 
 Resets
 ======
@@ -392,12 +394,12 @@ Each domain has its own low-active reset, synchronized inside the block on its d
    * - ``hresetn``
      - returns the ``hclk`` registers to their reset values; the ``clk_arb`` copies keep their values until the next update
 
-After any reset ends, an access in the first cycle is taken: a request on the first port-clock edge at which ``req_ready`` is 1, an AHB transfer whose address phase is sampled on the fifth ``hclk`` edge after ``hresetn`` rises (the first edge after the internal release), and a bank event or read-done in the first cycle after the divider phase reads 0. An UPDATE that is under way when ``hresetn`` falls completes with the values written before the reset.
+After any reset ends, an access in the first cycle is taken: a request on the first port-clock edge at which ``req_ready`` is 1, an AHB transfer whose address phase is sampled on the fifth ``hclk`` edge after ``hresetn`` rises (the first edge after the internal release), and a bank event or read-done from the first cycle in which the divider phase reads 0. An UPDATE that is under way when ``hresetn`` falls completes with the values written before the reset. An UPDATE under way at a ``clk_arb`` reset completes without a copy, so the arbiter runs on the reset values, and a SNAPSHOT captured during the reset reads 0.
 
 Registers
 =========
 
-The registers sit on a 32-bit AHB-Lite slave on ``hclk``. Transfers are word-sized. ``hreadyout`` is 1 except in the first cycle of an ERROR response. An access outside the map, unaligned, or of another size gets the two-cycle ERROR response and changes nothing. Writes to the read-only counters get OKAY and are ignored. Reads of reserved bits return 0.
+The registers sit on a 32-bit AHB-Lite slave on ``hclk``. Transfers are word-sized. ``hreadyout`` is 1 except in the first cycle of an ERROR response. An access outside the map, unaligned, or of another size gets the two-cycle ERROR response and changes nothing. Every offset that the table does not list is outside the map. Writes to the read-only counters get OKAY and are ignored. Reads of reserved bits return 0. A read returns every write before it, including the one in the transfer just before.
 
 .. list-table::
    :header-rows: 1
@@ -431,11 +433,11 @@ The registers sit on a 32-bit AHB-Lite slave on ``hclk``. Transfers are word-siz
      - GRANT_COUNT[p]
      - RO
      - 0
-     - bits 15:0, commands of port p on both channels, saturating, as of the last snapshot
+     - bits 15:0, commands of port p on both channels, saturating, as of the last snapshot. A command is counted in the cycle in which it is granted, the cycle before it shows on ``cmd_valid``
    * - 0x060 + 4p
      - WAIT_COUNT[p]
      - RO
      - 0
-     - bits 15:0, channel cycles in which port p offered a candidate and another port was granted, saturating, as of the last snapshot
+     - bits 15:0, channel cycles in which port p offered a candidate and another port was granted, saturating, as of the last snapshot. A queue whose candidate is being refreshed after its grant offers none in that cycle
 
-A write to PORT_ENABLE, BANK_TIMING or PORT_CONFIG while UPDATE reads 1 gets an ERROR response and is not taken, so the copy never sees a changing value. The configuration used by the arbiter changes only at an update; after a ``clk_arb`` reset it is the reset values. The counters count from the ``clk_arb`` reset.
+A write to PORT_ENABLE, BANK_TIMING or PORT_CONFIG while UPDATE reads 1 gets an ERROR response and is not taken, so the copy never sees a changing value. The configuration used by the arbiter changes only at an update; after a ``clk_arb`` reset it is the reset values. The counters count from the ``clk_arb`` reset. After ``hresetn``, GRANT_COUNT and WAIT_COUNT read 0. After a ``clk_arb`` reset they keep the last snapshot. Both hold until the next SNAPSHOT.

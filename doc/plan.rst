@@ -88,7 +88,7 @@ Clocks, modes and resets
      - port ``scan_clk``
      - every scanned register in mode shift
 
-Both dividers are clock gates near the root of the clk_arb tree, opened by a two-bit phase counter. The divided clocks are therefore clk_arb pulses with 25% and 12.5% duty cycles, declared in the constraints with ``create_generated_clock -edges`` on the gate outputs, and their insertion delay differs from clk_arb's only by the gate. The phase counter is reset to 3 with clk_arb and counts from 0 on the first edge after release, so both divided clocks rise on that edge. It counts in Gray code (00, 01, 11, 10), so that each bit's next value is one gate of the reset and one register bit. A four-state simulation that starts from X then leaves reset with a known phase. While clk_arb is in reset both gates stay open, so the divided domains see edges and their synchronous resets act. ``div_port_phase`` and ``div_low_phase`` give the phase at the boundary, which is how the SoC aligns its own 425 MHz and 212.5 MHz fabrics.
+Both dividers are clock gates near the root of the clk_arb tree, opened by a two-bit phase counter. The divided clocks are therefore clk_arb pulses with 25% and 12.5% duty cycles, declared in the constraints with ``create_generated_clock -edges`` on the gate outputs, and their insertion delay differs from clk_arb's only by the gate. The phase counter is reset to 3 with clk_arb and counts from 0 on the first edge after release, so both divided clocks rise on that edge. It counts in Gray code (00, 01, 11, 10), so that each bit's next value is one gate of the reset and one register bit. The outputs give the count in binary. A four-state simulation that starts from X then leaves reset with a known phase. While clk_arb is in reset both gates stay open, so the divided domains see edges and their synchronous resets act. ``div_port_phase`` and ``div_low_phase`` give the phase at the boundary, which is how the SoC aligns its own 425 MHz and 212.5 MHz fabrics.
 
 Every path between clk_arb and a divided clock is timed. The launch edges of clk_arb that are not divided-clock edges make these single clk_arb-period paths. One exception relaxes hold on such paths, described under Clock tree below.
 
@@ -146,7 +146,7 @@ Refill loop and window depth
 
 A freed slot is refilled without waiting: the check port for the queue's next entry is chosen one cycle ahead from the prefetch stage, so the entry is checked in cycle B, enters the freed slot at the end of B and is in a candidate register one cycle later. From the grant decision to the refilled slot's candidate is three cycles, so a slot can serve a grant every fourth cycle.
 
-A queue granted every other cycle on one channel therefore needs two slots, and a queue granted in every cycle, alternately on the two channels, needs four. The reference model (``python3 model/mpa_model.py --depth-table``) gives the grant rate per channel for the workloads that matter:
+A queue granted every other cycle on one channel therefore needs two slots, and a queue granted in every cycle, alternately on the two channels, needs four. The reference model (``python3 model/mpa_model.py --depth-table``) gives the grant rate per channel for the workloads that matter. In each of them every queue alternates channels from one request to the next:
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,7 @@ The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, 
 | target | specification | measured | source |
 |---|---|---|---|
 | idle latency, request to command | 12 cycles at most | 7 fast, 9 low-rate | `signoff --only bench`, run `idle_latency`, commit 58e92e5 |
-| grant rate per channel | 100% | 97.98% (open) | `signoff --only bench`, run `workload`, commit 58e92e5 |
+| grant rate per channel | 100% | 97.98% (open). The two check ports and head-of-line loss in the windows miss the target (integration notes, Grant rate) | `signoff --only bench`, run `workload`, commit 58e92e5 |
 | bench runs | all pass | 17 of 17 items | `signoff --only bench`, commit 58e92e5 |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, commit 58e92e5 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit 58e92e5 |
