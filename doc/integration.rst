@@ -153,7 +153,7 @@ The phase starts on the first edge after an instance leaves reset, and ``arb_rst
 Resets
 ======
 
-Each domain has a low-active reset pin of its own. The pin is asserted asynchronously and released through a synchronizer on the clock of the domain. The internal reset is asserted from the second edge after the pin falls, registers take their reset values on the third edge, and the internal reset is released on the fourth edge after the pin rises (the interface document, section Resets). Registers reset synchronously, and the clock of the domain must run while its reset is low. The constraints bound the wire inside the block from each pin to its synchronizer to one period of the clock it resets, with no hold check, and the top needs no timing on the release.
+Each domain has a low-active reset pin of its own. The pin is asserted asynchronously and released through a synchronizer on the clock of the domain. The internal reset of a port domain or of hclk is asserted from the second edge after the pin falls and registers take their reset values on the third edge. The clk_arb internal reset is asserted only on a clk_low edge, 2 to 5 clk_arb edges after the fall, and registers take their reset values on the next edge. Every internal reset is released on the fourth edge after the pin rises, and ``req_ready`` is 0 at every port edge at which the logic behind the port is in reset (the interface document, section Resets). Registers reset synchronously, and the clock of the domain must run while its reset is low. The constraints bound the wire inside the block from each pin to its synchronizer to one period of the clock it resets, with no hold check, and the top needs no timing on the release.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ Each domain has a low-active reset pin of its own. The pin is asserted asynchron
      - resets the whole block. It empties every queue, window, in-flight table and bank shadow, clears the arbiter state, the counters and the clk_arb copies of the registers, holds both divided domains in reset, lowers ``req_ready`` on all eight ports and holds ``cmd_valid`` at 0. The divider phase reads 3. The back-ends are reset with it
    * - ``port_rst_n``
      - clk_port
-     - resets the six fast ports only. The transfer on the edge at which it takes effect is discarded and waiting credits are dropped. The queues keep their entries, which are granted as usual, and ``req_ready`` rises once both queues of each port have drained
+     - resets the six fast ports only. Waiting credits are dropped. The queues keep their entries, which are granted as usual, and ``req_ready`` rises once both queues of each port have drained
    * - ``low_rst_n``
      - clk_low
      - the same for the two low-rate ports

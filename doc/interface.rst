@@ -333,7 +333,7 @@ No bound is given for the wait of a request under contention.
 Ordering
 ========
 
-Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at which the request is written into its queue: the first port-clock edge after the edge that accepted it. Equal stamps order a read before a write, and one queue's entries by arrival.
+Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at which the request is written into its queue: the first port-clock edge after the edge that accepted it. One queue's entries are ordered by arrival. Between equal stamps of two queues, the request that enters its window first is the older.
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +343,9 @@ Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at w
    * - same queue, same address, any read/write pair
      - granted in arrival order; a write after an older read of its own queue also waits for that read's read-done, as in the next row
    * - older read R, younger write W to the same address, other queues
-     - W is not granted while R is in a window or in flight. In flight means granted and not yet retired by its read-done. So when R is granted first, W waits for R's read-done. R is certain to be in its window once it has reached the head of its queue; R still in the SRAM behind other entries of its own queue does not hold W back, and W may then be granted first
+     - W is not granted while R is in its window or in flight, from the cycle after R enters its window. In flight means granted and not yet retired by its read-done. So when R is granted first, W waits for R's read-done. R enters its window in the cycle after its check. The check takes R from the head of its queue once its window has a free slot, in the cycle in which R reaches the head or in the next. It comes later while both check ports serve other queues, or while W is already in its window and all four blocking trackers are taken. W granted before the cycle after R enters, for example while R is still in the SRAM behind other entries of its own queue, goes first
    * - older write W, younger read R to the same address, other queues
-     - order free; R may be granted first and read the old data
+     - order free; R may be granted first and read the old data, and W never holds R back
    * - two writes or two reads to the same address, other queues
      - order free
    * - two channels granting one queue in one cycle
@@ -378,7 +378,9 @@ Each channel grants one command per ``clk_arb`` cycle, sustained while two or mo
 Resets
 ======
 
-Each domain has its own low-active reset, synchronized inside the block on its domain's clock. The internal reset is asserted from the second edge of that clock after the pin falls, so registers take their reset values on the third edge, and it is released on the fourth edge after the pin rises. Everything in the table below happens from the internal assertion on. Until then the domain runs on: ready, credits and ``cmd_valid`` keep their values. For a port-domain reset this means that every transfer up to and including the one on the second port-clock edge after the pin falls is written to its queue and granted as usual, and a transfer on the third edge, at which the port's registers take their reset values, is discarded. A master therefore must not count on a transfer on that third edge.
+Each domain has its own low-active reset, synchronized inside the block on its domain's clock. The internal reset of a port domain or of ``hclk`` is asserted from the second edge of that clock after the pin falls, so registers take their reset values on the third edge. The ``clk_arb`` internal reset is asserted only on a ``clk_low`` edge: the first one after the first ``clk_arb`` edge after ``arb_rst_n`` falls, which is 2 to 5 ``clk_arb`` edges after the fall. Its registers take their reset values on the next ``clk_arb`` edge. Every internal reset is released on the fourth edge of its clock after the pin rises. Everything in the table below happens from the internal assertion on. Until then the domain runs on: credits and ``cmd_valid`` keep their values.
+
+``req_ready`` is 0 at every port-clock edge at which the port's domain or the ``clk_arb`` domain is in reset, so no transfer is taken there. For a port-domain reset, every transfer up to and including the one on the second port-clock edge after the pin falls is written to its queue and granted as usual. For a ``clk_arb`` reset asserted on the ``clk_low`` edge L, ``req_ready`` is 0 at every fast-port edge from L + 2 and every low-rate edge from L + 4, and a transfer on L is taken before the reset and emptied by it.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +390,7 @@ Each domain has its own low-active reset, synchronized inside the block on its d
    * - ``arb_rst_n``
      - empties every queue, window, in-flight table and bank shadow (all banks closed, none busy), clears the deficit counters, counters and the ``clk_arb`` copies of the registers (to their reset values), holds both divided domains in reset and lowers ``req_ready`` on all eight ports; ``cmd_valid`` is 0; the divider phase reads 3 and starts at 0 on the first edge after release
    * - ``port_rst_n``
-     - discards the transfer taken on the edge at which the reset takes effect, drops the six fast ports' waiting credits and lowers their ``req_ready``; the queues keep their entries, which are granted as usual, and the credits those grants free are dropped; ready rises once both queues of the port have drained
+     - drops the six fast ports' waiting credits and lowers their ``req_ready``; the queues keep their entries, which are granted as usual, and the credits those grants free are dropped; ready rises once both queues of the port have drained
    * - ``low_rst_n``
      - the same for the two low-rate ports
    * - ``hresetn``

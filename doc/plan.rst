@@ -104,6 +104,8 @@ Resets
 
 Each domain has its own reset: ``arb_rst_n``, ``port_rst_n``, ``low_rst_n`` and ``hresetn``. Each synchronizer asserts at once through two asynchronous-reset stages, and is followed by two plain flops on the same clock. Every synchronous reset in the design is driven from the second plain flop, as a timed path. The plain flops are there because an asynchronous clear that falls just before an edge would otherwise change the D input of, for example, an ingress valid register inside its setup window while the clk_arb side is still running. A clk_arb reset also holds both divided domains in reset, because their synchronizers take the AND of their own reset and ``arb_rst_n``. What each reset does at the ports is specified in the interface document, section Resets.
 
+Ready must be 0 at the first port edge at which the logic behind the port is in reset, and the port's output budget leaves a register in the port's own clock about one port cycle to reach the pin. A port domain's ready is therefore gated by its own internal reset, which is asserted a port cycle before its registers take their reset values. For clk_arb this is not possible with a free-running phase: with the reset asserted on any clk_arb edge, a low-rate edge can follow the first reset edge by one clk_arb cycle, and the pin would need the news 2,350 ps before that edge. So the second plain flop of the clk_arb synchronizer asserts only on a clk_low edge, while the first holds a pending reset until then, and a clk_low register (``ready_hold``) takes the pending reset on that same edge and lowers ready on all eight ports. Its path to the pins is a clk_low to clk_port or clk_low path and needs no exception. A reset pending for four clk_arb edges is asserted whatever the phase, which changes nothing while the counter runs and lets a four-state simulation leave the unknown phase of power-up.
+
 Clock tree
 ----------
 
@@ -133,7 +135,7 @@ After a port-domain reset the queue side drains. It sees the port's reset as a t
 Windows and the grant loop
 ==========================
 
-Window slots do not shift. A granted slot becomes free and is refilled from the queue's refill register. Age order among slots comes from the arrival stamp, a 12-bit clk_arb cycle count stored with the entry and compared modulo 4,096. The stamp orders requests only. Aging uses a wait count per slot, which counts clk_arb cycles from window entry, saturates at 1,023 and never pauses. The stamp counter pauses while any refill register or prefetch stage holds an entry stamped a quarter of the range or more ago, so no two live stamps are ever more than half the range apart, however long a port stays disabled.
+Window slots do not shift. A granted slot becomes free and is refilled from the queue's refill register. Age order among slots comes from the arrival stamp, a 12-bit clk_arb cycle count stored with the entry and compared modulo 4,096. The stamp orders requests only. Aging uses a wait count per slot, which counts clk_arb cycles from window entry, saturates at 1,023 and never pauses. The stamp counter pauses while any window slot, refill register or prefetch stage holds an entry stamped a quarter of the range or more ago, so no two live stamps are ever more than half the range apart, however long a port stays disabled. While it pauses, new entries share one stamp and are ordered between queues by window entry.
 
 Each channel's bank events are registered once at the ports and applied in the next cycle to that channel's shadow and to every slot's row tag. A refill looks the shadow up with that cycle's event applied, so no event is lost between the lookup and the slot entry.
 
@@ -187,18 +189,19 @@ At depth 4 the two-queue workload loses about one cycle per burst, when both cha
 Ordering and the check unit
 ===========================
 
-The ordering rules are those of the interface document, section Ordering: within a queue, requests to one address are granted in arrival order, and a write never overtakes an older read to its address that is in a window or in flight. Everything else is free. Comparing every write slot with every read slot at grant time would take thousands of 12-bit comparators, so the check is made once, when an entry enters its window, and what it finds is carried in the slots.
+The ordering rules are those of the interface document, section Ordering: within a queue, requests to one address are granted in arrival order, and a write never overtakes an older read to its address that is in a window or in flight. Everything else is free. Age between queues is the arrival stamp, and between equal stamps the order of window entry. Comparing every write slot with every read slot at grant time would take thousands of 12-bit comparators, so the check is made once, when an entry enters its window, and what it finds is carried in the slots.
 
 The check unit has two check ports that serve refills only. A check compares the entering entry's 12-bit address hash, in one cycle, with every window slot, every in-flight read of its channel, the other port's entry and every other refill register. The hash makes the compare conservative: a false match only adds a wait, and since the same hash is used everywhere the bookkeeping stays exact. Each port holds the fields that the window compares read (write, channel and hash) once for each group of four queues, so that each copy sits by the windows it serves, and its whole entry once more, inverted, for the other compares. With one register for all sixteen windows, that register set the worst setup path after global routing.
 
 * A write that finds an older read to its address in another refill register, or on the other port, is not admitted. It waits in its refill register until that refill register has popped (a pop in the very cycle of the check counts). Without this rule a write checked while the read still waits outside its window would be admitted with nothing to wait for, and could later overtake that read.
-* Otherwise a write that finds reads to its address in windows or in flight takes one of four blocking trackers and sets the tracker's bit in each of those reads. A read that is granted carries its bits into its in-flight entry, and its read-done clears them. The write is eligible once no slot and no in-flight entry carries its bit, and frees the tracker when it is granted. With no tracker free, the write waits in its refill register and tries again when one frees.
-* A read that finds a write to its address in another queue's window waits in its refill register until a write to that address is granted. No new write to that address can be admitted meanwhile, because of the first rule, so the wait ends.
+* Otherwise a write that finds older reads to its address in windows (stamp older or equal), or any read to its address in flight, takes one of four blocking trackers and sets the tracker's bit in each of those reads. A read that is granted carries its bits into its in-flight entry, and its read-done clears them. The write is eligible once no slot and no in-flight entry carries its bit, and frees the tracker when it is granted. With no tracker free, the write waits in its refill register and tries again when one frees.
+* A read never waits for a write. A read that finds younger writes to its address in other queues' windows entered them while it was still in its SRAM, and it holds them: it takes a tracker, sets the tracker's bit in those writes and carries the bit itself, so they wait for its read-done. With no tracker free, the read waits in its refill register like a write. A held write sees its new bit in the cycle after the check, so its candidate of that cycle, chosen before, can still be granted.
 * Any entry that finds an older slot of its own window to the same address sets a bit of its own-queue mask and waits for that slot's grant.
+* A tracker is free when no write holds it and no read carries it. A write granted in the cycle after a hold returns a tracker that its read still carries.
 
-Window compares ignore the stamp. A write therefore also waits for younger reads in windows, and a read also for older writes, which the rules allow. Only refill-register compares use the stamp, so that a stream of younger reads cannot hold a write back.
+Window compares use the stamp, so that every wait points at an older entry. Without the stamp, a write would wait for a younger read, and with the hold a chain could close: write W of queue A held by an older read R of queue B, R behind an older write of its own queue, that write waiting for a younger read of queue A, and that read behind W.
 
-No admitted entry is ever checked again. A waiting refill holds no check port, and every wait points at an entry that was admitted earlier, at a read in a refill register, or at a tracker that an admitted write returns when it is granted, so no chain of waits can close. The protocol was model-checked in Murphi before the RTL was written (``make -C model murphi``):
+No admitted entry is ever checked again. A waiting refill holds no check port. Inside the windows every wait points at an older entry or at a read in flight, which retires without waiting. Outside them a write waits for a read in a refill register, which waits at most for a tracker, and trackers come free as admitted writes are granted and their carriers retire. So no chain of waits can close. The protocol was model-checked in Murphi before the RTL was written (``make -C model murphi``):
 
 .. list-table::
    :header-rows: 1

@@ -109,6 +109,7 @@ module mpa
   logic port_reset;
   logic low_reset;
   logic h_reset;
+  logic ready_hold;
   logic [1:0] phase;
 
   // request ports
@@ -130,6 +131,8 @@ module mpa
   logic [NUM_QUEUES-1:0] queue_credit_send;
   logic [NUM_QUEUES-1:0] queue_idle;
   logic [NUM_QUEUES-1:0] queue_stale;
+  logic [NUM_QUEUES-1:0] window_stale;
+  logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] settled;
   logic [NUM_QUEUES-1:0] refill_valid;
   entry_t [NUM_QUEUES-1:0] refill_entry;
   logic [NUM_QUEUES-1:0] prefetch_valid;
@@ -227,6 +230,7 @@ module mpa
     .port_reset(port_reset),
     .low_reset(low_reset),
     .h_reset(h_reset),
+    .ready_hold(ready_hold),
     .phase(phase)
   );
 
@@ -313,6 +317,7 @@ module mpa
     mpa_ingress u_ingress (
       .clk((p < NUM_FAST_PORTS) ? clk_port : clk_low),
       .reset(domain_reset[p]),
+      .ready_hold(ready_hold),
       .req_valid(req_valid[p]),
       .req_ready(req_ready[p]),
       .req_data(req_data[p]),
@@ -385,6 +390,7 @@ module mpa
       .trackers_busy(trackers_busy),
       .port_enable(port_enable[q / 2]),
       .aging_limit(aging_limit[q / 2]),
+      .stale_quadrant(stale_quadrant),
       .set_trackers(set_slot_trackers[q]),
       .slots(slots[q]),
       .slot_stamps(slot_stamps[q]),
@@ -396,6 +402,8 @@ module mpa
       .read_trackers(read_trackers[q]),
       .freed_trackers(freed_trackers[q]),
       .late_trackers(late_trackers[q]),
+      .stale_entry(window_stale[q]),
+      .settled(settled[q]),
       .candidate(window_candidate[q])
     );
   end
@@ -444,7 +452,7 @@ module mpa
     end
   end
 
-  assign stale_seen = |queue_stale;
+  assign stale_seen = (|queue_stale) | (|window_stale);
 
   // refill check
   mpa_check #(
@@ -461,6 +469,7 @@ module mpa
     .parked_slot(parked_slot),
     .entered(entered),
     .slots(slots),
+    .slot_stamps(slot_stamps),
     .on_port(on_port),
     .enter_row_tag(enter_row_tag),
     .enter_trackers(enter_trackers),
@@ -472,8 +481,8 @@ module mpa
     .bank_open(bank_open),
     .bank_row(bank_row),
     .enter_hit_banks(enter_hit_banks),
-    .grant(grant),
     .trackers_released(trackers_released),
+    .trackers_busy(trackers_busy),
     .stale_seen(stale_seen),
     .stamp_load(stamp_load),
     .stamp(stamp),
@@ -581,8 +590,9 @@ module mpa
 
   // ordering at grant time
   // When a write leaves its slot, no read of another queue to its address
-  // that is older by stamp may be left in any window. Order within a queue
-  // is checked in the window.
+  // that is older by stamp may be left in any window, unless the read entered
+  // its window in the cycle of the grant or later. Order within a queue is
+  // checked in the window.
   always_ff @(posedge clk_arb_root) begin
     if (!arb_reset) begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -598,7 +608,7 @@ module mpa
           assert (written.valid && written.write);
           for (int q = 0; q < NUM_QUEUES; q++) begin
             for (int s = 0; s < WINDOW_DEPTH; s++) begin
-              assert (!((grant[c].queue_index != QUEUE_BITS'(q)) && slots[q][s].valid && !slots[q][s].write && (slots[q][s].hash == written.hash) && (slots[q][s].channel == written.channel) && !stamp_older(written_stamp, slot_stamps[q][s])));
+              assert (!((grant[c].queue_index != QUEUE_BITS'(q)) && slots[q][s].valid && settled[q][s] && !slots[q][s].write && (slots[q][s].hash == written.hash) && (slots[q][s].channel == written.channel) && stamp_older(slot_stamps[q][s], written_stamp)));
             end
           end
         end

@@ -4,14 +4,16 @@
 // the in-flight reads of its channel, as they stand after the previous cycle's
 // grants and read-dones. A write waits outside its window while an older read
 // to its address sits in another refill register. Otherwise it enters, and if
-// reads to its address are in windows or in flight it takes a blocking
-// tracker, whose bit those reads carry until they retire. A read waits
-// outside its window while another queue's window holds a write to its
-// address, until a write to that address is granted.
+// older reads to its address are in windows, or any are in flight, it takes a
+// blocking tracker, whose bit those reads carry until they retire. A read
+// never waits for a write. When younger writes of other queues to its address
+// are in windows already, the read takes a tracker, sets its bit in those
+// writes and carries it itself, so they wait for its read-done.
 //
-// Inside the windows these compares ignore age, which only adds waits that
-// the ordering rules allow. Only refill registers are ordered by stamp,
-// because there a stream of younger reads must not hold a write back forever.
+// Age is the arrival stamp, and between equal stamps of two queues the entry
+// that entered its window first. A held write can still be granted in the
+// cycle after the read's check, since its candidate for that cycle was chosen
+// before.
 //
 // Pipeline of an idle fast port, by clk_arb cycle after the accepting edge
 // (a low-rate port writes two cycles later):
@@ -35,13 +37,13 @@
 // chosen speculatively from the prefetch stage and dropped if the pop did not
 // happen.
 //
-// Deadlock: an entry in a window waits only for reads that were in a window
-// or in flight when it was admitted, or for older slots of its own window, so
-// every wait inside the windows points at an entry admitted earlier. A read
-// outside its window waits only for an admitted write. A write outside its
-// window waits only for a read in a refill register, which waits for nothing
-// outside the windows, or for a free tracker, which an admitted write returns
-// when it is granted. No chain of waits can close.
+// Deadlock: inside the windows every wait points at an older entry by the age
+// above, or at a read in flight, which retires without waiting. A write waits
+// for older reads, a held write for the older read that holds it, and any
+// entry for older slots of its own queue. Outside the windows a write waits
+// for a read in a refill register, which waits at most for a free tracker,
+// and a tracker comes free when an admitted write is granted and its last
+// carrier has retired. No chain of waits can close.
 module mpa_check
   import mpa_pkg::*;
 #(
@@ -62,6 +64,7 @@ module mpa_check
   input logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] parked_slot,
   output logic [NUM_QUEUES-1:0] entered,
   input slot_view_t [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] slots,
+  input logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0][STAMP_BITS-1:0] slot_stamps,
   output logic [NUM_QUEUES-1:0] on_port,
   output row_tag_t [NUM_QUEUES-1:0] enter_row_tag,
   output logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] enter_trackers,
@@ -78,9 +81,10 @@ module mpa_check
   input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0][ROW_BITS-1:0] bank_row,
   output logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] enter_hit_banks,
 
-  // grants of the previous cycle
-  input grant_t [NUM_CHANNELS-1:0] grant,
+  // trackers returned by the previous cycle's grants, and those still
+  // carried by reads
   input logic [NUM_TRACKERS-1:0] trackers_released,
+  input logic [NUM_TRACKERS-1:0] trackers_busy,
 
   // arrival stamp
   input logic stale_seen,
@@ -110,6 +114,7 @@ module mpa_check
     logic write;
     logic channel;
     logic [HASH_BITS-1:0] hash;
+    logic [STAMP_BITS-1:0] stamp;
   } compared_t;
 
   // lowest and highest set bit, as prefix ORs so that they map to trees
@@ -170,14 +175,14 @@ module mpa_check
 
   // refill waits
   logic [NUM_QUEUES-1:0][NUM_QUEUES-1:0] refill_mask_q;
-  logic [NUM_QUEUES-1:0] wait_write_q;
   logic [NUM_QUEUES-1:0] wait_tracker_q;
 
   // blocking trackers in use, and the matches of the previous cycle's checks
   logic [NUM_TRACKERS-1:0] tracker_used_q;
+  logic [NUM_TRACKERS-1:0] tracker_carried_q;
   logic [NUM_CHECK_PORTS-1:0] takes_q;
   logic [NUM_CHECK_PORTS-1:0][NUM_TRACKERS-1:0] tracker_q;
-  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_reads_q;
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_marks_q;
   logic [NUM_CHECK_PORTS-1:0][NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_matches_q;
 
   // stamp counter
@@ -197,11 +202,11 @@ module mpa_check
   logic [NUM_QUEUES-1:0] may_pop;
 
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_reads;
-  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_writes;
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_holds;
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_marks;
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0] refill_blockers;
   logic [NUM_CHECK_PORTS-1:0][NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_matches;
   logic [NUM_CHECK_PORTS-1:0] refill_blocked;
-  logic [NUM_CHECK_PORTS-1:0] read_blocked;
   logic [NUM_CHECK_PORTS-1:0] needs_tracker;
   logic [NUM_CHECK_PORTS-1:0] tracker_granted;
   logic [NUM_CHECK_PORTS-1:0][NUM_TRACKERS-1:0] port_tracker;
@@ -216,18 +221,20 @@ module mpa_check
   logic [NUM_QUEUES-1:0] pick_down;
   checked_t [NUM_QUEUES-1:0] next_entry;
   checked_t [NUM_CHECK_PORTS-1:0] port_entry_next;
-  logic [NUM_QUEUES-1:0] write_released;
 
   // refills ready for a check
   // A refill waiting for a tracker tries again as soon as any tracker is free.
-  assign free_trackers = ~tracker_used_q;
+  // A tracker returned by a write that was granted in the cycle after a
+  // read's hold still has that read as a carrier, so it stays taken until
+  // no read carries it.
+  assign free_trackers = ~tracker_used_q & ~tracker_carried_q;
 
   // A mask bit clears once its queue has popped, which is seen here from the
   // registered pop.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       refill_mask[q] = refill_mask_q[q] & ~popped_q;
-      refill_waiting[q] = (|refill_mask[q]) | wait_write_q[q] | (wait_tracker_q[q] & ~(|free_trackers));
+      refill_waiting[q] = (|refill_mask[q]) | (wait_tracker_q[q] & ~(|free_trackers));
     end
   end
 
@@ -264,6 +271,8 @@ module mpa_check
   // compares of each check port
   // The window compares of each group of queues read that group's copy of
   // the compared fields, and the rest the inverted copy of the port entry.
+  // A slot with the stamp of the entry under check entered its window first,
+  // so it counts as older.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       checked_t copy;
@@ -274,11 +283,16 @@ module mpa_check
           compared_t checked;
           slot_view_t slot;
           logic same;
+          logic [STAMP_BITS-1:0] age;
+          logic younger;
           checked = port_compared_q[q / COMPARE_GROUP_SIZE][p];
           slot = slots[q][s];
           same = slot.valid & (slot.hash == checked.hash) & (slot.channel == checked.channel);
-          window_reads[p][q][s] = same & checked.write & ~slot.write;
-          window_writes[p][q][s] = same & ~checked.write & slot.write & ~port_queue_q[p][q];
+          age = slot_stamps[q][s] - checked.stamp;
+          younger = (age != '0) & ~age[STAMP_MSB];
+          window_reads[p][q][s] = same & checked.write & ~slot.write & ~younger;
+          window_holds[p][q][s] = same & ~checked.write & slot.write & younger & ~port_queue_q[p][q];
+          window_marks[p][q][s] = window_reads[p][q][s] | window_holds[p][q][s];
         end
       end
 
@@ -321,19 +335,18 @@ module mpa_check
 
   // decisions
   // Port 0 takes the lowest free tracker and port 1 the highest, so they
-  // differ unless only one is free, and then a write on port 0 has it.
+  // differ unless only one is free, and then port 0 has it.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       refill_blocked[p] = |refill_blockers[p];
-      read_blocked[p] = |window_writes[p];
-      needs_tracker[p] = ~refill_blocked[p] & ((|window_reads[p]) | (|inflight_matches[p]));
+      needs_tracker[p] = ~refill_blocked[p] & ((|window_marks[p]) | (|inflight_matches[p]));
     end
     port_tracker[0] = lowest_tracker(free_trackers);
     port_tracker[1] = highest_tracker(free_trackers);
     tracker_granted[0] = |free_trackers;
-    tracker_granted[1] = (|free_trackers) & ~(port_live[0] & ~port_entry_inverted_q[0].write & (port_tracker[0] == port_tracker[1]));
+    tracker_granted[1] = (|free_trackers) & ~(port_live[0] & (port_tracker[0] == port_tracker[1]));
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-      admit[p] = port_live[p] & ~refill_blocked[p] & ~read_blocked[p] & (~needs_tracker[p] | tracker_granted[p]);
+      admit[p] = port_live[p] & ~refill_blocked[p] & (~needs_tracker[p] | tracker_granted[p]);
       gets_tracker[p] = needs_tracker[p] & tracker_granted[p];
       takes_tracker[p] = admit[p] & needs_tracker[p];
     end
@@ -357,7 +370,8 @@ module mpa_check
     end
   end
 
-  // tracker bits in the reads a write must follow
+  // tracker bits in the reads a write must follow, and in the writes a read
+  // holds
   // The bits are set one cycle after the check, from registered matches, so
   // that no slot or in-flight entry waits for the admission. In that cycle
   // the trackers just taken count as busy. A read that left its slot in the
@@ -372,7 +386,7 @@ module mpa_check
 
   always_ff @(posedge clk) begin
     tracker_q <= port_tracker;
-    window_reads_q <= window_reads;
+    window_marks_q <= window_marks;
     inflight_matches_q <= inflight_matches;
   end
 
@@ -385,7 +399,7 @@ module mpa_check
       for (int s = 0; s < WINDOW_DEPTH; s++) begin
         set_slot_trackers[q][s] = '0;
         for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-          set_slot_trackers[q][s] = set_slot_trackers[q][s] | ((takes_q[p] & window_reads_q[p][q][s]) ? tracker_q[p] : '0);
+          set_slot_trackers[q][s] = set_slot_trackers[q][s] | ((takes_q[p] & window_marks_q[p][q][s]) ? tracker_q[p] : '0);
         end
       end
     end
@@ -412,35 +426,20 @@ module mpa_check
     end
   end
 
-  // a granted write releases the reads waiting on its address
-  always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      write_released[q] = 1'b0;
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        write_released[q] = write_released[q] | (grant[c].valid & grant[c].write & (refill_entry[q].channel == c[0]) & (grant[c].hash == refill_entry[q].hash));
-      end
-    end
-  end
-
   // refill wait state
   always_ff @(posedge clk) begin
     if (reset) begin
       refill_mask_q <= '0;
-      wait_write_q <= '0;
       wait_tracker_q <= '0;
       tracker_used_q <= '0;
+      tracker_carried_q <= '0;
     end else begin
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        refill_mask_q[q] <= refill_mask[q];
-        if (write_released[q]) begin
-          wait_write_q[q] <= 1'b0;
-        end
-      end
+      refill_mask_q <= refill_mask;
+      tracker_carried_q <= trackers_busy;
       for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
         for (int q = 0; q < NUM_QUEUES; q++) begin
           if (port_live[p] && port_queue_q[p][q]) begin
             refill_mask_q[q] <= refill_blocked[p] ? refill_blockers[p] : '0;
-            wait_write_q[q] <= read_blocked[p];
             wait_tracker_q[q] <= needs_tracker[p] & ~tracker_granted[p];
           end
         end
@@ -537,6 +536,7 @@ module mpa_check
         port_compared_q[g][p].write <= port_entry_next[p].write;
         port_compared_q[g][p].channel <= port_entry_next[p].channel;
         port_compared_q[g][p].hash <= port_entry_next[p].hash;
+        port_compared_q[g][p].stamp <= port_entry_next[p].stamp;
       end
     end
   end

@@ -3,7 +3,9 @@
 // two-bit phase counter, which keeps them on the clk_arb tree. The counter
 // rests at 3 in a clk_arb reset, where both divided clocks pulse on every edge.
 // Both rise again on the first edge after release, the edge at which the phase
-// reads 0.
+// reads 0. The clk_arb reset is asserted on a clk_low edge, so that ready
+// can be lowered from a clk_low register for every port edge at which the
+// clk_arb domain is in reset.
 module mpa_clocks (
   input logic clk_arb,
   input logic hclk,
@@ -21,6 +23,7 @@ module mpa_clocks (
   output logic port_reset,
   output logic low_reset,
   output logic h_reset,
+  output logic ready_hold,
   output logic [1:0] phase
 );
 
@@ -31,6 +34,9 @@ module mpa_clocks (
   logic low_clock_enable;
   logic port_domain_rst_n;
   logic low_domain_rst_n;
+  logic arb_pending;
+  logic [2:0] arb_pending_q;
+  logic arb_assert_edge;
 
   // root clock muxes
   mpa_clock_mux u_arb_mux (
@@ -86,17 +92,38 @@ module mpa_clocks (
   assign port_domain_rst_n = port_rst_n & arb_rst_n;
   assign low_domain_rst_n = low_rst_n & arb_rst_n;
 
+  // clk_arb reset, asserted on a clk_low edge
+  // A reset pending for four edges is asserted whatever the phase. While the
+  // phase counter runs, a clk_low edge has come by then, so this only lets a
+  // four-state simulation leave the unknown phase of power-up.
+  always_ff @(posedge clk_arb_root) begin
+    arb_pending_q <= {arb_pending_q[1:0], arb_pending};
+  end
+
+  assign arb_assert_edge = (phase_q == 2'd3) | (arb_pending_q[2] & arb_pending);
+
   mpa_reset_sync u_arb_reset (
     .clk(clk_arb_root),
     .reset_n_async(arb_rst_n),
     .scan_mode(scan_mode),
+    .assert_edge(arb_assert_edge),
+    .pending(arb_pending),
     .reset(arb_reset)
   );
+
+  // ready hold
+  // Taken on the clk_low edge that asserts the clk_arb reset, so every port
+  // sees it from its next edge on, through a path of a whole port cycle.
+  always_ff @(posedge clk_low) begin
+    ready_hold <= arb_pending;
+  end
 
   mpa_reset_sync u_port_reset (
     .clk(clk_port),
     .reset_n_async(port_domain_rst_n),
     .scan_mode(scan_mode),
+    .assert_edge(1'b1),
+    .pending(),
     .reset(port_reset)
   );
 
@@ -104,6 +131,8 @@ module mpa_clocks (
     .clk(clk_low),
     .reset_n_async(low_domain_rst_n),
     .scan_mode(scan_mode),
+    .assert_edge(1'b1),
+    .pending(),
     .reset(low_reset)
   );
 
@@ -111,6 +140,8 @@ module mpa_clocks (
     .clk(hclk_root),
     .reset_n_async(hresetn),
     .scan_mode(scan_mode),
+    .assert_edge(1'b1),
+    .pending(),
     .reset(h_reset)
   );
 

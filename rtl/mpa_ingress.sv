@@ -2,6 +2,7 @@
 module mpa_ingress (
   input logic clk,
   input logic reset,
+  input logic ready_hold,
   input logic req_valid,
   output logic req_ready,
   input logic [63:0] req_data,
@@ -13,14 +14,21 @@ module mpa_ingress (
   input logic [1:0] credit_send
 );
 
+  logic ready_q;
+
   // handshake and credits
+  // Ready falls with the domain's own reset and with a clk_arb reset, both
+  // registered on an edge of this clock, so no transfer completes on an
+  // edge at which the logic behind the port is in reset.
+  assign req_ready = ready_q & ~reset & ~ready_hold;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      req_ready <= 1'b0;
+      ready_q <= 1'b0;
       credit <= 2'b00;
       held_valid <= 1'b0;
     end else begin
-      req_ready <= ready_allow;
+      ready_q <= ready_allow;
       credit <= credit_send;
       held_valid <= req_valid & req_ready;
     end

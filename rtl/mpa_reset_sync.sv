@@ -3,6 +3,8 @@ module mpa_reset_sync (
   input logic clk,
   input logic reset_n_async,
   input logic scan_mode,
+  input logic assert_edge,
+  output logic pending,
   output logic reset
 );
 
@@ -34,13 +36,19 @@ module mpa_reset_sync (
   // timed stages
   // The design's resets come from these plain flops and not from the
   // asynchronous stages, so an asynchronous clear never changes a D input
-  // inside a setup window. Both hold 1 out of reset.
+  // inside a setup window. Both hold 1 out of reset. The second stage
+  // asserts the reset only on an edge marked by assert_edge, and the first
+  // holds a pending reset until then, so a short pulse on the pin is not
+  // lost. In reset both follow the pin on every edge.
   always_ff @(posedge clk) begin
-    sync_q1 <= async2_qn;
-    sync_q2 <= sync_q1;
+    sync_q1 <= async2_qn & (sync_q1 | ~sync_q2);
+    if (assert_edge || !sync_q2) begin
+      sync_q2 <= sync_q1;
+    end
   end
 
   // scan bypass
+  assign pending = scan_mode ? ~reset_n_async : ~sync_q1;
   assign reset = scan_mode ? ~reset_n_async : ~sync_q2;
 
 endmodule

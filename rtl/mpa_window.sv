@@ -39,6 +39,7 @@ module mpa_window
   input logic [NUM_TRACKERS-1:0] trackers_busy,
   input logic port_enable,
   input logic [WAIT_BITS-1:0] aging_limit,
+  input logic [1:0] stale_quadrant,
 
   // tracker bits set by the check unit
   input logic [WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] set_trackers,
@@ -54,6 +55,8 @@ module mpa_window
   output logic [NUM_TRACKERS-1:0] read_trackers,
   output logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] freed_trackers,
   output logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] late_trackers,
+  output logic stale_entry,
+  output logic [WINDOW_DEPTH-1:0] settled,
 
   output candidate_t [NUM_CHANNELS-1:0] candidate
 );
@@ -217,7 +220,7 @@ module mpa_window
       channel = entry_q[s].channel;
       bank = entry_q[s].bank;
       conflict_held = (row_tag_q[s] == TAG_CONFLICT) & bank_has_hit[channel][bank] & ~aged_q[s];
-      access_held = entry_q[s].write ? |(trackers_q[s] & trackers_busy) : ids_exhausted[channel];
+      access_held = entry_q[s].write ? |((trackers_q[s] | set_trackers[s]) & trackers_busy) : ids_exhausted[channel];
       order_held = |(order_mask_q[s] & ~freeing);
       eligible[s] = live[s] & port_enable & ~bank_blocked[channel][bank] & ~conflict_held & ~access_held & ~order_held;
       rank[s] = aged_q[s] ? 2'd2 : ((row_tag_q[s] == TAG_HIT) ? 2'd1 : 2'd0);
@@ -319,6 +322,15 @@ module mpa_window
       slots[s].channel = entry_q[s].channel;
       slots[s].hash = entry_q[s].hash;
       slot_stamps[s] = entry_q[s].stamp;
+    end
+  end
+
+  // stamp counter pause, and slots in their window for two cycles or more
+  always_comb begin
+    stale_entry = 1'b0;
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      stale_entry = stale_entry | (valid[s] & (entry_q[s].stamp[STAMP_BITS-1 -: 2] == stale_quadrant));
+      settled[s] = wait_q[s] > WAIT_BITS'(1);
     end
   end
 

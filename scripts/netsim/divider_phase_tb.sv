@@ -13,8 +13,10 @@ module divider_phase_tb;
   end
 
   // Reference from the interface specification, section Resets
-  // model_reset is the clk_arb reset that the registers see at the next edge. It is asserted after the
-  // second edge that follows the pin's fall and released after the fourth edge that follows its rise.
+  // model_reset is the clk_arb reset that the registers see at the next edge. It is asserted on the
+  // first clk_low edge (phase 3 before it) after the first edge that follows the pin's fall, or on the
+  // fifth edge after the fall when the phase is unknown, and released after the fourth edge that follows
+  // its rise.
   logic model_reset = 1'bx;
   logic [1:0] model_phase = 2'bxx;
   int fall_edges = 0;
@@ -80,7 +82,7 @@ module divider_phase_tb;
     if (arb_rst_n === 1'b0) begin
       fall_edges++;
       rise_edges = 0;
-      if (fall_edges >= 2) model_reset = 1'b1;
+      if (model_reset !== 1'b1 && fall_edges >= 2 && (previous === 2'd3 || fall_edges >= 5)) model_reset = 1'b1;
     end else begin
       rise_edges++;
       fall_edges = 0;

@@ -33,7 +33,7 @@ The data outputs (`ahb_hrdata`, `ch0_cmd_data`, `ch1_cmd_data`, `scan_out`) are 
 
 The bench powers up with all resets low, releases them after 40 cycles, starts writes on `fast_cpu` and `low_saf`, and then applies `arb_rst_n`, `port_rst_n`, `low_rst_n` and `hresetn` one at a time, each falling and rising away from the clock edges. At every `clk_arb` edge it compares `div_low_phase`, `div_port_phase` and the outputs of the clock gates `u_clocks.u_div_port.u_cell` and `u_clocks.u_div_low.u_cell` with a reference taken from the interface specification:
 
-* The `clk_arb` reset is seen by the registers from the third edge after `arb_rst_n` falls to the fourth edge after it rises, and the phase then reads 3.
+* The `clk_arb` reset is asserted on the first `clk_low` edge (phase 3 before it) after the first edge that follows the fall of `arb_rst_n`, and on the fifth edge after the fall while the phase is unknown. The registers see it from the next edge to the fourth edge after the pin rises, and the phase then reads 3.
 * Otherwise the phase counts up by one at every edge.
 * `clk_port` pulses at an edge when the reset is seen or the phase before it was odd, and `clk_low` when the reset is seen or the phase before it was 3.
 
