@@ -129,7 +129,7 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
      - The power grid's M7 straps, 0.544 um wide at a 21.6 um pitch, cover 20 of the M7 tracks that are reserved for the SoC's buses.
      - serious
      - The M7 straps are now minimum-width pairs on the two free tracks between reserved ones, every 5.376 um.
-     - ``scripts/layout_report.tcl``, supply straps on reserved tracks; ``ir`` in the full ``signoff`` run
+     - ``scripts/layout_report.tcl``, item ``m7_supply_straps``; ``ir`` in the full ``signoff`` run
    * - 24
      - The worst placed clk_arb path (-59.4 ps) runs from a check-port register through the pop into each queue's read pointer and unread count, where the read enable entered the carry chains of both adders.
      - minor

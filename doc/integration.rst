@@ -198,7 +198,7 @@ Each back-end runs on clk_arb and connects to the ``ch<c>_*`` pins of its channe
 Placing an instance
 ===================
 
-The SoC reserves one vertical M7 track in three over the whole block for its CPU-to-GPU buses. The block keeps those tracks free of signal wires, vias and supply straps, and has no signal above M7 (``make layout-report`` on the routed block, runs/frozen_rtl_pass.rst). An instance must be placed with its reserved tracks on those of the top and its channel pins facing the back-ends.
+The SoC reserves one vertical M7 track in three over the whole block for its CPU-to-GPU buses. The block keeps those tracks free of signal wires, vias and supply straps, and has no signal above M7 (``make layout-report`` on the routed block, runs/frozen_rtl_pass.rst). The supply straps are judged by item ``m7_supply_straps`` of ``make layout-report``, which has so far been read on a floorplan database only. An instance must be placed with its reserved tracks on those of the top and its channel pins facing the back-ends.
 
 Track phase
 -----------

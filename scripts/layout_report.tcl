@@ -115,12 +115,12 @@ set every $::env(M7_RESERVED_EVERY)
 set half_width [expr {[$top getWidth] / 2}]
 set reserved [expr {([llength $tracks] + $every - 1) / $every}]
 
-# Reserved tracks whose wire-width strip a box on M7 overlaps, as indices into the grid
-proc reserved_hits {left right} {
-  global tracks every half_width
+# Reserved tracks closer than margin to a box on M7, as indices into the grid
+proc reserved_hits {left right margin} {
+  global tracks every
   set hits {}
-  set index [lsearch -bisect -integer -sorted $tracks [expr {$right + $half_width - 1}]]
-  while {$index >= 0 && [lindex $tracks $index] > $left - $half_width} {
+  set index [lsearch -bisect -integer -sorted $tracks [expr {$right + $margin - 1}]]
+  while {$index >= 0 && [lindex $tracks $index] > $left - $margin} {
     if {$index % $every == 0} {
       lappend hits $index
     }
@@ -149,9 +149,9 @@ proc via_boxes {via} {
 
 # One metal box of a net: on a reserved track, or above M7
 proc judge_box {net level left right} {
-  global top_level on_reserved above crossed_nets high_nets
+  global top_level half_width on_reserved above crossed_nets high_nets
   if {$level == $top_level} {
-    set hits [reserved_hits $left $right]
+    set hits [reserved_hits $left $right $half_width]
     if {[llength $hits]} {
       incr on_reserved
       dict set crossed_nets [$net getName] [lindex $hits 0]
@@ -159,6 +159,24 @@ proc judge_box {net level left right} {
   } elseif {$level > $top_level} {
     incr above
     dict set high_nets [$net getName] 1
+  }
+}
+
+# A supply wire on M7 is on a reserved track when the track lies within half the bus wire and the layer's
+# spacing of it, the spacing being that of the wider of the two wires. A table row applies from its own
+# width up, as in the hand-off check of the abstract. findV55Spacing applies a row only above its width,
+# hence the extra unit.
+proc judge_supply {net box} {
+  global top tracks half_width supply_wires supply_hits supply_examples
+  if {[$box isVia] || [$box getTechLayer] ne $top} return
+  incr supply_wires
+  set governing [expr {max(min([$box getDX], [$box getDY]), [$top getWidth])}]
+  set spacing [expr {max([$top getSpacing], [$top findV55Spacing [expr {$governing + 1}] 0])}]
+  set hits [reserved_hits [$box xMin] [$box xMax] [expr {$half_width + $spacing}]]
+  if {[llength $hits] && [incr supply_hits] <= 10} {
+    lappend supply_examples [format "%s %.3f-%.3f um at the track at x %.3f um" [$net getName] \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+      [ord::dbu_to_microns [lindex $tracks [lindex $hits 0]]]]
   }
 }
 
@@ -182,7 +200,9 @@ set above 0
 set crossed_nets {}
 set high_nets {}
 set routed_nets 0
-set supply_crossings 0
+set supply_wires 0
+set supply_hits 0
+set supply_examples {}
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -190,9 +210,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia] && [$box getTechLayer] eq $top && [llength [reserved_hits [$box xMin] [$box xMax]]]} {
-          incr supply_crossings
-        }
+        judge_supply $net $box
       }
     }
     continue
@@ -233,6 +251,14 @@ if {$routed_nets} {
 } else {
   verdict above_m7 0 "no routed signal nets in the database"
 }
-puts "INFO supply straps on reserved M7 tracks: $supply_crossings, not judged"
+if {![llength $tracks]} {
+  verdict m7_supply_straps 0 "no M7 track grid in the database"
+} elseif {!$supply_wires} {
+  verdict m7_supply_straps 0 "no supply wires on M7 in the database"
+} else {
+  verdict m7_supply_straps [expr {$supply_hits == 0}] \
+    "$supply_hits of $supply_wires supply wires on M7 within the bus wire and spacing of one of the $reserved\
+      reserved tracks, limit 0[expr {$supply_hits ? ": [join $supply_examples {, }]" : ""}]"
+}
 
 finish
