@@ -425,6 +425,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - 0 markers after iteration 3 (1,501 / 79 / 45 / 0), 2 h 38 min on 14 threads, peak 46.4 GB; sign-off routing, drc and lvs: see runs/closure_pass.rst
      - 110,161
      - 211.46 x 158.49
+   * - floorplan for the layout report's supply item (variant base, 4 threads)
+     - commit 58e92e5, flow of 37c963e (tree of 38974d5)
+     - floorplan with the power grid; ``make layout-report`` at commit cf7ef00: no supply wire on the reserved M7 tracks (0 of 80), see runs/closure_pass.rst
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 110,161
+     - 211.46 x 158.49
    * - pass c4 with port buffers at their pins (variant c4pb, from c4's floorplan, 6 threads)
      - commit 58e92e5, flow of 0550fd1 with ``MPA_PORT_BUFFERS_AT_PINS=1``
      - global route with its three hold sessions; not routed
