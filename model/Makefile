@@ -10,7 +10,7 @@ TIME_LIMIT = 300
 
 MODELS = ordering pipeline
 
-.PHONY: all test depth-table check-ports murphi $(MODELS)
+.PHONY: all test depth-table check-ports head-of-line murphi $(MODELS)
 
 all: test murphi
 
@@ -22,6 +22,9 @@ depth-table:
 
 check-ports:
 	$(PYTHON) check_ports.py
+
+head-of-line:
+	$(PYTHON) head_of_line.py
 
 murphi: $(MODELS)
 
