@@ -413,7 +413,7 @@ The workload of the testbench was replayed in the reference model for these note
      - 99.87 to 100
      - 99.87 to 100
 
-The windows cause a second loss, at the head of the line. A queue's window holds its oldest four requests for both channels, so the queue's requests for one channel wait in the SRAM while those ahead of them are all for the other channel (the interface document, section Throughput). The table gives channel 0's grant rate with six fast ports streaming best-effort read hits at full rate, read-done 17 cycles after each read and ``cmd_ready`` at 1.
+The windows cause a second loss, at the head of the line. A queue's window holds its oldest four requests for both channels, so the queue's requests for one channel wait in the SRAM while those ahead of them are all for the other channel (the interface document, section Throughput). The table gives channel 0's grant rate with six fast ports streaming best-effort read hits at full rate, read-done 17 cycles after each read and ``cmd_ready`` at 1. The figures come from the reference model, not the RTL (``make -C model head-of-line`` at commit 4e747f9, window depth 4, measured in cycles 100 to 1,099, random order over seeds 1 to 6).
 
 .. list-table::
    :header-rows: 1
@@ -421,11 +421,11 @@ The windows cause a second loss, at the head of the line. A queue's window holds
    * - channel of each request in a queue
      - channel 0 granted
    * - alternating
-     - 99.9 to 100%
+     - 100%
    * - random
-     - 96.4 to 98.4%
+     - 92.9 to 99.1%
    * - four for channel 1, then one for channel 0
-     - 25.1%
+     - 25.2%
 
 In the last case channel 0 gets one grant in four cycles, the limit of this architecture.
 
