@@ -333,7 +333,7 @@ No bound is given for the wait of a request under contention.
 Ordering
 ========
 
-Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at which the request is written into its queue: the first port-clock edge after the edge that accepted it. One queue's entries are ordered by arrival. Between equal stamps of two queues, the request that enters its window first is the older.
+Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at which the request is written into its queue: the first port-clock edge after the edge that accepted it. Equal stamps order a read before a write, and one queue's entries by arrival.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +343,7 @@ Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at w
    * - same queue, same address, any read/write pair
      - granted in arrival order; a write after an older read of its own queue also waits for that read's read-done, as in the next row
    * - older read R, younger write W to the same address, other queues
-     - W is not granted while R is in its window or in flight, from the cycle after R enters its window. In flight means granted and not yet retired by its read-done. So when R is granted first, W waits for R's read-done. R enters its window in the cycle after its check. The check takes R from the head of its queue once its window has a free slot, in the cycle in which R reaches the head or in the next. It comes later while both check ports serve other queues, or while W is already in its window and all four blocking trackers are taken. W granted before the cycle after R enters, for example while R is still in the SRAM behind other entries of its own queue, goes first
+     - W is not granted while R is in its window or in flight, from the cycle after R enters its window. In flight means granted and not yet retired by its read-done. So when R is granted first, W waits for R's read-done. R enters its window in the cycle after its check. The check takes R from the head of its queue once its window has a free slot, in the cycle in which R reaches the head or in the next. It comes later while both check ports serve other queues, while W is already in its window and all four blocking trackers are taken, or while an older request of R's own queue to the same address is in R's window. W granted before the cycle after R enters, for example while R is still in the SRAM behind other entries of its own queue, goes first
    * - older write W, younger read R to the same address, other queues
      - order free; R may be granted first and read the old data, and W never holds R back
    * - two writes or two reads to the same address, other queues

@@ -135,7 +135,7 @@ After a port-domain reset the queue side drains. It sees the port's reset as a t
 Windows and the grant loop
 ==========================
 
-Window slots do not shift. A granted slot becomes free and is refilled from the queue's refill register. Age order among slots comes from the arrival stamp, a 12-bit clk_arb cycle count stored with the entry and compared modulo 4,096. The stamp orders requests only. Aging uses a wait count per slot, which counts clk_arb cycles from window entry, saturates at 1,023 and never pauses. The stamp counter pauses while any window slot, refill register or prefetch stage holds an entry stamped a quarter of the range or more ago, so no two live stamps are ever more than half the range apart, however long a port stays disabled. While it pauses, new entries share one stamp and are ordered between queues by window entry.
+Window slots do not shift. A granted slot becomes free and is refilled from the queue's refill register. Age order among slots comes from the arrival stamp, a 12-bit clk_arb cycle count stored with the entry and compared modulo 4,096. The stamp orders requests only. Aging uses a wait count per slot, which counts clk_arb cycles from window entry, saturates at 1,023 and never pauses. The stamp counter pauses while any refill register or prefetch stage holds an entry stamped a quarter of the range or more ago, so no two live stamps are ever more than half the range apart, however long a port stays disabled.
 
 Each channel's bank events are registered once at the ports and applied in the next cycle to that channel's shadow and to every slot's row tag. A refill looks the shadow up with that cycle's event applied, so no event is lost between the lookup and the slot entry.
 
@@ -189,19 +189,20 @@ At depth 4 the two-queue workload loses about one cycle per burst, when both cha
 Ordering and the check unit
 ===========================
 
-The ordering rules are those of the interface document, section Ordering: within a queue, requests to one address are granted in arrival order, and a write never overtakes an older read to its address that is in a window or in flight. Everything else is free. Age between queues is the arrival stamp, and between equal stamps the order of window entry. Comparing every write slot with every read slot at grant time would take thousands of 12-bit comparators, so the check is made once, when an entry enters its window, and what it finds is carried in the slots.
+The ordering rules are those of the interface document, section Ordering: within a queue, requests to one address are granted in arrival order, and a write never overtakes an older read to its address that is in a window or in flight. Everything else is free. Comparing every write slot with every read slot at grant time would take thousands of 12-bit comparators, so the check is made once, when an entry enters its window, and what it finds is carried in the slots.
 
 The check unit has two check ports that serve refills only. A check compares the entering entry's 12-bit address hash, in one cycle, with every window slot, every in-flight read of its channel, the other port's entry and every other refill register. The hash makes the compare conservative: a false match only adds a wait, and since the same hash is used everywhere the bookkeeping stays exact. Each port holds the fields that the window compares read (write, channel and hash) once for each group of four queues, so that each copy sits by the windows it serves, and its whole entry once more, inverted, for the other compares. With one register for all sixteen windows, that register set the worst setup path after global routing.
 
 * A write that finds an older read to its address in another refill register, or on the other port, is not admitted. It waits in its refill register until that refill register has popped (a pop in the very cycle of the check counts). Without this rule a write checked while the read still waits outside its window would be admitted with nothing to wait for, and could later overtake that read.
-* Otherwise a write that finds older reads to its address in windows (stamp older or equal), or any read to its address in flight, takes one of four blocking trackers and sets the tracker's bit in each of those reads. A read that is granted carries its bits into its in-flight entry, and its read-done clears them. The write is eligible once no slot and no in-flight entry carries its bit, and frees the tracker when it is granted. With no tracker free, the write waits in its refill register and tries again when one frees.
-* A read never waits for a write. A read that finds younger writes to its address in other queues' windows entered them while it was still in its SRAM, and it holds them: it takes a tracker, sets the tracker's bit in those writes and carries the bit itself, so they wait for its read-done. With no tracker free, the read waits in its refill register like a write. A held write sees its new bit in the cycle after the check, so its candidate of that cycle, chosen before, can still be granted.
+* Otherwise a write that finds reads to its address in windows or in flight takes one of four blocking trackers and sets the tracker's bit in each of those reads. A read that is granted carries its bits into its in-flight entry, and its read-done clears them. The write is eligible once no slot and no in-flight entry carries its bit, and frees the tracker when it is granted. With no tracker free, the write waits in its refill register and tries again when one frees.
+* A read never waits for a write of another queue. Younger writes to its address in other queues' windows entered them while the read was still in its SRAM, and the read holds them: it takes a tracker, sets the tracker's bit in those writes and carries the bit itself, so they wait for its read-done. The read compares only the top six stamp bits, an epoch of 64 cycles, and holds every write of its own epoch or later. An older write in its epoch is held too, which the order-free rule allows, and a stream of younger reads holds a write back for one epoch of arrivals at most. Six bits in place of twelve save about 6,000 cells of comparators and slot stamps. With no tracker free, the read waits in its refill register like a write. A held write sees its new bit in the cycle after the check, so its candidate of that cycle, chosen before, can still be granted.
+* A read that must hold a write while an older request of its own queue to its address is in its window stays in its refill register until its queue has been granted, and is then checked again. That request may itself wait for the writes the read would hold, so a holding read must wait for nothing in the windows.
 * Any entry that finds an older slot of its own window to the same address sets a bit of its own-queue mask and waits for that slot's grant.
 * A tracker is free when no write holds it and no read carries it. A write granted in the cycle after a hold returns a tracker that its read still carries.
 
-Window compares use the stamp, so that every wait points at an older entry. Without the stamp, a write would wait for a younger read, and with the hold a chain could close: write W of queue A held by an older read R of queue B, R behind an older write of its own queue, that write waiting for a younger read of queue A, and that read behind W.
+Window compares otherwise ignore the stamp. A write therefore also waits for younger reads in windows, which the rules allow. Without the previous rule a chain could close: write W of queue A held by an older read R of queue B, R behind an older write of its own queue, that write waiting for a younger read of queue A, and that read behind W.
 
-No admitted entry is ever checked again. A waiting refill holds no check port. Inside the windows every wait points at an older entry or at a read in flight, which retires without waiting. Outside them a write waits for a read in a refill register, which waits at most for a tracker, and trackers come free as admitted writes are granted and their carriers retire. So no chain of waits can close. The protocol was model-checked in Murphi before the RTL was written (``make -C model murphi``):
+No admitted entry is ever checked again. A waiting refill holds no check port. Inside the windows every wait points at an entry admitted earlier, at a read in flight, which retires without waiting, or, for a held write, at a read that waits for nothing in the windows. Outside them a write waits for a read in a refill register, and a read that must hold waits for its own queue's grants or for a tracker. Trackers come free as admitted writes are granted and their carriers retire. So no chain of waits can close. The protocol was model-checked in Murphi before the RTL was written (``make -C model murphi``):
 
 .. list-table::
    :header-rows: 1

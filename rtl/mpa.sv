@@ -131,7 +131,7 @@ module mpa
   logic [NUM_QUEUES-1:0] queue_credit_send;
   logic [NUM_QUEUES-1:0] queue_idle;
   logic [NUM_QUEUES-1:0] queue_stale;
-  logic [NUM_QUEUES-1:0] window_stale;
+  logic [NUM_QUEUES-1:0] queue_granted;
   logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] settled;
   logic [NUM_QUEUES-1:0] refill_valid;
   entry_t [NUM_QUEUES-1:0] refill_entry;
@@ -340,6 +340,7 @@ module mpa
       assign grant_here[q][c] = grant[c].queue_select[q];
       assign window_pick[q][c] = pick[c][q];
     end
+    assign queue_granted[q] = |grant_here[q];
 
     mpa_queue #(
       .QUEUE_CLASS(1'(q % 2))
@@ -390,7 +391,6 @@ module mpa
       .trackers_busy(trackers_busy),
       .port_enable(port_enable[q / 2]),
       .aging_limit(aging_limit[q / 2]),
-      .stale_quadrant(stale_quadrant),
       .set_trackers(set_slot_trackers[q]),
       .slots(slots[q]),
       .slot_stamps(slot_stamps[q]),
@@ -402,7 +402,6 @@ module mpa
       .read_trackers(read_trackers[q]),
       .freed_trackers(freed_trackers[q]),
       .late_trackers(late_trackers[q]),
-      .stale_entry(window_stale[q]),
       .settled(settled[q]),
       .candidate(window_candidate[q])
     );
@@ -452,7 +451,7 @@ module mpa
     end
   end
 
-  assign stale_seen = (|queue_stale) | (|window_stale);
+  assign stale_seen = |queue_stale;
 
   // refill check
   mpa_check #(
@@ -482,6 +481,7 @@ module mpa
     .bank_row(bank_row),
     .enter_hit_banks(enter_hit_banks),
     .trackers_released(trackers_released),
+    .queue_granted(queue_granted),
     .trackers_busy(trackers_busy),
     .stale_seen(stale_seen),
     .stamp_load(stamp_load),

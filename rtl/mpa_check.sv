@@ -4,16 +4,18 @@
 // the in-flight reads of its channel, as they stand after the previous cycle's
 // grants and read-dones. A write waits outside its window while an older read
 // to its address sits in another refill register. Otherwise it enters, and if
-// older reads to its address are in windows, or any are in flight, it takes a
-// blocking tracker, whose bit those reads carry until they retire. A read
-// never waits for a write. When younger writes of other queues to its address
-// are in windows already, the read takes a tracker, sets its bit in those
-// writes and carries it itself, so they wait for its read-done.
+// reads to its address are in windows or in flight it takes a blocking
+// tracker, whose bit those reads carry until they retire. A read never waits
+// for a write of another queue. When writes of other queues to its address
+// are in windows already and not older than its own stamp epoch, the read
+// holds them: it takes a tracker, sets its bit in those writes and carries
+// it itself, so they wait for its read-done.
 //
-// Age is the arrival stamp, and between equal stamps of two queues the entry
-// that entered its window first. A held write can still be granted in the
-// cycle after the read's check, since its candidate for that cycle was chosen
-// before.
+// Window compares ignore age, except that a read holds only writes of its own
+// stamp epoch or later, so that a stream of younger reads cannot hold a write
+// back for long. Only refill registers are ordered by the whole stamp. A held
+// write can still be granted in the cycle after the read's check, since its
+// candidate for that cycle was chosen before.
 //
 // Pipeline of an idle fast port, by clk_arb cycle after the accepting edge
 // (a low-rate port writes two cycles later):
@@ -37,13 +39,14 @@
 // chosen speculatively from the prefetch stage and dropped if the pop did not
 // happen.
 //
-// Deadlock: inside the windows every wait points at an older entry by the age
-// above, or at a read in flight, which retires without waiting. A write waits
-// for older reads, a held write for the older read that holds it, and any
-// entry for older slots of its own queue. Outside the windows a write waits
-// for a read in a refill register, which waits at most for a free tracker,
-// and a tracker comes free when an admitted write is granted and its last
-// carrier has retired. No chain of waits can close.
+// Deadlock: an entry in a window waits for reads that were in a window or in
+// flight when it was admitted, for older slots of its own window, and a held
+// write for the read that holds it. A read holds writes only when no older
+// entry of its own queue to its address is in its window, so a holding read
+// waits for nothing in the windows. Outside them a read that must hold waits
+// for such an entry to be granted or for a free tracker, and a write waits for
+// a read in a refill register. Trackers come free as admitted writes are
+// granted and their carriers retire. No chain of waits can close.
 module mpa_check
   import mpa_pkg::*;
 #(
@@ -81,9 +84,9 @@ module mpa_check
   input logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0][ROW_BITS-1:0] bank_row,
   output logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] enter_hit_banks,
 
-  // trackers returned by the previous cycle's grants, and those still
-  // carried by reads
+  // grants of the previous cycle, and the trackers still carried by reads
   input logic [NUM_TRACKERS-1:0] trackers_released,
+  input logic [NUM_QUEUES-1:0] queue_granted,
   input logic [NUM_TRACKERS-1:0] trackers_busy,
 
   // arrival stamp
@@ -114,7 +117,7 @@ module mpa_check
     logic write;
     logic channel;
     logic [HASH_BITS-1:0] hash;
-    logic [STAMP_BITS-1:0] stamp;
+    logic [EPOCH_BITS-1:0] epoch;
   } compared_t;
 
   // lowest and highest set bit, as prefix ORs so that they map to trees
@@ -176,6 +179,7 @@ module mpa_check
   // refill waits
   logic [NUM_QUEUES-1:0][NUM_QUEUES-1:0] refill_mask_q;
   logic [NUM_QUEUES-1:0] wait_tracker_q;
+  logic [NUM_QUEUES-1:0] wait_own_q;
 
   // blocking trackers in use, and the matches of the previous cycle's checks
   logic [NUM_TRACKERS-1:0] tracker_used_q;
@@ -204,9 +208,11 @@ module mpa_check
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_reads;
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_holds;
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_marks;
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] own_matches;
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0] refill_blockers;
   logic [NUM_CHECK_PORTS-1:0][NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_matches;
   logic [NUM_CHECK_PORTS-1:0] refill_blocked;
+  logic [NUM_CHECK_PORTS-1:0] hold_blocked;
   logic [NUM_CHECK_PORTS-1:0] needs_tracker;
   logic [NUM_CHECK_PORTS-1:0] tracker_granted;
   logic [NUM_CHECK_PORTS-1:0][NUM_TRACKERS-1:0] port_tracker;
@@ -234,7 +240,7 @@ module mpa_check
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       refill_mask[q] = refill_mask_q[q] & ~popped_q;
-      refill_waiting[q] = (|refill_mask[q]) | (wait_tracker_q[q] & ~(|free_trackers));
+      refill_waiting[q] = (|refill_mask[q]) | wait_own_q[q] | (wait_tracker_q[q] & ~(|free_trackers));
     end
   end
 
@@ -271,8 +277,6 @@ module mpa_check
   // compares of each check port
   // The window compares of each group of queues read that group's copy of
   // the compared fields, and the rest the inverted copy of the port entry.
-  // A slot with the stamp of the entry under check entered its window first,
-  // so it counts as older.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       checked_t copy;
@@ -283,16 +287,15 @@ module mpa_check
           compared_t checked;
           slot_view_t slot;
           logic same;
-          logic [STAMP_BITS-1:0] age;
-          logic younger;
+          logic [EPOCH_BITS-1:0] epochs_apart;
           checked = port_compared_q[q / COMPARE_GROUP_SIZE][p];
           slot = slots[q][s];
           same = slot.valid & (slot.hash == checked.hash) & (slot.channel == checked.channel);
-          age = slot_stamps[q][s] - checked.stamp;
-          younger = (age != '0) & ~age[STAMP_MSB];
-          window_reads[p][q][s] = same & checked.write & ~slot.write & ~younger;
-          window_holds[p][q][s] = same & ~checked.write & slot.write & younger & ~port_queue_q[p][q];
+          epochs_apart = slot_stamps[q][s][STAMP_MSB -: EPOCH_BITS] - checked.epoch;
+          window_reads[p][q][s] = same & checked.write & ~slot.write;
+          window_holds[p][q][s] = same & ~checked.write & slot.write & ~epochs_apart[EPOCH_BITS-1] & ~port_queue_q[p][q];
           window_marks[p][q][s] = window_reads[p][q][s] | window_holds[p][q][s];
+          own_matches[p][q][s] = same & port_queue_q[p][q];
         end
       end
 
@@ -335,18 +338,22 @@ module mpa_check
 
   // decisions
   // Port 0 takes the lowest free tracker and port 1 the highest, so they
-  // differ unless only one is free, and then port 0 has it.
+  // differ unless only one is free, and then port 0 has it. A read that must
+  // hold writes while an older entry of its own queue to its address is in
+  // its window waits until its queue has been granted, because that entry may
+  // itself wait for the writes it would hold.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       refill_blocked[p] = |refill_blockers[p];
-      needs_tracker[p] = ~refill_blocked[p] & ((|window_marks[p]) | (|inflight_matches[p]));
+      hold_blocked[p] = (|window_holds[p]) & (|own_matches[p]);
+      needs_tracker[p] = ~refill_blocked[p] & ~hold_blocked[p] & ((|window_marks[p]) | (|inflight_matches[p]));
     end
     port_tracker[0] = lowest_tracker(free_trackers);
     port_tracker[1] = highest_tracker(free_trackers);
     tracker_granted[0] = |free_trackers;
     tracker_granted[1] = (|free_trackers) & ~(port_live[0] & (port_tracker[0] == port_tracker[1]));
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-      admit[p] = port_live[p] & ~refill_blocked[p] & (~needs_tracker[p] | tracker_granted[p]);
+      admit[p] = port_live[p] & ~refill_blocked[p] & ~hold_blocked[p] & (~needs_tracker[p] | tracker_granted[p]);
       gets_tracker[p] = needs_tracker[p] & tracker_granted[p];
       takes_tracker[p] = admit[p] & needs_tracker[p];
     end
@@ -431,16 +438,19 @@ module mpa_check
     if (reset) begin
       refill_mask_q <= '0;
       wait_tracker_q <= '0;
+      wait_own_q <= '0;
       tracker_used_q <= '0;
       tracker_carried_q <= '0;
     end else begin
       refill_mask_q <= refill_mask;
+      wait_own_q <= wait_own_q & ~queue_granted;
       tracker_carried_q <= trackers_busy;
       for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
         for (int q = 0; q < NUM_QUEUES; q++) begin
           if (port_live[p] && port_queue_q[p][q]) begin
             refill_mask_q[q] <= refill_blocked[p] ? refill_blockers[p] : '0;
             wait_tracker_q[q] <= needs_tracker[p] & ~tracker_granted[p];
+            wait_own_q[q] <= hold_blocked[p];
           end
         end
       end
@@ -536,7 +546,7 @@ module mpa_check
         port_compared_q[g][p].write <= port_entry_next[p].write;
         port_compared_q[g][p].channel <= port_entry_next[p].channel;
         port_compared_q[g][p].hash <= port_entry_next[p].hash;
-        port_compared_q[g][p].stamp <= port_entry_next[p].stamp;
+        port_compared_q[g][p].epoch <= port_entry_next[p].stamp[STAMP_MSB -: EPOCH_BITS];
       end
     end
   end

@@ -34,6 +34,8 @@ package mpa_pkg;
   localparam int TAG_BITS = 8;
   localparam int HASH_BITS = 12;
   localparam int STAMP_BITS = 12;
+  // top stamp bits that a read compares to hold a write, 64-cycle steps
+  localparam int EPOCH_BITS = 6;
   localparam int WAIT_BITS = 10;
 
   // in-flight reads per channel

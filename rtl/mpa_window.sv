@@ -39,7 +39,6 @@ module mpa_window
   input logic [NUM_TRACKERS-1:0] trackers_busy,
   input logic port_enable,
   input logic [WAIT_BITS-1:0] aging_limit,
-  input logic [1:0] stale_quadrant,
 
   // tracker bits set by the check unit
   input logic [WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] set_trackers,
@@ -55,7 +54,6 @@ module mpa_window
   output logic [NUM_TRACKERS-1:0] read_trackers,
   output logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] freed_trackers,
   output logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] late_trackers,
-  output logic stale_entry,
   output logic [WINDOW_DEPTH-1:0] settled,
 
   output candidate_t [NUM_CHANNELS-1:0] candidate
@@ -325,11 +323,9 @@ module mpa_window
     end
   end
 
-  // stamp counter pause, and slots in their window for two cycles or more
+  // slots in their window for two cycles or more, for the top's assertion
   always_comb begin
-    stale_entry = 1'b0;
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
-      stale_entry = stale_entry | (valid[s] & (entry_q[s].stamp[STAMP_BITS-1 -: 2] == stale_quadrant));
       settled[s] = wait_q[s] > WAIT_BITS'(1);
     end
   end
