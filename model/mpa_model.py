@@ -91,12 +91,17 @@ class Slot:
     mask: list
     tracker: int = None
     granted: bool = False
+    # trackers set in a write's slot by older reads of other queues, each with the first cycle
+    # in which it holds the write
+    holds: list = field(default_factory=list)
+    # tracker a read carries for the writes it holds, until its read-done
+    carried: int = None
 
 
 @dataclass
 class Refill:
     request: Request
-    # None, or one of "refill", "tracker", "write"
+    # None, or one of "refill", "tracker"
     waiting: str = None
     blockers: list = field(default_factory=list)
     since: int = 0
@@ -115,6 +120,8 @@ class Config:
     loop_extra: int = 0
     # clk_arb cycles during which a port is disabled, as (port, first, last)
     disabled: tuple = ()
+    # clk_arb cycles during which a channel's cmd_ready is low, as (channel, first, last)
+    stalls: tuple = ()
 
 
 @dataclass
@@ -265,8 +272,8 @@ class Model:
         self.slot_release = []
         self.check_pointer = NUM_QUEUES - 1
         self.trackers = [None] * NUM_TRACKERS
+        self.tracker_writes = [None] * NUM_TRACKERS
         self.stamp_counter = 0
-        self.write_grants = {}
         self.refresh_plan = []
 
         self.requests = []
@@ -302,6 +309,20 @@ class Model:
             return (not first.write) and second.write
         return difference < range_size // 2
 
+    def read_ahead_of_write(self, read, write):
+        """Order of a read and a write of other queues: equal stamps go by window entry."""
+        if read.stamp == write.stamp and read.entered is not None and write.entered is not None:
+            return read.entered < write.entered
+        return self.stamp_older(read, write)
+
+    def strictly_younger(self, younger, older):
+        range_size = 1 << self.config.stamp_bits
+        difference = (younger.stamp - older.stamp) % range_size
+        return 0 < difference < range_size // 2
+
+    def stalled(self, channel, cycle):
+        return any(index == channel and first <= cycle <= last for index, first, last in self.config.stalls)
+
     def port_enabled(self, port, cycle):
         for disabled_port, first, last in self.config.disabled:
             if disabled_port == port and first <= cycle <= last:
@@ -321,6 +342,15 @@ class Model:
 
     def tracker_clear(self, tracker):
         return all(read.retired for read in self.trackers[tracker])
+
+    def release_trackers(self):
+        # A read's tracker is free once the read has retired and every write it held is granted.
+        for tracker, writes in enumerate(self.tracker_writes):
+            if writes is None:
+                continue
+            if self.tracker_clear(tracker) and all(write.presented is not None for write in writes):
+                self.trackers[tracker] = None
+                self.tracker_writes[tracker] = None
 
     def hit_banks(self):
         banks = [set(), set()]
@@ -346,6 +376,8 @@ class Model:
             return False
         if slot.tracker is not None and not self.tracker_clear(slot.tracker):
             return False
+        if any(cycle >= start and not self.tracker_clear(tracker) for tracker, start in slot.holds):
+            return False
         if any(older.presented is None for older in slot.mask):
             return False
         return True
@@ -367,10 +399,13 @@ class Model:
                 read.retired = True
                 self.live_reads[read.atom].remove(read)
         self.done_log = []
+        self.release_trackers()
 
         # back-end: commands, refresh, events and read-dones presented in this cycle
-        for channel in self.channels:
-            if channel.grant is not None:
+        # A command whose cmd_ready is low stays in the output, and its channel grants nothing.
+        holding = [channel.grant is not None and self.stalled(channel.index, cycle) for channel in self.channels]
+        for channel, hold in zip(self.channels, holding):
+            if channel.grant is not None and not hold:
                 channel.accept(channel.grant, cycle)
         for when, index in self.refresh_plan:
             if when == cycle:
@@ -391,7 +426,7 @@ class Model:
                 self.windows[queue][slot_index] = None
                 self.slot_release.remove((when, queue, slot_index))
         for channel in self.channels:
-            if channel.grant is not None:
+            if channel.grant is not None and channel.grant.presented == cycle:
                 request = channel.grant
                 for index, slot in enumerate(self.windows[request.queue]):
                     if slot is not None and slot.request is request:
@@ -401,13 +436,16 @@ class Model:
         self.live_slots = [[s for s in w if s is not None and not s.granted] for w in self.windows]
         hit_banks = self.hit_banks()
         admitted = self.check_refills(cycle)
-        arbiter_grants = [self.arbitrate(channel, cycle, hit_banks) for channel in self.channels]
+        arbiter_grants = [None if hold else self.arbitrate(channel, cycle, hit_banks)
+                          for channel, hold in zip(self.channels, holding)]
         new_candidates = self.select_candidates(cycle, hit_banks)
         paused = self.stamp_paused()
         self.live_slots = None
 
         # edge: grant registers
-        for channel, grant in zip(self.channels, arbiter_grants):
+        for channel, grant, hold in zip(self.channels, arbiter_grants, holding):
+            if hold:
+                continue
             channel.grant = grant
             if grant is not None:
                 grant.presented = cycle + 1
@@ -416,8 +454,6 @@ class Model:
                         slot.granted = True
                         if slot.tracker is not None:
                             self.trackers[slot.tracker] = None
-                if grant.write:
-                    self.write_grants.setdefault(grant.hash, []).append(cycle + 1)
                 self.credit_counter[grant.queue] += 1
                 self.unfinished[grant.queue].remove(grant)
         self.candidates = new_candidates
@@ -536,10 +572,6 @@ class Model:
         elif refill.waiting == "tracker":
             if None in self.trackers:
                 refill.waiting = None
-        elif refill.waiting == "write":
-            for when in self.write_grants.get(refill.request.hash, []):
-                if refill.since < when < cycle:
-                    refill.waiting = None
         return refill.waiting is None
 
     def check(self, refill, cycle):
@@ -582,14 +614,28 @@ class Model:
                 self.trackers[tracker] = counted
             return Slot(entry, cycle + 1, mask, tracker)
 
+        # A read holds every younger write of its address in another queue's window until its
+        # read-done, through one tracker that it carries.
+        held = []
         for queue in range(NUM_QUEUES):
+            if queue == entry.queue:
+                continue
             for slot in self.window_slots(queue):
                 other = slot.request
-                if other.write and other.hash == entry.hash and self.stamp_older(entry, other):
-                    refill.waiting = "write"
-                    refill.since = cycle
-                    return None
-        return Slot(entry, cycle + 1, mask, None)
+                if other.write and other.hash == entry.hash and self.strictly_younger(other, entry):
+                    held.append(slot)
+        if not held:
+            return Slot(entry, cycle + 1, mask, None)
+        if None not in self.trackers:
+            refill.waiting = "tracker"
+            refill.since = cycle
+            return None
+        tracker = self.trackers.index(None)
+        self.trackers[tracker] = [entry]
+        self.tracker_writes[tracker] = [slot.request for slot in held]
+        for slot in held:
+            slot.holds.append((tracker, cycle + 2))
+        return Slot(entry, cycle + 1, mask, None, carried=tracker)
 
     # candidates
     def select_candidates(self, cycle, hit_banks):
@@ -663,8 +709,9 @@ class Model:
             if older.atom == request.atom:
                 self.errors.append(f"cycle {self.cycle}: {request.name} passes {older.name} in its own queue")
         if request.write:
+            # A read that entered its window in this cycle holds the write only from the next one.
             for read in self.live_reads.get(request.atom, []):
-                if self.stamp_older(read, request):
+                if read.entered < self.cycle and self.read_ahead_of_write(read, request):
                     self.errors.append(f"cycle {self.cycle}: write {request.name} granted while "
                                        f"older read {read.name} is in a window or in flight")
 

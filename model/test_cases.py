@@ -38,6 +38,30 @@ def test_bad_case_is_reported():
     assert any(p.startswith("order:") for p in problems)
 
 
+def test_bad_latency_is_reported():
+    problems = run_case_file(os.path.join(MODEL_DIR, "bad_latency.case"))
+    assert any(p.startswith("cpu:1 latency") for p in problems)
+    assert any(p.startswith("gpu:2 latency") for p in problems)
+
+
+def test_burst_and_settings_are_read():
+    case = parse_case(os.path.join(MODEL_DIR, "bad_latency.case"))
+    assert [r[4] for r in case.requests] == [0x00208000, 0x00209000, 0x00209080]
+    assert [r[5] for r in case.requests] == [1, 1, 2]
+    assert case.enables == [(0, 0xFE), (200, 0xFF)]
+    assert case.stalls == [(1, 0, 100)]
+    assert case.aging == {port("gpu"): 1023}
+
+
+@pytest.mark.parametrize("line", ["enable 10 1ff", "stall 10 2 5", "stall 10 0 0", "aging cpu 1024",
+                                  "burst 1 cpu be rd 00001000 1 2", "expect latency cpu:x 4"])
+def test_bad_setting_lines(tmp_path, line):
+    path = tmp_path / "bad.case"
+    path.write_text(f"req 1 cpu be rd 00001000 1\n{line}\nexpect max_latency 12\n")
+    with pytest.raises(CaseError):
+        parse_case(str(path))
+
+
 def test_unreadable_case(tmp_path):
     path = tmp_path / "broken.case"
     path.write_text("req 1 cpu be rd 00001000\nexpect max_latency 12\n")
@@ -89,6 +113,32 @@ def test_younger_read_may_pass_older_write():
     assert not model.errors
     assert read.presented < write.presented
     assert write.presented > blocker.done
+
+
+def test_older_read_holds_younger_write():
+    # The write enters its window behind a read of a disabled port (npu) while the older read of gpu
+    # still waits in its SRAM behind five reads. Once gpu is enabled, that read reaches its window
+    # and holds the write until its read-done.
+    config = Config(disabled=((port("gpu"), 0, 120), (port("npu"), 0, 200)))
+    model = Model(config, Backend(read_latency=60))
+    blocker = model.add_request(port("npu"), False, False, 0x00808000, 1, 1)
+    for index in range(5):
+        model.add_request(port("gpu"), False, False, 0x0080a000 + 0x80 * index, 1 + index, 3)
+    read = model.add_request(port("gpu"), False, False, 0x00808000, 6, 3)
+    write = model.add_request(port("cpu"), False, True, 0x00808000, 1, 40)
+    model.run()
+    assert not model.errors
+    assert write.presented > blocker.done
+    assert write.presented > read.done
+
+
+def test_stall_holds_command():
+    model = Model(Config(stalls=((0, 5, 30),)))
+    first = model.add_request(port("cpu"), False, False, 0x00400000, 1, 1)
+    second = model.add_request(port("gpu"), False, False, 0x00401000, 1, 1)
+    model.run()
+    assert first.presented <= 30
+    assert second.presented > 31
 
 
 def test_stamp_order_wraps():

@@ -257,7 +257,7 @@ module mpa_tb;
   int stall_left[CHANNELS];
   bit stall_force[CHANNELS];
 
-  // back-end actions at a given cycle: 0 refresh, 1 precharge bank, 2 activate row
+  // back-end actions at a given cycle: 0 refresh, 1 precharge bank, 2 activate row, 3 cmd_ready low for row cycles
   int action_at[$];
   int action_kind[$];
   int action_chan[$];
@@ -317,16 +317,20 @@ module mpa_tb;
   int low_edge_ref = 0;
   int restart_count = 0;
 
-  // Internal resets as the ports see them. A pin that falls in cycle k is asserted inside from the second
-  // edge of its domain's clock, and outputs take their reset values on the third. A pin that rises is
-  // released on the fourth edge, so that cycle is the first one out of reset.
+  // Internal resets as the ports see them. A port-domain pin that falls is asserted inside from the second
+  // edge of its domain's clock, where req_ready goes low, and registers take their reset values on the third.
+  // The clk_arb reset takes effect on the second clk_arb edge after the first clk_low edge that follows the
+  // fall of arb_rst_n, and shows as div_low_phase 3 out of its count. A pin that rises is released on the
+  // fourth edge, so that cycle is the first one out of reset.
   bit arb_held = 1'b1;
   int arb_fall_cycle = -1;
+  int arb_low_edge = -1;
   int arb_rise_cycle = -1;
   bit domain_held[2] = '{1'b1, 1'b1};
+  bit domain_ready_off[2] = '{1'b1, 1'b1};
   int domain_fall_edges[2] = '{-1, -1};
   int domain_rise_edges[2] = '{-1, -1};
-  int domain_discard_from[2] = '{0, 0};
+  int reset_transfers = 0;
 
   // Configuration as used by the arbiter (clk_arb copies)
 
@@ -390,6 +394,16 @@ module mpa_tb;
 
   function automatic bit domain_in_reset(int port);
     return arb_held || domain_held[int'(is_low_port(port))];
+  endfunction
+
+  // at a master's edge: its domain or the clk_arb domain in reset, or the port domain taking its reset values
+  function automatic bit edge_in_reset(int port);
+    return domain_in_reset(port) || domain_fall_edges[int'(is_low_port(port))] == 3;
+  endfunction
+
+  // from the fall of arb_rst_n until the divider restarts, the masters keep the phase of their own clocks
+  function automatic bit arb_sequence();
+    return arb_fall_cycle >= 0 || arb_held || arb_releasing_edge;
   endfunction
 
   // Model state at start and after resets
@@ -613,24 +627,10 @@ module mpa_tb;
     config_to_reset();
   endfunction
 
-  // A port-domain reset drops the waiting credits of its ports and the transfer taken on the edge at which
-  // the reset takes effect, while ready still read 1. Everything taken before goes to its queue.
+  // A port-domain reset drops the waiting credits of its ports. Every transfer taken before goes to its queue.
   function automatic void model_domain_reset(int domain);
-    int doomed[$];
-    int index;
     for (int p = 0; p < PORTS; p++) begin
       if (int'(is_low_port(p)) != domain) continue;
-      doomed.delete();
-      for (int k = 0; k < 2; k++)
-        foreach (queue_list[2 * p + k][i]) begin
-          index = queue_list[2 * p + k][i];
-          if (reqs[index].state == ST_ACCEPTED && reqs[index].accept >= domain_discard_from[domain])
-            doomed.push_back(index);
-        end
-      foreach (doomed[i]) begin
-        note($sformatf("transfer discarded by the reset: %s", describe(doomed[i])));
-        lose_request(doomed[i]);
-      end
       for (int k = 0; k < 2; k++) begin
         foreach (queue_list[2 * p + k][i]) reqs[queue_list[2 * p + k][i]].credit_dropped = 1'b1;
         foreach (owed[p][k][i]) reqs[owed[p][k][i]].credit_dropped = 1'b1;
@@ -719,6 +719,18 @@ module mpa_tb;
                      s.cls != 0 ? "rt" : "be", queue_list[q].size()));
     if (!s.write) open_reads.push_back(index);
     last_accept_index[port] = index;
+    // a transfer in reset is taken by no queue, so the master's request is lost
+    if (arb_held) begin
+      reset_transfers++;
+      fail($sformatf("%s req_ready 1 at a port-clock edge at which the clk_arb domain is in reset, transfer lost: %s",
+                     port_name(port), describe(index)));
+      lose_request(index);
+    end else if (edge_in_reset(port)) begin
+      reset_transfers++;
+      fail($sformatf("%s req_ready 1 at a port-clock edge at which its domain takes its reset values, transfer lost: %s",
+                     port_name(port), describe(index)));
+      lose_request(index);
+    end
     credits[port][s.cls]--;
     if (credits[port][s.cls] < 0) fail($sformatf("testbench master %s sent without a credit", port_name(port)));
     if (case_running) case_index[port][s.tag] = index;
@@ -792,10 +804,13 @@ module mpa_tb;
   function automatic void master_edge(int port);
     bit ready_now;
     ready_now = s_ready[port];
-    for (int k = 0; k < 2; k++) if (s_credit[port][k] === 1'b1) credit_pulse(port, k);
-    for (int k = 0; k < 2; k++) credit_deadline(port, k);
-    if (ready_now && !ready_seen[port]) ready_rise(port);
-    ready_seen[port] = ready_now;
+    if (!arb_held) begin
+      for (int k = 0; k < 2; k++) if (s_credit[port][k] === 1'b1) credit_pulse(port, k);
+      for (int k = 0; k < 2; k++) credit_deadline(port, k);
+    end
+    // ready read at an edge in reset is no rise, and its transfer fails in accept_request
+    if (ready_now && !ready_seen[port] && !edge_in_reset(port)) ready_rise(port);
+    ready_seen[port] = ready_now && !edge_in_reset(port);
     if (master_driving[port] && req_valid[port] === 1'b1 && ready_now) begin
       accept_request(port, master_current[port]);
       master_driving[port] = 1'b0;
@@ -912,6 +927,7 @@ module mpa_tb;
           be_free[c][bank] = s + 1;
         end
       end
+      3: stall_left[c] = row;
       default: begin
         if (!be_open[c][bank] && be_free[c][bank] <= cycle) begin
           s = find_act_slot(c, cycle, bank);
@@ -1058,10 +1074,25 @@ module mpa_tb;
     end
 
     // internal resets
-    if (arb_fall_cycle >= 0 && cycle == arb_fall_cycle + 3) begin
-      arb_fall_cycle = -1;
-      arb_held = 1'b1;
-      model_arb_reset();
+    // The clk_arb reset shows as div_low_phase 3 after any value but 2, or as cmd_valid dropped under a
+    // low cmd_ready. It must show by the second edge after the first clk_low edge after the fall.
+    if (arb_fall_cycle >= 0 && !arb_held) begin
+      if (div_low_phase === 2'd3 && (s_phase !== 2'd2 || (s_cmd_valid[0] && !s_cmd_ready[0] && cmd_valid[0] !== 1'b1) ||
+                                     (s_cmd_valid[1] && !s_cmd_ready[1] && cmd_valid[1] !== 1'b1))) begin
+        arb_held = 1'b1;
+      end else if (arb_low_edge >= 0 && cycle == arb_low_edge + 2) begin
+        fail($sformatf("clk_arb reset not in effect two edges after the first clk_low edge (cycle %0d) after arb_rst_n fell",
+                       arb_low_edge));
+        arb_held = 1'b1;
+      end
+      if (arb_held) begin
+        note($sformatf("clk_arb domain in reset from cycle %0d, arb_rst_n fell in cycle %0d", cycle, arb_fall_cycle));
+        arb_fall_cycle = -1;
+        arb_low_edge = -1;
+        model_arb_reset();
+      end else if (arb_low_edge < 0 && div_low_phase === 2'd0) begin
+        arb_low_edge = cycle;
+      end
     end
     if (arb_held && arb_rise_cycle >= 0 && cycle == arb_rise_cycle + 4) begin
       arb_rise_cycle = -1;
@@ -1074,22 +1105,19 @@ module mpa_tb;
       if (!domain_edge[d]) continue;
       if (domain_fall_edges[d] >= 0) begin
         domain_fall_edges[d]++;
-        if (domain_fall_edges[d] == 3) domain_discard_from[d] = cycle;
+        if (domain_fall_edges[d] == 2) domain_ready_off[d] = 1'b1;
       end
       if (domain_rise_edges[d] >= 0) begin
         domain_rise_edges[d]++;
         if (domain_rise_edges[d] == 4) begin
           domain_rise_edges[d] = -1;
           domain_held[d] = 1'b0;
+          domain_ready_off[d] = 1'b0;
         end
       end
     end
 
-    fast_edge = !arb_held && div_port_phase === 1'b0;
-    low_edge = !arb_held && div_low_phase === 2'd0;
-    if (low_edge) low_edge_ref = cycle;
-
-    if (arb_releasing_edge && div_low_phase === 2'd0) begin
+    if (arb_releasing_edge && !arb_held && div_low_phase === 2'd0) begin
       arb_releasing_edge = 1'b0;
       base_cycle = cycle - 1;
       if (first_cycle_act_armed) begin
@@ -1106,13 +1134,22 @@ module mpa_tb;
       end
     end
 
+    if (arb_sequence()) begin
+      fast_edge = (cycle - low_edge_ref) % 2 == 0;
+      low_edge = (cycle - low_edge_ref) % 4 == 0;
+    end else begin
+      fast_edge = div_port_phase === 1'b0;
+      low_edge = div_low_phase === 2'd0;
+      if (low_edge) low_edge_ref = cycle;
+    end
+
     for (int c = 0; c < CHANNELS; c++)
       if (arb_rst_n === 1'b1 && s_cmd_valid[c] && cmd_ready[c] === 1'b1) backend_accept(c, s_cmd_data[c]);
 
     for (int p = 0; p < PORTS; p++)
       if (is_low_port(p) ? low_edge : fast_edge) master_edge(p);
 
-    // a port domain's outputs take their reset values on the third edge after its pin fell
+    // a port domain's registers take their reset values on the third edge after its pin fell
     for (int d = 0; d < 2; d++) begin
       if (domain_fall_edges[d] != 3) continue;
       domain_fall_edges[d] = -1;
@@ -1190,9 +1227,14 @@ module mpa_tb;
     bit in_reset;
     bit clock_edge;
     for (int p = 0; p < PORTS; p++) begin
-      in_reset = domain_in_reset(p);
+      // req_ready may fall once arb_rst_n has fallen, and is low from the second edge after a port-domain pin falls
+      in_reset = domain_in_reset(p) || domain_ready_off[int'(is_low_port(p))] || arb_fall_cycle >= 0;
       clock_edge = is_low_port(p) ? s_phase === 2'd0 : s_port_phase === 1'b0;
-      if (in_reset && s_ready[p]) fail($sformatf("%s req_ready high while its domain is in reset", port_name(p)));
+      if (domain_in_reset(p) && s_ready[p])
+        fail($sformatf("%s req_ready high while its domain is in reset", port_name(p)));
+      else if (domain_ready_off[int'(is_low_port(p))] && s_ready[p] &&
+               (is_low_port(p) ? s_phase === 2'd3 : s_port_phase === 1'b1))
+        fail($sformatf("%s req_ready high at the third port-clock edge since its reset pin fell", port_name(p)));
       if (domain_held[int'(is_low_port(p))] && s_credit[p] !== 2'b00)
         fail($sformatf("%s credit %b while its domain is in reset", port_name(p), s_credit[p]));
       if (p_ready[p] && !s_ready[p] && !in_reset) fail($sformatf("%s req_ready fell without a reset", port_name(p)));
@@ -1810,6 +1852,13 @@ module mpa_tb;
     for (int p = 0; p < PORTS; p++) snapshot_wait[p] = 0;
   endtask
 
+  task automatic wait_arb_held();
+    int start;
+    start = cycle;
+    while (!arb_held && cycle - start < 12) step(1);
+    if (!arb_held) fail("clk_arb reset not seen at the ports within 12 cycles of arb_rst_n falling");
+  endtask
+
   task automatic release_arb_reset();
     #(0.13);
     arb_rst_n = 1'b1;
@@ -2078,7 +2127,8 @@ module mpa_tb;
       end
       generators_off();
       assert_arb_reset();
-      step(5);
+      wait_arb_held();
+      step(1);
       for (int p = 0; p < PORTS; p++) begin
         stim[p][0].delete();
         stim[p][1].delete();
@@ -2146,6 +2196,35 @@ module mpa_tb;
       end
     end
     $display("FIGURE idle_latency_cycles %0d", idle_latency_max);
+
+    // every master streaming, arb_rst_n falling in each of eight cycles of the divider's count
+    arb_reset_streaming();
+  endtask
+
+  // No port may take a transfer at an edge at which the clk_arb domain is in reset. The masters keep their
+  // own clocks through the reset, so each fall position puts some of their edges on the reset's first edges.
+  task automatic arb_reset_streaming();
+    int transfers_before;
+    int offset;
+    generators_off();
+    wait_idle(2000, "before streaming clk_arb resets");
+    transfers_before = reset_transfers;
+    for (int round = 0; round < 8; round++) begin
+      traffic_mixed(90);
+      step(60);
+      offset = (round - (cycle - low_edge_ref)) % 4;
+      if (offset < 0) offset += 4;
+      step(offset + 4 * (round / 4));
+      assert_arb_reset();
+      wait_arb_held();
+      step(8);
+      release_arb_reset();
+      wait_base();
+      step(40);
+      generators_off();
+      wait_idle(1000, "after a streaming clk_arb reset");
+    end
+    note($sformatf("%0d transfers taken in clk_arb reset over 8 resets", reset_transfers - transfers_before));
   endtask
 
   // port_rst_n (domain 0) or low_rst_n (domain 1) alone
@@ -2258,21 +2337,25 @@ module mpa_tb;
     step(6 * period);
     release_domain_reset(domain);
     wait_idle(600, "ingress probe");
+    // The last request meets ready low on the third edge after the fall and goes after the release.
     for (int n = 0; n < 5; n++) begin
       index = find_request(probe, tags[n], from);
       if (index < 0) begin
         fail($sformatf("ingress probe: %s tag %0d was not taken", port_name(probe), tags[n]));
         continue;
       end
-      outcome = reqs[index].present >= 0 ? "granted" : "discarded";
+      outcome = reqs[index].present >= 0 ? "granted" : "never granted";
       if (n < 4) where = $sformatf("%0d port-clock cycle%s before the reset took effect", 4 - n, n == 3 ? "" : "s");
-      else where = "on the edge at which the reset took effect";
-      note($sformatf("ingress probe: request taken %s %s", where, outcome));
-      if (reqs[index].accept != at + n * period)
+      else where = $sformatf("at cycle %0d, planned on the edge at which the reset took effect", reqs[index].accept);
+      note($sformatf("ingress probe: request taken %s, %s", where, outcome));
+      if (n < 4 && reqs[index].accept != at + n * period)
         fail($sformatf("ingress probe: %s taken at %0d, planned %0d", port_name(probe), reqs[index].accept,
                        at + n * period));
-      else if (n < 4 && reqs[index].present < 0)
-        fail($sformatf("request taken before the reset took effect was lost: %s", describe(index)));
+      else if (n == 4 && reqs[index].accept <= at + n * period)
+        fail($sformatf("ingress probe: %s taken at %0d, on or before the edge at which its domain took its reset values",
+                       port_name(probe), reqs[index].accept));
+      if (reqs[index].present < 0)
+        fail($sformatf("ingress probe: transfer never granted: %s", describe(index)));
     end
   endtask
 
@@ -2356,7 +2439,8 @@ module mpa_tb;
                            "own_window_write_read", "refill_register_race", "two_channel_pairs",
                            "order_free_pairs", "one_queue_both_channels", "bank_event_at_refill",
                            "equal_stamp_two_ports", "inflight_limit", "isolated_requests",
-                           "murphi_grant_in_check_cycle", "murphi_same_cycle_pop"};
+                           "murphi_grant_in_check_cycle", "murphi_same_cycle_pop", "read_at_head_holds_write",
+                           "younger_read_passes_held_write", "read_among_real_time_streams"};
 
   function automatic bit parse_ref(string text, output int port, output int tag);
     int colon;
@@ -2407,8 +2491,18 @@ module mpa_tb;
     int worst;
     int last_edge[PORTS];
     int expected_edge;
+    int count;
+    int stride;
+    int enable_cycle[$];
+    logic [7:0] enable_mask[$];
+    int stall_cycle[$];
+    int stall_chan[$];
+    int stall_length[$];
+    int aging_limit[PORTS];
+    bit reconfigured;
 
     failures_before = errors;
+    for (int p = 0; p < PORTS; p++) aging_limit[p] = -1;
     backend = '{17, 2, 2};
     fd = $fopen({"tests/cases/", name, ".case"}, "r");
     if (fd == 0) begin
@@ -2438,6 +2532,37 @@ module mpa_tb;
         req_write.push_back(op_text == "wr");
         req_addr.push_back(addr);
         req_tag.push_back(value_b);
+      end else if (word == "burst") begin
+        number = $sscanf(line, "%s %d %s %s %s %h %d %d %h", word, value_a, port_text, class_text, op_text, addr,
+                         value_b, count, stride);
+        if (number != 9 || port_number(port_text) < 0 || (class_text != "rt" && class_text != "be") ||
+            (op_text != "rd" && op_text != "wr") || count < 1)
+          fail($sformatf("%s line %0d: bad burst line", name, line_number));
+        for (int n = 0; n < count; n++) begin
+          req_cycle.push_back(value_a);
+          req_port.push_back(port_number(port_text));
+          req_cls.push_back(class_text == "rt" ? 1 : 0);
+          req_write.push_back(op_text == "wr");
+          req_addr.push_back(addr + 32'(n * stride));
+          req_tag.push_back(value_b + n);
+        end
+      end else if (word == "enable") begin
+        if ($sscanf(line, "%s %d %h", word, value_a, addr) != 3 || addr > 32'hff)
+          fail($sformatf("%s line %0d: bad enable line", name, line_number));
+        enable_cycle.push_back(value_a);
+        enable_mask.push_back(addr[7:0]);
+      end else if (word == "stall") begin
+        if ($sscanf(line, "%s %d %d %d", word, value_a, value_b, value_c) != 4 || value_b < 0 || value_b > 1 ||
+            value_c < 1)
+          fail($sformatf("%s line %0d: bad stall line", name, line_number));
+        stall_cycle.push_back(value_a);
+        stall_chan.push_back(value_b);
+        stall_length.push_back(value_c);
+      end else if (word == "aging") begin
+        if ($sscanf(line, "%s %s %d", word, port_text, value_a) != 3 || port_number(port_text) < 0 || value_a < 0 ||
+            value_a > 1023)
+          fail($sformatf("%s line %0d: bad aging line", name, line_number));
+        else aging_limit[port_number(port_text)] = value_a;
       end else if (word == "refresh") begin
         if ($sscanf(line, "%s %d %d", word, value_a, value_b) != 3)
           fail($sformatf("%s line %0d: bad refresh line", name, line_number));
@@ -2448,7 +2573,19 @@ module mpa_tb;
         text_a = "";
         text_b = "";
         number = $sscanf(line, "%s %s %s %s", word, kind, text_a, text_b);
-        if (kind == "max_latency" && text_a.len() > 0) begin
+        if (kind == "latency" && text_b.len() > 0 && (parse_ref(text_a, value_a, value_b) ||
+                                                      port_number(text_a) >= 0)) begin
+          // a bare port name bounds every request of that port
+          if (port_number(text_a) >= 0) begin
+            value_a = port_number(text_a);
+            value_b = -1;
+          end
+          expect_kind.push_back(3);
+          expect_pa.push_back(value_a);
+          expect_ta.push_back(value_b);
+          expect_pb.push_back(text_b.atoi());
+          expect_tb.push_back(0);
+        end else if (kind == "max_latency" && text_a.len() > 0) begin
           expect_kind.push_back(2);
           expect_pa.push_back(text_a.atoi());
           expect_ta.push_back(0);
@@ -2470,6 +2607,20 @@ module mpa_tb;
     end
     $fclose(fd);
 
+    // aging limits and port enables from the case's start
+    reconfigured = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (aging_limit[p] < 0) continue;
+      config_write(REG_PORT_CONFIG + 12'(4 * p), {6'h0, 10'(aging_limit[p]), RESET_PORT_CONFIG[15:0]});
+      reconfigured = 1'b1;
+    end
+    foreach (enable_cycle[i]) begin
+      if (enable_cycle[i] > 0) continue;
+      config_write(REG_PORT_ENABLE, {24'h0, enable_mask[i]});
+      reconfigured = 1'b1;
+    end
+    if (reconfigured) config_update();
+
     // case back-end
     for (int c = 0; c < CHANNELS; c++) begin
       be_read_latency[c] = backend[0];
@@ -2487,6 +2638,14 @@ module mpa_tb;
     foreach (req_cycle[i])
       push_stim(req_port[i], req_cls[i], req_write[i], req_addr[i], req_tag[i], base_cycle + req_cycle[i]);
     foreach (refresh_cycle[i]) schedule_action(base_cycle + refresh_cycle[i], 0, refresh_chan[i], 0, 0);
+    foreach (stall_cycle[i]) schedule_action(base_cycle + stall_cycle[i], 3, stall_chan[i], 0, stall_length[i]);
+    // later enables are written over AHB from their cycle on, so they take effect some cycles after it
+    foreach (enable_cycle[i]) begin
+      if (enable_cycle[i] <= 0) continue;
+      while (cycle < base_cycle + enable_cycle[i]) step(1);
+      config_write(REG_PORT_ENABLE, {24'h0, enable_mask[i]});
+      config_update();
+    end
     wait_idle(4000, {"case ", name});
     case_running = 1'b0;
 
@@ -2517,6 +2676,19 @@ module mpa_tb;
         fail($sformatf("case %s: %s:%0d accepted before its cycle", name, port_name(req_port[i]), req_tag[i]));
     end
     foreach (expect_kind[i]) begin
+      if (expect_kind[i] == 3) begin
+        foreach (req_cycle[k]) begin
+          if (req_port[k] != expect_pa[i] || (expect_ta[i] >= 0 && req_tag[k] != expect_ta[i])) continue;
+          ia = case_index[req_port[k]][req_tag[k]];
+          if (ia < 0 || reqs[ia].present < 0) continue;
+          latency = reqs[ia].present - reqs[ia].accept;
+          if (latency > expect_pb[i])
+            fail($sformatf("case %s: %s:%0d accepted at %0d, presented at %0d, %0d cycles, above %0d", name,
+                           port_name(req_port[k]), req_tag[k], reqs[ia].accept - base_cycle,
+                           reqs[ia].present - base_cycle, latency, expect_pb[i]));
+        end
+        continue;
+      end
       if (expect_kind[i] == 2) begin
         if (worst > expect_pa[i]) fail($sformatf("case %s: a request took %0d cycles, above %0d", name, worst,
                                                   expect_pa[i]));
@@ -2543,6 +2715,14 @@ module mpa_tb;
       be_read_latency[c] = 17;
       be_act_delay[c] = 2;
       be_pre_delay[c] = 2;
+    end
+
+    // registers back to their reset values
+    if (reconfigured || enable_cycle.size() > 0) begin
+      for (int p = 0; p < PORTS; p++)
+        if (aging_limit[p] >= 0) config_write(REG_PORT_CONFIG + 12'(4 * p), RESET_PORT_CONFIG);
+      config_write(REG_PORT_ENABLE, RESET_PORT_ENABLE);
+      config_update();
     end
   endtask
 
