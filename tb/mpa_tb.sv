@@ -319,8 +319,8 @@ module mpa_tb;
 
   // Internal resets as the ports see them. A port-domain pin that falls is asserted inside from the second
   // edge of its domain's clock, where req_ready goes low, and registers take their reset values on the third.
-  // The clk_arb reset takes effect on the second clk_arb edge after the first clk_low edge that follows the
-  // fall of arb_rst_n, and shows as div_low_phase 3 out of its count. A pin that rises is released on the
+  // The clk_arb reset takes effect on the clk_arb edge after the first clk_low edge that follows the first
+  // clk_arb edge after the fall of arb_rst_n, and shows as div_low_phase 3 out of its count. A pin that rises is released on the
   // fourth edge, so that cycle is the first one out of reset.
   bit arb_held = 1'b1;
   int arb_fall_cycle = -1;
@@ -1075,7 +1075,8 @@ module mpa_tb;
 
     // internal resets
     // The clk_arb reset shows as div_low_phase 3 after any value but 2, or as cmd_valid dropped under a
-    // low cmd_ready. It must show by the second edge after the first clk_low edge after the fall.
+    // low cmd_ready. It must show by the second edge after the first clk_low edge after the first edge that
+    // follows the fall.
     if (arb_fall_cycle >= 0 && !arb_held) begin
       if (div_low_phase === 2'd3 && (s_phase !== 2'd2 || (s_cmd_valid[0] && !s_cmd_ready[0] && cmd_valid[0] !== 1'b1) ||
                                      (s_cmd_valid[1] && !s_cmd_ready[1] && cmd_valid[1] !== 1'b1))) begin
@@ -1090,7 +1091,7 @@ module mpa_tb;
         arb_fall_cycle = -1;
         arb_low_edge = -1;
         model_arb_reset();
-      end else if (arb_low_edge < 0 && div_low_phase === 2'd0) begin
+      end else if (arb_low_edge < 0 && cycle > arb_fall_cycle + 1 && div_low_phase === 2'd0) begin
         arb_low_edge = cycle;
       end
     end
