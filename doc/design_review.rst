@@ -200,3 +200,13 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
      - minor
      - Open. With ``MPA_PORT_BUFFERS_AT_PINS`` = 1 each port buffer moves to its pin after global placement and is legalized there (``flow/tcl/port_buffers.tcl``), and the repair after placement buffers the longer net behind it. Variant pb, with it and a clock input buffer (``MPA_CLOCK_INPUT_BUFFER``), moved 581 buffers, 167 of them from more than 20 um away, with placed timing as before (-45.8 ps before the repair, against -45.3); its clock tree came out about 110 ps later than bal3's, because with the input buffer the tree builder left the root mux where global placement had put it, at the west edge, 150 um from the tree's root. The mux now goes to the mean of its sinks when the input buffer is on, which still left the tree about 50 ps later than bal3's (variant pb2); both settings stay off, and the insertion of clk_arb stays open (row 36).
      - ``make handoff-check``
+   * - 38
+     - A read that found a write to its address in another queue's window waited in its refill register until some write to that address was granted, whatever their ages. A younger write that entered its window while an older read was still in its SRAM was then granted first, and the read returned the write's data. The read also stopped its whole queue while the write waited for a read of a disabled port, or starved at the low level behind real-time streams.
+     - serious
+     - A read never waits for a write of another queue. It holds the writes to its address in other windows of its stamp epoch or later through a blocking tracker until its read-done, and a read that must hold while an older entry of its own queue to its address is in its window stays in its refill register until its queue is granted (the plan, section Ordering and the check unit).
+     - run ``ordering``, cases ``read_at_head_holds_write``, ``younger_read_passes_held_write`` and ``read_among_real_time_streams``
+   * - 39
+     - ``req_ready`` was a register of the port domain. It took its reset value only on the edge at which the domain took its reset values, so a master's transfer on that edge completed and was lost. In a clk_arb reset the ports still took transfers on the first port edge at which the queues took their reset values.
+     - serious
+     - Ready is the register gated by the port domain's internal reset. The clk_arb reset is asserted only on a clk_low edge, and a clk_low register lowers ready on all ports from that edge (the plan, section Resets).
+     - runs ``reset_port``, ``reset_low`` and ``reset_arb``

@@ -195,7 +195,7 @@ The check unit has two check ports that serve refills only. A check compares the
 
 * A write that finds an older read to its address in another refill register, or on the other port, is not admitted. It waits in its refill register until that refill register has popped (a pop in the very cycle of the check counts). Without this rule a write checked while the read still waits outside its window would be admitted with nothing to wait for, and could later overtake that read.
 * Otherwise a write that finds reads to its address in windows or in flight takes one of four blocking trackers and sets the tracker's bit in each of those reads. A read that is granted carries its bits into its in-flight entry, and its read-done clears them. The write is eligible once no slot and no in-flight entry carries its bit, and frees the tracker when it is granted. With no tracker free, the write waits in its refill register and tries again when one frees.
-* A read never waits for a write of another queue. Younger writes to its address in other queues' windows entered them while the read was still in its SRAM, and the read holds them: it takes a tracker, sets the tracker's bit in those writes and carries the bit itself, so they wait for its read-done. The read compares only the top six stamp bits, an epoch of 64 cycles, and holds every write of its own epoch or later. An older write in its epoch is held too, which the order-free rule allows, and a stream of younger reads holds a write back for one epoch of arrivals at most. Six bits in place of twelve save about 6,000 cells of comparators and slot stamps. With no tracker free, the read waits in its refill register like a write. A held write sees its new bit in the cycle after the check, so its candidate of that cycle, chosen before, can still be granted.
+* A read never waits for a write of another queue. Younger writes to its address in other queues' windows entered them while the read was still in its SRAM, and the read holds them: it takes a tracker, sets the tracker's bit in those writes and carries the bit itself, so they wait for its read-done. The read compares only the top six stamp bits, an epoch of 64 cycles, and holds every write of its own epoch or later. An older write in its epoch is held too, which the order-free rule allows, and a stream of younger reads holds a write back for one epoch of arrivals at most. Whole stamps in every window compare took synthesis to 125,611 cells, over the size limit of 120,000, and this form gives 112,245 (``make synth``, commits d6a79af and 9c838f0). With no tracker free, the read waits in its refill register like a write. A held write sees its new bit in the cycle after the check, so its candidate of that cycle, chosen before, can still be granted.
 * A read that must hold a write while an older request of its own queue to its address is in its window stays in its refill register until its queue has been granted, and is then checked again. That request may itself wait for the writes the read would hold, so a holding read must wait for nothing in the windows.
 * Any entry that finds an older slot of its own window to the same address sets a bit of its own-queue mask and waits for that slot's grant.
 * A tracker is free when no write holds it and no read carries it. A write granted in the cycle after a hold returns a tracker that its read still carries.

@@ -2441,7 +2441,8 @@ module mpa_tb;
                            "order_free_pairs", "one_queue_both_channels", "bank_event_at_refill",
                            "equal_stamp_two_ports", "inflight_limit", "isolated_requests",
                            "murphi_grant_in_check_cycle", "murphi_same_cycle_pop", "read_at_head_holds_write",
-                           "younger_read_passes_held_write", "read_among_real_time_streams"};
+                           "younger_read_passes_held_write", "read_among_real_time_streams",
+                           "low_port_read_then_write"};
 
   function automatic bit parse_ref(string text, output int port, output int tag);
     int colon;
