@@ -1,7 +1,7 @@
 // expect: pass
 // The clock unit alone, as gates, with ready tied high on the two ports that the bench writes to and
 // every other output left open. It is the control for the divider bench: a phase counter that is reset
-// to 3 and counts from 0 on the first edge after release.
+// to 3 and counts from 0 on the first edge after release, and a clk_arb reset asserted on a clk_low edge.
 module mpa (clk_arb,
     arb_rst_n,
     port_rst_n,
@@ -191,15 +191,53 @@ module mpa (clk_arb,
     .SETN(arb_rst_n),
     .QN(arb_async2_qn));
  DFFHQNx1_ASAP7_75t_L \u_clocks.u_arb_reset.sync_q1  (.CLK(clk_arb_root),
-    .D(arb_async2_qn),
+    .D(arb_sync1_next),
     .QN(arb_sync1_n));
  DFFHQNx1_ASAP7_75t_L \u_clocks.u_arb_reset.sync_q2  (.CLK(clk_arb_root),
-    .D(arb_sync1_n),
+    .D(arb_sync2_next_n),
     .QN(arb_sync2));
  INVx1_ASAP7_75t_R arb_pin_inverter (.A(arb_rst_n),
     .Y(arb_pin_n));
  INVx1_ASAP7_75t_R arb_sync_inverter (.A(arb_sync2),
     .Y(arb_sync_n));
+ // the first flop holds a pending reset until the second takes it
+ INVx1_ASAP7_75t_R arb_sync1_inverter (.A(arb_sync1_n),
+    .Y(arb_sync1));
+ OR2x2_ASAP7_75t_R arb_sync1_hold (.A(arb_sync1),
+    .B(arb_sync_n),
+    .Y(arb_sync1_kept));
+ AND2x2_ASAP7_75t_R arb_sync1_gate (.A(arb_async2_qn),
+    .B(arb_sync1_kept),
+    .Y(arb_sync1_next));
+ // the second asserts on a clk_low edge, or after four edges pending
+ DFFHQNx1_ASAP7_75t_L \u_clocks.arb_pending_q[0]  (.CLK(clk_arb_root),
+    .D(arb_sync1_n),
+    .QN(arb_pending_1_n));
+ DFFHQNx1_ASAP7_75t_L \u_clocks.arb_pending_q[1]  (.CLK(clk_arb_root),
+    .D(arb_pending_1_n),
+    .QN(arb_pending_2));
+ DFFHQNx1_ASAP7_75t_L \u_clocks.arb_pending_q[2]  (.CLK(clk_arb_root),
+    .D(arb_pending_2),
+    .QN(arb_pending_3_n));
+ INVx1_ASAP7_75t_R arb_pending_inverter (.A(arb_pending_3_n),
+    .Y(arb_pending_3));
+ AND2x2_ASAP7_75t_R arb_force (.A(arb_pending_3),
+    .B(arb_sync1_n),
+    .Y(arb_forced));
+ AND2x2_ASAP7_75t_R arb_low_edge (.A(div_low_phase[0]),
+    .B(div_low_phase[1]),
+    .Y(arb_phase_3));
+ OR3x1_ASAP7_75t_R arb_load (.A(arb_phase_3),
+    .B(arb_forced),
+    .C(arb_sync_n),
+    .Y(arb_sync2_load));
+ INVx1_ASAP7_75t_R arb_load_inverter (.A(arb_sync2_load),
+    .Y(arb_sync2_keep));
+ AO22x1_ASAP7_75t_R arb_sync2_mux (.A1(arb_sync2_load),
+    .A2(arb_sync1_n),
+    .B1(arb_sync2_keep),
+    .B2(arb_sync_n),
+    .Y(arb_sync2_next_n));
  AO22x1_ASAP7_75t_R arb_bypass (.A1(scan_mode),
     .A2(arb_pin_n),
     .B1(select_n),
