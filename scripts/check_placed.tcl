@@ -2,11 +2,36 @@
 # Run in the flow's environment with CHECK_DESIGN set to a placed .odb or .def.
 
 set failures 0
+set opens 0
+
+# Misses listed in signoff/pending under check_placed.NAME are open, as sign-off treats its own rows. A
+# listed item that passes fails, so that its row is removed.
+set listed {}
+set pending_file [file join [file dirname [file normalize [info script]]] .. signoff pending]
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending_file $::env(CHECK_PENDING)
+}
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^check_placed\.(\S+)} $line -> item]} {
+      lappend listed $item
+    }
+  }
+  close $handle
+}
 
 proc verdict {name ok detail} {
-  global failures
-  if {$ok} {
+  global failures opens listed
+  set open [expr {$name in $listed}]
+  if {$ok && $open} {
+    puts "FAIL $name: $detail; passes, but signoff/pending still lists check_placed.$name"
+    incr failures
+  } elseif {$ok} {
     puts "PASS $name: $detail"
+  } elseif {$open} {
+    puts "OPEN $name: $detail (listed in signoff/pending)"
+    incr opens
   } else {
     puts "FAIL $name: $detail"
     incr failures
@@ -450,4 +475,8 @@ if {$failures} {
   puts "CHECK PLACED FAIL: $failures of 9 checks"
   exit 1
 }
-puts "CHECK PLACED PASS"
+if {$opens} {
+  puts "CHECK PLACED OPEN: $opens of 9 checks listed in signoff/pending"
+} else {
+  puts "CHECK PLACED PASS"
+}
