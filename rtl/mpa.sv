@@ -149,6 +149,8 @@ module mpa
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][NUM_BANKS-1:0] hit_banks;
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0] window_pick;
   logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] read_trackers;
+  logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] write_trackers;
+  logic [NUM_TRACKERS-1:0] trackers_held;
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] freed_trackers;
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] late_trackers;
   logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] channel_late_trackers;
@@ -400,6 +402,7 @@ module mpa
       .parked_slot(parked_slot[q]),
       .hit_banks(hit_banks[q]),
       .read_trackers(read_trackers[q]),
+      .write_trackers(write_trackers[q]),
       .freed_trackers(freed_trackers[q]),
       .late_trackers(late_trackers[q]),
       .settled(settled[q]),
@@ -411,11 +414,13 @@ module mpa
   always_comb begin
     bank_has_hit_next = enter_hit_banks;
     trackers_busy = inflight_trackers[0] | inflight_trackers[1] | fresh_trackers;
+    trackers_held = '0;
     channel_freed_trackers = '0;
     channel_late_trackers = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       bank_has_hit_next = bank_has_hit_next | hit_banks[q];
       trackers_busy = trackers_busy | read_trackers[q];
+      trackers_held = trackers_held | write_trackers[q];
       channel_freed_trackers = channel_freed_trackers | freed_trackers[q];
       channel_late_trackers = channel_late_trackers | late_trackers[q];
       for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -483,6 +488,7 @@ module mpa
     .trackers_released(trackers_released),
     .queue_granted(queue_granted),
     .trackers_busy(trackers_busy),
+    .trackers_held(trackers_held),
     .stale_seen(stale_seen),
     .stamp_load(stamp_load),
     .stamp(stamp),

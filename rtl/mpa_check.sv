@@ -85,9 +85,11 @@ module mpa_check
   output logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] enter_hit_banks,
 
   // grants of the previous cycle, and the trackers still carried by reads
+  // or held by writes
   input logic [NUM_TRACKERS-1:0] trackers_released,
   input logic [NUM_QUEUES-1:0] queue_granted,
   input logic [NUM_TRACKERS-1:0] trackers_busy,
+  input logic [NUM_TRACKERS-1:0] trackers_held,
 
   // arrival stamp
   input logic stale_seen,
@@ -184,6 +186,7 @@ module mpa_check
   // blocking trackers in use, and the matches of the previous cycle's checks
   logic [NUM_TRACKERS-1:0] tracker_used_q;
   logic [NUM_TRACKERS-1:0] tracker_carried_q;
+  logic [NUM_TRACKERS-1:0] tracker_held_q;
   logic [NUM_CHECK_PORTS-1:0] takes_q;
   logic [NUM_CHECK_PORTS-1:0][NUM_TRACKERS-1:0] tracker_q;
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_marks_q;
@@ -230,10 +233,10 @@ module mpa_check
 
   // refills ready for a check
   // A refill waiting for a tracker tries again as soon as any tracker is free.
-  // A tracker returned by a write that was granted in the cycle after a
-  // read's hold still has that read as a carrier, so it stays taken until
-  // no read carries it.
-  assign free_trackers = ~tracker_used_q & ~tracker_carried_q;
+  // A read's hold sets its tracker in several writes, and the first of them
+  // granted returns it, so a tracker also stays taken while a write still
+  // holds it or a read still carries it.
+  assign free_trackers = ~tracker_used_q & ~tracker_carried_q & ~tracker_held_q;
 
   // A mask bit clears once its queue has popped, which is seen here from the
   // registered pop.
@@ -341,7 +344,9 @@ module mpa_check
   // differ unless only one is free, and then port 0 has it. A read that must
   // hold writes while an older entry of its own queue to its address is in
   // its window waits until its queue has been granted, because that entry may
-  // itself wait for the writes it would hold.
+  // itself wait for the writes it would hold. A read granted in the previous
+  // cycle still shows in its slot, so a grant seen in the cycle of the check
+  // lets the read try again at once.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       refill_blocked[p] = |refill_blockers[p];
@@ -441,16 +446,18 @@ module mpa_check
       wait_own_q <= '0;
       tracker_used_q <= '0;
       tracker_carried_q <= '0;
+      tracker_held_q <= '0;
     end else begin
       refill_mask_q <= refill_mask;
       wait_own_q <= wait_own_q & ~queue_granted;
       tracker_carried_q <= trackers_busy;
+      tracker_held_q <= trackers_held;
       for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
         for (int q = 0; q < NUM_QUEUES; q++) begin
           if (port_live[p] && port_queue_q[p][q]) begin
             refill_mask_q[q] <= refill_blocked[p] ? refill_blockers[p] : '0;
             wait_tracker_q[q] <= needs_tracker[p] & ~tracker_granted[p];
-            wait_own_q[q] <= hold_blocked[p];
+            wait_own_q[q] <= hold_blocked[p] & ~queue_granted[q];
           end
         end
       end

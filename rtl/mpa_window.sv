@@ -52,6 +52,7 @@ module mpa_window
   output logic [WINDOW_DEPTH-1:0] parked_slot,
   output logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] hit_banks,
   output logic [NUM_TRACKERS-1:0] read_trackers,
+  output logic [NUM_TRACKERS-1:0] write_trackers,
   output logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] freed_trackers,
   output logic [NUM_CHANNELS-1:0][NUM_TRACKERS-1:0] late_trackers,
   output logic [WINDOW_DEPTH-1:0] settled,
@@ -366,11 +367,13 @@ module mpa_window
   always_comb begin
     hit_banks = '0;
     read_trackers = '0;
+    write_trackers = '0;
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
       if (live[s] && (row_tag_next[s] == TAG_HIT)) begin
         hit_banks[entry_q[s].channel][entry_q[s].bank] = 1'b1;
       end
       read_trackers = read_trackers | ((valid[s] & ~entry_q[s].write) ? trackers_q[s] : '0);
+      write_trackers = write_trackers | ((valid[s] & entry_q[s].write) ? trackers_q[s] : '0);
     end
   end
 
