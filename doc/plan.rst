@@ -212,15 +212,39 @@ No admitted entry is ever checked again. A waiting refill holds no check port. I
      - states
      - result
    * - ordering messages (``model/ordering.m``)
-     - 2 queues, one address, 5 requests, depth 2, 1 tracker, 2 read ids
-     - 5,251,664
-     - no error
+     - 2 queues, one address, 4 requests, depth 2, 2 trackers, 2 read ids, an epoch ending at any arrival
+     - 1,214,681
+     - no error (17 s)
    * - check pipeline (``model/pipeline.m``)
-     - 3 queues, one address, depth 2, SRAM of 2, 2 trackers, 2 read ids, stamp range 8
-     - 577,193
-     - no error, everything drains
+     - 3 queues, one address, 4 requests, depth 2, SRAM of 2, 2 trackers, 2 read ids, stamp range 8, an epoch ending at any step of the counter
+     - 1,310,044
+     - no error, everything drains (268 s)
 
-The message model leaves out cycle timing, stamp wrap, the hash, channels, bank state and the arbiter's choice (any eligible entry may be granted at any time). The pipeline model leaves out other addresses, bank state, class levels, aging, credits, the SRAM read stage and read-done latency (any read in flight may retire in any cycle). The pipeline model found that a write blocked by a refill register that pops in the same cycle would wait forever if only a later pop released it; the mask bit is now cleared by a pop in the cycle of the check, and the case is a directed test (``tests/cases/murphi_same_cycle_pop.case``). Removing the tracker-bit bypass, the stamp pause or the refill-register rule each gave an order violation within 10 cycles, so the models do see these faults.
+The message model leaves out cycle timing, stamp wrap, the hash, channels, bank state and the arbiter's choice (any eligible entry may be granted at any time). The pipeline model leaves out other addresses, bank state, class levels, aging, credits, the SRAM read stage and read-done latency (any read in flight may retire in any cycle), and its counter pauses while any entry is a quarter of the range old rather than at the end of a quadrant. Both check the order by arrival, and the pipeline model lets a write pass a read only in the cycle after the read's check. Each fault below was set alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - ordering messages
+     - check pipeline
+   * - no hold
+     - order violation, 7,933 states, 1 s
+     - order violation, 702,766 states, 23 s
+   * - no own-queue wait
+     - deadlock, 198,987 states, 2 s
+     - deadlock, 202,787 states, 4 s
+   * - equal epochs not held
+     - order violation, 78,173 states, under 1 s
+     - order violation, 711,749 states, 24 s
+   * - tracker free while a read carries it
+     - no error, 1,214,681 states
+     - no error, everything drains, 1,303,814 states, 252 s
+   * - a read granted in the previous cycle counted as an own-queue entry, its grant not ending the wait set in that cycle
+     - not modelled
+     - deadlock, 757,412 states, 23 s
+
+A tracker freed while a read still carries it only adds waits, because tracker bits are never cleared when a tracker is taken again, and neither model sees that fault. The hold starts one cycle late in the pipeline model, and the hold probe fails there too, so the hold is reached at this size. The earlier model found that a write blocked by a refill register that pops in the same cycle would wait forever if only a later pop released it; the mask bit is now cleared by a pop in the cycle of the check, and the case is a directed test (``tests/cases/murphi_same_cycle_pop.case``).
 
 Arbiter
 =======

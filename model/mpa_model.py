@@ -91,8 +91,8 @@ class Slot:
     mask: list
     tracker: int = None
     granted: bool = False
-    # trackers set in a write's slot by older reads of other queues, each with the first cycle
-    # in which it holds the write
+    # trackers set in a write's slot by reads of other queues, each with the first cycle in
+    # which it holds the write
     holds: list = field(default_factory=list)
     # tracker a read carries for the writes it holds, until its read-done
     carried: int = None
@@ -101,7 +101,7 @@ class Slot:
 @dataclass
 class Refill:
     request: Request
-    # None, or one of "refill", "tracker"
+    # None, or one of "refill", "tracker", "own"
     waiting: str = None
     blockers: list = field(default_factory=list)
     since: int = 0
@@ -115,6 +115,7 @@ class Config:
     weights: tuple = (4,) * NUM_PORTS
     aging_limits: tuple = (128,) * NUM_PORTS
     stamp_bits: int = 12
+    epoch_bits: int = 6
     # cycles added between a grant and the release of its slot, to see how the grant rate
     # depends on the refill loop
     loop_extra: int = 0
@@ -273,6 +274,7 @@ class Model:
         self.check_pointer = NUM_QUEUES - 1
         self.trackers = [None] * NUM_TRACKERS
         self.tracker_writes = [None] * NUM_TRACKERS
+        self.grant_cycles = [[] for _ in range(NUM_QUEUES)]
         self.stamp_counter = 0
         self.refresh_plan = []
 
@@ -309,16 +311,13 @@ class Model:
             return (not first.write) and second.write
         return difference < range_size // 2
 
-    def read_ahead_of_write(self, read, write):
-        """Order of a read and a write of other queues: equal stamps go by window entry."""
-        if read.stamp == write.stamp and read.entered is not None and write.entered is not None:
-            return read.entered < write.entered
-        return self.stamp_older(read, write)
+    def epoch(self, request):
+        return request.stamp >> max(self.config.stamp_bits - self.config.epoch_bits, 0)
 
-    def strictly_younger(self, younger, older):
-        range_size = 1 << self.config.stamp_bits
-        difference = (younger.stamp - older.stamp) % range_size
-        return 0 < difference < range_size // 2
+    def epoch_not_earlier(self, write, read):
+        """True when the write's stamp epoch equals or follows the read's, modulo the epochs."""
+        epochs = 1 << min(self.config.epoch_bits, self.config.stamp_bits)
+        return (self.epoch(write) - self.epoch(read)) % epochs < epochs // 2
 
     def stalled(self, channel, cycle):
         return any(index == channel and first <= cycle <= last for index, first, last in self.config.stalls)
@@ -456,6 +455,7 @@ class Model:
                             self.trackers[slot.tracker] = None
                 self.credit_counter[grant.queue] += 1
                 self.unfinished[grant.queue].remove(grant)
+                self.grant_cycles[grant.queue].append(grant.presented)
         self.candidates = new_candidates
 
         # edge: refill pipeline
@@ -572,6 +572,11 @@ class Model:
         elif refill.waiting == "tracker":
             if None in self.trackers:
                 refill.waiting = None
+        elif refill.waiting == "own":
+            # The grant register of the queue clears the wait, and the check port is chosen one
+            # cycle later.
+            if any(refill.since < when <= cycle - 2 for when in self.grant_cycles[refill.request.queue]):
+                refill.waiting = None
         return refill.waiting is None
 
     def check(self, refill, cycle):
@@ -599,7 +604,7 @@ class Model:
             for queue in range(NUM_QUEUES):
                 for slot in self.window_slots(queue):
                     other = slot.request
-                    if not other.write and other.hash == entry.hash and self.stamp_older(other, entry):
+                    if not other.write and other.hash == entry.hash:
                         counted.append(other)
             for read in self.channels[entry.channel].inflight:
                 if read is not None and read.hash == entry.hash and not read.retired:
@@ -614,18 +619,23 @@ class Model:
                 self.trackers[tracker] = counted
             return Slot(entry, cycle + 1, mask, tracker)
 
-        # A read holds every younger write of its address in another queue's window until its
-        # read-done, through one tracker that it carries.
+        # A read holds the writes of its address in other queues' windows from its own stamp epoch
+        # on, until its read-done, through one tracker that it carries.
         held = []
         for queue in range(NUM_QUEUES):
             if queue == entry.queue:
                 continue
             for slot in self.window_slots(queue):
                 other = slot.request
-                if other.write and other.hash == entry.hash and self.strictly_younger(other, entry):
+                if other.write and other.hash == entry.hash and self.epoch_not_earlier(other, entry):
                     held.append(slot)
         if not held:
             return Slot(entry, cycle + 1, mask, None)
+        # An older entry of its own queue may wait for the writes it would hold.
+        if mask:
+            refill.waiting = "own"
+            refill.since = cycle
+            return None
         if None not in self.trackers:
             refill.waiting = "tracker"
             refill.since = cycle
@@ -711,7 +721,7 @@ class Model:
         if request.write:
             # A read that entered its window in this cycle holds the write only from the next one.
             for read in self.live_reads.get(request.atom, []):
-                if read.entered < self.cycle and self.read_ahead_of_write(read, request):
+                if read.entered < self.cycle and self.stamp_older(read, request):
                     self.errors.append(f"cycle {self.cycle}: write {request.name} granted while "
                                        f"older read {read.name} is in a window or in flight")
 

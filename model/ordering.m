@@ -1,13 +1,24 @@
 -- Ordering protocol of the check unit: two queues, one address, any grant order
 
--- Left out: cycle timing (the pipeline model has it), stamp wrap, the hash, channels, the bank
--- states and the arbiter's choice (any eligible entry may be granted at any time).
+-- Left out: cycle timing (the pipeline model has it, with the cycle of a read's hold), stamp wrap,
+-- the hash, channels, the bank states and the arbiter's choice (any eligible entry may be granted
+-- at any time). Epochs are any coarsening of the stamps: each arrival may start a new one.
 const
   NUM_QUEUES: 2;
-  NUM_ENTRIES: 5;
+  NUM_ENTRIES: 4;
   WINDOW_DEPTH: 2;
-  NUM_TRACKERS: 1;
+  NUM_TRACKERS: 2;
   INFLIGHT_ENTRIES: 2;
+
+  -- design choices, each 1 as designed (fault probes set one to 0)
+  READ_HOLD: 1;
+  EQUAL_EPOCH_HELD: 1;
+  OWN_QUEUE_WAIT: 1;
+  FREE_AFTER_CARRIERS: 1;
+
+  -- 0: a tracker is free once no write holds it and no read carries it; 1: as the check unit's
+  -- taken bit, which the first granted write that holds the tracker clears
+  TAKEN_BIT_RELEASE: 0;
 
 type
   queue_t: 0..NUM_QUEUES-1;
@@ -19,39 +30,40 @@ type
   place_t: enum { Unborn, Sram, Refill, Window, Flight, Gone };
 
   -- refill register of a queue
-  wait_t: enum { Ready, WaitPop, WaitTracker, WaitWrite };
+  wait_t: enum { Ready, WaitPop, WaitTracker, WaitGrant };
 
   -- messages in flight: one channel per entry to and from the back-end, one per refill register
   backend_message_t: enum { NoMessage, Command, ReadDone };
-  wake_message_t: enum { NoWake, WakePop, WakeTracker, WakeWrite };
+  wake_message_t: enum { NoWake, WakePop, WakeTracker, WakeGrant };
 
 var
   born: count_t;
   last_stamp: count_t;
+  last_epoch: count_t;
 
   place: array[entry_t] of place_t;
   owner: array[entry_t] of queue_t;
   write: array[entry_t] of boolean;
   stamp: array[entry_t] of count_t;
+  epoch: array[entry_t] of count_t;
 
-  -- own-window mask and tracker bits of a window or in-flight entry
+  -- own-window mask of a window entry, the trackers a read carries and those a write waits on
   mask: array[entry_t] of array[entry_t] of boolean;
   tracker_bit: array[entry_t] of array[tracker_t] of boolean;
-  has_tracker: array[entry_t] of boolean;
-  tracker: array[entry_t] of tracker_t;
-  tracker_busy: array[tracker_t] of boolean;
+  holds: array[entry_t] of array[tracker_t] of boolean;
+  taken: array[tracker_t] of boolean;
 
   refill_wait: array[queue_t] of wait_t;
 
-  -- who gets a wake message when a refill register pops, a tracker frees or a write is granted
+  -- who gets a wake message when a refill register pops, a tracker frees or a queue is granted
   wake_on_pop: array[queue_t] of array[queue_t] of boolean;
   wake_on_tracker: array[queue_t] of boolean;
-  wake_on_write: array[queue_t] of boolean;
+  wake_on_grant: array[queue_t] of boolean;
 
   backend_channel: array[entry_t] of backend_message_t;
   wake_channel: array[queue_t] of wake_message_t;
 
--- order of the specification: stamps, then a read before a write, then arrival within a queue
+-- order of the specification, which is arrival order here: equal stamps put a read first
 function older(a: entry_t; b: entry_t): boolean;
 begin
   if stamp[a] != stamp[b] then
@@ -61,6 +73,53 @@ begin
     return a < b;
   end;
   return !write[a] & write[b];
+end;
+
+-- reads that a write checked now must follow, whatever their age
+function counts_read(x: entry_t): boolean;
+begin
+  return (place[x] = Window | place[x] = Flight) & !write[x];
+end;
+
+-- writes of other queues' windows that a read checked now holds: its own epoch and later
+function holds_write(e: entry_t; x: entry_t): boolean;
+begin
+  return READ_HOLD = 1 & place[x] = Window & write[x] & owner[x] != owner[e] &
+         (epoch[x] > epoch[e] | (EQUAL_EPOCH_HELD = 1 & epoch[x] = epoch[e]));
+end;
+
+function must_hold(e: entry_t): boolean;
+begin
+  return exists x: entry_t do holds_write(e, x) end;
+end;
+
+-- an older entry of the read's own queue in its window
+function own_in_window(e: entry_t): boolean;
+begin
+  return OWN_QUEUE_WAIT = 1 & exists x: entry_t do place[x] = Window & owner[x] = owner[e] end;
+end;
+
+function tracker_free(k: tracker_t): boolean;
+begin
+  for x: entry_t do
+    if FREE_AFTER_CARRIERS = 1 & tracker_bit[x][k] then
+      return false;
+    end;
+    if TAKEN_BIT_RELEASE = 0 & holds[x][k] then
+      return false;
+    end;
+  end;
+  return TAKEN_BIT_RELEASE = 0 | !taken[k];
+end;
+
+function any_tracker_free(): boolean;
+begin
+  for k: tracker_t do
+    if tracker_free(k) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function window_count(q: queue_t): count_t;
@@ -105,29 +164,43 @@ begin
   wake_channel[q] := kind;
 end;
 
+procedure tracker_wakes();
+begin
+  if any_tracker_free() then
+    for q: queue_t do
+      if wake_on_tracker[q] then
+        wake_on_tracker[q] := false;
+        wake(WakeTracker, q);
+      end;
+    end;
+  end;
+end;
+
 procedure retire_fields(e: entry_t);
 begin
   place[e] := Gone;
   undefine owner[e];
   undefine write[e];
   undefine stamp[e];
-  undefine tracker[e];
-  has_tracker[e] := false;
+  undefine epoch[e];
   for x: entry_t do
     mask[e][x] := false;
   end;
   for k: tracker_t do
     tracker_bit[e][k] := false;
+    holds[e][k] := false;
   end;
+  tracker_wakes();
 end;
 
 -- result of one check port, computed from the state before either port acts
 type
-  outcome_t: enum { Admit, AdmitTracked, BlockPop, BlockTracker, BlockWrite };
+  outcome_t: enum { Admit, AdmitTracked, BlockPop, BlockTracker, BlockOwn };
 
 function check(e: entry_t): outcome_t;
 var counted: boolean;
 begin
+  counted := false;
   if write[e] then
     for x: entry_t do
       if place[x] = Refill & x != e then
@@ -136,30 +209,22 @@ begin
         end;
       end;
     end;
-    counted := false;
     for x: entry_t do
-      if place[x] = Window & !write[x] & older(x, e) then
-        counted := true;
-      end;
-      if place[x] = Flight then
+      if counts_read(x) then
         counted := true;
       end;
     end;
-    if counted then
-      for k: tracker_t do
-        if !tracker_busy[k] then
-          return AdmitTracked;
-        end;
-      end;
-      return BlockTracker;
+  else
+    counted := must_hold(e);
+    if counted & own_in_window(e) then
+      return BlockOwn;
     end;
-    return Admit;
   end;
-
-  for x: entry_t do
-    if place[x] = Window & write[x] & older(e, x) then
-      return BlockWrite;
+  if counted then
+    if any_tracker_free() then
+      return AdmitTracked;
     end;
+    return BlockTracker;
   end;
   return Admit;
 end;
@@ -181,19 +246,19 @@ begin
       end;
     end;
     return;
-  case BlockWrite:
-    refill_wait[q] := WaitWrite;
-    wake_on_write[q] := true;
-    return;
   case BlockTracker:
     refill_wait[q] := WaitTracker;
     wake_on_tracker[q] := true;
+    return;
+  case BlockOwn:
+    refill_wait[q] := WaitGrant;
+    wake_on_grant[q] := true;
     return;
   case AdmitTracked:
     -- the other port may have taken the last tracker in this cycle
     found := false;
     for j: tracker_t do
-      if !found & !tracker_busy[j] then
+      if !found & tracker_free(j) then
         k := j;
         found := true;
       end;
@@ -203,15 +268,23 @@ begin
       wake_on_tracker[q] := true;
       return;
     end;
-    tracker_busy[k] := true;
-    has_tracker[e] := true;
-    tracker[e] := k;
-    for x: entry_t do
-      if place[x] = Window & !write[x] & older(x, e) then
-        tracker_bit[x][k] := true;
+    if TAKEN_BIT_RELEASE = 1 then
+      taken[k] := true;
+    end;
+    if write[e] then
+      holds[e][k] := true;
+      for x: entry_t do
+        if counts_read(x) then
+          tracker_bit[x][k] := true;
+        end;
       end;
-      if place[x] = Flight then
-        tracker_bit[x][k] := true;
+    else
+      -- the read carries the tracker, and each write it holds waits on it
+      tracker_bit[e][k] := true;
+      for x: entry_t do
+        if holds_write(e, x) then
+          holds[x][k] := true;
+        end;
       end;
     end;
   else
@@ -239,10 +312,12 @@ begin
       return false;
     end;
   end;
-  if write[e] & has_tracker[e] then
-    for x: entry_t do
-      if tracker_bit[x][tracker[e]] then
-        return false;
+  for k: tracker_t do
+    if holds[e][k] then
+      for x: entry_t do
+        if tracker_bit[x][k] then
+          return false;
+        end;
       end;
     end;
   end;
@@ -256,50 +331,56 @@ startstate
 begin
   born := 0;
   last_stamp := 0;
+  last_epoch := 0;
   for e: entry_t do
     place[e] := Unborn;
     undefine owner[e];
     undefine write[e];
     undefine stamp[e];
-    undefine tracker[e];
-    has_tracker[e] := false;
+    undefine epoch[e];
     for x: entry_t do
       mask[e][x] := false;
     end;
     for k: tracker_t do
       tracker_bit[e][k] := false;
+      holds[e][k] := false;
     end;
-  end;
-  for k: tracker_t do
-    tracker_busy[k] := false;
   end;
   for e: entry_t do
     backend_channel[e] := NoMessage;
+  end;
+  for k: tracker_t do
+    taken[k] := false;
   end;
   for q: queue_t do
     wake_channel[q] := NoWake;
     refill_wait[q] := Ready;
     wake_on_tracker[q] := false;
-    wake_on_write[q] := false;
+    wake_on_grant[q] := false;
     for p: queue_t do
       wake_on_pop[q][p] := false;
     end;
   end;
 end;
 
--- arrivals, in stamp order; equal stamps come from two ports in one cycle
-ruleset q: queue_t; is_write: boolean; same_cycle: boolean do
+-- arrivals, in stamp order; equal stamps come from two ports in one cycle, and a new stamp may
+-- start a new epoch
+ruleset q: queue_t; is_write: boolean; step: 0..2 do
   rule "arrive"
-    born < NUM_ENTRIES & (same_cycle -> (born > 0 & last_stamp != 0))
+    born < NUM_ENTRIES & (step = 0 -> born > 0) & (born = 0 -> step = 1)
   ==>
   begin
-    if !same_cycle then
+    if step != 0 then
       last_stamp := last_stamp + 1;
+    end;
+    if step = 2 then
+      last_epoch := last_epoch + 1;
     end;
     place[born] := Sram;
     owner[born] := q;
     write[born] := is_write;
     stamp[born] := last_stamp;
+    epoch[born] := last_epoch;
     born := born + 1;
   end;
 end;
@@ -350,7 +431,7 @@ begin
   second_outcome := check(second);
 
   -- waits register before the other port pops, so that its pop wakes them
-  if second_outcome = BlockPop | second_outcome = BlockWrite | second_outcome = BlockTracker then
+  if second_outcome = BlockPop | second_outcome = BlockTracker | second_outcome = BlockOwn then
     apply_check(second, second_outcome);
     apply_check(first, first_outcome);
   else
@@ -374,20 +455,14 @@ ruleset e: entry_t do
       end;
     end;
 
+    if wake_on_grant[owner[e]] then
+      wake_on_grant[owner[e]] := false;
+      wake(WakeGrant, owner[e]);
+    end;
     if write[e] then
-      if has_tracker[e] then
-        tracker_busy[tracker[e]] := false;
-        for q: queue_t do
-          if wake_on_tracker[q] then
-            wake_on_tracker[q] := false;
-            wake(WakeTracker, q);
-          end;
-        end;
-      end;
-      for q: queue_t do
-        if wake_on_write[q] then
-          wake_on_write[q] := false;
-          wake(WakeWrite, q);
+      for k: tracker_t do
+        if holds[e][k] then
+          taken[k] := false;
         end;
       end;
       retire_fields(e);
@@ -439,9 +514,9 @@ ruleset q: queue_t do
       if refill_wait[q] != WaitTracker then
         error "tracker wake at a refill register that does not wait for one";
       end;
-    case WakeWrite:
-      if refill_wait[q] != WaitWrite then
-        error "write wake at a refill register that does not wait for one";
+    case WakeGrant:
+      if refill_wait[q] != WaitGrant then
+        error "grant wake at a refill register that does not wait for one";
       end;
     end;
     wake_channel[q] := NoWake;
@@ -459,6 +534,7 @@ rule "restart"
 begin
   born := 0;
   last_stamp := 0;
+  last_epoch := 0;
   for e: entry_t do
     place[e] := Unborn;
   end;
@@ -477,5 +553,10 @@ invariant "one refill register per queue"
 
 invariant "tracker bits only on reads that wait to retire"
   forall x: entry_t do forall k: tracker_t do
-    tracker_bit[x][k] -> (tracker_busy[k] & (place[x] = Window | place[x] = Flight) & !write[x])
+    tracker_bit[x][k] -> ((place[x] = Window | place[x] = Flight) & !write[x])
+  end end;
+
+invariant "trackers waited on only by writes in windows"
+  forall x: entry_t do forall k: tracker_t do
+    holds[x][k] -> (place[x] = Window & write[x])
   end end;

@@ -2,7 +2,8 @@
 
 -- Left out: other addresses and the hash (every entry collides), the bank states, levels and
 -- round robin (the arbiter's pick is free), aging, credits, the SRAM read stage and the read-done
--- latency (any read in flight may retire in any cycle).
+-- latency (any read in flight may retire in any cycle). The counter pauses while any entry is a
+-- quarter of the stamp range old, and an epoch may end at any step of the counter.
 const
   NUM_QUEUES: 3;
   WINDOW_DEPTH: 2;
@@ -13,9 +14,19 @@ const
   STAMP_RANGE: 8;
   STAMP_QUARTER: 2;
 
-  -- 1: checks order window slots by stamp; 0: they ignore age inside the windows, which only adds
-  -- waits (both pass)
-  WINDOW_STAMP_COMPARE: 1;
+  -- design choices, each 1 as designed (fault probes set one to 0)
+  READ_HOLD: 1;
+  EQUAL_EPOCH_HELD: 1;
+  OWN_QUEUE_WAIT: 1;
+  FREE_AFTER_CARRIERS: 1;
+
+  -- 0: a tracker is free once no write holds it and no read carries it; 1: as the check unit's
+  -- taken bit, which the first granted write that holds the tracker clears
+  TAKEN_BIT_RELEASE: 0;
+
+  -- 0: a read granted in the previous cycle has left its window; 1: as the check unit, whose
+  -- compares still see it in its slot, and whose wait set by the check outlasts that grant
+  OWN_SEES_LEAVING_READ: 0;
 
 type
   queue_t: 0..NUM_QUEUES-1;
@@ -30,16 +41,19 @@ type
   batch_t: 0..NUM_REQUESTS-1;
   stamp_t: 0..STAMP_RANGE-1;
 
-  -- An entry keeps its stamp as an age, the counter minus the stamp modulo the range. The compare
-  -- is the same, and the model does not carry the counter's absolute value.
+  -- An entry keeps its stamp and epoch as ages, the counter minus the stamp and the epoch count
+  -- minus the entry's epoch, modulo the range. The compares are the same, and the model does not
+  -- carry the counter's absolute value.
   entry_t: record
     write: boolean;
     age: stamp_t;
+    epoch_age: stamp_t;
     -- arrival cycle among this round's arrivals, for the order checks only
     batch: batch_t;
   end;
 
-  wait_t: enum { Ready, WaitPop, WaitTracker, WaitWrite };
+  -- WaitGranted: the queue was granted, and the check port is chosen in the next cycle
+  wait_t: enum { Ready, WaitPop, WaitTracker, WaitGrant, WaitGranted };
 
   refill_t: record
     valid: boolean;
@@ -48,13 +62,15 @@ type
     pop_mask: array[queue_t] of boolean;
   end;
 
+  -- A read carries tracker bits, and a write waits on the trackers in its holds. A slot is fresh
+  -- in the cycle after its check.
   window_slot_t: record
     valid: boolean;
     granted: boolean;
+    fresh: boolean;
     entry: entry_t;
     mask: array[slot_t] of boolean;
-    has_tracker: boolean;
-    tracker: tracker_t;
+    holds: array[tracker_t] of boolean;
     bits: array[tracker_t] of boolean;
   end;
 
@@ -76,7 +92,7 @@ type
     entry: entry_t;
   end;
 
-  outcome_t: enum { NotChecked, Admit, AdmitTracked, BlockPop, BlockTracker, BlockWrite };
+  outcome_t: enum { NotChecked, Admit, AdmitTracked, BlockPop, BlockTracker, BlockOwn };
 
 var
   arrivals: request_count_t;
@@ -93,7 +109,7 @@ var
   candidate: array[queue_t] of candidate_t;
   grant: grant_t;
   inflight: array[id_t] of inflight_t;
-  tracker_busy: array[tracker_t] of boolean;
+  taken_bit: array[tracker_t] of boolean;
 
 -- stamps compare modulo their range
 function stamp_older(a: entry_t; b: entry_t): boolean;
@@ -106,9 +122,29 @@ begin
   return difference < STAMP_RANGE / 2;
 end;
 
-function window_older(a: entry_t; b: entry_t): boolean;
+-- writes in other queues' windows that a read checked now holds: its own epoch and later
+function holds_write(read: entry_t; slot: window_slot_t): boolean;
+var difference: 0..STAMP_RANGE-1;
 begin
-  return WINDOW_STAMP_COMPARE = 0 | stamp_older(a, b);
+  if READ_HOLD = 0 | !slot.valid | slot.granted | !slot.entry.write then
+    return false;
+  end;
+  difference := (read.epoch_age + STAMP_RANGE - slot.entry.epoch_age) % STAMP_RANGE;
+  return difference < STAMP_RANGE / 2 & (EQUAL_EPOCH_HELD = 1 | difference != 0);
+end;
+
+-- an older entry of the read's own queue in its window
+function own_in_window(q: queue_t): boolean;
+begin
+  if OWN_QUEUE_WAIT = 0 then
+    return false;
+  end;
+  for s: slot_t do
+    if window[q][s].valid & (!window[q][s].granted | (OWN_SEES_LEAVING_READ = 1 & !window[q][s].entry.write)) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- the true order, from arrival cycles
@@ -139,10 +175,34 @@ begin
   return false;
 end;
 
+-- A tracker is busy while a write in a window holds it or a read in a window or in flight
+-- carries it.
+function tracker_busy(k: tracker_t): boolean;
+begin
+  if TAKEN_BIT_RELEASE = 1 & taken_bit[k] then
+    return true;
+  end;
+  for q: queue_t do
+    for s: slot_t do
+      if window[q][s].valid & !window[q][s].granted then
+        if (FREE_AFTER_CARRIERS = 1 & window[q][s].bits[k]) | (TAKEN_BIT_RELEASE = 0 & window[q][s].holds[k]) then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  for i: id_t do
+    if FREE_AFTER_CARRIERS = 1 & inflight[i].valid & inflight[i].bits[k] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function tracker_free(): boolean;
 begin
   for k: tracker_t do
-    if !tracker_busy[k] then
+    if !tracker_busy(k) then
       return true;
     end;
   end;
@@ -184,10 +244,8 @@ begin
     counted := false;
     for p: queue_t do
       for s: slot_t do
-        if window[p][s].valid & !window[p][s].granted then
-          if !window[p][s].entry.write & window_older(window[p][s].entry, e) then
-            counted := true;
-          end;
+        if window[p][s].valid & !window[p][s].granted & !window[p][s].entry.write then
+          counted := true;
         end;
       end;
     end;
@@ -196,25 +254,26 @@ begin
         counted := true;
       end;
     end;
-    if !counted then
-      return Admit;
-    end;
-    if tracker_free() then
-      return AdmitTracked;
-    end;
-    return BlockTracker;
-  end;
-
-  for p: queue_t do
-    for s: slot_t do
-      if p != q & window[p][s].valid & !window[p][s].granted then
-        if window[p][s].entry.write & window_older(e, window[p][s].entry) then
-          return BlockWrite;
+  else
+    counted := false;
+    for p: queue_t do
+      for s: slot_t do
+        if p != q & holds_write(e, window[p][s]) then
+          counted := true;
         end;
       end;
     end;
+    if counted & own_in_window(q) then
+      return BlockOwn;
+    end;
   end;
-  return Admit;
+  if !counted then
+    return Admit;
+  end;
+  if tracker_free() then
+    return AdmitTracked;
+  end;
+  return BlockTracker;
 end;
 
 -- the oldest slot of a window, when nothing holds it back
@@ -232,17 +291,19 @@ begin
           blocked := true;
         end;
       end;
-      if window[q][s].entry.write & window[q][s].has_tracker then
-        for p: queue_t do
-          for r: slot_t do
-            if window[p][r].valid & !window[p][r].granted & window[p][r].bits[window[q][s].tracker] then
-              blocked := true;
+      for k: tracker_t do
+        if window[q][s].holds[k] then
+          for p: queue_t do
+            for r: slot_t do
+              if window[p][r].valid & !window[p][r].granted & window[p][r].bits[k] then
+                blocked := true;
+              end;
             end;
           end;
-        end;
-        for i: id_t do
-          if inflight[i].valid & i != retiring & inflight[i].bits[window[q][s].tracker] then
-            blocked := true;
+          for i: id_t do
+            if inflight[i].valid & i != retiring & inflight[i].bits[k] then
+              blocked := true;
+            end;
           end;
         end;
       end;
@@ -256,6 +317,22 @@ begin
     end;
   end;
   return result;
+end;
+
+-- The counter stops while any entry is a quarter of the range old.
+function stamp_paused(): boolean;
+begin
+  for q: queue_t do
+    if refill[q].valid & refill[q].entry.age >= STAMP_QUARTER then
+      return true;
+    end;
+    for s: slot_t do
+      if window[q][s].valid & window[q][s].entry.age >= STAMP_QUARTER then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function drained(): boolean;
@@ -292,13 +369,13 @@ procedure clear_slot(q: queue_t; s: slot_t);
 begin
   window[q][s].valid := false;
   window[q][s].granted := false;
+  window[q][s].fresh := false;
   undefine window[q][s].entry;
-  window[q][s].has_tracker := false;
-  undefine window[q][s].tracker;
   for j: slot_t do
     window[q][s].mask[j] := false;
   end;
   for k: tracker_t do
+    window[q][s].holds[k] := false;
     window[q][s].bits[k] := false;
   end;
 end;
@@ -325,10 +402,11 @@ begin
   if refill[q].valid then
     assert !arrived_before(refill[q].entry, e) "same-queue order";
   end;
+  -- A read in the cycle after its check may still be passed.
   if e.write then
     for p: queue_t do
       for r: slot_t do
-        if window[p][r].valid & !window[p][r].granted & !window[p][r].entry.write then
+        if window[p][r].valid & !window[p][r].granted & !window[p][r].fresh & !window[p][r].entry.write then
           assert !arrived_before(window[p][r].entry, e)
             "write granted while an older read is in a window";
         end;
@@ -369,7 +447,7 @@ begin
     clear_inflight(i);
   end;
   for k: tracker_t do
-    tracker_busy[k] := false;
+    taken_bit[k] := false;
   end;
 end;
 
@@ -386,8 +464,9 @@ ruleset q: queue_t; is_write: boolean do
 end;
 
 -- One clk_arb cycle. The choices are the inputs: the arbiter's pick (the bank states and the round
--- robin are left free), one read-done, and which refill loses a check port when three ask.
-ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t do
+-- robin are left free), one read-done, which refill loses a check port when three ask, and whether
+-- a step of the counter ends an epoch.
+ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t; new_epoch: boolean do
   rule "cycle"
     -- a read-done only for a read in flight
     (retiring = INFLIGHT_ENTRIES | inflight[retiring].valid) &
@@ -396,12 +475,16 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
      (candidate[pick].valid & !(grant.valid & grant.queue = pick) &
       (window[pick][candidate[pick].slot].entry.write | inflight_count(retiring) < INFLIGHT_ENTRIES))) &
     -- a refill loses a check port only when three ask
-    (skipped = NUM_QUEUES ? requesting_count() <= 2 : (requesting_count() = 3 & wants_check(skipped)))
+    (skipped = NUM_QUEUES ? requesting_count() <= 2 : (requesting_count() = 3 & wants_check(skipped))) &
+    -- an epoch ends only on a step of the counter
+    (new_epoch -> !stamp_paused())
   ==>
   var outcome: array[queue_t] of outcome_t;
   var next_candidate: array[queue_t] of candidate_t;
   var popped: array[queue_t] of boolean;
   var new_bits: array[queue_t] of array[slot_t] of array[tracker_t] of boolean;
+  var new_holds: array[queue_t] of array[slot_t] of array[tracker_t] of boolean;
+  var taken_now: array[tracker_t] of boolean;
   var new_inflight_bits: array[id_t] of array[tracker_t] of boolean;
   var any_arrival: boolean;
   var taken: boolean;
@@ -410,7 +493,6 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
   var free: slot_t;
   var found: boolean;
   var paused: boolean;
-  var write_broadcast: boolean;
   var old_grant: grant_t;
   var e: entry_t;
   begin
@@ -419,18 +501,7 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
       undefine assigned[q];
     end;
 
-    -- pause the stamp counter while any entry is a quarter of the range old
-    paused := false;
-    for q: queue_t do
-      if refill[q].valid & refill[q].entry.age >= STAMP_QUARTER then
-        paused := true;
-      end;
-      for s: slot_t do
-        if window[q][s].valid & window[q][s].entry.age >= STAMP_QUARTER then
-          paused := true;
-        end;
-      end;
-    end;
+    paused := stamp_paused();
 
     -- check ports, all against the state of this cycle
     for q: queue_t do
@@ -443,8 +514,12 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
       for s: slot_t do
         for j: tracker_t do
           new_bits[q][s][j] := false;
+          new_holds[q][s][j] := false;
         end;
       end;
+    end;
+    for j: tracker_t do
+      taken_now[j] := false;
     end;
     for i: id_t do
       for j: tracker_t do
@@ -452,32 +527,40 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
       end;
     end;
 
-    -- trackers go to the writes in port order
+    -- trackers go to the checked entries in port order
     for q: queue_t do
       if outcome[q] = AdmitTracked then
         found := false;
         for j: tracker_t do
-          if !found & !tracker_busy[j] then
+          if !found & !tracker_busy(j) & !taken_now[j] then
             k := j;
             found := true;
           end;
         end;
         if found then
-          tracker_busy[k] := true;
+          taken_now[k] := true;
           assigned[q] := k;
           e := refill[q].entry;
-          for p: queue_t do
-            for s: slot_t do
-              if window[p][s].valid & !window[p][s].granted then
-                if !window[p][s].entry.write & window_older(window[p][s].entry, e) then
+          if e.write then
+            for p: queue_t do
+              for s: slot_t do
+                if window[p][s].valid & !window[p][s].granted & !window[p][s].entry.write then
                   new_bits[p][s][k] := true;
                 end;
               end;
             end;
-          end;
-          for i: id_t do
-            if inflight[i].valid & i != retiring then
-              new_inflight_bits[i][k] := true;
+            for i: id_t do
+              if inflight[i].valid & i != retiring then
+                new_inflight_bits[i][k] := true;
+              end;
+            end;
+          else
+            for p: queue_t do
+              for s: slot_t do
+                if p != q & holds_write(e, window[p][s]) then
+                  new_holds[p][s][k] := true;
+                end;
+              end;
             end;
           end;
         else
@@ -491,9 +574,7 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
       next_candidate[q] := best_slot(q, retiring);
     end;
 
-    -- the grant register's write wakes reads that wait for a write grant
     old_grant := grant;
-    write_broadcast := grant.valid & grant.write;
 
     -- the slot granted last cycle is freed
     if old_grant.valid then
@@ -505,12 +586,15 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
       clear_inflight(retiring);
     end;
 
-    -- tracker bits set by this cycle's checks
+    -- tracker bits and holds set by this cycle's checks, seen by the candidates of the next cycle
     for p: queue_t do
       for s: slot_t do
         for j: tracker_t do
           if new_bits[p][s][j] then
             window[p][s].bits[j] := true;
+          end;
+          if new_holds[p][s][j] then
+            window[p][s].holds[j] := true;
           end;
         end;
       end;
@@ -535,8 +619,10 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
         window[pick][s].mask[grant.slot] := false;
       end;
       if grant.write then
-        if window[pick][grant.slot].has_tracker then
-          tracker_busy[window[pick][grant.slot].tracker] := false;
+        for j: tracker_t do
+          if window[pick][grant.slot].holds[j] then
+            taken_bit[j] := false;
+          end;
         end;
       else
         taken := false;
@@ -557,6 +643,12 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
       undefine grant.write;
     end;
 
+    for q: queue_t do
+      for s: slot_t do
+        window[q][s].fresh := false;
+      end;
+    end;
+
     -- check outcomes: slot entry or a wait in the refill register
     for q: queue_t do
       switch outcome[q]
@@ -569,15 +661,26 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
           end;
         end;
         assert found "check granted without a free slot";
+        e := refill[q].entry;
         window[q][free].valid := true;
         window[q][free].granted := false;
-        window[q][free].entry := refill[q].entry;
+        window[q][free].fresh := true;
+        window[q][free].entry := e;
+        if !e.write then
+          -- a read's stamp is not compared again
+          window[q][free].entry.age := 0;
+          window[q][free].entry.epoch_age := 0;
+        end;
         for s: slot_t do
           window[q][free].mask[s] := s != free & window[q][s].valid & !window[q][s].granted;
         end;
         if outcome[q] = AdmitTracked then
-          window[q][free].has_tracker := true;
-          window[q][free].tracker := assigned[q];
+          taken_bit[assigned[q]] := TAKEN_BIT_RELEASE = 1;
+          if e.write then
+            window[q][free].holds[assigned[q]] := true;
+          else
+            window[q][free].bits[assigned[q]] := true;
+          end;
         end;
         popped[q] := true;
         clear_refill(q);
@@ -592,8 +695,8 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
         end;
       case BlockTracker:
         refill[q].wait := WaitTracker;
-      case BlockWrite:
-        refill[q].wait := WaitWrite;
+      case BlockOwn:
+        refill[q].wait := WaitGrant;
       else
       end;
     end;
@@ -601,7 +704,17 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
     -- wakes
     -- A pop in the cycle of the check clears the new mask bit too. Without this the write waits
     -- for a second pop of that refill register, which may never come.
+    -- A grant of the queue, seen in the grant register, ends a wait for it, but not a wait that
+    -- this cycle's check sets.
     for q: queue_t do
+      if refill[q].valid & refill[q].wait = WaitGranted then
+        refill[q].wait := Ready;
+      end;
+      if refill[q].valid & refill[q].wait = WaitGrant & old_grant.valid & old_grant.queue = q then
+        if OWN_SEES_LEAVING_READ = 0 | outcome[q] = NotChecked then
+          refill[q].wait := WaitGranted;
+        end;
+      end;
       if refill[q].valid & refill[q].wait = WaitPop then
         for p: queue_t do
           if popped[p] then
@@ -611,9 +724,6 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
         if forall p: queue_t do !refill[q].pop_mask[p] end then
           refill[q].wait := Ready;
         end;
-      end;
-      if refill[q].valid & refill[q].wait = WaitWrite & outcome[q] = NotChecked & write_broadcast then
-        refill[q].wait := Ready;
       end;
     end;
 
@@ -634,6 +744,7 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
       if ingress[q] then
         sram[q][sram_count[q]].write := ingress_write[q];
         sram[q][sram_count[q]].age := 0;
+        sram[q][sram_count[q]].epoch_age := 0;
         sram[q][sram_count[q]].batch := batch;
         sram_count[q] := sram_count[q] + 1;
         ingress[q] := false;
@@ -666,8 +777,25 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t 
           refill[q].entry.age := (refill[q].entry.age + 1) % STAMP_RANGE;
         end;
         for s: slot_t do
-          if window[q][s].valid then
+          if window[q][s].valid & window[q][s].entry.write then
             window[q][s].entry.age := (window[q][s].entry.age + 1) % STAMP_RANGE;
+          end;
+        end;
+      end;
+    end;
+    if new_epoch then
+      for q: queue_t do
+        for i: sram_index_t do
+          if i < sram_count[q] then
+            sram[q][i].epoch_age := (sram[q][i].epoch_age + 1) % STAMP_RANGE;
+          end;
+        end;
+        if refill[q].valid then
+          refill[q].entry.epoch_age := (refill[q].entry.epoch_age + 1) % STAMP_RANGE;
+        end;
+        for s: slot_t do
+          if window[q][s].valid & window[q][s].entry.write then
+            window[q][s].entry.epoch_age := (window[q][s].entry.epoch_age + 1) % STAMP_RANGE;
           end;
         end;
       end;
@@ -687,9 +815,10 @@ invariant "read ids"
 invariant "a waiting refill register holds an entry"
   forall q: queue_t do refill[q].wait != Ready -> refill[q].valid end;
 
-invariant "tracker bits only while the tracker is held"
+invariant "tracker bits on reads, holds on writes"
   forall q: queue_t do forall s: slot_t do forall k: tracker_t do
-    window[q][s].bits[k] -> tracker_busy[k]
+    (!window[q][s].bits[k] | (window[q][s].valid & !window[q][s].entry.write)) &
+    (!window[q][s].holds[k] | (window[q][s].valid & window[q][s].entry.write))
   end end end;
 
 liveness "everything drains"

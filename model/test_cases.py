@@ -2,6 +2,7 @@
 
 import glob
 import os
+import random
 import sys
 
 import pytest
@@ -132,6 +133,43 @@ def test_older_read_holds_younger_write():
     assert write.presented > read.done
 
 
+@pytest.mark.parametrize("latency,outcome", [(5, "first"), (6, "first"), (7, "held"), (8, "held")])
+def test_hold_starts_after_the_read_enters(latency, outcome):
+    # The read-done of an older DSP read frees the write in the cycle of the GPU read's check
+    # (latency 5), one cycle later (6), or after it (7, 8). The read sits behind six GPU reads
+    # that wait for a late activate.
+    model = Model(backend=Backend(read_latency=latency, act_delay=20, pre_delay=4))
+    model.add_request(port("dsp"), False, False, 0x00770600, 1, 1)
+    for index in range(6):
+        model.add_request(port("gpu"), False, False, 0x00509000 | (index << 7), index + 1, 1 + 2 * index)
+    read = model.add_request(port("gpu"), False, False, 0x00770600, 10, 13)
+    write = model.add_request(port("cpu"), False, True, 0x00770600, 1, 15)
+    model.run()
+    assert not model.errors
+    assert read.entered > write.entered
+    if outcome == "first":
+        assert write.presented == read.entered + latency - 5
+    else:
+        assert write.presented > read.done
+
+
+def test_read_behind_own_write_waits_to_hold():
+    # vid's write W and its younger read R1 wait in vid's window while vid is disabled. gpu's
+    # write W0 enters behind R1's window entry and waits for R1. gpu's read R must hold W, but
+    # W0 is in its window, so R stays in its refill register until gpu has been granted.
+    # Entering at once would close the chain W, R, W0, R1, W.
+    model = Model(Config(disabled=((port("vid"), 0, 149),)))
+    write = model.add_request(port("vid"), False, True, 0x00770600, 1, 1)
+    younger = model.add_request(port("vid"), False, False, 0x00770600, 2, 3)
+    own_write = model.add_request(port("gpu"), False, True, 0x00770600, 1, 11)
+    read = model.add_request(port("gpu"), False, False, 0x00770600, 2, 13)
+    model.run(limit=2000)
+    assert not model.errors
+    assert all(r.presented is not None for r in model.requests)
+    assert write.presented < younger.presented < own_write.presented < read.presented
+    assert read.entered > own_write.presented
+
+
 def test_stall_holds_command():
     model = Model(Config(stalls=((0, 5, 30),)))
     first = model.add_request(port("cpu"), False, False, 0x00400000, 1, 1)
@@ -139,6 +177,20 @@ def test_stall_holds_command():
     model.run()
     assert first.presented <= 30
     assert second.presented > 31
+
+
+def test_random_traffic_to_few_addresses():
+    for seed in range(200):
+        rng = random.Random(seed)
+        model = Model(backend=Backend(rng.choice((5, 17, 40)), rng.choice((2, 10, 20)), rng.choice((2, 4))))
+        addresses = (0x00770600, 0x00770640, 0x00509000, 0x00509080, 0x01509000)
+        stimulus = sorted((rng.randrange(1, 100), rng.randrange(8), rng.random() < 0.3,
+                           rng.random() < 0.4, rng.choice(addresses)) for _ in range(40))
+        for tag, (cycle, port_index, real_time, write, address) in enumerate(stimulus):
+            model.add_request(port_index, real_time, write, address, tag, cycle)
+        model.run(limit=20000)
+        assert not model.errors, f"seed {seed}: {model.errors[0]}"
+        assert all(r.presented is not None for r in model.requests), f"seed {seed}"
 
 
 def test_stamp_order_wraps():
