@@ -196,13 +196,13 @@ The check unit has two check ports that serve refills only. A check compares the
 * A write that finds an older read to its address in another refill register, or on the other port, is not admitted. It waits in its refill register until that refill register has popped (a pop in the very cycle of the check counts). Without this rule a write checked while the read still waits outside its window would be admitted with nothing to wait for, and could later overtake that read.
 * Otherwise a write that finds reads to its address in windows or in flight takes one of four blocking trackers and sets the tracker's bit in each of those reads. A read that is granted carries its bits into its in-flight entry, and its read-done clears them. The write is eligible once no slot and no in-flight entry carries its bit, and frees the tracker when it is granted. With no tracker free, the write waits in its refill register and tries again when one frees.
 * A read never waits for a write of another queue. Younger writes to its address in other queues' windows entered them while the read was still in its SRAM, and the read holds them: it takes a tracker, sets the tracker's bit in those writes and carries the bit itself, so they wait for its read-done. The read compares only the top six stamp bits, an epoch of 64 cycles, and holds every write of its own epoch or later. An older write in its epoch is held too, which the order-free rule allows, and a stream of younger reads holds a write back for one epoch of arrivals at most. Whole stamps in every window compare took synthesis to 125,611 cells, over the size limit of 120,000, and this form gives 112,245 (``make synth``, commits d6a79af and 9c838f0). With no tracker free, the read waits in its refill register like a write. A held write sees its new bit in the cycle after the check, so its candidate of that cycle, chosen before, can still be granted.
-* A read that must hold a write while an older request of its own queue to its address is in its window stays in its refill register until its queue has been granted, and is then checked again. That request may itself wait for the writes the read would hold, so a holding read must wait for nothing in the windows.
+* A read that must hold a write while an older request of its own queue to its address is in its window stays in its refill register until its queue has been granted, and is then checked again. That request may itself wait for the writes the read would hold, so a holding read must wait for nothing in the windows. A read granted in the cycle before the check still shows in its slot, so a grant seen in the cycle of the check lets the read try again at once.
 * Any entry that finds an older slot of its own window to the same address sets a bit of its own-queue mask and waits for that slot's grant.
-* A tracker is free when no write holds it and no read carries it. A write granted in the cycle after a hold returns a tracker that its read still carries.
+* A tracker is free when no write holds it and no read carries it. A hold sets one tracker in several writes, and the first of them granted returns it, so the check keeps a tracker taken while any window write still holds it. Otherwise a later check could set it on reads that the remaining writes would then wait for, behind a write of their own queue.
 
 Window compares otherwise ignore the stamp. A write therefore also waits for younger reads in windows, which the rules allow. Without the previous rule a chain could close: write W of queue A held by an older read R of queue B, R behind an older write of its own queue, that write waiting for a younger read of queue A, and that read behind W.
 
-No admitted entry is ever checked again. A waiting refill holds no check port. Inside the windows every wait points at an entry admitted earlier, at a read in flight, which retires without waiting, or, for a held write, at a read that waits for nothing in the windows. Outside them a write waits for a read in a refill register, and a read that must hold waits for its own queue's grants or for a tracker. Trackers come free as admitted writes are granted and their carriers retire. So no chain of waits can close. The protocol was model-checked in Murphi before the RTL was written (``make -C model murphi``):
+No admitted entry is ever checked again. A waiting refill holds no check port. Inside the windows every wait points at an entry admitted earlier, at a read in flight, which retires without waiting, or, for a held write, at a read that waits for nothing in the windows. Outside them a write waits for a read in a refill register, and a read that must hold waits for its own queue's grants or for a tracker. Trackers come free as admitted writes are granted and their carriers retire. So no chain of waits can close. The protocol is model-checked in Murphi (``make -C model murphi``):
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,7 @@ The message model leaves out cycle timing, stamp wrap, the hash, channels, bank 
      - not modelled
      - deadlock, 757,412 states, 23 s
 
-A tracker freed while a read still carries it only adds waits, because tracker bits are never cleared when a tracker is taken again, and neither model sees that fault. The hold starts one cycle late in the pipeline model, and the hold probe fails there too, so the hold is reached at this size. The earlier model found that a write blocked by a refill register that pops in the same cycle would wait forever if only a later pop released it; the mask bit is now cleared by a pop in the cycle of the check, and the case is a directed test (``tests/cases/murphi_same_cycle_pop.case``).
+A tracker freed while a read still carries it only adds waits, because tracker bits are never cleared when a tracker is taken again, and neither model sees that fault. A tracker freed while a write still holds it closes a chain only with five requests, more than either model covers within its time limit; that fault was found by reading the RTL against the models' rule, and the RTL now keeps such a tracker. The hold starts one cycle late in the pipeline model, and the hold probe fails there too, so the hold is reached at this size. The earlier model found that a write blocked by a refill register that pops in the same cycle would wait forever if only a later pop released it; the mask bit is now cleared by a pop in the cycle of the check, and the case is a directed test (``tests/cases/murphi_same_cycle_pop.case``).
 
 Arbiter
 =======

@@ -436,6 +436,28 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - not routed
      - 110,161
      - 211.46 x 158.49
+   * - ordering and reset change, first form (variant base, 8 threads; runs/ordering_and_reset_change.rst)
+     - commit d6a79af
+     - synthesis; stopped at the floorplan, over the size limit
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 125,611
+     - 211.46 x 158.49
+   * - ordering and reset change, second form (variant base, 8 threads, global route on 12)
+     - commit 9c838f0
+     - global route with its setup repair; stopped in the first hold session when the models found two faults of the RTL
+     - +0.0041 placed after the repair (-0.0674 before); global route: -0.103 before the repair, +0.037 after it (the repair's log)
+     - not read
+     - 387 placed before the repair, 0 after
+     - not read
+     - 0 (7 extra iterations)
+     - not routed
+     - 112,245
+     - 211.46 x 158.49
    * - pass c4 with port buffers at their pins (variant c4pb, from c4's floorplan, 6 threads)
      - commit 58e92e5, flow of 0550fd1 with ``MPA_PORT_BUFFERS_AT_PINS=1``
      - global route with its three hold sessions; not routed
