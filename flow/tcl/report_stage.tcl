@@ -11,9 +11,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
 set stage $::env(REPORT_STAGE)
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  error "report_stage.tcl needs exactly one corner in CORNERS, got '$corner'"
+set timing_corner $::env(CORNERS)
+if {[llength $timing_corner] != 1} {
+  error "report_stage.tcl needs exactly one corner in CORNERS, got '$timing_corner'"
 }
 # STAGE_MODE shift reads mode shift's constraints (MPA_SHIFT_SDC) in place of the stage's SDC, which is
 # mode func's; that needs the tree, and the parasitics are estimated before the constraints are read,
@@ -70,15 +70,15 @@ if {$mode eq "shift"} {
     error "report_stage.tcl: unknown STAGE_CHECK '$check'"
   }
 } else {
-  set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+  set check [expr {$timing_corner eq "slow" ? "setup" : "hold"}]
 }
 set delay [expr {$check eq "setup" ? "max" : "min"}]
 
 set clocks [expr {$mode eq "func" ? {clk_arb clk_port clk_low hclk} : {scan_clk}}]
-set tag [expr {$mode eq "func" ? "${stage}_$corner" : "${stage}_shift_${corner}_$check"}]
+set tag [expr {$mode eq "func" ? "${stage}_$timing_corner" : "${stage}_shift_${timing_corner}_$check"}]
 set report_name $::env(REPORTS_DIR)/stage_timing_$tag.rpt
 set report [open $report_name w]
-puts $report "Stage $stage, mode $mode, $check at the $corner corner alone, parasitics from $parasitics\n"
+puts $report "Stage $stage, mode $mode, $check at the $timing_corner corner alone, parasitics from $parasitics\n"
 puts $report [format "%-10s %10s %12s %10s" group "WNS (ps)" "TNS (ns)" failing]
 foreach clock $clocks {
   set worst 0.0
@@ -93,7 +93,7 @@ foreach clock $clocks {
   }
   set line [format "%-10s %10.1f %12.3f %10d" $clock $worst [expr {$total / 1000}] $count]
   puts $report $line
-  puts "Stage timing: $stage $mode $corner $check $line"
+  puts "Stage timing: $stage $mode $timing_corner $check $line"
 }
 
 foreach clock $clocks {
@@ -109,7 +109,7 @@ close $report
 # Slew and capacitance misses at this corner, with scan_mode's case analysis lifted as in the repairs,
 # since scan_mode is a constant in both modes and would otherwise not be checked
 unset_case_analysis [get_ports scan_mode]
-puts [format "Stage timing: %s %s %s slew misses %d, capacitance misses %d (scan_mode free)" $stage $mode $corner \
+puts [format "Stage timing: %s %s %s slew misses %d, capacitance misses %d (scan_mode free)" $stage $mode $timing_corner \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/stage_electrical_$tag.rpt
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
