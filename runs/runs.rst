@@ -458,6 +458,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - not routed
      - 112,245
      - 211.46 x 158.49
+   * - ordering and reset change, RTL of 0f3a30b (variant base, 8 threads)
+     - commit 7803a2a
+     - global route with its setup repair and three hold sessions; not routed
+     - +0.0008 placed after the repair (-0.0617 before); global route: -0.1247 before the repair, +0.0391 after it (the repair's log)
+     - not read
+     - 332 placed before the repair, 0 after; 494 under the global route's 70 ps margin after its repair
+     - met in mode func at FF (one-corner session) and in the flow's three sessions (+14.3, +12.6 and mode shift +12.9 ps)
+     - 0 (7 extra iterations)
+     - not routed
+     - 112,296
+     - 211.46 x 158.49
    * - pass c4 with port buffers at their pins (variant c4pb, from c4's floorplan, 6 threads)
      - commit 58e92e5, flow of 0550fd1 with ``MPA_PORT_BUFFERS_AT_PINS=1``
      - global route with its three hold sessions; not routed

@@ -4,36 +4,41 @@ Daegura-MPA is the multi-port memory-request arbiter of the application processo
 
 ![routed block](runs/route.png)
 
-The routed closure pass c4: queue macros in two rows, channel pins on the south edge, fast ports on the north edge, low-rate ports, registers and scan on the west edge. The flow's own picture from `make finish`, scaled down.
+The routed closure pass c4 of the earlier RTL (commit 58e92e5) after its second ECO round (eco2): queue macros in two rows, channel pins on the south edge, fast ports on the north edge, low-rate ports, registers and scan on the west edge. The flow's own picture from `make finish`, scaled down. The current RTL's block is placed and globally routed only; runs/place.png shows its macros and keep-outs over the placed cells (`scripts/layout_picture.py` on the DEF of variant base's global route, commit 7803a2a).
 
 ## Status
 
-The block is not signed off, and no release has been made. Figures below are from the routed closure pass c4 (RTL of commit 58e92e5, flow of commit 0550fd1, `make route NUM_CORES=14`, 0 router markers after 4 h 38 min, peak 42.3 GB) after two rounds of the timing ECO (variant eco, flow of commit 3dc63bc, 5 h 11 min; variant eco2 from eco's routed block, flow of commit 19e9d0d, 14 threads, 3 h 12 min, route peak 46.4 GB), judged by a whole `signoff run signoff/mpa.toml --record -D variant=eco2 -D synth_variant=c4` at commit 091cfd3, which was stopped at the session's end before its routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record items (no verdict, nothing recorded; the groups that ended are below), and the project's own scripts on eco2's database (runs/closure_pass.rst).
+The block is not signed off, and no release has been made.
 
-- Closed on eco2: setup at every corner (SS +4.9 ps), hold in mode func at every corner (FF +7.1 ps), capacitance, drc, lvs, ir (1.82% VDD, 1.74% VSS, estimate on the typical-only macro view), power, placement, grid, macros, corners, parasitics, size, structure, equiv, rtl, gatesim, crossings, bench, coverage, mutants, the lock; the router ended at 0 markers, and sign-off's routing item has not yet run on eco2 (it passed on c4). Own scripts on eco2: clock report (clk_arb skew 44.9 ps, insertion 330.7 ps at SS), layout report (SLVT 13.5%, nothing on the 1,124 reserved M7 tracks), scan shift 18 of 18, reset-x 22 of 22, divider phase 6 of 6. The hand-off views of eco2 and their checks pass (18 of 18 Liberty items within 1.1 ps).
-- Open (`signoff/pending`): hold in mode shift -0.96 ps at FF on 2 endpoints (fast_dsp_req_data into g_port[5].u_ingress.held_entry), which the ECO's shift session judged on global-route parasitics; slew at SS on 2 pins of one placement buffer's net (0.3232 and 0.3210 ns against 0.32); the grant rate (97.98%, design review row 19). The ECO now judges mode shift on extracted parasitics and replaces the drivers of slew misses that repair_design leaves by stronger sizes (both tried on eco2's databases, not routed); a third round from eco2 is next.
-- Release 1.0 is not made: it needs the block signed off first. Its clean run (`make signoff`: the flow to GDS, two ECO rounds, the whole sign-off run and the own scripts) is longer than one session and goes on across sessions on one build folder, each finished stage and ECO round kept. One was started at commit 091cfd3 on an empty build folder (14 threads) and had finished synthesis to the clock tree (45 minutes) when the session ended.
+The RTL changed at commits d6a79af, 9c838f0 and 0f3a30b, for two faults found at the ports (design review rows 38 and 39): a read now holds the younger writes of other queues to its address instead of waiting for a write, and `req_ready` is 0 at every port edge at which the logic behind the port is in reset. The protocol models pass on the new rules and see each of four faults set alone (the plan, section Ordering and the check unit), and the testbench passes on the RTL of commit 0f3a30b (17 of 17 runs, 26 of 30 and 20 of 20 mutants). Its layout is a new run of the flow (variant `base`, commit 7803a2a, 8 threads), which has reached global route with its hold sessions: no overflow, setup at SS and hold at FF in mode func with no failing endpoint, each corner read alone (`make stage-timing`), mode shift hold met in the flow's own session (+12.9 ps), placed WNS +0.8 ps after the repair, and the clock report 32 of 33 on estimated wires (clk_arb insertion 365.7 ps against 350 at SS, as c4 read 363.0 ps at the same stage before routing took it to 330.7). No routed database of this RTL exists yet, so the layout and timing items of `signoff` and the own scripts on a routed block have not run on it (runs/ordering_and_reset_change.rst). `make signoff` on it, with its two ECO rounds, is the next work. The ECO scripts are those of the earlier closure and run unchanged.
 
-The RTL was frozen at commit 4e8f625 and changed once since, at commit 58e92e5, where a global-route timing report showed one check-port register feeding the window compares of all sixteen queues (design review row 33). The outline fixed at RTL freeze stands in `flow/config.mk`: a core of 211.464 x 158.490 um at (2.16, 2.16) in a die of 215.784 x 162.810 um. Earlier passes and their figures are in runs/.
+The routed figures in the rest of this section and in the table are of the earlier RTL (commit 58e92e5) and show what the closure work reached there: closure pass c4 (flow of commit 0550fd1, `make route NUM_CORES=14`, 0 router markers after 4 h 38 min, peak 42.3 GB) after two rounds of the timing ECO (variant eco, flow of commit 3dc63bc, 5 h 11 min; variant eco2 from eco's routed block, flow of commit 19e9d0d, 14 threads, 3 h 12 min, route peak 46.4 GB), judged by a whole `signoff run signoff/mpa.toml --record -D variant=eco2 -D synth_variant=c4` at commit 091cfd3, which was stopped at the session's end before its routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record items (no verdict, nothing recorded), and the project's own scripts on eco2's database (runs/closure_pass.rst).
+
+- Closed on eco2 (earlier RTL): setup at every corner (SS +4.9 ps), hold in mode func at every corner (FF +7.1 ps), capacitance, drc, lvs, ir (1.82% VDD, 1.74% VSS, estimate on the typical-only macro view), power, placement, grid, macros, corners, parasitics, size, structure, equiv, rtl, gatesim, crossings, bench, coverage, mutants, the lock; the router ended at 0 markers, and sign-off's routing item has not yet run on eco2 (it passed on c4). Own scripts on eco2: clock report (clk_arb skew 44.9 ps, insertion 330.7 ps at SS), layout report (SLVT 13.5%, no signal wire on the 1,124 reserved M7 tracks; the supply item `m7_supply_straps` did not exist then and has been read on a floorplan only, 0 of 80), scan shift 18 of 18, reset-x 22 of 22, divider phase 6 of 6. The hand-off views of eco2 and their checks pass (18 of 18 Liberty items within 1.1 ps).
+- Open on eco2 (`signoff/pending`): hold in mode shift -0.96 ps at FF on 2 endpoints (fast_dsp_req_data into g_port[5].u_ingress.held_entry), which the ECO's shift session judged on global-route parasitics; slew at SS on 2 pins of one placement buffer's net (0.3232 and 0.3210 ns against 0.32). The ECO now judges mode shift on extracted parasitics and replaces the drivers of slew misses that repair_design leaves by stronger sizes (both tried on eco2's databases, not routed).
+- Open on every RTL: the grant rate (97.98%, design review row 19).
+- Release 1.0 is not made: it needs the block signed off first. Its clean run (`make signoff`: the flow to GDS, two ECO rounds, the whole sign-off run and the own scripts) is longer than one session and goes on across sessions on one build folder, each finished stage and ECO round kept.
+
+The RTL was frozen at commit 4e8f625 and changed since at commit 58e92e5, where a global-route timing report showed one check-port register feeding the window compares of all sixteen queues (design review row 33), and at commits d6a79af, 9c838f0 and 0f3a30b (rows 38 and 39). The last change made the design 2,135 cells larger at synthesis, so in the outline fixed at RTL freeze the starting utilization is 53.7% against the target of 52% (open, `check_placed.utilization` in `signoff/pending`). The outline fixed at RTL freeze stands in `flow/config.mk`: a core of 211.464 x 158.490 um at (2.16, 2.16) in a die of 215.784 x 162.810 um. Earlier passes and their figures are in runs/.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| idle latency, request to command | 12 cycles at most | 7 fast, 9 low-rate | `signoff --only bench`, run `idle_latency`, commit 58e92e5 |
-| grant rate per channel | 100% | 97.98% (open). The two check ports and head-of-line loss in the windows miss the target (integration notes, Grant rate) | `signoff --only bench`, run `workload`, commit 58e92e5 |
-| bench runs | all pass | 17 of 17 items | `signoff --only bench`, commit 58e92e5 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, commit 58e92e5 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit 58e92e5 |
-| cells at synthesis | 1.5 x 80,000 at most | 110,140 | `signoff --only size`, commit 58e92e5 (110,161 in the synthesis report) |
-| placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | met, no failing endpoint after the repair | `make place`, variant `base`, commit a80be8e |
-| setup at SS and hold at FF, propagated clocks | no negative slack | eco2: setup met at every corner (SS +4.9 ps, TT +195.5, FF +279.3); hold in mode func met at every corner (FF +7.1 ps); mode shift -0.96 ps at FF on 2 endpoints (open), met at SS and TT. First round (eco): setup -63.6 ps at SS; c4 before the ECO: setup -9.1 ps, mode shift hold -58.4 ps at SS | whole `signoff run --record` on eco2, commit 091cfd3; `signoff --only timing` on eco (8879a8f) and c4 (a066b0e) |
-| skew in each domain | 80 ps at most | routed eco2, extracted, at SS: clk_arb 44.9, clk_port 38.2, clk_low 43.6, hclk 29.7 ps | `make own-checks FLOW_VARIANT=eco2`, commit 091cfd3 |
-| skew per crossing | 80 ps at most | routed eco2 at SS: clk_arb to clk_port 67.2, clk_port to clk_arb 55.7, clk_arb to clk_low 39.9, clk_low to clk_arb 11.0 ps | as above |
-| insertion delay | clk_arb 350 ps, divided clocks 420 ps | routed eco2 at SS: clk_arb 330.7, clk_port 360.3, clk_low 345.6 ps | as above |
-| static IR drop per rail | 2% at most | routed eco2: 1.82% VDD, 1.74% VSS (12.8 mV), estimate on the typical-only SRAM view | whole `signoff run --record` on eco2, commit 091cfd3 |
-| routed block, whole `signoff run` | SIGNOFF PASS | eco2: no verdict, the whole run was stopped at the session's end before its routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record items; of the items that ended, slack (mode shift hold at FF) and electrical (2 slew pins at SS) are open and all others pass (open); the last whole run that ended (earlier flow, commit c3eb3a0) was SIGNOFF FAIL | whole `signoff run --record` on eco2 (stopped), commit 091cfd3; runs/signoff.csv holds no eco2 row |
-| SLVT share, M7 reservation, divider phase, four-state reset, scan shift | see `signoff/mpa.limits.toml` | passed on the routed eco2: SLVT 13.5%, no signal wire on the reserved M7 tracks, divider phase 6 of 6, reset-x 22 of 22, scan shift 18 of 18 | `make own-checks FLOW_VARIANT=eco2`, commit 091cfd3 |
+| idle latency, request to command | 12 cycles at most | 9 (the run's figure, the worst port) | `signoff --only bench`, run `idle_latency`, commit 7803a2a |
+| grant rate per channel | 100% | 97.98% (open). The two check ports and head-of-line loss in the windows miss the target (integration notes, Grant rate) | `signoff --only bench`, run `workload`, commit 7803a2a |
+| bench runs | all pass | 17 of 17 items | `signoff --only bench`, commit 7803a2a |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | `signoff --only mutants`, commit 7803a2a |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit 7803a2a |
+| cells at synthesis | 1.5 x 80,000 at most | 103,507 logic cells, 112,280 in all | `signoff --only size`, synthesis of commit 7803a2a (112,296 in the synthesis report) |
+| placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | met: +0.8 ps after the repair (-61.7 ps before it) | `make place`, variant `base`, commit 7803a2a, the repair's own log |
+| setup at SS and hold at FF, propagated clocks | no negative slack | earlier RTL, eco2: setup met at every corner (SS +4.9 ps, TT +195.5, FF +279.3); hold in mode func met at every corner (FF +7.1 ps); mode shift -0.96 ps at FF on 2 endpoints (open), met at SS and TT. First round (eco): setup -63.6 ps at SS; c4 before the ECO: setup -9.1 ps, mode shift hold -58.4 ps at SS | whole `signoff run --record` on eco2, commit 091cfd3; `signoff --only timing` on eco (8879a8f) and c4 (a066b0e) |
+| skew in each domain | 80 ps at most | earlier RTL, routed eco2, extracted, at SS: clk_arb 44.9, clk_port 38.2, clk_low 43.6, hclk 29.7 ps | `make own-checks FLOW_VARIANT=eco2`, commit 091cfd3 |
+| skew per crossing | 80 ps at most | earlier RTL, routed eco2 at SS: clk_arb to clk_port 67.2, clk_port to clk_arb 55.7, clk_arb to clk_low 39.9, clk_low to clk_arb 11.0 ps | as above |
+| insertion delay | clk_arb 350 ps, divided clocks 420 ps | earlier RTL, routed eco2 at SS: clk_arb 330.7, clk_port 360.3, clk_low 345.6 ps | as above |
+| static IR drop per rail | 2% at most | earlier RTL, routed eco2: 1.82% VDD, 1.74% VSS (12.8 mV), estimate on the typical-only SRAM view | whole `signoff run --record` on eco2, commit 091cfd3 |
+| routed block, whole `signoff run` | SIGNOFF PASS | current RTL: not run, no routed block yet. Earlier RTL, eco2: no verdict, the whole run was stopped at the session's end before its routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record items; of the items that ended, slack (mode shift hold at FF) and electrical (2 slew pins at SS) are open and all others pass (open); the last whole run that ended (earlier flow, commit c3eb3a0) was SIGNOFF FAIL | whole `signoff run --record` on eco2 (stopped), commit 091cfd3; runs/signoff.csv holds no eco2 row |
+| SLVT share, M7 reservation, divider phase, four-state reset, scan shift | see `signoff/mpa.limits.toml` | current RTL, placed (variant base, commit 7803a2a): divider phase 6 of 6, reset-x 22 of 22, scan shift 18 of 18, SLVT 12.1%, no supply strap on the reserved M7 tracks (0 of 80); the routed M7 items not read. Earlier RTL, passed on the routed eco2: SLVT 13.5%, no signal wire on the reserved M7 tracks, divider phase 6 of 6, reset-x 22 of 22, scan shift 18 of 18 | `make own-checks FLOW_VARIANT=eco2`, commit 091cfd3 |
 
-Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw leaves one survivor, queue 15's idle term in `mpa_queue`, whose credits part can only differ in the first cycle of a drain, while the low-rate domain is still in reset; no check at the ports can see it.
+Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw leaves four survivors. Queue 15's idle term in `mpa_queue` has a credits part that can only differ in the first cycle of a drain, while the low-rate domain is still in reset. The four-edge assertion of a pending clk_arb reset only acts in a four-state power-up, which the two-state bench does not have (the netlist's divider-phase simulation covers it). Two stuck-at-1 takes in the check unit's tracker bits set stray bits on reads, which only keep an untaken tracker busy while those reads are carried and change no order. No check at the ports sees any of the four.
 
 ## Documents
 
