@@ -116,8 +116,18 @@ The worst endpoints before the global route's repair were window candidate regis
 registers, the paths through the check's admission and the windows' eligibility that the change made
 longer; the repair closed them without a new failing endpoint.
 
+Detailed routing was started on the global route's database (``make route NUM_CORES=14``) and stopped at
+the session's end after three iterations, which follow c4's (``make route-record``)::
+
+    iteration kind               markers    elapsed   memory GB   peak GB
+            0 optimization         47913    0:22:35        34.3      37.5
+            1 optimization          7906    0:30:32        34.5      40.8
+            2 optimization          5925    0:20:54        33.8      40.8
+
+c4 had 50,754, 8,577 and 6,576 markers after the same iterations and reached 0 after iteration 21.
+
 runs/place.png is the placed block after the global route (``scripts/layout_picture.py`` on its DEF):
 the queue macros in two rows with their keep-outs, as in the earlier passes.
 
-Not run on this RTL: detailed routing, the ECO rounds, the whole ``signoff run`` and the own scripts on
+Not run on this RTL: detailed routing to its end, the ECO rounds, the whole ``signoff run`` and the own scripts on
 a routed block (clock report, layout report, scan shift). The hand-off views are of the earlier RTL.

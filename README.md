@@ -10,7 +10,7 @@ The routed closure pass c4 of the earlier RTL (commit 58e92e5) after its second 
 
 The block is not signed off, and no release has been made.
 
-The RTL changed at commits d6a79af, 9c838f0 and 0f3a30b, for two faults found at the ports (design review rows 38 and 39): a read now holds the younger writes of other queues to its address instead of waiting for a write, and `req_ready` is 0 at every port edge at which the logic behind the port is in reset. The protocol models pass on the new rules and see each of four faults set alone (the plan, section Ordering and the check unit), and the testbench passes on the RTL of commit 0f3a30b (17 of 17 runs, 26 of 30 and 20 of 20 mutants). Its layout is a new run of the flow (variant `base`, commit 7803a2a, 8 threads), which has reached global route with its hold sessions: no overflow, setup at SS and hold at FF in mode func with no failing endpoint, each corner read alone (`make stage-timing`), mode shift hold met in the flow's own session (+12.9 ps), placed WNS +0.8 ps after the repair, and the clock report 32 of 33 on estimated wires (clk_arb insertion 365.7 ps against 350 at SS, as c4 read 363.0 ps at the same stage before routing took it to 330.7). No routed database of this RTL exists yet, so the layout and timing items of `signoff` and the own scripts on a routed block have not run on it (runs/ordering_and_reset_change.rst). `make signoff` on it, with its two ECO rounds, is the next work. The ECO scripts are those of the earlier closure and run unchanged.
+The RTL changed at commits d6a79af, 9c838f0 and 0f3a30b, for two faults found at the ports (design review rows 38 and 39): a read now holds the younger writes of other queues to its address instead of waiting for a write, and `req_ready` is 0 at every port edge at which the logic behind the port is in reset. The protocol models pass on the new rules and see each of four faults set alone (the plan, section Ordering and the check unit), and the testbench passes on the RTL of commit 0f3a30b (17 of 17 runs, 26 of 30 and 20 of 20 mutants). Its layout is a new run of the flow (variant `base`, commit 7803a2a, 8 threads), which has reached global route with its hold sessions: no overflow, setup at SS and hold at FF in mode func with no failing endpoint, each corner read alone (`make stage-timing`), mode shift hold met in the flow's own session (+12.9 ps), placed WNS +0.8 ps after the repair, and the clock report 32 of 33 on estimated wires (clk_arb insertion 365.7 ps against 350 at SS, as c4 read 363.0 ps at the same stage before routing took it to 330.7). Its detailed route (`make route NUM_CORES=14`) was stopped at the session's end after three iterations (47,913 / 7,906 / 5,925 markers, against c4's 50,754 / 8,577 / 6,576). No routed database of this RTL exists yet, so the layout and timing items of `signoff` and the own scripts on a routed block have not run on it (runs/ordering_and_reset_change.rst). `make signoff` on it, with its two ECO rounds, is the next work. The ECO scripts are those of the earlier closure and run unchanged.
 
 The routed figures in the rest of this section and in the table are of the earlier RTL (commit 58e92e5) and show what the closure work reached there: closure pass c4 (flow of commit 0550fd1, `make route NUM_CORES=14`, 0 router markers after 4 h 38 min, peak 42.3 GB) after two rounds of the timing ECO (variant eco, flow of commit 3dc63bc, 5 h 11 min; variant eco2 from eco's routed block, flow of commit 19e9d0d, 14 threads, 3 h 12 min, route peak 46.4 GB), judged by a whole `signoff run signoff/mpa.toml --record -D variant=eco2 -D synth_variant=c4` at commit 091cfd3, which was stopped at the session's end before its routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record items (no verdict, nothing recorded), and the project's own scripts on eco2's database (runs/closure_pass.rst).
 
