@@ -257,6 +257,8 @@ flow-clean:
 ci:
 	python3 -m pytest -q -p no:cacheprovider model
 	signoff run signoff/mpa.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory formal
+	$(MAKE) --no-print-directory formal-cases
 	$(MAKE) --no-print-directory netsim-cases
 	$(MAKE) --no-print-directory route-record-cases
 	$(MAKE) --no-print-directory eco-route-cases
@@ -271,6 +273,34 @@ model:
 # Netlist simulations of a placed or routed database, or of a netlist
 NETSIM_DESIGN ?= $(CHECK_DB)
 NETSIM_WORK := $(CURDIR)/build/netsim
+
+# Proofs in tests/formal (SymbiYosys with Yices), and the same proofs on the bad inputs of
+# tests/cases/formal, each a sed script on one named file that must make the proof fail
+FORMAL_WORK := $(CURDIR)/build/formal
+.PHONY: formal formal-cases
+formal:
+	@rm -rf $(FORMAL_WORK)/queue_drain; mkdir -p $(FORMAL_WORK)
+	@cd tests/formal && sby -f -d $(FORMAL_WORK)/queue_drain queue_drain.sby > /dev/null 2>&1; \
+	status=$$(cut -d' ' -f1 $(FORMAL_WORK)/queue_drain/status 2> /dev/null); \
+	if [ "$$status" != PASS ]; then \
+		echo "FAIL formal queue_drain: $${status:-no verdict}, see $(FORMAL_WORK)/queue_drain/logfile.txt"; exit 1; fi; \
+	echo "PASS formal queue_drain: no returned credit counted where the drain can end (k-induction, depth 8)"
+
+formal-cases:
+	@for case in tests/cases/formal/*.sed; do \
+		name=$$(basename $$case .sed); target=$$(sed -n 's/^# target: //p' $$case); \
+		work=$(FORMAL_WORK)/cases/$$name; rm -rf $$work; mkdir -p $$work/in; \
+		cp tests/formal/* rtl/mpa_pkg.sv rtl/mpa_queue.sv rtl/mpa_sram_64x64.sv sim/fakeregfile_64x64.sv $$work/in/; \
+		sed -i 's|\.\./\.\./rtl/||; s|\.\./\.\./sim/||' $$work/in/queue_drain.sby; \
+		if [ -z "$$target" ] || [ ! -f $$work/in/$$target ]; then echo "FAIL formal case $$name: no target file"; exit 1; fi; \
+		sed -f $$case $$work/in/$$target > $$work/in/changed.sv; \
+		if cmp -s $$work/in/changed.sv $$work/in/$$target; then echo "FAIL formal case $$name: the sed script changed nothing"; exit 1; fi; \
+		mv $$work/in/changed.sv $$work/in/$$target; \
+		(cd $$work/in && sby -f -d $$work/run queue_drain.sby > /dev/null 2>&1); \
+		status=$$(cut -d' ' -f1 $$work/run/status 2> /dev/null); \
+		if [ "$$status" != FAIL ]; then echo "FAIL formal case $$name: $${status:-no verdict}, expected FAIL"; exit 1; fi; \
+		echo "formal case $$name: FAIL as expected"; \
+	done
 
 .PHONY: scan-shift reset-x divider-phase netsim-cases
 scan-shift:

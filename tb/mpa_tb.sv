@@ -2442,7 +2442,8 @@ module mpa_tb;
                            "equal_stamp_two_ports", "inflight_limit", "isolated_requests",
                            "murphi_grant_in_check_cycle", "murphi_same_cycle_pop", "read_at_head_holds_write",
                            "younger_read_passes_held_write", "read_among_real_time_streams",
-                           "low_port_read_then_write"};
+                           "low_port_read_then_write", "tracker_free_beside_full_windows",
+                           "tracker_free_beside_full_inflight"};
 
   function automatic bit parse_ref(string text, output int port, output int tag);
     int colon;

@@ -52,7 +52,7 @@ Figures marked open are listed in `signoff/pending`. Timing figures rest on the 
 
 ## Tools
 
-The project needs the installed tools of a `chip` machine: `signoff` (the sign-off command; only SIGNOFF PASS is signed off), OpenROAD and the OpenROAD flow scripts at `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, Verilator, Python 3 with pytest, and rumur for the protocol models (`make -C model murphi`, outside CI).
+The project needs the installed tools of a `chip` machine: `signoff` (the sign-off command; only SIGNOFF PASS is signed off), OpenROAD and the OpenROAD flow scripts at `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, SymbiYosys (`sby`) with Yices for the proofs in tests/formal, Verilator, Python 3 with pytest, and rumur for the protocol models (`make -C model murphi`, outside CI).
 
 ## Test command
 
