@@ -74,6 +74,32 @@ inverted in window 14 slot 2's read compare, was not reached until case ``low_po
 put a dma read in that slot. The four survivors are listed in the README. On commit 7803a2a (RTL of
 0f3a30b) the same run gives 17 of 17, coverage 3 of 3 and mutants 2 of 2 items with the same survivors.
 
+Two of those survivors were stuck-at-1 terms in the check unit's tracker bits: check port 0's take in the
+bits set on channel 0's in-flight entry 13, and the take and mark of check port 0 in slot 2 of queue 11's
+window. Each sets a free tracker on a read that no admitted check asked for, which keeps it busy until the
+read leaves. Two new cases of run ``ordering`` make a write wait for a tracker behind such reads:
+``tracker_free_beside_full_windows`` (every other window full of reads that wait while channel 0 is
+stalled) and ``tracker_free_beside_full_inflight`` (channel 0's 32 in-flight entries taken, ten writes
+that wait for an older read in a refill register). Before they went into the case list, each was run in
+place of the first case on the mutant build of the draw: the unchanged netlist passes both, mutant 23
+fails the first (gpu:2 presented 666 cycles after acceptance, against 40) and mutant 17 the second (671
+cycles); the reference model passes both. ``signoff run --only bench,coverage,mutants -j 1`` at commit
+3e06e2c: 17 of 17, 3 of 3, 28 of 30 mutants caught and 20 of 20 in control logic.
+
+The other two cannot be caught by the two-state bench. Queue 15's idle term without its credits part is
+equivalent in mode func: ``make formal`` proves with SymbiYosys (k-induction, depth 8, Yices) that
+``mpa_queue`` counts no returned credit in a cycle in which its drain can end, given that the domain's
+reset holds a changed value for one more clk_arb cycle outside a clk_arb reset, as a register of the port
+clock (odd divider phases) or the low-rate clock (phase 3) does. It fails, as it must, with that
+assumption taken out and on a queue whose drain keeps the count (``make formal-cases``). The pending
+term of the clk_arb reset's assertion edge only acts when the divider phase is unknown, in a four-state
+power-up. With that term set to 0 in a copy of the tree (``make synth FLOW_VARIANT=mut12 NUM_CORES=1``
+in a worktree with its own build folder), the four-state reset check on the synthesized database
+(``python3 scripts/netsim/reset_x.py .../mut12/1_synth.odb``) fails 20 of its 22 items: every port's
+ready and credit, both cmd_valid outputs and both divider phase outputs are unknown from 37 ns to the
+end. The same check on the unchanged RTL's synthesized database (variant base, commit 7803a2a) passes 22
+of 22.
+
 Layout
 ======
 
