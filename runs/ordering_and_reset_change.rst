@@ -142,18 +142,46 @@ The worst endpoints before the global route's repair were window candidate regis
 registers, the paths through the check's admission and the windows' eligibility that the change made
 longer; the repair closed them without a new failing endpoint.
 
-Detailed routing was started on the global route's database (``make route NUM_CORES=14``) and stopped at
-the session's end after three iterations, which follow c4's (``make route-record``)::
+Detailed routing of the global route's database (``make route NUM_CORES=14``, restarted from the start
+in the next session) reached 0 markers after iteration 5 in 1 h 20 min, peak 42.3 GB (``make route-record``)::
 
-    iteration kind               markers    elapsed   memory GB   peak GB
-            0 optimization         47913    0:22:35        34.3      37.5
-            1 optimization          7906    0:30:32        34.5      40.8
-            2 optimization          5925    0:20:54        33.8      40.8
+    iteration kind               markers
+            0 optimization         47913
+            1 optimization          7906
+            2 optimization          5925
+            3 optimization           175
+            4 optimization             7
+            5 optimization             0
 
-c4 had 50,754, 8,577 and 6,576 markers after the same iterations and reached 0 after iteration 21.
+c4 had needed 21 iterations and 4 h 38 min. ``make finish`` took 5 min 41 s. The ECO's own read of the routed
+block (extracted parasitics) gave setup -25.5 ps at SS (TNS -0.395 ns), hold -78.2 ps and 104 slew misses.
+
+One ECO round (``make eco-round ECO_VARIANT=eco NUM_CORES=14``, 1 h 13 min, peak 46.4 GB) repaired the
+function session to setup +1.8 ps, hold +5.1 ps and no slew miss, moved 30 output buffers to their pins and
+rerouted 487 nets. Its shift session read hold +10.6 ps (5 slew misses). Read again on global-route
+parasitics the function session gave setup +13.4 ps, hold -5.9 ps and 38 slew misses. The ECO route had
+1,920, 101, 51 and 0 markers after iterations 0 to 3 (51 min, peak 45.3 GB) in one attempt.
+
+A whole ``signoff run signoff/mpa.toml --record -j 12 -D variant=eco -D synth_variant=base`` on it (47 min,
+tree of commit dab1bf9) ended SIGNOFF FAIL. Lock, size, design, bench (17 of 17), coverage and mutants
+passed. Routing, drc, lvs, ir (1.37% VDD, 1.61% VSS, an estimate on the typical-only macro view), power
+(104.0 mW), placement, grid, macros, structure, equiv, rtl, gatesim, crossings, corners, parasitics, sdc,
+constrained and exceptions passed every item and failed only on their pending rows, which had been written
+before the block was routed. What stayed open::
+
+    fail setup/func/SS: -0.018122 ns, u_check.entered[15] to g_queue[6].u_queue.read_pointer_q[4]; 16 of 27260 endpoints miss, by 0.1184 ns in all
+    fail slew/func/SS: 32 pins over; worst output1615/A 0.5261 ns (at most 0.32)
+    fail slew/func/TT: 1 pins over; worst output1615/A 0.357 ns (at most 0.32)
+    fail clocks slew/func/TT: 72.528 ps (at most 60), g_queue[15].u_queue.read_pointer_q[2]/CLK; 9 of 13018 pins over
+
+Hold was met everywhere (+3.4 ps), and the grant rate stayed at 97.98%. The own scripts on the ECO's
+database (``make own-checks FLOW_VARIANT=eco``) passed: clock report (clk_arb skew 60.4 ps and insertion
+327.6 ps at SS, clk_port 35.7 / 352.5 ps, clk_low 19.8 / 303.2 ps, crossings up to 67.6 ps), layout report
+(SLVT 14.3%, no signal wire on the reserved M7 tracks, ``m7_supply_straps`` 0 of 80), scan shift 18 of 18,
+reset-x 22 of 22 and divider phase 6 of 6. runs/route.png is this block. The RTL changed again before a
+second ECO round (the check's waits, design review row 40), so this layout is not carried further.
 
 runs/place.png is the placed block after the global route (``scripts/layout_picture.py`` on its DEF):
 the queue macros in two rows with their keep-outs, as in the earlier passes.
 
-Not run on this RTL: detailed routing to its end, the ECO rounds, the whole ``signoff run`` and the own scripts on
-a routed block (clock report, layout report, scan shift). The hand-off views are of the earlier RTL.
+Not run on this RTL: a second ECO round and the hand-off views.

@@ -460,13 +460,24 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - 211.46 x 158.49
    * - ordering and reset change, RTL of 0f3a30b (variant base, 8 threads)
      - commit 7803a2a
-     - global route with its setup repair and three hold sessions; detailed route (``make route NUM_CORES=14``) stopped after iteration 2 at the session's end
+     - detailed route (``make route NUM_CORES=14``, 0 markers after iteration 5) and ``make finish``
      - +0.0008 placed after the repair (-0.0617 before); global route: -0.1247 before the repair, +0.0391 after it (the repair's log)
      - not read
      - 332 placed before the repair, 0 after; 494 under the global route's 70 ps margin after its repair
      - met in mode func at FF (one-corner session) and in the flow's three sessions (+14.3, +12.6 and mode shift +12.9 ps)
      - 0 (7 extra iterations)
-     - router markers after iterations 0 to 2: 47,913 / 7,906 / 5,925 (c4: 50,754 / 8,577 / 6,576), 1 h 17 min, peak 40.8 GB
+     - router markers after iterations 0 to 5: 47,913 / 7,906 / 5,925 / 175 / 7 / 0, 1 h 20 min, peak 42.3 GB
+     - 112,296
+     - 211.46 x 158.49
+   * - its ECO round (variant eco from base's routed block, 14 threads)
+     - commit 7803a2a, flow of dab1bf9
+     - ECO route (0 markers after iteration 3) and a whole ``signoff run --record``: SIGNOFF FAIL
+     - -0.0181 at SS (signoff's slack item; the ECO's own read +0.0018)
+     - -0.118
+     - 16 of 27,260
+     - met (+3.4 ps)
+     - 0
+     - 0 router markers; signoff's routing and drc items pass
      - 112,296
      - 211.46 x 158.49
    * - pass c4 with port buffers at their pins (variant c4pb, from c4's floorplan, 6 threads)
