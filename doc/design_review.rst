@@ -203,10 +203,20 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
    * - 38
      - A read that found a write to its address in another queue's window waited in its refill register until some write to that address was granted, whatever their ages. A younger write that entered its window while an older read was still in its SRAM was then granted first, and the read returned the write's data. The read also stopped its whole queue while the write waited for a read of a disabled port, or starved at the low level behind real-time streams.
      - serious
-     - A read never waits for a write of another queue. It holds the writes to its address in other windows of its stamp epoch or later through a blocking tracker until its read-done, and a read that must hold while an older entry of its own queue to its address is in its window stays in its refill register until its queue is granted (the plan, section Ordering and the check unit).
+     - A read never waits for a write of another queue. It holds the younger writes to its address in other windows through a blocking tracker until its read-done. The first form of this fix still let reads wait at the check (row 40).
      - run ``ordering``, cases ``read_at_head_holds_write``, ``younger_read_passes_held_write`` and ``read_among_real_time_streams``
    * - 39
      - ``req_ready`` was a register of the port domain. It took its reset value only on the edge at which the domain took its reset values, so a master's transfer on that edge completed and was lost. In a clk_arb reset the ports still took transfers on the first port edge at which the queues took their reset values.
      - serious
      - Ready is the register gated by the port domain's internal reset. The clk_arb reset is asserted only on a clk_low edge, and a clk_low register lowers ready on all ports from that edge (the plan, section Resets).
      - runs ``reset_port``, ``reset_low`` and ``reset_arb``
+   * - 40
+     - After row 38's fix a read still waited in its refill register while no blocking tracker was free, or while an older entry of its own queue to its address was in its window, and it held nothing meanwhile. A younger write of another queue to its address was then granted before it, and the read returned the write's data. The entries behind the waiting read waited too, for as long as the trackers stayed taken (for example by writes behind reads of a disabled port). A write that waited for a tracker tried again only when a tracker came free, not when the reads it had met retired, so it and its queue stayed stopped after their reason was gone.
+     - serious
+     - Nothing waits at the check. Every checked entry enters its window in the next cycle. Without a free tracker a write enters unsettled, and a read marks the writes it must hold unsettled. An unsettled write is not eligible and is checked again through a check port, in turn with its queue's refills, until it finds nothing to follow or gets a tracker. Window compares use the whole stamp (the plan, section Ordering and the check unit).
+     - run ``ordering``, cases ``read_waiting_for_tracker_holds_write``, ``read_behind_own_write_holds_write``, ``write_waiting_for_tracker_after_read_retires`` and their ``_disabled`` forms
+   * - 41
+     - The plan's order puts a read before a write with the same stamp, and one queue's entries in arrival order. During a stamp pause one queue's entries share a stamp, and the two rules contradict each other. Queue A holds write W and then read X, queue B write W0 and then read R, all to one address and stamped in one pause. W0 must follow X and W must wait for R (read first), and X must wait for W and R for W0 (queue order), so the four wait for each other for ever.
+     - serious
+     - A read is behind when it enters its window while an older entry of its own queue to its address, with the same stamp, is still there. A behind read and a write of another queue with the same stamp are in free order (the interface, section Ordering). Every wait between entries then points at an entry that comes first or entered its window earlier, so no chain of waits can close. The order among equal stamps in a pause is not the order of arrival, so a write can pass an older behind read there.
+     - Murphi models (``make -C model murphi``), fault "behind exception removed"; run ``hazards``

@@ -307,6 +307,7 @@ Each window entry is tagged from the bank shadow of its channel: hit (its row is
 * it is a read and all 32 read ids of its channel are taken;
 * it is a conflict and some window holds a hit to the same channel and bank, unless the conflict has waited longer than its port's aging limit;
 * it is a write and an older read to its address is in a window or in flight (see Ordering);
+* it is a write and its order is not yet settled (see Ordering);
 * an older entry of its own queue is to the same address and not yet granted;
 * its port is disabled in ``PORT_ENABLE``.
 
@@ -333,7 +334,7 @@ No bound is given for the wait of a request under contention.
 Ordering
 ========
 
-Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at which the request is written into its queue: the first port-clock edge after the edge that accepted it. Equal stamps order a read before a write, and one queue's entries by arrival.
+Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at which the request is written into its queue: the first port-clock edge after the edge that accepted it. The stamp has 12 bits and is compared modulo its range. The stamp counter stops at the last value of a quarter of its range while the entry at the head of some queue was stamped in the quarter before, so requests written during such a pause share a stamp. Equal stamps order one queue's entries by arrival, and a read before a write of another queue, unless the read is behind. A read is behind when an older request of its own queue to the same address carries the same stamp. A behind read and a write of another queue with the same stamp are in free order. This exception only applies during a pause, and without it the rules would contradict each other (design review row 41).
 
 .. list-table::
    :header-rows: 1
@@ -343,15 +344,15 @@ Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at w
    * - same queue, same address, any read/write pair
      - granted in arrival order; a write after an older read of its own queue also waits for that read's read-done, as in the next row
    * - older read R, younger write W to the same address, other queues
-     - W is not granted while R is in its window or in flight, from the cycle after R enters its window. In flight means granted and not yet retired by its read-done. So when R is granted first, W waits for R's read-done. R enters its window in the cycle after its check. The check takes R from the head of its queue once its window has a free slot, in the cycle in which R reaches the head or in the next. It comes later while both check ports serve other queues, while W is already in its window and all four blocking trackers are taken, or while an older request of R's own queue to the same address is in R's window. W granted before the cycle after R enters, for example while R is still in the SRAM behind other entries of its own queue, goes first
+     - W is not granted while R is in its window or in flight, from the cycle after R enters its window. In flight means granted and not yet retired by its read-done. So when R is granted first, W waits for R's read-done. R enters its window in the cycle after its check, whatever the check finds. The check takes R from the head of its queue once its window has a free slot, in the cycle in which R reaches the head or in the next. It comes later only while both check ports serve other queues or while R's queue gives its turn to a recheck (see below), and never more than 32 cycles after R is at the head with a free slot in its window. W granted before the cycle after R enters, for example while R is still in the SRAM behind four older entries of its own queue, goes first
    * - older write W, younger read R to the same address, other queues
      - order free; R may be granted first and read the old data, and W never holds R back
    * - two writes or two reads to the same address, other queues
      - order free
    * - two channels granting one queue in one cycle
      - allowed; the two entries are to different channels, so different addresses, and their order is free
-   * - two refills of one address checked in the same cycle
-     - the two checks compare with each other, so the outcome is as if the older one were checked first
+   * - a write and a read of one address, other queues, checked in the same cycle
+     - the write enters its window unsettled and is checked again, so the outcome is as if the read were checked first
    * - a bank event in the cycle of a refill or a grant
      - the event is applied first: the refill's tag and the grant's busy marking see it
    * - credits at 0
@@ -364,6 +365,8 @@ Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at w
      - the command in the output holds; the channel grants nothing more until it leaves
    * - two requests in one cycle on different ports
      - both accepted; their stamps may be equal
+
+A write is checked against the reads it must follow when it enters its window, and the reads hold it through one of four blocking trackers, which each read carries until its read-done. A read that must hold younger writes takes a tracker in the same way. When no tracker is free, a write enters its window unsettled, and a read marks the writes it must hold unsettled. An unsettled write is not eligible. Its queue offers it to a check port again, in turn with its refills, and a window with several unsettled writes offers them in rotation. The recheck settles the write once no read it must follow is left, or once a tracker is free for those reads. So a shortage of trackers delays only the writes concerned, and never the entries behind them.
 
 Latency
 =======

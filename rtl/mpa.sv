@@ -131,7 +131,6 @@ module mpa
   logic [NUM_QUEUES-1:0] queue_credit_send;
   logic [NUM_QUEUES-1:0] queue_idle;
   logic [NUM_QUEUES-1:0] queue_stale;
-  logic [NUM_QUEUES-1:0] queue_granted;
   logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] settled;
   logic [NUM_QUEUES-1:0] refill_valid;
   entry_t [NUM_QUEUES-1:0] refill_entry;
@@ -167,6 +166,16 @@ module mpa
   row_tag_t [NUM_QUEUES-1:0] enter_row_tag;
   logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] enter_trackers;
   logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] set_slot_trackers;
+  logic [NUM_QUEUES-1:0] enter_behind;
+  logic [NUM_QUEUES-1:0] enter_recheck;
+  logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] set_recheck;
+  logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] clear_recheck;
+  logic [NUM_QUEUES-1:0] recheck_wanted;
+  logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] recheck_slot;
+  logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] recheck_older;
+  slot_view_t [NUM_QUEUES-1:0] recheck_view;
+  logic [NUM_QUEUES-1:0][STAMP_BITS-1:0] recheck_stamp;
+  logic [NUM_QUEUES-1:0] recheck_taken;
   logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0][NUM_TRACKERS-1:0] set_inflight_trackers;
   logic [NUM_CHANNELS-1:0][NUM_BANKS-1:0] enter_hit_banks;
   logic [NUM_TRACKERS-1:0] trackers_released;
@@ -342,7 +351,6 @@ module mpa
       assign grant_here[q][c] = grant[c].queue_select[q];
       assign window_pick[q][c] = pick[c][q];
     end
-    assign queue_granted[q] = |grant_here[q];
 
     mpa_queue #(
       .QUEUE_CLASS(1'(q % 2))
@@ -383,6 +391,8 @@ module mpa
       .refill_entry(refill_entry[q]),
       .enter_row_tag(enter_row_tag[q]),
       .enter_trackers(enter_trackers[q]),
+      .enter_behind(enter_behind[q]),
+      .enter_recheck(enter_recheck[q]),
       .pick(window_pick[q]),
       .grant_here(grant_here[q]),
       .grant(grant),
@@ -394,6 +404,14 @@ module mpa
       .port_enable(port_enable[q / 2]),
       .aging_limit(aging_limit[q / 2]),
       .set_trackers(set_slot_trackers[q]),
+      .set_recheck(set_recheck[q]),
+      .clear_recheck(clear_recheck[q]),
+      .recheck_wanted(recheck_wanted[q]),
+      .recheck_slot(recheck_slot[q]),
+      .recheck_older(recheck_older[q]),
+      .recheck_view(recheck_view[q]),
+      .recheck_stamp(recheck_stamp[q]),
+      .recheck_taken(recheck_taken[q]),
       .slots(slots[q]),
       .slot_stamps(slot_stamps[q]),
       .granted_slots(granted_slots[q]),
@@ -477,7 +495,17 @@ module mpa
     .on_port(on_port),
     .enter_row_tag(enter_row_tag),
     .enter_trackers(enter_trackers),
+    .enter_behind(enter_behind),
+    .enter_recheck(enter_recheck),
     .set_slot_trackers(set_slot_trackers),
+    .set_recheck(set_recheck),
+    .clear_recheck(clear_recheck),
+    .recheck_wanted(recheck_wanted),
+    .recheck_slot(recheck_slot),
+    .recheck_older(recheck_older),
+    .recheck_view(recheck_view),
+    .recheck_stamp(recheck_stamp),
+    .recheck_taken(recheck_taken),
     .inflight_live(inflight_live),
     .inflight_hash(inflight_hash),
     .set_inflight_trackers(set_inflight_trackers),
@@ -486,7 +514,6 @@ module mpa
     .bank_row(bank_row),
     .enter_hit_banks(enter_hit_banks),
     .trackers_released(trackers_released),
-    .queue_granted(queue_granted),
     .trackers_busy(trackers_busy),
     .trackers_held(trackers_held),
     .stale_seen(stale_seen),
@@ -596,9 +623,10 @@ module mpa
 
   // ordering at grant time
   // When a write leaves its slot, no read of another queue to its address
-  // that is older by stamp may be left in any window, unless the read entered
-  // its window in the cycle of the grant or later. Order within a queue is
-  // checked in the window.
+  // that comes first by the order of stamps may be left in any window, unless
+  // the read entered its window in the cycle of the grant or later. An equal
+  // stamp puts the read first unless it is behind. Order within a queue is
+  // checked in the window, and reads in flight by the testbench.
   always_ff @(posedge clk_arb_root) begin
     if (!arb_reset) begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -614,7 +642,7 @@ module mpa
           assert (written.valid && written.write);
           for (int q = 0; q < NUM_QUEUES; q++) begin
             for (int s = 0; s < WINDOW_DEPTH; s++) begin
-              assert (!((grant[c].queue_index != QUEUE_BITS'(q)) && slots[q][s].valid && settled[q][s] && !slots[q][s].write && (slots[q][s].hash == written.hash) && (slots[q][s].channel == written.channel) && stamp_older(slot_stamps[q][s], written_stamp)));
+              assert (!((grant[c].queue_index != QUEUE_BITS'(q)) && slots[q][s].valid && settled[q][s] && !slots[q][s].write && (slots[q][s].hash == written.hash) && (slots[q][s].channel == written.channel) && (stamp_older(slot_stamps[q][s], written_stamp) || ((slot_stamps[q][s] == written_stamp) && !slots[q][s].behind))));
             end
           end
         end

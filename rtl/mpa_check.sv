@@ -1,21 +1,19 @@
 // Refill check unit: two check ports, blocking trackers and the stamp counter.
-// A refill register enters its window only through a check port, which
-// compares the entry with every window slot, every other refill register and
-// the in-flight reads of its channel, as they stand after the previous cycle's
-// grants and read-dones. A write waits outside its window while an older read
-// to its address sits in another refill register. Otherwise it enters, and if
-// reads to its address are in windows or in flight it takes a blocking
-// tracker, whose bit those reads carry until they retire. A read never waits
-// for a write of another queue. When writes of other queues to its address
-// are in windows already and not older than its own stamp epoch, the read
-// holds them: it takes a tracker, sets its bit in those writes and carries
-// it itself, so they wait for its read-done.
+// A check port compares the entry at the head of a queue with every window
+// slot, the in-flight reads of its channel and the other port's entry, and
+// the entry enters its window in the next cycle whatever it finds. A write
+// takes a blocking tracker for the reads it must follow (older reads of its
+// address in windows, and reads in flight), which carry the tracker's bit until
+// their read-done. A read takes one to hold the younger writes of its address
+// in other windows. Without a free tracker the write enters unsettled, or the
+// read marks the writes it holds unsettled. An unsettled write is not eligible
+// and goes through a check port again, alternating with its queue's refills,
+// until it finds nothing to follow or gets a tracker.
 //
-// Window compares ignore age, except that a read holds only writes of its own
-// stamp epoch or later, so that a stream of younger reads cannot hold a write
-// back for long. Only refill registers are ordered by the whole stamp. A held
-// write can still be granted in the cycle after the read's check, since its
-// candidate for that cycle was chosen before.
+// Requests are ordered by stamp, and equal stamps put the read first unless
+// the read is behind (see slot_view_t), which only happens while the stamp
+// counter pauses. A held write can still be granted in the cycle after the
+// read's check, since its candidate for that cycle was chosen before.
 //
 // Pipeline of an idle fast port, by clk_arb cycle after the accepting edge
 // (a low-rate port writes two cycles later):
@@ -26,9 +24,9 @@
 //   cycle 3   prefetch stage (SRAM output); a check port is chosen for it
 //   cycle 4   refill register; the check port compares and tags it, and
 //             the window parks it in its first open slot
-//   cycle 5   window slot, made valid by the registered verdict; the window
-//             chooses its candidates, and the reads that a write must follow
-//             take its tracker bit
+//   cycle 5   window slot, made valid by the registered pop; the window
+//             chooses its candidates, and the slots and in-flight reads that
+//             the check marked take their tracker bits
 //   cycle 6   candidate register; the arbiter grants it
 //   cycle 7   output register drives cmd_valid; the window frees the slot
 //             and rewrites that channel's candidate
@@ -39,14 +37,12 @@
 // chosen speculatively from the prefetch stage and dropped if the pop did not
 // happen.
 //
-// Deadlock: an entry in a window waits for reads that were in a window or in
-// flight when it was admitted, for older slots of its own window, and a held
-// write for the read that holds it. A read holds writes only when no older
-// entry of its own queue to its address is in its window, so a holding read
-// waits for nothing in the windows. Outside them a read that must hold waits
-// for such an entry to be granted or for a free tracker, and a write waits for
-// a read in a refill register. Trackers come free as admitted writes are
-// granted and their carriers retire. No chain of waits can close.
+// Deadlock: every wait between entries points at an entry that is older or
+// equal by stamp (its own queue's older entries, or the reads a write follows
+// or is held by), so a closed chain has equal stamps throughout. Among equal
+// stamps, a hold or a recheck ties a write only to a read that is not behind,
+// and such a read waits for no other entry. Every other tie points at an
+// entry that entered its window earlier. So no chain of waits can close.
 module mpa_check
   import mpa_pkg::*;
 #(
@@ -71,7 +67,19 @@ module mpa_check
   output logic [NUM_QUEUES-1:0] on_port,
   output row_tag_t [NUM_QUEUES-1:0] enter_row_tag,
   output logic [NUM_QUEUES-1:0][NUM_TRACKERS-1:0] enter_trackers,
+  output logic [NUM_QUEUES-1:0] enter_behind,
+  output logic [NUM_QUEUES-1:0] enter_recheck,
   output logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] set_slot_trackers,
+  output logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] set_recheck,
+  output logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] clear_recheck,
+
+  // unsettled writes offered by the windows
+  input logic [NUM_QUEUES-1:0] recheck_wanted,
+  input logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] recheck_slot,
+  input logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] recheck_older,
+  input slot_view_t [NUM_QUEUES-1:0] recheck_view,
+  input logic [NUM_QUEUES-1:0][STAMP_BITS-1:0] recheck_stamp,
+  output logic [NUM_QUEUES-1:0] recheck_taken,
 
   // in-flight reads
   input logic [NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_live,
@@ -87,7 +95,6 @@ module mpa_check
   // grants of the previous cycle, and the trackers still carried by reads
   // or held by writes
   input logic [NUM_TRACKERS-1:0] trackers_released,
-  input logic [NUM_QUEUES-1:0] queue_granted,
   input logic [NUM_TRACKERS-1:0] trackers_busy,
   input logic [NUM_TRACKERS-1:0] trackers_held,
 
@@ -103,6 +110,7 @@ module mpa_check
 
   // the fields a check port needs
   typedef struct packed {
+    logic recheck;
     logic write;
     logic channel;
     logic [BANK_BITS-1:0] bank;
@@ -119,7 +127,7 @@ module mpa_check
     logic write;
     logic channel;
     logic [HASH_BITS-1:0] hash;
-    logic [EPOCH_BITS-1:0] epoch;
+    logic [STAMP_BITS-1:0] stamp;
   } compared_t;
 
   // lowest and highest set bit, as prefix ORs so that they map to trees
@@ -173,23 +181,30 @@ module mpa_check
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0] port_queue_q;
   logic [NUM_CHECK_PORTS-1:0] port_speculative_q;
   logic [NUM_CHECK_PORTS-1:0] port_popped_q;
+  logic [NUM_CHECK_PORTS-1:0] port_recheck_q;
+  logic [NUM_CHECK_PORTS-1:0][WINDOW_DEPTH-1:0] port_slot_q;
+  logic [NUM_CHECK_PORTS-1:0][WINDOW_DEPTH-1:0] port_older_q;
   compared_t [COMPARE_GROUPS-1:0][NUM_CHECK_PORTS-1:0] port_compared_q;
   checked_t [NUM_CHECK_PORTS-1:0] port_entry_inverted_q;
   logic [NUM_QUEUES-1:0] popped_q;
   logic [QUEUE_BITS-1:0] pointer_q;
 
-  // refill waits
-  logic [NUM_QUEUES-1:0][NUM_QUEUES-1:0] refill_mask_q;
-  logic [NUM_QUEUES-1:0] wait_tracker_q;
-  logic [NUM_QUEUES-1:0] wait_own_q;
+  // recheck turns: a queue with both a refill and an unsettled write takes
+  // them in turn, and a write just rechecked is not offered again before its
+  // result has reached its window
+  logic [NUM_QUEUES-1:0] recheck_turn_q;
+  logic [NUM_QUEUES-1:0] rechecked_q;
 
-  // blocking trackers in use, and the matches of the previous cycle's checks
+  // blocking trackers in use, and the marks of the previous cycle's checks
   logic [NUM_TRACKERS-1:0] tracker_used_q;
   logic [NUM_TRACKERS-1:0] tracker_carried_q;
   logic [NUM_TRACKERS-1:0] tracker_held_q;
   logic [NUM_CHECK_PORTS-1:0] takes_q;
+  logic [NUM_CHECK_PORTS-1:0] unsettles_q;
+  logic [NUM_CHECK_PORTS-1:0] settles_q;
   logic [NUM_CHECK_PORTS-1:0][NUM_TRACKERS-1:0] tracker_q;
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_marks_q;
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] own_slot_q;
   logic [NUM_CHECK_PORTS-1:0][NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_matches_q;
 
   // stamp counter
@@ -201,51 +216,43 @@ module mpa_check
   logic [NUM_TRACKERS-1:0] free_trackers;
   logic [NUM_QUEUES-1:0] free_slot;
   logic [NUM_QUEUES-1:0] two_free_slots;
-  logic [NUM_QUEUES-1:0][NUM_QUEUES-1:0] refill_mask;
-  logic [NUM_QUEUES-1:0] refill_waiting;
-  logic [NUM_QUEUES-1:0] checkable;
   logic [NUM_CHECK_PORTS-1:0] port_live;
-  logic [NUM_CHECK_PORTS-1:0] port_current;
+  logic [NUM_CHECK_PORTS-1:0] port_refill;
   logic [NUM_QUEUES-1:0] may_pop;
+  logic [NUM_QUEUES-1:0] on_recheck;
 
-  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_reads;
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_follows;
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_holds;
-  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_marks;
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] own_matches;
-  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0] refill_blockers;
   logic [NUM_CHECK_PORTS-1:0][NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_matches;
-  logic [NUM_CHECK_PORTS-1:0] refill_blocked;
-  logic [NUM_CHECK_PORTS-1:0] hold_blocked;
+  logic [NUM_CHECK_PORTS-1:0] behind;
+  logic [NUM_CHECK_PORTS-1:0] beside_read;
   logic [NUM_CHECK_PORTS-1:0] needs_tracker;
   logic [NUM_CHECK_PORTS-1:0] tracker_granted;
   logic [NUM_CHECK_PORTS-1:0][NUM_TRACKERS-1:0] port_tracker;
   logic [NUM_CHECK_PORTS-1:0] admit;
-  logic [NUM_CHECK_PORTS-1:0] gets_tracker;
   logic [NUM_CHECK_PORTS-1:0] takes_tracker;
+  logic [NUM_CHECK_PORTS-1:0] unsettles;
+  logic [NUM_CHECK_PORTS-1:0] settles;
   row_tag_t [NUM_CHECK_PORTS-1:0] port_row_tag;
 
+  logic [NUM_QUEUES-1:0] refill_request;
+  logic [NUM_QUEUES-1:0] recheck_request;
+  logic [NUM_QUEUES-1:0] recheck_chosen;
   logic [NUM_QUEUES-1:0] request;
   logic several;
   logic [NUM_QUEUES-1:0] pick_up;
   logic [NUM_QUEUES-1:0] pick_down;
   checked_t [NUM_QUEUES-1:0] next_entry;
   checked_t [NUM_CHECK_PORTS-1:0] port_entry_next;
+  logic [NUM_CHECK_PORTS-1:0][WINDOW_DEPTH-1:0] port_slot_next;
+  logic [NUM_CHECK_PORTS-1:0][WINDOW_DEPTH-1:0] port_older_next;
 
-  // refills ready for a check
-  // A refill waiting for a tracker tries again as soon as any tracker is free.
+  // free trackers
   // A read's hold sets its tracker in several writes, and the first of them
   // granted returns it, so a tracker also stays taken while a write still
   // holds it or a read still carries it.
   assign free_trackers = ~tracker_used_q & ~tracker_carried_q & ~tracker_held_q;
-
-  // A mask bit clears once its queue has popped, which is seen here from the
-  // registered pop.
-  always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      refill_mask[q] = refill_mask_q[q] & ~popped_q;
-      refill_waiting[q] = (|refill_mask[q]) | wait_own_q[q] | (wait_tracker_q[q] & ~(|free_trackers));
-    end
-  end
 
   // open slots, with the entry each window parked in the previous cycle
   always_comb begin
@@ -260,54 +267,61 @@ module mpa_check
   assign entered = popped_q;
 
   // ports in use
-  // A speculative port holds a valid entry only if its queue popped. A queue
-  // is chosen with a free slot, its refill valid and no wait pending, and
-  // only a check of its own can set a wait, so the one thing left to test
-  // here is a tracker wait whose free tracker has gone since.
-  assign checkable = refill_valid & ~refill_waiting;
-
+  // A speculative port holds a valid entry only if its queue popped. A
+  // refill on a live port always enters its window.
   always_comb begin
     on_port = '0;
+    on_recheck = '0;
     may_pop = '0;
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-      port_current[p] = port_valid_q[p] & (~port_speculative_q[p] | port_popped_q[p]);
-      port_live[p] = port_current[p] & ~((|(port_queue_q[p] & wait_tracker_q)) & ~(|free_trackers));
-      on_port = on_port | (port_valid_q[p] ? port_queue_q[p] : '0);
-      may_pop = may_pop | (port_live[p] ? port_queue_q[p] : '0);
+      port_refill[p] = port_valid_q[p] & ~port_recheck_q[p];
+      port_live[p] = port_valid_q[p] & (port_recheck_q[p] | ~port_speculative_q[p] | port_popped_q[p]);
+      on_port = on_port | (port_refill[p] ? port_queue_q[p] : '0);
+      on_recheck = on_recheck | ((port_valid_q[p] & port_recheck_q[p]) ? port_queue_q[p] : '0);
+      may_pop = may_pop | ((port_live[p] & ~port_recheck_q[p]) ? port_queue_q[p] : '0);
     end
   end
 
   // compares of each check port
   // The window compares of each group of queues read that group's copy of
   // the compared fields, and the rest the inverted copy of the port entry.
+  // Slots of the entry's own window are all older than a refill, and a
+  // recheck looks only at those older than its own slot.
+  // A read checked while an older entry of its own queue to its address with
+  // the same stamp is in its window enters it behind that entry.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       checked_t copy;
+      logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] same;
+      logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] equal;
+      logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] earlier;
       copy = ~port_entry_inverted_q[p];
 
       for (int q = 0; q < NUM_QUEUES; q++) begin
         for (int s = 0; s < WINDOW_DEPTH; s++) begin
           compared_t checked;
-          slot_view_t slot;
-          logic same;
-          logic [EPOCH_BITS-1:0] epochs_apart;
+          logic [STAMP_BITS-1:0] apart;
           checked = port_compared_q[q / COMPARE_GROUP_SIZE][p];
-          slot = slots[q][s];
-          same = slot.valid & (slot.hash == checked.hash) & (slot.channel == checked.channel);
-          epochs_apart = slot_stamps[q][s][STAMP_MSB -: EPOCH_BITS] - checked.epoch;
-          window_reads[p][q][s] = same & checked.write & ~slot.write;
-          window_holds[p][q][s] = same & ~checked.write & slot.write & ~epochs_apart[EPOCH_BITS-1] & ~port_queue_q[p][q];
-          window_marks[p][q][s] = window_reads[p][q][s] | window_holds[p][q][s];
-          own_matches[p][q][s] = same & port_queue_q[p][q];
+          same[q][s] = slots[q][s].valid & (slots[q][s].hash == checked.hash) & (slots[q][s].channel == checked.channel);
+          apart = slot_stamps[q][s] - checked.stamp;
+          equal[q][s] = slot_stamps[q][s] == checked.stamp;
+          earlier[q][s] = apart[STAMP_MSB];
+          own_matches[p][q][s] = same[q][s] & equal[q][s] & port_queue_q[p][q];
         end
       end
+      behind[p] = |own_matches[p];
 
-      for (int r = 0; r < NUM_QUEUES; r++) begin
-        logic [STAMP_BITS-1:0] difference;
-        logic tie;
-        difference = refill_entry[r].stamp - copy.stamp;
-        tie = refill_entry[r].stamp == copy.stamp;
-        refill_blockers[p][r] = refill_valid[r] & ~port_queue_q[p][r] & ~refill_entry[r].write & copy.write & (refill_entry[r].hash == copy.hash) & (refill_entry[r].channel == copy.channel) & (tie | difference[STAMP_MSB]);
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        for (int s = 0; s < WINDOW_DEPTH; s++) begin
+          logic write;
+          logic slot_write;
+          logic own;
+          write = port_compared_q[q / COMPARE_GROUP_SIZE][p].write;
+          slot_write = slots[q][s].write;
+          own = port_queue_q[p][q];
+          window_follows[p][q][s] = same[q][s] & write & ~slot_write & (own ? (~copy.recheck | port_older_q[p][s]) : (earlier[q][s] | (equal[q][s] & ~slots[q][s].behind)));
+          window_holds[p][q][s] = same[q][s] & ~write & slot_write & ~own & ~earlier[q][s] & (~equal[q][s] | ~behind[p]);
+        end
       end
 
       for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -315,6 +329,18 @@ module mpa_check
           inflight_matches[p][c][i] = copy.write & (copy.channel == c[0]) & inflight_live[c][i] & (inflight_hash[c][i] == copy.hash);
         end
       end
+    end
+  end
+
+  // A write refill checked in the same cycle as a read of its address on the
+  // other port cannot see that read in a window, so it enters unsettled.
+  always_comb begin
+    for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      checked_t mine;
+      checked_t other;
+      mine = ~port_entry_inverted_q[p];
+      other = ~port_entry_inverted_q[1 - p];
+      beside_read[p] = port_refill[p] & mine.write & port_live[1 - p] & ~other.write & (other.hash == mine.hash) & (other.channel == mine.channel);
     end
   end
 
@@ -341,65 +367,79 @@ module mpa_check
 
   // decisions
   // Port 0 takes the lowest free tracker and port 1 the highest, so they
-  // differ unless only one is free, and then port 0 has it. A read that must
-  // hold writes while an older entry of its own queue to its address is in
-  // its window waits until its queue has been granted, because that entry may
-  // itself wait for the writes it would hold. A read granted in the previous
-  // cycle still shows in its slot, so a grant seen in the cycle of the check
-  // lets the read try again at once.
+  // differ unless only one is free, and then port 0 has it. A write beside a
+  // read on the other port takes no tracker, since its recheck will.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-      refill_blocked[p] = |refill_blockers[p];
-      hold_blocked[p] = (|window_holds[p]) & (|own_matches[p]);
-      needs_tracker[p] = ~refill_blocked[p] & ~hold_blocked[p] & ((|window_marks[p]) | (|inflight_matches[p]));
+      needs_tracker[p] = port_live[p] & ~beside_read[p] & ((|window_follows[p]) | (|window_holds[p]) | (|inflight_matches[p]));
     end
     port_tracker[0] = lowest_tracker(free_trackers);
     port_tracker[1] = highest_tracker(free_trackers);
     tracker_granted[0] = |free_trackers;
     tracker_granted[1] = (|free_trackers) & ~(port_live[0] & (port_tracker[0] == port_tracker[1]));
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-      admit[p] = port_live[p] & ~refill_blocked[p] & ~hold_blocked[p] & (~needs_tracker[p] | tracker_granted[p]);
-      gets_tracker[p] = needs_tracker[p] & tracker_granted[p];
-      takes_tracker[p] = admit[p] & needs_tracker[p];
+      checked_t copy;
+      copy = ~port_entry_inverted_q[p];
+      admit[p] = port_live[p] & ~port_recheck_q[p];
+      takes_tracker[p] = needs_tracker[p] & tracker_granted[p];
+      unsettles[p] = needs_tracker[p] & ~tracker_granted[p] & ~copy.write;
+      settles[p] = port_live[p] & port_recheck_q[p] & (~needs_tracker[p] | tracker_granted[p]);
     end
   end
 
   // pops and window entry
-  // The window takes the row tag and tracker whether or not the entry is
-  // admitted, and only its valid bit follows the pop.
+  // The window takes the row tag, tracker and marks whether or not the entry
+  // is admitted, and only its valid bit follows the pop.
   always_comb begin
     pop = '0;
     enter_row_tag = '0;
     enter_trackers = '0;
+    enter_behind = '0;
+    enter_recheck = '0;
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      checked_t copy;
+      copy = ~port_entry_inverted_q[p];
       pop = pop | (admit[p] ? port_queue_q[p] : '0);
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (port_queue_q[p][q]) begin
+        if (port_refill[p] && port_queue_q[p][q]) begin
           enter_row_tag[q] = port_row_tag[p];
-          enter_trackers[q] = gets_tracker[p] ? port_tracker[p] : '0;
+          enter_trackers[q] = takes_tracker[p] ? port_tracker[p] : '0;
+          enter_behind[q] = ~copy.write & behind[p];
+          enter_recheck[q] = copy.write & (beside_read[p] | (needs_tracker[p] & ~tracker_granted[p]));
         end
       end
     end
   end
 
-  // tracker bits in the reads a write must follow, and in the writes a read
-  // holds
-  // The bits are set one cycle after the check, from registered matches, so
-  // that no slot or in-flight entry waits for the admission. In that cycle
-  // the trackers just taken count as busy. A read that left its slot in the
-  // cycle of the check is reached through the in-flight entry it moved to.
+  // tracker bits and recheck marks
+  // They are set one cycle after the check, from registered matches, so that
+  // no slot or in-flight entry waits for the check. In that cycle the
+  // trackers just taken count as busy. A read that left its slot in the cycle
+  // of the check is reached through the in-flight entry it moved to. A
+  // rechecked write that takes a tracker holds it in its own slot.
   always_ff @(posedge clk) begin
     if (reset) begin
       takes_q <= '0;
+      unsettles_q <= '0;
+      settles_q <= '0;
     end else begin
       takes_q <= takes_tracker;
+      unsettles_q <= unsettles;
+      settles_q <= settles;
     end
   end
 
   always_ff @(posedge clk) begin
     tracker_q <= port_tracker;
-    window_marks_q <= window_marks;
     inflight_matches_q <= inflight_matches;
+    for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        own_slot_q[p][q] <= (port_recheck_q[p] & port_queue_q[p][q]) ? port_slot_q[p] : '0;
+        for (int s = 0; s < WINDOW_DEPTH; s++) begin
+          window_marks_q[p][q][s] <= window_follows[p][q][s] | window_holds[p][q][s];
+        end
+      end
+    end
   end
 
   always_comb begin
@@ -410,8 +450,12 @@ module mpa_check
     for (int q = 0; q < NUM_QUEUES; q++) begin
       for (int s = 0; s < WINDOW_DEPTH; s++) begin
         set_slot_trackers[q][s] = '0;
+        set_recheck[q][s] = 1'b0;
+        clear_recheck[q][s] = 1'b0;
         for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-          set_slot_trackers[q][s] = set_slot_trackers[q][s] | ((takes_q[p] & window_marks_q[p][q][s]) ? tracker_q[p] : '0);
+          set_slot_trackers[q][s] = set_slot_trackers[q][s] | ((takes_q[p] & (window_marks_q[p][q][s] | own_slot_q[p][q][s])) ? tracker_q[p] : '0);
+          set_recheck[q][s] = set_recheck[q][s] | (unsettles_q[p] & window_marks_q[p][q][s]);
+          clear_recheck[q][s] = clear_recheck[q][s] | (settles_q[p] & own_slot_q[p][q][s]);
         end
       end
     end
@@ -432,35 +476,21 @@ module mpa_check
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       checked_t copy;
       copy = ~port_entry_inverted_q[p];
-      if (port_live[p] && (port_row_tag[p] == TAG_HIT)) begin
+      if (port_live[p] && port_refill[p] && (port_row_tag[p] == TAG_HIT)) begin
         enter_hit_banks[copy.channel][copy.bank] = 1'b1;
       end
     end
   end
 
-  // refill wait state
+  // trackers in use
   always_ff @(posedge clk) begin
     if (reset) begin
-      refill_mask_q <= '0;
-      wait_tracker_q <= '0;
-      wait_own_q <= '0;
       tracker_used_q <= '0;
       tracker_carried_q <= '0;
       tracker_held_q <= '0;
     end else begin
-      refill_mask_q <= refill_mask;
-      wait_own_q <= wait_own_q & ~queue_granted;
       tracker_carried_q <= trackers_busy;
       tracker_held_q <= trackers_held;
-      for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-        for (int q = 0; q < NUM_QUEUES; q++) begin
-          if (port_live[p] && port_queue_q[p][q]) begin
-            refill_mask_q[q] <= refill_blocked[p] ? refill_blockers[p] : '0;
-            wait_tracker_q[q] <= needs_tracker[p] & ~tracker_granted[p];
-            wait_own_q[q] <= hold_blocked[p] & ~queue_granted[q];
-          end
-        end
-      end
       tracker_used_q <= (tracker_used_q & ~trackers_released) | (takes_tracker[0] ? port_tracker[0] : '0) | (takes_tracker[1] ? port_tracker[1] : '0);
     end
   end
@@ -471,21 +501,32 @@ module mpa_check
   // slot it cannot pop, and then it cannot ask either.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      logic ready;
       logic from_refill;
-      ready = ~refill_waiting[q];
       if (may_pop[q]) begin
-        request[q] = ready & prefetch_valid[q] & two_free_slots[q];
+        refill_request[q] = prefetch_valid[q] & two_free_slots[q];
       end else begin
-        request[q] = ready & (refill_valid[q] | prefetch_valid[q]) & free_slot[q];
+        refill_request[q] = (refill_valid[q] | prefetch_valid[q]) & free_slot[q];
       end
+      recheck_request[q] = recheck_wanted[q] & ~on_recheck[q] & ~rechecked_q[q];
+      recheck_chosen[q] = recheck_request[q] & (~refill_request[q] | recheck_turn_q[q]);
+      request[q] = refill_request[q] | recheck_request[q];
       from_refill = refill_valid[q] & ~may_pop[q];
-      next_entry[q].write = from_refill ? refill_entry[q].write : prefetch_entry[q].write;
-      next_entry[q].channel = from_refill ? refill_entry[q].channel : prefetch_entry[q].channel;
-      next_entry[q].bank = from_refill ? refill_entry[q].bank : prefetch_entry[q].bank;
-      next_entry[q].row = from_refill ? refill_entry[q].row : prefetch_entry[q].row;
-      next_entry[q].hash = from_refill ? refill_entry[q].hash : prefetch_entry[q].hash;
-      next_entry[q].stamp = from_refill ? refill_entry[q].stamp : prefetch_entry[q].stamp;
+      next_entry[q].recheck = recheck_chosen[q];
+      if (recheck_chosen[q]) begin
+        next_entry[q].write = 1'b1;
+        next_entry[q].channel = recheck_view[q].channel;
+        next_entry[q].bank = '0;
+        next_entry[q].row = '0;
+        next_entry[q].hash = recheck_view[q].hash;
+        next_entry[q].stamp = recheck_stamp[q];
+      end else begin
+        next_entry[q].write = from_refill ? refill_entry[q].write : prefetch_entry[q].write;
+        next_entry[q].channel = from_refill ? refill_entry[q].channel : prefetch_entry[q].channel;
+        next_entry[q].bank = from_refill ? refill_entry[q].bank : prefetch_entry[q].bank;
+        next_entry[q].row = from_refill ? refill_entry[q].row : prefetch_entry[q].row;
+        next_entry[q].hash = from_refill ? refill_entry[q].hash : prefetch_entry[q].hash;
+        next_entry[q].stamp = from_refill ? refill_entry[q].stamp : prefetch_entry[q].stamp;
+      end
     end
   end
 
@@ -503,11 +544,19 @@ module mpa_check
     pick_down = several ? ((|lower) ? highest(lower) : highest(upper)) : '0;
   end
 
+  assign recheck_taken = (pick_up | pick_down) & recheck_chosen;
+
   always_comb begin
     port_entry_next = '0;
+    port_slot_next = '0;
+    port_older_next = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       port_entry_next[0] = port_entry_next[0] | (pick_up[q] ? next_entry[q] : '0);
       port_entry_next[1] = port_entry_next[1] | (pick_down[q] ? next_entry[q] : '0);
+      port_slot_next[0] = port_slot_next[0] | (pick_up[q] ? recheck_slot[q] : '0);
+      port_slot_next[1] = port_slot_next[1] | (pick_down[q] ? recheck_slot[q] : '0);
+      port_older_next[0] = port_older_next[0] | (pick_up[q] ? recheck_older[q] : '0);
+      port_older_next[1] = port_older_next[1] | (pick_down[q] ? recheck_older[q] : '0);
     end
   end
 
@@ -517,32 +566,48 @@ module mpa_check
       port_queue_q <= '0;
       port_speculative_q <= '0;
       port_popped_q <= '0;
+      port_recheck_q <= '0;
       popped_q <= '0;
       pointer_q <= '0;
+      recheck_turn_q <= '0;
+      rechecked_q <= '0;
     end else begin
       port_valid_q[0] <= |pick_up;
       port_valid_q[1] <= |pick_down;
       port_queue_q[0] <= pick_up;
       port_queue_q[1] <= pick_down;
-      port_speculative_q[0] <= |(pick_up & may_pop);
-      port_speculative_q[1] <= |(pick_down & may_pop);
+      port_speculative_q[0] <= |(pick_up & may_pop & ~recheck_chosen);
+      port_speculative_q[1] <= |(pick_down & may_pop & ~recheck_chosen);
       port_popped_q[0] <= |(pick_up & pop);
       port_popped_q[1] <= |(pick_down & pop);
+      port_recheck_q[0] <= |(pick_up & recheck_chosen);
+      port_recheck_q[1] <= |(pick_down & recheck_chosen);
       popped_q <= pop;
+      rechecked_q <= on_recheck;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if ((pick_up[q] | pick_down[q]) && recheck_request[q] && refill_request[q]) begin
+          recheck_turn_q[q] <= ~recheck_chosen[q];
+        end
+      end
       if (|pick_up) begin
         pointer_q <= encode(pick_up) + QUEUE_BITS'(1);
       end
     end
   end
 
-  // The port entry is held inverted for the compares with the refill
-  // registers, the in-flight tables and the bank shadow, and its compared
-  // fields once more, uninverted, for the windows of each group of queues
-  // (queues COMPARE_GROUP_SIZE * g and up), so that each copy can sit next
-  // to the windows it serves. A single register here fed the compares of all
-  // sixteen windows across the core, and its wires set the worst setup path
-  // after global routing. The keep attribute stops synthesis from merging
-  // the equal copies.
+  always_ff @(posedge clk) begin
+    port_slot_q <= port_slot_next;
+    port_older_q <= port_older_next;
+  end
+
+  // The port entry is held inverted for the compares with the other port,
+  // the in-flight tables and the bank shadow, and its compared fields once
+  // more, uninverted, for the windows of each group of queues (queues
+  // COMPARE_GROUP_SIZE * g and up), so that each copy can sit next to the
+  // windows it serves. A single register here fed the compares of all sixteen
+  // windows across the core, and its wires set the worst setup path after
+  // global routing. The keep attribute stops synthesis from merging the
+  // equal copies.
   always_ff @(posedge clk) begin
     port_entry_inverted_q <= ~port_entry_next;
   end
@@ -553,7 +618,7 @@ module mpa_check
         port_compared_q[g][p].write <= port_entry_next[p].write;
         port_compared_q[g][p].channel <= port_entry_next[p].channel;
         port_compared_q[g][p].hash <= port_entry_next[p].hash;
-        port_compared_q[g][p].epoch <= port_entry_next[p].stamp[STAMP_MSB -: EPOCH_BITS];
+        port_compared_q[g][p].stamp <= port_entry_next[p].stamp;
       end
     end
   end
@@ -604,8 +669,9 @@ module mpa_check
       assert ((tracker_used_q & (takes_tracker[0] ? port_tracker[0] : '0)) == '0);
       assert ((pick_up & pick_down) == '0);
       for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-        assert (!(port_valid_q[p] && ((port_queue_q[p] & free_slot) == '0)));
-        assert (!(port_current[p] && (port_live[p] != (|(port_queue_q[p] & checkable)))));
+        assert (!(port_refill[p] && ((port_queue_q[p] & free_slot) == '0)));
+        assert (!(port_valid_q[p] && port_recheck_q[p] && ((port_queue_q[p] & recheck_wanted) == '0)));
+        assert (!(port_valid_q[p] && port_recheck_q[p] && ((port_slot_q[p] & (port_slot_q[p] - WINDOW_DEPTH'(1))) != '0)));
       end
     end
   end

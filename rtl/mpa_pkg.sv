@@ -34,8 +34,6 @@ package mpa_pkg;
   localparam int TAG_BITS = 8;
   localparam int HASH_BITS = 12;
   localparam int STAMP_BITS = 12;
-  // top stamp bits that a read compares to hold a write, 64-cycle steps
-  localparam int EPOCH_BITS = 6;
   localparam int WAIT_BITS = 10;
 
   // in-flight reads per channel
@@ -118,9 +116,12 @@ package mpa_pkg;
   } bank_event_t;
 
   // what the check unit sees of a window slot
+  // A read is behind when it entered its window while an older entry of its
+  // own queue to the same address and with the same stamp was still there.
   typedef struct packed {
     logic valid;
     logic write;
+    logic behind;
     logic channel;
     logic [HASH_BITS-1:0] hash;
   } slot_view_t;

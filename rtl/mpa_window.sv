@@ -6,7 +6,8 @@
 // first, then hits, then the rest, oldest first among equals. The registers
 // run on their own clock gate, which opens while the window holds an entry,
 // its queue is on a check port or has just passed one, or the block is in
-// reset.
+// reset. A write that the check unit leaves unsettled is not eligible, and
+// the window offers its unsettled writes back to the check unit in turn.
 module mpa_window
   import mpa_pkg::*;
 #(
@@ -22,6 +23,8 @@ module mpa_window
   input entry_t refill_entry,
   input row_tag_t enter_row_tag,
   input logic [NUM_TRACKERS-1:0] enter_trackers,
+  input logic enter_behind,
+  input logic enter_recheck,
 
   // this queue granted in this cycle, per channel
   input logic [NUM_CHANNELS-1:0] pick,
@@ -40,8 +43,18 @@ module mpa_window
   input logic port_enable,
   input logic [WAIT_BITS-1:0] aging_limit,
 
-  // tracker bits set by the check unit
+  // tracker bits and recheck marks set by the check unit
   input logic [WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] set_trackers,
+  input logic [WINDOW_DEPTH-1:0] set_recheck,
+  input logic [WINDOW_DEPTH-1:0] clear_recheck,
+
+  // the write offered for a recheck, and its choice by a check port
+  output logic recheck_wanted,
+  output logic [WINDOW_DEPTH-1:0] recheck_slot,
+  output logic [WINDOW_DEPTH-1:0] recheck_older,
+  output slot_view_t recheck_view,
+  output logic [STAMP_BITS-1:0] recheck_stamp,
+  input logic recheck_taken,
 
   // state seen by the other units
   output slot_view_t [WINDOW_DEPTH-1:0] slots,
@@ -77,6 +90,9 @@ module mpa_window
   logic [WINDOW_DEPTH-1:0][WAIT_BITS-1:0] wait_q;
   logic [WINDOW_DEPTH-1:0] aged_q;
   logic [WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] trackers_q;
+  logic [WINDOW_DEPTH-1:0] behind_q;
+  logic [WINDOW_DEPTH-1:0] recheck_q;
+  logic [WINDOW_DEPTH-1:0] recheck_after_q;
   logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] order_mask_q;
   logic [NUM_PAIRS-1:0] filled_first_q;
   candidate_t [NUM_CHANNELS-1:0] candidate_q;
@@ -101,6 +117,7 @@ module mpa_window
   logic [WINDOW_DEPTH-1:0][1:0] rank;
   logic [WINDOW_DEPTH-1:0] best;
   candidate_t [NUM_CHANNELS-1:0] candidate_next;
+  logic [WINDOW_DEPTH-1:0] unsettled;
 
   // clock gate
   assign active = reset | on_port | entered | (|valid_q);
@@ -219,7 +236,7 @@ module mpa_window
       channel = entry_q[s].channel;
       bank = entry_q[s].bank;
       conflict_held = (row_tag_q[s] == TAG_CONFLICT) & bank_has_hit[channel][bank] & ~aged_q[s];
-      access_held = entry_q[s].write ? |((trackers_q[s] | set_trackers[s]) & trackers_busy) : ids_exhausted[channel];
+      access_held = entry_q[s].write ? (|((trackers_q[s] | set_trackers[s]) & trackers_busy)) | recheck_q[s] | set_recheck[s] : ids_exhausted[channel];
       order_held = |(order_mask_q[s] & ~freeing);
       eligible[s] = live[s] & port_enable & ~bank_blocked[channel][bank] & ~conflict_held & ~access_held & ~order_held;
       rank[s] = aged_q[s] ? 2'd2 : ((row_tag_q[s] == TAG_HIT) ? 2'd1 : 2'd0);
@@ -287,12 +304,15 @@ module mpa_window
         wait_q[s] <= '0;
         aged_q[s] <= 1'b0;
         trackers_q[s] <= enter_trackers;
+        behind_q[s] <= enter_behind;
+        recheck_q[s] <= enter_recheck;
         order_mask_q[s] <= same_address;
       end else begin
         row_tag_q[s] <= row_tag_next[s];
         wait_q[s] <= wait_next[s];
         aged_q[s] <= aged_next[s];
         trackers_q[s] <= trackers_q[s] | (freed[s] ? '0 : set_trackers[s]);
+        recheck_q[s] <= (recheck_q[s] & ~clear_recheck[s]) | set_recheck[s];
         order_mask_q[s] <= order_mask_q[s] & ~freeing;
       end
     end
@@ -318,9 +338,43 @@ module mpa_window
     for (int s = 0; s < WINDOW_DEPTH; s++) begin
       slots[s].valid = valid[s] & ~(freeing[s] & entry_q[s].write);
       slots[s].write = entry_q[s].write;
+      slots[s].behind = behind_q[s];
       slots[s].channel = entry_q[s].channel;
       slots[s].hash = entry_q[s].hash;
       slot_stamps[s] = entry_q[s].stamp;
+    end
+  end
+
+  // recheck choice
+  // Unsettled writes take turns: the search starts after the slot offered
+  // last, so that a write whose reads have retired is not stuck behind one
+  // that still waits.
+  assign unsettled = recheck_q & live;
+  assign recheck_wanted = |unsettled;
+
+  always_comb begin
+    logic [WINDOW_DEPTH-1:0] upper;
+    upper = unsettled & recheck_after_q;
+    recheck_slot = (|upper) ? (upper & (~upper + WINDOW_DEPTH'(1))) : (unsettled & (~unsettled + WINDOW_DEPTH'(1)));
+    recheck_view = '0;
+    recheck_stamp = '0;
+    recheck_older = '0;
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      if (recheck_slot[s]) begin
+        recheck_view = slots[s];
+        recheck_stamp = entry_q[s].stamp;
+        for (int j = 0; j < WINDOW_DEPTH; j++) begin
+          recheck_older[j] = older[j][s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      recheck_after_q <= '1;
+    end else if (recheck_taken) begin
+      recheck_after_q <= ~((recheck_slot << 1) - WINDOW_DEPTH'(1));
     end
   end
 

@@ -2443,7 +2443,10 @@ module mpa_tb;
                            "murphi_grant_in_check_cycle", "murphi_same_cycle_pop", "read_at_head_holds_write",
                            "younger_read_passes_held_write", "read_among_real_time_streams",
                            "low_port_read_then_write", "tracker_free_beside_full_windows",
-                           "tracker_free_beside_full_inflight"};
+                           "tracker_free_beside_full_inflight", "read_waiting_for_tracker_holds_write",
+                           "read_waiting_for_tracker_holds_write_disabled", "read_behind_own_write_holds_write",
+                           "read_behind_own_write_holds_write_disabled", "write_waiting_for_tracker_after_read_retires",
+                           "write_waiting_for_tracker_after_read_retires_disabled"};
 
   function automatic bit parse_ref(string text, output int port, output int tag);
     int colon;
@@ -2952,7 +2955,14 @@ module mpa_tb;
   endtask
 
   task automatic test_ordering();
+    string only_case;
     power_on();
+
+    // +case=NAME runs that directed case alone
+    if ($value$plusargs("case=%s", only_case)) begin
+      run_case(only_case);
+      return;
+    end
     foreach (case_names[i]) run_case(case_names[i]);
     held_reads_probe(0, 0, 1'b0);
     held_reads_probe(4, 1, 1'b0);
