@@ -13,7 +13,7 @@ WARM_UP = 300
 BLOCKED_WRITE_CYCLES = 2500
 READS_ONLY_CYCLES = 1500
 
-# (choice, ports); "unlimited" checks every waiting refill at once
+# (choice, ports); "unlimited" serves every queue that asks for a check at once
 ARRANGEMENTS = (
     ("round robin", 2),
     ("one per channel first", 2),
@@ -31,29 +31,29 @@ def make_address(channel, bank, row, column):
     return (row << 16) | (((bank ^ row) & 0xF) << 12) | (column << 7) | (channel << 6)
 
 
-# Choice of the refills to check in one cycle
+# Choice of the refills and rechecks to serve in one cycle
 
-def choose(model, requesting, choice, ports):
+def choose(requesting, choice, ports):
     if choice == "oldest per channel first":
-        requesting = sorted(requesting, key=lambda q: model.refill[q].request.accepted)
-    by_channel = [[q for q in requesting if model.refill[q].request.channel == c] for c in range(2)]
+        requesting = sorted(requesting, key=lambda asked: asked.request.accepted)
+    by_channel = [[asked for asked in requesting if asked.request.channel == c] for c in range(2)]
     if choice == "two per channel":
         return by_channel[0][:ports // 2] + by_channel[1][:ports // 2]
     if choice == "round robin":
         return requesting[:ports]
-    served = [queues[0] for queues in by_channel if queues]
-    for queue in requesting:
+    served = [waiting[0] for waiting in by_channel if waiting]
+    for asked in requesting:
         if len(served) >= ports:
             break
-        if queue not in served:
-            served.append(queue)
+        if asked not in served:
+            served.append(asked)
     return served[:ports]
 
 
-def choose_refills_with(choice, ports):
-    def choose_refills(self, requesting):
-        return choose(self, requesting, choice, ports)
-    return choose_refills
+def choose_checks_with(choice, ports):
+    def choose_checks(self, requesting):
+        return choose(requesting, choice, ports)
+    return choose_checks
 
 
 # The testbench's workload run, first two phases
@@ -128,7 +128,7 @@ def workload(seed):
 def job(arguments):
     choice, ports, seed = arguments
     mpa_model.CHECK_PORTS = ports
-    Model.choose_refills = choose_refills_with(choice, ports)
+    Model.choose_checks = choose_checks_with(choice, ports)
     return workload(seed)
 
 

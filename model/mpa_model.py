@@ -67,6 +67,8 @@ class Request:
     done: int = None
     read_id: int = None
     retired: bool = False
+    # a read whose window held an older entry of its queue to its address at its check
+    behind: bool = False
 
     def __post_init__(self):
         self.channel, self.bank, self.row, self.column, self.hash = map_address(self.address)
@@ -92,19 +94,25 @@ class Slot:
     tracker: int = None
     granted: bool = False
     # trackers set in a write's slot by reads of other queues, each with the first cycle in
-    # which it holds the write
+    # which the slot shows it
     holds: list = field(default_factory=list)
     # tracker a read carries for the writes it holds, until its read-done
     carried: int = None
+    # first cycle in which the slot shows a write as unsettled, None while settled
+    unsettled: int = None
 
 
 @dataclass
 class Refill:
     request: Request
-    # None, or one of "refill", "tracker", "own"
-    waiting: str = None
-    blockers: list = field(default_factory=list)
-    since: int = 0
+
+
+@dataclass
+class CheckRequest:
+    queue: int
+    request: Request
+    # the unsettled write's slot for a recheck, None for a refill
+    slot: Slot = None
 
 
 @dataclass
@@ -115,7 +123,6 @@ class Config:
     weights: tuple = (4,) * NUM_PORTS
     aging_limits: tuple = (128,) * NUM_PORTS
     stamp_bits: int = 12
-    epoch_bits: int = 6
     # cycles added between a grant and the release of its slot, to see how the grant rate
     # depends on the refill loop
     loop_extra: int = 0
@@ -274,7 +281,8 @@ class Model:
         self.check_pointer = NUM_QUEUES - 1
         self.trackers = [None] * NUM_TRACKERS
         self.tracker_writes = [None] * NUM_TRACKERS
-        self.grant_cycles = [[] for _ in range(NUM_QUEUES)]
+        self.recheck_turn = [False] * NUM_QUEUES
+        self.recheck_pointer = [self.config.window_depth - 1] * NUM_QUEUES
         self.stamp_counter = 0
         self.refresh_plan = []
 
@@ -301,23 +309,20 @@ class Model:
         self.refresh_plan.append((cycle, channel))
 
     # ordering, aging and eligibility
-    def stamp_older(self, first, second):
-        """True when `first` is ahead of `second` in the ordering of the specification."""
+    def stamp_older(self, first, second, behind=False):
+        """True when `first` is older than `second` by the order key."""
         range_size = 1 << self.config.stamp_bits
         difference = (second.stamp - first.stamp) % range_size
         if difference == 0:
             if first.queue == second.queue:
                 return first.sequence < second.sequence
-            return (not first.write) and second.write
+            # A read that is behind and a write of equal stamp are in free order.
+            return not first.write and second.write and not behind
         return difference < range_size // 2
 
-    def epoch(self, request):
-        return request.stamp >> max(self.config.stamp_bits - self.config.epoch_bits, 0)
-
-    def epoch_not_earlier(self, write, read):
-        """True when the write's stamp epoch equals or follows the read's, modulo the epochs."""
-        epochs = 1 << min(self.config.epoch_bits, self.config.stamp_bits)
-        return (self.epoch(write) - self.epoch(read)) % epochs < epochs // 2
+    @staticmethod
+    def same_address(first, second):
+        return first.channel == second.channel and first.hash == second.hash
 
     def stalled(self, channel, cycle):
         return any(index == channel and first <= cycle <= last for index, first, last in self.config.stalls)
@@ -342,12 +347,20 @@ class Model:
     def tracker_clear(self, tracker):
         return all(read.retired for read in self.trackers[tracker])
 
+    def free_tracker(self):
+        return self.trackers.index(None) if None in self.trackers else None
+
     def release_trackers(self):
-        # A read's tracker is free once the read has retired and every write it held is granted.
-        for tracker, writes in enumerate(self.tracker_writes):
-            if writes is None:
+        # A tracker stays taken while its write holds it, a read carries it, or a write it holds
+        # waits for its grant. A recheck that gives a write a new tracker leaves the old one taken
+        # until the reads that carry it retire.
+        followed = {slot.tracker for window in self.windows for slot in window
+                    if slot is not None and not slot.granted and slot.tracker is not None}
+        for tracker, reads in enumerate(self.trackers):
+            if reads is None or tracker in followed or not self.tracker_clear(tracker):
                 continue
-            if self.tracker_clear(tracker) and all(write.presented is not None for write in writes):
+            writes = self.tracker_writes[tracker]
+            if writes is None or all(write.presented is not None for write in writes):
                 self.trackers[tracker] = None
                 self.tracker_writes[tracker] = None
 
@@ -375,7 +388,11 @@ class Model:
             return False
         if slot.tracker is not None and not self.tracker_clear(slot.tracker):
             return False
-        if any(cycle >= start and not self.tracker_clear(tracker) for tracker, start in slot.holds):
+        # A mark that the slot shows from cycle m keeps the write out of the candidate chosen in m,
+        # but the candidate chosen in m - 1 may still be granted in m.
+        if slot.unsettled is not None and present >= slot.unsettled + 2:
+            return False
+        if any(present >= start + 2 and not self.tracker_clear(tracker) for tracker, start in slot.holds):
             return False
         if any(older.presented is None for older in slot.mask):
             return False
@@ -434,7 +451,7 @@ class Model:
 
         self.live_slots = [[s for s in w if s is not None and not s.granted] for w in self.windows]
         hit_banks = self.hit_banks()
-        admitted = self.check_refills(cycle)
+        admitted, settled, marked = self.check_entries(cycle)
         arbiter_grants = [None if hold else self.arbitrate(channel, cycle, hit_banks)
                           for channel, hold in zip(self.channels, holding)]
         new_candidates = self.select_candidates(cycle, hit_banks)
@@ -451,12 +468,19 @@ class Model:
                 for slot in self.windows[grant.queue]:
                     if slot is not None and slot.request is grant:
                         slot.granted = True
-                        if slot.tracker is not None:
-                            self.trackers[slot.tracker] = None
                 self.credit_counter[grant.queue] += 1
                 self.unfinished[grant.queue].remove(grant)
-                self.grant_cycles[grant.queue].append(grant.presented)
         self.candidates = new_candidates
+
+        # edge: settled and unsettled writes
+        # A read's mark wins over a settling recheck of the same cycle.
+        for slot, tracker in settled:
+            slot.unsettled = None
+            if tracker is not None:
+                slot.tracker = tracker
+        for slot in marked:
+            if slot.unsettled is None:
+                slot.unsettled = cycle + 1
 
         # edge: refill pipeline
         for queue in range(NUM_QUEUES):
@@ -471,7 +495,7 @@ class Model:
                     self.live_reads.setdefault(slot_entry.request.atom, []).append(slot_entry.request)
                 self.refill[queue] = None
             if self.refill[queue] is None and self.read_data[queue] is not None:
-                self.refill[queue] = Refill(self.read_data[queue], since=cycle + 1)
+                self.refill[queue] = Refill(self.read_data[queue])
                 self.read_data[queue] = None
             sram = self.sram[queue]
             if self.read_data[queue] is None and sram and sram[0].written <= cycle:
@@ -534,118 +558,136 @@ class Model:
         return False
 
     # check ports
-    def requesting_refills(self, cycle):
+    def requesting_checks(self, cycle):
         requesting = []
         for offset in range(1, NUM_QUEUES + 1):
             queue = (self.check_pointer + offset) % NUM_QUEUES
             refill = self.refill[queue]
-            if refill is None:
-                continue
             if None not in self.windows[queue]:
-                continue
-            if refill.waiting is not None and not self.wake(refill, cycle):
-                continue
-            requesting.append(queue)
+                refill = None
+            recheck = self.next_recheck(queue, cycle)
+            if recheck is not None and (refill is None or self.recheck_turn[queue]):
+                requesting.append(CheckRequest(queue, recheck.request, recheck))
+            elif refill is not None:
+                requesting.append(CheckRequest(queue, refill.request))
         return requesting
 
-    def choose_refills(self, requesting):
+    def next_recheck(self, queue, cycle):
+        window = self.windows[queue]
+        depth = len(window)
+        for offset in range(1, depth + 1):
+            slot = window[(self.recheck_pointer[queue] + offset) % depth]
+            if slot is None or slot.granted or slot.unsettled is None:
+                continue
+            if slot.unsettled <= cycle:
+                return slot
+        return None
+
+    def choose_checks(self, requesting):
         return requesting[:CHECK_PORTS]
 
-    def check_refills(self, cycle):
-        served = self.choose_refills(self.requesting_refills(cycle))
+    def check_entries(self, cycle):
+        served = self.choose_checks(self.requesting_checks(cycle))
         if served:
-            self.check_pointer = served[-1]
+            self.check_pointer = served[-1].queue
 
-        # The other port's entry sits in a refill register too, so each check sees it there.
+        # refill and recheck turns
+        for asked in served:
+            self.recheck_turn[asked.queue] = asked.slot is None
+            if asked.slot is not None:
+                self.recheck_pointer[asked.queue] = self.windows[asked.queue].index(asked.slot)
+
         admitted = {}
-        for queue in served:
-            slot = self.check(self.refill[queue], cycle)
-            if slot is not None:
-                admitted[queue] = slot
-        return admitted
+        settled = []
+        marked = []
+        for asked in served:
+            if asked.slot is not None:
+                self.recheck(asked.slot, settled)
+            elif asked.request.write:
+                others = [o.request for o in served if o is not asked and o.slot is None]
+                admitted[asked.queue] = self.check_write(asked.request, others, cycle)
+            else:
+                admitted[asked.queue] = self.check_read(asked.request, cycle, marked)
+        return admitted, settled, marked
 
-    def wake(self, refill, cycle):
-        if refill.waiting == "refill":
-            if all(self.refill[b.queue] is None or self.refill[b.queue].request is not b
-                   for b in refill.blockers):
-                refill.waiting = None
-        elif refill.waiting == "tracker":
-            if None in self.trackers:
-                refill.waiting = None
-        elif refill.waiting == "own":
-            # The grant register of the queue clears the wait, and the check port is chosen one
-            # cycle later.
-            if any(refill.since < when <= cycle - 2 for when in self.grant_cycles[refill.request.queue]):
-                refill.waiting = None
-        return refill.waiting is None
+    def reads_to_follow(self, write, own_slots):
+        """Reads of the write's address in the given own slots, older in other windows, and in flight."""
+        reads = [s.request for s in own_slots if not s.request.write and self.same_address(s.request, write)]
+        for queue in range(NUM_QUEUES):
+            if queue == write.queue:
+                continue
+            for slot in self.window_slots(queue):
+                other = slot.request
+                if not other.write and self.same_address(other, write) and \
+                        self.stamp_older(other, write, other.behind):
+                    reads.append(other)
+        for read in self.channels[write.channel].inflight:
+            if read is not None and not read.retired and self.same_address(read, write):
+                reads.append(read)
+        return reads
 
-    def check(self, refill, cycle):
-        """One check port: compare the entering entry with every window, in-flight read, refill register."""
-        entry = refill.request
+    def check_write(self, entry, others, cycle):
         own = self.window_slots(entry.queue)
-        mask = [s.request for s in own if s.request.hash == entry.hash]
+        mask = [s.request for s in own if self.same_address(s.request, entry)]
+        slot = Slot(entry, cycle + 1, mask)
 
-        if entry.write:
-            blockers = []
-            for queue in range(NUM_QUEUES):
-                refill_other = self.refill[queue]
-                if refill_other is None or queue == entry.queue:
-                    continue
-                other = refill_other.request
-                if not other.write and other.hash == entry.hash and self.stamp_older(other, entry):
-                    blockers.append(other)
-            if blockers:
-                refill.waiting = "refill"
-                refill.blockers = blockers
-                refill.since = cycle
-                return None
+        # A read of the address on the other port enters its window only with this write, so
+        # the write leaves the compare to its recheck.
+        if any(not other.write and self.same_address(other, entry) for other in others):
+            slot.unsettled = cycle + 1
+            return slot
 
-            counted = []
-            for queue in range(NUM_QUEUES):
-                for slot in self.window_slots(queue):
-                    other = slot.request
-                    if not other.write and other.hash == entry.hash:
-                        counted.append(other)
-            for read in self.channels[entry.channel].inflight:
-                if read is not None and read.hash == entry.hash and not read.retired:
-                    counted.append(read)
-            tracker = None
-            if counted:
-                if None not in self.trackers:
-                    refill.waiting = "tracker"
-                    refill.since = cycle
-                    return None
-                tracker = self.trackers.index(None)
-                self.trackers[tracker] = counted
-            return Slot(entry, cycle + 1, mask, tracker)
+        reads = self.reads_to_follow(entry, own)
+        if reads:
+            tracker = self.free_tracker()
+            if tracker is None:
+                slot.unsettled = cycle + 1
+            else:
+                self.trackers[tracker] = reads
+                slot.tracker = tracker
+        return slot
 
-        # A read holds the writes of its address in other queues' windows from its own stamp epoch
-        # on, until its read-done, through one tracker that it carries.
+    def check_read(self, entry, cycle, marked):
+        own = self.window_slots(entry.queue)
+        mask = [s.request for s in own if self.same_address(s.request, entry)]
+        entry.behind = any(older.stamp == entry.stamp for older in mask)
+        slot = Slot(entry, cycle + 1, mask)
+
+        # younger writes of other queues
         held = []
         for queue in range(NUM_QUEUES):
             if queue == entry.queue:
                 continue
-            for slot in self.window_slots(queue):
-                other = slot.request
-                if other.write and other.hash == entry.hash and self.epoch_not_earlier(other, entry):
-                    held.append(slot)
+            for other in self.window_slots(queue):
+                write = other.request
+                if write.write and self.same_address(write, entry) and \
+                        self.stamp_older(entry, write, entry.behind):
+                    held.append(other)
         if not held:
-            return Slot(entry, cycle + 1, mask, None)
-        # An older entry of its own queue may wait for the writes it would hold.
-        if mask:
-            refill.waiting = "own"
-            refill.since = cycle
-            return None
-        if None not in self.trackers:
-            refill.waiting = "tracker"
-            refill.since = cycle
-            return None
-        tracker = self.trackers.index(None)
+            return slot
+
+        tracker = self.free_tracker()
+        if tracker is None:
+            marked.extend(held)
+            return slot
         self.trackers[tracker] = [entry]
-        self.tracker_writes[tracker] = [slot.request for slot in held]
-        for slot in held:
-            slot.holds.append((tracker, cycle + 2))
-        return Slot(entry, cycle + 1, mask, None, carried=tracker)
+        self.tracker_writes[tracker] = [other.request for other in held]
+        for other in held:
+            other.holds.append((tracker, cycle + 1))
+        slot.carried = tracker
+        return slot
+
+    def recheck(self, slot, settled):
+        write = slot.request
+        older = [s for s in self.window_slots(write.queue) if s.request.sequence < write.sequence]
+        reads = self.reads_to_follow(write, older)
+        if not reads:
+            settled.append((slot, None))
+            return
+        tracker = self.free_tracker()
+        if tracker is not None:
+            self.trackers[tracker] = reads
+            settled.append((slot, tracker))
 
     # candidates
     def select_candidates(self, cycle, hit_banks):
@@ -721,7 +763,7 @@ class Model:
         if request.write:
             # A read that entered its window in this cycle holds the write only from the next one.
             for read in self.live_reads.get(request.atom, []):
-                if read.entered < self.cycle and self.stamp_older(read, request):
+                if read.entered < self.cycle and self.stamp_older(read, request, read.behind):
                     self.errors.append(f"cycle {self.cycle}: write {request.name} granted while "
                                        f"older read {read.name} is in a window or in flight")
 
@@ -758,7 +800,7 @@ class Model:
                 continue
             if not request.write and taken >= INFLIGHT_ENTRIES:
                 continue
-            if request.write and any(self.stamp_older(read, request)
+            if request.write and any(self.stamp_older(read, request, read.behind)
                                      for read in self.live_reads.get(request.atom, [])):
                 continue
             return True

@@ -11,8 +11,8 @@ MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, MODEL_DIR)
 
 from case_file import CaseError, parse_case, run_case, run_case_file  # noqa: E402
-from mpa_model import (INFLIGHT_ENTRIES, Backend, Config, Model, PORT_NAMES,  # noqa: E402
-                       map_address)
+from mpa_model import (INFLIGHT_ENTRIES, NUM_TRACKERS, Backend, Config, Model, PORT_NAMES,  # noqa: E402
+                       Refill, Request, Slot, map_address)
 import workloads  # noqa: E402
 
 CASE_DIR = os.path.join(MODEL_DIR, "..", "tests", "cases")
@@ -21,6 +21,42 @@ CASES = sorted(glob.glob(os.path.join(CASE_DIR, "*.case")))
 
 def port(name):
     return PORT_NAMES.index(name)
+
+
+def run_until(model, done, limit=2000):
+    if model.cycle == 0:
+        model.port_edges(0)
+    while not done() and model.cycle < limit:
+        model.step()
+
+
+def slot_of(model, request):
+    return next(s for s in model.windows[request.queue] if s is not None and s.request is request)
+
+
+# A request placed straight into a window or refill register, tagged with its stamp
+def placed_request(model, name, write, address, stamp):
+    request = Request(port(name), False, write, address, stamp, 0)
+    request.stamp = stamp
+    request.accepted = request.written = request.entered = 0
+    model.requests.append(request)
+    model.unfinished[request.queue].append(request)
+    return request
+
+
+def place_in_window(model, request, unsettled=None):
+    slot = Slot(request, 0, [], unsettled=unsettled)
+    window = model.windows[request.queue]
+    window[window.index(None)] = slot
+    if not request.write:
+        model.live_reads.setdefault(request.atom, []).append(request)
+    return slot
+
+
+# all trackers carried by a read that never retires
+def take_all_trackers(model):
+    carrier = Request(port("dma"), False, False, 0x07f00000, 1, 0)
+    model.trackers = [[carrier] for _ in range(NUM_TRACKERS)]
 
 
 # directed cases
@@ -133,17 +169,34 @@ def test_older_read_holds_younger_write():
     assert write.presented > read.done
 
 
+@pytest.mark.parametrize("trackers", ["free", "taken"])
 @pytest.mark.parametrize("latency,outcome", [(5, "first"), (6, "first"), (7, "held"), (8, "held")])
-def test_hold_starts_after_the_read_enters(latency, outcome):
+def test_hold_starts_after_the_read_enters(latency, outcome, trackers):
     # The read-done of an older DSP read frees the write in the cycle of the GPU read's check
     # (latency 5), one cycle later (6), or after it (7, 8). The read sits behind six GPU reads
-    # that wait for a late activate.
-    model = Model(backend=Backend(read_latency=latency, act_delay=20, pre_delay=4))
+    # that wait for a late activate. With trackers taken, three writes follow reads of the
+    # disabled NPU and the CPU write takes the fourth, so the read marks the write unsettled
+    # instead of holding it, with the same timing.
+    config = Config(disabled=((port("npu"), 0, 299),)) if trackers == "taken" else Config()
+    model = Model(config, Backend(read_latency=latency, act_delay=20, pre_delay=4))
+    if trackers == "taken":
+        for index, name in enumerate(("isp", "vid", "saf")):
+            address = 0x00a10000 | (index << 7)
+            model.add_request(port("npu"), False, False, address, index + 1, 1)
+            model.add_request(port(name), False, True, address, 1, 5)
     model.add_request(port("dsp"), False, False, 0x00770600, 1, 1)
     for index in range(6):
         model.add_request(port("gpu"), False, False, 0x00509000 | (index << 7), index + 1, 1 + 2 * index)
     read = model.add_request(port("gpu"), False, False, 0x00770600, 10, 13)
     write = model.add_request(port("cpu"), False, True, 0x00770600, 1, 15)
+
+    run_until(model, lambda: read.entered is not None)
+    slot = slot_of(model, write)
+    if trackers == "taken":
+        assert slot.unsettled == read.entered and not slot.holds
+    else:
+        assert slot.unsettled is None and [start for _, start in slot.holds] == [read.entered]
+
     model.run()
     assert not model.errors
     assert read.entered > write.entered
@@ -153,11 +206,11 @@ def test_hold_starts_after_the_read_enters(latency, outcome):
         assert write.presented > read.done
 
 
-def test_read_behind_own_write_waits_to_hold():
+def test_read_behind_own_write_enters_at_once():
     # vid's write W and its younger read R1 wait in vid's window while vid is disabled. gpu's
-    # write W0 enters behind R1's window entry and waits for R1. gpu's read R must hold W, but
-    # W0 is in its window, so R stays in its refill register until gpu has been granted.
-    # Entering at once would close the chain W, R, W0, R1, W.
+    # write W0 follows R1, and gpu's read R behind W0 enters its window with the same delay as
+    # W0, without waiting for gpu's grants. W is older than R, so R does not hold it, and R's stamp
+    # differs from W0's, so R is not behind.
     model = Model(Config(disabled=((port("vid"), 0, 149),)))
     write = model.add_request(port("vid"), False, True, 0x00770600, 1, 1)
     younger = model.add_request(port("vid"), False, False, 0x00770600, 2, 3)
@@ -167,7 +220,138 @@ def test_read_behind_own_write_waits_to_hold():
     assert not model.errors
     assert all(r.presented is not None for r in model.requests)
     assert write.presented < younger.presented < own_write.presented < read.presented
-    assert read.entered > own_write.presented
+    assert not read.behind and read.entered < own_write.presented
+    assert read.entered - read.written == own_write.entered - own_write.written
+
+
+def test_equal_stamps_behind_read_is_order_free():
+    # The stamp counter pauses behind an isp read of a disabled port, so vid's write W and read
+    # X and gpu's write W0 and read R, all to one address, carry one stamp. X and R are behind
+    # their own queue's writes, so neither holds the other queue's write and W0 does not follow
+    # X. If equal stamps put these reads first, W0, X, W and R would wait for each other in a ring.
+    config = Config(stamp_bits=6, disabled=((port("isp"), 0, 600), (port("vid"), 0, 300),
+                                            (port("gpu"), 0, 200)))
+    model = Model(config)
+    model.add_request(port("isp"), False, False, 0x00100000, 1, 1)
+    write = model.add_request(port("vid"), False, True, 0x00770600, 1, 41)
+    read_x = model.add_request(port("vid"), False, False, 0x00770600, 2, 43)
+    own_write = model.add_request(port("gpu"), False, True, 0x00770600, 1, 41)
+    read_r = model.add_request(port("gpu"), False, False, 0x00770600, 2, 43)
+    model.run(limit=1000)
+    assert not model.errors
+    ring = (write, read_x, own_write, read_r)
+    assert len({r.stamp for r in ring}) == 1
+    assert read_x.behind and read_r.behind
+    assert all(r.presented is not None for r in ring)
+    assert own_write.presented < read_r.presented < write.presented < read_x.presented
+
+
+def test_write_without_free_tracker_enters_unsettled():
+    # Four writes follow reads of the disabled npu and take every tracker. isp's write W to
+    # the address of an in-flight dsp read then enters its window at once, unsettled, and is
+    # settled by a recheck once the dsp read has retired.
+    model = Model(Config(disabled=((port("npu"), 0, 299),)), Backend(read_latency=40))
+    for index, name in enumerate(("cpu", "gpu", "vid", "saf")):
+        address = 0x00a10000 | (index << 7)
+        model.add_request(port("npu"), False, False, address, index + 1, 1)
+        model.add_request(port(name), False, True, address, 1, 5)
+    read = model.add_request(port("dsp"), False, False, 0x00770600, 1, 21)
+    write = model.add_request(port("isp"), False, True, 0x00770600, 1, 41)
+    run_until(model, lambda: write.entered is not None)
+    assert None not in model.trackers
+    assert write.entered - write.written == 3
+    assert slot_of(model, write).unsettled == write.entered
+    model.run(limit=2000)
+    assert not model.errors
+    assert all(r.presented is not None for r in model.requests)
+    assert read.done < write.presented < 300
+
+
+def test_read_without_free_tracker_marks_younger_write():
+    # Every tracker is taken, and channel 0's stall keeps gpu's window full, so gpu's read R
+    # waits at the head of its queue while vid's younger write W to its address enters vid's
+    # window. Once a gpu slot frees, R enters at once and marks W unsettled. W's recheck finds
+    # R and no free tracker, so W settles only after R's read-done.
+    config = Config(disabled=((port("npu"), 0, 399), (port("vid"), 0, 99)), stalls=((0, 5, 60),))
+    model = Model(config, Backend(read_latency=40))
+    for index, name in enumerate(("cpu", "isp", "dsp", "saf")):
+        address = 0x00a10000 | (index << 7)
+        model.add_request(port("npu"), False, False, address, index + 1, 1)
+        model.add_request(port(name), False, True, address, 1, 5)
+    model.add_request(port("gpu"), False, False, 0x00509000, 1, 1)
+    for index in range(4):
+        model.add_request(port("gpu"), False, False, 0x00509080 + 0x80 * index, index + 2, 3)
+    read = model.add_request(port("gpu"), False, False, 0x00770640, 10, 11)
+    write = model.add_request(port("vid"), False, True, 0x00770640, 1, 13)
+    run_until(model, lambda: read.entered is not None)
+    assert write.entered < read.entered
+    assert slot_of(model, write).unsettled == read.entered
+    model.run(limit=3000)
+    assert not model.errors
+    assert all(r.presented is not None for r in model.requests)
+    assert write.presented > read.done
+
+
+def test_same_cycle_read_on_other_port_unsettles_write():
+    # A dma read and a cpu write to one address are written into their queues in one cycle and
+    # checked together. The write enters unsettled and its recheck makes it follow the read.
+    model = Model()
+    read = model.add_request(port("dma"), False, False, 0x00660200, 1, 1)
+    write = model.add_request(port("cpu"), False, True, 0x00660200, 1, 3)
+    run_until(model, lambda: write.entered is not None)
+    assert read.entered == write.entered
+    slot = slot_of(model, write)
+    assert slot.unsettled == write.entered and slot.tracker is None
+    model.run()
+    assert not model.errors
+    assert write.presented > read.done
+
+
+def test_unsettled_mark_wins_over_settle():
+    # cpu's unsettled write W is rechecked while gpu's older read R is checked on the other port
+    # with no tracker free. The recheck finds no read, since R is not yet in its window, but R
+    # marks W, and W stays unsettled.
+    model = Model()
+    take_all_trackers(model)
+    write = placed_request(model, "cpu", True, 0x00770600, 10)
+    slot = place_in_window(model, write, unsettled=0)
+    read = placed_request(model, "gpu", False, 0x00770600, 5)
+    model.refill[read.queue] = Refill(read)
+    model.step()
+    assert read.entered == 1
+    assert slot.unsettled is not None
+
+    # the next recheck finds R and no tracker
+    model.step()
+    assert slot.unsettled is not None and slot.tracker is None
+
+
+def test_rechecks_alternate_with_refills():
+    # cpu's window holds two unsettled writes that find older gpu reads and no tracker, and
+    # cpu's queue has two refills behind them. The queue's check alternates between refill and
+    # recheck while both ask, and the rechecks rotate between the two slots.
+    model = Model(Config(disabled=((port("gpu"), 0, 100),)))
+    take_all_trackers(model)
+    for index in range(2):
+        address = 0x00770600 + 0x80 * index
+        place_in_window(model, placed_request(model, "gpu", False, address, 5))
+        place_in_window(model, placed_request(model, "cpu", True, address, 10 + index), unsettled=0)
+    first = placed_request(model, "cpu", False, 0x00880600, 12)
+    second = placed_request(model, "cpu", False, 0x00880680, 13)
+    model.refill[first.queue] = Refill(first)
+    model.read_data[second.queue] = second
+    served = []
+    choose_checks = model.choose_checks
+
+    def recording_choice(requesting):
+        chosen = choose_checks(requesting)
+        served.extend(asked.request.tag for asked in chosen)
+        return chosen
+
+    model.choose_checks = recording_choice
+    for _ in range(6):
+        model.step()
+    assert served == [12, 10, 13, 11, 10, 11]
 
 
 def test_stall_holds_command():
@@ -193,6 +377,24 @@ def test_random_traffic_to_few_addresses():
         assert all(r.presented is not None for r in model.requests), f"seed {seed}"
 
 
+def test_random_traffic_with_paused_stamps():
+    # A 5-bit stamp counter pauses while a waiting entry is eight stamps old or more, so many
+    # requests share a stamp, and a disabled port keeps its entries in their windows.
+    for seed in range(100):
+        rng = random.Random(seed)
+        first = rng.randrange(100)
+        config = Config(stamp_bits=5, disabled=((rng.randrange(8), first, first + rng.randrange(20, 200)),))
+        model = Model(config, Backend(rng.choice((5, 40, 120)), rng.choice((2, 10)), 2))
+        addresses = (0x00770600, 0x00770640, 0x00509000)
+        stimulus = sorted((rng.randrange(1, 150), rng.randrange(8), rng.random() < 0.3,
+                           rng.random() < 0.5, rng.choice(addresses)) for _ in range(60))
+        for tag, (cycle, port_index, real_time, write, address) in enumerate(stimulus):
+            model.add_request(port_index, real_time, write, address, tag, cycle)
+        model.run(limit=5000)
+        assert not model.errors, f"seed {seed}: {model.errors[0]}"
+        assert all(r.presented is not None for r in model.requests), f"seed {seed}"
+
+
 def test_stamp_order_wraps():
     model = Model(Config(stamp_bits=4))
     older = model.add_request(0, False, False, 0, 1, 0)
@@ -202,6 +404,8 @@ def test_stamp_order_wraps():
     assert not model.stamp_older(younger, older)
     younger.stamp = 14
     assert model.stamp_older(older, younger)
+    assert not model.stamp_older(older, younger, behind=True)
+    assert not model.stamp_older(younger, older)
 
 
 def test_stamp_counter_pauses_for_old_entry():
