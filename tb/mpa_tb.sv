@@ -200,6 +200,14 @@ module mpa_tb;
   int grant_count[PORTS];
   int presented_total[PORTS][2];
 
+  // Stamps
+  // reqs[].stamp is the cycle of the queue write. The block's stamp counter can pause, so reqs[].stamp_from
+  // keeps the earliest write cycle that may carry the same stamp.
+  localparam int STAMP_SLACK = 4;
+  int unstamped[$];
+  int oldest_queued[STAMP_SLACK + 1];
+  int latest_to_addr[QUEUES][logic [25:0]];
+
   // Masters
 
   stimulus_t stim[PORTS][2][$];
@@ -378,7 +386,29 @@ module mpa_tb;
     return busy_floor(cfg_settling ? min2(cfg_pre_busy, cfg_prev_pre_busy) : cfg_pre_busy);
   endfunction
 
+  function automatic bit may_share_stamp(int a, int b);
+    if (reqs[a].stamp <= reqs[b].stamp) return reqs[b].stamp_from <= reqs[a].stamp;
+    return reqs[a].stamp_from <= reqs[b].stamp;
+  endfunction
+
+  // a surely ordered before b
   function automatic bit older(int a, int b);
+    int read;
+    int write;
+
+    // Equal stamps put a read before a write of another queue, unless the read is behind, and then the pair is
+    // free. One pause must cover the write, the read and the request that the read follows. A read written
+    // after the write goes first only if the stamps are surely equal, which the bench cannot know during a
+    // pause, so that pair is left unchecked.
+    if ((reqs[a].port != reqs[b].port || reqs[a].cls != reqs[b].cls) && reqs[a].write != reqs[b].write &&
+        may_share_stamp(a, b)) begin
+      read = reqs[a].write ? b : a;
+      write = reqs[a].write ? a : b;
+      if (reqs[read].stamp <= reqs[write].stamp && reqs[read].behind_stamp < reqs[write].stamp_from)
+        return a == read;
+      return 1'b0;
+    end
+
     if (reqs[a].stamp != reqs[b].stamp) return reqs[a].stamp < reqs[b].stamp;
     if (reqs[a].write != reqs[b].write) return !reqs[a].write;
     return reqs[a].accept < reqs[b].accept;
@@ -409,6 +439,11 @@ module mpa_tb;
   // Model state at start and after resets
 
   localparam int NEVER = 32'h3fff_ffff;
+
+  function automatic void clear_stamp_view();
+    foreach (oldest_queued[i]) oldest_queued[i] = NEVER;
+    for (int q = 0; q < QUEUES; q++) latest_to_addr[q].delete();
+  endfunction
 
   function automatic void clear_bank_view();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -560,6 +595,7 @@ module mpa_tb;
       end
     end
     clear_bank_view();
+    clear_stamp_view();
     backend_clear();
     config_to_reset();
     registers_to_reset();
@@ -623,6 +659,7 @@ module mpa_tb;
       grant_count[p] = 0;
     end
     clear_bank_view();
+    clear_stamp_view();
     backend_clear();
     config_to_reset();
   endfunction
@@ -706,6 +743,8 @@ module mpa_tb;
     reqs[index].col = addr_column(s.addr);
     reqs[index].accept = cycle;
     reqs[index].stamp = cycle + port_period(port);
+    reqs[index].stamp_from = reqs[index].stamp;
+    reqs[index].behind_stamp = -NEVER;
     reqs[index].queue_was_empty = queue_list[q].size() == 0;
     reqs[index].state = ST_ACCEPTED;
     reqs[index].present = -1;
@@ -718,6 +757,7 @@ module mpa_tb;
       fail($sformatf("queue %s %s holds %0d requests, above its 64 entries", port_name(port),
                      s.cls != 0 ? "rt" : "be", queue_list[q].size()));
     if (!s.write) open_reads.push_back(index);
+    unstamped.push_back(index);
     last_accept_index[port] = index;
     // a transfer in reset is taken by no queue, so the master's request is lost
     if (arb_held) begin
@@ -1060,6 +1100,40 @@ module mpa_tb;
     cmd_ready[c] = ready;
   endfunction
 
+  // The counter holds at the last value of a quarter while a head was stamped in the quarter before, so a
+  // pause that covers a write in cycle t1 lasts only while an entry written a quarter or more before t1 is
+  // still queued. The check's timing is not seen at the ports, so any entry not yet granted counts as a head,
+  // and the block may see it leave a few cycles late.
+  function automatic void stamp_writes();
+    int index;
+    int q;
+    int oldest;
+    int from;
+    logic [25:0] key;
+    oldest = NEVER;
+    for (int k = 0; k < QUEUES; k++)
+      if (queue_list[k].size() > 0) oldest = min2(oldest, reqs[queue_list[k][0]].stamp);
+    oldest_queued[cycle % (STAMP_SLACK + 1)] = oldest;
+    foreach (oldest_queued[i]) oldest = min2(oldest, oldest_queued[i]);
+    from = min2(cycle, oldest + STAMP_QUARTER - STAMP_SLACK);
+
+    // requests written in this cycle
+    for (int i = 0; i < unstamped.size();) begin
+      index = unstamped[i];
+      if (reqs[index].stamp > cycle) begin
+        i++;
+        continue;
+      end
+      unstamped.delete(i);
+      q = 2 * reqs[index].port + reqs[index].cls;
+      key = reqs[index].addr[31:6];
+      reqs[index].stamp_from = from;
+      if (!reqs[index].write && latest_to_addr[q].exists(key) && latest_to_addr[q][key] >= from)
+        reqs[index].behind_stamp = latest_to_addr[q][key];
+      if (reqs[index].state != ST_LOST) latest_to_addr[q][key] = reqs[index].stamp;
+    end
+  endfunction
+
   // Per clk_arb edge: transfers at this edge, then the inputs for the coming cycle
 
   function automatic void on_edge();
@@ -1176,6 +1250,8 @@ module mpa_tb;
       backend_drive(c);
       drive_cmd_ready(c);
     end
+
+    stamp_writes();
   endfunction
 
   // Per clk_arb cycle, mid-cycle: everything the block shows in this cycle
@@ -2446,7 +2522,8 @@ module mpa_tb;
                            "tracker_free_beside_full_inflight", "read_waiting_for_tracker_holds_write",
                            "read_waiting_for_tracker_holds_write_disabled", "read_behind_own_write_holds_write",
                            "read_behind_own_write_holds_write_disabled", "write_waiting_for_tracker_after_read_retires",
-                           "write_waiting_for_tracker_after_read_retires_disabled"};
+                           "write_waiting_for_tracker_after_read_retires_disabled", "equal_stamp_read_not_behind",
+                           "equal_stamp_read_behind_in_pause"};
 
   function automatic bit parse_ref(string text, output int port, output int tag);
     int colon;
@@ -2714,6 +2791,13 @@ module mpa_tb;
         fail($sformatf("case %s: %s:%0d presented at %0d, not after the read-done of %s:%0d at %0d", name,
                        port_name(expect_pb[i]), expect_tb[i], reqs[ib].present - base_cycle,
                        port_name(expect_pa[i]), expect_ta[i], reqs[ia].done - base_cycle));
+
+      // A write waits for a read-done of its address only behind a read that is ordered first, so the case
+      // and the bench's order of the pair must agree.
+      if (expect_kind[i] == 1 && !reqs[ia].write && reqs[ib].write && same_addr(reqs[ia].addr, reqs[ib].addr) &&
+          !older(ia, ib))
+        fail($sformatf("case %s: expects %s:%0d after the read-done of %s:%0d, which the order rules do not require",
+                       name, port_name(expect_pb[i]), expect_tb[i], port_name(expect_pa[i]), expect_ta[i]));
     end
     note($sformatf("case %s: %0d requests, %0d expectations, worst latency %0d, %s", name, req_cycle.size(),
                    expect_kind.size(), worst, errors == failures_before ? "pass" : "FAIL"));
