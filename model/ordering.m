@@ -1,125 +1,186 @@
--- Ordering protocol of the check unit: two queues, one address, any grant order
+-- Ordering protocol of the check unit: two queues, two addresses, any grant order
 
--- Left out: cycle timing (the pipeline model has it, with the cycle of a read's hold), stamp wrap,
--- the hash, channels, the bank states and the arbiter's choice (any eligible entry may be granted
--- at any time). Epochs are any coarsening of the stamps: each arrival may start a new one.
+-- Left out: cycle timing (the pipeline model has it, with the cycle in which a held write may
+-- still be granted), stamp wrap, the hash, channels, the bank states, the refill register and the
+-- arbiter's choice (any eligible entry may be granted at any time). A stamp step may come between
+-- any two arrivals, so equal stamps in one queue stand for arrivals while the counter pauses. Two
+-- rechecks in one cycle compare nothing with each other and appear as one after the other.
 const
   NUM_QUEUES: 2;
   NUM_ENTRIES: 4;
+  NUM_ADDRESSES: 2;
   WINDOW_DEPTH: 2;
   NUM_TRACKERS: 2;
   INFLIGHT_ENTRIES: 2;
 
-  -- design choices, each 1 as designed (fault probes set one to 0)
-  READ_HOLD: 1;
-  EQUAL_EPOCH_HELD: 1;
-  OWN_QUEUE_WAIT: 1;
-  FREE_AFTER_CARRIERS: 1;
+  -- fault probes, each 0 as designed
+  -- a read that finds no tracker holds nothing
+  FAULT_HOLD_NOTHING: 0;
+  -- a write that finds no tracker waits at the head of its queue for one
+  FAULT_WRITE_WAITS: 0;
+  -- equal stamps put the read first even when it is behind
+  FAULT_NO_BEHIND: 0;
+  -- a recheck also follows younger reads of its own window
+  FAULT_RECHECK_YOUNGER: 0;
+  -- a recheck that settles a write beats a read's unsettled mark of the same cycle
+  FAULT_SETTLE_WINS: 0;
 
-  -- 0: a tracker is free once no write holds it and no read carries it; 1: as the check unit's
-  -- taken bit, which the first granted write that holds the tracker clears
-  TAKEN_BIT_RELEASE: 0;
+  -- 0: a behind read and a write of its stamp stay in free order once the later of their two
+  -- checks found the read behind; 1: the order is judged afresh at the grant and at the read
+  BEHIND_AT_GRANT: 0;
 
 type
   queue_t: 0..NUM_QUEUES-1;
   entry_t: 0..NUM_ENTRIES-1;
   count_t: 0..NUM_ENTRIES;
+  address_t: 0..NUM_ADDRESSES-1;
   tracker_t: 0..NUM_TRACKERS-1;
+  tracker_or_none_t: 0..NUM_TRACKERS;
+  port_t: 0..1;
 
-  -- where an entry is
-  place_t: enum { Unborn, Sram, Refill, Window, Flight, Gone };
+  -- an entry stays in its queue (SRAM or refill register) until its check
+  place_t: enum { Unborn, Queue, Window, Flight, Gone };
 
-  -- refill register of a queue
-  wait_t: enum { Ready, WaitPop, WaitTracker, WaitGrant };
-
-  -- messages in flight: one channel per entry to and from the back-end, one per refill register
   backend_message_t: enum { NoMessage, Command, ReadDone };
-  wake_message_t: enum { NoWake, WakePop, WakeTracker, WakeGrant };
+
+  -- what one check port does in a cycle, decided from the state before either port acts
+  port_state_t: record
+    entry: count_t;
+    recheck: boolean;
+    needs_tracker: boolean;
+    tracker: tracker_or_none_t;
+    -- a write unsettled by a read on the other port
+    crossed: boolean;
+  end;
 
 var
   born: count_t;
   last_stamp: count_t;
-  last_epoch: count_t;
 
   place: array[entry_t] of place_t;
   owner: array[entry_t] of queue_t;
   write: array[entry_t] of boolean;
+  address: array[entry_t] of address_t;
   stamp: array[entry_t] of count_t;
-  epoch: array[entry_t] of count_t;
+  unsettled: array[entry_t] of boolean;
 
-  -- own-window mask of a window entry, the trackers a read carries and those a write waits on
-  mask: array[entry_t] of array[entry_t] of boolean;
+  -- the trackers a read carries and those a write waits on
   tracker_bit: array[entry_t] of array[tracker_t] of boolean;
   holds: array[entry_t] of array[tracker_t] of boolean;
-  taken: array[tracker_t] of boolean;
-
-  refill_wait: array[queue_t] of wait_t;
-
-  -- who gets a wake message when a refill register pops, a tracker frees or a queue is granted
-  wake_on_pop: array[queue_t] of array[queue_t] of boolean;
-  wake_on_tracker: array[queue_t] of boolean;
-  wake_on_grant: array[queue_t] of boolean;
 
   backend_channel: array[entry_t] of backend_message_t;
-  wake_channel: array[queue_t] of wake_message_t;
 
--- order of the specification, which is arrival order here: equal stamps put a read first
-function older(a: entry_t; b: entry_t): boolean;
+  -- a read and a write of equal stamps that the protocol leaves in free order, and a read whose
+  -- address holds the data of a write that must come after it
+  free_pair: array[entry_t] of array[entry_t] of boolean;
+  stale: array[entry_t] of boolean;
+
+-- an older entry of the read's own queue to its address, not yet granted
+function behind(r: entry_t): boolean;
 begin
-  if stamp[a] != stamp[b] then
-    return stamp[a] < stamp[b];
+  return exists x: entry_t do
+    place[x] = Window & x < r & owner[x] = owner[r] & address[x] = address[r]
   end;
-  if owner[a] = owner[b] then
-    return a < b;
+end;
+
+function same_address(a: entry_t; b: entry_t): boolean;
+begin
+  return a != b & address[a] = address[b];
+end;
+
+-- order key as a check sees it now: read r of one queue before write w of another
+function read_first(r: entry_t; w: entry_t): boolean;
+begin
+  if stamp[r] != stamp[w] then
+    return stamp[r] < stamp[w];
   end;
-  return !write[a] & write[b];
+  return FAULT_NO_BEHIND = 1 | !behind(r);
 end;
 
--- reads that a write checked now must follow, whatever their age
-function counts_read(x: entry_t): boolean;
+-- write w younger than read r by the order key, for the order and data checks
+function must_follow_read(w: entry_t; r: entry_t): boolean;
 begin
-  return (place[x] = Window | place[x] = Flight) & !write[x];
+  if owner[r] = owner[w] then
+    return r < w;
+  end;
+  if stamp[r] != stamp[w] then
+    return stamp[r] < stamp[w];
+  end;
+  if BEHIND_AT_GRANT = 1 then
+    return !behind(r);
+  end;
+  return !free_pair[r][w];
 end;
 
--- writes of other queues' windows that a read checked now holds: its own epoch and later
-function holds_write(e: entry_t; x: entry_t): boolean;
+-- reads a write follows; a recheck looks only at older slots of its own window
+function follows(w: entry_t; r: entry_t; recheck: boolean): boolean;
 begin
-  return READ_HOLD = 1 & place[x] = Window & write[x] & owner[x] != owner[e] &
-         (epoch[x] > epoch[e] | (EQUAL_EPOCH_HELD = 1 & epoch[x] = epoch[e]));
+  if (place[r] != Window & place[r] != Flight) | !same_address(w, r) | write[r] then
+    return false;
+  end;
+  switch place[r]
+  case Flight:
+    return true;
+  case Window:
+    if owner[r] = owner[w] then
+      return !recheck | r < w | FAULT_RECHECK_YOUNGER = 1;
+    end;
+    return read_first(r, w);
+  else
+    return false;
+  end;
 end;
 
-function must_hold(e: entry_t): boolean;
+function must_follow(w: entry_t; recheck: boolean): boolean;
 begin
-  return exists x: entry_t do holds_write(e, x) end;
+  return exists r: entry_t do follows(w, r, recheck) end;
 end;
 
--- an older entry of the read's own queue in its window
-function own_in_window(e: entry_t): boolean;
+-- writes of other queues' windows that a read holds
+function holds_write(r: entry_t; w: entry_t): boolean;
 begin
-  return OWN_QUEUE_WAIT = 1 & exists x: entry_t do place[x] = Window & owner[x] = owner[e] end;
+  if place[w] != Window | !same_address(r, w) | !write[w] | owner[w] = owner[r] then
+    return false;
+  end;
+  if stamp[r] != stamp[w] then
+    return stamp[r] < stamp[w];
+  end;
+  return FAULT_NO_BEHIND = 1 | !behind(r);
+end;
+
+function must_hold(r: entry_t): boolean;
+begin
+  return exists w: entry_t do holds_write(r, w) end;
 end;
 
 function tracker_free(k: tracker_t): boolean;
 begin
-  for x: entry_t do
-    if FREE_AFTER_CARRIERS = 1 & tracker_bit[x][k] then
-      return false;
-    end;
-    if TAKEN_BIT_RELEASE = 0 & holds[x][k] then
-      return false;
-    end;
-  end;
-  return TAKEN_BIT_RELEASE = 0 | !taken[k];
+  return forall x: entry_t do !tracker_bit[x][k] & !holds[x][k] end;
 end;
 
-function any_tracker_free(): boolean;
+function free_count(): 0..NUM_TRACKERS;
+var n: 0..NUM_TRACKERS;
 begin
+  n := 0;
   for k: tracker_t do
     if tracker_free(k) then
-      return true;
+      n := n + 1;
     end;
   end;
-  return false;
+  return n;
+end;
+
+-- lowest or highest free tracker, NUM_TRACKERS when none is free
+function pick_tracker(highest: boolean): tracker_or_none_t;
+var result: tracker_or_none_t;
+begin
+  result := NUM_TRACKERS;
+  for k: tracker_t do
+    if tracker_free(k) & (highest | result = NUM_TRACKERS) then
+      result := k;
+    end;
+  end;
+  return result;
 end;
 
 function window_count(q: queue_t): count_t;
@@ -146,297 +207,320 @@ begin
   return n;
 end;
 
-function refill_entry(q: queue_t): count_t;
+-- oldest queued entry of a queue, NUM_ENTRIES when it is empty
+function head(q: queue_t): count_t;
 begin
   for e: entry_t do
-    if place[e] = Refill & owner[e] = q then
+    if place[e] = Queue & owner[e] = q then
       return e;
     end;
   end;
   return NUM_ENTRIES;
 end;
 
-procedure wake(kind: wake_message_t; q: queue_t);
+function can_check(q: queue_t): boolean;
 begin
-  if wake_channel[q] != NoWake then
-    error "second wake message to one refill register";
-  end;
-  wake_channel[q] := kind;
+  return head(q) != NUM_ENTRIES & window_count(q) < WINDOW_DEPTH;
 end;
 
-procedure tracker_wakes();
+function can_recheck(e: entry_t): boolean;
 begin
-  if any_tracker_free() then
-    for q: queue_t do
-      if wake_on_tracker[q] then
-        wake_on_tracker[q] := false;
-        wake(WakeTracker, q);
-      end;
-    end;
-  end;
+  return place[e] = Window & unsettled[e];
 end;
 
-procedure retire_fields(e: entry_t);
+procedure clear_entry(e: entry_t);
 begin
-  place[e] := Gone;
   undefine owner[e];
   undefine write[e];
+  undefine address[e];
   undefine stamp[e];
-  undefine epoch[e];
-  for x: entry_t do
-    mask[e][x] := false;
-  end;
+  unsettled[e] := false;
+  stale[e] := false;
   for k: tracker_t do
     tracker_bit[e][k] := false;
     holds[e][k] := false;
   end;
-  tracker_wakes();
+  for x: entry_t do
+    free_pair[e][x] := false;
+    free_pair[x][e] := false;
+  end;
 end;
 
--- result of one check port, computed from the state before either port acts
-type
-  outcome_t: enum { Admit, AdmitTracked, BlockPop, BlockTracker, BlockOwn };
-
-function check(e: entry_t): outcome_t;
-var counted: boolean;
+-- port decisions
+function idle_port(): port_state_t;
+var p: port_state_t;
 begin
-  counted := false;
+  p.entry := NUM_ENTRIES;
+  p.recheck := false;
+  p.needs_tracker := false;
+  p.tracker := NUM_TRACKERS;
+  p.crossed := false;
+  return p;
+end;
+
+function decide(e: entry_t; recheck: boolean; other: port_state_t): port_state_t;
+var p: port_state_t;
+begin
+  p := idle_port();
+  p.entry := e;
+  p.recheck := recheck;
   if write[e] then
-    for x: entry_t do
-      if place[x] = Refill & x != e then
-        if !write[x] & older(x, e) then
-          return BlockPop;
-        end;
-      end;
+    p.crossed := !recheck & other.entry != NUM_ENTRIES & !other.recheck;
+    if p.crossed then
+      p.crossed := !write[other.entry] & same_address(e, other.entry) & owner[other.entry] != owner[e];
     end;
-    for x: entry_t do
-      if counts_read(x) then
-        counted := true;
-      end;
-    end;
+    p.needs_tracker := !p.crossed & must_follow(e, recheck);
   else
-    counted := must_hold(e);
-    if counted & own_in_window(e) then
-      return BlockOwn;
-    end;
+    p.needs_tracker := must_hold(e);
   end;
-  if counted then
-    if any_tracker_free() then
-      return AdmitTracked;
-    end;
-    return BlockTracker;
-  end;
-  return Admit;
+  return p;
 end;
 
-procedure apply_check(e: entry_t; outcome: outcome_t);
-var q: queue_t;
-var k: tracker_t;
-var found: boolean;
+-- Ports share out the free trackers, the lowest to the port that has priority. With one free
+-- tracker the other port finds none.
+procedure share_trackers(var first: port_state_t; var second: port_state_t);
 begin
-  q := owner[e];
-  switch outcome
-  case BlockPop:
-    refill_wait[q] := WaitPop;
-    for x: entry_t do
-      if place[x] = Refill & x != e then
-        if !write[x] & older(x, e) then
-          wake_on_pop[owner[x]][q] := true;
-        end;
-      end;
-    end;
-    return;
-  case BlockTracker:
-    refill_wait[q] := WaitTracker;
-    wake_on_tracker[q] := true;
-    return;
-  case BlockOwn:
-    refill_wait[q] := WaitGrant;
-    wake_on_grant[q] := true;
-    return;
-  case AdmitTracked:
-    -- the other port may have taken the last tracker in this cycle
-    found := false;
-    for j: tracker_t do
-      if !found & tracker_free(j) then
-        k := j;
-        found := true;
-      end;
-    end;
-    if !found then
-      refill_wait[q] := WaitTracker;
-      wake_on_tracker[q] := true;
-      return;
-    end;
-    if TAKEN_BIT_RELEASE = 1 then
-      taken[k] := true;
-    end;
-    if write[e] then
-      holds[e][k] := true;
-      for x: entry_t do
-        if counts_read(x) then
-          tracker_bit[x][k] := true;
-        end;
+  if first.needs_tracker then
+    first.tracker := pick_tracker(false);
+  end;
+  if second.needs_tracker then
+    if first.needs_tracker then
+      if free_count() >= 2 then
+        second.tracker := pick_tracker(true);
       end;
     else
-      -- the read carries the tracker, and each write it holds waits on it
-      tracker_bit[e][k] := true;
-      for x: entry_t do
-        if holds_write(e, x) then
-          holds[x][k] := true;
-        end;
-      end;
-    end;
-  else
-  end;
-
-  for x: entry_t do
-    mask[e][x] := place[x] = Window & owner[x] = q;
-  end;
-  place[e] := Window;
-  refill_wait[q] := Ready;
-
-  -- the pop wakes writes that waited for this refill register
-  for waiter: queue_t do
-    if wake_on_pop[q][waiter] then
-      wake_on_pop[q][waiter] := false;
-      wake(WakePop, waiter);
+      second.tracker := pick_tracker(false);
     end;
   end;
 end;
 
-function eligible(e: entry_t): boolean;
+function blocked(p: port_state_t): boolean;
+begin
+  return FAULT_WRITE_WAITS = 1 & p.entry != NUM_ENTRIES & !p.recheck & p.needs_tracker &
+         p.tracker = NUM_TRACKERS;
+end;
+
+-- a read and a write of equal stamps meet at the later of their checks
+procedure note_pair(r: entry_t; w: entry_t);
+begin
+  if owner[r] != owner[w] & same_address(r, w) & stamp[r] = stamp[w] then
+    free_pair[r][w] := behind(r);
+  end;
+end;
+
+-- One cycle of the check ports, each against the state before either acts. A read's unsettled
+-- mark outlasts a recheck that settles the write in the same cycle.
+procedure run_ports(a: port_state_t; b: port_state_t);
+var entering: array[entry_t] of boolean;
+var new_bits: array[entry_t] of array[tracker_t] of boolean;
+var new_holds: array[entry_t] of array[tracker_t] of boolean;
+var marked: array[entry_t] of boolean;
+var settling: array[entry_t] of boolean;
+var p: port_state_t;
+var e: entry_t;
+var k: tracker_t;
 begin
   for x: entry_t do
-    if mask[e][x] & place[x] = Window then
-      return false;
+    entering[x] := false;
+    marked[x] := false;
+    settling[x] := false;
+    for j: tracker_t do
+      new_bits[x][j] := false;
+      new_holds[x][j] := false;
     end;
   end;
-  for k: tracker_t do
-    if holds[e][k] then
-      for x: entry_t do
-        if tracker_bit[x][k] then
-          return false;
+
+  for port: port_t do
+    if port = 0 then
+      p := a;
+    else
+      p := b;
+    end;
+    if p.entry != NUM_ENTRIES & !blocked(p) then
+      e := p.entry;
+      entering[e] := !p.recheck;
+      if write[e] then
+        if p.crossed | (p.needs_tracker & p.tracker = NUM_TRACKERS) then
+          marked[e] := true;
+        else
+          settling[e] := true;
+        end;
+        if p.needs_tracker & p.tracker != NUM_TRACKERS then
+          k := p.tracker;
+          assert tracker_free(k) "tracker taken while in use";
+          new_holds[e][k] := true;
+          for r: entry_t do
+            if follows(e, r, p.recheck) then
+              new_bits[r][k] := true;
+            end;
+          end;
+        end;
+      elsif p.needs_tracker then
+        if p.tracker != NUM_TRACKERS then
+          k := p.tracker;
+          assert tracker_free(k) "tracker taken while in use";
+          new_bits[e][k] := true;
+        end;
+        for w: entry_t do
+          if holds_write(e, w) then
+            if p.tracker != NUM_TRACKERS then
+              new_holds[w][p.tracker] := true;
+            elsif FAULT_HOLD_NOTHING = 0 then
+              marked[w] := true;
+            end;
+          end;
         end;
       end;
     end;
   end;
-  if !write[e] & inflight_count() >= INFLIGHT_ENTRIES then
+
+  -- free pairs, judged before the entries move
+  for x: entry_t do
+    if entering[x] then
+      for y: entry_t do
+        if place[y] = Window | place[y] = Flight | entering[y] then
+          if write[x] & !write[y] then
+            note_pair(y, x);
+          elsif !write[x] & write[y] & place[y] != Flight then
+            note_pair(x, y);
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  for x: entry_t do
+    if entering[x] then
+      place[x] := Window;
+      stale[x] := false;
+    end;
+    for j: tracker_t do
+      tracker_bit[x][j] := tracker_bit[x][j] | new_bits[x][j];
+      holds[x][j] := holds[x][j] | new_holds[x][j];
+    end;
+    if settling[x] & (!marked[x] | FAULT_SETTLE_WINS = 1) then
+      unsettled[x] := false;
+    elsif marked[x] then
+      unsettled[x] := true;
+    end;
+  end;
+end;
+
+-- a write that must follow a read is not eligible while the read carries its tracker
+function eligible(e: entry_t): boolean;
+begin
+  if unsettled[e] then
     return false;
   end;
-  return true;
+  if exists x: entry_t do place[x] = Window & x < e & owner[x] = owner[e] & same_address(x, e) end then
+    return false;
+  end;
+  if write[e] then
+    return forall k: tracker_t do
+      !holds[e][k] | forall x: entry_t do !tracker_bit[x][k] end
+    end;
+  end;
+  return inflight_count() < INFLIGHT_ENTRIES;
 end;
 
 startstate
 begin
   born := 0;
   last_stamp := 0;
-  last_epoch := 0;
   for e: entry_t do
     place[e] := Unborn;
-    undefine owner[e];
-    undefine write[e];
-    undefine stamp[e];
-    undefine epoch[e];
-    for x: entry_t do
-      mask[e][x] := false;
-    end;
-    for k: tracker_t do
-      tracker_bit[e][k] := false;
-      holds[e][k] := false;
-    end;
-  end;
-  for e: entry_t do
     backend_channel[e] := NoMessage;
-  end;
-  for k: tracker_t do
-    taken[k] := false;
-  end;
-  for q: queue_t do
-    wake_channel[q] := NoWake;
-    refill_wait[q] := Ready;
-    wake_on_tracker[q] := false;
-    wake_on_grant[q] := false;
-    for p: queue_t do
-      wake_on_pop[q][p] := false;
-    end;
+    clear_entry(e);
   end;
 end;
 
--- arrivals, in stamp order; equal stamps come from two ports in one cycle, and a new stamp may
--- start a new epoch
-ruleset q: queue_t; is_write: boolean; step: 0..2 do
+-- arrivals in stamp order, with a step of the counter before any arrival but the first
+ruleset q: queue_t; is_write: boolean; a: address_t; step: boolean do
   rule "arrive"
-    born < NUM_ENTRIES & (step = 0 -> born > 0) & (born = 0 -> step = 1)
+    born < NUM_ENTRIES & (born = 0 -> (!step & a = 0 & q = 0))
   ==>
   begin
-    if step != 0 then
+    if step then
       last_stamp := last_stamp + 1;
     end;
-    if step = 2 then
-      last_epoch := last_epoch + 1;
-    end;
-    place[born] := Sram;
+    place[born] := Queue;
     owner[born] := q;
     write[born] := is_write;
+    address[born] := a;
     stamp[born] := last_stamp;
-    epoch[born] := last_epoch;
     born := born + 1;
-  end;
-end;
-
--- the oldest SRAM entry of a queue moves into its empty refill register
-ruleset q: queue_t do
-  rule "refill"
-    refill_entry(q) = NUM_ENTRIES & exists e: entry_t do place[e] = Sram & owner[e] = q end
-  ==>
-  var found: boolean;
-  begin
-    found := false;
-    for e: entry_t do
-      if !found & place[e] = Sram & owner[e] = q then
-        place[e] := Refill;
-        refill_wait[q] := Ready;
-        found := true;
-      end;
-    end;
   end;
 end;
 
 -- one check port in use
 ruleset q: queue_t do
   rule "check"
-    refill_entry(q) != NUM_ENTRIES & refill_wait[q] = Ready & window_count(q) < WINDOW_DEPTH
+    can_check(q)
   ==>
-  var e: entry_t;
+  var p: port_state_t;
   begin
-    e := refill_entry(q);
-    apply_check(e, check(e));
+    p := decide(head(q), false, idle_port());
+    if p.needs_tracker then
+      p.tracker := pick_tracker(false);
+    end;
+    run_ports(p, idle_port());
   end;
 end;
 
--- both check ports in one cycle, each seeing the other's entry
-rule "check both"
-  refill_entry(0) != NUM_ENTRIES & refill_wait[0] = Ready & window_count(0) < WINDOW_DEPTH &
-  refill_entry(1) != NUM_ENTRIES & refill_wait[1] = Ready & window_count(1) < WINDOW_DEPTH
-==>
-var first: entry_t;
-var second: entry_t;
-var first_outcome: outcome_t;
-var second_outcome: outcome_t;
-begin
-  first := refill_entry(0);
-  second := refill_entry(1);
-  first_outcome := check(first);
-  second_outcome := check(second);
+ruleset e: entry_t do
+  rule "recheck"
+    can_recheck(e)
+  ==>
+  var p: port_state_t;
+  begin
+    p := decide(e, true, idle_port());
+    if p.needs_tracker then
+      p.tracker := pick_tracker(false);
+    end;
+    run_ports(p, idle_port());
+  end;
+end;
 
-  -- waits register before the other port pops, so that its pop wakes them
-  if second_outcome = BlockPop | second_outcome = BlockTracker | second_outcome = BlockOwn then
-    apply_check(second, second_outcome);
-    apply_check(first, first_outcome);
-  else
-    apply_check(first, first_outcome);
-    apply_check(second, second_outcome);
+-- both check ports in one cycle, for two queues, each port seeing the other's entry
+ruleset q: queue_t; p: queue_t; first_priority: boolean do
+  rule "check both"
+    q < p & can_check(q) & can_check(p)
+  ==>
+  var a: port_state_t;
+  var b: port_state_t;
+  begin
+    a := idle_port();
+    a.entry := head(q);
+    b := idle_port();
+    b.entry := head(p);
+    a := decide(head(q), false, b);
+    b := decide(head(p), false, a);
+    if first_priority then
+      share_trackers(a, b);
+    else
+      share_trackers(b, a);
+    end;
+    run_ports(a, b);
+  end;
+end;
+
+ruleset q: queue_t; e: entry_t; check_priority: boolean do
+  rule "check and recheck"
+    can_check(q) & can_recheck(e) & owner[e] != q
+  ==>
+  var a: port_state_t;
+  var b: port_state_t;
+  begin
+    a := idle_port();
+    a.entry := head(q);
+    b := decide(e, true, a);
+    a := decide(head(q), false, b);
+    if check_priority then
+      share_trackers(a, b);
+    else
+      share_trackers(b, a);
+    end;
+    run_ports(a, b);
   end;
 end;
 
@@ -447,44 +531,38 @@ ruleset e: entry_t do
   ==>
   begin
     for x: entry_t do
-      if place[x] != Unborn & place[x] != Gone & x != e then
-        assert !(owner[x] = owner[e] & x < e & (place[x] = Sram | place[x] = Refill | place[x] = Window))
-          "same-queue order";
-        assert !(write[e] & !write[x] & older(x, e) & (place[x] = Window | place[x] = Flight))
-          "write granted while an older read is in a window or in flight";
+      if (place[x] = Queue | place[x] = Window) & owner[x] = owner[e] & x < e then
+        assert !same_address(x, e) "same-queue order";
+      end;
+      if (place[x] = Window | place[x] = Flight) & write[e] & !write[x] & same_address(x, e) then
+        assert !must_follow_read(e, x) "write granted while an older read is in a window or in flight";
       end;
     end;
 
-    if wake_on_grant[owner[e]] then
-      wake_on_grant[owner[e]] := false;
-      wake(WakeGrant, owner[e]);
-    end;
     if write[e] then
-      for k: tracker_t do
-        if holds[e][k] then
-          taken[k] := false;
+      -- the address now holds this write's data
+      for x: entry_t do
+        if (place[x] = Window | (place[x] = Flight & backend_channel[x] = Command)) &
+           !write[x] & same_address(x, e) then
+          stale[x] := must_follow_read(e, x);
         end;
       end;
-      retire_fields(e);
+      place[e] := Gone;
+      clear_entry(e);
     else
       place[e] := Flight;
-      for x: entry_t do
-        mask[e][x] := false;
-      end;
-      if backend_channel[e] != NoMessage then
-        error "command to the back-end while one is in flight";
-      end;
       backend_channel[e] := Command;
     end;
   end;
 end;
 
--- message delivery, in any order
+-- the back-end reads the data, then returns the read-done
 ruleset e: entry_t do
-  rule "back-end takes a command"
+  rule "back-end reads"
     backend_channel[e] = Command
   ==>
   begin
+    assert !stale[e] "read returns the data of a write that must come after it";
     backend_channel[e] := ReadDone;
   end;
 
@@ -493,48 +571,21 @@ ruleset e: entry_t do
   ==>
   begin
     backend_channel[e] := NoMessage;
-    if place[e] != Flight then
-      error "read-done for an entry that is not in flight";
-    end;
-    retire_fields(e);
+    place[e] := Gone;
+    clear_entry(e);
   end;
 end;
 
-ruleset q: queue_t do
-  rule "wake"
-    wake_channel[q] != NoWake
-  ==>
-  begin
-    switch wake_channel[q]
-    case WakePop:
-      if refill_wait[q] != WaitPop then
-        error "pop wake at a refill register that does not wait for one";
-      end;
-    case WakeTracker:
-      if refill_wait[q] != WaitTracker then
-        error "tracker wake at a refill register that does not wait for one";
-      end;
-    case WakeGrant:
-      if refill_wait[q] != WaitGrant then
-        error "grant wake at a refill register that does not wait for one";
-      end;
-    end;
-    wake_channel[q] := NoWake;
-    refill_wait[q] := Ready;
-  end;
-end;
-
--- Start over once every request has completed. Every other rule moves an entry on or consumes a
--- wake that such a move sent, so the only cycles in the state graph pass through this rule. A state
--- from which the requests cannot all complete therefore ends in a deadlock, which the verifier
--- reports, and we need no liveness property (it would double the run time).
+-- Start over once every request has completed. Every other rule moves an entry on or settles a
+-- write, and only a check, which moves an entry on, unsettles one. So the only cycles in the
+-- state graph pass through this rule. A state from which the requests cannot all complete therefore ends in a
+-- deadlock, which the verifier reports.
 rule "restart"
   born = NUM_ENTRIES & forall e: entry_t do place[e] = Gone end
 ==>
 begin
   born := 0;
   last_stamp := 0;
-  last_epoch := 0;
   for e: entry_t do
     place[e] := Unborn;
   end;
@@ -546,17 +597,23 @@ invariant "window depth"
 invariant "read ids"
   inflight_count() <= INFLIGHT_ENTRIES;
 
-invariant "one refill register per queue"
-  forall a: entry_t do forall b: entry_t do
-    (a != b & place[a] = Refill & place[b] = Refill) -> owner[a] != owner[b]
-  end end;
+invariant "tracker bits on reads, holds and unsettled marks on writes in windows"
+  forall x: entry_t do
+    (unsettled[x] -> (place[x] = Window & write[x])) &
+    forall k: tracker_t do
+      (tracker_bit[x][k] -> ((place[x] = Window | place[x] = Flight) & !write[x])) &
+      (holds[x][k] -> (place[x] = Window & write[x]))
+    end
+  end;
 
-invariant "tracker bits only on reads that wait to retire"
-  forall x: entry_t do forall k: tracker_t do
-    tracker_bit[x][k] -> ((place[x] = Window | place[x] = Flight) & !write[x])
-  end end;
+invariant "a tracker joins entries of one address"
+  forall k: tracker_t do forall a: entry_t do forall b: entry_t do
+    ((tracker_bit[a][k] | holds[a][k]) & (tracker_bit[b][k] | holds[b][k])) ->
+      (a = b | address[a] = address[b])
+  end end end;
 
-invariant "trackers waited on only by writes in windows"
-  forall x: entry_t do forall k: tracker_t do
-    holds[x][k] -> (place[x] = Window & write[x])
-  end end;
+invariant "a tracker joins one write to reads or one read to writes"
+  forall k: tracker_t do
+    !((exists a: entry_t do exists b: entry_t do a != b & holds[a][k] & holds[b][k] end end) &
+      (exists a: entry_t do exists b: entry_t do a != b & tracker_bit[a][k] & tracker_bit[b][k] end end))
+  end;

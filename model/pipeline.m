@@ -1,218 +1,325 @@
--- Check pipeline, cycle by cycle: three queues to one address on one channel
+-- Check pipeline, cycle by cycle: two queues, two addresses, one channel
 
--- Left out: other addresses and the hash (every entry collides), the bank states, levels and
--- round robin (the arbiter's pick is free), aging, credits, the SRAM read stage and the read-done
--- latency (any read in flight may retire in any cycle). The counter pauses while any entry is a
--- quarter of the stamp range old, and an epoch may end at any step of the counter.
+-- Left out: the hash, the bank states, levels and round robin (the arbiter's pick is free), aging,
+-- credits, the SRAM read stage and the read-done latency (any read in flight may retire in any
+-- cycle). A refill is checked in the first cycle it can be, and later only while the ports serve
+-- other queues. Slots are kept in arrival order, so unsettled slots take turns by age rather than
+-- by slot number. Stamps are kept as ages, and the counter's wrap is not modelled. The counter may
+-- pause in any cycle, as entries outside the model make it pause, and it must pause while any
+-- entry is a quarter of the range old.
+--
+-- The sizes are cut to finish within the time limit. With two queues no queue waits while the
+-- ports serve others, with one tracker no cycle hands out two, and with STAMP_QUARTER at 1 live
+-- stamps take two values. A free tracker that both ports want goes to the port of the
+-- lower-numbered queue. The message model has two trackers and either port first.
 const
-  NUM_QUEUES: 3;
+  NUM_QUEUES: 2;
+  NUM_ADDRESSES: 2;
   WINDOW_DEPTH: 2;
   SRAM_DEPTH: 2;
-  NUM_TRACKERS: 2;
+  NUM_TRACKERS: 1;
   INFLIGHT_ENTRIES: 2;
   NUM_REQUESTS: 4;
-  STAMP_RANGE: 8;
-  STAMP_QUARTER: 2;
+  STAMP_QUARTER: 1;
 
-  -- design choices, each 1 as designed (fault probes set one to 0)
-  READ_HOLD: 1;
-  EQUAL_EPOCH_HELD: 1;
-  OWN_QUEUE_WAIT: 1;
-  FREE_AFTER_CARRIERS: 1;
+  -- fault probes, each 0 as designed
+  -- a read that finds no tracker holds nothing
+  FAULT_HOLD_NOTHING: 0;
+  -- a write that finds no tracker waits in its refill register for one
+  FAULT_WRITE_WAITS: 0;
+  -- equal stamps put the read first even when it is behind
+  FAULT_NO_BEHIND: 0;
+  -- a recheck also follows younger reads of its own window
+  FAULT_RECHECK_YOUNGER: 0;
+  -- a recheck that settles a write beats a read's unsettled mark of the same cycle
+  FAULT_SETTLE_WINS: 0;
 
-  -- 0: a tracker is free once no write holds it and no read carries it; 1: as the check unit's
-  -- taken bit, which the first granted write that holds the tracker clears
-  TAKEN_BIT_RELEASE: 0;
-
-  -- 0: a read granted in the previous cycle has left its window; 1: as the check unit, whose
-  -- compares still see it in its slot, and whose wait set by the check outlasts that grant
-  OWN_SEES_LEAVING_READ: 0;
+  -- 0: a read behind at its check and a write of its stamp are in free order; 1: the order is
+  -- judged afresh at the grant and at the read-done
+  BEHIND_AT_GRANT: 0;
 
 type
   queue_t: 0..NUM_QUEUES-1;
   queue_or_none_t: 0..NUM_QUEUES;
-  slot_t: 0..WINDOW_DEPTH-1;
+  address_t: 0..NUM_ADDRESSES-1;
+  position_t: 0..WINDOW_DEPTH-1;
+  slot_count_t: 0..WINDOW_DEPTH;
   sram_index_t: 0..SRAM_DEPTH-1;
   sram_count_t: 0..SRAM_DEPTH;
   tracker_t: 0..NUM_TRACKERS-1;
+  tracker_or_none_t: 0..NUM_TRACKERS;
   id_t: 0..INFLIGHT_ENTRIES-1;
   id_or_none_t: 0..INFLIGHT_ENTRIES;
   request_count_t: 0..NUM_REQUESTS;
-  batch_t: 0..NUM_REQUESTS-1;
-  stamp_t: 0..STAMP_RANGE-1;
+  port_t: 0..1;
 
-  -- An entry keeps its stamp and epoch as ages, the counter minus the stamp and the epoch count
-  -- minus the entry's epoch, modulo the range. The compares are the same, and the model does not
-  -- carry the counter's absolute value.
+  -- An entry keeps its stamp as an age, the counter minus the stamp. A read in flight keeps
+  -- aging past the quarter, where it stops, older than any stamped entry.
+  age_t: 0..STAMP_QUARTER+1;
+
   entry_t: record
     write: boolean;
-    age: stamp_t;
-    epoch_age: stamp_t;
-    -- arrival cycle among this round's arrivals, for the order checks only
-    batch: batch_t;
+    address: address_t;
+    age: age_t;
   end;
 
-  -- WaitGranted: the queue was granted, and the check port is chosen in the next cycle
-  wait_t: enum { Ready, WaitPop, WaitTracker, WaitGrant, WaitGranted };
-
-  refill_t: record
-    valid: boolean;
+  -- A window keeps its slots in arrival order, oldest first. A slot is fresh in the cycle after
+  -- its check. A read carries tracker bits, and a write waits on the trackers in its holds.
+  slot_t: record
     entry: entry_t;
-    wait: wait_t;
-    pop_mask: array[queue_t] of boolean;
-  end;
-
-  -- A read carries tracker bits, and a write waits on the trackers in its holds. A slot is fresh
-  -- in the cycle after its check.
-  window_slot_t: record
-    valid: boolean;
-    granted: boolean;
     fresh: boolean;
-    entry: entry_t;
-    mask: array[slot_t] of boolean;
+    unsettled: boolean;
     holds: array[tracker_t] of boolean;
     bits: array[tracker_t] of boolean;
+    -- order bookkeeping of a read
+    behind_at_check: boolean;
+    stale: boolean;
+  end;
+
+  -- Refill and recheck alternate when both want a port, and unsettled slots take turns.
+  window_t: record
+    count: slot_count_t;
+    slots: array[position_t] of slot_t;
+    recheck_first: boolean;
+    rotation: position_t;
   end;
 
   candidate_t: record
     valid: boolean;
-    slot: slot_t;
-  end;
-
-  grant_t: record
-    valid: boolean;
-    queue: queue_t;
-    slot: slot_t;
-    write: boolean;
+    position: position_t;
   end;
 
   inflight_t: record
     valid: boolean;
-    bits: array[tracker_t] of boolean;
+    queue: queue_t;
     entry: entry_t;
+    bits: array[tracker_t] of boolean;
+    behind_at_check: boolean;
+    stale: boolean;
   end;
 
-  outcome_t: enum { NotChecked, Admit, AdmitTracked, BlockPop, BlockTracker, BlockOwn };
+  -- what a check port does in a cycle, decided from the state at the start of the cycle
+  port_state_t: record
+    valid: boolean;
+    queue: queue_t;
+    recheck: boolean;
+    position: position_t;
+    needs_tracker: boolean;
+    tracker: tracker_or_none_t;
+    crossed: boolean;
+  end;
 
 var
   arrivals: request_count_t;
-  batch: request_count_t;
 
   -- requests accepted at the ports, written into the SRAM at the end of this cycle
   ingress: array[queue_t] of boolean;
-  ingress_write: array[queue_t] of boolean;
+  ingress_entry: array[queue_t] of entry_t;
 
   sram: array[queue_t] of array[sram_index_t] of entry_t;
   sram_count: array[queue_t] of sram_count_t;
-  refill: array[queue_t] of refill_t;
-  window: array[queue_t] of array[slot_t] of window_slot_t;
+  refill_valid: array[queue_t] of boolean;
+  refill: array[queue_t] of entry_t;
+  window: array[queue_t] of window_t;
   candidate: array[queue_t] of candidate_t;
-  grant: grant_t;
   inflight: array[id_t] of inflight_t;
-  taken_bit: array[tracker_t] of boolean;
 
--- stamps compare modulo their range
-function stamp_older(a: entry_t; b: entry_t): boolean;
-var difference: 0..STAMP_RANGE-1;
+-- window views
+function slot_valid(q: queue_t; i: position_t): boolean;
 begin
-  if a.age = b.age then
-    return !a.write & b.write;
-  end;
-  difference := (a.age + STAMP_RANGE - b.age) % STAMP_RANGE;
-  return difference < STAMP_RANGE / 2;
+  return i < window[q].count;
 end;
 
--- writes in other queues' windows that a read checked now holds: its own epoch and later
-function holds_write(read: entry_t; slot: window_slot_t): boolean;
-var difference: 0..STAMP_RANGE-1;
+function slot_entry(q: queue_t; i: position_t): entry_t;
 begin
-  if READ_HOLD = 0 | !slot.valid | slot.granted | !slot.entry.write then
-    return false;
-  end;
-  difference := (read.epoch_age + STAMP_RANGE - slot.entry.epoch_age) % STAMP_RANGE;
-  return difference < STAMP_RANGE / 2 & (EQUAL_EPOCH_HELD = 1 | difference != 0);
+  return window[q].slots[i].entry;
 end;
 
--- an older entry of the read's own queue in its window
-function own_in_window(q: queue_t): boolean;
+-- an older entry of the queue's window to the address, at position i or at its end
+function behind_at(q: queue_t; i: slot_count_t; a: address_t): boolean;
 begin
-  if OWN_QUEUE_WAIT = 0 then
+  for j: position_t do
+    if j < i & slot_valid(q, j) then
+      if window[q].slots[j].entry.address = a then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- order key as a check sees it: read r, behind or not, before write w of another queue
+function read_first(r: entry_t; r_behind: boolean; w: entry_t): boolean;
+begin
+  if r.age != w.age then
+    return r.age > w.age;
+  end;
+  return FAULT_NO_BEHIND = 1 | !r_behind;
+end;
+
+-- Order kept between write w of queue wq and read r of queue rq, for the order and data checks.
+-- Within one queue only a read in flight can be older than a write in the window.
+function must_follow_read(wq: queue_t; w: entry_t; rq: queue_t; r: entry_t;
+                          behind_at_check: boolean; behind_now: boolean; in_flight: boolean): boolean;
+begin
+  if wq = rq then
+    return in_flight;
+  end;
+  if r.age != w.age then
+    return r.age > w.age;
+  end;
+  if BEHIND_AT_GRANT = 1 then
+    return !behind_now;
+  end;
+  return !behind_at_check;
+end;
+
+-- reads that a write of queue q at position limit (WINDOW_DEPTH for a refill) follows
+function follows_slot(q: queue_t; w: entry_t; limit: slot_count_t; p: queue_t; i: position_t): boolean;
+var r: entry_t;
+begin
+  if !slot_valid(p, i) then
     return false;
   end;
-  for s: slot_t do
-    if window[q][s].valid & (!window[q][s].granted | (OWN_SEES_LEAVING_READ = 1 & !window[q][s].entry.write)) then
+  r := slot_entry(p, i);
+  if r.write | r.address != w.address then
+    return false;
+  end;
+  if p = q then
+    return i < limit | FAULT_RECHECK_YOUNGER = 1;
+  end;
+  return read_first(r, behind_at(p, i, r.address), w);
+end;
+
+function follows_inflight(w: entry_t; id: id_t): boolean;
+begin
+  return inflight[id].valid & inflight[id].entry.address = w.address;
+end;
+
+function must_follow(q: queue_t; w: entry_t; limit: slot_count_t): boolean;
+begin
+  for p: queue_t do
+    for i: position_t do
+      if follows_slot(q, w, limit, p, i) then
+        return true;
+      end;
+    end;
+  end;
+  for id: id_t do
+    if follows_inflight(w, id) then
       return true;
     end;
   end;
   return false;
 end;
 
--- the true order, from arrival cycles
-function arrived_before(a: entry_t; b: entry_t): boolean;
+-- writes of other queues' windows that a read of queue q holds
+function holds_slot(q: queue_t; r: entry_t; p: queue_t; i: position_t): boolean;
+var w: entry_t;
 begin
-  return a.batch < b.batch | (a.batch = b.batch & !a.write & b.write);
+  if p = q | !slot_valid(p, i) then
+    return false;
+  end;
+  w := slot_entry(p, i);
+  if !w.write | w.address != r.address then
+    return false;
+  end;
+  if r.age != w.age then
+    return r.age > w.age;
+  end;
+  return FAULT_NO_BEHIND = 1 | !behind_at(q, WINDOW_DEPTH, r.address);
 end;
 
-function inflight_count(retiring: id_or_none_t): 0..INFLIGHT_ENTRIES;
+function must_hold(q: queue_t; r: entry_t): boolean;
+begin
+  for p: queue_t do
+    for i: position_t do
+      if holds_slot(q, r, p, i) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- A tracker is busy while a write holds it or a read in a window or in flight carries it.
+function tracker_busy(k: tracker_t): boolean;
+begin
+  for q: queue_t do
+    for i: position_t do
+      if slot_valid(q, i) then
+        if window[q].slots[i].bits[k] | window[q].slots[i].holds[k] then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  for id: id_t do
+    if inflight[id].valid & inflight[id].bits[k] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function inflight_count(): 0..INFLIGHT_ENTRIES;
 var n: 0..INFLIGHT_ENTRIES;
 begin
   n := 0;
-  for i: id_t do
-    if inflight[i].valid & i != retiring then
+  for id: id_t do
+    if inflight[id].valid then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-function free_slot(q: queue_t): boolean;
+function has_unsettled(q: queue_t): boolean;
 begin
-  for s: slot_t do
-    if !window[q][s].valid then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
--- A tracker is busy while a write in a window holds it or a read in a window or in flight
--- carries it.
-function tracker_busy(k: tracker_t): boolean;
-begin
-  if TAKEN_BIT_RELEASE = 1 & taken_bit[k] then
-    return true;
-  end;
-  for q: queue_t do
-    for s: slot_t do
-      if window[q][s].valid & !window[q][s].granted then
-        if (FREE_AFTER_CARRIERS = 1 & window[q][s].bits[k]) | (TAKEN_BIT_RELEASE = 0 & window[q][s].holds[k]) then
-          return true;
-        end;
+  for i: position_t do
+    if slot_valid(q, i) then
+      if window[q].slots[i].unsettled then
+        return true;
       end;
     end;
   end;
-  for i: id_t do
-    if FREE_AFTER_CARRIERS = 1 & inflight[i].valid & inflight[i].bits[k] then
-      return true;
-    end;
-  end;
   return false;
 end;
 
-function tracker_free(): boolean;
+function unsettled_count(q: queue_t): slot_count_t;
+var n: slot_count_t;
 begin
-  for k: tracker_t do
-    if !tracker_busy(k) then
-      return true;
+  n := 0;
+  for i: position_t do
+    if slot_valid(q, i) then
+      if window[q].slots[i].unsettled then
+        n := n + 1;
+      end;
     end;
   end;
-  return false;
+  return n;
 end;
 
-function wants_check(q: queue_t): boolean;
+function any_tracker_free(): boolean;
 begin
-  return refill[q].valid & free_slot(q) &
-         (refill[q].wait = Ready | (refill[q].wait = WaitTracker & tracker_free()));
+  return exists k: tracker_t do !tracker_busy(k) end;
+end;
+
+-- With the write-wait fault a write that must follow reads asks for a port only with a tracker free.
+function wants_refill_check(q: queue_t): boolean;
+begin
+  if !refill_valid[q] | window[q].count >= WINDOW_DEPTH then
+    return false;
+  end;
+  if FAULT_WRITE_WAITS = 1 & refill[q].write then
+    return any_tracker_free() | !must_follow(q, refill[q], WINDOW_DEPTH);
+  end;
+  return true;
+end;
+
+function wants_port(q: queue_t): boolean;
+begin
+  return wants_refill_check(q) | has_unsettled(q);
 end;
 
 function requesting_count(): 0..NUM_QUEUES;
@@ -220,115 +327,145 @@ var n: 0..NUM_QUEUES;
 begin
   n := 0;
   for q: queue_t do
-    if wants_check(q) then
+    if wants_port(q) then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
--- the check port outcome for queue q, against the state of this cycle
-function check(q: queue_t; retiring: id_or_none_t): outcome_t;
-var e: entry_t;
-var counted: boolean;
+-- the unsettled slot whose turn it is
+function recheck_position(q: queue_t): position_t;
+var i: position_t;
 begin
-  e := refill[q].entry;
-  if e.write then
-    for p: queue_t do
-      if p != q & refill[p].valid then
-        if !refill[p].entry.write & stamp_older(refill[p].entry, e) then
-          return BlockPop;
-        end;
+  i := window[q].rotation;
+  for step: position_t do
+    if slot_valid(q, i) then
+      if window[q].slots[i].unsettled then
+        return i;
       end;
     end;
-    counted := false;
-    for p: queue_t do
-      for s: slot_t do
-        if window[p][s].valid & !window[p][s].granted & !window[p][s].entry.write then
-          counted := true;
-        end;
-      end;
-    end;
-    for i: id_t do
-      if inflight[i].valid & i != retiring then
-        counted := true;
-      end;
-    end;
-  else
-    counted := false;
-    for p: queue_t do
-      for s: slot_t do
-        if p != q & holds_write(e, window[p][s]) then
-          counted := true;
-        end;
-      end;
-    end;
-    if counted & own_in_window(q) then
-      return BlockOwn;
-    end;
+    i := (i + 1) % WINDOW_DEPTH;
   end;
-  if !counted then
-    return Admit;
-  end;
-  if tracker_free() then
-    return AdmitTracked;
-  end;
-  return BlockTracker;
+  error "no unsettled slot";
 end;
 
--- the oldest slot of a window, when nothing holds it back
-function best_slot(q: queue_t; retiring: id_or_none_t): candidate_t;
+-- the oldest slot that nothing holds back
+function best_slot(q: queue_t; granted: position_t; granting: boolean): candidate_t;
 var result: candidate_t;
 var blocked: boolean;
+var s: slot_t;
 begin
   result.valid := false;
-  undefine result.slot;
-  for s: slot_t do
-    if window[q][s].valid & !window[q][s].granted then
-      blocked := false;
-      for j: slot_t do
-        if window[q][s].mask[j] then
-          blocked := true;
-        end;
-      end;
+  undefine result.position;
+  for i: position_t do
+    if slot_valid(q, i) & !result.valid & !(granting & i = granted) then
+      s := window[q].slots[i];
+      blocked := s.unsettled | behind_at(q, i, s.entry.address);
       for k: tracker_t do
-        if window[q][s].holds[k] then
+        if s.holds[k] then
           for p: queue_t do
-            for r: slot_t do
-              if window[p][r].valid & !window[p][r].granted & window[p][r].bits[k] then
+            for j: position_t do
+              if slot_valid(p, j) & window[p].slots[j].bits[k] then
                 blocked := true;
               end;
             end;
           end;
-          for i: id_t do
-            if inflight[i].valid & i != retiring & inflight[i].bits[k] then
+          for id: id_t do
+            if inflight[id].valid & inflight[id].bits[k] then
               blocked := true;
             end;
           end;
         end;
       end;
-      if !window[q][s].entry.write & inflight_count(retiring) >= INFLIGHT_ENTRIES then
-        blocked := true;
-      end;
       if !blocked then
         result.valid := true;
-        result.slot := s;
+        result.position := i;
       end;
     end;
   end;
   return result;
 end;
 
--- The counter stops while any entry is a quarter of the range old.
-function stamp_paused(): boolean;
+-- tracker bookkeeping
+function tracker_seen(k: tracker_t; a: address_t): boolean;
 begin
   for q: queue_t do
-    if refill[q].valid & refill[q].entry.age >= STAMP_QUARTER then
-      return true;
+    for i: position_t do
+      if slot_valid(q, i) then
+        if (window[q].slots[i].bits[k] | window[q].slots[i].holds[k]) & window[q].slots[i].entry.address = a then
+          return true;
+        end;
+      end;
     end;
-    for s: slot_t do
-      if window[q][s].valid & window[q][s].entry.age >= STAMP_QUARTER then
+  end;
+  for id: id_t do
+    if inflight[id].valid then
+      if inflight[id].bits[k] & inflight[id].entry.address = a then
         return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function holders(k: tracker_t): 0..NUM_QUEUES*WINDOW_DEPTH;
+var n: 0..NUM_QUEUES*WINDOW_DEPTH;
+begin
+  n := 0;
+  for q: queue_t do
+    for i: position_t do
+      if slot_valid(q, i) then
+        if window[q].slots[i].holds[k] then
+          n := n + 1;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function carriers(k: tracker_t): 0..NUM_QUEUES*WINDOW_DEPTH+INFLIGHT_ENTRIES;
+var n: 0..NUM_QUEUES*WINDOW_DEPTH+INFLIGHT_ENTRIES;
+begin
+  n := 0;
+  for q: queue_t do
+    for i: position_t do
+      if slot_valid(q, i) then
+        if window[q].slots[i].bits[k] then
+          n := n + 1;
+        end;
+      end;
+    end;
+  end;
+  for id: id_t do
+    if inflight[id].valid & inflight[id].bits[k] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function stamp_must_pause(): boolean;
+begin
+  for q: queue_t do
+    for i: sram_index_t do
+      if i < sram_count[q] then
+        if sram[q][i].age >= STAMP_QUARTER then
+          return true;
+        end;
+      end;
+    end;
+    if refill_valid[q] then
+      if refill[q].age >= STAMP_QUARTER then
+        return true;
+      end;
+    end;
+    for i: position_t do
+      if slot_valid(q, i) then
+        if window[q].slots[i].entry.age >= STAMP_QUARTER then
+          return true;
+        end;
       end;
     end;
   end;
@@ -338,84 +475,107 @@ end;
 function drained(): boolean;
 begin
   for q: queue_t do
-    if ingress[q] | sram_count[q] != 0 | refill[q].valid then
-      return false;
-    end;
-    for s: slot_t do
-      if window[q][s].valid then
-        return false;
-      end;
-    end;
-  end;
-  for i: id_t do
-    if inflight[i].valid then
+    if ingress[q] | sram_count[q] != 0 | refill_valid[q] | window[q].count != 0 then
       return false;
     end;
   end;
-  return !grant.valid;
+  return inflight_count() = 0;
 end;
 
-procedure clear_refill(q: queue_t);
+procedure clear_slot(var s: slot_t);
 begin
-  refill[q].valid := false;
-  undefine refill[q].entry;
-  refill[q].wait := Ready;
-  for p: queue_t do
-    refill[q].pop_mask[p] := false;
-  end;
-end;
-
-procedure clear_slot(q: queue_t; s: slot_t);
-begin
-  window[q][s].valid := false;
-  window[q][s].granted := false;
-  window[q][s].fresh := false;
-  undefine window[q][s].entry;
-  for j: slot_t do
-    window[q][s].mask[j] := false;
-  end;
+  undefine s.entry;
+  s.fresh := false;
+  s.unsettled := false;
+  s.behind_at_check := false;
+  s.stale := false;
   for k: tracker_t do
-    window[q][s].holds[k] := false;
-    window[q][s].bits[k] := false;
+    s.holds[k] := false;
+    s.bits[k] := false;
   end;
 end;
 
-procedure clear_inflight(i: id_t);
+procedure clear_inflight(id: id_t);
 begin
-  inflight[i].valid := false;
-  undefine inflight[i].entry;
+  inflight[id].valid := false;
+  undefine inflight[id].queue;
+  undefine inflight[id].entry;
+  inflight[id].behind_at_check := false;
+  inflight[id].stale := false;
   for k: tracker_t do
-    inflight[i].bits[k] := false;
+    inflight[id].bits[k] := false;
   end;
 end;
 
--- ordering rules, asserted when the arbiter grants slot s of queue q
-procedure check_order(q: queue_t; s: slot_t; retiring: id_or_none_t);
+-- the slot at position i leaves its window, and the younger ones move up
+procedure remove_slot(q: queue_t; i: position_t);
+begin
+  for j: position_t do
+    if j >= i & j + 1 < window[q].count then
+      window[q].slots[j] := window[q].slots[j + 1];
+    end;
+  end;
+  window[q].count := window[q].count - 1;
+  clear_slot(window[q].slots[window[q].count]);
+end;
+
+procedure age_entry(var e: entry_t);
+begin
+  if e.age <= STAMP_QUARTER then
+    e.age := e.age + 1;
+  end;
+end;
+
+-- ordering rules, asserted when the arbiter grants position i of queue q
+procedure check_order(q: queue_t; i: position_t);
 var e: entry_t;
+var r: entry_t;
 begin
-  e := window[q][s].entry;
-  for j: slot_t do
-    if j != s & window[q][j].valid & !window[q][j].granted then
-      assert !arrived_before(window[q][j].entry, e) "same-queue order";
-    end;
-  end;
-  if refill[q].valid then
-    assert !arrived_before(refill[q].entry, e) "same-queue order";
-  end;
-  -- A read in the cycle after its check may still be passed.
+  e := slot_entry(q, i);
+  assert !behind_at(q, i, e.address) "same-queue order";
   if e.write then
     for p: queue_t do
-      for r: slot_t do
-        if window[p][r].valid & !window[p][r].granted & !window[p][r].fresh & !window[p][r].entry.write then
-          assert !arrived_before(window[p][r].entry, e)
-            "write granted while an older read is in a window";
+      for j: position_t do
+        if p != q & slot_valid(p, j) then
+          r := slot_entry(p, j);
+          if !r.write & r.address = e.address & !window[p].slots[j].fresh then
+            assert !must_follow_read(q, e, p, r, window[p].slots[j].behind_at_check, behind_at(p, j, r.address), false)
+              "write granted while an older read is in a window";
+          end;
         end;
       end;
     end;
-    for i: id_t do
-      if inflight[i].valid & i != retiring then
-        assert !arrived_before(inflight[i].entry, e)
-          "write granted while an older read is in flight";
+    for id: id_t do
+      if inflight[id].valid then
+        if inflight[id].entry.address = e.address then
+          assert !must_follow_read(q, e, inflight[id].queue, inflight[id].entry, inflight[id].behind_at_check, false, true)
+            "write granted while an older read is in flight";
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- the address now holds the data of a write of queue q; a read whose check came in this cycle
+-- may see it
+procedure note_write_data(q: queue_t; w: entry_t);
+var r: entry_t;
+begin
+  for p: queue_t do
+    for j: position_t do
+      if slot_valid(p, j) then
+        r := slot_entry(p, j);
+        if !r.write & r.address = w.address then
+          window[p].slots[j].stale := !window[p].slots[j].fresh &
+            must_follow_read(q, w, p, r, window[p].slots[j].behind_at_check, behind_at(p, j, r.address), false);
+        end;
+      end;
+    end;
+  end;
+  for id: id_t do
+    if inflight[id].valid then
+      if inflight[id].entry.address = w.address then
+        inflight[id].stale := must_follow_read(q, w, inflight[id].queue, inflight[id].entry, inflight[id].behind_at_check, false, true);
       end;
     end;
   end;
@@ -424,379 +584,392 @@ end;
 startstate
 begin
   arrivals := 0;
-  batch := 0;
   for q: queue_t do
     ingress[q] := false;
-    undefine ingress_write[q];
+    undefine ingress_entry[q];
     for i: sram_index_t do
       undefine sram[q][i];
     end;
     sram_count[q] := 0;
-    clear_refill(q);
-    for s: slot_t do
-      clear_slot(q, s);
+    refill_valid[q] := false;
+    undefine refill[q];
+    window[q].count := 0;
+    for i: position_t do
+      clear_slot(window[q].slots[i]);
     end;
+    window[q].recheck_first := false;
+    window[q].rotation := 0;
     candidate[q].valid := false;
-    undefine candidate[q].slot;
+    undefine candidate[q].position;
   end;
-  grant.valid := false;
-  undefine grant.queue;
-  undefine grant.slot;
-  undefine grant.write;
-  for i: id_t do
-    clear_inflight(i);
-  end;
-  for k: tracker_t do
-    taken_bit[k] := false;
+  for id: id_t do
+    clear_inflight(id);
   end;
 end;
 
--- requests of one cycle, from any ports, before the cycle's edge
-ruleset q: queue_t; is_write: boolean do
+-- requests of one cycle, from any ports, before the cycle's edge; the first of a round goes to
+-- address 0
+ruleset q: queue_t; is_write: boolean; a: address_t do
   rule "accept"
-    !ingress[q] & arrivals < NUM_REQUESTS & sram_count[q] < SRAM_DEPTH
+    !ingress[q] & arrivals < NUM_REQUESTS & sram_count[q] < SRAM_DEPTH & (arrivals = 0 -> a = 0)
   ==>
   begin
     ingress[q] := true;
-    ingress_write[q] := is_write;
+    ingress_entry[q].write := is_write;
+    ingress_entry[q].address := a;
+    ingress_entry[q].age := 0;
     arrivals := arrivals + 1;
   end;
 end;
 
 -- One clk_arb cycle. The choices are the inputs: the arbiter's pick (the bank states and the round
--- robin are left free), one read-done, which refill loses a check port when three ask, and whether
--- a step of the counter ends an epoch.
-ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t; new_epoch: boolean do
+-- robin are left free), one read-done, which queue loses a check port when three ask, and whether
+-- the stamp counter steps.
+ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t; step: boolean do
   rule "cycle"
-    -- a read-done only for a read in flight
     (retiring = INFLIGHT_ENTRIES | inflight[retiring].valid) &
-    -- the arbiter picks an unmasked candidate, a read only with a free read id
     (pick = NUM_QUEUES |
-     (candidate[pick].valid & !(grant.valid & grant.queue = pick) &
-      (window[pick][candidate[pick].slot].entry.write | inflight_count(retiring) < INFLIGHT_ENTRIES))) &
-    -- a refill loses a check port only when three ask
-    (skipped = NUM_QUEUES ? requesting_count() <= 2 : (requesting_count() = 3 & wants_check(skipped))) &
-    -- an epoch ends only on a step of the counter
-    (new_epoch -> !stamp_paused())
+     (candidate[pick].valid &
+      (window[pick].slots[candidate[pick].position].entry.write | inflight_count() < INFLIGHT_ENTRIES))) &
+    (skipped = NUM_QUEUES ? requesting_count() <= 2 : (requesting_count() = 3 & wants_port(skipped))) &
+    (step -> !stamp_must_pause())
   ==>
-  var outcome: array[queue_t] of outcome_t;
-  var next_candidate: array[queue_t] of candidate_t;
-  var popped: array[queue_t] of boolean;
-  var new_bits: array[queue_t] of array[slot_t] of array[tracker_t] of boolean;
-  var new_holds: array[queue_t] of array[slot_t] of array[tracker_t] of boolean;
-  var taken_now: array[tracker_t] of boolean;
-  var new_inflight_bits: array[id_t] of array[tracker_t] of boolean;
-  var any_arrival: boolean;
-  var taken: boolean;
-  var k: tracker_t;
-  var assigned: array[queue_t] of tracker_t;
-  var free: slot_t;
+  var ports: array[port_t] of port_state_t;
+  var used: port_t;
+  var taken: array[tracker_t] of boolean;
   var found: boolean;
-  var paused: boolean;
-  var old_grant: grant_t;
+  var port: port_state_t;
   var e: entry_t;
+  var limit: slot_count_t;
+  var next_candidate: array[queue_t] of candidate_t;
+  var new_bits: array[queue_t] of array[position_t] of array[tracker_t] of boolean;
+  var new_holds: array[queue_t] of array[position_t] of array[tracker_t] of boolean;
+  var new_inflight_bits: array[id_t] of array[tracker_t] of boolean;
+  var marked: array[queue_t] of array[position_t] of boolean;
+  var settling: array[queue_t] of array[position_t] of boolean;
+  var entering: array[queue_t] of boolean;
+  var entering_unsettled: array[queue_t] of boolean;
+  var entering_tracker: array[queue_t] of tracker_or_none_t;
+  var entering_behind: array[queue_t] of boolean;
+  var both_wanted: array[queue_t] of boolean;
+  var granted: position_t;
+  var s: slot_t;
+  var queue: queue_t;
+  var tracker: tracker_t;
   begin
-    any_arrival := false;
-    for q: queue_t do
-      undefine assigned[q];
+    -- A queue takes one port, for its refill or a recheck by turns. Port 0 goes to the
+    -- lower-numbered queue.
+    used := 0;
+    for p: port_t do
+      ports[p].valid := false;
+      undefine ports[p].queue;
+      ports[p].recheck := false;
+      undefine ports[p].position;
+      ports[p].needs_tracker := false;
+      ports[p].tracker := NUM_TRACKERS;
+      ports[p].crossed := false;
     end;
-
-    paused := stamp_paused();
-
-    -- check ports, all against the state of this cycle
     for q: queue_t do
-      if wants_check(q) & q != skipped then
-        outcome[q] := check(q, retiring);
-      else
-        outcome[q] := NotChecked;
-      end;
-      popped[q] := false;
-      for s: slot_t do
-        for j: tracker_t do
-          new_bits[q][s][j] := false;
-          new_holds[q][s][j] := false;
+      both_wanted[q] := wants_refill_check(q) & has_unsettled(q);
+      if wants_port(q) & q != skipped then
+        ports[used].valid := true;
+        ports[used].queue := q;
+        ports[used].recheck := !wants_refill_check(q) | (both_wanted[q] & window[q].recheck_first);
+        if ports[used].recheck then
+          ports[used].position := recheck_position(q);
+        end;
+        if used = 0 then
+          used := 1;
         end;
       end;
     end;
-    for j: tracker_t do
-      taken_now[j] := false;
-    end;
-    for i: id_t do
-      for j: tracker_t do
-        new_inflight_bits[i][j] := false;
+
+    -- compares, all against the state at the start of the cycle
+    for p: port_t do
+      if ports[p].valid then
+        queue := ports[p].queue;
+        if ports[p].recheck then
+          e := slot_entry(queue, ports[p].position);
+          ports[p].needs_tracker := must_follow(queue, e, ports[p].position);
+        else
+          e := refill[queue];
+          if e.write then
+            for o: port_t do
+              if o != p & ports[o].valid & !ports[o].recheck then
+                if !refill[ports[o].queue].write & refill[ports[o].queue].address = e.address then
+                  ports[p].crossed := true;
+                end;
+              end;
+            end;
+            ports[p].needs_tracker := !ports[p].crossed & must_follow(queue, e, WINDOW_DEPTH);
+          else
+            ports[p].needs_tracker := must_hold(queue, e);
+          end;
+        end;
       end;
     end;
 
-    -- trackers go to the checked entries in port order
-    for q: queue_t do
-      if outcome[q] = AdmitTracked then
+    -- port 0 takes the lowest free tracker and port 1 the highest
+    for k: tracker_t do
+      taken[k] := false;
+    end;
+    for p: port_t do
+      if ports[p].needs_tracker then
         found := false;
         for j: tracker_t do
-          if !found & !tracker_busy(j) & !taken_now[j] then
-            k := j;
+          tracker := (p = 0) ? j : NUM_TRACKERS - 1 - j;
+          if !found & !tracker_busy(tracker) & !taken[tracker] then
+            ports[p].tracker := tracker;
+            taken[tracker] := true;
             found := true;
           end;
         end;
-        if found then
-          taken_now[k] := true;
-          assigned[q] := k;
-          e := refill[q].entry;
-          if e.write then
-            for p: queue_t do
-              for s: slot_t do
-                if window[p][s].valid & !window[p][s].granted & !window[p][s].entry.write then
-                  new_bits[p][s][k] := true;
+      end;
+    end;
+
+    -- marks of this cycle's checks, in the slots and in-flight reads from the next cycle
+    for q: queue_t do
+      entering[q] := false;
+      entering_unsettled[q] := false;
+      entering_tracker[q] := NUM_TRACKERS;
+      entering_behind[q] := false;
+      for i: position_t do
+        marked[q][i] := false;
+        settling[q][i] := false;
+        for k: tracker_t do
+          new_bits[q][i][k] := false;
+          new_holds[q][i][k] := false;
+        end;
+      end;
+    end;
+    for id: id_t do
+      for k: tracker_t do
+        new_inflight_bits[id][k] := false;
+      end;
+    end;
+
+    for p: port_t do
+      port := ports[p];
+      if port.valid then
+        queue := port.queue;
+        if port.recheck then
+          e := slot_entry(queue, port.position);
+          limit := port.position;
+        else
+          e := refill[queue];
+          limit := WINDOW_DEPTH;
+        end;
+        if e.write then
+          if port.needs_tracker & port.tracker != NUM_TRACKERS then
+            tracker := port.tracker;
+            for r: queue_t do
+              for i: position_t do
+                if follows_slot(queue, e, limit, r, i) then
+                  new_bits[r][i][tracker] := true;
                 end;
               end;
             end;
-            for i: id_t do
-              if inflight[i].valid & i != retiring then
-                new_inflight_bits[i][k] := true;
+            for id: id_t do
+              if follows_inflight(e, id) then
+                new_inflight_bits[id][tracker] := true;
               end;
             end;
-          else
-            for p: queue_t do
-              for s: slot_t do
-                if p != q & holds_write(e, window[p][s]) then
-                  new_holds[p][s][k] := true;
+          end;
+          if port.recheck then
+            if port.needs_tracker & port.tracker != NUM_TRACKERS then
+              new_holds[queue][port.position][port.tracker] := true;
+              settling[queue][port.position] := true;
+            elsif !port.needs_tracker then
+              settling[queue][port.position] := true;
+            end;
+          elsif !(FAULT_WRITE_WAITS = 1 & port.needs_tracker & port.tracker = NUM_TRACKERS) then
+            entering[queue] := true;
+            entering_tracker[queue] := port.tracker;
+            entering_unsettled[queue] := port.crossed | (port.needs_tracker & port.tracker = NUM_TRACKERS);
+          end;
+        else
+          entering[queue] := true;
+          entering_behind[queue] := behind_at(queue, WINDOW_DEPTH, e.address);
+          if port.needs_tracker then
+            entering_tracker[queue] := port.tracker;
+            for r: queue_t do
+              for i: position_t do
+                if holds_slot(queue, e, r, i) then
+                  if port.tracker != NUM_TRACKERS then
+                    new_holds[r][i][port.tracker] := true;
+                  elsif FAULT_HOLD_NOTHING = 0 then
+                    marked[r][i] := true;
+                  end;
                 end;
               end;
             end;
           end;
-        else
-          outcome[q] := BlockTracker;
         end;
       end;
     end;
 
     -- candidates for the next cycle, from the slots of this one
     for q: queue_t do
-      next_candidate[q] := best_slot(q, retiring);
+      granted := 0;
+      if q = pick then
+        granted := candidate[q].position;
+      end;
+      next_candidate[q] := best_slot(q, granted, q = pick);
     end;
 
-    old_grant := grant;
+    -- order checks, against the state at the start of the cycle
+    if pick != NUM_QUEUES then
+      granted := candidate[pick].position;
+      check_order(pick, granted);
+      if window[pick].slots[granted].entry.write then
+        note_write_data(pick, window[pick].slots[granted].entry);
+      end;
+    end;
 
-    -- the slot granted last cycle is freed
-    if old_grant.valid then
-      clear_slot(old_grant.queue, old_grant.slot);
+    -- marks land
+    for q: queue_t do
+      for i: position_t do
+        if slot_valid(q, i) then
+          for k: tracker_t do
+            window[q].slots[i].bits[k] := window[q].slots[i].bits[k] | new_bits[q][i][k];
+            window[q].slots[i].holds[k] := window[q].slots[i].holds[k] | new_holds[q][i][k];
+          end;
+          if settling[q][i] & (!marked[q][i] | FAULT_SETTLE_WINS = 1) then
+            window[q].slots[i].unsettled := false;
+          elsif marked[q][i] then
+            window[q].slots[i].unsettled := true;
+          end;
+          window[q].slots[i].fresh := false;
+        end;
+      end;
+    end;
+    for id: id_t do
+      if inflight[id].valid then
+        for k: tracker_t do
+          inflight[id].bits[k] := inflight[id].bits[k] | new_inflight_bits[id][k];
+        end;
+      end;
     end;
 
     -- read-done
     if retiring != INFLIGHT_ENTRIES then
+      assert !inflight[retiring].stale "read returns the data of a write that must come after it";
       clear_inflight(retiring);
     end;
 
-    -- tracker bits and holds set by this cycle's checks, seen by the candidates of the next cycle
-    for p: queue_t do
-      for s: slot_t do
-        for j: tracker_t do
-          if new_bits[p][s][j] then
-            window[p][s].bits[j] := true;
-          end;
-          if new_holds[p][s][j] then
-            window[p][s].holds[j] := true;
-          end;
-        end;
-      end;
-    end;
-    for i: id_t do
-      for j: tracker_t do
-        if new_inflight_bits[i][j] then
-          inflight[i].bits[j] := true;
-        end;
-      end;
-    end;
-
-    -- arbiter: the grant register, a read id, the tracker of a granted write
+    -- a granted write leaves, a granted read takes a free read id
     if pick != NUM_QUEUES then
-      check_order(pick, candidate[pick].slot, retiring);
-      grant.valid := true;
-      grant.queue := pick;
-      grant.slot := candidate[pick].slot;
-      grant.write := window[pick][grant.slot].entry.write;
-      window[pick][grant.slot].granted := true;
-      for s: slot_t do
-        window[pick][s].mask[grant.slot] := false;
-      end;
-      if grant.write then
-        for j: tracker_t do
-          if window[pick][grant.slot].holds[j] then
-            taken_bit[j] := false;
-          end;
-        end;
-      else
-        taken := false;
-        for i: id_t do
-          if !taken & !inflight[i].valid then
-            inflight[i].valid := true;
-            inflight[i].entry := window[pick][grant.slot].entry;
-            inflight[i].bits := window[pick][grant.slot].bits;
-            taken := true;
-          end;
-        end;
-        assert taken "read granted with no free read id";
-      end;
-    else
-      grant.valid := false;
-      undefine grant.queue;
-      undefine grant.slot;
-      undefine grant.write;
-    end;
-
-    for q: queue_t do
-      for s: slot_t do
-        window[q][s].fresh := false;
-      end;
-    end;
-
-    -- check outcomes: slot entry or a wait in the refill register
-    for q: queue_t do
-      switch outcome[q]
-      case Admit, AdmitTracked:
+      granted := candidate[pick].position;
+      s := window[pick].slots[granted];
+      if !s.entry.write then
         found := false;
-        for s: slot_t do
-          if !found & !window[q][s].valid then
-            free := s;
+        for j: id_t do
+          if !found & !inflight[j].valid then
+            inflight[j].valid := true;
+            inflight[j].queue := pick;
+            inflight[j].entry := s.entry;
+            inflight[j].bits := s.bits;
+            inflight[j].behind_at_check := s.behind_at_check;
+            inflight[j].stale := s.stale;
             found := true;
           end;
         end;
-        assert found "check granted without a free slot";
-        e := refill[q].entry;
-        window[q][free].valid := true;
-        window[q][free].granted := false;
-        window[q][free].fresh := true;
-        window[q][free].entry := e;
-        if !e.write then
-          -- a read's stamp is not compared again
-          window[q][free].entry.age := 0;
-          window[q][free].entry.epoch_age := 0;
-        end;
-        for s: slot_t do
-          window[q][free].mask[s] := s != free & window[q][s].valid & !window[q][s].granted;
-        end;
-        if outcome[q] = AdmitTracked then
-          taken_bit[assigned[q]] := TAKEN_BIT_RELEASE = 1;
-          if e.write then
-            window[q][free].holds[assigned[q]] := true;
-          else
-            window[q][free].bits[assigned[q]] := true;
-          end;
-        end;
-        popped[q] := true;
-        clear_refill(q);
-      case BlockPop:
-        refill[q].wait := WaitPop;
-        for p: queue_t do
-          if p != q & refill[p].valid then
-            if !refill[p].entry.write & stamp_older(refill[p].entry, refill[q].entry) then
-              refill[q].pop_mask[p] := true;
-            end;
-          end;
-        end;
-      case BlockTracker:
-        refill[q].wait := WaitTracker;
-      case BlockOwn:
-        refill[q].wait := WaitGrant;
-      else
+        assert found "read granted with no free read id";
+      end;
+      remove_slot(pick, granted);
+      if next_candidate[pick].valid & next_candidate[pick].position > granted then
+        next_candidate[pick].position := next_candidate[pick].position - 1;
       end;
     end;
 
-    -- wakes
-    -- A pop in the cycle of the check clears the new mask bit too. Without this the write waits
-    -- for a second pop of that refill register, which may never come.
-    -- A grant of the queue, seen in the grant register, ends a wait for it, but not a wait that
-    -- this cycle's check sets.
+    -- checked refills enter their windows
     for q: queue_t do
-      if refill[q].valid & refill[q].wait = WaitGranted then
-        refill[q].wait := Ready;
-      end;
-      if refill[q].valid & refill[q].wait = WaitGrant & old_grant.valid & old_grant.queue = q then
-        if OWN_SEES_LEAVING_READ = 0 | outcome[q] = NotChecked then
-          refill[q].wait := WaitGranted;
-        end;
-      end;
-      if refill[q].valid & refill[q].wait = WaitPop then
-        for p: queue_t do
-          if popped[p] then
-            refill[q].pop_mask[p] := false;
+      if entering[q] then
+        e := refill[q];
+        s := window[q].slots[window[q].count];
+        s.entry := e;
+        s.fresh := true;
+        s.unsettled := entering_unsettled[q];
+        s.behind_at_check := entering_behind[q];
+        s.stale := false;
+        if entering_tracker[q] != NUM_TRACKERS then
+          if e.write then
+            s.holds[entering_tracker[q]] := true;
+          else
+            s.bits[entering_tracker[q]] := true;
           end;
         end;
-        if forall p: queue_t do !refill[q].pop_mask[p] end then
-          refill[q].wait := Ready;
+        window[q].slots[window[q].count] := s;
+        window[q].count := window[q].count + 1;
+        refill_valid[q] := false;
+        undefine refill[q];
+      end;
+    end;
+
+    -- turns of the recheck, kept only while they can matter
+    for p: port_t do
+      if ports[p].valid then
+        queue := ports[p].queue;
+        if both_wanted[queue] then
+          window[queue].recheck_first := !ports[p].recheck;
         end;
+        if ports[p].recheck then
+          window[queue].rotation := (ports[p].position + 1) % WINDOW_DEPTH;
+        end;
+      end;
+    end;
+    for q: queue_t do
+      if !both_wanted[q] then
+        window[q].recheck_first := false;
+      end;
+      if unsettled_count(q) < 2 then
+        window[q].rotation := 0;
       end;
     end;
 
     -- SRAM head into an empty refill register, arrivals into the SRAM
     for q: queue_t do
-      if !refill[q].valid & sram_count[q] > 0 then
-        refill[q].valid := true;
-        refill[q].entry := sram[q][0];
-        refill[q].wait := Ready;
+      if !refill_valid[q] & sram_count[q] > 0 then
+        refill_valid[q] := true;
+        refill[q] := sram[q][0];
         for i: sram_index_t do
           if i + 1 < sram_count[q] then
             sram[q][i] := sram[q][i + 1];
           end;
         end;
-        undefine sram[q][sram_count[q] - 1];
         sram_count[q] := sram_count[q] - 1;
+        undefine sram[q][sram_count[q]];
       end;
       if ingress[q] then
-        sram[q][sram_count[q]].write := ingress_write[q];
-        sram[q][sram_count[q]].age := 0;
-        sram[q][sram_count[q]].epoch_age := 0;
-        sram[q][sram_count[q]].batch := batch;
+        sram[q][sram_count[q]] := ingress_entry[q];
         sram_count[q] := sram_count[q] + 1;
         ingress[q] := false;
-        undefine ingress_write[q];
-        any_arrival := true;
+        undefine ingress_entry[q];
       end;
-    end;
-    if any_arrival then
-      batch := batch + 1;
     end;
 
     candidate := next_candidate;
-    for q: queue_t do
-      if candidate[q].valid then
-        if !window[q][candidate[q].slot].valid then
-          candidate[q].valid := false;
-          undefine candidate[q].slot;
-        end;
-      end;
-    end;
-    -- the counter advances, so every stamp ages
-    if !paused then
+
+    -- the counter steps, so every stamp ages
+    if step then
       for q: queue_t do
         for i: sram_index_t do
           if i < sram_count[q] then
-            sram[q][i].age := (sram[q][i].age + 1) % STAMP_RANGE;
+            age_entry(sram[q][i]);
           end;
         end;
-        if refill[q].valid then
-          refill[q].entry.age := (refill[q].entry.age + 1) % STAMP_RANGE;
+        if refill_valid[q] then
+          age_entry(refill[q]);
         end;
-        for s: slot_t do
-          if window[q][s].valid & window[q][s].entry.write then
-            window[q][s].entry.age := (window[q][s].entry.age + 1) % STAMP_RANGE;
+        for i: position_t do
+          if slot_valid(q, i) then
+            age_entry(window[q].slots[i].entry);
           end;
         end;
       end;
-    end;
-    if new_epoch then
-      for q: queue_t do
-        for i: sram_index_t do
-          if i < sram_count[q] then
-            sram[q][i].epoch_age := (sram[q][i].epoch_age + 1) % STAMP_RANGE;
-          end;
-        end;
-        if refill[q].valid then
-          refill[q].entry.epoch_age := (refill[q].entry.epoch_age + 1) % STAMP_RANGE;
-        end;
-        for s: slot_t do
-          if window[q][s].valid & window[q][s].entry.write then
-            window[q][s].entry.epoch_age := (window[q][s].entry.epoch_age + 1) % STAMP_RANGE;
-          end;
+      for id: id_t do
+        if inflight[id].valid then
+          age_entry(inflight[id].entry);
         end;
       end;
     end;
@@ -804,22 +977,30 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t;
     -- a new round once everything has drained
     if arrivals = NUM_REQUESTS & drained() then
       arrivals := 0;
-      batch := 0;
     end;
   end;
 end;
 
 invariant "read ids"
-  inflight_count(INFLIGHT_ENTRIES) <= INFLIGHT_ENTRIES;
+  inflight_count() <= INFLIGHT_ENTRIES;
 
-invariant "a waiting refill register holds an entry"
-  forall q: queue_t do refill[q].wait != Ready -> refill[q].valid end;
+invariant "tracker bits on reads, holds and unsettled marks on writes"
+  forall q: queue_t do forall i: position_t do
+    i < window[q].count ->
+      ((window[q].slots[i].unsettled -> window[q].slots[i].entry.write) &
+       forall k: tracker_t do
+         (window[q].slots[i].bits[k] -> !window[q].slots[i].entry.write) &
+         (window[q].slots[i].holds[k] -> window[q].slots[i].entry.write)
+       end)
+  end end;
 
-invariant "tracker bits on reads, holds on writes"
-  forall q: queue_t do forall s: slot_t do forall k: tracker_t do
-    (!window[q][s].bits[k] | (window[q][s].valid & !window[q][s].entry.write)) &
-    (!window[q][s].holds[k] | (window[q][s].valid & window[q][s].entry.write))
-  end end end;
+invariant "a tracker joins entries of one address"
+  forall k: tracker_t do forall a: address_t do
+    tracker_seen(k, a) -> !tracker_seen(k, 1 - a)
+  end end;
+
+invariant "a tracker joins one write to reads or one read to writes"
+  forall k: tracker_t do holders(k) < 2 | carriers(k) < 2 end;
 
 liveness "everything drains"
   drained();
