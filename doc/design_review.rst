@@ -213,10 +213,15 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
    * - 40
      - After row 38's fix a read still waited in its refill register while no blocking tracker was free, or while an older entry of its own queue to its address was in its window, and it held nothing meanwhile. A younger write of another queue to its address was then granted before it, and the read returned the write's data. The entries behind the waiting read waited too, for as long as the trackers stayed taken (for example by writes behind reads of a disabled port). A write that waited for a tracker tried again only when a tracker came free, not when the reads it had met retired, so it and its queue stayed stopped after their reason was gone.
      - serious
-     - Nothing waits at the check. Every checked entry enters its window in the next cycle. Without a free tracker a write enters unsettled, and a read marks the writes it must hold unsettled. An unsettled write is not eligible and is checked again through a check port, in turn with its queue's refills, until it finds nothing to follow or gets a tracker. Window compares use the whole stamp (the plan, section Ordering and the check unit).
+     - Nothing waits at the check. Every checked entry enters its window in the next cycle. Without a free tracker a write enters unsettled, and a read marks the writes it must hold unsettled. A write also stays unsettled while a read of its address waits at the head of another queue for its check. An unsettled write is not eligible and is checked again through a check port, in turn with its queue's refills, until it finds nothing to follow or gets a tracker. Window compares use the whole stamp (the plan, section Ordering and the check unit).
      - run ``ordering``, cases ``read_waiting_for_tracker_holds_write``, ``read_behind_own_write_holds_write``, ``write_waiting_for_tracker_after_read_retires`` and their ``_disabled`` forms
    * - 41
      - The plan's order puts a read before a write with the same stamp, and one queue's entries in arrival order. During a stamp pause one queue's entries share a stamp, and the two rules contradict each other. Queue A holds write W and then read X, queue B write W0 and then read R, all to one address and stamped in one pause. W0 must follow X and W must wait for R (read first), and X must wait for W and R for W0 (queue order), so the four wait for each other for ever.
      - serious
      - A read is behind when it enters its window while an older entry of its own queue to its address, with the same stamp, is still there. A behind read and a write of another queue with the same stamp are in free order (the interface, section Ordering). Every wait between entries then points at an entry that comes first or entered its window earlier, so no chain of waits can close. The order among equal stamps in a pause is not the order of arrival, so a write can pass an older behind read there.
      - Murphi models (``make -C model murphi``), fault "behind exception removed"; run ``hazards``
+   * - 42
+     - The stamp counter paused only for stale entries at the heads of the queues. A window entry whose queue had emptied behind it, for example behind a disabled port or a long read-done, kept its stamp while the counter ran on, and once live stamps were more than half the range apart the modulo compare saw the order of some pairs the wrong way. In run ``hazards`` with seed 13 a write's recheck then took a younger read of another queue for an older one and waited for it, while that read waited behind the write's queue, and the block stopped.
+     - serious
+     - The counter also pauses while any window slot holds an entry stamped in the quarter before (the plan, section Windows and the grant loop).
+     - run ``hazards`` with seed 13 (not one of the sign-off runs)

@@ -334,7 +334,7 @@ No bound is given for the wait of a request under contention.
 Ordering
 ========
 
-Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at which the request is written into its queue: the first port-clock edge after the edge that accepted it. The stamp has 12 bits and is compared modulo its range. The stamp counter stops at the last value of a quarter of its range while the entry at the head of some queue was stamped in the quarter before, so requests written during such a pause share a stamp. Equal stamps order one queue's entries by arrival, and a read before a write of another queue, unless the read is behind. A read is behind when an older request of its own queue to the same address carries the same stamp. A behind read and a write of another queue with the same stamp are in free order. This exception only applies during a pause, and without it the rules would contradict each other (design review row 41).
+Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at which the request is written into its queue: the first port-clock edge after the edge that accepted it. The stamp has 12 bits and is compared modulo its range. The stamp counter stops at the last value of a quarter of its range while an entry in a window or at the head of a queue was stamped in the quarter before, so requests written during such a pause share a stamp. Equal stamps order one queue's entries by arrival, and a read before a write of another queue, unless the read is behind. A read is behind when an older request of its own queue to the same address carries the same stamp. A behind read and a write of another queue with the same stamp are in free order. This exception only applies during a pause, and without it the rules would contradict each other (design review row 41).
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +344,7 @@ Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at w
    * - same queue, same address, any read/write pair
      - granted in arrival order; a write after an older read of its own queue also waits for that read's read-done, as in the next row
    * - older read R, younger write W to the same address, other queues
-     - W is not granted while R is in its window or in flight, from the cycle after R enters its window. In flight means granted and not yet retired by its read-done. So when R is granted first, W waits for R's read-done. R enters its window in the cycle after its check, whatever the check finds. The check takes R from the head of its queue once its window has a free slot, in the cycle in which R reaches the head or in the next. It comes later only while both check ports serve other queues or while R's queue gives its turn to a recheck (see below), and never more than 32 cycles after R is at the head with a free slot in its window. W granted before the cycle after R enters, for example while R is still in the SRAM behind four older entries of its own queue, goes first
+     - W is not granted while R is in its window or in flight, from the cycle after R enters its window. In flight means granted and not yet retired by its read-done. So when R is granted first, W waits for R's read-done. R enters its window in the cycle after its check, whatever the check finds. The check takes R from the head of its queue once its window has a free slot, in the cycle in which R reaches the head or in the next. It comes later only while both check ports serve other queues or while R's queue gives its turn to a recheck (see below), and never more than 32 cycles after R is at the head with a free slot in its window. While R waits there, a write to its address that is checked or rechecked stays unsettled. So W goes first only when it was granted before the cycle after R enters and had settled before R reached the head, for example while R was still in the SRAM behind four older entries of its own queue
    * - older write W, younger read R to the same address, other queues
      - order free; R may be granted first and read the old data, and W never holds R back
    * - two writes or two reads to the same address, other queues
@@ -366,7 +366,7 @@ Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at w
    * - two requests in one cycle on different ports
      - both accepted; their stamps may be equal
 
-A write is checked against the reads it must follow when it enters its window, and the reads hold it through one of four blocking trackers, which each read carries until its read-done. A read that must hold younger writes takes a tracker in the same way. When no tracker is free, a write enters its window unsettled, and a read marks the writes it must hold unsettled. An unsettled write is not eligible. Its queue offers it to a check port again, in turn with its refills, and a window with several unsettled writes offers them in rotation. The recheck settles the write once no read it must follow is left, or once a tracker is free for those reads. So a shortage of trackers delays only the writes concerned, and never the entries behind them.
+A write is checked against the reads it must follow when it enters its window, and the reads hold it through one of four blocking trackers, which each read carries until its read-done. A read that must hold younger writes takes a tracker in the same way. When no tracker is free, a write enters its window unsettled, and a read marks the writes it must hold unsettled. A write also stays unsettled while a read of its address from another queue waits at the head of that queue with a free slot in its window, because that read is in no window yet. An unsettled write is not eligible. Its queue offers it to a check port again, in turn with its refills, and a window with several unsettled writes offers them in rotation. The recheck settles the write once no read it must follow is left, or once a tracker is free for those reads. So a shortage of trackers delays only the writes concerned, and never the entries behind them.
 
 Latency
 =======

@@ -135,7 +135,7 @@ After a port-domain reset the queue side drains. It sees the port's reset as a t
 Windows and the grant loop
 ==========================
 
-Window slots do not shift. A granted slot becomes free and is refilled from the queue's refill register. Age order among slots comes from the arrival stamp, a 12-bit clk_arb cycle count stored with the entry and compared modulo 4,096. The stamp orders requests only. Aging uses a wait count per slot, which counts clk_arb cycles from window entry, saturates at 1,023 and never pauses. The stamp counter pauses while any refill register or prefetch stage holds an entry stamped a quarter of the range or more ago, so no two live stamps are ever more than half the range apart, however long a port stays disabled.
+Window slots do not shift. A granted slot becomes free and is refilled from the queue's refill register. Age order among slots comes from the arrival stamp, a 12-bit clk_arb cycle count stored with the entry and compared modulo 4,096. The stamp orders requests only. Aging uses a wait count per slot, which counts clk_arb cycles from window entry, saturates at 1,023 and never pauses. The stamp counter pauses while any window slot, refill register or prefetch stage holds an entry stamped a quarter of the range or more ago, so no two live stamps are ever more than half the range apart, however long a port stays disabled. A window entry can outlive the rest of its queue, so the window slots count too (design review row 42).
 
 Each channel's bank events are registered once at the ports and applied in the next cycle to that channel's shadow and to every slot's row tag. A refill looks the shadow up with that cycle's event applied, so no event is lost between the lookup and the slot entry.
 
@@ -191,18 +191,19 @@ Ordering and the check unit
 
 The ordering rules are those of the interface document, section Ordering: within a queue, requests to one address are granted in arrival order, and a write never overtakes an older read to its address that is in a window or in flight. Everything else is free. Comparing every write slot with every read slot at grant time would take thousands of 12-bit comparators, so the check is made once, when an entry enters its window, and what it finds is carried in the slots.
 
-The check unit has two check ports that serve refills only. A check compares the entering entry's 12-bit address hash, in one cycle, with every window slot, every in-flight read of its channel, the other port's entry and every other refill register. The hash makes the compare conservative: a false match only adds a wait, and since the same hash is used everywhere the bookkeeping stays exact. Each port holds the fields that the window compares read (write, channel and hash) once for each group of four queues, so that each copy sits by the windows it serves, and its whole entry once more, inverted, for the other compares. With one register for all sixteen windows, that register set the worst setup path after global routing.
+The check unit has two check ports. A check compares the entry at the head of a queue, in one cycle, with every window slot (address hash and stamp), every in-flight read of its channel (hash) and the refill registers of the other queues (hash). The hash makes the compare conservative: a false match only adds a wait, and since the same hash is used everywhere the bookkeeping stays exact. Each port holds the fields that the window compares read (write, channel, hash and stamp) once for each group of four queues, so that each copy sits by the windows it serves, and its whole entry once more, inverted, for the other compares. With one register for all sixteen windows, that register set the worst setup path after global routing. The checked entry enters its window in the next cycle whatever the check finds, so a check never holds up the entries behind it.
 
-* A write that finds an older read to its address in another refill register, or on the other port, is not admitted. It waits in its refill register until that refill register has popped (a pop in the very cycle of the check counts). Without this rule a write checked while the read still waits outside its window would be admitted with nothing to wait for, and could later overtake that read.
-* Otherwise a write that finds reads to its address in windows or in flight takes one of four blocking trackers and sets the tracker's bit in each of those reads. A read that is granted carries its bits into its in-flight entry, and its read-done clears them. The write is eligible once no slot and no in-flight entry carries its bit, and frees the tracker when it is granted. With no tracker free, the write waits in its refill register and tries again when one frees.
-* A read never waits for a write of another queue. Younger writes to its address in other queues' windows entered them while the read was still in its SRAM, and the read holds them: it takes a tracker, sets the tracker's bit in those writes and carries the bit itself, so they wait for its read-done. The read compares only the top six stamp bits, an epoch of 64 cycles, and holds every write of its own epoch or later. An older write in its epoch is held too, which the order-free rule allows, and a stream of younger reads holds a write back for one epoch of arrivals at most. Whole stamps in every window compare took synthesis to 125,611 cells, over the size limit of 120,000, and this form gives 112,245 (``make synth``, commits d6a79af and 9c838f0). With no tracker free, the read waits in its refill register like a write. A held write sees its new bit in the cycle after the check, so its candidate of that cycle, chosen before, can still be granted.
-* A read that must hold a write while an older request of its own queue to its address is in its window stays in its refill register until its queue has been granted, and is then checked again. That request may itself wait for the writes the read would hold, so a holding read must wait for nothing in the windows. A read granted in the cycle before the check still shows in its slot, so a grant seen in the cycle of the check lets the read try again at once.
+* A write follows the reads to its address that come before it: every read of its own window, the reads of other windows that come first by the order of stamps (below), and every read in flight. It takes one of four blocking trackers and sets the tracker's bit in each of those reads. A read that is granted carries its bits into its in-flight entry, and its read-done clears them. The write is eligible once no slot and no in-flight entry carries its bit, and frees the tracker when it is granted.
+* A read holds the writes to its address in other windows that come after it by the order of stamps. They entered their windows while the read was still in its SRAM. The read takes a tracker, sets the tracker's bit in those writes and carries the bit itself, so they wait for its read-done. A held write sees its new bit in the cycle after the check, so its candidate of that cycle, chosen before, can still be granted.
+* When no tracker is free, a write enters its window unsettled, and a read marks the writes it must hold unsettled in the cycle after its check. A write checked or rechecked while a read of its address from another queue is at the head of that queue, with a free slot in its window, enters or stays unsettled too, because that read is in no window yet but will be within the check ports' latency. The read on the other port in the same cycle is one of them. A hash compare of each port's entry with the sixteen refill registers finds them. An unsettled write is not eligible. Its window offers its unsettled writes for a recheck one after another, and the check-port choice gives a queue with a refill and an unsettled write its turns alternately. A recheck compares the write as a write's check does, except that in its own window it looks only at the slots that are older and live when the recheck is chosen. A slot that is free then can take a younger entry before the compare. It settles the write when it finds no read to follow, or when it gets a tracker for the reads it finds. A mark made in the cycle in which a recheck settles the same write wins.
 * Any entry that finds an older slot of its own window to the same address sets a bit of its own-queue mask and waits for that slot's grant.
-* A tracker is free when no write holds it and no read carries it. A hold sets one tracker in several writes, and the first of them granted returns it, so the check keeps a tracker taken while any window write still holds it. Otherwise a later check could set it on reads that the remaining writes would then wait for, behind a write of their own queue.
+* A tracker is free when no write holds it and no read carries it. A hold sets one tracker in several writes, and the first of them granted returns it, so the check keeps a tracker taken while any window write still holds it. Otherwise a later check could set it on reads that the remaining writes would then wait for.
 
-Window compares otherwise ignore the stamp. A write therefore also waits for younger reads in windows, which the rules allow. Without the previous rule a chain could close: write W of queue A held by an older read R of queue B, R behind an older write of its own queue, that write waiting for a younger read of queue A, and that read behind W.
+Stamps compare modulo 4,096, and equal stamps put a read before a write of another queue, unless the read is behind: when the read was checked, its window held an older entry of its own queue to the same address with the same stamp. The check records this in the read's slot, and a behind read and a write of another queue with its stamp are not tied either way. Only a stamp pause gives one queue's entries equal stamps, and without the exception the plan's rules contradict each other there (design review row 41). The interface states the exception for any older request of the queue with that stamp, which the ports can observe. The compares cost area: the first form, which took the stamp equality from the difference, gave 129,399 cells at synthesis, and an equality compare of its own beside the difference gives 118,558 (``make synth``, commit 08c7f83). With the compare of the refill registers and the pause for window slots the design has 119,955 cells, against 112,296 for the earlier check with its waits and six-bit compares and the limit of 120,000.
 
-No admitted entry is ever checked again. A waiting refill holds no check port. Inside the windows every wait points at an entry admitted earlier, at a read in flight, which retires without waiting, or, for a held write, at a read that waits for nothing in the windows. Outside them a write waits for a read in a refill register, and a read that must hold waits for its own queue's grants or for a tracker. Trackers come free as admitted writes are granted and their carriers retire. So no chain of waits can close. The protocol is model-checked in Murphi (``make -C model murphi``):
+A refill asks for a check port once its window has a free slot. Port 0 searches up from a round-robin pointer that moves past each of its picks, so a queue that asks in every cycle is picked within 16 cycles, and a queue that also has an unsettled write gives every other pick to it. So a refill is checked at most 32 cycles after it asks, and the interface states that bound.
+
+Every wait between entries points at an entry that comes first, by the order of stamps or within its own queue: the reads a write follows or is held by, and the older entries of its own queue. So a closed chain of waits would have one stamp throughout. Among equal stamps, a hold or a recheck ties a write only to a read that is not behind, and such a read waits for no other entry of its own queue to its address, so for no entry at all. Every other tie points at an entry that entered its window earlier. Reads in flight wait only for their read-done, and an unsettled write waits only for its recheck, for the reads its recheck finds and for reads at the heads of other queues, which wait for nothing but a check port. Trackers come free as writes are granted and their carriers retire. So no chain of waits can close. The protocol is model-checked in Murphi (``make -C model murphi``):
 
 .. list-table::
    :header-rows: 1
@@ -212,15 +213,17 @@ No admitted entry is ever checked again. A waiting refill holds no check port. I
      - states
      - result
    * - ordering messages (``model/ordering.m``)
-     - 2 queues, one address, 4 requests, depth 2, 2 trackers, 2 read ids, an epoch ending at any arrival
-     - 1,214,681
-     - no error (17 s)
+     - 2 queues, 2 addresses, 4 requests, depth 2, 2 trackers, 2 read ids, a stamp step between any two arrivals
+     - 600,080
+     - no error (30 s)
    * - check pipeline (``model/pipeline.m``)
-     - 3 queues, one address, 4 requests, depth 2, SRAM of 2, 2 trackers, 2 read ids, stamp range 8, an epoch ending at any step of the counter
-     - 1,310,044
-     - no error, everything drains (268 s)
+     - 2 queues, 2 addresses, 4 requests, depth 2, SRAM of 2, 1 tracker, 2 read ids, a quarter of the stamp range of 1
+     - 729,841
+     - no error, everything drains (164 s)
 
-The message model leaves out cycle timing, stamp wrap, the hash, channels, bank state and the arbiter's choice (any eligible entry may be granted at any time). The pipeline model leaves out other addresses, bank state, class levels, aging, credits, the SRAM read stage and read-done latency (any read in flight may retire in any cycle), and its counter pauses while any entry is a quarter of the range old rather than at the end of a quadrant. Both check the order by arrival, and the pipeline model lets a write pass a read only in the cycle after the read's check. Each fault below was set alone:
+Both check the order at every grant by the order of stamps, the data a read returns against a copy of its address, and tracker bookkeeping. The message model finds a deadlock by search, and the pipeline model checks that everything drains. The message model leaves out cycle timing (marks take effect at once), stamp wrap, the hash, channels, bank state, the refill register and the arbiter's choice (any eligible entry may be granted), and it runs two rechecks of one step one after the other. It judges a read behind at the later of the two checks that meet, which is stronger than the RTL's rule. The pipeline model judges it at the read's own check, as the RTL does. It leaves out the hash, bank state, class levels, the round robin (the pick is free), aging, credits, the SRAM read stage and the read-done latency (any read in flight may retire in any cycle). It keeps slots in arrival order and stamps as ages, so wrap is not modelled, and its counter may pause in any cycle and must pause while an entry is a quarter of the range old. Cut to fit its time limit, it has two queues, so the check ports never turn a queue away, and one tracker, so the two ports never share out two. Outside ``make``, the pipeline model with 2 trackers and a quarter of 2 (1,710,966 states, 472 s) and with 3 queues and no liveness check (3,502,167 states, 331 s) found no error either.
+
+Each fault below was set alone (a constant in each model):
 
 .. list-table::
    :header-rows: 1
@@ -228,23 +231,26 @@ The message model leaves out cycle timing, stamp wrap, the hash, channels, bank 
    * - fault
      - ordering messages
      - check pipeline
-   * - no hold
-     - order violation, 7,933 states, 1 s
-     - order violation, 702,766 states, 23 s
-   * - no own-queue wait
-     - deadlock, 198,987 states, 2 s
-     - deadlock, 202,787 states, 4 s
-   * - equal epochs not held
-     - order violation, 78,173 states, under 1 s
-     - order violation, 711,749 states, 24 s
-   * - tracker free while a read carries it
-     - no error, 1,214,681 states
-     - no error, everything drains, 1,303,814 states, 252 s
-   * - a read granted in the previous cycle counted as an own-queue entry, its grant not ending the wait set in that cycle
-     - not modelled
-     - deadlock, 757,412 states, 23 s
+   * - a read that finds no free tracker holds nothing
+     - order violation, 63,063 states
+     - order violation, 194,315 states
+   * - a write that finds no free tracker waits at the check
+     - no error, 594,411 states
+     - no error, everything drains, 707,086 states
+   * - behind exception removed
+     - deadlock, 244,016 states
+     - deadlock, 446,291 states
+   * - a recheck also follows younger reads of its own window
+     - deadlock, 98,816 states
+     - deadlock, 14,775 states
+   * - a settling recheck wins over a mark in the same cycle
+     - order violation, 127,768 states
+     - order violation, 294,684 states
+   * - behind judged again at the grant
+     - order violation
+     - order violation
 
-A tracker freed while a read still carries it only adds waits, because tracker bits are never cleared when a tracker is taken again, and neither model sees that fault. A tracker freed while a write still holds it closes a chain only with five requests, more than either model covers within its time limit; that fault was found by reading the RTL against the models' rule, and the RTL now keeps such a tracker. The hold starts one cycle late in the pipeline model, and the hold probe fails there too, so the hold is reached at this size. The earlier model found that a write blocked by a refill register that pops in the same cycle would wait forever if only a later pop released it; the mask bit is now cleared by a pop in the cycle of the check, and the case is a directed test (``tests/cases/murphi_same_cycle_pop.case``).
+A write that waits at the check for a tracker only waits long, because trackers always come free; neither model can show that the wait has no bound while arrivals go on, which is what the directed case ``write_waiting_for_tracker_after_read_retires`` shows. With behind judged again at the grant, a read that was behind when a write's recheck skipped it stops being behind once its older entry is granted, and the write is then granted ahead of it with an equal stamp. So the exception is decided once, at the read's check, and kept in its slot.
 
 Arbiter
 =======
@@ -320,7 +326,7 @@ The plan estimated 37,500 logic cells and about 50,000 placed cells at depth 4. 
      - 99,763
      - 14,276
 
-The flow's synthesis (ABC area script, LVT, RVT and SLVT) gives 107,483 cells at depth 4, about 8,000 of them buffers, and 108,558 instances at placement. Depth 4 is the setting nearest the planned 51,000 placed cells, and it was the only one within the specification's size limit of 1.5 times 68,000 logic cells at synthesis: each step of depth adds about 10,000 cells. So ``WINDOW_DEPTH`` is 4, and the planned size is corrected to about 110,000 placed cells, with 13,500 um2 of cells. The function was not cut to reach the estimate. The specification's planned size was then set to 80,000 cells, which puts the size limit at 120,000 synthesized cells and leaves room for the RTL changes that closure needs, not for more function.
+The flow's synthesis (ABC area script, LVT, RVT and SLVT) gives 107,483 cells at depth 4, about 8,000 of them buffers, and 108,558 instances at placement. Depth 4 is the setting nearest the planned 51,000 placed cells, and it was the only one within the specification's size limit of 1.5 times 68,000 logic cells at synthesis: each step of depth adds about 10,000 cells. So ``WINDOW_DEPTH`` is 4, and the planned size is corrected to about 110,000 placed cells, with 13,500 um2 of cells. The function was not cut to reach the estimate. The specification's planned size was then set to 80,000 cells, which puts the size limit at 120,000 synthesized cells and leaves room for the RTL changes that closure needs, not for more function. The ordering fixes since RTL freeze (design review rows 38 to 42) took the design to 119,955 cells, 45 below the limit, and in the outline fixed at freeze its starting utilization is 55.6% (at 118,558 cells) against the target of 52%.
 
 Verification and sign-off
 =========================

@@ -626,14 +626,25 @@ class Model:
                 reads.append(read)
         return reads
 
+    def read_at_head(self, write):
+        """A read of the write's address at the head of another queue, with a free slot to enter."""
+        for queue in range(NUM_QUEUES):
+            refill = self.refill[queue]
+            if queue == write.queue or refill is None or None not in self.windows[queue]:
+                continue
+            if not refill.request.write and self.same_address(refill.request, write):
+                return True
+        return False
+
     def check_write(self, entry, others, cycle):
         own = self.window_slots(entry.queue)
         mask = [s.request for s in own if self.same_address(s.request, entry)]
         slot = Slot(entry, cycle + 1, mask)
 
-        # A read of the address on the other port enters its window only with this write, so
-        # the write leaves the compare to its recheck.
-        if any(not other.write and self.same_address(other, entry) for other in others):
+        # A read of the address on the other port, or waiting at the head of its queue for a
+        # check, is in no window yet, so the write leaves the compare to its recheck.
+        if any(not other.write and self.same_address(other, entry) for other in others) or \
+                self.read_at_head(entry):
             slot.unsettled = cycle + 1
             return slot
 
@@ -679,6 +690,8 @@ class Model:
 
     def recheck(self, slot, settled):
         write = slot.request
+        if self.read_at_head(write):
+            return
         older = [s for s in self.window_slots(write.queue) if s.request.sequence < write.sequence]
         reads = self.reads_to_follow(write, older)
         if not reads:

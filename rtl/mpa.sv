@@ -474,7 +474,18 @@ module mpa
     end
   end
 
-  assign stale_seen = |queue_stale;
+  // stamps of the previous quadrant still live
+  // The windows count as well as the queue heads: a window entry can outlive
+  // the rest of its queue, and its stamp must stay within half the range of
+  // every other live stamp.
+  always_comb begin
+    stale_seen = |queue_stale;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      for (int s = 0; s < WINDOW_DEPTH; s++) begin
+        stale_seen = stale_seen | (slots[q][s].valid & (slot_stamps[q][s][STAMP_BITS-1 -: 2] == stale_quadrant));
+      end
+    end
+  end
 
   // refill check
   mpa_check #(

@@ -1,14 +1,16 @@
 // Refill check unit: two check ports, blocking trackers and the stamp counter.
 // A check port compares the entry at the head of a queue with every window
-// slot, the in-flight reads of its channel and the other port's entry, and
+// slot, the in-flight reads of its channel and the other queues' heads, and
 // the entry enters its window in the next cycle whatever it finds. A write
 // takes a blocking tracker for the reads it must follow (older reads of its
 // address in windows, and reads in flight), which carry the tracker's bit until
 // their read-done. A read takes one to hold the younger writes of its address
 // in other windows. Without a free tracker the write enters unsettled, or the
-// read marks the writes it holds unsettled. An unsettled write is not eligible
-// and goes through a check port again, alternating with its queue's refills,
-// until it finds nothing to follow or gets a tracker.
+// read marks the writes it holds unsettled, and a write also stays unsettled
+// while a read of its address waits at the head of another queue for its
+// check. An unsettled write is not eligible and goes through a check port
+// again, alternating with its queue's refills, until it finds nothing to
+// follow or gets a tracker.
 //
 // Requests are ordered by stamp, and equal stamps put the read first unless
 // the read is behind (see slot_view_t), which only happens while the stamp
@@ -204,7 +206,8 @@ module mpa_check
   logic [NUM_CHECK_PORTS-1:0] settles_q;
   logic [NUM_CHECK_PORTS-1:0][NUM_TRACKERS-1:0] tracker_q;
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] window_marks_q;
-  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] own_slot_q;
+  logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0] checked_queue_q;
+  logic [NUM_CHECK_PORTS-1:0][WINDOW_DEPTH-1:0] checked_slot_q;
   logic [NUM_CHECK_PORTS-1:0][NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_matches_q;
 
   // stamp counter
@@ -226,7 +229,7 @@ module mpa_check
   logic [NUM_CHECK_PORTS-1:0][NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] own_matches;
   logic [NUM_CHECK_PORTS-1:0][NUM_CHANNELS-1:0][INFLIGHT_ENTRIES-1:0] inflight_matches;
   logic [NUM_CHECK_PORTS-1:0] behind;
-  logic [NUM_CHECK_PORTS-1:0] beside_read;
+  logic [NUM_CHECK_PORTS-1:0] head_read;
   logic [NUM_CHECK_PORTS-1:0] needs_tracker;
   logic [NUM_CHECK_PORTS-1:0] tracker_granted;
   logic [NUM_CHECK_PORTS-1:0][NUM_TRACKERS-1:0] port_tracker;
@@ -332,15 +335,19 @@ module mpa_check
     end
   end
 
-  // A write refill checked in the same cycle as a read of its address on the
-  // other port cannot see that read in a window, so it enters unsettled.
+  // reads of the write's address at the heads of other queues
+  // Such a read is checked within the check ports' latency, and until then it
+  // is in no window, so the write is left unsettled for a recheck. The read on
+  // the other port in this cycle is one of them.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       checked_t mine;
-      checked_t other;
       mine = ~port_entry_inverted_q[p];
-      other = ~port_entry_inverted_q[1 - p];
-      beside_read[p] = port_refill[p] & mine.write & port_live[1 - p] & ~other.write & (other.hash == mine.hash) & (other.channel == mine.channel);
+      head_read[p] = 1'b0;
+      for (int r = 0; r < NUM_QUEUES; r++) begin
+        head_read[p] = head_read[p] | (refill_valid[r] & free_slot[r] & ~port_queue_q[p][r] & ~refill_entry[r].write & (refill_entry[r].hash == mine.hash) & (refill_entry[r].channel == mine.channel));
+      end
+      head_read[p] = head_read[p] & mine.write;
     end
   end
 
@@ -368,10 +375,11 @@ module mpa_check
   // decisions
   // Port 0 takes the lowest free tracker and port 1 the highest, so they
   // differ unless only one is free, and then port 0 has it. A write beside a
-  // read on the other port takes no tracker, since its recheck will.
+  // read at the head of another queue takes no tracker, since its recheck
+  // will.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-      needs_tracker[p] = port_live[p] & ~beside_read[p] & ((|window_follows[p]) | (|window_holds[p]) | (|inflight_matches[p]));
+      needs_tracker[p] = port_live[p] & ~head_read[p] & ((|window_follows[p]) | (|window_holds[p]) | (|inflight_matches[p]));
     end
     port_tracker[0] = lowest_tracker(free_trackers);
     port_tracker[1] = highest_tracker(free_trackers);
@@ -383,7 +391,7 @@ module mpa_check
       admit[p] = port_live[p] & ~port_recheck_q[p];
       takes_tracker[p] = needs_tracker[p] & tracker_granted[p];
       unsettles[p] = needs_tracker[p] & ~tracker_granted[p] & ~copy.write;
-      settles[p] = port_live[p] & port_recheck_q[p] & (~needs_tracker[p] | tracker_granted[p]);
+      settles[p] = port_live[p] & port_recheck_q[p] & ~head_read[p] & (~needs_tracker[p] | tracker_granted[p]);
     end
   end
 
@@ -405,7 +413,7 @@ module mpa_check
           enter_row_tag[q] = port_row_tag[p];
           enter_trackers[q] = takes_tracker[p] ? port_tracker[p] : '0;
           enter_behind[q] = ~copy.write & behind[p];
-          enter_recheck[q] = copy.write & (beside_read[p] | (needs_tracker[p] & ~tracker_granted[p]));
+          enter_recheck[q] = copy.write & (head_read[p] | (needs_tracker[p] & ~tracker_granted[p]));
         end
       end
     end
@@ -433,8 +441,9 @@ module mpa_check
     tracker_q <= port_tracker;
     inflight_matches_q <= inflight_matches;
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
+      checked_queue_q[p] <= port_recheck_q[p] ? port_queue_q[p] : '0;
+      checked_slot_q[p] <= port_slot_q[p];
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        own_slot_q[p][q] <= (port_recheck_q[p] & port_queue_q[p][q]) ? port_slot_q[p] : '0;
         for (int s = 0; s < WINDOW_DEPTH; s++) begin
           window_marks_q[p][q][s] <= window_follows[p][q][s] | window_holds[p][q][s];
         end
@@ -453,9 +462,11 @@ module mpa_check
         set_recheck[q][s] = 1'b0;
         clear_recheck[q][s] = 1'b0;
         for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
-          set_slot_trackers[q][s] = set_slot_trackers[q][s] | ((takes_q[p] & (window_marks_q[p][q][s] | own_slot_q[p][q][s])) ? tracker_q[p] : '0);
+          logic own_slot;
+          own_slot = checked_queue_q[p][q] & checked_slot_q[p][s];
+          set_slot_trackers[q][s] = set_slot_trackers[q][s] | ((takes_q[p] & (window_marks_q[p][q][s] | own_slot)) ? tracker_q[p] : '0);
           set_recheck[q][s] = set_recheck[q][s] | (unsettles_q[p] & window_marks_q[p][q][s]);
-          clear_recheck[q][s] = clear_recheck[q][s] | (settles_q[p] & own_slot_q[p][q][s]);
+          clear_recheck[q][s] = clear_recheck[q][s] | (settles_q[p] & own_slot);
         end
       end
     end

@@ -348,7 +348,8 @@ module mpa_window
   // recheck choice
   // Unsettled writes take turns: the search starts after the slot offered
   // last, so that a write whose reads have retired is not stuck behind one
-  // that still waits.
+  // that still waits. Only live slots count as older, since a free slot may
+  // take a younger entry before the recheck compares.
   assign unsettled = recheck_q & live;
   assign recheck_wanted = |unsettled;
 
@@ -364,7 +365,7 @@ module mpa_window
         recheck_view = slots[s];
         recheck_stamp = entry_q[s].stamp;
         for (int j = 0; j < WINDOW_DEPTH; j++) begin
-          recheck_older[j] = older[j][s];
+          recheck_older[j] = older[j][s] & live[j];
         end
       end
     end
