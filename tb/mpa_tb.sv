@@ -2524,7 +2524,7 @@ module mpa_tb;
                            "read_behind_own_write_holds_write_disabled", "write_waiting_for_tracker_after_read_retires",
                            "write_waiting_for_tracker_after_read_retires_disabled", "equal_stamp_read_not_behind",
                            "equal_stamp_read_behind_in_pause", "fourth_tracker_before_younger_read",
-                           "tracker_free_after_check_beside_head_read"};
+                           "tracker_free_after_check_beside_head_read", "reads_hold_younger_writes_in_every_slot"};
 
   function automatic bit parse_ref(string text, output int port, output int tag);
     int colon;
