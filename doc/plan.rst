@@ -326,7 +326,7 @@ The plan estimated 37,500 logic cells and about 50,000 placed cells at depth 4. 
      - 99,763
      - 14,276
 
-The flow's synthesis (ABC area script, LVT, RVT and SLVT) gives 107,483 cells at depth 4, about 8,000 of them buffers, and 108,558 instances at placement. Depth 4 is the setting nearest the planned 51,000 placed cells, and it was the only one within the specification's size limit of 1.5 times 68,000 logic cells at synthesis: each step of depth adds about 10,000 cells. So ``WINDOW_DEPTH`` is 4, and the planned size is corrected to about 110,000 placed cells, with 13,500 um2 of cells. The function was not cut to reach the estimate. The specification's planned size was then set to 80,000 cells, which puts the size limit at 120,000 synthesized cells and leaves room for the RTL changes that closure needs, not for more function. The ordering fixes since RTL freeze (design review rows 38 to 42) took the design to 119,955 cells, 45 below the limit, and in the outline fixed at freeze its starting utilization is 55.6% (at 118,558 cells) against the target of 52%.
+The flow's synthesis (ABC area script, LVT, RVT and SLVT) gives 107,483 cells at depth 4, about 8,000 of them buffers, and 108,558 instances at placement. Depth 4 is the setting nearest the planned 51,000 placed cells, and it was the only one within the specification's size limit of 1.5 times 68,000 logic cells at synthesis: each step of depth adds about 10,000 cells. So ``WINDOW_DEPTH`` is 4, and the planned size is corrected to about 110,000 placed cells, with 13,500 um2 of cells. The function was not cut to reach the estimate. The specification's planned size was then set to 80,000 cells, which puts the size limit at 120,000 synthesized cells and leaves room for the RTL changes that closure needs, not for more function. The ordering fixes since RTL freeze (design review rows 38 to 42) took the design to 119,955 cells, 45 below the limit, and in the outline fixed at freeze its starting utilization is 55.9% against the target of 52%.
 
 Verification and sign-off
 =========================
