@@ -72,8 +72,10 @@ Synthesis
      - 119,529
 
 The difference's zero test put a twelve-bit carry chain ahead of the equality, and the timing-driven
-mapping sized and buffered the deeper cones. A separate equality compare brought the count within the
-limit of 120,000.
+mapping sized and buffered the deeper cones. The counts here are those of the synthesis report, with
+buffers. The size check leaves buffers and ties out and counts 110,750 cells for commit 35ed65b against
+its limit of 120,000; it was not run on the other variants, which were judged against 120,000 on the
+report's count, a stricter reading than the check's.
 
 Faults found after the first form
 =================================
@@ -98,3 +100,46 @@ three faults showed, and the RTL was changed for each:
 After these changes all 28 seeds pass, as do the other eleven runs. The RTL's immediate assertions are
 checked only when the bench is built with ``--assert``, which the sign-off bench does not pass; a build with
 it ran the same runs without an assertion failure.
+
+Layout
+======
+
+A new run of the flow from an empty variant ``base`` (commit 35ed65b, 8 threads), read from each repair's
+own log, setup at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - this RTL (35ed65b)
+     - the earlier ordering RTL (7803a2a)
+   * - synthesis
+     - 119,955 cells, 55.9% starting utilization in the frozen outline
+     - 112,296 cells, 53.7%
+   * - placement, repair after it
+     - -104.6 ps before (533 endpoints), +0.8 ps after
+     - -61.7 ps before (332 endpoints), +0.8 ps after
+   * - global route
+     - no overflow; -296.2 ps before the repair, +1.4 ps after it (1,671 endpoints under its 70 ps margin), 48 min
+     - no overflow; -124.7 ps before the repair, +39.1 ps after it (494 under the margin)
+   * - hold sessions after global route
+     - same-domain +13.9 ps (4,833 buffers), divided-clock -14.3 ps (1,176), mode shift +5.8 ps (1,814)
+     - +14.3, +12.6 and +12.9 ps
+
+The worst endpoints before and during the global route's repair were window candidate registers, the
+windows' ``recheck_q`` and ``trackers_q`` bits and the check ports' compare copies: the paths through the
+whole-stamp compares into the check's decision, which decides each slot's tracker and unsettled bit in the
+cycle of the check. The divided-clock hold session ended 14.3 ps short, which is left to the ECO.
+
+Detailed routing on 14 threads (``make route NUM_CORES=14``, beside the local CI run for its first 20
+minutes) was stopped at the session's end after iteration 2 (``make route-record``)::
+
+    iteration kind               markers    elapsed   memory GB   peak GB
+            0 optimization         60745    0:26:57        36.8      39.9
+            1 optimization         10628    0:39:21        37.9      44.2
+            2 optimization          9332    0:32:14        36.6      44.2
+
+The earlier ordering RTL had 47,913, 7,906 and 5,925 markers after the same iterations and 0 after
+iteration 5. The higher starting utilization (55.9% against 53.7%) and the added compares leave more to
+route. Not run on this RTL: the rest of the detailed route, ``make finish``, the ECO rounds, the whole
+``signoff run``, the own scripts on a routed block and the hand-off views.

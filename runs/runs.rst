@@ -480,6 +480,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - 0 router markers; signoff's routing and drc items pass
      - 112,296
      - 211.46 x 158.49
+   * - check without waits (variant base, 8 threads, route on 14; runs/check_without_waits.rst)
+     - commit 35ed65b
+     - detailed route (``make route NUM_CORES=14``) stopped after iteration 2 at the session's end
+     - +0.0008 placed after the repair (-0.1046 before); global route: -0.2962 before the repair, +0.0014 after it (the repair's log)
+     - not read
+     - 533 placed before the repair, 0 after; 1,671 under the global route's 70 ps margin after its repair
+     - flow's sessions: +13.9, -14.3 (divided-clock paths) and mode shift +5.8 ps
+     - 0
+     - router markers after iterations 0 to 2: 60,745 / 10,628 / 9,332, peak 44.2 GB
+     - 119,955
+     - 211.46 x 158.49
    * - pass c4 with port buffers at their pins (variant c4pb, from c4's floorplan, 6 threads)
      - commit 58e92e5, flow of 0550fd1 with ``MPA_PORT_BUFFERS_AT_PINS=1``
      - global route with its three hold sessions; not routed
