@@ -27,11 +27,11 @@ The RTL was frozen at commit 4e8f625 and changed since at commit 58e92e5, where 
 
 | target | specification | measured | source |
 |---|---|---|---|
-| idle latency, request to command | 12 cycles at most | 9 (the run's figure, the worst port) | `signoff --only bench`, run `idle_latency`, commit fcdb3ee |
-| grant rate per channel | 100% | 97.98% (open). The two check ports and head-of-line loss in the windows miss the target (integration notes, Grant rate) | `signoff --only bench`, run `workload`, commit fcdb3ee |
-| bench runs | all pass | 17 of 17 items | `signoff --only bench`, commit fcdb3ee |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, commit fcdb3ee |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit fcdb3ee |
+| idle latency, request to command | 12 cycles at most | 9 (the run's figure, the worst port) | `signoff --only bench`, run `idle_latency`, commit c3b2b2f |
+| grant rate per channel | 100% | 97.98% (open). The two check ports and head-of-line loss in the windows miss the target (integration notes, Grant rate) | `signoff --only bench`, run `workload`, commit c3b2b2f |
+| bench runs | all pass | 17 of 17 items | `signoff --only bench`, commit c3b2b2f |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, commit c3b2b2f |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit c3b2b2f |
 | cells at synthesis | 1.5 x 80,000 at most | 110,750 cells without buffers and ties (the size item's count), 119,955 in the synthesis report | `signoff --only size`, synthesis of commit 35ed65b |
 | placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | met: +0.8 ps after the repair (-104.6 ps before it) | `make place`, variant `base`, commit 35ed65b, the repair's own log |
 | setup at SS and hold at FF, propagated clocks | no negative slack | final RTL: no routed timing yet (global route +1.4 ps after its repair). Earlier ordering RTL after one ECO round (eco, whole sign-off run): setup -18.1 ps at SS on 16 endpoints (open), hold met (+3.4 ps). earlier RTL, eco2: setup met at every corner (SS +4.9 ps, TT +195.5, FF +279.3); hold in mode func met at every corner (FF +7.1 ps); mode shift -0.96 ps at FF on 2 endpoints (open), met at SS and TT. First round (eco): setup -63.6 ps at SS; c4 before the ECO: setup -9.1 ps, mode shift hold -58.4 ps at SS | whole `signoff run --record` on eco2, commit 091cfd3; `signoff --only timing` on eco (8879a8f) and c4 (a066b0e) |
@@ -42,7 +42,7 @@ The RTL was frozen at commit 4e8f625 and changed since at commit 58e92e5, where 
 | routed block, whole `signoff run` | SIGNOFF PASS | final RTL (35ed65b): not run, no finished block yet (open). Earlier ordering RTL (7803a2a) after one ECO round: SIGNOFF FAIL on slack (setup -18.1 ps at SS), electrical (32 slew pins at SS) and clocks (9 pins over 60 ps slew at TT); every other item passed, ir 1.37% VDD and 1.61% VSS (estimate), power 104.0 mW | whole `signoff run --record -D variant=eco`, tree of commit dab1bf9; runs/signoff.csv |
 | SLVT share, M7 reservation, divider phase, four-state reset, scan shift | see `signoff/mpa.limits.toml` | final RTL: not run on a routed block. Earlier ordering RTL, routed, after its ECO round (variant eco): SLVT 14.3%, no signal wire on the reserved M7 tracks, no supply strap within a reserved track's bus width and spacing (`m7_supply_straps` 0 of 80), divider phase 6 of 6, reset-x 22 of 22, scan shift 18 of 18 | `make own-checks FLOW_VARIANT=eco`, tree of commit dab1bf9 |
 
-Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw of commit fcdb3ee leaves four survivors of 30 and two of 20 in control. Queue 15's idle term in `mpa_queue` loses its credits part: `make formal` proves that the queue counts no returned credit in any cycle in which its drain can end, given that the domain's reset is a register of the port or low-rate clock (at most one edge every second clk_arb edge outside a clk_arb reset), so in mode func the term is equivalent there; the proof fails on its two bad inputs (`make formal-cases`). The four-edge assertion of a pending clk_arb reset loses its pending term: it only acts in a four-state power-up, and the four-state reset check (`make reset-x`) fails on a synthesized netlist of the RTL with that one change (2 of 22 items, every port output unknown from 37 ns on) and passes on the unchanged synthesized netlist (22 of 22), runs/ordering_and_reset_change.rst. Two survivors in the check unit have no test yet: the tracker bits that a check sets in one window slot inverted, and the stamp equality of one hold compare stuck at 0 (which removes the behind exception there, design review row 41). In control, the window's behind flag kept from its previous entry and the recheck rotation pointer moved every cycle survive. Three cases were written against survivors of this draw and catch them (`fourth_tracker_before_younger_read`, `tracker_free_after_check_beside_head_read`, `reads_hold_younger_writes_in_every_slot`).
+Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw of commit c3b2b2f leaves four survivors of 30 and two of 20 in control. Queue 15's idle term in `mpa_queue` loses its credits part: `make formal` proves that the queue counts no returned credit in any cycle in which its drain can end, given that the domain's reset is a register of the port or low-rate clock (at most one edge every second clk_arb edge outside a clk_arb reset), so in mode func the term is equivalent there; the proof fails on its two bad inputs (`make formal-cases`). The four-edge assertion of a pending clk_arb reset loses its pending term: it only acts in a four-state power-up, and the four-state reset check (`make reset-x`) fails on a synthesized netlist of the RTL with that one change (2 of 22 items, every port output unknown from 37 ns on) and passes on the unchanged synthesized netlist (22 of 22), runs/ordering_and_reset_change.rst. Two survivors in the check unit have no test yet: the tracker bits that a check sets in one window slot inverted, and the stamp equality of one hold compare stuck at 0 (which removes the behind exception there, design review row 41). In control, the window's behind flag kept from its previous entry and the recheck rotation pointer moved every cycle survive. Three cases were written against survivors of this draw and catch them (`fourth_tracker_before_younger_read`, `tracker_free_after_check_beside_head_read`, `reads_hold_younger_writes_in_every_slot`).
 
 ## Documents
 
