@@ -130,12 +130,13 @@ module mpa
   logic [NUM_QUEUES-1:0] queue_ready_allow;
   logic [NUM_QUEUES-1:0] queue_credit_send;
   logic [NUM_QUEUES-1:0] queue_idle;
-  logic [NUM_QUEUES-1:0] queue_stale;
   logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] settled;
   logic [NUM_QUEUES-1:0] refill_valid;
   entry_t [NUM_QUEUES-1:0] refill_entry;
+  logic [NUM_QUEUES-1:0] refill_expired;
   logic [NUM_QUEUES-1:0] prefetch_valid;
   entry_t [NUM_QUEUES-1:0] prefetch_entry;
+  logic [NUM_QUEUES-1:0] prefetch_expired;
   logic [NUM_QUEUES-1:0][NUM_CHANNELS-1:0] grant_here;
 
   // windows
@@ -181,8 +182,8 @@ module mpa
   logic [NUM_TRACKERS-1:0] trackers_released;
   logic [STAMP_BITS-1:0] stamp;
   logic stamp_load;
-  logic [1:0] stale_quadrant;
-  logic stale_seen;
+  logic [STAMP_BLOCK_BITS-1:0] stamp_block;
+  logic lap_mark;
 
   // channels
   bank_event_t [NUM_CHANNELS-1:0] bank_event_in;
@@ -367,13 +368,15 @@ module mpa
       .ready_allow(queue_ready_allow[q]),
       .credit_send(queue_credit_send[q]),
       .stamp(stamp),
-      .stale_quadrant(stale_quadrant),
-      .stale_entry(queue_stale[q]),
+      .stamp_block(stamp_block),
+      .lap_mark(lap_mark),
       .pop(pop[q]),
       .refill_valid(refill_valid[q]),
       .refill_entry(refill_entry[q]),
+      .refill_expired(refill_expired[q]),
       .prefetch_valid(prefetch_valid[q]),
       .prefetch_entry(prefetch_entry[q]),
+      .prefetch_expired(prefetch_expired[q]),
       .granted(grant_here[q]),
       .idle(queue_idle[q])
     );
@@ -389,6 +392,8 @@ module mpa
       .on_port(on_port[q]),
       .entered(entered[q]),
       .refill_entry(refill_entry[q]),
+      .refill_expired(refill_expired[q]),
+      .stamp_block(stamp_block),
       .enter_row_tag(enter_row_tag[q]),
       .enter_trackers(enter_trackers[q]),
       .enter_behind(enter_behind[q]),
@@ -474,19 +479,6 @@ module mpa
     end
   end
 
-  // stamps of the previous quadrant still live
-  // The windows count as well as the queue heads: a window entry can outlive
-  // the rest of its queue, and its stamp must stay within half the range of
-  // every other live stamp.
-  always_comb begin
-    stale_seen = |queue_stale;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      for (int s = 0; s < WINDOW_DEPTH; s++) begin
-        stale_seen = stale_seen | (slots[q][s].valid & (slot_stamps[q][s][STAMP_BITS-1 -: 2] == stale_quadrant));
-      end
-    end
-  end
-
   // refill check
   mpa_check #(
     .WINDOW_DEPTH(WINDOW_DEPTH)
@@ -495,8 +487,10 @@ module mpa
     .reset(arb_reset),
     .refill_valid(refill_valid),
     .refill_entry(refill_entry),
+    .refill_expired(refill_expired),
     .prefetch_valid(prefetch_valid),
     .prefetch_entry(prefetch_entry),
+    .prefetch_expired(prefetch_expired),
     .pop(pop),
     .open_slots(open_slots),
     .parked_slot(parked_slot),
@@ -527,10 +521,10 @@ module mpa
     .trackers_released(trackers_released),
     .trackers_busy(trackers_busy),
     .trackers_held(trackers_held),
-    .stale_seen(stale_seen),
     .stamp_load(stamp_load),
     .stamp(stamp),
-    .stale_quadrant(stale_quadrant)
+    .stamp_block(stamp_block),
+    .lap_mark(lap_mark)
   );
 
   // channels
@@ -634,10 +628,12 @@ module mpa
 
   // ordering at grant time
   // When a write leaves its slot, no read of another queue to its address
-  // that comes first by the order of stamps may be left in any window, unless
-  // the read entered its window in the cycle of the grant or later. An equal
-  // stamp puts the read first unless it is behind. Order within a queue is
-  // checked in the window, and reads in flight by the testbench.
+  // that arrived before it, or at the same port-clock edge, may be left in
+  // any window, unless the read entered its window in the cycle of the grant
+  // or later. Arrival is judged by the stamps, which give it exactly while
+  // one of the two is unexpired; of two expired entries the read comes first
+  // unless it is behind. Order within a queue is checked in the window, and
+  // reads in flight by the testbench.
   always_ff @(posedge clk_arb_root) begin
     if (!arb_reset) begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -653,7 +649,9 @@ module mpa
           assert (written.valid && written.write);
           for (int q = 0; q < NUM_QUEUES; q++) begin
             for (int s = 0; s < WINDOW_DEPTH; s++) begin
-              assert (!((grant[c].queue_index != QUEUE_BITS'(q)) && slots[q][s].valid && settled[q][s] && !slots[q][s].write && (slots[q][s].hash == written.hash) && (slots[q][s].channel == written.channel) && (stamp_older(slot_stamps[q][s], written_stamp) || ((slot_stamps[q][s] == written_stamp) && !slots[q][s].behind))));
+              logic read_first;
+              read_first = stamp_older(slot_stamps[q][s], slots[q][s].expired, written_stamp, written.expired) || (!slots[q][s].expired && !written.expired && (slot_stamps[q][s] == written_stamp)) || (slots[q][s].expired && written.expired && !slots[q][s].behind);
+              assert (!((grant[c].queue_index != QUEUE_BITS'(q)) && slots[q][s].valid && settled[q][s] && !slots[q][s].write && (slots[q][s].hash == written.hash) && (slots[q][s].channel == written.channel) && read_first));
             end
           end
         end

@@ -12,10 +12,17 @@
 // again, alternating with its queue's refills, until it finds nothing to
 // follow or gets a tracker.
 //
-// Requests are ordered by stamp, and equal stamps put the read first unless
-// the read is behind (see slot_view_t), which only happens while the stamp
-// counter pauses. A held write can still be granted in the cycle after the
-// read's check, since its candidate for that cycle was chosen before.
+// Requests are ordered by arrival. The stamp counter moves every cycle and
+// never stops, so a stamp is the cycle of its queue write modulo the range,
+// and entries of one queue have different stamps. Equal stamps of two queues
+// were written at one port-clock edge, and then the read goes first. A stamp
+// expires when it falls three blocks (24,576 cycles) behind the counter; an
+// expired entry comes before every entry that is not, and two entries that are
+// both expired are ordered as one pair: the read goes first unless it is
+// behind (see slot_view_t). Unexpired stamps are less than half the range
+// apart, so the compare modulo the range gives the order of arrival. A held
+// write can still be granted in the cycle after the read's check, since its
+// candidate for that cycle was chosen before.
 //
 // Pipeline of an idle fast port, by clk_arb cycle after the accepting edge
 // (a low-rate port writes two cycles later):
@@ -39,12 +46,13 @@
 // chosen speculatively from the prefetch stage and dropped if the pop did not
 // happen.
 //
-// Deadlock: every wait between entries points at an entry that is older or
-// equal by stamp (its own queue's older entries, or the reads a write follows
-// or is held by), so a closed chain has equal stamps throughout. Among equal
-// stamps, a hold or a recheck ties a write only to a read that is not behind,
-// and such a read waits for no other entry. Every other tie points at an
-// entry that entered its window earlier. So no chain of waits can close.
+// Deadlock: every wait between entries points at an entry that arrived
+// earlier (its own queue's older entries, or the reads a write follows or is
+// held by), at a read written at the same port-clock edge, or, between two
+// expired entries, at a read that is not behind. A read waits only for older
+// entries of its own queue, and a read that is not behind waits for none, so
+// a chain of waits leaves every entry it reaches for an earlier one or ends.
+// No chain can close.
 module mpa_check
   import mpa_pkg::*;
 #(
@@ -56,8 +64,10 @@ module mpa_check
   // queues
   input logic [NUM_QUEUES-1:0] refill_valid,
   input entry_t [NUM_QUEUES-1:0] refill_entry,
+  input logic [NUM_QUEUES-1:0] refill_expired,
   input logic [NUM_QUEUES-1:0] prefetch_valid,
   input entry_t [NUM_QUEUES-1:0] prefetch_entry,
+  input logic [NUM_QUEUES-1:0] prefetch_expired,
   output logic [NUM_QUEUES-1:0] pop,
 
   // windows
@@ -100,11 +110,11 @@ module mpa_check
   input logic [NUM_TRACKERS-1:0] trackers_busy,
   input logic [NUM_TRACKERS-1:0] trackers_held,
 
-  // arrival stamp
-  input logic stale_seen,
+  // arrival stamp, the counter's block and the lap marks of the queues
   input logic stamp_load,
   output logic [STAMP_BITS-1:0] stamp,
-  output logic [1:0] stale_quadrant
+  output logic [STAMP_BLOCK_BITS-1:0] stamp_block,
+  output logic lap_mark
 );
 
   localparam int NUM_CHECK_PORTS = 2;
@@ -119,6 +129,7 @@ module mpa_check
     logic [ROW_BITS-1:0] row;
     logic [HASH_BITS-1:0] hash;
     logic [STAMP_BITS-1:0] stamp;
+    logic expired;
   } checked_t;
 
   // the fields that the window compares read, held once for each group of
@@ -130,6 +141,7 @@ module mpa_check
     logic channel;
     logic [HASH_BITS-1:0] hash;
     logic [STAMP_BITS-1:0] stamp;
+    logic expired;
   } compared_t;
 
   // lowest and highest set bit, as prefix ORs so that they map to trees
@@ -214,7 +226,8 @@ module mpa_check
   logic [STAMP_BITS-1:0] stamp_q;
   logic [STAMP_BITS-1:0] stamp_next;
   logic [STAMP_BITS-1:0] write_stamp_q;
-  logic stale_seen_q;
+  logic [1:0] lap_phase_q;
+  logic lap_mark_q;
 
   logic [NUM_TRACKERS-1:0] free_trackers;
   logic [NUM_QUEUES-1:0] free_slot;
@@ -290,13 +303,19 @@ module mpa_check
   // the compared fields, and the rest the inverted copy of the port entry.
   // Slots of the entry's own window are all older than a refill, and a
   // recheck looks only at those older than its own slot.
-  // A read checked while an older entry of its own queue to its address with
-  // the same stamp is in its window enters it behind that entry.
+  // Order of arrival: a slot is earlier when it is expired and the entry is
+  // not, or when neither is and the slot's stamp is older. The two are tied
+  // when neither is expired and the stamps are equal, or when both are
+  // expired, and a tie puts the read first, except that a tie of two expired
+  // entries puts a read that is behind with the write in free order.
+  // A read checked while an older entry of its own queue to its address is
+  // in its window enters it behind that entry.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       checked_t copy;
       logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] same;
-      logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] equal;
+      logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] tied;
+      logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] both_expired;
       logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] earlier;
       copy = ~port_entry_inverted_q[p];
 
@@ -304,12 +323,15 @@ module mpa_check
         for (int s = 0; s < WINDOW_DEPTH; s++) begin
           compared_t checked;
           logic [STAMP_BITS-1:0] apart;
+          logic checked_expired;
           checked = port_compared_q[q / COMPARE_GROUP_SIZE][p];
+          checked_expired = checked.expired | stamp_expired(checked.stamp, stamp_q[STAMP_MSB -: STAMP_BLOCK_BITS]);
           same[q][s] = slots[q][s].valid & (slots[q][s].hash == checked.hash) & (slots[q][s].channel == checked.channel);
           apart = slot_stamps[q][s] - checked.stamp;
-          equal[q][s] = slot_stamps[q][s] == checked.stamp;
-          earlier[q][s] = apart[STAMP_MSB];
-          own_matches[p][q][s] = same[q][s] & equal[q][s] & port_queue_q[p][q];
+          both_expired[q][s] = slots[q][s].expired & checked_expired;
+          tied[q][s] = slots[q][s].expired ? checked_expired : (~checked_expired & (slot_stamps[q][s] == checked.stamp));
+          earlier[q][s] = slots[q][s].expired ? ~checked_expired : (~checked_expired & apart[STAMP_MSB]);
+          own_matches[p][q][s] = same[q][s] & port_queue_q[p][q];
         end
       end
       behind[p] = |own_matches[p];
@@ -322,8 +344,8 @@ module mpa_check
           write = port_compared_q[q / COMPARE_GROUP_SIZE][p].write;
           slot_write = slots[q][s].write;
           own = port_queue_q[p][q];
-          window_follows[p][q][s] = same[q][s] & write & ~slot_write & (own ? (~copy.recheck | port_older_q[p][s]) : (earlier[q][s] | (equal[q][s] & ~slots[q][s].behind)));
-          window_holds[p][q][s] = same[q][s] & ~write & slot_write & ~own & ~earlier[q][s] & (~equal[q][s] | ~behind[p]);
+          window_follows[p][q][s] = same[q][s] & write & ~slot_write & (own ? (~copy.recheck | port_older_q[p][s]) : (earlier[q][s] | (tied[q][s] & ~(both_expired[q][s] & slots[q][s].behind))));
+          window_holds[p][q][s] = same[q][s] & ~write & slot_write & ~own & ~earlier[q][s] & ~(both_expired[q][s] & behind[p]);
         end
       end
 
@@ -530,6 +552,7 @@ module mpa_check
         next_entry[q].row = '0;
         next_entry[q].hash = recheck_view[q].hash;
         next_entry[q].stamp = recheck_stamp[q];
+        next_entry[q].expired = recheck_view[q].expired;
       end else begin
         next_entry[q].write = from_refill ? refill_entry[q].write : prefetch_entry[q].write;
         next_entry[q].channel = from_refill ? refill_entry[q].channel : prefetch_entry[q].channel;
@@ -537,6 +560,7 @@ module mpa_check
         next_entry[q].row = from_refill ? refill_entry[q].row : prefetch_entry[q].row;
         next_entry[q].hash = from_refill ? refill_entry[q].hash : prefetch_entry[q].hash;
         next_entry[q].stamp = from_refill ? refill_entry[q].stamp : prefetch_entry[q].stamp;
+        next_entry[q].expired = from_refill ? refill_expired[q] : prefetch_expired[q];
       end
     end
   end
@@ -630,30 +654,36 @@ module mpa_check
         port_compared_q[g][p].channel <= port_entry_next[p].channel;
         port_compared_q[g][p].hash <= port_entry_next[p].hash;
         port_compared_q[g][p].stamp <= port_entry_next[p].stamp;
+        port_compared_q[g][p].expired <= port_entry_next[p].expired;
       end
     end
   end
 
   // stamp counter
-  // The counter stops at the last value of its quadrant while any entry
-  // stamped in the quadrant before is still waiting, so live stamps stay
-  // within half the range and compare correctly modulo the range.
-  always_comb begin
-    stamp_next = stamp_q;
-    if (!(stale_seen_q && (&stamp_q[STAMP_MSB-2:0]))) begin
-      stamp_next = stamp_q + STAMP_BITS'(1);
-    end
-  end
+  // It moves every cycle. The lap mark comes in the middle of every third
+  // block, so the mark before the last is between three and six blocks old:
+  // an entry written before it is expired, and one written after it has a
+  // stamp less than a lap old, whose block bits name its block uniquely.
+  localparam int BLOCK_LOW_BITS = STAMP_BITS - STAMP_BLOCK_BITS;
+
+  assign stamp_next = stamp_q + STAMP_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stamp_q <= '0;
-      stale_seen_q <= 1'b0;
+      lap_phase_q <= '0;
+      lap_mark_q <= 1'b0;
     end else begin
-      stale_seen_q <= stale_seen;
       stamp_q <= stamp_next;
+      if (&stamp_q[BLOCK_LOW_BITS-1:0]) begin
+        lap_phase_q <= (lap_phase_q == 2'd2) ? 2'd0 : lap_phase_q + 2'd1;
+      end
+      lap_mark_q <= (stamp_q[BLOCK_LOW_BITS-1:0] == BLOCK_LOW_BITS'(2 ** (BLOCK_LOW_BITS - 1))) && (lap_phase_q == 2'd0);
     end
   end
+
+  assign stamp_block = stamp_q[STAMP_MSB -: STAMP_BLOCK_BITS];
+  assign lap_mark = lap_mark_q;
 
   // write stamp
   // The queue SRAMs sample the stamp on port-clock edges. This copy loads
@@ -670,7 +700,6 @@ module mpa_check
   end
 
   assign stamp = write_stamp_q;
-  assign stale_quadrant = stamp_q[STAMP_MSB -: 2] - 2'd1;
 
   always_ff @(posedge clk) begin
     if (!reset) begin

@@ -33,7 +33,11 @@ package mpa_pkg;
   localparam int COLUMN_BITS = 5;
   localparam int TAG_BITS = 8;
   localparam int HASH_BITS = 12;
-  localparam int STAMP_BITS = 12;
+  localparam int STAMP_BITS = 16;
+  // The stamp range is eight blocks of 8,192 cycles. A stamp expires when it
+  // is three blocks or more behind the counter's block.
+  localparam int STAMP_BLOCK_BITS = 3;
+  localparam int EXPIRY_BLOCKS = 3;
   localparam int WAIT_BITS = 10;
 
   // in-flight reads per channel
@@ -95,10 +99,20 @@ package mpa_pkg;
     return mapped;
   endfunction
 
-  // a is older than b, comparing stamps modulo their range
-  function automatic logic stamp_older(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
+  // a stamp that is EXPIRY_BLOCKS blocks or more behind the counter's block
+  function automatic logic stamp_expired(input logic [STAMP_BITS-1:0] stamp, input logic [STAMP_BLOCK_BITS-1:0] block);
+    logic [STAMP_BLOCK_BITS-1:0] apart;
+    apart = block - stamp[STAMP_BITS-1 -: STAMP_BLOCK_BITS];
+    return apart >= STAMP_BLOCK_BITS'(EXPIRY_BLOCKS);
+  endfunction
+
+  // a arrived before b: an expired entry before every unexpired one, and two
+  // unexpired ones by their stamps modulo the range (they are less than half
+  // the range apart). Two expired entries are not ordered by this function.
+  function automatic logic stamp_older(input logic [STAMP_BITS-1:0] a, input logic a_expired, input logic [STAMP_BITS-1:0] b, input logic b_expired);
     logic [STAMP_BITS-1:0] difference;
     difference = b - a;
+    if (a_expired || b_expired) return a_expired & ~b_expired;
     return (difference != '0) && !difference[STAMP_BITS-1];
   endfunction
 
@@ -117,11 +131,13 @@ package mpa_pkg;
 
   // what the check unit sees of a window slot
   // A read is behind when it entered its window while an older entry of its
-  // own queue to the same address and with the same stamp was still there.
+  // own queue to the same address was still there. Expired: the slot's stamp
+  // has expired, now or at any time since the entry was written.
   typedef struct packed {
     logic valid;
     logic write;
     logic behind;
+    logic expired;
     logic channel;
     logic [HASH_BITS-1:0] hash;
   } slot_view_t;

@@ -5,6 +5,14 @@
 // already read out of the SRAM behind it, so the refill can pop every cycle.
 // Occupancy, returned credits and the drain after a port reset are counted on
 // clk_arb.
+//
+// Expired stamps: the stamp stored with an entry names its block only modulo
+// the eight blocks of the range, so an entry that waits in the SRAM for a
+// whole lap of the counter would look new again. The queue therefore counts,
+// at each lap mark (one every three blocks), the entries still unread, and
+// an entry read out while the count of the mark before the last is not yet
+// used up is expired whatever its stamp says. An entry written after that
+// mark is less than six blocks old, so its stamp names its block uniquely.
 module mpa_queue
   import mpa_pkg::*;
 #(
@@ -24,17 +32,19 @@ module mpa_queue
   output logic ready_allow,
   output logic credit_send,
 
-  // arrival stamp
+  // arrival stamp, the counter's block and the lap marks
   input logic [STAMP_BITS-1:0] stamp,
-  input logic [1:0] stale_quadrant,
-  output logic stale_entry,
+  input logic [STAMP_BLOCK_BITS-1:0] stamp_block,
+  input logic lap_mark,
 
   // read side
   input logic pop,
   output logic refill_valid,
   output entry_t refill_entry,
+  output logic refill_expired,
   output logic prefetch_valid,
   output entry_t prefetch_entry,
+  output logic prefetch_expired,
 
   // grants of the previous cycle
   input logic [NUM_CHANNELS-1:0] granted,
@@ -43,7 +53,6 @@ module mpa_queue
 
   localparam int PAD_BITS = 64 - ENTRY_BITS;
   localparam int COUNT_BITS = QUEUE_ADDR_BITS + 1;
-  localparam int QUADRANT_MSB = STAMP_BITS - 1;
 
   logic write_enable;
   logic written;
@@ -72,6 +81,11 @@ module mpa_queue
   logic prefetch_valid_q;
   logic refill_valid_q;
   entry_t refill_entry_q;
+  logic [COUNT_BITS-1:0] unread_next;
+  logic [COUNT_BITS-1:0] lap_count_q;
+  logic [COUNT_BITS-1:0] lap_count_before_q;
+  logic prefetch_expired_q;
+  logic refill_expired_q;
 
   // write side
   // The SRAM samples its write address on port-clock edges, and the address
@@ -111,6 +125,7 @@ module mpa_queue
   assign unread_kept = unread_q + COUNT_BITS'(written);
   assign unread_taken = unread_kept - COUNT_BITS'(1);
   assign read_pointer_step = read_pointer_q + QUEUE_ADDR_BITS'(1);
+  assign unread_next = read_enable ? unread_taken : unread_kept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -124,7 +139,7 @@ module mpa_queue
       write_pointer_q <= write_pointer_q + QUEUE_ADDR_BITS'(written_q);
       written_q <= written;
       read_pointer_q <= read_enable ? read_pointer_step : read_pointer_q;
-      unread_q <= read_enable ? unread_taken : unread_kept;
+      unread_q <= unread_next;
       prefetch_valid_q <= read_enable | (prefetch_valid_q & ~refill_load);
       refill_valid_q <= refill_load | (refill_valid_q & ~pop);
     end
@@ -133,6 +148,43 @@ module mpa_queue
   always_ff @(posedge clk) begin
     if (refill_load) begin
       refill_entry_q <= prefetch_entry;
+    end
+  end
+
+  // expired stamps
+  // lap_count_q counts the entries written up to the last lap mark and not
+  // yet read, lap_count_before_q those written up to the mark before it. The
+  // entry read in a cycle is the oldest unread one, so it was written before
+  // that earlier mark exactly while lap_count_before_q is not zero. Once
+  // expired, an entry stays expired in every stage.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lap_count_q <= '0;
+      lap_count_before_q <= '0;
+    end else begin
+      if (lap_mark) begin
+        lap_count_q <= unread_next;
+      end else if (read_enable && (lap_count_q != '0)) begin
+        lap_count_q <= lap_count_q - COUNT_BITS'(1);
+      end
+      if (lap_mark) begin
+        lap_count_before_q <= lap_count_q - COUNT_BITS'(read_enable && (lap_count_q != '0));
+      end else if (read_enable && (lap_count_before_q != '0)) begin
+        lap_count_before_q <= lap_count_before_q - COUNT_BITS'(1);
+      end
+    end
+  end
+
+  assign prefetch_expired = prefetch_expired_q | stamp_expired(prefetch_entry.stamp, stamp_block);
+  assign refill_expired = refill_expired_q | stamp_expired(refill_entry_q.stamp, stamp_block);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefetch_expired_q <= 1'b0;
+      refill_expired_q <= 1'b0;
+    end else begin
+      prefetch_expired_q <= read_enable ? (lap_count_before_q != '0) : prefetch_expired;
+      refill_expired_q <= refill_load ? prefetch_expired : refill_expired;
     end
   end
 
@@ -170,15 +222,14 @@ module mpa_queue
   assign ready_allow = ~draining_q & ~reset;
   assign idle = (occupancy_q == '0) & (credits_q == '0);
 
-  // stamp counter pause
-  assign stale_entry = (refill_valid_q & (refill_entry_q.stamp[QUADRANT_MSB -: 2] == stale_quadrant)) | (prefetch_valid_q & (prefetch_entry.stamp[QUADRANT_MSB -: 2] == stale_quadrant));
-
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(written && (occupancy_q == COUNT_BITS'(QUEUE_ENTRIES))));
       assert (!(pop && !refill_valid_q));
       assert (occupancy_q >= COUNT_BITS'(grant_count));
       assert (!(port_edge && written_q));
+      assert (lap_count_before_q <= lap_count_q);
+      assert (lap_count_q <= unread_q);
     end
   end
 

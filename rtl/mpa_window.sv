@@ -21,6 +21,8 @@ module mpa_window
   input logic on_port,
   input logic entered,
   input entry_t refill_entry,
+  input logic refill_expired,
+  input logic [STAMP_BLOCK_BITS-1:0] stamp_block,
   input row_tag_t enter_row_tag,
   input logic [NUM_TRACKERS-1:0] enter_trackers,
   input logic enter_behind,
@@ -91,6 +93,8 @@ module mpa_window
   logic [WINDOW_DEPTH-1:0] aged_q;
   logic [WINDOW_DEPTH-1:0][NUM_TRACKERS-1:0] trackers_q;
   logic [WINDOW_DEPTH-1:0] behind_q;
+  logic [WINDOW_DEPTH-1:0] expired_q;
+  logic [WINDOW_DEPTH-1:0] slot_expired;
   logic [WINDOW_DEPTH-1:0] recheck_q;
   logic [WINDOW_DEPTH-1:0] recheck_after_q;
   logic [WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] order_mask_q;
@@ -305,12 +309,14 @@ module mpa_window
         aged_q[s] <= 1'b0;
         trackers_q[s] <= enter_trackers;
         behind_q[s] <= enter_behind;
+        expired_q[s] <= refill_expired;
         recheck_q[s] <= enter_recheck;
         order_mask_q[s] <= same_address;
       end else begin
         row_tag_q[s] <= row_tag_next[s];
         wait_q[s] <= wait_next[s];
         aged_q[s] <= aged_next[s];
+        expired_q[s] <= slot_expired[s];
         trackers_q[s] <= trackers_q[s] | (freed[s] ? '0 : set_trackers[s]);
         recheck_q[s] <= (recheck_q[s] & ~clear_recheck[s]) | set_recheck[s];
         order_mask_q[s] <= order_mask_q[s] & ~freeing;
@@ -331,6 +337,15 @@ module mpa_window
     end
   end
 
+  // expired stamps
+  // A slot's stamp is expired once it falls three blocks behind the counter,
+  // and stays so, since its block bits repeat after a lap.
+  always_comb begin
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      slot_expired[s] = expired_q[s] | stamp_expired(entry_q[s].stamp, stamp_block);
+    end
+  end
+
   // views for the check unit and the top
   // A read whose slot is being freed is not in the in-flight table before
   // the end of this cycle, so the checks still see it here.
@@ -339,6 +354,7 @@ module mpa_window
       slots[s].valid = valid[s] & ~(freeing[s] & entry_q[s].write);
       slots[s].write = entry_q[s].write;
       slots[s].behind = behind_q[s];
+      slots[s].expired = slot_expired[s];
       slots[s].channel = entry_q[s].channel;
       slots[s].hash = entry_q[s].hash;
       slot_stamps[s] = entry_q[s].stamp;
@@ -406,6 +422,8 @@ module mpa_window
         if (granted_q[c][s]) begin
           granted_slots[c].valid = valid[s];
           granted_slots[c].write = entry_q[s].write;
+          granted_slots[c].behind = behind_q[s];
+          granted_slots[c].expired = slot_expired[s];
           granted_slots[c].channel = entry_q[s].channel;
           granted_slots[c].hash = entry_q[s].hash;
           granted_stamps[c] = entry_q[s].stamp;
