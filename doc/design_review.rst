@@ -218,10 +218,15 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
    * - 41
      - The plan's order puts a read before a write with the same stamp, and one queue's entries in arrival order. During a stamp pause one queue's entries share a stamp, and the two rules contradict each other. Queue A holds write W and then read X, queue B write W0 and then read R, all to one address and stamped in one pause. W0 must follow X and W must wait for R (read first), and X must wait for W and R for W0 (queue order), so the four wait for each other for ever.
      - serious
-     - A read is behind when it enters its window while an older entry of its own queue to its address, with the same stamp, is still there. A behind read and a write of another queue with the same stamp are in free order (the interface, section Ordering). Every wait between entries then points at an entry that comes first or entered its window earlier, so no chain of waits can close. The order among equal stamps in a pause is not the order of arrival, so a write can pass an older behind read there.
+     - Superseded by row 43, which removes the pause. The exception for behind reads now applies only to two requests whose stamps have both expired.
      - Murphi models (``make -C model murphi``), fault "behind exception removed"; run ``hazards``
    * - 42
      - The stamp counter paused only for stale entries at the heads of the queues. A window entry whose queue had emptied behind it, for example behind a disabled port or a long read-done, kept its stamp while the counter ran on, and once live stamps were more than half the range apart the modulo compare saw the order of some pairs the wrong way. In run ``hazards`` with seed 13 a write's recheck then took a younger read of another queue for an older one and waited for it, while that read waited behind the write's queue, and the block stopped.
      - serious
-     - The counter also pauses while any window slot holds an entry stamped in the quarter before (the plan, section Windows and the grant loop).
+     - Superseded by row 43. The counter no longer pauses, and a window entry's stamp expires instead.
      - run ``hazards`` with seed 13 (not one of the sign-off runs)
+   * - 43
+     - With the pause of rows 41 and 42, every request written while one entry waited between 1,024 and 2,047 cycles carried one stamp, and a pause lasted as long as that entry waited (a read of a disabled port, or a backlog behind a stalled channel). The order among those requests was no longer their order of arrival. A younger write then passed an older read that was behind an older write of its own queue, and the read returned the write's data. A younger read of a disabled port held an older write until the port was enabled.
+     - serious
+     - The counter moves every cycle and stamps have 16 bits, so a stamp gives the order of arrival exactly. A stamp expires three blocks of 8,192 cycles after its own block, and an expired entry counts as older than every fresh one. Each queue counts its unread entries at a lap mark every third block, so an entry read out after a whole lap in its SRAM is known to be expired. Only two entries that are both expired are tied, with the read first unless it is behind. The exact order of two requests that have both waited without limit would need the order of every pair of queued entries, for which the block has no room, so the tie is the rule there and keeps the waits free of cycles (the interface, section Ordering).
+     - run ``ordering``, cases ``pause_read_behind_own_write``, ``pause_read_behind_own_write_stalled`` and ``pause_younger_read_of_disabled_port``; run ``hazards``

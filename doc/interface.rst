@@ -334,7 +334,9 @@ No bound is given for the wait of a request under contention.
 Ordering
 ========
 
-Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at which the request is written into its queue: the first port-clock edge after the edge that accepted it. The stamp has 12 bits and is compared modulo its range. The stamp counter stops at the last value of a quarter of its range while an entry in a window or at the head of a queue was stamped in the quarter before, so requests written during such a pause share a stamp. Equal stamps order one queue's entries by arrival, and a read before a write of another queue, unless the read is behind. A read is behind when an older request of its own queue to the same address carries the same stamp. A behind read and a write of another queue with the same stamp are in free order. This exception only applies during a pause, and without it the rules would contradict each other (design review row 41).
+Requests are ordered by arrival. Each request carries an arrival stamp, the ``clk_arb`` cycle at which it is written into its queue (the first port-clock edge after the edge that accepted it) modulo 65,536. The stamp counter moves every cycle and never stops. Two requests of different queues with equal stamps were written at the same port-clock edge and arrive together. A read and a write that arrive together are ordered read first.
+
+Stamps compare modulo their range while they are fresh. A stamp expires when the counter has moved three blocks of 8,192 cycles past the block of the stamp, that is after between 16,385 and 24,576 cycles. An expired request counts as older than every request with a fresh stamp. Two expired requests count as arriving together, and the read then goes first unless it is behind, in which case the pair is in free order. A read is behind when it entered its window while an older request of its own queue to the same address was there. So the order below is the order of arrival for every pair except two requests that have both waited more than 16,384 cycles (19 µs at 850 MHz) when the later of them is checked. Without the exception for behind reads the waits of such pairs could form a cycle. The stamp has a fixed width while a request can wait in its queue without limit, and keeping the order of arrival between two such requests of different queues would need more state per entry than the block holds (design review row 43).
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +366,7 @@ Requests are ordered by their arrival stamp, which is the ``clk_arb`` cycle at w
    * - ``cmd_ready`` low
      - the command in the output holds; the channel grants nothing more until it leaves
    * - two requests in one cycle on different ports
-     - both accepted; their stamps may be equal
+     - both accepted; when they are written at the same port-clock edge their stamps are equal and they arrive together
 
 A write is checked against the reads it must follow when it enters its window, and the reads hold it through one of four blocking trackers, which each read carries until its read-done. A read that must hold younger writes takes a tracker in the same way. When no tracker is free, a write enters its window unsettled, and a read marks the writes it must hold unsettled. A write also stays unsettled while a read of its address from another queue waits at the head of that queue with a free slot in its window, because that read is in no window yet. An unsettled write is not eligible. Its queue offers it to a check port again, in turn with its refills, and a window with several unsettled writes offers them in rotation. The recheck settles the write once no read it must follow is left, or once a tracker is free for those reads. So a shortage of trackers delays only the writes concerned, and never the entries behind them.
 

@@ -135,7 +135,9 @@ After a port-domain reset the queue side drains. It sees the port's reset as a t
 Windows and the grant loop
 ==========================
 
-Window slots do not shift. A granted slot becomes free and is refilled from the queue's refill register. Age order among slots comes from the arrival stamp, a 12-bit clk_arb cycle count stored with the entry and compared modulo 4,096. The stamp orders requests only. Aging uses a wait count per slot, which counts clk_arb cycles from window entry, saturates at 1,023 and never pauses. The stamp counter pauses while any window slot, refill register or prefetch stage holds an entry stamped a quarter of the range or more ago, so no two live stamps are ever more than half the range apart, however long a port stays disabled. A window entry can outlive the rest of its queue, so the window slots count too (design review row 42).
+Window slots do not shift. A granted slot becomes free and is refilled from the queue's refill register. Order of arrival comes from the arrival stamp, a 16-bit clk_arb cycle count stored with the entry in the SRAM word's spare bits and compared modulo 65,536. The stamp orders requests only. Aging uses a wait count per slot, which counts clk_arb cycles from window entry and saturates at 1,023. The stamp counter never stops, so no two requests of one queue share a stamp, and requests of two queues share one only when they are written at the same port-clock edge.
+
+A request can wait in its window or its SRAM for any time, for example behind a disabled port, so a stamp expires once the counter is three blocks of 8,192 cycles past the stamp's block (the top three bits). Every stage that holds an entry outside the SRAM (prefetch stage, refill register, window slot) keeps an expired bit, which it sets from the block compare in every cycle and never clears, because the block bits come round again after a lap. An entry that waits a whole lap in its SRAM has no such bit, so each queue counts its unread entries at a lap mark, which comes in the middle of every third block, and keeps the counts of the last two marks, which drop with each read. The entry read while the older count is not used up was written before a mark that is between three and six blocks old, so it is expired. Any later entry is less than a lap old and its block bits are unique. Fresh stamps are at most four blocks apart, less than half the range, so the modulo compare gives their order exactly. The area is small: 64 extra stamp bits per queue stage and window, two 7-bit counts per queue and a 4-bit wider compare per window slot and check port.
 
 Each channel's bank events are registered once at the ports and applied in the next cycle to that channel's shadow and to every slot's row tag. A refill looks the shadow up with that cycle's event applied, so no event is lost between the lookup and the slot entry.
 
@@ -189,21 +191,21 @@ At depth 4 the two-queue workload loses about one cycle per burst, when both cha
 Ordering and the check unit
 ===========================
 
-The ordering rules are those of the interface document, section Ordering: within a queue, requests to one address are granted in arrival order, and a write never overtakes an older read to its address that is in a window or in flight. Everything else is free. Comparing every write slot with every read slot at grant time would take thousands of 12-bit comparators, so the check is made once, when an entry enters its window, and what it finds is carried in the slots.
+The ordering rules are those of the interface document, section Ordering: within a queue, requests to one address are granted in arrival order, and a write never overtakes an older read to its address that is in a window or in flight. Everything else is free. Comparing every write slot with every read slot at grant time would take thousands of 16-bit comparators, so the check is made once, when an entry enters its window, and what it finds is carried in the slots.
 
 The check unit has two check ports. A check compares the entry at the head of a queue, in one cycle, with every window slot (address hash and stamp), every in-flight read of its channel (hash) and the refill registers of the other queues (hash). The hash makes the compare conservative: a false match only adds a wait, and since the same hash is used everywhere the bookkeeping stays exact. Each port holds the fields that the window compares read (write, channel, hash and stamp) once for each group of four queues, so that each copy sits by the windows it serves, and its whole entry once more, inverted, for the other compares. With one register for all sixteen windows, that register set the worst setup path after global routing. The checked entry enters its window in the next cycle whatever the check finds, so a check never holds up the entries behind it.
 
-* A write follows the reads to its address that come before it: every read of its own window, the reads of other windows that come first by the order of stamps (below), and every read in flight. It takes one of four blocking trackers and sets the tracker's bit in each of those reads. A read that is granted carries its bits into its in-flight entry, and its read-done clears them. The write is eligible once no slot and no in-flight entry carries its bit, and frees the tracker when it is granted.
-* A read holds the writes to its address in other windows that come after it by the order of stamps. They entered their windows while the read was still in its SRAM. The read takes a tracker, sets the tracker's bit in those writes and carries the bit itself, so they wait for its read-done. A held write sees its new bit in the cycle after the check, so its candidate of that cycle, chosen before, can still be granted.
+* A write follows the reads to its address that come before it: every read of its own window, the reads of other windows that come first by the order of arrival (below), and every read in flight. In-flight entries carry no stamp, so a write checked after a younger read was granted also waits for that read's read-done. It takes one of four blocking trackers and sets the tracker's bit in each of those reads. A read that is granted carries its bits into its in-flight entry, and its read-done clears them. The write is eligible once no slot and no in-flight entry carries its bit, and frees the tracker when it is granted.
+* A read holds the writes to its address in other windows that come after it by the order of arrival. They entered their windows while the read was still in its SRAM. The read takes a tracker, sets the tracker's bit in those writes and carries the bit itself, so they wait for its read-done. A held write sees its new bit in the cycle after the check, so its candidate of that cycle, chosen before, can still be granted.
 * When no tracker is free, a write enters its window unsettled, and a read marks the writes it must hold unsettled in the cycle after its check. A write checked or rechecked while a read of its address from another queue is at the head of that queue, with a free slot in its window, enters or stays unsettled too, because that read is in no window yet but will be within the check ports' latency. The read on the other port in the same cycle is one of them. A hash compare of each port's entry with the sixteen refill registers finds them. An unsettled write is not eligible. Its window offers its unsettled writes for a recheck one after another, and the check-port choice gives a queue with a refill and an unsettled write its turns alternately. A recheck compares the write as a write's check does, except that in its own window it looks only at the slots that are older and live when the recheck is chosen. A slot that is free then can take a younger entry before the compare. It settles the write when it finds no read to follow, or when it gets a tracker for the reads it finds. A mark made in the cycle in which a recheck settles the same write wins.
 * Any entry that finds an older slot of its own window to the same address sets a bit of its own-queue mask and waits for that slot's grant.
 * A tracker is free when no write holds it and no read carries it. A hold sets one tracker in several writes, and the first of them granted returns it, so the check keeps a tracker taken while any window write still holds it. Otherwise a later check could set it on reads that the remaining writes would then wait for.
 
-Stamps compare modulo 4,096, and equal stamps put a read before a write of another queue, unless the read is behind: when the read was checked, its window held an older entry of its own queue to the same address with the same stamp. The check records this in the read's slot, and a behind read and a write of another queue with its stamp are not tied either way. Only a stamp pause gives one queue's entries equal stamps, and without the exception the plan's rules contradict each other there (design review row 41). The interface states the exception for any older request of the queue with that stamp, which the ports can observe. The compares cost area: the first form, which took the stamp equality from the difference, gave 129,399 cells at synthesis, and an equality compare of its own beside the difference gives 118,558 (``make synth``, commit 08c7f83). With the compare of the refill registers and the pause for window slots the design has 119,955 cells, against 112,296 for the earlier check with its waits and six-bit compares. The size check counts 110,750 of them, leaving out buffers and ties, against its limit of 120,000.
+A window slot comes before the checked entry when the slot is expired and the entry is not, or when neither is and the slot's stamp is older modulo 65,536. Equal fresh stamps were written at one port-clock edge and put the read first. Two expired entries are tied as well, and there the read goes first unless it is behind: when the read was checked, its window held an older entry of its own queue to the same address. The check records this in the read's slot. Between two expired entries the order of arrival is lost, since keeping it for requests that may wait without limit would take the order of every pair of queued entries, and the exception for behind reads keeps such ties free of cycles (design review rows 41 and 43). The compares cost area: the first form, which took the stamp equality from the difference, gave 129,399 cells at synthesis, and an equality compare of its own beside the difference gives 118,558 (``make synth``, commit 08c7f83).
 
 A refill asks for a check port once its window has a free slot. Port 0 searches up from a round-robin pointer that moves past each of its picks, so a queue that asks in every cycle is picked within 16 cycles, and a queue that also has an unsettled write gives every other pick to it. So a refill is checked at most 32 cycles after it asks, and the interface states that bound.
 
-Every wait between entries points at an entry that comes first, by the order of stamps or within its own queue: the reads a write follows or is held by, and the older entries of its own queue. So a closed chain of waits would have one stamp throughout. Among equal stamps, a hold or a recheck ties a write only to a read that is not behind, and such a read waits for no other entry of its own queue to its address, so for no entry at all. Every other tie points at an entry that entered its window earlier. Reads in flight wait only for their read-done, and an unsettled write waits only for its recheck, for the reads its recheck finds and for reads at the heads of other queues, which wait for nothing but a check port. Trackers come free as writes are granted and their carriers retire. So no chain of waits can close. The protocol is model-checked in Murphi (``make -C model murphi``):
+Every wait between entries points at an entry that came first or arrived together with it: the reads a write follows or is held by, and the older entries of its own queue. A read waits only for older entries of its own queue. A tie of fresh stamps ties a write only to a read written at the same edge, whose own waits all point at entries that arrived strictly earlier, so no chain returns to the write. A tie of two expired entries ties a write only to a read that is not behind, and such a read waits for no other entry of its own queue to its address, so for no entry at all. Reads in flight wait only for their read-done, and an unsettled write waits only for its recheck, for the reads its recheck finds and for reads at the heads of other queues, which wait for nothing but a check port. Trackers come free as writes are granted and their carriers retire. So no chain of waits can close. The protocol is model-checked in Murphi (``make -C model murphi``):
 
 .. list-table::
    :header-rows: 1
