@@ -303,34 +303,25 @@ module mpa_check
   // the compared fields, and the rest the inverted copy of the port entry.
   // Slots of the entry's own window are all older than a refill, and a
   // recheck looks only at those older than its own slot.
-  // Order of arrival: a slot is earlier when it is expired and the entry is
-  // not, or when neither is and the slot's stamp is older. The two are tied
-  // when neither is expired and the stamps are equal, or when both are
-  // expired, and a tie puts the read first, except that a tie of two expired
-  // entries puts a read that is behind with the write in free order.
+  // Order of arrival: an expired slot comes before an unexpired entry, and of
+  // two unexpired ones the older stamp comes first. Equal stamps put the read
+  // first, which the carry into the stamp difference decides: a checked write
+  // takes a slot with its own stamp as first, a checked read does not. Two
+  // expired entries put the read first too, unless it is behind, and then the
+  // pair is in free order.
   // A read checked while an older entry of its own queue to its address is
   // in its window enters it behind that entry.
   always_comb begin
     for (int p = 0; p < NUM_CHECK_PORTS; p++) begin
       checked_t copy;
       logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] same;
-      logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] tied;
-      logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] both_expired;
-      logic [NUM_QUEUES-1:0][WINDOW_DEPTH-1:0] earlier;
       copy = ~port_entry_inverted_q[p];
 
       for (int q = 0; q < NUM_QUEUES; q++) begin
         for (int s = 0; s < WINDOW_DEPTH; s++) begin
           compared_t checked;
-          logic [STAMP_BITS-1:0] apart;
-          logic checked_expired;
           checked = port_compared_q[q / COMPARE_GROUP_SIZE][p];
-          checked_expired = checked.expired | stamp_expired(checked.stamp, stamp_q[STAMP_MSB -: STAMP_BLOCK_BITS]);
           same[q][s] = slots[q][s].valid & (slots[q][s].hash == checked.hash) & (slots[q][s].channel == checked.channel);
-          apart = slot_stamps[q][s] - checked.stamp;
-          both_expired[q][s] = slots[q][s].expired & checked_expired;
-          tied[q][s] = slots[q][s].expired ? checked_expired : (~checked_expired & (slot_stamps[q][s] == checked.stamp));
-          earlier[q][s] = slots[q][s].expired ? ~checked_expired : (~checked_expired & apart[STAMP_MSB]);
           own_matches[p][q][s] = same[q][s] & port_queue_q[p][q];
         end
       end
@@ -338,14 +329,26 @@ module mpa_check
 
       for (int q = 0; q < NUM_QUEUES; q++) begin
         for (int s = 0; s < WINDOW_DEPTH; s++) begin
-          logic write;
+          compared_t checked;
+          logic [STAMP_BITS:0] apart;
+          logic checked_expired;
+          logic read_carry;
+          logic slot_first;
           logic slot_write;
           logic own;
-          write = port_compared_q[q / COMPARE_GROUP_SIZE][p].write;
+          checked = port_compared_q[q / COMPARE_GROUP_SIZE][p];
+          checked_expired = checked.expired | stamp_expired(checked.stamp, stamp_q[STAMP_MSB -: STAMP_BLOCK_BITS]);
+          read_carry = ~checked.write;
+          apart = {1'b0, slot_stamps[q][s]} + {1'b0, ~checked.stamp} + {{STAMP_BITS{1'b0}}, read_carry};
+          if (slots[q][s].expired) begin
+            slot_first = ~checked_expired | (checked.write ? ~slots[q][s].behind : behind[p]);
+          end else begin
+            slot_first = ~checked_expired & apart[STAMP_MSB];
+          end
           slot_write = slots[q][s].write;
           own = port_queue_q[p][q];
-          window_follows[p][q][s] = same[q][s] & write & ~slot_write & (own ? (~copy.recheck | port_older_q[p][s]) : (earlier[q][s] | (tied[q][s] & ~(both_expired[q][s] & slots[q][s].behind))));
-          window_holds[p][q][s] = same[q][s] & ~write & slot_write & ~own & ~earlier[q][s] & ~(both_expired[q][s] & behind[p]);
+          window_follows[p][q][s] = same[q][s] & checked.write & ~slot_write & (own ? (~copy.recheck | port_older_q[p][s]) : slot_first);
+          window_holds[p][q][s] = same[q][s] & ~checked.write & slot_write & ~own & ~slot_first;
         end
       end
 
