@@ -51,8 +51,8 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
    * - 8
      - A read waits while its port is disabled. A write to the same address arrives a full stamp range later, its stamp looks older, and it is granted first.
      - serious
-     - The stamp counter pauses while any window slot or refill register is older than a quarter of the range. Equal stamps order a read first.
-     - run ``aging`` (a port disabled for longer than the stamp range); pipeline Murphi model with wrapping stamps
+     - The stamp counter pauses while any window slot or refill register is older than a quarter of the range. Equal stamps order a read first. Superseded by row 43, where the stamp expires instead.
+     - case ``expired_read_holds_younger_write`` (a read held for about 33,100 cycles, past expiry and half the range)
    * - 9
      - Eight reads are at the back-end when ``arb_rst_n`` pulses. After release a new read takes id 0, and the stale read-done for the old id 0 retires it.
      - serious
@@ -229,4 +229,4 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
      - With the pause of rows 41 and 42, every request written while one entry waited between 1,024 and 2,047 cycles carried one stamp, and a pause lasted as long as that entry waited (a read of a disabled port, or a backlog behind a stalled channel). The order among those requests was no longer their order of arrival. A younger write then passed an older read that was behind an older write of its own queue, and the read returned the write's data. A younger read of a disabled port held an older write until the port was enabled.
      - serious
      - The counter moves every cycle and stamps have 16 bits, so a stamp gives the order of arrival exactly. A stamp expires three blocks of 8,192 cycles after its own block, and an expired entry counts as older than every fresh one. Each queue counts its unread entries at a lap mark every third block, so an entry read out after a whole lap in its SRAM is known to be expired. Only two entries that are both expired are tied, with the read first unless it is behind. The exact order of two requests that have both waited without limit would need the order of every pair of queued entries, for which the block has no room, so the tie is the rule there and keeps the waits free of cycles (the interface, section Ordering).
-     - run ``ordering``, cases ``pause_read_behind_own_write``, ``pause_read_behind_own_write_stalled`` and ``pause_younger_read_of_disabled_port``; run ``hazards``
+     - run ``ordering``, cases ``long_wait_read_behind_own_write_disabled``, ``long_wait_read_behind_own_write_stalled``, ``long_wait_younger_read_of_disabled_port``, ``read_behind_own_write_beside_full_queue`` and ``expired_read_holds_younger_write``; run ``hazards``

@@ -201,12 +201,9 @@ module mpa_tb;
   int presented_total[PORTS][2];
 
   // Stamps
-  // reqs[].stamp is the cycle of the queue write. The block's stamp counter can pause, so reqs[].stamp_from
-  // keeps the earliest write cycle that may carry the same stamp.
-  localparam int STAMP_SLACK = 4;
-  int unstamped[$];
-  int oldest_queued[STAMP_SLACK + 1];
-  int latest_to_addr[QUEUES][logic [25:0]];
+  // reqs[].stamp is the cycle of the queue write. No stamp expires before its request has waited longer than
+  // FRESH_WAIT cycles since that write.
+  localparam int FRESH_WAIT = 16384;
 
   // Masters
 
@@ -386,29 +383,22 @@ module mpa_tb;
     return busy_floor(cfg_settling ? min2(cfg_pre_busy, cfg_prev_pre_busy) : cfg_pre_busy);
   endfunction
 
-  function automatic bit may_share_stamp(int a, int b);
-    if (reqs[a].stamp <= reqs[b].stamp) return reqs[b].stamp_from <= reqs[a].stamp;
-    return reqs[a].stamp_from <= reqs[b].stamp;
-  endfunction
-
-  // a surely ordered before b
-  function automatic bit older(int a, int b);
+  // a surely ordered before b when the later of the two is granted in cycle at
+  function automatic bit older(int a, int b, int at);
     int read;
     int write;
 
-    // Equal stamps put a read before a write of another queue, unless the read is behind, and then the pair is
-    // free. One pause must cover the write, the read and the request that the read follows. A read written
-    // after the write goes first only if the stamps are surely equal, which the bench cannot know during a
-    // pause, so that pair is left unchecked.
-    if ((reqs[a].port != reqs[b].port || reqs[a].cls != reqs[b].cls) && reqs[a].write != reqs[b].write &&
-        may_share_stamp(a, b)) begin
+    // Two requests that have both waited longer than a fresh stamp may be checked with both stamps expired,
+    // and then a behind read and a write of another queue are in free order. The bench cannot see when the
+    // later one was checked, so it frees such a pair whenever both waits exceed the bound at the grant.
+    if ((reqs[a].port != reqs[b].port || reqs[a].cls != reqs[b].cls) && reqs[a].write != reqs[b].write) begin
       read = reqs[a].write ? b : a;
       write = reqs[a].write ? a : b;
-      if (reqs[read].stamp <= reqs[write].stamp && reqs[read].behind_stamp < reqs[write].stamp_from)
-        return a == read;
-      return 1'b0;
+      if (reqs[read].behind && at - reqs[read].stamp > FRESH_WAIT && at - reqs[write].stamp > FRESH_WAIT)
+        return 1'b0;
     end
 
+    // arrival, and a read first among requests written at one port-clock edge
     if (reqs[a].stamp != reqs[b].stamp) return reqs[a].stamp < reqs[b].stamp;
     if (reqs[a].write != reqs[b].write) return !reqs[a].write;
     return reqs[a].accept < reqs[b].accept;
@@ -439,11 +429,6 @@ module mpa_tb;
   // Model state at start and after resets
 
   localparam int NEVER = 32'h3fff_ffff;
-
-  function automatic void clear_stamp_view();
-    foreach (oldest_queued[i]) oldest_queued[i] = NEVER;
-    for (int q = 0; q < QUEUES; q++) latest_to_addr[q].delete();
-  endfunction
 
   function automatic void clear_bank_view();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -595,7 +580,6 @@ module mpa_tb;
       end
     end
     clear_bank_view();
-    clear_stamp_view();
     backend_clear();
     config_to_reset();
     registers_to_reset();
@@ -659,7 +643,6 @@ module mpa_tb;
       grant_count[p] = 0;
     end
     clear_bank_view();
-    clear_stamp_view();
     backend_clear();
     config_to_reset();
   endfunction
@@ -743,9 +726,13 @@ module mpa_tb;
     reqs[index].col = addr_column(s.addr);
     reqs[index].accept = cycle;
     reqs[index].stamp = cycle + port_period(port);
-    reqs[index].stamp_from = reqs[index].stamp;
-    reqs[index].behind_stamp = -NEVER;
     reqs[index].queue_was_empty = queue_list[q].size() == 0;
+    // Take a read as behind while an older request of its queue to its address waits, since its window entry
+    // is not seen at the ports.
+    reqs[index].behind = 1'b0;
+    if (!s.write)
+      foreach (queue_list[q][i])
+        if (same_addr(reqs[queue_list[q][i]].addr, s.addr)) reqs[index].behind = 1'b1;
     reqs[index].state = ST_ACCEPTED;
     reqs[index].present = -1;
     reqs[index].read_id = -1;
@@ -757,7 +744,6 @@ module mpa_tb;
       fail($sformatf("queue %s %s holds %0d requests, above its 64 entries", port_name(port),
                      s.cls != 0 ? "rt" : "be", queue_list[q].size()));
     if (!s.write) open_reads.push_back(index);
-    unstamped.push_back(index);
     last_accept_index[port] = index;
     // a transfer in reset is taken by no queue, so the master's request is lost
     if (arb_held) begin
@@ -1100,40 +1086,6 @@ module mpa_tb;
     cmd_ready[c] = ready;
   endfunction
 
-  // The counter holds at the last value of a quarter while a head was stamped in the quarter before, so a
-  // pause that covers a write in cycle t1 lasts only while an entry written a quarter or more before t1 is
-  // still queued. The check's timing is not seen at the ports, so any entry not yet granted counts as a head,
-  // and the block may see it leave a few cycles late.
-  function automatic void stamp_writes();
-    int index;
-    int q;
-    int oldest;
-    int from;
-    logic [25:0] key;
-    oldest = NEVER;
-    for (int k = 0; k < QUEUES; k++)
-      if (queue_list[k].size() > 0) oldest = min2(oldest, reqs[queue_list[k][0]].stamp);
-    oldest_queued[cycle % (STAMP_SLACK + 1)] = oldest;
-    foreach (oldest_queued[i]) oldest = min2(oldest, oldest_queued[i]);
-    from = min2(cycle, oldest + STAMP_QUARTER - STAMP_SLACK);
-
-    // requests written in this cycle
-    for (int i = 0; i < unstamped.size();) begin
-      index = unstamped[i];
-      if (reqs[index].stamp > cycle) begin
-        i++;
-        continue;
-      end
-      unstamped.delete(i);
-      q = 2 * reqs[index].port + reqs[index].cls;
-      key = reqs[index].addr[31:6];
-      reqs[index].stamp_from = from;
-      if (!reqs[index].write && latest_to_addr[q].exists(key) && latest_to_addr[q][key] >= from)
-        reqs[index].behind_stamp = latest_to_addr[q][key];
-      if (reqs[index].state != ST_LOST) latest_to_addr[q][key] = reqs[index].stamp;
-    end
-  endfunction
-
   // Per clk_arb edge: transfers at this edge, then the inputs for the coming cycle
 
   function automatic void on_edge();
@@ -1250,8 +1202,6 @@ module mpa_tb;
       backend_drive(c);
       drive_cmd_ready(c);
     end
-
-    stamp_writes();
   endfunction
 
   // Per clk_arb cycle, mid-cycle: everything the block shows in this cycle
@@ -1346,11 +1296,11 @@ module mpa_tb;
       if (same_addr(reqs[queue_list[q][i]].addr, reqs[index].addr)) return 1'b0;
     if (reqs[index].write) begin
       foreach (open_reads[i])
-        if (same_addr(reqs[open_reads[i]].addr, reqs[index].addr) && older(open_reads[i], index)) return 1'b0;
+        if (same_addr(reqs[open_reads[i]].addr, reqs[index].addr) && older(open_reads[i], index, cycle)) return 1'b0;
       // the block sees a read-done at the edge that ends its cycle
       foreach (recent_done[i])
         if (reqs[recent_done[i]].done >= cycle - 1 && same_addr(reqs[recent_done[i]].addr, reqs[index].addr) &&
-            older(recent_done[i], index)) return 1'b0;
+            older(recent_done[i], index, cycle)) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -1436,7 +1386,7 @@ module mpa_tb;
     if (reqs[index].write) begin
       if (id != 0) fail($sformatf("write carries read id %0d: %s", id, describe(index)));
       foreach (open_reads[i]) begin
-        if (!same_addr(reqs[open_reads[i]].addr, reqs[index].addr) || !older(open_reads[i], index)) continue;
+        if (!same_addr(reqs[open_reads[i]].addr, reqs[index].addr) || !older(open_reads[i], index, cycle - 1)) continue;
         if (reqs[open_reads[i]].state == ST_PRESENTED)
           fail($sformatf("write presented while an older read is in flight: %s; read %s", describe(index),
                          describe(open_reads[i])));
@@ -2523,8 +2473,10 @@ module mpa_tb;
                            "read_waiting_for_tracker_holds_write_disabled", "read_behind_own_write_holds_write",
                            "read_behind_own_write_holds_write_disabled", "write_waiting_for_tracker_after_read_retires",
                            "write_waiting_for_tracker_after_read_retires_disabled", "equal_stamp_read_not_behind",
-                           "equal_stamp_read_behind_in_pause", "fourth_tracker_before_younger_read",
-                           "tracker_free_after_check_beside_head_read", "reads_hold_younger_writes_in_every_slot"};
+                           "read_behind_own_write_beside_full_queue", "fourth_tracker_before_younger_read",
+                           "tracker_free_after_check_beside_head_read", "reads_hold_younger_writes_in_every_slot",
+                           "long_wait_read_behind_own_write_disabled", "long_wait_read_behind_own_write_stalled",
+                           "long_wait_younger_read_of_disabled_port", "expired_read_holds_younger_write"};
 
   function automatic bit parse_ref(string text, output int port, output int tag);
     int colon;
@@ -2796,7 +2748,7 @@ module mpa_tb;
       // A write waits for a read-done of its address only behind a read that is ordered first, so the case
       // and the bench's order of the pair must agree.
       if (expect_kind[i] == 1 && !reqs[ia].write && reqs[ib].write && same_addr(reqs[ia].addr, reqs[ib].addr) &&
-          !older(ia, ib))
+          !older(ia, ib, reqs[ib].present - 1))
         fail($sformatf("case %s: expects %s:%0d after the read-done of %s:%0d, which the order rules do not require",
                        name, port_name(expect_pb[i]), expect_tb[i], port_name(expect_pa[i]), expect_ta[i]));
     end
@@ -3139,8 +3091,8 @@ module mpa_tb;
       end
     end
 
-    // the same for every port as the reader, with a write from another port and class, a second time half
-    // the stamp range later
+    // the same for every port as the reader, with a write from another port and class, a second time 6,144
+    // cycles later
     start = cycle;
     for (int pass = 0; pass < 2; pass++) begin
       while (cycle < start + 6144 * pass) step(16);
@@ -3776,7 +3728,7 @@ module mpa_tb;
     generators_off();
     wait_idle(1000, "starvation drain");
 
-    // a disabled port holds a read for longer than the stamp range
+    // a disabled port holds a read for 4,200 cycles, past the range of the earlier 12-bit stamps
     config_write(REG_PORT_ENABLE, 32'hf7);
     config_update();
     x = make_addr(1, 6, 'h0777, 3);
@@ -3791,9 +3743,9 @@ module mpa_tb;
     aging_probe(5, 4, 0, 12, "1500 cycles into the disabled port", latency);
     while (cycle - start < 4200) step(10);
     void'(send(1, 1, 1'b1, x, cycle));
-    aging_probe(5, 4, 0, 13, "beyond the stamp range", latency);
+    aging_probe(5, 4, 0, 13, "4200 cycles into the disabled port", latency);
     while (cycle - start < 4700) step(10);
-    aging_probe(0, 4, 0, 14, "beyond the stamp range, second port", latency);
+    aging_probe(0, 4, 0, 14, "4700 cycles into the disabled port, second port", latency);
     config_write(REG_PORT_ENABLE, 32'hff);
     config_update();
     generators_off();
@@ -3927,7 +3879,7 @@ module mpa_tb;
         test_reset_ahb();
       end
       "ordering": begin
-        watchdog_limit = 30000;
+        watchdog_limit = 80000;
         test_ordering();
       end
       "hazards": begin

@@ -8,7 +8,6 @@ package mpa_tb_pkg;
   localparam int READ_IDS = 32;
   localparam int CREDITS = 64;
   localparam int MAX_REQUESTS = 65536;
-  localparam int STAMP_QUARTER = 1024;
 
   // request life
   localparam int ST_ACCEPTED = 0;
@@ -40,8 +39,7 @@ package mpa_tb_pkg;
     int col;
     int accept;
     int stamp;
-    int stamp_from;
-    int behind_stamp;
+    bit behind;
     bit queue_was_empty;
     int state;
     int present;
