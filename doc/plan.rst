@@ -215,17 +215,19 @@ Every wait between entries points at an entry that came first or arrived togethe
      - states
      - result
    * - ordering messages (``model/ordering.m``)
-     - 2 queues, 2 addresses, 4 requests, depth 2, 2 trackers, 2 read ids, a stamp step between any two arrivals
-     - 600,080
-     - no error (30 s)
+     - 2 queues, 2 addresses, 4 requests, depth 2, 2 trackers, 2 read ids, two requests of the two queues may arrive at one edge
+     - 989,686
+     - no error (56 s)
    * - check pipeline (``model/pipeline.m``)
-     - 2 queues, 2 addresses, 4 requests, depth 2, SRAM of 2, 1 tracker, 2 read ids, a quarter of the stamp range of 1
-     - 729,841
-     - no error, everything drains (164 s)
+     - 2 queues, 2 addresses, 4 requests, depth 2, SRAM of 2, 2 trackers, 2 read ids, requests of one cycle arrive at one edge
+     - 307,726
+     - no error, everything drains (116 s)
 
-Both check the order at every grant by the order of stamps, the data a read returns against a copy of its address, and tracker bookkeeping. The message model finds a deadlock by search, and the pipeline model checks that everything drains. The message model leaves out cycle timing (marks take effect at once), stamp wrap, the hash, channels, bank state, the refill register and the arbiter's choice (any eligible entry may be granted), and it runs two rechecks of one step one after the other. It judges a read behind at the later of the two checks that meet, which is stronger than the RTL's rule. The pipeline model judges it at the read's own check, as the RTL does. It leaves out the hash, bank state, class levels, the round robin (the pick is free), aging, credits, the SRAM read stage and the read-done latency (any read in flight may retire in any cycle). It keeps slots in arrival order and stamps as ages, so wrap is not modelled, and its counter may pause in any cycle and must pause while an entry is a quarter of the range old. Cut to fit its time limit, it has two queues, so the check ports never turn a queue away, and one tracker, so the two ports never share out two. Outside ``make``, the pipeline model with 2 trackers and a quarter of 2 (1,710,966 states, 472 s) and with 3 queues and no liveness check (3,502,167 states, 331 s) found no error either.
+Both check the order at every grant against the order of arrival, the data a read returns against a copy of its address, and tracker bookkeeping. A write is an error when it is granted while a read of another queue to its address that arrived before it or at the same edge is in flight, or in its window from the cycle after it entered. The one exception is a pair that are both expired at the grant, with a read that was found behind. Neither model has stamp values. Each request keeps its place in the order of arrival, and the oldest requests that are still fresh may expire at any step, so a request may expire at any point of its wait but never before one that arrived earlier. The message model finds a deadlock by search, and the pipeline model checks that everything drains.
 
-Each fault below was set alone (a constant in each model):
+The message model leaves out cycle timing (marks take effect at once), the hash, channels, bank state, the refill register and the arbiter's choice (any eligible entry may be granted), and it runs two rechecks of one step one after the other. It judges a read behind at the later of the two checks that meet, which is stronger than the RTL's rule. The pipeline model judges it at the read's own check and keeps it in the slot, as the RTL does, for the writes that the read holds and for the writes checked after it. It leaves out the hash, bank state, class levels, the round robin (the pick is free), aging, credits, the SRAM read stage and the read-done latency (any read in flight may retire in any cycle). It keeps slots in arrival order. Its requests may expire in any cycle, however soon after their write, but only while a read and a write of the two queues to one address are in the model, since expiry changes no other decision. Cut to fit its time limit, it has two queues, so the check ports never turn a queue away. Both models take the exception for an expired pair from the expiry at the grant, while the interface document ties it to the later of the two checks, so they would miss a fault that dropped the holds of a fresh pair once both had expired. Outside ``make``, the pipeline model with 3 queues and no liveness check found no error either (1,933,608 states, 355 s).
+
+Each fault below was set alone (``make -C model faults``, which sets one constant in a copy of each model). Where an error was found, the states are those searched before it, and with two threads that number changes from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -234,25 +236,28 @@ Each fault below was set alone (a constant in each model):
      - ordering messages
      - check pipeline
    * - a read that finds no free tracker holds nothing
-     - order violation, 63,063 states
-     - order violation, 194,315 states
+     - order violation, 106,122 states
+     - order violation, 293,874 states
    * - a write that finds no free tracker waits at the check
-     - no error, 594,411 states
-     - no error, everything drains, 707,086 states
-   * - behind exception removed
-     - deadlock, 244,016 states
-     - deadlock, 446,291 states
+     - no error, 975,462 states
+     - no error, everything drains, 307,178 states
+   * - two expired requests put the read first even when it is behind
+     - deadlock, 180,171 states
+     - deadlock, 95,962 states
    * - a recheck also follows younger reads of its own window
-     - deadlock, 98,816 states
-     - deadlock, 14,775 states
+     - deadlock, 169,946 states
+     - deadlock, 31,024 states
    * - a settling recheck wins over a mark in the same cycle
-     - order violation, 127,768 states
-     - order violation, 294,684 states
+     - order violation, 102,629 states
+     - no error, everything drains, 307,726 states
    * - behind judged again at the grant
-     - order violation
-     - order violation
+     - order violation, 310,664 states
+     - order violation, 51,217 states
+   * - the counter pauses as in the earlier design, and equal stamps put the read first unless it is behind
+     - order violation, 40,825 states
+     - not modelled
 
-A write that waits at the check for a tracker only waits long, because trackers always come free; neither model can show that the wait has no bound while arrivals go on, which is what the directed case ``write_waiting_for_tracker_after_read_retires`` shows. With behind judged again at the grant, a read that was behind when a write's recheck skipped it stops being behind once its older entry is granted, and the write is then granted ahead of it with an equal stamp. So the exception is decided once, at the read's check, and kept in its slot.
+A write that waits at the check for a tracker only waits long, because trackers always come free. Neither model can show that the wait has no bound while arrivals go on, which is what the directed case ``write_waiting_for_tracker_after_read_retires`` shows. The pipeline model does not catch a settling recheck that wins over a mark. At its size no read that arrived before a rechecked write is checked in the cycle in which that recheck settles the write, which the message model, free of cycle timing, does reach. With behind judged again at the grant, a read that was behind when a write's recheck skipped it stops being behind once its older entry is granted, and the write, expired like the read, is then granted ahead of it. So the exception is decided once, at the read's check, and kept in its slot. With the pause, a read behind an older read of its own queue carries the stamp of a younger write of the other queue, holds nothing, and the write is granted ahead of it (design review row 43).
 
 Arbiter
 =======

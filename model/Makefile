@@ -10,7 +10,13 @@ TIME_LIMIT = 300
 
 MODELS = ordering pipeline
 
-.PHONY: all test depth-table check-ports head-of-line murphi $(MODELS)
+# fault probes of each model, each set alone by the target faults
+ordering_FAULTS = FAULT_HOLD_NOTHING FAULT_WRITE_WAITS FAULT_EXPIRED_READ_FIRST FAULT_RECHECK_YOUNGER \
+	FAULT_SETTLE_WINS FAULT_PAUSE BEHIND_AT_GRANT
+pipeline_FAULTS = FAULT_HOLD_NOTHING FAULT_WRITE_WAITS FAULT_EXPIRED_READ_FIRST FAULT_RECHECK_YOUNGER \
+	FAULT_SETTLE_WINS BEHIND_AT_GRANT
+
+.PHONY: all test depth-table check-ports head-of-line murphi faults $(MODELS)
 
 all: test murphi
 
@@ -44,3 +50,29 @@ $(BUILD)/%: %.m
 	@mkdir -p $(BUILD)
 	$(RUMUR) --threads $(THREADS) --output $(BUILD)/$*.c $<
 	$(CC) $(CFLAGS) -o $@ $(BUILD)/$*.c -lpthread
+
+# Each fault runs in a copy of its model with that one constant set to 1, and the line printed
+# gives the verifier's verdict. A fault that reaches the time limit fails the target, as it leaves
+# no verdict.
+faults:
+	@mkdir -p $(BUILD)/faults
+	@status=0; \
+	for model in $(MODELS); do \
+	  faults="$(ordering_FAULTS)"; \
+	  if [ $$model = pipeline ]; then faults="$(pipeline_FAULTS)"; fi; \
+	  for fault in $$faults; do \
+	    name=$(BUILD)/faults/$${model}_$$fault; \
+	    sed "s/^\(  $$fault: \)0;/\11;/" $$model.m > $$name.m; \
+	    grep -q "^  $$fault: 1;" $$name.m || { echo "$$model: no constant $$fault"; exit 1; }; \
+	    $(RUMUR) --quiet --threads $(THREADS) --output $$name.c $$name.m || exit 1; \
+	    $(CC) $(CFLAGS) -o $$name $$name.c -lpthread || exit 1; \
+	    start=$$(date +%s); \
+	    timeout $(TIME_LIMIT) $$name > $$name.log 2>&1; code=$$?; \
+	    end=$$(date +%s); \
+	    verdict=$$(grep -m1 -E "No error found|Assertion failed|Invariant .* failed|deadlock|liveness property" $$name.log | sed -e 's/^[[:space:]]*//' -e 's/^Assertion failed: [^ ]*: /assertion: /'); \
+	    states=$$(grep -m1 -oE "[0-9]+ states, [0-9]+ rules fired" $$name.log | cut -d' ' -f1); \
+	    if [ $$code -eq 124 ]; then verdict="time limit of $(TIME_LIMIT) s reached"; status=1; fi; \
+	    echo "$$model $$fault: $$verdict ($$states states, $$((end - start)) s)"; \
+	  done; \
+	done; \
+	exit $$status

@@ -118,7 +118,11 @@ def run_case(case, **model_options):
         model.add_request(port, real_time, write, address, tag, cycle)
     for cycle, channel in case.refreshes:
         model.add_refresh(cycle, channel)
-    model.run(limit=20000)
+
+    # the run may end 20,000 cycles after the last thing the case schedules
+    scheduled = [r[0] for r in case.requests] + [e[0] for e in case.enables] + \
+        [r[0] for r in case.refreshes] + [s[0] + s[2] for s in case.stalls]
+    model.run(limit=max(scheduled, default=0) + 20000)
     return model
 
 

@@ -17,6 +17,9 @@ NUM_TRACKERS = 4
 CHECK_PORTS = 2
 WAIT_LIMIT = 1023
 
+# A stamp expires once the counter is this many blocks (an eighth of the stamp range) past it.
+EXPIRY_BLOCKS = 3
+
 # accept-to-command latency without contention
 IDLE_LATENCY_FAST = 7
 IDLE_LATENCY_LOW = 9
@@ -122,7 +125,7 @@ class Config:
     pre_busy: int = 4
     weights: tuple = (4,) * NUM_PORTS
     aging_limits: tuple = (128,) * NUM_PORTS
-    stamp_bits: int = 12
+    stamp_bits: int = 16
     # cycles added between a grant and the release of its slot, to see how the grant rate
     # depends on the refill loop
     loop_extra: int = 0
@@ -309,16 +312,38 @@ class Model:
         self.refresh_plan.append((cycle, channel))
 
     # ordering, aging and eligibility
+    def expired(self, request):
+        # The RTL's sticky bits and lap counts amount to the block difference on the unwrapped
+        # counter, which is the cycle number here.
+        shift = self.config.stamp_bits - 3
+        return (self.cycle >> shift) - (request.written >> shift) >= EXPIRY_BLOCKS
+
     def stamp_older(self, first, second, behind=False):
-        """True when `first` is older than `second` by the order key."""
+        """True when `first` comes before `second` by the order key."""
+        if first.queue == second.queue:
+            return first.sequence < second.sequence
+        first_expired = self.expired(first)
+        second_expired = self.expired(second)
+
+        # An expired pair is tied, and a behind read leaves it in free order.
+        if first_expired and second_expired:
+            return not first.write and second.write and not behind
+        if first_expired != second_expired:
+            return first_expired
+
         range_size = 1 << self.config.stamp_bits
         difference = (second.stamp - first.stamp) % range_size
         if difference == 0:
-            if first.queue == second.queue:
-                return first.sequence < second.sequence
-            # A read that is behind and a write of equal stamp are in free order.
-            return not first.write and second.write and not behind
+            return not first.write and second.write
         return difference < range_size // 2
+
+    def must_precede(self, read, write):
+        """The interface's order of a read before a write to its address, from their arrival."""
+        if read.queue == write.queue:
+            return read.sequence < write.sequence
+        if self.expired(read) and self.expired(write) and read.behind:
+            return False
+        return read.written <= write.written
 
     @staticmethod
     def same_address(first, second):
@@ -455,7 +480,6 @@ class Model:
         arbiter_grants = [None if hold else self.arbitrate(channel, cycle, hit_banks)
                           for channel, hold in zip(self.channels, holding)]
         new_candidates = self.select_candidates(cycle, hit_banks)
-        paused = self.stamp_paused()
         self.live_slots = None
 
         # edge: grant registers
@@ -502,8 +526,7 @@ class Model:
                 self.read_data[queue] = sram.pop(0)
 
         # edge: ingress and SRAM writes on port-clock edges
-        if not paused:
-            self.stamp_counter = (self.stamp_counter + 1) % (1 << config.stamp_bits)
+        self.stamp_counter = (self.stamp_counter + 1) % (1 << config.stamp_bits)
         self.port_edges(cycle + 1)
         self.cycle += 1
 
@@ -544,18 +567,6 @@ class Model:
         request.accepted = edge
         self.ingress[port] = request
         self.unfinished[request.queue].append(request)
-
-    def stamp_paused(self):
-        quarter = 1 << (self.config.stamp_bits - 2)
-        range_size = 1 << self.config.stamp_bits
-        for queue in range(NUM_QUEUES):
-            held = [s.request for s in self.window_slots(queue)]
-            if self.refill[queue] is not None:
-                held.append(self.refill[queue].request)
-            for request in held:
-                if (self.stamp_counter - request.stamp) % range_size >= quarter:
-                    return True
-        return False
 
     # check ports
     def requesting_checks(self, cycle):
@@ -661,7 +672,7 @@ class Model:
     def check_read(self, entry, cycle, marked):
         own = self.window_slots(entry.queue)
         mask = [s.request for s in own if self.same_address(s.request, entry)]
-        entry.behind = any(older.stamp == entry.stamp for older in mask)
+        entry.behind = bool(mask)
         slot = Slot(entry, cycle + 1, mask)
 
         # younger writes of other queues
@@ -776,7 +787,7 @@ class Model:
         if request.write:
             # A read that entered its window in this cycle holds the write only from the next one.
             for read in self.live_reads.get(request.atom, []):
-                if read.entered < self.cycle and self.stamp_older(read, request, read.behind):
+                if read.entered < self.cycle and self.must_precede(read, request):
                     self.errors.append(f"cycle {self.cycle}: write {request.name} granted while "
                                        f"older read {read.name} is in a window or in flight")
 

@@ -1,10 +1,11 @@
 -- Ordering protocol of the check unit: two queues, two addresses, any grant order
 
 -- Left out: cycle timing (the pipeline model has it, with the cycle in which a held write may
--- still be granted), stamp wrap, the hash, channels, the bank states, the refill register and the
--- arbiter's choice (any eligible entry may be granted at any time). A stamp step may come between
--- any two arrivals, so equal stamps in one queue stand for arrivals while the counter pauses. Two
--- rechecks in one cycle compare nothing with each other and appear as one after the other.
+-- still be granted), stamp values and their wrap, the hash, channels, the bank states, the refill
+-- register and the arbiter's choice (any eligible entry may be granted at any time). Entries are
+-- numbered in arrival order, and two of other queues may arrive at one port-clock edge. At any
+-- time the oldest live entry that is still fresh may expire, together with one of its edge.
+-- Two rechecks in one cycle compare nothing with each other and appear as one after the other.
 const
   NUM_QUEUES: 2;
   NUM_ENTRIES: 4;
@@ -18,14 +19,17 @@ const
   FAULT_HOLD_NOTHING: 0;
   -- a write that finds no tracker waits at the head of its queue for one
   FAULT_WRITE_WAITS: 0;
-  -- equal stamps put the read first even when it is behind
-  FAULT_NO_BEHIND: 0;
+  -- two expired entries put the read first even when it is behind
+  FAULT_EXPIRED_READ_FIRST: 0;
   -- a recheck also follows younger reads of its own window
   FAULT_RECHECK_YOUNGER: 0;
   -- a recheck that settles a write beats a read's unsettled mark of the same cycle
   FAULT_SETTLE_WINS: 0;
+  -- the counter of the earlier design: it may pause between any two arrivals, nothing expires,
+  -- and equal stamps put the read first unless it is behind
+  FAULT_PAUSE: 0;
 
-  -- 0: a behind read and a write of its stamp stay in free order once the later of their two
+  -- 0: an expired read and an expired write stay in free order once the later of their two
   -- checks found the read behind; 1: the order is judged afresh at the grant and at the read
   BEHIND_AT_GRANT: 0;
 
@@ -61,6 +65,10 @@ var
   owner: array[entry_t] of queue_t;
   write: array[entry_t] of boolean;
   address: array[entry_t] of address_t;
+  -- arrived at the port-clock edge of the entry before it
+  together: array[entry_t] of boolean;
+  expired: array[entry_t] of boolean;
+  -- only for the pause fault
   stamp: array[entry_t] of count_t;
   unsettled: array[entry_t] of boolean;
 
@@ -70,8 +78,8 @@ var
 
   backend_channel: array[entry_t] of backend_message_t;
 
-  -- a read and a write of equal stamps that the protocol leaves in free order, and a read whose
-  -- address holds the data of a write that must come after it
+  -- a read found behind at the later of its and a write's checks, and a read whose address holds
+  -- the data of a write that must come after it
   free_pair: array[entry_t] of array[entry_t] of boolean;
   stale: array[entry_t] of boolean;
 
@@ -88,28 +96,52 @@ begin
   return a != b & address[a] = address[b];
 end;
 
+function live(e: entry_t): boolean;
+begin
+  return place[e] = Queue | place[e] = Window | place[e] = Flight;
+end;
+
+-- a arrived before b or at the same edge
+function arrived_first(a: entry_t; b: entry_t): boolean;
+begin
+  return a < b | (a = b + 1 & together[a]);
+end;
+
 -- order key as a check sees it now: read r of one queue before write w of another
 function read_first(r: entry_t; w: entry_t): boolean;
 begin
-  if stamp[r] != stamp[w] then
+  if expired[r] & expired[w] then
+    return FAULT_EXPIRED_READ_FIRST = 1 | !behind(r);
+  end;
+  if expired[r] != expired[w] then
+    return expired[r];
+  end;
+  if FAULT_PAUSE = 1 then
+    if stamp[r] = stamp[w] then
+      return !behind(r);
+    end;
     return stamp[r] < stamp[w];
   end;
-  return FAULT_NO_BEHIND = 1 | !behind(r);
+  return arrived_first(r, w);
 end;
 
--- write w younger than read r by the order key, for the order and data checks
+-- the order of arrival, kept between write w and read r for the order and data checks except
+-- when both are expired and the read is behind
 function must_follow_read(w: entry_t; r: entry_t): boolean;
 begin
   if owner[r] = owner[w] then
     return r < w;
   end;
-  if stamp[r] != stamp[w] then
-    return stamp[r] < stamp[w];
+  if !arrived_first(r, w) then
+    return false;
   end;
-  if BEHIND_AT_GRANT = 1 then
-    return !behind(r);
+  if expired[r] & expired[w] then
+    if BEHIND_AT_GRANT = 1 then
+      return !behind(r);
+    end;
+    return !free_pair[r][w];
   end;
-  return !free_pair[r][w];
+  return true;
 end;
 
 -- reads a write follows; a recheck looks only at older slots of its own window
@@ -142,10 +174,7 @@ begin
   if place[w] != Window | !same_address(r, w) | !write[w] | owner[w] = owner[r] then
     return false;
   end;
-  if stamp[r] != stamp[w] then
-    return stamp[r] < stamp[w];
-  end;
-  return FAULT_NO_BEHIND = 1 | !behind(r);
+  return read_first(r, w);
 end;
 
 function must_hold(r: entry_t): boolean;
@@ -233,7 +262,9 @@ begin
   undefine owner[e];
   undefine write[e];
   undefine address[e];
-  undefine stamp[e];
+  together[e] := false;
+  expired[e] := false;
+  stamp[e] := 0;
   unsettled[e] := false;
   stale[e] := false;
   for k: tracker_t do
@@ -300,10 +331,10 @@ begin
          p.tracker = NUM_TRACKERS;
 end;
 
--- a read and a write of equal stamps meet at the later of their checks
+-- a read and a write meet at the later of their checks
 procedure note_pair(r: entry_t; w: entry_t);
 begin
-  if owner[r] != owner[w] & same_address(r, w) & stamp[r] = stamp[w] then
+  if owner[r] != owner[w] & same_address(r, w) then
     free_pair[r][w] := behind(r);
   end;
 end;
@@ -434,21 +465,48 @@ begin
   end;
 end;
 
--- arrivals in stamp order, with a step of the counter before any arrival but the first
-ruleset q: queue_t; is_write: boolean; a: address_t; step: boolean do
+-- Arrivals in order. An arrival may join the port-clock edge of the one before, if that one is
+-- of the other queue, still queued and fresh, and alone at its edge. With the pause fault a join
+-- means instead that the counter pauses and the stamp is shared.
+ruleset q: queue_t; is_write: boolean; a: address_t; join: boolean do
   rule "arrive"
-    born < NUM_ENTRIES & (born = 0 -> (!step & a = 0 & q = 0))
+    born < NUM_ENTRIES & (born = 0 -> (!join & a = 0 & q = 0)) &
+    (join & FAULT_PAUSE = 0 ->
+      (place[born - 1] = Queue & owner[born - 1] != q & !expired[born - 1] & !together[born - 1]))
   ==>
   begin
-    if step then
-      last_stamp := last_stamp + 1;
-    end;
     place[born] := Queue;
     owner[born] := q;
     write[born] := is_write;
     address[born] := a;
-    stamp[born] := last_stamp;
+    together[born] := FAULT_PAUSE = 0 & join;
+    if FAULT_PAUSE = 1 then
+      if !join & born > 0 then
+        last_stamp := last_stamp + 1;
+      end;
+      stamp[born] := last_stamp;
+    end;
     born := born + 1;
+  end;
+end;
+
+-- The oldest live entry that is not expired expires, with an entry that arrived at its edge.
+rule "expire"
+  FAULT_PAUSE = 0 & exists e: entry_t do live(e) & !expired[e] end
+==>
+var oldest: count_t;
+begin
+  oldest := NUM_ENTRIES;
+  for e: entry_t do
+    if oldest = NUM_ENTRIES & live(e) & !expired[e] then
+      oldest := e;
+    end;
+  end;
+  expired[oldest] := true;
+  if oldest + 1 < NUM_ENTRIES then
+    if live(oldest + 1) & together[oldest + 1] then
+      expired[oldest + 1] := true;
+    end;
   end;
 end;
 
@@ -576,10 +634,10 @@ ruleset e: entry_t do
   end;
 end;
 
--- Start over once every request has completed. Every other rule moves an entry on or settles a
--- write, and only a check, which moves an entry on, unsettles one. So the only cycles in the
--- state graph pass through this rule. A state from which the requests cannot all complete therefore ends in a
--- deadlock, which the verifier reports.
+-- Start over once every request has completed. Every other rule moves an entry on, settles a
+-- write or expires an entry, and only a check, which moves an entry on, unsettles one. So the
+-- only cycles in the state graph pass through this rule. A state from which the requests cannot
+-- all complete therefore ends in a deadlock, which the verifier reports.
 rule "restart"
   born = NUM_ENTRIES & forall e: entry_t do place[e] = Gone end
 ==>

@@ -4,38 +4,36 @@
 -- credits, the SRAM read stage and the read-done latency (any read in flight may retire in any
 -- cycle). A refill is checked in the first cycle it can be, and later only while the ports serve
 -- other queues. Slots are kept in arrival order, so unsettled slots take turns by age rather than
--- by slot number. Stamps are kept as ages, and the counter's wrap is not modelled. The counter may
--- pause in any cycle, as entries outside the model make it pause, and it must pause while any
--- entry is a quarter of the range old.
+-- by slot number. An entry carries its rank in arrival order instead of a stamp, and two entries
+-- accepted in one cycle share a rank. The oldest entries that are still fresh may expire in any
+-- cycle, however soon after their write, so every wait that the model shortens is covered.
 --
 -- The sizes are cut to finish within the time limit. With two queues no queue waits while the
--- ports serve others, with one tracker no cycle hands out two, and with STAMP_QUARTER at 1 live
--- stamps take two values. A free tracker that both ports want goes to the port of the
--- lower-numbered queue. The message model has two trackers and either port first.
+-- ports serve others. A free tracker that both ports want goes to the port of the lower-numbered
+-- queue. The message model has either port first.
 const
   NUM_QUEUES: 2;
   NUM_ADDRESSES: 2;
   WINDOW_DEPTH: 2;
   SRAM_DEPTH: 2;
-  NUM_TRACKERS: 1;
+  NUM_TRACKERS: 2;
   INFLIGHT_ENTRIES: 2;
   NUM_REQUESTS: 4;
-  STAMP_QUARTER: 1;
 
   -- fault probes, each 0 as designed
   -- a read that finds no tracker holds nothing
   FAULT_HOLD_NOTHING: 0;
   -- a write that finds no tracker waits in its refill register for one
   FAULT_WRITE_WAITS: 0;
-  -- equal stamps put the read first even when it is behind
-  FAULT_NO_BEHIND: 0;
+  -- two expired entries put the read first even when it is behind
+  FAULT_EXPIRED_READ_FIRST: 0;
   -- a recheck also follows younger reads of its own window
   FAULT_RECHECK_YOUNGER: 0;
   -- a recheck that settles a write beats a read's unsettled mark of the same cycle
   FAULT_SETTLE_WINS: 0;
 
-  -- 0: a read behind at its check and a write of its stamp are in free order; 1: the order is
-  -- judged afresh at the grant and at the read-done
+  -- 0: an expired read behind at its check and an expired write are in free order; 1: the
+  -- order is judged afresh at the grant and at the read-done
   BEHIND_AT_GRANT: 0;
 
 type
@@ -53,14 +51,13 @@ type
   request_count_t: 0..NUM_REQUESTS;
   port_t: 0..1;
 
-  -- An entry keeps its stamp as an age, the counter minus the stamp. A read in flight keeps
-  -- aging past the quarter, where it stops, older than any stamped entry.
-  age_t: 0..STAMP_QUARTER+1;
+  rank_t: 0..NUM_REQUESTS-1;
 
   entry_t: record
     write: boolean;
     address: address_t;
-    age: age_t;
+    rank: rank_t;
+    expired: boolean;
   end;
 
   -- A window keeps its slots in arrival order, oldest first. A slot is fresh in the cycle after
@@ -151,27 +148,34 @@ end;
 -- order key as a check sees it: read r, behind or not, before write w of another queue
 function read_first(r: entry_t; r_behind: boolean; w: entry_t): boolean;
 begin
-  if r.age != w.age then
-    return r.age > w.age;
+  if r.expired & w.expired then
+    return FAULT_EXPIRED_READ_FIRST = 1 | !r_behind;
   end;
-  return FAULT_NO_BEHIND = 1 | !r_behind;
+  if r.expired != w.expired then
+    return r.expired;
+  end;
+  return r.rank <= w.rank;
 end;
 
--- Order kept between write w of queue wq and read r of queue rq, for the order and data checks.
--- Within one queue only a read in flight can be older than a write in the window.
+-- Order of arrival between write w of queue wq and read r of queue rq, for the order and data
+-- checks, except for an expired pair with a behind read. Within one queue only a read in flight
+-- can be older than a write in the window.
 function must_follow_read(wq: queue_t; w: entry_t; rq: queue_t; r: entry_t;
                           behind_at_check: boolean; behind_now: boolean; in_flight: boolean): boolean;
 begin
   if wq = rq then
     return in_flight;
   end;
-  if r.age != w.age then
-    return r.age > w.age;
+  if r.rank > w.rank then
+    return false;
   end;
-  if BEHIND_AT_GRANT = 1 then
-    return !behind_now;
+  if r.expired & w.expired then
+    if BEHIND_AT_GRANT = 1 then
+      return !behind_now;
+    end;
+    return !behind_at_check;
   end;
-  return !behind_at_check;
+  return true;
 end;
 
 -- reads that a write of queue q at position limit (WINDOW_DEPTH for a refill) follows
@@ -188,7 +192,7 @@ begin
   if p = q then
     return i < limit | FAULT_RECHECK_YOUNGER = 1;
   end;
-  return read_first(r, behind_at(p, i, r.address), w);
+  return read_first(r, window[p].slots[i].behind_at_check, w);
 end;
 
 function follows_inflight(w: entry_t; id: id_t): boolean;
@@ -224,10 +228,7 @@ begin
   if !w.write | w.address != r.address then
     return false;
   end;
-  if r.age != w.age then
-    return r.age > w.age;
-  end;
-  return FAULT_NO_BEHIND = 1 | !behind_at(q, WINDOW_DEPTH, r.address);
+  return read_first(r, behind_at(q, WINDOW_DEPTH, r.address), w);
 end;
 
 function must_hold(q: queue_t; r: entry_t): boolean;
@@ -446,30 +447,40 @@ begin
   return n;
 end;
 
-function stamp_must_pause(): boolean;
+-- rank of the oldest written entries that are not expired, NUM_REQUESTS when there are none
+function oldest_fresh(): request_count_t;
+var oldest: request_count_t;
 begin
+  oldest := NUM_REQUESTS;
   for q: queue_t do
     for i: sram_index_t do
       if i < sram_count[q] then
-        if sram[q][i].age >= STAMP_QUARTER then
-          return true;
+        if !sram[q][i].expired & sram[q][i].rank < oldest then
+          oldest := sram[q][i].rank;
         end;
       end;
     end;
     if refill_valid[q] then
-      if refill[q].age >= STAMP_QUARTER then
-        return true;
+      if !refill[q].expired & refill[q].rank < oldest then
+        oldest := refill[q].rank;
       end;
     end;
     for i: position_t do
       if slot_valid(q, i) then
-        if window[q].slots[i].entry.age >= STAMP_QUARTER then
-          return true;
+        if !window[q].slots[i].entry.expired & window[q].slots[i].entry.rank < oldest then
+          oldest := window[q].slots[i].entry.rank;
         end;
       end;
     end;
   end;
-  return false;
+  for id: id_t do
+    if inflight[id].valid & inflight[id].behind_at_check then
+      if !inflight[id].entry.expired & inflight[id].entry.rank < oldest then
+        oldest := inflight[id].entry.rank;
+      end;
+    end;
+  end;
+  return oldest;
 end;
 
 function drained(): boolean;
@@ -519,11 +530,214 @@ begin
   clear_slot(window[q].slots[window[q].count]);
 end;
 
-procedure age_entry(var e: entry_t);
+-- the entries of one rank expire, or with rank NUM_REQUESTS every entry is fresh again
+procedure set_expiry(var e: entry_t; rank: request_count_t);
 begin
-  if e.age <= STAMP_QUARTER then
-    e.age := e.age + 1;
+  if rank = NUM_REQUESTS then
+    e.expired := false;
+  elsif e.rank = rank then
+    e.expired := true;
   end;
+end;
+
+procedure expire_rank(rank: request_count_t);
+begin
+  for q: queue_t do
+    for i: sram_index_t do
+      if i < sram_count[q] then
+        set_expiry(sram[q][i], rank);
+      end;
+    end;
+    if refill_valid[q] then
+      set_expiry(refill[q], rank);
+    end;
+    for i: position_t do
+      if slot_valid(q, i) then
+        set_expiry(window[q].slots[i].entry, rank);
+      end;
+    end;
+  end;
+  for id: id_t do
+    if inflight[id].valid & inflight[id].behind_at_check then
+      set_expiry(inflight[id].entry, rank);
+    end;
+  end;
+end;
+
+procedure note_kind(e: entry_t; q: queue_t; only_expired: boolean;
+                    var reads: array[queue_t] of array[address_t] of boolean;
+                    var writes: array[queue_t] of array[address_t] of boolean);
+begin
+  if e.expired | !only_expired then
+    if e.write then
+      writes[q][e.address] := true;
+    else
+      reads[q][e.address] := true;
+    end;
+  end;
+end;
+
+-- a read and a write of other queues to one address, both expired if only_expired
+function read_write_pair(only_expired: boolean): boolean;
+var reads: array[queue_t] of array[address_t] of boolean;
+var writes: array[queue_t] of array[address_t] of boolean;
+begin
+  for q: queue_t do
+    for a: address_t do
+      reads[q][a] := false;
+      writes[q][a] := false;
+    end;
+  end;
+  for q: queue_t do
+    for i: sram_index_t do
+      if i < sram_count[q] then
+        note_kind(sram[q][i], q, only_expired, reads, writes);
+      end;
+    end;
+    if refill_valid[q] then
+      note_kind(refill[q], q, only_expired, reads, writes);
+    end;
+    for i: position_t do
+      if slot_valid(q, i) then
+        note_kind(window[q].slots[i].entry, q, only_expired, reads, writes);
+      end;
+    end;
+  end;
+  for id: id_t do
+    if inflight[id].valid & inflight[id].behind_at_check then
+      note_kind(inflight[id].entry, inflight[id].queue, only_expired, reads, writes);
+    end;
+  end;
+  return exists q: queue_t do exists p: queue_t do exists a: address_t do
+    q != p & reads[q][a] & writes[p][a]
+  end end end;
+end;
+
+-- Expiry shows only where an expired read and an expired write of other queues to one address
+-- meet, since an expired entry comes before a fresh one just as in arrival order. So expiry goes
+-- on until such a pair is expired, and while there is none every entry is kept fresh. A read in
+-- flight that was not behind at its check is left out, since a write follows it whether or not
+-- both are expired. This merges states that no order decision can tell apart.
+procedure update_expiry(more: boolean);
+begin
+  if more & oldest_fresh() != NUM_REQUESTS then
+    expire_rank(oldest_fresh());
+    while !read_write_pair(true) & oldest_fresh() != NUM_REQUESTS do
+      expire_rank(oldest_fresh());
+    end;
+  end;
+  if !read_write_pair(true) then
+    expire_rank(NUM_REQUESTS);
+  end;
+end;
+
+-- ranks in use, for renumbering
+procedure note_rank(e: entry_t; var used: array[rank_t] of boolean);
+begin
+  used[e.rank] := true;
+end;
+
+procedure renumber(var e: entry_t; new_rank: array[rank_t] of rank_t);
+begin
+  e.rank := new_rank[e.rank];
+end;
+
+-- Only the order of ranks matters, so the live ones are renumbered from 0 to merge states that
+-- differ only in the gaps left by entries that have gone.
+procedure compact_ranks();
+var used: array[rank_t] of boolean;
+var new_rank: array[rank_t] of rank_t;
+var n: request_count_t;
+begin
+  for v: rank_t do
+    used[v] := false;
+    new_rank[v] := 0;
+  end;
+  for q: queue_t do
+    for i: sram_index_t do
+      if i < sram_count[q] then
+        note_rank(sram[q][i], used);
+      end;
+    end;
+    if refill_valid[q] then
+      note_rank(refill[q], used);
+    end;
+    for i: position_t do
+      if slot_valid(q, i) then
+        note_rank(window[q].slots[i].entry, used);
+      end;
+    end;
+  end;
+  for id: id_t do
+    if inflight[id].valid then
+      note_rank(inflight[id].entry, used);
+    end;
+  end;
+
+  n := 0;
+  for v: rank_t do
+    if used[v] then
+      new_rank[v] := n;
+      n := n + 1;
+    end;
+  end;
+
+  for q: queue_t do
+    for i: sram_index_t do
+      if i < sram_count[q] then
+        renumber(sram[q][i], new_rank);
+      end;
+    end;
+    if refill_valid[q] then
+      renumber(refill[q], new_rank);
+    end;
+    for i: position_t do
+      if slot_valid(q, i) then
+        renumber(window[q].slots[i].entry, new_rank);
+      end;
+    end;
+  end;
+  for id: id_t do
+    if inflight[id].valid then
+      renumber(inflight[id].entry, new_rank);
+    end;
+  end;
+end;
+
+-- the rank after every live one
+function next_rank(): request_count_t;
+var n: request_count_t;
+begin
+  n := 0;
+  for q: queue_t do
+    for i: sram_index_t do
+      if i < sram_count[q] then
+        if sram[q][i].rank >= n then
+          n := sram[q][i].rank + 1;
+        end;
+      end;
+    end;
+    if refill_valid[q] then
+      if refill[q].rank >= n then
+        n := refill[q].rank + 1;
+      end;
+    end;
+    for i: position_t do
+      if slot_valid(q, i) then
+        if window[q].slots[i].entry.rank >= n then
+          n := window[q].slots[i].entry.rank + 1;
+        end;
+      end;
+    end;
+  end;
+  for id: id_t do
+    if inflight[id].valid then
+      if inflight[id].entry.rank >= n then
+        n := inflight[id].entry.rank + 1;
+      end;
+    end;
+  end;
+  return n;
 end;
 
 -- ordering rules, asserted when the arbiter grants position i of queue q
@@ -607,8 +821,8 @@ begin
   end;
 end;
 
--- requests of one cycle, from any ports, before the cycle's edge; the first of a round goes to
--- address 0
+-- Requests of one cycle, from any ports, before the cycle's edge. Those of one cycle share a
+-- rank. The first of a round goes to address 0.
 ruleset q: queue_t; is_write: boolean; a: address_t do
   rule "accept"
     !ingress[q] & arrivals < NUM_REQUESTS & sram_count[q] < SRAM_DEPTH & (arrivals = 0 -> a = 0)
@@ -617,22 +831,28 @@ ruleset q: queue_t; is_write: boolean; a: address_t do
     ingress[q] := true;
     ingress_entry[q].write := is_write;
     ingress_entry[q].address := a;
-    ingress_entry[q].age := 0;
+    ingress_entry[q].rank := next_rank();
+    ingress_entry[q].expired := false;
+    for p: queue_t do
+      if p != q & ingress[p] then
+        ingress_entry[q].rank := ingress_entry[p].rank;
+      end;
+    end;
     arrivals := arrivals + 1;
   end;
 end;
 
 -- One clk_arb cycle. The choices are the inputs: the arbiter's pick (the bank states and the round
 -- robin are left free), one read-done, which queue loses a check port when three ask, and whether
--- the stamp counter steps.
-ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t; step: boolean do
+-- the oldest fresh stamps expire.
+ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t; expire: boolean do
   rule "cycle"
     (retiring = INFLIGHT_ENTRIES | inflight[retiring].valid) &
     (pick = NUM_QUEUES |
      (candidate[pick].valid &
       (window[pick].slots[candidate[pick].position].entry.write | inflight_count() < INFLIGHT_ENTRIES))) &
     (skipped = NUM_QUEUES ? requesting_count() <= 2 : (requesting_count() = 3 & wants_port(skipped))) &
-    (step -> !stamp_must_pause())
+    (expire -> (oldest_fresh() != NUM_REQUESTS & read_write_pair(false)))
   ==>
   var ports: array[port_t] of port_state_t;
   var used: port_t;
@@ -868,6 +1088,7 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t;
             inflight[j].valid := true;
             inflight[j].queue := pick;
             inflight[j].entry := s.entry;
+            inflight[j].entry.expired := s.entry.expired & s.behind_at_check;
             inflight[j].bits := s.bits;
             inflight[j].behind_at_check := s.behind_at_check;
             inflight[j].stale := s.stale;
@@ -950,29 +1171,10 @@ ruleset pick: queue_or_none_t; retiring: id_or_none_t; skipped: queue_or_none_t;
 
     candidate := next_candidate;
 
-    -- the counter steps, so every stamp ages
-    if step then
-      for q: queue_t do
-        for i: sram_index_t do
-          if i < sram_count[q] then
-            age_entry(sram[q][i]);
-          end;
-        end;
-        if refill_valid[q] then
-          age_entry(refill[q]);
-        end;
-        for i: position_t do
-          if slot_valid(q, i) then
-            age_entry(window[q].slots[i].entry);
-          end;
-        end;
-      end;
-      for id: id_t do
-        if inflight[id].valid then
-          age_entry(inflight[id].entry);
-        end;
-      end;
-    end;
+    -- expiry, after the moves of the cycle
+    update_expiry(expire);
+
+    compact_ranks();
 
     -- a new round once everything has drained
     if arrivals = NUM_REQUESTS & drained() then

@@ -209,8 +209,8 @@ def test_hold_starts_after_the_read_enters(latency, outcome, trackers):
 def test_read_behind_own_write_enters_at_once():
     # vid's write W and its younger read R1 wait in vid's window while vid is disabled. gpu's
     # write W0 follows R1, and gpu's read R behind W0 enters its window with the same delay as
-    # W0, without waiting for gpu's grants. W is older than R, so R does not hold it, and R's stamp
-    # differs from W0's, so R is not behind.
+    # W0, without waiting for gpu's grants. W is older than R, so R does not hold it. R is behind
+    # W0, which changes nothing while the stamps are fresh.
     model = Model(Config(disabled=((port("vid"), 0, 149),)))
     write = model.add_request(port("vid"), False, True, 0x00770600, 1, 1)
     younger = model.add_request(port("vid"), False, False, 0x00770600, 2, 3)
@@ -220,30 +220,114 @@ def test_read_behind_own_write_enters_at_once():
     assert not model.errors
     assert all(r.presented is not None for r in model.requests)
     assert write.presented < younger.presented < own_write.presented < read.presented
-    assert not read.behind and read.entered < own_write.presented
+    assert read.behind and read.entered < own_write.presented
     assert read.entered - read.written == own_write.entered - own_write.written
 
 
-def test_equal_stamps_behind_read_is_order_free():
-    # The stamp counter pauses behind an isp read of a disabled port, so vid's write W and read
-    # X and gpu's write W0 and read R, all to one address, carry one stamp. X and R are behind
-    # their own queue's writes, so neither holds the other queue's write and W0 does not follow
-    # X. If equal stamps put these reads first, W0, X, W and R would wait for each other in a ring.
-    config = Config(stamp_bits=6, disabled=((port("isp"), 0, 600), (port("vid"), 0, 300),
-                                            (port("gpu"), 0, 200)))
-    model = Model(config)
-    model.add_request(port("isp"), False, False, 0x00100000, 1, 1)
-    write = model.add_request(port("vid"), False, True, 0x00770600, 1, 41)
-    read_x = model.add_request(port("vid"), False, False, 0x00770600, 2, 43)
-    own_write = model.add_request(port("gpu"), False, True, 0x00770600, 1, 41)
-    read_r = model.add_request(port("gpu"), False, False, 0x00770600, 2, 43)
+def test_fresh_behind_read_holds_younger_write():
+    # gpu's read R waits behind gpu's own write W0 while gpu is disabled, and vid's write W
+    # arrives later. R is behind, but its stamp is fresh and older than W's, so W waits for R's
+    # read-done.
+    model = Model(Config(disabled=((port("gpu"), 0, 99),)), Backend(read_latency=20))
+    own_write = model.add_request(port("gpu"), False, True, 0x00770600, 1, 1)
+    read = model.add_request(port("gpu"), False, False, 0x00770600, 2, 3)
+    write = model.add_request(port("vid"), False, True, 0x00770600, 1, 21)
+    model.run(limit=2000)
+    assert not model.errors
+    assert read.behind and not model.expired(read)
+    assert own_write.presented < read.presented < read.done < write.presented
+
+
+def expired_ring(model_class):
+    # vid's write W and read X enter their window while vid is disabled, so X is behind W.
+    # gpu's write W0 and read R wait in gpu's SRAM behind five channel 1 reads, one of them held
+    # in the output by a stall, and are checked once the stall ends, with every stamp expired.
+    # A stall of channel 0 keeps W0 in gpu's window while R is checked, so R is behind W0.
+    config = Config(stamp_bits=6, disabled=((port("vid"), 0, 199),), stalls=((1, 5, 60), (0, 5, 150)))
+    model = model_class(config, Backend(read_latency=20))
+    model.add_request(port("dsp"), False, False, 0x00880600, 1, 1)
+    write = model.add_request(port("vid"), False, True, 0x00770600, 1, 1)
+    read_x = model.add_request(port("vid"), False, False, 0x00770600, 2, 3)
+    for index in range(5):
+        model.add_request(port("gpu"), False, False, 0x00509040 + 0x80 * index, index + 1, 1 + 2 * index)
+    own_write = model.add_request(port("gpu"), False, True, 0x00770600, 6, 11)
+    read_r = model.add_request(port("gpu"), False, False, 0x00770600, 7, 13)
+    return model, (write, read_x, own_write, read_r)
+
+
+def test_expired_behind_reads_are_order_free():
+    # X and R are behind their own queue's writes, so within the expired tie neither holds the
+    # other queue's write and W0 does not follow X. W0 then goes ahead of X, which arrived
+    # earlier.
+    model, ring = expired_ring(Model)
+    write, read_x, own_write, read_r = ring
+    run_until(model, lambda: read_r.entered is not None)
+    assert all(model.expired(r) for r in ring)
+    assert own_write.entered > read_x.entered and read_x.behind and read_r.behind
+    assert slot_of(model, own_write).tracker is None and not slot_of(model, write).holds
     model.run(limit=1000)
     assert not model.errors
-    ring = (write, read_x, own_write, read_r)
-    assert len({r.stamp for r in ring}) == 1
-    assert read_x.behind and read_r.behind
-    assert all(r.presented is not None for r in ring)
     assert own_write.presented < read_r.presented < write.presented < read_x.presented
+
+
+def test_expired_ring_without_behind_exception():
+    # If the expired tie put every read first, W0 would follow X and R would hold W, while X
+    # waits for W and R for W0, and none of the four would be granted.
+    class ReadAlwaysFirst(Model):
+        def stamp_older(self, first, second, behind=False):
+            return Model.stamp_older(self, first, second)
+
+    model, ring = expired_ring(ReadAlwaysFirst)
+    model.run(limit=1000)
+    assert all(r.presented is None for r in ring)
+
+
+def test_expired_read_holds_younger_fresh_write():
+    # npu's read R waits behind its disabled port until its stamp expires. cpu's write W comes
+    # later with a fresh stamp that the modulo compare alone would put before R's, and W waits
+    # for R's read-done.
+    model = Model(Config(stamp_bits=6, disabled=((port("npu"), 0, 299),)), Backend(read_latency=20))
+    read = model.add_request(port("npu"), False, False, 0x00770600, 1, 1)
+    write = model.add_request(port("cpu"), False, True, 0x00770600, 1, 100)
+    run_until(model, lambda: write.entered is not None)
+    assert model.expired(read) and not model.expired(write)
+    assert (write.stamp - read.stamp) % 64 >= 32
+    assert slot_of(model, write).tracker is not None
+    model.run(limit=2000)
+    assert not model.errors
+    assert write.presented > read.done
+
+
+def test_expired_tie_puts_read_first():
+    # cpu's write W waits behind its disabled port, and npu's younger read R waits in npu's SRAM
+    # behind five channel 1 reads until a stall ends. Both stamps have expired at R's check, R
+    # is not behind, so R holds W although W arrived first.
+    config = Config(stamp_bits=6, disabled=((port("cpu"), 0, 79),), stalls=((1, 5, 60),))
+    model = Model(config, Backend(read_latency=40))
+    write = model.add_request(port("cpu"), False, True, 0x00770600, 1, 1)
+    for index in range(5):
+        model.add_request(port("npu"), False, False, 0x00509040 + 0x80 * index, index + 1, 1 + 2 * index)
+    read = model.add_request(port("npu"), False, False, 0x00770600, 6, 11)
+    run_until(model, lambda: read.entered is not None)
+    assert model.expired(read) and model.expired(write) and not read.behind
+    assert slot_of(model, write).holds
+    model.run(limit=2000)
+    assert not model.errors
+    assert write.presented > read.done
+
+
+def test_younger_read_of_disabled_port_leaves_older_write():
+    # An isp read waits for its disabled port for a long time. cpu's write W and npu's younger
+    # read R of a disabled port arrive meanwhile with their own stamps, so R holds nothing and W
+    # goes at once.
+    model = Model(Config(stamp_bits=12, disabled=((port("isp"), 0, 3000), (port("npu"), 0, 3000))))
+    model.add_request(port("isp"), False, False, 0x00100000, 1, 1)
+    write = model.add_request(port("cpu"), False, True, 0x00770600, 1, 1500)
+    read = model.add_request(port("npu"), False, False, 0x00770600, 1, 1502)
+    run_until(model, lambda: write.presented is not None, limit=1600)
+    assert not model.errors
+    assert read.stamp != write.stamp
+    assert write.presented - write.accepted == 7
 
 
 def test_write_without_free_tracker_enters_unsettled():
@@ -377,9 +461,9 @@ def test_random_traffic_to_few_addresses():
         assert all(r.presented is not None for r in model.requests), f"seed {seed}"
 
 
-def test_random_traffic_with_paused_stamps():
-    # A 5-bit stamp counter pauses while a waiting entry is eight stamps old or more, so many
-    # requests share a stamp, and a disabled port keeps its entries in their windows.
+def test_random_traffic_with_expiring_stamps():
+    # With 5-bit stamps a stamp expires 9 to 12 cycles after its write, so many pairs meet
+    # expired, and a disabled port keeps its entries in their windows.
     for seed in range(100):
         rng = random.Random(seed)
         first = rng.randrange(100)
@@ -395,26 +479,59 @@ def test_random_traffic_with_paused_stamps():
         assert all(r.presented is not None for r in model.requests), f"seed {seed}"
 
 
-def test_stamp_order_wraps():
+def stamped_request(model, name, write, written):
+    request = Request(port(name), False, write, 0x00770600, written, 0)
+    request.written = written
+    request.stamp = written % (1 << model.config.stamp_bits)
+    return request
+
+
+def test_order_key():
+    # With 4-bit stamps a block is two cycles and a stamp expires 5 or 6 cycles after its write.
     model = Model(Config(stamp_bits=4))
-    older = model.add_request(0, False, False, 0, 1, 0)
-    younger = model.add_request(1, False, True, 0, 1, 0)
-    older.stamp, younger.stamp = 14, 2
-    assert model.stamp_older(older, younger)
-    assert not model.stamp_older(younger, older)
-    younger.stamp = 14
-    assert model.stamp_older(older, younger)
-    assert not model.stamp_older(older, younger, behind=True)
-    assert not model.stamp_older(younger, older)
+    model.cycle = 18
+    older = stamped_request(model, "cpu", False, 14)
+    younger = stamped_request(model, "gpu", True, 18)
+    assert younger.stamp < older.stamp
+    assert model.stamp_older(older, younger) and not model.stamp_older(younger, older)
+
+    # one port-clock edge: the read first
+    together = stamped_request(model, "npu", True, 14)
+    assert model.stamp_older(older, together) and not model.stamp_older(together, older)
+
+    # an expired stamp before every fresh one
+    model.cycle = 21
+    assert model.expired(older) and not model.expired(younger)
+    young_read = stamped_request(model, "isp", False, 18)
+    old_write = stamped_request(model, "vid", True, 14)
+    assert model.stamp_older(old_write, young_read)
+    assert not model.stamp_older(young_read, old_write)
+
+    # two expired stamps: the read first unless it is behind
+    model.cycle = 24
+    assert model.expired(young_read) and model.expired(old_write)
+    assert model.stamp_older(young_read, old_write)
+    assert not model.stamp_older(young_read, old_write, behind=True)
+    assert not model.stamp_older(old_write, young_read)
 
 
-def test_stamp_counter_pauses_for_old_entry():
+@pytest.mark.parametrize("written,wait", [(8191, 16385), (0, 24576), (3 * 8192 + 5, 24571)])
+def test_stamp_expires_three_blocks_on(written, wait):
+    model = Model()
+    request = stamped_request(model, "cpu", False, written)
+    model.cycle = written + wait - 1
+    assert not model.expired(request)
+    model.cycle = written + wait
+    assert model.expired(request)
+
+
+def test_stamp_counter_never_pauses():
     config = Config(stamp_bits=6, disabled=((port("isp"), 0, 400),))
     model = Model(config)
     model.add_request(port("isp"), False, False, 0x00100000, 1, 1)
     model.run(cycles=200)
-    waiting = model.windows[2 * port("isp")][0].request
-    assert (model.stamp_counter - waiting.stamp) % 64 == 16
+    assert model.stamp_counter == 200 % 64
+    assert model.expired(model.windows[2 * port("isp")][0].request)
 
 
 # resources
