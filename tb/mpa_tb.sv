@@ -2476,7 +2476,12 @@ module mpa_tb;
                            "read_behind_own_write_beside_full_queue", "fourth_tracker_before_younger_read",
                            "tracker_free_after_check_beside_head_read", "reads_hold_younger_writes_in_every_slot",
                            "long_wait_read_behind_own_write_disabled", "long_wait_read_behind_own_write_stalled",
-                           "long_wait_younger_read_of_disabled_port", "expired_read_holds_younger_write"};
+                           "long_wait_younger_read_of_disabled_port", "expired_read_holds_younger_write",
+                           "rechecked_writes_pass_younger_reads_of_disabled_ports",
+                           "rechecks_pass_own_younger_reads_on_both_check_ports",
+                           "pairs_of_writes_follow_reads_in_every_slot",
+                           "writes_held_at_queue_head_follow_reads_of_their_edge",
+                           "expired_reads_hold_younger_writes_in_every_slot"};
 
   function automatic bit parse_ref(string text, output int port, output int tag);
     int colon;
@@ -3879,7 +3884,7 @@ module mpa_tb;
         test_reset_ahb();
       end
       "ordering": begin
-        watchdog_limit = 80000;
+        watchdog_limit = 220000;
         test_ordering();
       end
       "hazards": begin
