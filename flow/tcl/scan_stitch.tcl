@@ -92,14 +92,27 @@ proc output_net {inst pin} {
   return $net
 }
 
-# A chain must not end on a register whose D comes straight from another register or a port, which is
-# how a synchronizer's first stage looks. Such an end trades places with the nearest plain register.
+# A chain must not end on a register whose D comes from another register or a port, straight or through
+# buffers and inverters (QN-only registers put an inverter in every synchronizer), which is how a
+# synchronizer's later stage looks. Such an end trades places with the nearest plain register.
+proc fed_by_register {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return 1
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[regexp {^(BUF|INV|HB)} $master]} {
+    return [fed_by_register [[[$driver getInst] findITerm A] getNet]]
+  }
+  return [regexp {^(SDF|DFF|DLL|DHL)} $master]
+}
+
 proc plain_end {members} {
   for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-    set net [[[lindex $members $index 4] findITerm D] getNet]
-    set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
-    if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $driver ne "NULL" &&
-        ![regexp {^(SDF|DFF|DLL|DHL)} [[[$driver getInst] getMaster] getName]]} {
+    if {![fed_by_register [[[lindex $members $index 4] findITerm D] getNet]]} {
       break
     }
   }
