@@ -348,7 +348,7 @@ Stamps compare modulo their range while they are fresh. A stamp expires when the
    * - older read R, younger write W to the same address, other queues
      - W is not granted while R is in its window or in flight, from the cycle after R enters its window. In flight means granted and not yet retired by its read-done. So when R is granted first, W waits for R's read-done. R enters its window in the cycle after its check, whatever the check finds. The check takes R from the head of its queue once its window has a free slot, in the cycle in which R reaches the head or in the next. It comes later only while both check ports serve other queues or while R's queue gives its turn to a recheck (see below), and never more than 32 cycles after R is at the head with a free slot in its window. While R waits there, a write to its address that is checked or rechecked stays unsettled. So W goes first only when it was granted before the cycle after R enters and had settled before R reached the head, for example while R was still in the SRAM behind four older entries of its own queue
    * - older write W, younger read R to the same address, other queues
-     - order free; R may be granted first and read the old data, and W never holds R back
+     - order free; R may be granted first and read the old data, and W never holds R back. Reads in flight carry no stamp, so when R is granted before W is checked, W also waits for R's read-done
    * - two writes or two reads to the same address, other queues
      - order free
    * - two channels granting one queue in one cycle
