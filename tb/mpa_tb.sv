@@ -3702,6 +3702,11 @@ module mpa_tb;
     logic [31:0] x;
     power_on();
 
+    // reads that wait in the SRAM for more than a lap of the stamp counter
+    // The case runs first so that the lap marks fall at the same cycles of it: its fresh reads leave the SRAM
+    // about 6,500 cycles before the next mark.
+    run_case("reads_waiting_a_lap_hold_younger_writes");
+
     // an older write behind a stream of hits in one window
     config_write(REG_PORT_CONFIG, 32'h0064_0004);
     config_update();
@@ -3904,7 +3909,7 @@ module mpa_tb;
         test_registers();
       end
       "aging": begin
-        watchdog_limit = 40000;
+        watchdog_limit = 120000;
         test_aging();
       end
       default: begin
