@@ -491,6 +491,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - router markers after iterations 0 to 2: 60,745 / 10,628 / 9,332, peak 44.2 GB
      - 119,955
      - 211.46 x 158.49
+   * - order of arrival (variant base, flow of ff54e9b, 8 threads, route on 14; runs/order_of_arrival.rst)
+     - commit 592a141
+     - detailed route (``make route NUM_CORES=14``) stopped after iteration 2 before the session's end
+     - +0.065 placed after the repair (-0.1269 before); global route: -0.1114 after its repair (the repair's log), -0.1757 read alone at the slow corner
+     - -109.8 (read alone at the slow corner, global route)
+     - 1,894 at global route (read alone at the slow corner)
+     - flow's sessions: +13.3, -16.0 (divided-clock paths) and mode shift +11.1 ps
+     - 0
+     - router markers after iterations 0 to 2: 73,425 / 13,485 / 11,077, peak 46.0 GB
+     - 126,809
+     - 211.46 x 158.49
    * - pass c4 with port buffers at their pins (variant c4pb, from c4's floorplan, 6 threads)
      - commit 58e92e5, flow of 0550fd1 with ``MPA_PORT_BUFFERS_AT_PINS=1``
      - global route with its three hold sessions; not routed

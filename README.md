@@ -10,9 +10,9 @@ The earlier ordering RTL (commit 7803a2a) routed and after one ECO round (varian
 
 The block is not signed off, and no release has been made.
 
-The RTL changed at commits d6a79af, 9c838f0 and 0f3a30b for two faults found at the ports (design review rows 38 and 39), and at commits 08c7f83 and 35ed65b for faults of the check unit and the stamp pause (rows 40 to 42). Nothing waits at the check any more: a read holds the younger writes of other queues to its address through a blocking tracker until its read-done, and where no tracker is free the writes concerned are left unsettled and checked again, so a shortage of trackers never stops the entries behind them. Window compares use the whole stamp, equal stamps put a read first unless it is behind an older request of its own queue with the same stamp (only during a stamp pause, row 41), a write stays unsettled while a read of its address waits at the head of another queue for its check, and the stamp counter also pauses for window entries. `req_ready` is 0 at every port edge at which the logic behind the port is in reset. The protocol models pass on the rules (600,080 and 729,841 states) and four of five faults set alone fail in both, and the reference model passes its 77 tests (the plan, section Ordering and the check unit; runs/check_without_waits.rst).
+The RTL changed at commits d6a79af, 9c838f0 and 0f3a30b for two faults found at the ports (design review rows 38 and 39), at commits 08c7f83 and 35ed65b for faults of the check unit (rows 40 to 42), and at commits bf5c4c0 and 592a141 for the order of arrival (row 43). Nothing waits at the check: a read holds the younger writes of other queues to its address through a blocking tracker until its read-done, and where no tracker is free the writes concerned are left unsettled and checked again, so a shortage of trackers never stops the entries behind them. Requests are ordered by arrival. The stamp counter no longer pauses, stamps have 16 bits, equal stamps mean one port-clock edge and put the read first, and a stamp expires after 16,385 to 24,576 cycles, when the request counts as older than every fresh one. Two requests that have both waited past expiry are tied, read first unless the read is behind an older request of its own queue to the same address; their exact order would need more ordering state per queued entry than the block holds under its size limit, so the order of arrival is kept only for pairs of which one request has waited less than 16,384 cycles (19 us) when the later is checked. The interface states this limit (section Ordering), and it stays open. Reads in flight carry no stamp, so a write checked after a younger read of its address was granted waits for that read's read-done. `req_ready` is 0 at every port edge at which the logic behind the port is in reset. The reference model passes its 94 tests, and the protocol models, which now judge order by arrival, pass (989,686 and 307,726 states), with every fault but one caught by at least one model (the plan, section Ordering and the check unit; runs/order_of_arrival.rst).
 
-The final RTL (commit 35ed65b) is laid out once, as a new run of the flow (variant `base`, 8 threads, detailed route on 14): 119,955 cells at synthesis, starting utilization 55.9% in the outline fixed at RTL freeze (open, `check_placed.utilization`), placed WNS +0.8 ps after the repair (-104.6 ps before), global route with no overflow and +1.4 ps after its repair (-296.2 ps before; the earlier ordering RTL had +39.1 ps), hold sessions +13.9 ps (same domain), -14.3 ps (divided-clock paths) and +5.8 ps (mode shift). The detailed route (`make route NUM_CORES=14`) was stopped at the session's end after iteration 2, with 60,745, 10,628 and 9,332 markers after iterations 0 to 2 (the earlier ordering RTL had 47,913, 7,906 and 5,925, and 0 after iteration 5), peak 44.2 GB. `make finish`, the two ECO rounds, the whole `signoff run` and the own scripts on a routed block have not run on this RTL, so its layout and timing items stay open in `signoff/pending` or will be judged by the next whole run (runs/check_without_waits.rst). The worst paths are new: through the whole-stamp compares into each slot's tracker and unsettled bits in the cycle of the check.
+The final RTL (commit 592a141) is laid out once, as a new run of the flow (variant `base`, flow of commit ff54e9b, 8 threads, detailed route on 14): 126,809 cells at synthesis, starting utilization 58.3% in the outline fixed at RTL freeze (open, `check_placed.utilization`; every other placement check passes, the scan stitch having been corrected in ff54e9b), placed WNS +65 ps after the repair (-126.9 ps before), global route with no overflow and -111.4 ps after its repair, -175.7 ps on 1,894 endpoints read alone at the slow corner, and hold sessions +13.3 ps (same domain), -16.0 ps (divided-clock paths) and +11.1 ps (mode shift). The worst paths run from the windows' candidate registers through channel 0's grant logic, with two long placement-buffer nets and 62 ps of clock skew against them. The detailed route (`make route NUM_CORES=14`) was stopped before the session's end after iteration 2, with 73,425, 13,485 and 11,077 markers after iterations 0 to 2 (the RTL of commit 35ed65b had 60,745, 10,628 and 9,332), in 2 h 3 min with a peak of 46.0 GB of the machine's 47. `make finish`, the ECO rounds, the whole `signoff run` and the own scripts on a routed block have not run on this RTL, so its layout and timing items stay open in `signoff/pending` (runs/order_of_arrival.rst).
 
 The earlier ordering RTL (commit 7803a2a) was routed (0 router markers after iteration 5) and taken through one ECO round, and a whole `signoff run --record` on it ended SIGNOFF FAIL on setup at SS (-18.1 ps on 16 endpoints), 32 slew pins at SS and 9 clock pins over the slew limit at TT, with every other item passing and hold met (runs/ordering_and_reset_change.rst; runs/signoff.csv holds its figures). That layout is superseded by the final RTL.
 
@@ -23,26 +23,26 @@ The routed figures in the rest of this section and in the table are of the earli
 - Open on every RTL: the grant rate (97.98%, design review row 19).
 - Release 1.0 is not made: it needs the block signed off first. Its clean run (`make signoff`: the flow to GDS, two ECO rounds, the whole sign-off run and the own scripts) is longer than one session and goes on across sessions on one build folder, each finished stage and ECO round kept.
 
-The RTL was frozen at commit 4e8f625 and changed since at commit 58e92e5, where a global-route timing report showed one check-port register feeding the window compares of all sixteen queues (design review row 33), at commits d6a79af, 9c838f0 and 0f3a30b (rows 38 and 39), and at commits 08c7f83 and 35ed65b (rows 40 to 42). These ordering fixes made the design 9,794 cells larger at synthesis (110,161 to 119,955), so in the outline fixed at RTL freeze the starting utilization is 55.9% against the target of 52% (open, `check_placed.utilization` in `signoff/pending`). The outline fixed at RTL freeze stands in `flow/config.mk`: a core of 211.464 x 158.490 um at (2.16, 2.16) in a die of 215.784 x 162.810 um. Earlier passes and their figures are in runs/.
+The RTL was frozen at commit 4e8f625 and changed since at commit 58e92e5, where a global-route timing report showed one check-port register feeding the window compares of all sixteen queues (design review row 33), at commits d6a79af, 9c838f0 and 0f3a30b (rows 38 and 39), at commits 08c7f83 and 35ed65b (rows 40 to 42), and at commits bf5c4c0 and 592a141 (row 43). These ordering fixes made the design 16,648 cells larger at synthesis (110,161 to 126,809), so in the outline fixed at RTL freeze the starting utilization is 58.3% against the target of 52% (open, `check_placed.utilization` in `signoff/pending`). The outline fixed at RTL freeze stands in `flow/config.mk`: a core of 211.464 x 158.490 um at (2.16, 2.16) in a die of 215.784 x 162.810 um. Earlier passes and their figures are in runs/.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| idle latency, request to command | 12 cycles at most | 9 (the run's figure, the worst port) | `signoff --only bench`, run `idle_latency`, commit c3b2b2f |
-| grant rate per channel | 100% | 97.98% (open). The two check ports and head-of-line loss in the windows miss the target (integration notes, Grant rate) | `signoff --only bench`, run `workload`, commit c3b2b2f |
-| bench runs | all pass | 17 of 17 items | `signoff --only bench`, commit c3b2b2f |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, commit c3b2b2f |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit c3b2b2f |
-| cells at synthesis | 1.5 x 80,000 at most | 110,750 cells without buffers and ties (the size item's count), 119,955 in the synthesis report | `signoff --only size`, synthesis of commit 35ed65b |
-| placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | met: +0.8 ps after the repair (-104.6 ps before it) | `make place`, variant `base`, commit 35ed65b, the repair's own log |
-| setup at SS and hold at FF, propagated clocks | no negative slack | final RTL: no routed timing yet (global route +1.4 ps after its repair). Earlier ordering RTL after one ECO round (eco, whole sign-off run): setup -18.1 ps at SS on 16 endpoints (open), hold met (+3.4 ps). earlier RTL, eco2: setup met at every corner (SS +4.9 ps, TT +195.5, FF +279.3); hold in mode func met at every corner (FF +7.1 ps); mode shift -0.96 ps at FF on 2 endpoints (open), met at SS and TT. First round (eco): setup -63.6 ps at SS; c4 before the ECO: setup -9.1 ps, mode shift hold -58.4 ps at SS | whole `signoff run --record` on eco2, commit 091cfd3; `signoff --only timing` on eco (8879a8f) and c4 (a066b0e) |
+| idle latency, request to command | 12 cycles at most | 9 (the run's figure, the worst port) | `signoff --only bench`, run `idle_latency`, commit 40fb39f |
+| grant rate per channel | 100% | 97.98% (open). The two check ports and head-of-line loss in the windows miss the target (integration notes, Grant rate) | `signoff --only bench`, run `workload`, commit 40fb39f |
+| bench runs | all pass | 17 of 17 items | `signoff --only bench`, commit 40fb39f |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, commit 40fb39f |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit 40fb39f |
+| cells at synthesis | 1.5 x 80,000 at most | 117,168 cells without buffers and ties (the size item's count), 126,809 in the synthesis report | `signoff --only size`, synthesis of commit 592a141 |
+| placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | met: +65 ps after the repair (-126.9 ps before it) | `make place`, variant `base`, commit 592a141 (flow of ff54e9b), the repair's own log |
+| setup at SS and hold at FF, propagated clocks | no negative slack | final RTL: no routed timing yet (global route -111.4 ps after its repair, -175.7 ps read alone at SS). Earlier ordering RTL after one ECO round (eco, whole sign-off run): setup -18.1 ps at SS on 16 endpoints (open), hold met (+3.4 ps). earlier RTL, eco2: setup met at every corner (SS +4.9 ps, TT +195.5, FF +279.3); hold in mode func met at every corner (FF +7.1 ps); mode shift -0.96 ps at FF on 2 endpoints (open), met at SS and TT. First round (eco): setup -63.6 ps at SS; c4 before the ECO: setup -9.1 ps, mode shift hold -58.4 ps at SS | whole `signoff run --record` on eco2, commit 091cfd3; `signoff --only timing` on eco (8879a8f) and c4 (a066b0e) |
 | skew in each domain | 80 ps at most | earlier ordering RTL, routed eco at SS: clk_arb 60.4, clk_port 35.7, clk_low 19.8 ps. earlier RTL, routed eco2, extracted, at SS: clk_arb 44.9, clk_port 38.2, clk_low 43.6, hclk 29.7 ps | `make own-checks FLOW_VARIANT=eco2`, commit 091cfd3 |
 | skew per crossing | 80 ps at most | earlier ordering RTL, routed eco at SS: up to 67.6 ps. earlier RTL, routed eco2 at SS: clk_arb to clk_port 67.2, clk_port to clk_arb 55.7, clk_arb to clk_low 39.9, clk_low to clk_arb 11.0 ps | as above |
 | insertion delay | clk_arb 350 ps, divided clocks 420 ps | earlier ordering RTL, routed eco at SS: clk_arb 327.6, clk_port 352.5, clk_low 303.2 ps. earlier RTL, routed eco2 at SS: clk_arb 330.7, clk_port 360.3, clk_low 345.6 ps | as above |
 | static IR drop per rail | 2% at most | earlier ordering RTL, routed eco: 1.37% VDD, 1.61% VSS (estimate). earlier RTL, routed eco2: 1.82% VDD, 1.74% VSS (12.8 mV), estimate on the typical-only SRAM view | whole `signoff run --record` on eco2, commit 091cfd3 |
-| routed block, whole `signoff run` | SIGNOFF PASS | final RTL (35ed65b): not run, no finished block yet (open). Earlier ordering RTL (7803a2a) after one ECO round: SIGNOFF FAIL on slack (setup -18.1 ps at SS), electrical (32 slew pins at SS) and clocks (9 pins over 60 ps slew at TT); every other item passed, ir 1.37% VDD and 1.61% VSS (estimate), power 104.0 mW | whole `signoff run --record -D variant=eco`, tree of commit dab1bf9; runs/signoff.csv |
+| routed block, whole `signoff run` | SIGNOFF PASS | final RTL (592a141): not run, no finished block yet (open). Earlier ordering RTL (7803a2a) after one ECO round: SIGNOFF FAIL on slack (setup -18.1 ps at SS), electrical (32 slew pins at SS) and clocks (9 pins over 60 ps slew at TT); every other item passed, ir 1.37% VDD and 1.61% VSS (estimate), power 104.0 mW | whole `signoff run --record -D variant=eco`, tree of commit dab1bf9; runs/signoff.csv |
 | SLVT share, M7 reservation, divider phase, four-state reset, scan shift | see `signoff/mpa.limits.toml` | final RTL: not run on a routed block. Earlier ordering RTL, routed, after its ECO round (variant eco): SLVT 14.3%, no signal wire on the reserved M7 tracks, no supply strap within a reserved track's bus width and spacing (`m7_supply_straps` 0 of 80), divider phase 6 of 6, reset-x 22 of 22, scan shift 18 of 18 | `make own-checks FLOW_VARIANT=eco`, tree of commit dab1bf9 |
 
-Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw of commit c3b2b2f leaves four survivors of 30 and two of 20 in control. Queue 15's idle term in `mpa_queue` loses its credits part: `make formal` proves that the queue counts no returned credit in any cycle in which its drain can end, given that the domain's reset is a register of the port or low-rate clock (at most one edge every second clk_arb edge outside a clk_arb reset), so in mode func the term is equivalent there; the proof fails on its two bad inputs (`make formal-cases`). The four-edge assertion of a pending clk_arb reset loses its pending term: it only acts in a four-state power-up, and the four-state reset check (`make reset-x`) fails on a synthesized netlist of the RTL with that one change (2 of 22 items, every port output unknown from 37 ns on) and passes on the unchanged synthesized netlist (22 of 22), runs/ordering_and_reset_change.rst. Two survivors in the check unit have no test yet: the tracker bits that a check sets in one window slot inverted, and the stamp equality of one hold compare stuck at 0 (which removes the behind exception there, design review row 41). In control, the window's behind flag kept from its previous entry and the recheck rotation pointer moved every cycle survive. Three cases were written against survivors of this draw and catch them (`fourth_tracker_before_younger_read`, `tracker_free_after_check_beside_head_read`, `reads_hold_younger_writes_in_every_slot`).
+Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw of commit 40fb39f leaves two survivors of 30 and two of 20 in control. Queue 15's idle term in `mpa_queue` loses its credits part: `make formal` proves that the queue counts no returned credit in any cycle in which its drain can end, given that the domain's reset is a register of the port or low-rate clock (at most one edge every second clk_arb edge outside a clk_arb reset), so in mode func the term is equivalent there; the proof fails on its two bad inputs (`make formal-cases`). The four-edge assertion of a pending clk_arb reset loses its pending term: it only acts in a four-state power-up, and the four-state reset check (`make reset-x`) fails on a synthesized netlist of the RTL with that one change (2 of 22 items, every port output unknown from 37 ns on) and passes on the unchanged synthesized netlist (22 of 22), runs/ordering_and_reset_change.rst. Five cases were written against survivors of the first draw on this RTL (23 of 30) and one against two control survivors of the lap counts, and they catch them (runs/order_of_arrival.rst). In control, the window's behind flag kept from its previous entry and the recheck rotation pointer moved every cycle survive. The bench's own in-window order check looks only at reads whose queue was empty, so a read held behind older entries of its own queue is judged there only by the cases' read-done expectations.
 
 ## Documents
 
@@ -64,7 +64,7 @@ The project needs the installed tools of a `chip` machine: `signoff` (the sign-o
 make ci
 ```
 
-`.ci/run` installs what the checks use and calls it. It runs the reference model's case tests, `signoff run signoff/mpa.toml --only lock,design,bench,coverage,mutants`, the proof of the queue drain and its two bad inputs, the bad inputs of the netlist simulations, the route-record reader and the ECO route's reader of pin-access stops on good and bad router logs, the run-time Liberty copies of mode shift (the clock gates' clock arcs without their condition) on a good and a bad case file, the flow through global placement in its own variant with the checks that fail on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply, the placed-design check of the floorplan and scan targets (and its bad input, which must fail), and `signoff run --early` on the placed database in both modes. It took 18.5 minutes on this machine for commit 3857896 from a clean clone with an empty home (`NUM_CORES=6`, with a detailed route starting beside it), most of it synthesis and placement; the later commits change only documents, run records and the wording of `signoff/pending`.
+`.ci/run` installs what the checks use and calls it. It runs the reference model's case tests, `signoff run signoff/mpa.toml --only lock,design,bench,coverage,mutants`, the proof of the queue drain and its two bad inputs, the bad inputs of the netlist simulations, the route-record reader and the ECO route's reader of pin-access stops on good and bad router logs, the run-time Liberty copies of mode shift (the clock gates' clock arcs without their condition) on a good and a bad case file, the flow through global placement in its own variant with the checks that fail on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply, the placed-design check of the floorplan and scan targets (and its bad input, which must fail), and `signoff run --early` on the placed database in both modes. It took 18.4 minutes on this machine for commit 40fb39f from a clean clone with an empty home (`NUM_CORES=6`, with the flow's global route running beside it), most of it synthesis, placement and the mutants; the later commits change only documents, run records and `signoff/pending`.
 
 Other targets: `make place`, `make cts`, `make grt`, `make route` and `make finish` (the main flow variant by stage, each restarting from the last current database; `make place` includes the timing repair after placement, `make grt` the setup repair to a margin at global routing and the hold repair in three sessions after it (same-domain paths, divided-clock paths, mode shift), and `make route` runs detailed routing to the end of the router's schedule at the thread count given by `NUM_CORES`), `make route-record` (markers, time and memory of each detailed-route iteration and the marker types by layer, from the router's log; exit 2 while the route runs), `make route-resume` (detailed routing resumed from a routed database), `make eco` (the timing ECO on the routed block, in variant `eco`: repair in mode func on the block's extracted parasitics, with the drivers of slew misses that repair_design leaves sized up, hold repair in mode shift on the same parasitics with the endpoints that have less than 60 ps of func setup slack left out, then mode func read again on global-route parasitics, then the detailed route, run again up to three times where the router stops on a pin without an access point (DRT-1231), with the wires of that pin's net removed; `ECO_FROM` and `ECO_VARIANT` start a second round from the first round's routed database, `ECO_OUTPUT_BUFFERS_AT_PINS` (1 unless set to 0) moves output port buffers more than 10 um from their pins to them, and `ECO_SLEW_MARGIN` (10% unless set) is the slew margin of its repair_design; the resumed detailed route runs the router's whole schedule, so its first iterations take about as long as those of the flow's own route), `make place-report` (placed timing per clock), `make stage-timing` (a stage's database, `REPORT_STAGE`, read at one corner alone, `TIMING_CORNER` slow for setup or fast for hold; `STAGE_MODE=shift` reads mode shift's constraints, with `STAGE_CHECK` setup or hold), `make signoff` (the block to GDS, two ECO rounds, eco from the flow's final database and eco2 from eco's, each kept when its final database and its stamp of inputs are current, then `signoff run signoff/mpa.toml` in full on eco2's database and the project's own scripts on it; `SIGNOFF_RECORD=1` adds `--record`), `make clock-report`, `make layout-report`, `make scan-shift`, `make reset-x` and `make divider-phase` (the own scripts, each on a database given by `DB=` or `NETSIM_DESIGN=`, with `-cases` targets for their bad inputs), `make handoff` (GDS, a LEF abstract with the reserved M7 tracks open, Liberty per mode and corner in sessions of their own, netlist, DEF, SPEF per corner and both SDCs in build/handoff, from `HANDOFF_STAGE`, then `make handoff-check`; `make handoff-cases` runs its bad views), `make hold-buffer-report` (the endpoints that the hold buffers serve, by pin kind and clocks), `make drop-estimate` (OpenROAD's own drop of a placed block, to compare grids), `make formal` and `make formal-cases` (the proof of the queue drain's credit count in tests/formal, and the same proof on its bad inputs), `make model` (the Murphi models), `make -C model depth-table` (grant rate against window depth), `make -C model head-of-line` (channel 0's grant rate under head-of-line loss in the windows for three channel orders of a queue's requests), `make -C model check-ports` (grant rate of the bench's workload against the number of check ports and their choice).
 
