@@ -4,8 +4,12 @@ kit = "asap7"
 
 # The plan's 51,000 placed cells were an estimate. At the first synthesis the window depth of 4 gave
 # about 100,000 logic cells (about 110,000 placed), and the planned size was corrected to that. The
-# size check allows 1.5 times this setting: 120,000 synthesized cells, about 1.2 times the corrected size.
-cells = 80000
+# rule that a write waits while an older read to its address sits in any window or is in flight holds
+# however long the two have waited, and the ordering state that it takes made the design about 117,000
+# logic cells (the size check's count), so the size is corrected to that. The size check allows 1.5
+# times this setting: 141,000 synthesized cells, about 1.2 times the corrected size. The outline fixed
+# at RTL freeze, its die-area goal and the 52% starting utilization stay.
+cells = 94000
 
 [limits]
 ir_drop_pct = 2.0
