@@ -548,3 +548,34 @@ handoff-cases:
 	done; \
 	if [ $$count = 0 ] || [ $$failed != 0 ]; then echo "HANDOFF CASES FAIL: $$failed of $$count cases"; exit 1; fi; \
 	echo "HANDOFF CASES PASS: $$count cases"
+
+# The cases in tests/cases/order_misses judge the order of arrival of a read and a write of one address that
+# have both waited past the expiry of their stamps. They fail on this RTL and are kept as listed misses.
+ORDER_MISSES_WORK := $(CURDIR)/build/order_misses
+ORDER_MISSES_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+.PHONY: order-misses
+order-misses:
+	@mkdir -p $(ORDER_MISSES_WORK)
+	@verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(ORDER_MISSES_WORK)/obj --cc --main --exe \
+		--prefix Vbench --top-module mpa_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+		--output-split-cfuncs 1000 -I$(CURDIR)/tb -I$(CURDIR)/rtl -I$(CURDIR) \
+		tests/cases/order_misses/kit_cells.sv sim/fakeregfile_64x64.sv $(ORDER_MISSES_SOURCES) \
+		> $(ORDER_MISSES_WORK)/compile.log 2>&1 && \
+	$(MAKE) --no-print-directory -s -C $(ORDER_MISSES_WORK)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+		> $(ORDER_MISSES_WORK)/build.log 2>&1 || \
+		{ echo "FAIL order-misses: the bench did not build, see $(ORDER_MISSES_WORK)/compile.log and build.log"; exit 1; }
+	@failed=0; count=0; for case in tests/cases/order_misses/*.case; do \
+		[ -f $$case ] || continue; \
+		name=$$(basename $$case .case); log=$(ORDER_MISSES_WORK)/$$name.log; count=$$((count + 1)); \
+		timeout 300 $(ORDER_MISSES_WORK)/obj/bench +verilator+seed+1 +test=ordering +case=order_misses/$$name +seed=1 \
+			+period_ns=1.17647 > $$log 2>&1; status=$$?; \
+		if [ $$status = 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+			echo "PASS $$name"; continue; \
+		fi; \
+		failed=$$((failed + 1)); \
+		first=$$(grep -m 1 "^BENCH FAIL \[" $$log | sed -e 's/^BENCH FAIL \[[a-z_]*\] //' -e 's/^cycle [0-9]*: case [^:]*: //'); \
+		echo "MISS $$name: $${first:-no verdict from the bench, exit status $$status, see $$log}"; \
+	done; \
+	if [ $$count = 0 ]; then echo "FAIL order-misses: no case in tests/cases/order_misses"; exit 1; fi; \
+	[ $$failed = 0 ]

@@ -70,6 +70,24 @@ def test_case(path):
     assert not problems, "\n".join(problems)
 
 
+# listed misses and the expectation that each breaks
+# Any other problem fails the test outright, so that a broken case file is not taken as the known miss.
+ORDER_MISSES = {"expired_behind_read_holds_younger_write": "after_done: vid:6 presented",
+                "expired_younger_read_of_disabled_port": "vid:6 latency"}
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="the model, like the RTL, orders two expired requests as the interface allows and not "
+                          "by arrival")
+@pytest.mark.parametrize("name", sorted(ORDER_MISSES))
+def test_order_miss(name):
+    problems = run_case_file(os.path.join(CASE_DIR, "order_misses", name + ".case"))
+    others = [p for p in problems if not p.startswith(ORDER_MISSES[name])]
+    if others:
+        pytest.fail("\n".join(others))
+    assert not problems, "\n".join(problems)
+
+
 def test_bad_case_is_reported():
     problems = run_case_file(os.path.join(MODEL_DIR, "bad_case.case"))
     assert any(p.startswith("order:") for p in problems)
