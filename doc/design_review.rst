@@ -108,7 +108,7 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
      - serious
      - Open. A cycle trace of the run found 169 lost cycles, 153 of them in the blocked-write phase. Every refill written on one port-clock edge asks for a check port in the same cycle, up to eight at once, and the ports serve them without regard to channel, so an entry that a channel needs can be checked late. None of the loss came from dropped port choices or from waiting refills. The reference model, run on the bench's workload in a trial, loses as much (96.6 to 97.0% in that phase), and three check ports would give 99.4 to 99.5%. A trial RTL that splits the two ports by channel when both channels ask reached 99.28%, but its port choice missed placed timing by 36 ps, so it was not taken. The trial RTL is not kept in the repository.
 
-       The reference model replays the bench's workload with other check-port arrangements (``make -C model check-ports``, six seeds). Two ports that serve one refill per channel first give 98.3 to 98.9% in the blocked-write phase, three ports 99.4 to 99.9%, four ports with two per channel 99.8 to 100%, and a check for every waiting refill in the cycle it asks 99.87 to 100%. Even unlimited check bandwidth does not give 100%, because the throughput definition counts a blocked write as work from the cycle in which its last blocking read retires, and the release through the tracker reaches the grant register only in a later cycle (traced in the model for the one cycle lost with unlimited ports in seed 2). The definition is left as it is, so the figure stays strict. More check ports did not fit the block either: the synthesized netlist had 100,360 logic cells against the size limit of 102,000 then, and the plan's estimate of 8,000 cells for two ports, which the first synthesis exceeded, puts a third port at several thousand more (not synthesized). The specification's size limit was later raised to 120,000 cells for the RTL changes of closure only, and closure adds no check port. The target is therefore missed by this architecture, a miss of the specification that stays an open item with its best figure. Beside the check ports, the windows lose grants at the head of the line where a queue's oldest requests are all for one channel (the integration notes, section Grant rate).
+       The reference model replays the bench's workload with other check-port arrangements (``make -C model check-ports``, six seeds). Two ports that serve one refill per channel first give 98.3 to 98.9% in the blocked-write phase, three ports 99.4 to 99.9%, four ports with two per channel 99.8 to 100%, and a check for every waiting refill in the cycle it asks 99.87 to 100%. Even unlimited check bandwidth does not give 100%, because the throughput definition counts a blocked write as work from the cycle in which its last blocking read retires, and the release through the tracker reaches the grant register only in a later cycle (traced in the model for the one cycle lost with unlimited ports in seed 2). The definition is left as it is, so the figure stays strict. More check ports did not fit the block either: the synthesized netlist had 100,360 logic cells against the size limit of 102,000 then, and the plan's estimate of 8,000 cells for two ports, which the first synthesis exceeded, puts a third port at several thousand more (not synthesized). The specification's size limit was later raised to 120,000 cells for the RTL changes of closure, and then to 141,000 for ordering state, and neither raise is for a check port. The target is therefore missed by this architecture, a miss of the specification that stays an open item with its best figure. Beside the check ports, the windows lose grants at the head of the line where a queue's oldest requests are all for one channel (the integration notes, section Grant rate).
      - run ``workload``, figure ``grant_rate_pct``
    * - 20
      - The tree builder balances each gated subtree with delay buffers. It estimated the divided subtrees far too early and put 19 buffers ahead of each divider gate, so clk_port and clk_low registers were clocked about 450 ps after the clk_arb registers that feed them, and every crossing path lost that much.
@@ -228,5 +228,10 @@ The plan was reviewed before any RTL was written, by reading concrete cases thro
    * - 43
      - With the pause of rows 41 and 42, every request written while one entry waited between 1,024 and 2,047 cycles carried one stamp, and a pause lasted as long as that entry waited (a read of a disabled port, or a backlog behind a stalled channel). The order among those requests was no longer their order of arrival. A younger write then passed an older read that was behind an older write of its own queue, and the read returned the write's data. A younger read of a disabled port held an older write until the port was enabled.
      - serious
-     - The counter moves every cycle and stamps have 16 bits, so a stamp gives the order of arrival exactly. A stamp expires three blocks of 8,192 cycles after its own block, and an expired entry counts as older than every fresh one. Each queue counts its unread entries at a lap mark every third block, so an entry read out after a whole lap in its SRAM is known to be expired. Only two entries that are both expired are tied, with the read first unless it is behind. The exact order of two requests that have both waited without limit would need the order of every pair of queued entries, for which the block has no room, so the tie is the rule there and keeps the waits free of cycles (the interface, section Ordering).
+     - The counter moves every cycle and stamps have 16 bits, so a stamp gives the order of arrival exactly. A stamp expires three blocks of 8,192 cycles after its own block, and an expired entry counts as older than every fresh one. Each queue counts its unread entries at a lap mark every third block, so an entry read out after a whole lap in its SRAM is known to be expired. Only two entries that are both expired are tied, with the read first unless it is behind, which keeps the waits free of cycles. That tie loses the order of arrival (row 44).
      - run ``ordering``, cases ``long_wait_read_behind_own_write_disabled``, ``long_wait_read_behind_own_write_stalled``, ``long_wait_younger_read_of_disabled_port``, ``read_behind_own_write_beside_full_queue`` and ``expired_read_holds_younger_write``; run ``hazards``
+   * - 44
+     - The tie of row 43 is not the order of arrival. vid's write W of x waits 25,000 cycles in its SRAM behind four reads for a stalled channel 1. gpu's read R of x arrived 8 cycles before W and waits in its window behind gpu's own write of x, which follows a read of x from the disabled dma. When channel 1 runs again, W and R have both expired and R is behind, so W is granted first and R returns W's data. In the second case vid's write W of x waits in its SRAM behind the stalled channel, and dma's read of x, which arrived after W, waits in the window of the disabled dma. At W's check both have expired, the read counts as first, and W waits until dma is enabled. Reads in flight carry no stamp, so a write checked after a younger read of its address was granted also waits for that read's read-done.
+     - serious
+     - Not fixed. The stamps of entries that wait in the SRAM cannot be rewritten, so an order that outlasts any stamp must be kept in registers: for each window slot and each read in flight, where every other queue's unchecked entries stand against it. The smallest scheme we found stores in each SRAM word, in place of the stamp, whether each other queue had an arrival since its own queue's last one, counts for each ordered pair of queues the alternations of their arrivals up to the heads (240 counters of 9 bits), and gives each of the 64 window slots and 64 in-flight reads a 9-bit position and a passed bit for each of the other 15 queues, compared at every check of that queue, with an age relation among window slots for the rechecks. That is about 23,000 registers with their compares, estimated at 30,000 cells or more at synthesis after the stamp logic is removed, against the 23,832 that the size limit of 141,000 leaves. It was not built or synthesized. Without the in-flight part, a read in flight would still hold an older write checked after it until its read-done. In the outline fixed at RTL freeze it would also raise the starting utilization from 58.3% to roughly 70%. The tie of row 43 therefore stays, as the interface states.
+     - ``make order-misses``, cases ``order_misses/expired_behind_read_holds_younger_write`` and ``order_misses/expired_younger_read_of_disabled_port``, which fail on this RTL (listed misses)

@@ -336,7 +336,7 @@ Ordering
 
 Requests are ordered by arrival. Each request carries an arrival stamp, the ``clk_arb`` cycle at which it is written into its queue (the first port-clock edge after the edge that accepted it) modulo 65,536. The stamp counter moves every cycle and never stops. Two requests of different queues with equal stamps were written at the same port-clock edge and arrive together. A read and a write that arrive together are ordered read first.
 
-Stamps compare modulo their range while they are fresh. A stamp expires when the counter has moved three blocks of 8,192 cycles past the block of the stamp, that is after between 16,385 and 24,576 cycles. An expired request counts as older than every request with a fresh stamp. Two expired requests count as arriving together, and the read then goes first unless it is behind, in which case the pair is in free order. A read is behind when it entered its window while an older request of its own queue to the same address was there. So the order below is the order of arrival for every pair except two requests that have both waited more than 16,384 cycles (19 µs at 850 MHz) when the later of them is checked. Without the exception for behind reads the waits of such pairs could form a cycle. The stamp has a fixed width while a request can wait in its queue without limit, and keeping the order of arrival between two such requests of different queues would need more state per entry than the block holds (design review row 43).
+Stamps compare modulo their range while they are fresh. A stamp expires when the counter has moved three blocks of 8,192 cycles past the block of the stamp, that is after between 16,385 and 24,576 cycles. An expired request counts as older than every request with a fresh stamp. Two expired requests count as arriving together, and the read then goes first unless it is behind, in which case the pair is in free order. A read is behind when it entered its window while an older request of its own queue to the same address was there. So the order below is the order of arrival for every pair except two requests that have both waited more than 16,384 cycles (19 µs at 850 MHz) when the later of them is checked. Without the exception for behind reads the waits of such pairs could form a cycle. The stamp has a fixed width while a request can wait in its queue without limit, and keeping the order of arrival between two such requests of different queues would take more ordering state than the size limit leaves room for (design review row 44).
 
 .. list-table::
    :header-rows: 1

@@ -201,7 +201,7 @@ The check unit has two check ports. A check compares the entry at the head of a 
 * Any entry that finds an older slot of its own window to the same address sets a bit of its own-queue mask and waits for that slot's grant.
 * A tracker is free when no write holds it and no read carries it. A hold sets one tracker in several writes, and the first of them granted returns it, so the check keeps a tracker taken while any window write still holds it. Otherwise a later check could set it on reads that the remaining writes would then wait for.
 
-A window slot comes before the checked entry when the slot is expired and the entry is not, or when neither is and the slot's stamp is older modulo 65,536. Equal fresh stamps were written at one port-clock edge and put the read first. Two expired entries are tied as well, and there the read goes first unless it is behind: when the read was checked, its window held an older entry of its own queue to the same address. The check records this in the read's slot. Between two expired entries the order of arrival is lost, since keeping it for requests that may wait without limit would take the order of every pair of queued entries, and the exception for behind reads keeps such ties free of cycles (design review rows 41 and 43). The compares cost area: the first form, which took the stamp equality from the difference, gave 129,399 cells at synthesis, and an equality compare of its own beside the difference gives 118,558 (``make synth``, commit 08c7f83).
+A window slot comes before the checked entry when the slot is expired and the entry is not, or when neither is and the slot's stamp is older modulo 65,536. Equal fresh stamps were written at one port-clock edge and put the read first. Two expired entries are tied as well, and there the read goes first unless it is behind: when the read was checked, its window held an older entry of its own queue to the same address. The check records this in the read's slot. Between two expired entries the order of arrival is lost, and the exception for behind reads keeps such ties free of cycles (design review rows 41 and 43). Keeping that order for requests that may wait without limit would take, for every window slot and read in flight, the place of each other queue's unchecked entries against it, more state than the size limit leaves (row 44). The compares cost area: the first form, which took the stamp equality from the difference, gave 129,399 cells at synthesis, and an equality compare of its own beside the difference gives 118,558 (``make synth``, commit 08c7f83).
 
 A refill asks for a check port once its window has a free slot. Port 0 searches up from a round-robin pointer that moves past each of its picks, so a queue that asks in every cycle is picked within 16 cycles, and a queue that also has an unsettled write gives every other pick to it. So a refill is checked at most 32 cycles after it asks, and the interface states that bound.
 
@@ -333,7 +333,7 @@ The plan estimated 37,500 logic cells and about 50,000 placed cells at depth 4. 
      - 99,763
      - 14,276
 
-The flow's synthesis (ABC area script, LVT, RVT and SLVT) gives 107,483 cells at depth 4, about 8,000 of them buffers, and 108,558 instances at placement. Depth 4 is the setting nearest the planned 51,000 placed cells, and it was the only one within the specification's size limit of 1.5 times 68,000 logic cells at synthesis: each step of depth adds about 10,000 cells. So ``WINDOW_DEPTH`` is 4, and the planned size is corrected to about 110,000 placed cells, with 13,500 um2 of cells. The function was not cut to reach the estimate. The specification's planned size was then set to 80,000 cells, which puts the size limit at 120,000 synthesized cells and leaves room for the RTL changes that closure needs, not for more function. The ordering fixes since RTL freeze (design review rows 38 to 42) took the design to 119,955 cells in the synthesis report, 110,750 without buffers and ties as the size check counts them, and in the outline fixed at freeze its starting utilization is 55.9% against the target of 52%.
+The flow's synthesis (ABC area script, LVT, RVT and SLVT) gives 107,483 cells at depth 4, about 8,000 of them buffers, and 108,558 instances at placement. Depth 4 is the setting nearest the planned 51,000 placed cells, and it was the only one within the specification's size limit of 1.5 times 68,000 logic cells at synthesis: each step of depth adds about 10,000 cells. So ``WINDOW_DEPTH`` is 4, and the planned size is corrected to about 110,000 placed cells, with 13,500 um2 of cells. The function was not cut to reach the estimate. The specification's planned size was then set to 80,000 cells, which puts the size limit at 120,000 synthesized cells and leaves room for the RTL changes that closure needs, not for more function. The ordering fixes since RTL freeze (design review rows 38 to 43) took the design to 126,809 cells in the synthesis report, 117,168 without buffers and ties as the size check counts them, and in the outline fixed at freeze its starting utilization is 58.3% against the target of 52%. The planned size was raised once more, to 94,000 cells (a size limit of 141,000), for the ordering state that would keep the order of arrival of two requests however long both wait. The scheme we found needs more than that (design review row 44), so the RTL does not use the raise.
 
 Verification and sign-off
 =========================

@@ -10,7 +10,7 @@ The earlier ordering RTL (commit 7803a2a) routed and after one ECO round (varian
 
 The block is not signed off, and no release has been made.
 
-The RTL changed at commits d6a79af, 9c838f0 and 0f3a30b for two faults found at the ports (design review rows 38 and 39), at commits 08c7f83 and 35ed65b for faults of the check unit (rows 40 to 42), and at commits bf5c4c0 and 592a141 for the order of arrival (row 43). Nothing waits at the check: a read holds the younger writes of other queues to its address through a blocking tracker until its read-done, and where no tracker is free the writes concerned are left unsettled and checked again, so a shortage of trackers never stops the entries behind them. Requests are ordered by arrival. The stamp counter no longer pauses, stamps have 16 bits, equal stamps mean one port-clock edge and put the read first, and a stamp expires after 16,385 to 24,576 cycles, when the request counts as older than every fresh one. Two requests that have both waited past expiry are tied, read first unless the read is behind an older request of its own queue to the same address; their exact order would need more ordering state per queued entry than the block holds under its size limit, so the order of arrival is kept only for pairs of which one request has waited less than 16,384 cycles (19 us) when the later is checked. The interface states this limit (section Ordering), and it stays open. Reads in flight carry no stamp, so a write checked after a younger read of its address was granted waits for that read's read-done. `req_ready` is 0 at every port edge at which the logic behind the port is in reset. The reference model passes its 94 tests, and the protocol models, which now judge order by arrival, pass (989,686 and 307,726 states), with every fault but one caught by at least one model (the plan, section Ordering and the check unit; runs/order_of_arrival.rst).
+The RTL changed at commits d6a79af, 9c838f0 and 0f3a30b for two faults found at the ports (design review rows 38 and 39), at commits 08c7f83 and 35ed65b for faults of the check unit (rows 40 to 42), and at commits bf5c4c0 and 592a141 for the order of arrival (row 43). Nothing waits at the check: a read holds the younger writes of other queues to its address through a blocking tracker until its read-done, and where no tracker is free the writes concerned are left unsettled and checked again, so a shortage of trackers never stops the entries behind them. Requests are ordered by arrival. The stamp counter no longer pauses, stamps have 16 bits, equal stamps mean one port-clock edge and put the read first, and a stamp expires after 16,385 to 24,576 cycles, when the request counts as older than every fresh one. Two requests that have both waited past expiry are tied, read first unless the read is behind an older request of its own queue to the same address, so the order of arrival is kept only for pairs of which one request has waited less than 16,384 cycles (19 us) when the later is checked. This is an open fault (design review row 44): a younger write can pass an older read that both waited 25,000 cycles, and a younger read of a disabled port can hold an older write until the port is enabled. The two cases of `make order-misses` show it and fail on this RTL (listed misses). The specification's size limit was raised to 141,000 cells for ordering state that would keep this order, but the smallest scheme we found needs about 23,000 more registers with their compares, estimated at 30,000 cells or more, beyond what the raise leaves (row 44; not built or synthesized), so the RTL is unchanged and the interface states the tie (section Ordering). Reads in flight carry no stamp, so a write checked after a younger read of its address was granted waits for that read's read-done, which the requirement does not allow either (row 44, open). `req_ready` is 0 at every port edge at which the logic behind the port is in reset. The reference model passes its 95 tests and fails the two cases of `make order-misses`, which its tests list as strict expected failures, and the protocol models, which now judge order by arrival, pass (989,686 and 307,726 states), with every fault but one caught by at least one model (the plan, section Ordering and the check unit; runs/order_of_arrival.rst).
 
 The final RTL (commit 592a141) is laid out once, as a new run of the flow (variant `base`, flow of commit ff54e9b, 8 threads, detailed route on 14): 126,809 cells at synthesis, starting utilization 58.3% in the outline fixed at RTL freeze (open, `check_placed.utilization`; every other placement check passes, the scan stitch having been corrected in ff54e9b), placed WNS +65 ps after the repair (-126.9 ps before), global route with no overflow and -111.4 ps after its repair, -175.7 ps on 1,894 endpoints read alone at the slow corner, and hold sessions +13.3 ps (same domain), -16.0 ps (divided-clock paths) and +11.1 ps (mode shift). The worst paths run from the windows' candidate registers through channel 0's grant logic, with two long placement-buffer nets and 62 ps of clock skew against them. The detailed route (`make route NUM_CORES=14`) was stopped before the session's end after iteration 2, with 73,425, 13,485 and 11,077 markers after iterations 0 to 2 (the RTL of commit 35ed65b had 60,745, 10,628 and 9,332), in 2 h 3 min with a peak of 46.0 GB of the machine's 47. `make finish`, the ECO rounds, the whole `signoff run` and the own scripts on a routed block have not run on this RTL, so its layout and timing items stay open in `signoff/pending` (runs/order_of_arrival.rst).
 
@@ -32,7 +32,7 @@ The RTL was frozen at commit 4e8f625 and changed since at commit 58e92e5, where 
 | bench runs | all pass | 17 of 17 items | `signoff --only bench`, commit 40fb39f |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, commit 40fb39f |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit 40fb39f |
-| cells at synthesis | 1.5 x 80,000 at most | 117,168 cells without buffers and ties (the size item's count), 126,809 in the synthesis report | `signoff --only size`, synthesis of commit 592a141 |
+| cells at synthesis | 1.5 x 94,000 at most | 117,168 cells without buffers and ties (the size item's count), 126,809 in the synthesis report | `signoff --only size`, synthesis of commit 592a141 |
 | placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | met: +65 ps after the repair (-126.9 ps before it) | `make place`, variant `base`, commit 592a141 (flow of ff54e9b), the repair's own log |
 | setup at SS and hold at FF, propagated clocks | no negative slack | final RTL: no routed timing yet (global route -111.4 ps after its repair, -175.7 ps read alone at SS). Earlier ordering RTL after one ECO round (eco, whole sign-off run): setup -18.1 ps at SS on 16 endpoints (open), hold met (+3.4 ps). earlier RTL, eco2: setup met at every corner (SS +4.9 ps, TT +195.5, FF +279.3); hold in mode func met at every corner (FF +7.1 ps); mode shift -0.96 ps at FF on 2 endpoints (open), met at SS and TT. First round (eco): setup -63.6 ps at SS; c4 before the ECO: setup -9.1 ps, mode shift hold -58.4 ps at SS | whole `signoff run --record` on eco2, commit 091cfd3; `signoff --only timing` on eco (8879a8f) and c4 (a066b0e) |
 | skew in each domain | 80 ps at most | earlier ordering RTL, routed eco at SS: clk_arb 60.4, clk_port 35.7, clk_low 19.8 ps. earlier RTL, routed eco2, extracted, at SS: clk_arb 44.9, clk_port 38.2, clk_low 43.6, hclk 29.7 ps | `make own-checks FLOW_VARIANT=eco2`, commit 091cfd3 |
@@ -66,7 +66,7 @@ make ci
 
 `.ci/run` installs what the checks use and calls it. It runs the reference model's case tests, `signoff run signoff/mpa.toml --only lock,design,bench,coverage,mutants`, the proof of the queue drain and its two bad inputs, the bad inputs of the netlist simulations, the route-record reader and the ECO route's reader of pin-access stops on good and bad router logs, the run-time Liberty copies of mode shift (the clock gates' clock arcs without their condition) on a good and a bad case file, the flow through global placement in its own variant with the checks that fail on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply, the placed-design check of the floorplan and scan targets (and its bad input, which must fail), and `signoff run --early` on the placed database in both modes. It took 18.4 minutes on this machine for commit 40fb39f from a clean clone with an empty home (`NUM_CORES=6`, with the flow's global route running beside it), most of it synthesis, placement and the mutants; the later commits change only documents, run records and `signoff/pending`.
 
-Other targets: `make place`, `make cts`, `make grt`, `make route` and `make finish` (the main flow variant by stage, each restarting from the last current database; `make place` includes the timing repair after placement, `make grt` the setup repair to a margin at global routing and the hold repair in three sessions after it (same-domain paths, divided-clock paths, mode shift), and `make route` runs detailed routing to the end of the router's schedule at the thread count given by `NUM_CORES`), `make route-record` (markers, time and memory of each detailed-route iteration and the marker types by layer, from the router's log; exit 2 while the route runs), `make route-resume` (detailed routing resumed from a routed database), `make eco` (the timing ECO on the routed block, in variant `eco`: repair in mode func on the block's extracted parasitics, with the drivers of slew misses that repair_design leaves sized up, hold repair in mode shift on the same parasitics with the endpoints that have less than 60 ps of func setup slack left out, then mode func read again on global-route parasitics, then the detailed route, run again up to three times where the router stops on a pin without an access point (DRT-1231), with the wires of that pin's net removed; `ECO_FROM` and `ECO_VARIANT` start a second round from the first round's routed database, `ECO_OUTPUT_BUFFERS_AT_PINS` (1 unless set to 0) moves output port buffers more than 10 um from their pins to them, and `ECO_SLEW_MARGIN` (10% unless set) is the slew margin of its repair_design; the resumed detailed route runs the router's whole schedule, so its first iterations take about as long as those of the flow's own route), `make place-report` (placed timing per clock), `make stage-timing` (a stage's database, `REPORT_STAGE`, read at one corner alone, `TIMING_CORNER` slow for setup or fast for hold; `STAGE_MODE=shift` reads mode shift's constraints, with `STAGE_CHECK` setup or hold), `make signoff` (the block to GDS, two ECO rounds, eco from the flow's final database and eco2 from eco's, each kept when its final database and its stamp of inputs are current, then `signoff run signoff/mpa.toml` in full on eco2's database and the project's own scripts on it; `SIGNOFF_RECORD=1` adds `--record`), `make clock-report`, `make layout-report`, `make scan-shift`, `make reset-x` and `make divider-phase` (the own scripts, each on a database given by `DB=` or `NETSIM_DESIGN=`, with `-cases` targets for their bad inputs), `make handoff` (GDS, a LEF abstract with the reserved M7 tracks open, Liberty per mode and corner in sessions of their own, netlist, DEF, SPEF per corner and both SDCs in build/handoff, from `HANDOFF_STAGE`, then `make handoff-check`; `make handoff-cases` runs its bad views), `make hold-buffer-report` (the endpoints that the hold buffers serve, by pin kind and clocks), `make drop-estimate` (OpenROAD's own drop of a placed block, to compare grids), `make formal` and `make formal-cases` (the proof of the queue drain's credit count in tests/formal, and the same proof on its bad inputs), `make model` (the Murphi models), `make -C model depth-table` (grant rate against window depth), `make -C model head-of-line` (channel 0's grant rate under head-of-line loss in the windows for three channel orders of a queue's requests), `make -C model check-ports` (grant rate of the bench's workload against the number of check ports and their choice).
+Other targets: `make place`, `make cts`, `make grt`, `make route` and `make finish` (the main flow variant by stage, each restarting from the last current database; `make place` includes the timing repair after placement, `make grt` the setup repair to a margin at global routing and the hold repair in three sessions after it (same-domain paths, divided-clock paths, mode shift), and `make route` runs detailed routing to the end of the router's schedule at the thread count given by `NUM_CORES`), `make route-record` (markers, time and memory of each detailed-route iteration and the marker types by layer, from the router's log; exit 2 while the route runs), `make route-resume` (detailed routing resumed from a routed database), `make eco` (the timing ECO on the routed block, in variant `eco`: repair in mode func on the block's extracted parasitics, with the drivers of slew misses that repair_design leaves sized up, hold repair in mode shift on the same parasitics with the endpoints that have less than 60 ps of func setup slack left out, then mode func read again on global-route parasitics, then the detailed route, run again up to three times where the router stops on a pin without an access point (DRT-1231), with the wires of that pin's net removed; `ECO_FROM` and `ECO_VARIANT` start a second round from the first round's routed database, `ECO_OUTPUT_BUFFERS_AT_PINS` (1 unless set to 0) moves output port buffers more than 10 um from their pins to them, and `ECO_SLEW_MARGIN` (10% unless set) is the slew margin of its repair_design; the resumed detailed route runs the router's whole schedule, so its first iterations take about as long as those of the flow's own route), `make place-report` (placed timing per clock), `make stage-timing` (a stage's database, `REPORT_STAGE`, read at one corner alone, `TIMING_CORNER` slow for setup or fast for hold; `STAGE_MODE=shift` reads mode shift's constraints, with `STAGE_CHECK` setup or hold), `make signoff` (the block to GDS, two ECO rounds, eco from the flow's final database and eco2 from eco's, each kept when its final database and its stamp of inputs are current, then `signoff run signoff/mpa.toml` in full on eco2's database and the project's own scripts on it; `SIGNOFF_RECORD=1` adds `--record`), `make clock-report`, `make layout-report`, `make scan-shift`, `make reset-x` and `make divider-phase` (the own scripts, each on a database given by `DB=` or `NETSIM_DESIGN=`, with `-cases` targets for their bad inputs), `make handoff` (GDS, a LEF abstract with the reserved M7 tracks open, Liberty per mode and corner in sessions of their own, netlist, DEF, SPEF per corner and both SDCs in build/handoff, from `HANDOFF_STAGE`, then `make handoff-check`; `make handoff-cases` runs its bad views), `make hold-buffer-report` (the endpoints that the hold buffers serve, by pin kind and clocks), `make drop-estimate` (OpenROAD's own drop of a placed block, to compare grids), `make formal` and `make formal-cases` (the proof of the queue drain's credit count in tests/formal, and the same proof on its bad inputs), `make model` (the Murphi models), `make -C model depth-table` (grant rate against window depth), `make -C model head-of-line` (channel 0's grant rate under head-of-line loss in the windows for three channel orders of a queue's requests), `make -C model check-ports` (grant rate of the bench's workload against the number of check ports and their choice), `make order-misses` (the bench on the cases in tests/cases/order_misses, which judge two requests that have both waited past stamp expiry by their order of arrival and fail on this RTL, exit 1 while any fails).
 
 The own scripts cover what `signoff` does not measure: skew per domain and per crossing and insertion delay at three corners (`scripts/clock_report.tcl`), the SLVT share, utilization, and the M7 reservation against the routed wires and the supply straps (`scripts/layout_report.tcl`, the straps in item `m7_supply_straps`), and the scan shift through every chain, the four-state reset check and the divider phase after each reset in netlist simulation (`scripts/netsim/`).
 
