@@ -491,6 +491,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - router markers after iterations 0 to 2: 60,745 / 10,628 / 9,332, peak 44.2 GB
      - 119,955
      - 211.46 x 158.49
+   * - order of arrival again from synthesis on a new build folder (variant base, flow of 6f91c96, 8 threads, route on 14; runs/expired_pair_order.rst)
+     - commit 592a141
+     - finish, after a detailed route capped at iteration 5 (``make route NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=5``, 2 h 20 min); routed before any ECO round, setup at SS -0.3460 and at TT -0.0467, hold at FF -12.2 ps on one endpoint (``signoff --only slack``)
+     - +0.065 placed after the repair (-0.1269 before); global route: -0.1133 after its repair (the repair's log), -0.2023 read alone at the slow corner
+     - -112.8 (read alone at the slow corner, global route)
+     - 2,097 at global route (read alone at the slow corner)
+     - flow's sessions: +13.6, -16.0 (divided-clock paths) and mode shift +11.1 ps
+     - 0
+     - router markers after iterations 0 to 5: 73,092 / 13,466 / 11,222 / 333 / 26 / 8, peak 46.7 GB; lvs one short at the markers
+     - 126,809
+     - 211.46 x 158.49
    * - order of arrival (variant base, flow of ff54e9b, 8 threads, route on 14; runs/order_of_arrival.rst)
      - commit 592a141
      - detailed route (``make route NUM_CORES=14``) stopped after iteration 2 before the session's end
