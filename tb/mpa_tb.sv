@@ -2481,7 +2481,7 @@ module mpa_tb;
                            "rechecks_pass_own_younger_reads_on_both_check_ports",
                            "pairs_of_writes_follow_reads_in_every_slot",
                            "writes_held_at_queue_head_follow_reads_of_their_edge",
-                           "expired_reads_hold_younger_writes_in_every_slot"};
+                           "expired_reads_hold_younger_writes_in_every_slot", "bank_waits_for_its_own_activate"};
 
   function automatic bit parse_ref(string text, output int port, output int tag);
     int colon;
