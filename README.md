@@ -10,7 +10,7 @@ The final RTL (commit 592a141) after detailed route and `make finish`, before an
 
 The block is not signed off, and no release has been made.
 
-The RTL changed at commits d6a79af, 9c838f0 and 0f3a30b for two faults found at the ports (design review rows 38 and 39), at commits 08c7f83 and 35ed65b for faults of the check unit (rows 40 to 42), and at commits bf5c4c0 and 592a141 for the order of arrival (row 43). Nothing waits at the check: a read holds the younger writes of other queues to its address through a blocking tracker until its read-done, and where no tracker is free the writes concerned are left unsettled and checked again, so a shortage of trackers never stops the entries behind them. Requests are ordered by arrival. The stamp counter no longer pauses, stamps have 16 bits, equal stamps mean one port-clock edge and put the read first, and a stamp expires after 16,385 to 24,576 cycles, when the request counts as older than every fresh one. Two requests that have both waited past expiry are tied, read first unless the read is behind an older request of its own queue to the same address, so the order of arrival is kept only for pairs of which one request has waited less than 16,384 cycles (19 us) when the later is checked. This is an open fault (design review row 44): a younger write can pass an older read that both waited 25,000 cycles, and a younger read of a disabled port can hold an older write until the port is enabled. The two cases of `make order-misses` show it and fail on this RTL (listed misses). The specification's size limit was raised to 141,000 cells for ordering state that would keep this order, but the smallest scheme we found needs about 23,000 more registers with their compares, estimated at 30,000 cells or more, beyond what the raise leaves (row 44; not built or synthesized), so the RTL is unchanged and the interface states the tie (section Ordering). Reads in flight carry no stamp, so a write checked after a younger read of its address was granted waits for that read's read-done, which the requirement does not allow either (row 44, open). `req_ready` is 0 at every port edge at which the logic behind the port is in reset. The reference model passes its 95 tests and fails the two cases of `make order-misses`, which its tests list as strict expected failures, and the protocol models, which now judge order by arrival, pass (989,686 and 307,726 states), with every fault but one caught by at least one model (the plan, section Ordering and the check unit; runs/order_of_arrival.rst).
+The RTL changed at commits d6a79af, 9c838f0 and 0f3a30b for two faults found at the ports (design review rows 38 and 39), at commits 08c7f83 and 35ed65b for faults of the check unit (rows 40 to 42), and at commits bf5c4c0 and 592a141 for the order of arrival (row 43). Nothing waits at the check: a read holds the younger writes of other queues to its address through a blocking tracker until its read-done, and where no tracker is free the writes concerned are left unsettled and checked again, so a shortage of trackers never stops the entries behind them. Requests are ordered by arrival. The stamp counter no longer pauses, stamps have 16 bits, equal stamps mean one port-clock edge and put the read first, and a stamp expires after 16,385 to 24,576 cycles, when the request counts as older than every fresh one. Two requests that have both waited past expiry are tied, read first unless the read is behind an older request of its own queue to the same address, so the order of arrival is kept only for pairs of which one request has waited less than 16,384 cycles (19 us) when the later is checked. This is an open fault (design review row 44): a younger write can pass an older read that both waited 25,000 cycles, and a younger read of a disabled port can hold an older write until the port is enabled. The two cases of `make order-misses` show it and fail on this RTL (listed misses). The specification's size limit was raised to 141,000 cells for ordering state that would keep this order, but the smallest scheme we found needs about 23,000 more registers with their compares, estimated at 30,000 cells or more, beyond what the raise leaves (row 44; not built or synthesized), so the RTL is unchanged and the interface states the tie (section Ordering). Reads in flight carry no stamp, so a write checked after a younger read of its address was granted waits for that read's read-done, which the requirement does not allow either (row 44, open). `req_ready` is 0 at every port edge at which the logic behind the port is in reset. The reference model passes its 96 tests and fails the two cases of `make order-misses`, which its tests list as strict expected failures, and the protocol models, which now judge order by arrival, pass (989,686 and 307,726 states), with every fault but one caught by at least one model (the plan, section Ordering and the check unit; runs/order_of_arrival.rst).
 
 The final RTL (commit 592a141) is laid out once, as a new run of the flow from synthesis on an empty build folder (variant `base`, flow of commit 6f91c96, whose flow inputs are those of ff54e9b, 8 threads, detailed route on 14): 126,809 cells at synthesis (117,168 as the size item counts them, against 141,000), starting utilization 58.3% in the outline fixed at RTL freeze (open, `check_placed.utilization`; every other placement check passes), placed WNS +65 ps after the repair (-126.9 ps before), global route with no overflow and -113.3 ps after its repair, -202.3 ps on 2,097 endpoints read alone at the slow corner, and hold sessions +13.6 ps (same domain), -16.0 ps (divided-clock paths) and +11.1 ps (mode shift). The worst paths run from one candidate register of window 9 through channel 0's grant choice, and from the check unit's compared copy of a port entry into the windows' tracker and recheck registers. The detailed route (`make route NUM_CORES=14`, capped at iteration 5 to end within the session) took 2 h 20 min with a memory peak of 46.7 GB and left 8 markers in three spots (73,092, 13,466, 11,222, 333, 26 and 8 after iterations 0 to 5), and `make finish` wrote the final database and GDS. On this routed block, before any ECO round, sign-off items run alone read setup -346.0 ps at SS on 2,598 endpoints and -46.7 ps at TT, hold -12.2 ps at FF on one endpoint, 443 slew pins at SS, one short in lvs and the 8 markers in routing, 5 clock pins over the slew limit at TT, no antenna violation and drc passing; the own layout report passes (`m7_supply_straps` 0 of 80, SLVT 9.9%, no signal wire on the reserved M7 tracks), and the own clock report passes 31 of 33 items (clk_arb skew 61.6 ps, the clk_arb to clk_port crossing 103.3 ps at SS against 80). The ECO rounds, a whole `signoff run` and the netlist simulations of the own scripts have not run on it, and the block exists only in this machine's build folder, so its layout and timing items stay open in `signoff/pending` (runs/expired_pair_order.rst; runs/route_arrival.png). The last layout taken through an ECO round and a whole sign-off run is of the RTL of commit 7803a2a (below).
 
@@ -27,11 +27,11 @@ The RTL was frozen at commit 4e8f625 and changed since at commit 58e92e5, where 
 
 | target | specification | measured | source |
 |---|---|---|---|
-| idle latency, request to command | 12 cycles at most | 9 (the run's figure, the worst port) | `signoff --only bench`, run `idle_latency`, commit df0481d |
-| grant rate per channel | 100% | 97.98% (open). The two check ports and head-of-line loss in the windows miss the target (integration notes, Grant rate) | `signoff --only bench`, run `workload`, commit df0481d |
-| bench runs | all pass | 17 of 17 items | `signoff --only bench`, commit df0481d |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, commit df0481d |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit df0481d |
+| idle latency, request to command | 12 cycles at most | 9 (the run's figure, the worst port) | `signoff --only bench`, run `idle_latency`, commit 77d0f7f |
+| grant rate per channel | 100% | 97.98% (open). The two check ports and head-of-line loss in the windows miss the target (integration notes, Grant rate) | `signoff --only bench`, run `workload`, commit 77d0f7f |
+| bench runs | all pass | 17 of 17 items | `signoff --only bench`, commit 77d0f7f |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, commit 77d0f7f |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff --only coverage`, commit 77d0f7f |
 | cells at synthesis | 1.5 x 94,000 at most | 117,168 cells without buffers and ties (the size item's count), 126,809 in the synthesis report | `signoff --only size`, synthesis of commit 592a141 |
 | placed clk_arb WNS at SS, ideal clocks | -0.0588 ns (5% of the period) or better | met: +65 ps after the repair (-126.9 ps before it) | `make place`, variant `base`, RTL of commit 592a141 (flow of 6f91c96), the repair's own log |
 | setup at SS and hold at FF, propagated clocks | no negative slack | final RTL, routed, before any ECO round: setup -346.0 ps at SS on 2,598 endpoints and -46.7 ps at TT on 13, hold -12.2 ps at FF on 1 endpoint (open; global route read -202.3 ps alone at SS). Earlier ordering RTL after one ECO round (eco, whole sign-off run): setup -18.1 ps at SS on 16 endpoints (open), hold met (+3.4 ps). earlier RTL, eco2: setup met at every corner (SS +4.9 ps, TT +195.5, FF +279.3); hold in mode func met at every corner (FF +7.1 ps); mode shift -0.96 ps at FF on 2 endpoints (open), met at SS and TT. First round (eco): setup -63.6 ps at SS; c4 before the ECO: setup -9.1 ps, mode shift hold -58.4 ps at SS | final RTL: `signoff run --only slack,electrical -D variant=base`, tree of commit df0481d; earlier: whole `signoff run --record` on eco2, commit 091cfd3; `signoff --only timing` on eco (8879a8f) and c4 (a066b0e) |
@@ -42,7 +42,7 @@ The RTL was frozen at commit 4e8f625 and changed since at commit 58e92e5, where 
 | routed block, whole `signoff run` | SIGNOFF PASS | final RTL (592a141): not run; routed block before any ECO round read by items run alone (slack, electrical, lvs, routing and clocks open, antenna and drc pass). Earlier ordering RTL (7803a2a) after one ECO round: SIGNOFF FAIL on slack (setup -18.1 ps at SS), electrical (32 slew pins at SS) and clocks (9 pins over 60 ps slew at TT); every other item passed, ir 1.37% VDD and 1.61% VSS (estimate), power 104.0 mW | final RTL: `signoff run --only` slack, electrical, clocks, routing, antenna, lvs, drc, `-D variant=base`, tree of commit df0481d; earlier: whole `signoff run --record -D variant=eco`, tree of commit dab1bf9; runs/signoff.csv |
 | SLVT share, M7 reservation, divider phase, four-state reset, scan shift | see `signoff/mpa.limits.toml` | final RTL, routed, before any ECO round: SLVT 9.9%, no signal wire on the reserved M7 tracks, `m7_supply_straps` 0 of 80; divider phase, reset-x and scan shift not run on it. Earlier ordering RTL, routed, after its ECO round (variant eco): SLVT 14.3%, no signal wire on the reserved M7 tracks, no supply strap within a reserved track's bus width and spacing (`m7_supply_straps` 0 of 80), divider phase 6 of 6, reset-x 22 of 22, scan shift 18 of 18 | final RTL: `make layout-report` on variant base's final database, tree of commit df0481d; earlier: `make own-checks FLOW_VARIANT=eco`, tree of commit dab1bf9 |
 
-Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw of commit df0481d (the same RTL and bench as commit 40fb39f) leaves two survivors of 30 and two of 20 in control. Queue 15's idle term in `mpa_queue` loses its credits part: `make formal` proves that the queue counts no returned credit in any cycle in which its drain can end, given that the domain's reset is a register of the port or low-rate clock (at most one edge every second clk_arb edge outside a clk_arb reset), so in mode func the term is equivalent there; the proof fails on its two bad inputs (`make formal-cases`). The four-edge assertion of a pending clk_arb reset loses its pending term: it only acts in a four-state power-up, and the four-state reset check (`make reset-x`) fails on a synthesized netlist of the RTL with that one change (2 of 22 items, every port output unknown from 37 ns on) and passes on the unchanged synthesized netlist (22 of 22), runs/ordering_and_reset_change.rst. Five cases were written against survivors of the first draw on this RTL (23 of 30) and one against two control survivors of the lap counts, and they catch them (runs/order_of_arrival.rst). In control, the window's behind flag kept from its previous entry and the recheck rotation pointer moved every cycle survive. The bench's own in-window order check looks only at reads whose queue was empty, so a read held behind older entries of its own queue is judged there only by the cases' read-done expectations.
+Figures marked open are listed in `signoff/pending`. Timing figures rest on the typical-only view of the queue macros, with a 10% derate, so they are estimates. The mutants draw of commit 77d0f7f (the RTL of commit 592a141) leaves two survivors of 30 and two of 20 in control. Queue 15's idle term in `mpa_queue` loses its credits part: `make formal` proves that the queue counts no returned credit in any cycle in which its drain can end, given that the domain's reset is a register of the port or low-rate clock (at most one edge every second clk_arb edge outside a clk_arb reset), so in mode func the term is equivalent there; the proof fails on its two bad inputs (`make formal-cases`). The four-edge assertion of a pending clk_arb reset loses its pending term: it only acts in a four-state power-up, and the four-state reset check (`make reset-x`) fails on a synthesized netlist of the RTL with that one change (2 of 22 items, every port output unknown from 37 ns on) and passes on the unchanged synthesized netlist (22 of 22), runs/ordering_and_reset_change.rst. Five cases were written against survivors of the first draw on this RTL (23 of 30) and one against two control survivors of the lap counts, and they catch them (runs/order_of_arrival.rst). In control, the window's behind flag kept from its previous entry and the recheck rotation pointer moved every cycle survive. The bench's own in-window order check looks only at reads whose queue was empty, so a read held behind older entries of its own queue is judged there only by the cases' read-done expectations. A one-line fault outside the draw passed every test at commit b0949b0: the bank shadow ending a bank's wait for its activate on the row of the activate inputs alone, without their valid bit and bank (`|` for `&` at line 70 of `mpa_shadow.sv`). The bench's back-end keeps the last activate's bank and row on the inputs while `act_valid` is 0, and no run or case had a bank waiting for the row of its channel's last activate. The case `bank_waits_for_its_own_activate` (last in run `ordering`) does, and the bench's check of waiting banks fails on a scratch copy of the RTL with that change and passes on the RTL (runs/bank_wait_case.rst). The bench never drives other values on the event inputs while their valid bits are 0, so the block's use of them without the valid bit is judged by that one case only.
 
 ## Documents
 
