@@ -491,6 +491,17 @@ Each row is a run of the flow on the full-size RTL, through the stage named, on 
      - router markers after iterations 0 to 2: 60,745 / 10,628 / 9,332, peak 44.2 GB
      - 119,955
      - 211.46 x 158.49
+   * - final RTL a third time from synthesis on a new build folder (variant base, tree of 0b78ad1, 8 threads, route on 14; runs/final_rtl_route_time.rst)
+     - commit 592a141
+     - detailed route (``make route NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=5``) stopped after iteration 0, which took 1 h 13 min on this machine
+     - +0.065 placed after the repair (-0.1269 before); global route: -0.1114 after its repair (the repair's log), -0.1755 read alone at the slow corner
+     - -113.0 (read alone at the slow corner, global route)
+     - 1,891 at global route (read alone at the slow corner)
+     - flow's sessions: +13.3, -16.0 (divided-clock paths) and mode shift +11.1 ps; read alone at the fast corner: one clk_low endpoint at -15.0 ps
+     - 0
+     - router markers after iteration 0: 72,941, peak 42.0 GB
+     - 126,809
+     - 211.46 x 158.49
    * - final RTL once more from synthesis on a new build folder (variant base, tree of 69dc73b, 8 threads; runs/final_rtl_global_route.rst)
      - commit 592a141
      - global route with its three hold sessions; not routed
